@@ -1,0 +1,41 @@
+# test is what CI runs; model and release run outside it
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+BUILD := build
+REFMODEL := $(BUILD)/ref/refmodel
+REF_SOURCES := $(wildcard model/ref/*.cpp) $(wildcard model/ref/*.h)
+
+SUITES := pins ref lint unit synth
+
+.PHONY: test model release clean $(addprefix suite-,$(SUITES))
+
+test:
+	tools/run_suites.sh $(SUITES)
+
+# reference model
+$(REFMODEL): $(REF_SOURCES)
+	mkdir -p $(dir $@)
+	g++ -std=c++17 -O2 -Wall -Wextra -o $@ $(filter %.cpp,$^)
+
+suite-pins:
+	tests/pins/run_negative.sh
+
+suite-ref: $(REFMODEL)
+	tests/ref/run.sh
+
+suite-lint:
+	tools/lint.sh
+
+suite-unit:
+	tb/unit/run.sh
+
+suite-synth:
+	tools/synth_units.sh
+
+# protocol models, outside CI
+model:
+	model/murphi/run.sh
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,957 @@
+Fragment tracker specification
+==============================
+
+The fragment tracker is an inline filter for two Ethernet segments. Ports 0
+and 1 form segment A and ports 2 and 3 form segment B. A frame received on
+port *p* leaves on port *p* xor 1, or is dropped. Frames that are not IPv4
+fragments are forwarded without a table access. Every IPv4 fragment is
+matched to a reassembly context, the context is updated, and the fragment is
+forwarded or dropped by the rules of this document. The table holds
+4,194,304 contexts of 64 bytes in four SDR SDRAM channels, and each channel
+is fronted by an on-chip cache bank.
+
+The device is an LFE5U-85F, speed grade 8, in the CABGA756 package. Pins,
+banks and I/O standards are in the pin and bank plan, and the host bus and
+registers in the interface manual.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Frame path
+----------
+
+A receive MAC writes a frame into its receive FIFO and commits it only when
+the frame is whole, its FCS is good and its length is legal. The fragment
+parser of the port reads committed frames at 64 bits per core cycle, copies
+each into the port's hold buffer and, for a fragment, sends one table request
+to the cache bank of the channel that the hash selects. Every frame in the
+hold buffer has a verdict slot. The head frame waits until its slot is
+filled, then it is copied to the transmit FIFO of the paired port or
+discarded. Transmission starts only when the whole frame is in the transmit
+FIFO.
+
+Every frame receives exactly one verdict, and each verdict carries one
+reason. The reasons and their codes are used in the requests, the
+statistics and the counters.
+
+.. list-table:: Verdict reasons
+   :header-rows: 1
+   :widths: 6 26 10 58
+
+   * - code
+     - name
+     - action
+     - given when
+   * - 0
+     - ``PASS_NONFRAGMENT``
+     - pass
+     - the frame is not an IPv4 fragment
+   * - 1
+     - ``PASS_FRAGMENT``
+     - pass
+     - the fragment was accepted into its context
+   * - 2
+     - ``OVERLAP``
+     - drop
+     - the fragment partly overlaps received data, or contradicts the
+       datagram's known end
+   * - 3
+     - ``DUPLICATE``
+     - drop
+     - the fragment lies wholly inside received data
+   * - 4
+     - ``TOO_LONG``
+     - drop
+     - header length plus fragment end exceeds 65,535 bytes
+   * - 5
+     - ``TOO_MANY_RANGES``
+     - drop
+     - accepting the fragment would leave more than eight disjoint ranges
+   * - 6
+     - ``EXPIRED``
+     - drop
+     - the fragment's own context has passed the timeout
+   * - 7
+     - ``DATAGRAM_DROPPED``
+     - drop
+     - the fragment's own context was dropped by an earlier rule
+   * - 8
+     - ``TABLE_FULL``
+     - drop
+     - the slot is held by a live context of another datagram and the
+       policy is to drop new datagrams
+   * - 9
+     - ``MALFORMED``
+     - drop
+     - the fragment's IPv4 header fails a parser check
+   * - 10
+     - ``BYPASS_PASS``
+     - pass
+     - the fragment's channel is not tracking and the bypass action is pass
+   * - 11
+     - ``BYPASS_DROP``
+     - drop
+     - the fragment's channel is not tracking and the bypass action is drop
+   * - 12
+     - ``HOLD_OVERFLOW``
+     - drop
+     - the hold buffer had no room for the frame
+   * - 13
+     - ``SHORT_TRANSPORT``
+     - drop
+     - reserved for the transport header rule
+   * - 14
+     - ``HEADER_OVERWRITE``
+     - drop
+     - reserved for the transport header rule
+   * - 15
+     - reserved
+     - drop
+     - never issued
+
+Frames with a bad FCS, an illegal length or a receive error never enter the
+core. They have no verdict and are counted by the port counters only.
+
+Parser
+~~~~~~
+
+A frame is an IPv4 frame when its EtherType, after at most two VLAN tags
+(TPID 0x8100 or 0x88A8), is 0x0800. It is a fragment when it is an IPv4
+frame and its header has the MF flag set or a non-zero fragment offset.
+Every other frame gets ``PASS_NONFRAGMENT`` without further checks, so a
+non-fragment with a bad header checksum is forwarded unchanged.
+
+A fragment is ``MALFORMED`` when any of these holds:
+
+* the version field is not 4, or the IHL is below 5;
+* the header checksum over IHL x 4 bytes does not verify;
+* the total length is not larger than IHL x 4, so the fragment carries no
+  payload;
+* the total length runs past the end of the frame (Ethernet padding after
+  the total length is allowed and ignored);
+* MF is set and the payload length is not a multiple of 8 bytes.
+
+For an accepted fragment the parser derives these request fields, all in
+bytes unless stated:
+
+* header length *H* = IHL x 4;
+* payload length *P* = total length - *H*;
+* start *s* = fragment offset, in 8-byte units (13 bits);
+* end *E* = 8 *s* + *P*, in bytes (17 bits, at most 131,055);
+* last = not MF;
+* the key and the hash (below), and the arrival tick.
+
+The arrival tick is the value of the core's tick counter in the cycle in
+which the parser reads the frame's IPv4 header.
+
+Key and hash
+~~~~~~~~~~~~
+
+The key of a datagram is 102 bits. The ingress port is part of it, so the
+same datagram seen on two ports, or two networks that reuse addresses on the
+two segments, never share a context.
+
+.. list-table:: Key layout
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 1:0
+     - ingress port
+   * - 13:2
+     - outer VLAN ID, 0 for an untagged frame
+   * - 45:14
+     - source address
+   * - 77:46
+     - destination address
+   * - 85:78
+     - protocol
+   * - 101:86
+     - identification
+
+Addresses are taken as 32-bit numbers in network order, so 10.0.0.1 is
+0x0A000001. The hash is SipHash-2-4 of the key, packed as a 13-byte message
+whose byte *i* holds key bits 8 *i* + 7 down to 8 *i* (bits 103 and 102 are
+zero). The 128-bit secret comes from the ``HASH_KEY`` registers with
+k0 = {``HASH_KEY1``, ``HASH_KEY0``} and k1 = {``HASH_KEY3``,
+``HASH_KEY2``}, so the key bytes 00 01 ... 0F of the published test vectors
+are ``HASH_KEY0`` = 0x03020100 up to ``HASH_KEY3`` = 0x0F0E0D0C. Of the
+64-bit result *h*, bits 1:0 select the channel and bits 21:2, masked to the
+table size, select the slot within the channel. SipHash uses only additions,
+rotations and exclusive-or, so it needs no multipliers, and a sender who
+does not know the secret cannot aim at one channel or one slot.
+
+The table size is 2^n slots per channel with *n* from ``TABLE_BITS``
+(8 to 20). The hash key and the table size are captured when tracking is
+enabled and stay fixed until it is enabled again.
+
+Requests and verdicts
+~~~~~~~~~~~~~~~~~~~~~
+
+A table request is 199 bits. The crossbar uses the channel field to pick the
+bank and drops it from what it forwards.
+
+.. list-table:: Table request
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 19:0
+     - slot
+   * - 21:20
+     - channel
+   * - 123:22
+     - key, in the key layout
+   * - 136:124
+     - start *s*, 8-byte units
+   * - 153:137
+     - end *E*, bytes
+   * - 157:154
+     - IHL, 32-bit words
+   * - 158
+     - last
+   * - 190:159
+     - arrival tick
+   * - 198:191
+     - hold buffer slot
+
+A verdict is 14 bits: ingress port (bits 1:0), hold buffer slot (bits 9:2)
+and reason (bits 13:10). The bank also reports three events with each
+operation, used only by the statistics: an expiry, an eviction and a
+takeover, each at most once per operation.
+
+Context record
+--------------
+
+A context is a 64-byte record, stored in SDRAM as sixteen 32-bit words with
+word 0 holding bits 31:0. The key fields sit at bits 109:8, so the record's
+key is the request's key shifted by eight.
+
+.. list-table:: Context record
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 2:0
+     - state
+     - 0 free, 1 open, 2 complete, 3 dropped, 4 expired
+   * - 3
+     - last seen
+     - a fragment with MF clear has been accepted
+   * - 7:4
+     - range count
+     - number of valid ranges, 0 to 8
+   * - 109:8
+     - key
+     - port, VLAN, source, destination, protocol, identification
+   * - 141:110
+     - created
+     - arrival tick of the fragment that opened the context
+   * - 158:142
+     - last end
+     - *E* of the accepted last fragment, 0 until one is seen
+   * - 162:159
+     - first IHL
+     - IHL of the accepted fragment with offset 0, 0 until one is seen
+   * - 170:163
+     - fragment count
+     - accepted fragments, saturating at 255
+   * - 191:171
+     - reserved
+     - written as zero
+   * - 192 + 26 *i* + 12 : 192 + 26 *i*
+     - range *i* start
+     - 8-byte units, *i* = 0 to 7
+   * - 192 + 26 *i* + 25 : 192 + 26 *i* + 13
+     - range *i* end
+     - 8-byte units, exclusive
+   * - 511:400
+     - reserved
+     - written as zero, kept for later policy rules
+
+Valid ranges occupy entries 0 to count - 1, sorted by start, disjoint and
+never adjacent (two ranges that touch are merged). Unused entries are zero.
+A record of all zeros is a free slot, which is what the table clear writes.
+
+A fragment covers the units [*s*, *e*) with *e* = ceil(*E* / 8). Testing
+overlap in 8-byte units is exact because every fragment starts on a multiple
+of 8 bytes and every fragment other than the last is a multiple of 8 bytes
+long. The 65,535-byte limit and the datagram's end are judged in bytes. A
+stored range never ends past unit 8,190 because the length rule drops any
+fragment with *E* above 65,515, so 13-bit fields suffice.
+
+The cache line is 576 bits across sixteen 512 x 36 EBRs. EBR *j* holds
+record word *j* in bits 31:0 and one even parity bit per byte in bits 35:32.
+
+Verdict rules
+-------------
+
+Verdicts depend only on the stored context, the request and three registers
+(``TIMEOUT`` as *T*, the policy and the bypass action). The bank applies the
+rules below to one request at a time, in the order in which it commits
+requests for that slot. The order in which requests from different ports
+reach a slot is free, and the testbench gives the model the order the banks
+chose.
+
+Age
+~~~
+
+The age of a context at tick *t* is *t* - created, computed as a signed
+32-bit difference. A negative age counts as zero. A frame stamped one tick
+earlier than the fragment that created its context, because it waited
+longer in the crossbar, therefore sees a young context, never one that is
+four billion ticks old.
+
+Occupancy
+~~~~~~~~~
+
+Let *a* be the age at the request's arrival tick and take the stored state
+as the effective state, with two changes made in this order:
+
+1. an open context with *a* >= *T* becomes expired, and one expiry event is
+   counted;
+2. any context other than free with *a* >= 2 *T* becomes free.
+
+Then the first matching row decides.
+
+.. list-table:: Slot occupancy
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - key
+     - effective state
+     - outcome
+   * - same
+     - open
+     - apply the fragment to the context
+   * - same
+     - expired
+     - ``EXPIRED``; the record is written with state expired
+   * - same
+     - dropped
+     - ``DATAGRAM_DROPPED``
+   * - any
+     - complete
+     - takeover event; open a new context
+   * - any
+     - free
+     - open a new context
+   * - other
+     - expired
+     - open a new context
+   * - other
+     - dropped, *a* >= *T*
+     - open a new context
+   * - other
+     - open, or dropped with *a* < *T*
+     - the slot is full: with the drop policy ``TABLE_FULL`` and the record
+       is unchanged; with the evict policy an eviction event and a new
+       context
+
+A complete context therefore never holds its slot, not even against its own
+key, so a sender that reuses an identification soon after a datagram
+completes starts a new datagram. A late duplicate of a completed datagram
+opens a context of its own that times out unseen.
+
+A new context starts as the all-zero record with state open, the request's
+key and created set to the request's tick, and the fragment is then applied
+to it.
+
+Applying a fragment
+~~~~~~~~~~~~~~~~~~~
+
+The checks run in this order and the first that fires gives the verdict.
+Here ``max_end`` is the end of the highest range, or 0 when there is none.
+
+1. If *H* + *E* > 65,535 the state becomes dropped: ``TOO_LONG``.
+2. If [*s*, *e*) lies inside one stored range: ``DUPLICATE``, and the record
+   is not changed.
+3. If [*s*, *e*) intersects a stored range the state becomes dropped:
+   ``OVERLAP``.
+4. If a last fragment has been seen and *E* > last end, or this fragment is
+   a last fragment and *E* differs from the last end, or this fragment is a
+   last fragment and 8 x ``max_end`` > *E*, the state becomes dropped:
+   ``OVERLAP``.
+5. Merge [*s*, *e*) into the ranges, joining it with a range that ends at
+   *s* and with one that starts at *e*. If more than eight ranges would
+   remain, the ranges are left as they were and the state becomes dropped:
+   ``TOO_MANY_RANGES``.
+6. Otherwise the fragment is accepted with ``PASS_FRAGMENT``: the merged
+   ranges are stored, the fragment count is incremented, a last fragment
+   sets last seen and last end, a fragment with *s* = 0 sets first IHL,
+   and when last seen is set and the ranges are exactly [0,
+   ceil(last end / 8)) the state becomes complete.
+
+Rule 4 gives an inconsistent end the same reason as an overlap because both
+show two fragments that disagree about the datagram's bytes.
+
+Scanner visits
+~~~~~~~~~~~~~~
+
+A scanner visit at tick *v* judges the age with *v* - 1. An open context
+with *a* >= *T* is written as expired and counts one expiry event. A context
+other than free with *a* >= 2 *T* is written as free (an open one counts its
+expiry first). A visit writes nothing otherwise.
+
+Every request reaches its bank no later than one tick after its stamp,
+which the testbench asserts. A frame applied after a scanner visit has
+therefore been stamped no earlier than *v* - 1, and it sees the context at
+least as old as the visit did. Verdicts and final counts do not depend on
+when the scanner visits, provided that every slot is visited at least once
+every *T* ticks, so that no open context reaches 2 *T* uncounted.
+
+Bypass
+~~~~~~
+
+A channel tracks when tracking is enabled, its controller is ready and its
+table clear has finished since the last enable, core reset or channel reset.
+A fragment whose channel is not tracking gets ``BYPASS_PASS`` or
+``BYPASS_DROP`` from the parser and no table request. A request already
+queued for a bank whose channel stops tracking, or waiting on one of its
+fills, gets the bypass verdict from the bank.
+
+Events and counters
+~~~~~~~~~~~~~~~~~~~
+
+Each verdict increments the counter of its ingress port and reason. An
+expiry, eviction or takeover event increments ``EXPIRED_COUNT``,
+``EVICTED_COUNT`` or ``TAKEOVER_COUNT``. The expiry count is final only
+after the traffic has drained and every open context has been visited by
+the scanner after passing the timeout, which one full revolution after
+*T* ticks guarantees. The register map is in the interface manual.
+
+Cache bank
+----------
+
+Each bank is the single ordering point for the slots of its channel. Frame
+requests from the crossbar, fill returns and scanner visits enter through
+one arbiter into a read-modify-write pipeline.
+
+Organization
+~~~~~~~~~~~~
+
+The cache holds 512 records as 128 sets of four ways. The set index is
+slot bits 6:0 and the tag is slot bits 19:7. A tag RAM entry per set holds,
+for each way, a valid bit, a dirty bit and the 13-bit tag. Line data
+occupies sixteen EBRs addressed by {way, set}. A miss status table of 16
+entries holds the fills in flight, each with its set, way and slot, and
+each entry owns a waiter queue of four requests.
+
+A line is *idle* when it is valid and has no miss status entry, *filling*
+while its entry waits for the fill, and *replaying* while its entry still
+has waiters after the fill has been installed.
+
+Four ways close a rate hazard of a direct-mapped cache. Two datagrams that
+map to one line, sent alternately on all four ports, would make every
+request miss, write back and refill the line, which concentrates the full
+5.95 M fragments a second on one channel at 32 data cycles each. With four
+ways, five live slots of one set must be hit in rotation before any request
+misses, and a sender who does not know the hash secret finds such a group
+with a probability of about 512^-4 per try.
+
+Operations
+~~~~~~~~~~
+
+A frame request or scanner visit for slot *X* in set *S* is handled as
+follows, with the first matching case deciding.
+
+.. list-table:: Bank operations
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - action
+   * - *X* in an idle way
+     - hit: apply the rules and write the line, mark it dirty if the record
+       changed, send the verdict
+   * - *X* in a filling or replaying way
+     - append to that line's waiter queue
+   * - *X* absent, a way of *S* is invalid or idle, a miss status entry is
+       free
+     - allocate the way (first invalid way, else the idle way after the
+       set's round-robin pointer); if the victim is dirty copy it to the
+       controller's write buffer and queue its writeback; queue the fill
+       read of *X*; the request becomes the line's first waiter
+   * - anything else
+     - refuse: the request stays at the head of its queue and is offered
+       again later
+
+A request is also refused when its line's waiter queue is full or the
+controller cannot take both the writeback and the fill. A refused request
+has not been applied, and nothing behind it from the same source has been
+granted, because the arbiter keeps at most one request of each port and of
+the scanner in the pipeline.
+
+When a fill returns, the line is written with the record and its state
+becomes replaying. Its waiters re-enter the pipeline in arrival order ahead
+of any new request and are applied as hits. A new request for the line that
+arrives while it is filling or replaying joins the back of the queue, so it
+never overtakes a waiter. When the queue is empty the miss status entry is
+freed and the line becomes idle.
+
+The arbiter grants no operation whose set matches an operation still in the
+pipeline. Operations on one set therefore never overlap in the
+read-modify-write loop, and no update needs to be forwarded from a later
+stage to an earlier one. The SDRAM controller executes its commands in
+order, so a fill queued after the writeback of the same slot reads the
+written data.
+
+The arbiter serves, in order of priority: a fill return, a waiter replay,
+then the four ports and the scanner in round robin.
+
+Table clear
+~~~~~~~~~~~
+
+When tracking is enabled, after a core reset and after a reset of its
+channel, a bank invalidates every line without writeback, drops its miss
+status entries, gives every waiting request the bypass verdict, and has its
+scanner write a zero line to every slot of the table size. At 2^20 slots and
+16 data cycles a slot the clear takes about 0.13 s. The channel tracks again
+when the clear has finished.
+
+Scanner
+~~~~~~~
+
+Each channel's scanner visits slot 0, 1, 2 and so on up to the table size
+and wraps, one visit every ``SCAN_INTERVAL`` core cycles. At the reset value
+of 88 cycles a revolution of 2^20 slots takes 0.984 s at 93.75 MHz, which is
+below the smallest timeout of 1 s. A refused visit is offered again, and
+the scanner does not advance until the visit is granted.
+
+Hold buffer and transmit
+------------------------
+
+Each port's hold buffer stores 16 KB of frame data as 2,048 words of 64
+bits in eight EBRs, and a ring of 256 frame descriptors (start, length,
+verdict valid, reason) in a ninth. The parser writes a frame into it only
+when the frame and its descriptor both fit, judged from the length in the
+receive status. A frame that does not fit is read from the receive FIFO and
+discarded with ``HOLD_OVERFLOW``, and it sends no table request.
+
+The buffer releases frames strictly in arrival order. The head frame is
+released once its verdict is in its descriptor: a passed frame is copied to
+the transmit FIFO of the paired port when the FIFO has room for all of it,
+and a dropped frame is discarded. The verdict of a later frame can arrive
+first, because different banks answer at different speeds, and it waits in
+its descriptor.
+
+The transmit MAC uses a 12-byte inter-frame gap and shortens it to 8 bytes
+while the backlog of the hold buffer that feeds it exceeds ``GAP_BYTES`` or
+its head frame has waited longer than ``GAP_AGE`` core cycles. The shorter
+gap gives the transmitter 4.8 % more capacity for 64-byte frames and 0.26 %
+for 1,518-byte frames, both well above the 200 ppm by which a sender's clock
+may exceed the local transmit clock, so the backlog never grows past the
+mark by more than about one frame.
+
+Added latency is the time from the first bit of a frame at the receive pins
+to its first bit at the transmit pins. Its bound is the sum of:
+
+.. list-table:: Latency budget
+   :header-rows: 1
+
+   * - part
+     - worst case
+   * - receive store and forward of a 1,526-byte frame with preamble
+     - 12.3 us
+   * - parser and hold buffer write
+     - 2.1 us
+   * - wait behind older frames until the gap shortens (``GAP_AGE``)
+     - 15.0 us
+   * - one 1,526-byte frame ahead on the wire when the gap shortens
+     - 12.4 us
+   * - copy into the transmit FIFO
+     - 2.1 us
+   * - total before verdict delay
+     - 43.9 us
+
+A verdict that takes longer than the frames ahead of it adds to the wait,
+so the verdict delay must stay below 6 us. Its worst case at the worst rate
+is measured by the full-length run. The reset values are ``GAP_AGE`` = 1,406
+core cycles (15 us) and ``GAP_BYTES`` = 2,048, which is 32 frames of 64
+bytes or 21.5 us on the wire. A buffer of 16 KB holds 50 us at line rate
+(6.25 KB) plus a frame of 1,522 bytes with a margin of more than two.
+
+Rates and budgets
+-----------------
+
+The worst case is 64-byte fragments with random keys on all four ports.
+With 8 bytes of preamble and a 12-byte gap each takes 672 ns on the wire,
+which is 1,488,095 fragments a second per port and 5,952,381 in all. At
+93.75 MHz that leaves 15.75 core cycles per fragment for the whole device,
+and 63 cycles per fragment for each parser and, on average, for each bank.
+
+SDRAM figures
+~~~~~~~~~~~~~
+
+The memory figures below are assumed. They are those of a typical 512 Mbit
+x32 SDR SDRAM at 133 MHz and must be checked against the chosen device.
+
+.. list-table:: Assumed SDRAM timing at 7.5 ns
+   :header-rows: 1
+
+   * - parameter
+     - value
+     - cycles
+   * - CAS latency
+     - 
+     - 3
+   * - tRCD, tRP
+     - 18 ns
+     - 3
+   * - tRAS
+     - 42 ns
+     - 6
+   * - tRC
+     - 60 ns
+     - 8
+   * - tRRD
+     - 12 ns
+     - 2
+   * - tWR
+     - 15 ns
+     - 2
+   * - tRFC
+     - 66 ns
+     - 9
+   * - refresh
+     - 8,192 per 64 ms
+     - one per 1,041
+
+A slot maps to SDRAM bank slot[1:0], row slot[19:7] and columns {slot[6:2],
+word}, so consecutive slots rotate over the four banks. A line is sixteen
+words, read or written as two bursts of eight with auto-precharge on the
+second.
+
+Channel load
+~~~~~~~~~~~~
+
+Each fragment of a random-key flood misses, so it costs one fill, and the
+new context makes the line dirty, so it later costs one writeback. Each
+scanner visit also misses. At ``SCAN_INTERVAL`` = 88 a channel makes
+1,065,341 visits a second. With the evict policy and a 1 s timeout a slot
+is hit 1.42 times a second, so a visit finds the context older than *T*
+with probability exp(-1.42) = 0.242 and older than 2 *T* with probability
+0.059, and writes it back. The drop policy writes back less, because a
+dropped new datagram leaves the line clean.
+
+.. list-table:: Demand per channel, evict policy, 1 s timeout
+   :header-rows: 1
+
+   * - operation
+     - per second
+   * - fragment fills
+     - 1,488,095
+   * - fragment writebacks
+     - 1,488,095
+   * - scanner fills
+     - 1,065,341
+   * - expiry writebacks
+     - 257,726
+   * - free writebacks
+     - 62,348
+   * - line accesses in all
+     - 4,361,604
+
+That is 279 MB/s, 52 % of the channel's raw 533 MB/s and 75 % of the 373
+MB/s that the specification's 70 % efficiency allows.
+
+A line holds the data bus for 16 cycles. The controller issues the
+activate of the next access while the current one transfers data, so an
+access to another bank adds nothing. An access to the same bank, one time
+in four, waits for precharge and activate, about 6 cycles. Fills and
+writebacks alternate, so nearly every access turns the bus around, which
+costs 3 cycles after a write (the CAS latency) and 2 after a read. Refresh
+takes 12 cycles in every 1,041. The expected cost is therefore about 16 +
+1.5 + 2.5 + 0.3 = 20.3 cycles a line, an efficiency of 79 %, and the load is
+4,361,604 x 20.3 / 133.33 M = 66 % of the channel's cycles. The controller's
+measured cycles per line are recorded in its unit test run.
+
+Bank capacity
+~~~~~~~~~~~~~
+
+Each miss passes through the pipeline three times (request, fill install,
+replay), so a bank makes about 7.7 M passes a second at the worst rate
+against 93.75 M cycles. The limits are the line ports to the controller:
+installing 2,553,436 fills at 16 words each keeps the read-data port 44 %
+busy, and 1,808,168 writebacks keep the write-data port 31 % busy.
+
+The fill round trip is about 0.6 us (crossing FIFOs, a queue at 66 % load,
+CAS latency and 16 words), so by Little's law a bank has 1.5 fills in flight
+on average. Sixteen miss status entries cover bursts in which all four
+ports and the scanner miss in one bank together several times over. A line
+waits for its fill with at most one or two later fragments of the same
+datagram, which arrive every 672 ns on one port, so four waiters per entry
+leave room for colliding keys from other ports. A full queue refuses, and
+loses nothing.
+
+Memory budget
+~~~~~~~~~~~~~
+
+.. list-table:: EBRs
+   :header-rows: 1
+
+   * - unit
+     - count
+     - EBRs each
+     - total
+   * - MAC receive and transmit FIFOs
+     - 4
+     - 4
+     - 16
+   * - parser
+     - 4
+     - 1
+     - 4
+   * - hold buffer
+     - 4
+     - 9
+     - 36
+   * - cache bank (16 data, 2 tag)
+     - 4
+     - 18
+     - 72
+   * - SDRAM controller line FIFOs
+     - 4
+     - 2
+     - 8
+   * - scanner
+     - 4
+     - 2
+     - 8
+   * - statistics
+     - 1
+     - 8
+     - 8
+   * - registers
+     - 1
+     - 2
+     - 2
+   * - total
+     -
+     -
+     - 154 of 208
+
+Clocks
+------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - source
+   * - ``clock_reference``
+     - 25 MHz
+     - oscillator on the dedicated PLL input LRC_GPLL0T_IN
+   * - ``clock_tx``
+     - 125 MHz
+     - PLL 0 CLKOP, divide 6, also the feedback
+   * - ``clock_tx90``
+     - 125 MHz, +90 degrees
+     - PLL 0 CLKOS, divide 6
+   * - ``clock_core``
+     - 93.75 MHz
+     - PLL 0 CLKOS2, divide 8
+   * - ``clock_sdram``
+     - 133.33 MHz
+     - PLL 1 CLKOP, divide 5
+   * - ``clock_sdram_phase``
+     - 133.33 MHz, phase from the SDRAM budget
+     - PLL 1 CLKOS, divide 5
+   * - receive clock *p*
+     - 125 MHz
+     - PHY RXC on a PCLKT pin
+
+PLL 0 runs its VCO at 750 MHz (CLKI_DIV 1, CLKFB_DIV 5 from CLKOP). PLL 1
+runs at 666.7 MHz with CLKI_DIV 3, CLKFB_DIV 16 and CLKOP_DIV 5, so its
+phase detector sees 8.33 MHz and its VCO stays clear of the 800 MHz limit
+with any oscillator tolerance. No clock is divided in fabric. MDC and the
+host bus sampling use clock enables in the reference domain.
+
+Resets
+------
+
+The board reset, the PLL lock signals, the ``RESET`` register and each
+port's clock monitor drive one reset per domain. Every reset is asserted
+asynchronously and released synchronously to its own clock. A reset of one
+domain alone has the effects below, and no interface accepts a transfer
+while the logic behind it is in reset: its ready and valid outputs are held
+low.
+
+.. list-table:: Reset of one domain
+   :header-rows: 1
+   :widths: 20 80
+
+   * - domain
+     - effect
+   * - receive *p*
+     - the frame in progress is lost; the core reads the committed frames,
+       then both sides of the port's receive FIFOs are held in reset and
+       released together; other ports do not see it
+   * - transmit
+     - the four transmit MACs and both sides of their FIFOs reset and the
+       frames in them are lost; hold buffers stop releasing and drop new
+       frames with ``HOLD_OVERFLOW`` when full
+   * - SDRAM channel *c*
+     - both sides of the channel's crossing FIFOs reset and queued fills
+       and writebacks are lost; the bank invalidates its lines without
+       writeback and gives every request waiting on it the bypass
+       verdict; the channel stops tracking until its table clear ends
+   * - core
+     - every frame held in the core is lost, counters clear, every bank
+       invalidates its lines, and every channel's core side resets with its
+       SDRAM side; all channels clear their tables again before tracking
+   * - reference
+     - registers return to their reset values, so tracking is disabled;
+       this is the board reset and every other domain resets with it
+   * - PLL 0 lock lost
+     - core and transmit reset
+   * - PLL 1 lock lost
+     - every SDRAM channel resets
+
+A reset longer than the refresh period loses the SDRAM contents, which is
+why a channel always clears its table after a reset.
+
+Receive clock loss
+~~~~~~~~~~~~~~~~~~
+
+A toggle in the receive domain is sampled in the core domain. When it has
+not changed for 64 core cycles the clock is lost: the partial frame is never
+committed, the core keeps reading up to the last committed frame, which
+stays fixed while the clock is stopped, and then both sides of the receive
+FIFOs are held in reset together. They are released together after the
+clock has toggled for 16,384 core cycles without a gap. Neither Gray pointer
+can move under a running reader, and the other ports are unaffected.
+
+Heartbeat
+~~~~~~~~~
+
+The heartbeat pin toggles every millisecond while the core makes progress
+or has nothing pending. When work has been pending for 10 ms without
+progress it stops, which lets the board's bypass relays close.
+
+Clock crossings
+---------------
+
+.. list-table:: Crossings
+   :header-rows: 1
+   :widths: 14 14 36 36
+
+   * - from
+     - to
+     - signals
+     - method
+   * - receive *p*
+     - core
+     - frames and receive status
+     - dual-clock FIFOs with Gray pointers, frames committed whole
+   * - receive *p*
+     - core
+     - clock presence
+     - toggle, two-flop synchronizer, timeout counter
+   * - core
+     - transmit
+     - frames
+     - dual-clock EBR FIFO with Gray pointers
+   * - core
+     - transmit
+     - short gap
+     - two-flop synchronizer on a level
+   * - core
+     - SDRAM
+     - commands and write data
+     - dual-clock FIFOs with Gray pointers
+   * - SDRAM
+     - core
+     - read data, channel ready
+     - dual-clock FIFO with Gray pointers, two-flop synchronizer on a level
+   * - reference
+     - core
+     - tick
+     - Gray-coded counter, two-flop synchronizer
+   * - reference
+     - core
+     - configuration
+     - request and acknowledge with held data
+   * - core
+     - reference
+     - counter reads, status
+     - request and acknowledge with held data, two-flop synchronizers on
+       levels
+   * - core
+     - reference
+     - progress for the heartbeat
+     - toggle synchronizer
+   * - reference
+     - every domain
+     - resets
+     - asynchronous assert, synchronized release
+
+Each synchronizer's first flop carries the ``async_reg`` attribute. The
+routed delay of each crossing path is checked against the period of the
+faster clock by the timing flow.
+
+Trace formats
+-------------
+
+Test cases
+~~~~~~~~~~
+
+Hand-written cases live in ``tests/cases`` as text files with the
+extension ``.case``. A ``#`` starts a comment. Each line is one of:
+
+.. list-table:: Case lines
+   :header-rows: 1
+   :widths: 35 65
+
+   * - line
+     - meaning
+   * - ``config NAME VALUE``
+     - sets ``timeout`` (ticks), ``policy`` (``drop`` or ``evict``),
+       ``bypass`` (``pass`` or ``drop``), ``table_bits``, ``hash_key``
+       (four 32-bit words, ``HASH_KEY0`` first) or ``tracking``
+       (``1`` or ``0``); defaults are 1000, drop, pass, 20, zero key and 1
+   * - ``frame FIELD=VALUE ...``
+     - one frame, described below
+   * - ``expect REASON``
+     - the verdict reason of the previous frame, by name
+   * - ``scan tick=T``
+     - a scanner visit of every slot at tick *T*
+   * - ``expect_counter NAME VALUE``
+     - a counter value after everything above has been applied
+
+Frame fields are ``port`` (0 to 3), ``tick``, ``src`` and ``dst`` (dotted
+quad), ``proto``, ``id``, ``offset`` (bytes, a multiple of 8), ``mf`` (0 or
+1), ``len`` (payload bytes), and optionally ``ihl`` (default 5), ``vlan``
+and ``vlan2`` (outer and inner VLAN IDs), ``ethertype`` (default 0x0800),
+``df``, ``version`` (default 4), ``checksum=bad``, ``total`` (overrides the
+total length) and ``fcs=bad``. The frame is built with destination MAC
+02:00:00:00:00:01, source MAC 02:00:00:00:00:02, TTL 64, options filled with
+NOP bytes (0x01), payload byte *i* equal to *i* mod 256, and zero padding
+to 60 bytes. Frames are applied in file order, which is also the commit
+order.
+
+Simulation traces
+~~~~~~~~~~~~~~~~~
+
+The top-level testbench writes the frames it sends as ``send PORT TIME_NS
+HEX`` lines (frame bytes without preamble and FCS, followed by ``fcs=bad``
+or ``rx_error`` where it corrupted one) and the registers it writes as
+``register TIME_NS NAME VALUE``. From the design it records:
+
+* ``request PORT SEQ TICK`` when a parser stamps fragment number SEQ of its
+  port (SEQ counts the frames committed to that port's core side from 0);
+* ``commit PORT SEQ`` when a bank applies that request, in the order the
+  banks applied them (operations of different banks are merged by cycle);
+* ``given PORT SEQ REASON`` for verdicts that depend on timing and that the
+  model takes as given: ``HOLD_OVERFLOW``, ``BYPASS_PASS`` and
+  ``BYPASS_DROP``;
+* ``verdict PORT SEQ REASON`` for every frame as it leaves the hold buffer;
+* ``counter NAME VALUE`` for every counter read back over QSPI at the end.
+
+The reference model reads the sent frames, the register writes and the
+recorded ticks, commit order and given verdicts, checks that the commit
+order keeps each port's order for each slot, computes every verdict and
+counter, and reports each difference.
