@@ -6,7 +6,7 @@ BUILD := build
 REFMODEL := $(BUILD)/ref/refmodel
 REF_SOURCES := $(wildcard model/ref/*.cpp) $(wildcard model/ref/*.h)
 
-SUITES := pins ref lint unit synth
+SUITES := pins ref hash lint unit synth
 
 .PHONY: test model release clean $(addprefix suite-,$(SUITES))
 
@@ -23,6 +23,9 @@ suite-pins:
 
 suite-ref: $(REFMODEL)
 	tests/ref/run.sh
+
+suite-hash: $(REFMODEL)
+	python3 tests/ref/siphash_check.py
 
 suite-lint:
 	tools/lint.sh

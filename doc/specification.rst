@@ -120,7 +120,8 @@ A frame is an IPv4 frame when its EtherType, after at most two VLAN tags
 (TPID 0x8100 or 0x88A8), is 0x0800. It is a fragment when it is an IPv4
 frame and its header has the MF flag set or a non-zero fragment offset.
 Every other frame gets ``PASS_NONFRAGMENT`` without further checks, so a
-non-fragment with a bad header checksum is forwarded unchanged.
+non-fragment with a bad header checksum is forwarded unchanged. A third VLAN
+tag is not looked through, so such a frame is a non-fragment.
 
 A fragment is ``MALFORMED`` when any of these holds:
 
@@ -131,6 +132,9 @@ A fragment is ``MALFORMED`` when any of these holds:
 * the total length runs past the end of the frame (Ethernet padding after
   the total length is allowed and ignored);
 * MF is set and the payload length is not a multiple of 8 bytes.
+
+The parser checks a fragment before it looks at tracking, so a malformed
+fragment gets ``MALFORMED`` whether or not its channel tracks.
 
 For an accepted fragment the parser derives these request fields, all in
 bytes unless stated:
@@ -280,7 +284,9 @@ overlap in 8-byte units is exact because every fragment starts on a multiple
 of 8 bytes and every fragment other than the last is a multiple of 8 bytes
 long. The 65,535-byte limit and the datagram's end are judged in bytes. A
 stored range never ends past unit 8,190 because the length rule drops any
-fragment with *E* above 65,515, so 13-bit fields suffice.
+fragment with *E* above 65,515, so 13-bit fields suffice. The exception is a
+fragment that ends inside the datagram's last 8-byte unit, which the byte
+test of rule 2 in "Applying a fragment" catches before the unit tests run.
 
 The cache line is 576 bits across sixteen 512 x 36 EBRs. EBR *j* holds
 record word *j* in bits 31:0 and one even parity bit per byte in bits 35:32.
@@ -366,13 +372,14 @@ The checks run in this order and the first that fires gives the verdict.
 Here ``max_end`` is the end of the highest range, or 0 when there is none.
 
 1. If *H* + *E* > 65,535 the state becomes dropped: ``TOO_LONG``.
-2. If [*s*, *e*) lies inside one stored range: ``DUPLICATE``, and the record
+2. The state becomes dropped with ``OVERLAP`` when the fragment contradicts
+   the datagram's end in bytes: a last fragment has been seen and *E* >
+   last end; or a last fragment has been seen, this fragment is a last
+   fragment and *E* differs from the last end; or no last fragment has been
+   seen, this fragment is a last fragment and 8 x ``max_end`` > *E*.
+3. If [*s*, *e*) lies inside one stored range: ``DUPLICATE``, and the record
    is not changed.
-3. If [*s*, *e*) intersects a stored range the state becomes dropped:
-   ``OVERLAP``.
-4. If a last fragment has been seen and *E* > last end, or this fragment is
-   a last fragment and *E* differs from the last end, or this fragment is a
-   last fragment and 8 x ``max_end`` > *E*, the state becomes dropped:
+4. If [*s*, *e*) intersects a stored range the state becomes dropped:
    ``OVERLAP``.
 5. Merge [*s*, *e*) into the ranges, joining it with a range that ends at
    *s* and with one that starts at *e*. If more than eight ranges would
@@ -384,8 +391,11 @@ Here ``max_end`` is the end of the highest range, or 0 when there is none.
    and when last seen is set and the ranges are exactly [0,
    ceil(last end / 8)) the state becomes complete.
 
-Rule 4 gives an inconsistent end the same reason as an overlap because both
-show two fragments that disagree about the datagram's bytes.
+Rule 2 gives an inconsistent end the same reason as an overlap because both
+show two fragments that disagree about the datagram's bytes. It runs before
+the range tests because those work in 8-byte units. A fragment that ends
+inside the last unit of the datagram, past its last byte, lies inside a
+stored range in units, and only the byte comparison of rule 2 sees it.
 
 Scanner visits
 ~~~~~~~~~~~~~~
@@ -950,6 +960,13 @@ or ``rx_error`` where it corrupted one) and the registers it writes as
   ``BYPASS_DROP``;
 * ``verdict PORT SEQ REASON`` for every frame as it leaves the hold buffer;
 * ``counter NAME VALUE`` for every counter read back over QSPI at the end.
+
+Counter names in traces and cases are ``VERDICT_COUNT.P.REASON`` (for example
+``VERDICT_COUNT.2.OVERLAP``), ``EXPIRED_COUNT``, ``EVICTED_COUNT``,
+``TAKEOVER_COUNT`` and ``PORT_COUNT.P.NAME``, with NAME one of
+``RX_FRAMES``, ``RX_BYTES``, ``RX_FCS_ERRORS``, ``RX_LENGTH_ERRORS``,
+``RX_ERRORS``, ``RX_OVERFLOWS``, ``TX_FRAMES``, ``TX_BYTES`` and
+``RX_CLOCK_LOSSES``, in the order of the port counter registers.
 
 The reference model reads the sent frames, the register writes and the
 recorded ticks, commit order and given verdicts, checks that the commit
