@@ -147,7 +147,11 @@ bytes unless stated:
 * the key and the hash (below), and the arrival tick.
 
 The arrival tick is the value of the core's tick counter in the cycle in
-which the parser reads the frame's IPv4 header.
+which the parser reads the first eight bytes of the frame's IPv4 header. The
+parser issues a frame's verdict or request only after the frame's last word
+is in the hold buffer, and it handles one frame at a time, so a request that
+the crossbar cannot take holds up its port. A 64-byte frame takes at most 28
+of the 63 cycles it may use.
 
 Key and hash
 ~~~~~~~~~~~~
@@ -539,6 +543,13 @@ verdict valid, reason) in a ninth. The parser writes a frame into it only
 when the frame and its descriptor both fit, judged from the length in the
 receive status. A frame that does not fit is read from the receive FIFO and
 discarded with ``HOLD_OVERFLOW``, and it sends no table request.
+
+A frame is accepted when its length is at most eight times the free words
+and fewer than 256 frames are held. Verdicts are kept apart from the
+descriptors in a 256 x 5 distributed RAM of a lap bit and the reason, so a
+bank verdict and a parser verdict can be written in the same cycle. After a
+reset the hold buffer clears this store in 256 cycles, and it accepts no
+frame and no verdict until the sweep ends.
 
 The buffer releases frames strictly in arrival order. The head frame is
 released once its verdict is in its descriptor: a passed frame is copied to
