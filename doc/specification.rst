@@ -534,6 +534,67 @@ of 88 cycles a revolution of 2^20 slots takes 0.984 s at 93.75 MHz, which is
 below the smallest timeout of 1 s. A refused visit is offered again, and
 the scanner does not advance until the visit is granted.
 
+
+Crossbar, verdict merge and statistics
+--------------------------------------
+
+Request crossbar
+~~~~~~~~~~~~~~~~
+
+The crossbar holds one queue of four requests for every port and bank, in
+distributed RAM, so a bank that does not pop blocks no other bank. Queue
+(*b*, *p*) is numbered 4 *b* + *p*, which is the bit order of
+``head_valid`` and ``head_pop`` and the 197-bit field order of
+``head_request_flat``. A head is the request without its channel field:
+bits 19:0 slot, 121:20 key, 134:122 start, 151:135 end, 155:152 IHL, 156
+last, 188:157 tick and 196:189 hold buffer slot. A request taken at a clock
+edge is at the head of its empty queue in the next cycle.
+
+``request_ready`` of a port is low exactly when the queue that the offered
+request needs is full, so the parser holds the request stable while it is
+valid. A bank pops a head only in the cycle it accepts it. A bank reset or
+channel stop needs nothing from the crossbar, because the bank drains its
+own queues and answers each request with the bypass verdict. Only the core
+reset empties the queues.
+
+Verdict merge
+~~~~~~~~~~~~~
+
+Each port's output carries one verdict a cycle, taken from the next
+non-empty bank queue in round robin. Each bank has a queue of 16 verdicts
+for every port. ``bank_verdict_ready`` of a bank is low only while the queue
+for the offered verdict's port is full, and such a queue is served within
+four output cycles, so a bank is refused for at most four cycles in a row.
+When all four banks stream verdicts for one port at once each queue grows
+by three quarters of an entry a cycle, and 16 entries absorb a burst of 21
+verdicts from every bank, which is more than the 64 waiters a bank can
+hold for one port at once. Parser verdicts go to the hold buffer directly
+on its own port.
+
+Statistics
+~~~~~~~~~~
+
+Events are summed in free-running tallies that are never cleared: seven
+bits for frame and event counts, nine bits for the table events and 18 bits
+for byte counts. The counters are held in one 256 x 50 store in two EBRs,
+each word holding a 32-bit count and the value its tally had at the last
+fold. A scan folds one of the 103 counters each cycle and adds the tally's
+advance since the last fold, modulo the tally width. A host read takes the
+scan's cycle at most once every eight cycles, so every counter is folded at
+least every 118 cycles. That bounds a tally's advance at 118 frames, 472
+table events or 242,018 bytes, within every tally width, even with every
+source active in every cycle. The testbench asserts the bound on every
+fold.
+
+A read returns the stored count plus the tally's advance in the cycle the
+read is issued, so it counts every event up to that cycle. It answers 6 to
+12 cycles after the request. Offsets with no counter read as 0. Receive
+byte counts add the status length plus four FCS bytes. A release with a
+pass reason also counts one transmitted frame, and its length plus four
+bytes, on the paired port. A receive status with code 5 adds its length
+field, the number of frames lost while the receive status queue was full,
+to ``RX_OVERFLOWS``.
+
 Hold buffer and transmit
 ------------------------
 

@@ -1,0 +1,32 @@
+#!/bin/bash
+# place and route of the whole design for one seed
+set -euo pipefail
+cd "$(dirname "$0")/.."
+export TMPDIR=/tmp
+
+seed=${1:-1}
+out=build/pnr/seed$seed
+mkdir -p "$out"
+
+flow/synthesize.sh
+
+stamp=$( (cat build/synth/stamp; cat flow/place_route.sh constraints/embothrium.lpf; echo "$seed") | sha256sum | cut -c1-16)
+if [ -f "$out/report.json" ] && [ "$(cat "$out/stamp" 2>/dev/null)" = "$stamp" ]; then
+    echo "place and route seed $seed: up to date ($stamp)"
+    exit 0
+fi
+rm -f "$out/stamp"
+
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
+    --json build/synth/embothrium_top.json \
+    --lpf constraints/embothrium.lpf \
+    --placer static \
+    --seed "$seed" \
+    --report "$out/report.json" \
+    --placed-svg "$out/placed.svg" \
+    --write "$out/routed.json" \
+    --textcfg "$out/embothrium_top.config" \
+    >"$out/pnr.log" 2>&1
+
+echo "$stamp" > "$out/stamp"
+python3 tools/timing_check.py "$out/report.json"

@@ -1,0 +1,119 @@
+`default_nettype none
+
+module clock_generation #(
+    parameter SDRAM_PHASE_CPHASE = 4,
+    parameter SDRAM_PHASE_FPHASE = 0
+) (
+    input  wire clock_reference,
+    output wire clock_tx,
+    output wire clock_tx90,
+    output wire clock_core,
+    output wire clock_sdram,
+    output wire clock_sdram_phase,
+    output wire pll_core_locked,
+    output wire pll_sdram_locked
+);
+
+    // pll 0: vco 750 MHz, feedback from the 125 MHz output
+    (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "125", FREQUENCY_PIN_CLKOS = "125", FREQUENCY_PIN_CLKOS2 = "93.75",
+       ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
+    EHXPLLL #(
+        .PLLRST_ENA       ("DISABLED"),
+        .INTFB_WAKE       ("DISABLED"),
+        .STDBY_ENABLE     ("DISABLED"),
+        .DPHASE_SOURCE    ("DISABLED"),
+        .OUTDIVIDER_MUXA  ("DIVA"),
+        .OUTDIVIDER_MUXB  ("DIVB"),
+        .OUTDIVIDER_MUXC  ("DIVC"),
+        .OUTDIVIDER_MUXD  ("DIVD"),
+        .CLKI_DIV         (1),
+        .CLKFB_DIV        (5),
+        .FEEDBK_PATH      ("CLKOP"),
+        .CLKOP_ENABLE     ("ENABLED"),
+        .CLKOP_DIV        (6),
+        .CLKOP_CPHASE     (5),
+        .CLKOP_FPHASE     (0),
+        .CLKOS_ENABLE     ("ENABLED"),
+        .CLKOS_DIV        (6),
+        .CLKOS_CPHASE     (6),
+        .CLKOS_FPHASE     (4),
+        .CLKOS2_ENABLE    ("ENABLED"),
+        .CLKOS2_DIV       (8),
+        .CLKOS2_CPHASE    (7),
+        .CLKOS2_FPHASE    (0)
+    ) pll_core (
+        .RST          (1'b0),
+        .STDBY        (1'b0),
+        .CLKI         (clock_reference),
+        .CLKOP        (clock_tx),
+        .CLKOS        (clock_tx90),
+        .CLKOS2       (clock_core),
+        .CLKOS3       (),
+        .CLKFB        (clock_tx),
+        .CLKINTFB     (),
+        .PHASESEL0    (1'b0),
+        .PHASESEL1    (1'b0),
+        .PHASEDIR     (1'b1),
+        .PHASESTEP    (1'b1),
+        .PHASELOADREG (1'b1),
+        .PLLWAKESYNC  (1'b0),
+        .ENCLKOP      (1'b0),
+        .ENCLKOS      (1'b0),
+        .ENCLKOS2     (1'b0),
+        .ENCLKOS3     (1'b0),
+        .LOCK         (pll_core_locked),
+        .INTLOCK      (),
+        .REFCLK       ()
+    );
+
+    // pll 1: 25 / 3 x 16 x 5 = 666.7 MHz vco, clear of the 800 MHz limit
+    (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "133.333", FREQUENCY_PIN_CLKOS = "133.333",
+       ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
+    EHXPLLL #(
+        .PLLRST_ENA       ("DISABLED"),
+        .INTFB_WAKE       ("DISABLED"),
+        .STDBY_ENABLE     ("DISABLED"),
+        .DPHASE_SOURCE    ("DISABLED"),
+        .OUTDIVIDER_MUXA  ("DIVA"),
+        .OUTDIVIDER_MUXB  ("DIVB"),
+        .OUTDIVIDER_MUXC  ("DIVC"),
+        .OUTDIVIDER_MUXD  ("DIVD"),
+        .CLKI_DIV         (3),
+        .CLKFB_DIV        (16),
+        .FEEDBK_PATH      ("CLKOP"),
+        .CLKOP_ENABLE     ("ENABLED"),
+        .CLKOP_DIV        (5),
+        .CLKOP_CPHASE     (4),
+        .CLKOP_FPHASE     (0),
+        .CLKOS_ENABLE     ("ENABLED"),
+        .CLKOS_DIV        (5),
+        .CLKOS_CPHASE     (SDRAM_PHASE_CPHASE),
+        .CLKOS_FPHASE     (SDRAM_PHASE_FPHASE)
+    ) pll_sdram (
+        .RST          (1'b0),
+        .STDBY        (1'b0),
+        .CLKI         (clock_reference),
+        .CLKOP        (clock_sdram),
+        .CLKOS        (clock_sdram_phase),
+        .CLKOS2       (),
+        .CLKOS3       (),
+        .CLKFB        (clock_sdram),
+        .CLKINTFB     (),
+        .PHASESEL0    (1'b0),
+        .PHASESEL1    (1'b0),
+        .PHASEDIR     (1'b1),
+        .PHASESTEP    (1'b1),
+        .PHASELOADREG (1'b1),
+        .PLLWAKESYNC  (1'b0),
+        .ENCLKOP      (1'b0),
+        .ENCLKOS      (1'b0),
+        .ENCLKOS2     (1'b0),
+        .ENCLKOS3     (1'b0),
+        .LOCK         (pll_sdram_locked),
+        .INTLOCK      (),
+        .REFCLK       ()
+    );
+
+endmodule
+
+`default_nettype wire
