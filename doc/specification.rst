@@ -535,6 +535,225 @@ below the smallest timeout of 1 s. A refused visit is offered again, and
 the scanner does not advance until the visit is granted.
 
 
+SDRAM channel
+-------------
+
+Each channel controller owns one SDR SDRAM and serves its cache bank.
+Commands cross from the core domain in a 16-entry dual-clock FIFO in LUT
+RAM, and write data and read data each cross in one 512 x 36 EBR FIFO. All
+three use Gray-coded pointers with two-flop synchronizers.
+
+.. list-table:: Core-side port
+   :header-rows: 1
+   :widths: 35 65
+
+   * - signal
+     - meaning
+   * - ``command_valid``, ``command_ready``, ``command_op``, ``command_slot``
+     - one line command; op 0 reads a line, 1 writes a line, 2 writes a zero
+       line, and 3 is reserved and is executed as a read line
+   * - ``write_data_valid``, ``write_data_ready``, ``write_data``
+     - the sixteen words of a write line, word 0 first, all pushed before its
+       command
+   * - ``read_data_valid``, ``read_data_ready``, ``read_data``,
+       ``read_data_last``
+     - sixteen words per read line in command order, with
+       ``read_data_last`` on word 15
+   * - ``channel_ready``
+     - initialization is done and neither reset is asserted
+
+Command execution
+~~~~~~~~~~~~~~~~~
+
+Commands are executed strictly in queue order, so a read queued after a
+write of the same slot returns the written data. A line is an ACTIVATE of
+its bank and row, a READ or WRITE of the first eight columns after tRCD, and
+a second READ or WRITE of the last eight columns with auto-precharge exactly
+eight cycles later, so its sixteen data words are contiguous. A zero line
+drives zero without taking write data.
+
+While one line transfers data, the controller activates the next queued
+line once that line's bank has finished its precharge, tRRD has passed and
+its line buffer is ready. A read line is ready when the read FIFO has room
+for its sixteen words on top of every read already activated, and a write
+line when its sixteen words are in the write FIFO beyond those claimed by
+earlier writes. Room and data are reserved at the activate, and at most one
+line is activated ahead of the line in transfer. Once activated, a line
+waits only for SDRAM timing, so a core that stops reading can never delay
+refresh or keep a row open.
+
+.. list-table:: Cycles between the first column commands of two lines
+   :header-rows: 1
+
+   * - first line
+     - next line
+     - other bank
+     - same bank
+   * - read
+     - read
+     - 16
+     - 22
+   * - read
+     - write
+     - 20
+     - 22
+   * - write
+     - read
+     - 16
+     - 23
+   * - write
+     - write
+     - 16
+     - 23
+
+The first WRITE after a READ is placed at least 12 cycles after it (burst
+length plus CAS latency plus one), so the memory has released the data
+lines before the FPGA drives them. A line to the bank just used waits for
+the auto-precharge, which ends 11 cycles after a second READ and 12 cycles
+after a second WRITE, and then for tRCD.
+
+.. list-table:: Command addresses
+   :header-rows: 1
+
+   * - command
+     - bank
+     - address
+   * - ACTIVATE
+     - slot[1:0]
+     - slot[19:7]
+   * - first READ or WRITE
+     - slot[1:0]
+     - A10 = 0, A[8:0] = {slot[6:2], 0000}
+   * - second READ or WRITE
+     - slot[1:0]
+     - A10 = 1, A[8:0] = {slot[6:2], 1000}
+   * - PRECHARGE ALL
+     - 0
+     - A10 = 1
+   * - LOAD MODE REGISTER
+     - 0
+     - 0x033 (burst length 8, sequential, CAS latency 3, burst writes)
+
+DQM is high from reset to the end of initialization and low afterwards, and
+the controller never masks data.
+
+Refresh
+~~~~~~~
+
+A refresh debt counter gains one every 1,041 cycles, starting when
+initialization ends. While the debt is not zero no new line is activated,
+the lines already activated finish, and AUTO REFRESH is issued once every
+bank has finished its precharge and tRFC has passed since the last refresh.
+A due refresh waits about 40 cycles at most, so the debt never exceeds one,
+and one refresh per 1,041 cycles covers 8,192 refreshes in every 64 ms.
+
+Reset and initialization
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Either reset input resets both sides of the channel, because each is
+synchronized into the other domain and combined with that domain's own
+reset. ``core_reset`` takes the port's ready and valid outputs low in the
+same cycle, and ``sdram_reset`` within three core cycles. Each reset must
+stay asserted for at least eight cycles of the slower clock (86 ns).
+Everything queued is lost, and a write line cut by a reset can leave its
+slot partly written. While a reset is asserted the memory pins show NOP
+with DQM high and the data lines released, through the asynchronous set and
+clear of the I/O registers.
+
+The first initialization after configuration waits 200 us with NOP and DQM
+high, then issues PRECHARGE ALL, eight AUTO REFRESH spaced by tRFC and LOAD
+MODE REGISTER, waits tMRD, and raises ``channel_ready`` about 200.6 us
+after the reset ends. After any later reset the sequence starts with
+PRECHARGE ALL 12 cycles after the release, without the power-up wait, and
+``channel_ready`` rises about 0.7 us after the reset ends. The early
+PRECHARGE ALL closes any row that the reset left open, well within the tRAS
+maximum. No refresh is issued during a reset, so a reset longer than about
+60 us loses the memory contents, and the bank clears its table after every
+channel reset in any case.
+
+Efficiency
+~~~~~~~~~~
+
+With random slots the next line goes to another bank three times in four.
+When fills and writebacks alternate, a read is followed by a write one time
+in two, so a line costs 0.75 x 18 + 0.25 x 22.5 = 19.1 cycles, and refresh
+multiplies that by 1.016, giving 19.4 cycles (82 % of the data bus). A
+random mix of reads and writes costs 18.7 cycles. The unit testbench
+measured 19.4 and 18.6 cycles over 4,000 lines. A read into an idle channel
+returns its first word 19 core cycles after the command is accepted and its
+last word after 35.
+
+SDRAM timing budget
+~~~~~~~~~~~~~~~~~~~
+
+Every address, command, DQM, write data and output enable register and
+every read data register sits in the I/O cell of its pin and runs on
+``clock_sdram``. The SDRAM clock pin is driven by an ODDRX1F from
+``clock_sdram_phase``, which lags by 3.375 ns (162 degrees, 18 steps of one
+eighth of the 1.5 ns VCO period of PLL 1), so the memory clock rises 3.375
+ns after the edge that launched each command. Read data is captured on the
+fourth ``clock_sdram`` edge after the edge that launched the READ. No
+transfer between clocks of different phase occurs in the fabric. Every
+figure in the table is assumed.
+
+.. list-table:: Assumed figures
+   :header-rows: 1
+
+   * - figure
+     - value
+     - of
+   * - tAC at CAS latency 3, maximum
+     - 5.4 ns
+     - SDRAM (assumed)
+   * - tOH, minimum
+     - 2.5 ns
+     - SDRAM (assumed)
+   * - tIS and tIH
+     - 1.5 ns and 0.8 ns
+     - SDRAM (assumed)
+   * - tHZ, maximum
+     - 5.4 ns
+     - SDRAM (assumed)
+   * - I/O register to pad, LVCMOS33, 8 mA, fast slew
+     - 2.0 to 4.0 ns
+     - FPGA (assumed)
+   * - skew between outputs of one channel
+     - 0.4 ns
+     - FPGA (assumed)
+   * - input register setup and hold at the pad
+     - 0.8 ns each
+     - FPGA (assumed)
+   * - phase error between CLKOS and CLKOP
+     - 0.1 ns
+     - FPGA (assumed)
+   * - trace delay each way, matched within 0.1 ns
+     - 0.5 ns
+     - board (assumed)
+
+At the memory, a command, address or write data line settles 3.375 ns
+before the clock edge that samples it, less the output skew, trace skew and
+phase error. That leaves a setup margin of 3.375 - 0.4 - 0.1 - 0.1 - 1.5 =
+1.28 ns and a hold margin of 7.5 - 3.375 - 0.4 - 0.1 - 0.1 - 0.8 = 2.73 ns.
+
+For reads, let R be the round trip of 3.375 ns plus the clock pin's
+clock-to-pad time plus both traces. Word *k* of a READ launched at time *L*
+is valid at the FPGA pads from *L* + R + (2 + *k*) T + tAC to *L* + R +
+(3 + *k*) T + tOH, and it is captured at *L* + (4 + *k*) T. Setup needs
+R <= 2T - tAC - 0.8 = 8.8 ns and hold needs R >= T + 0.8 - tOH = 5.8 ns. R
+lies between 6.375 and 8.375 ns, which leaves 0.33 ns of setup margin and
+0.48 ns of hold margin after the phase error. This is the tightest part of
+the budget. When the board and device figures are known, the phase can be
+moved in 0.1875 ns steps to centre R in its window.
+
+The memory releases the data lines tHZ after the edge that follows its last
+read word, and the FPGA starts to drive about 3.8 ns before the memory edge
+of its WRITE. A WRITE 12 cycles after the READ leaves 15 - 5.4 - 3.8 = 5.8
+ns, whereas 11 cycles would overlap by 1.7 ns. Testbenches must model the
+I/O and board delays, because the capture edge depends on them. Capture
+works when every FPGA output reaches the memory 1.25 to 5.5 ns late with
+0.5 ns back, against a predicted 1.125 to 5.725 ns; the unit tests use 3.0
+ns out and 0.5 ns back.
+
 Crossbar, verdict merge and statistics
 --------------------------------------
 
@@ -739,16 +958,9 @@ dropped new datagram leaves the line clean.
 That is 279 MB/s, 52 % of the channel's raw 533 MB/s and 75 % of the 373
 MB/s that the specification's 70 % efficiency allows.
 
-A line holds the data bus for 16 cycles. The controller issues the
-activate of the next access while the current one transfers data, so an
-access to another bank adds nothing. An access to the same bank, one time
-in four, waits for precharge and activate, about 6 cycles. Fills and
-writebacks alternate, so nearly every access turns the bus around, which
-costs 3 cycles after a write (the CAS latency) and 2 after a read. Refresh
-takes 12 cycles in every 1,041. The expected cost is therefore about 16 +
-1.5 + 2.5 + 0.3 = 20.3 cycles a line, an efficiency of 79 %, and the load is
-4,361,604 x 20.3 / 133.33 M = 66 % of the channel's cycles. The controller's
-measured cycles per line are recorded in its unit test run.
+The SDRAM channel section derives 19.4 cycles a line for alternating
+fills and writebacks, and its unit test measured the same, so the load is
+4,361,604 x 19.4 / 133.33 M = 63.5 % of the channel's cycles.
 
 Bank capacity
 ~~~~~~~~~~~~~

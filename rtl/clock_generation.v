@@ -1,8 +1,9 @@
 `default_nettype none
 
 module clock_generation #(
-    parameter SDRAM_PHASE_CPHASE = 4,
-    parameter SDRAM_PHASE_FPHASE = 0
+    // 162 degrees: 2.25 vco periods of 1.5 ns after the divide-5 default of 4
+    parameter SDRAM_PHASE_CPHASE = 6,
+    parameter SDRAM_PHASE_FPHASE = 2
 ) (
     input  wire clock_reference,
     output wire clock_tx,
