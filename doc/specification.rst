@@ -436,6 +436,325 @@ after the traffic has drained and every open context has been visited by
 the scanner after passing the timeout, which one full revolution after
 *T* ticks guarantees. The register map is in the interface manual.
 
+RGMII port
+----------
+
+Each port is one ``rgmii_port``. Its receive MAC runs on the PHY's receive
+clock, its transmit MAC on ``clock_tx`` and its interface to the core on
+``clock_core``. Received frames are stored whole in a receive FIFO and each
+is reported by one status entry. Frames to send are stored whole in a
+transmit FIFO, and a frame leaves only when all of it is there.
+
+.. list-table:: Port signals
+   :header-rows: 1
+   :widths: 34 8 10 48
+
+   * - signal
+     - dir
+     - domain
+     - function
+   * - ``rgmii_rx_clock``, ``rgmii_rx_data[3:0]``, ``rgmii_rx_control``
+     - in
+     - receive
+     - RXC, RXD and RX_CTL pins
+   * - ``rgmii_tx_clock``, ``rgmii_tx_data[3:0]``, ``rgmii_tx_control``
+     - out
+     - transmit
+     - TXC, TXD and TX_CTL pins
+   * - ``core_reset``
+     - in
+     - core
+     - resets the whole port
+   * - ``tx_reset``
+     - in
+     - transmit
+     - resets the transmit MAC and both sides of the transmit FIFO
+   * - ``rx_status_valid``, ``rx_status_ready``, ``rx_status_code[2:0]``,
+       ``rx_status_length[10:0]``
+     - out, in, out, out
+     - core
+     - one status entry per received frame
+   * - ``rx_data_valid``, ``rx_data_ready``, ``rx_data[63:0]``,
+       ``rx_data_last``
+     - out, in, out, out
+     - core
+     - words of good frames
+   * - ``rx_clock_present``
+     - out
+     - core
+     - level, high while the receive path is running
+   * - ``rx_clock_lost_event``
+     - out
+     - core
+     - one-cycle pulse per receive clock loss
+   * - ``tx_valid``, ``tx_ready``, ``tx_data[63:0]``, ``tx_last``,
+       ``tx_bytes[2:0]``
+     - in, out, in, in, in
+     - core
+     - words of frames to send
+   * - ``tx_short_gap``
+     - in
+     - core
+     - level, selects the 8-byte gap
+   * - ``tx_fifo_free[9:0]``
+     - out
+     - core
+     - free words in the transmit FIFO
+   * - ``tx_frame_sent``
+     - out
+     - core
+     - one-cycle pulse per frame sent whole
+
+Every transfer takes place in a cycle with valid and ready both high. Byte 0
+of a frame is in bits 7:0 of its first word, and the bytes of a word are in
+little-endian order.
+
+Receive
+~~~~~~~
+
+RXD and RX_CTL are captured by IDDRX1F cells on RXC. The rising-edge sample
+gives RXD[3:0] and RX_DV, and the falling-edge sample after it gives RXD[7:4]
+and RX_DV xor RX_ER. The PHY is assumed to delay RXC by about 2 ns so that
+data is centred on both edges (an assumed figure of the RGMII budget).
+
+While RX_DV is high the receiver skips preamble bytes (0x55) and starts a
+frame at the first 0xD5. A carrier that shows any other byte, or RX_ER,
+before the SFD is ignored until RX_DV falls and produces no status. The frame
+ends when RX_DV falls. Its *N* bytes are those after the SFD, FCS included.
+After any reset the receiver waits for RX_DV to be low before it looks for a
+frame.
+
+Every frame produces exactly one status entry, in frame order. Its length is
+*N* - 4, or 0 when *N* is below 4, and it saturates at 2,047. Its code is the
+first of these that applies:
+
+.. list-table:: Receive status codes
+   :header-rows: 1
+   :widths: 8 18 74
+
+   * - code
+     - name
+     - condition
+   * - 3
+     - receive error
+     - RX_ER was asserted with RX_DV on a byte after the SFD
+   * - 2
+     - length error
+     - *N* is below 64 or above 1,526
+   * - 1
+     - FCS error
+     - the last four bytes are not the CRC-32 of the others
+   * - 4
+     - FIFO overflow
+     - a word of the frame found no room in the receive FIFO
+   * - 0
+     - good
+     - none of the above
+   * - 5
+     - statuses lost
+     - not a frame: the status FIFO was full at the end of one or more
+       frames, which were dropped whole, and the length field holds their
+       number (saturating at 2,047)
+
+An entry with code 5 is written as soon as the status FIFO has room again,
+so it follows the entries that were already waiting. Codes 6 and 7 are never
+issued.
+
+A good status is followed by exactly ceil(length / 8) words. ``rx_data_last``
+marks the last word, bytes past the end of the frame in that word are zero,
+and the FCS is never delivered. Other statuses have no words. The port
+enforces three rules:
+
+* A good status is presented only once all of its words have reached the
+  core side, and a status is presented at most every second cycle.
+* ``rx_data_valid`` is high only for words of good statuses already accepted.
+  The reader may accept later statuses first, and words always come in frame
+  order.
+* From the cycle after a good status is accepted until its last word is
+  taken, ``rx_data_valid`` stays high, so a reader that holds
+  ``rx_data_ready`` high takes one word per cycle.
+
+Transmit
+~~~~~~~~
+
+A frame is written as words with ``tx_last`` on its last word and
+``tx_bytes`` giving the valid bytes of that word (0 meaning 8). ``tx_bytes``
+is ignored on other words. The frame carries no FCS and should be at least 60
+bytes long. A frame is committed when its last word is accepted, and the MAC
+starts it only after the commit has crossed into the transmit domain.
+
+On the wire the MAC sends seven bytes 0x55, the SFD 0xD5, the frame, zero
+bytes up to a length of 60 when it is shorter, and the FCS. It then holds
+TX_EN low for 12 byte times, or for 8 when ``tx_short_gap`` was high at the
+end of the FCS. ``tx_short_gap`` is synchronized into the transmit domain, so
+a change takes effect within three transmit cycles. A frame that is ready in
+the transmit domain before the gap ends follows after exactly that gap. TX_ER is never asserted. TXD and
+TX_CTL are launched by ODDRX1F cells on ``clock_tx``, and TXC by an ODDRX1F
+on ``clock_tx90`` with D0 high and D1 low, so TXC edges fall 2 ns after the
+data changes.
+
+``tx_ready`` is high when the FIFO has room for a word and its core side is
+not in reset. ``tx_fifo_free`` is registered and lags both pointers, so it can
+be below the true free space but never above it. Its largest value is 511. A
+writer that starts a frame only when the frame's word count is at most
+``tx_fifo_free`` never waits for ``tx_ready`` within the frame. A frame longer
+than 511 words can never be committed and stalls the port.
+
+``tx_frame_sent`` pulses once for every frame whose last FCS byte has been
+launched, a few core cycles later. Frames lost or cut short by a reset
+produce no pulse.
+
+FIFOs
+~~~~~
+
+.. list-table:: Port FIFOs
+   :header-rows: 1
+   :widths: 18 26 56
+
+   * - FIFO
+     - memory
+     - capacity
+   * - receive frames
+     - two EBRs as 512 x 72, 65 bits used
+     - 511 words in the EBRs and 3 in the output slots, so 514 words of
+       committed frames while the reader is stalled
+   * - receive status
+     - LUT RAM, 32 x 14
+     - 31 entries in the LUT RAM and 1 in the output register, so 32
+       statuses while the reader is stalled
+   * - transmit frames
+     - two EBRs as 512 x 72, 68 bits used
+     - 511 words in the EBRs and 3 in the output slots
+
+Room in the receive FIFO is judged word by word, from the read pointer as
+seen through its synchronizer and one cycle late, so the judgement is
+conservative. Two frames of 1,514 bytes (190 words each) fit in a stalled
+FIFO, and a third is dropped with code 4. Each FIFO commits a frame on the
+writer's side only when the frame ends good (receive) or its last word is
+accepted (transmit). Only the committed pointer crosses to the reader, so a
+reader never sees part of a frame. A receive frame that ends bad rewinds the
+write pointer to the last commit.
+
+Receive clock loss
+~~~~~~~~~~~~~~~~~~
+
+A toggle in the receive domain changes every fourth RXC edge and is sampled
+through a two-flop synchronizer. When it has not changed for 64 core cycles
+the clock is lost. ``rx_clock_present`` falls and ``rx_clock_lost_event``
+pulses in the same cycle, between 60 and 72 core cycles after the last RXC
+edge. A clock slower than about 6 MHz, such as the 2.5 MHz of 10 Mb/s
+operation, is therefore never present.
+
+From that cycle the core side freezes its view of both receive FIFOs. The
+reader receives exactly the frames committed before the loss. The frame in
+progress is never committed and has no status, and frames that arrive later,
+for instance after the clock returns during the drain, are lost without a
+status. A good status whose words had not reached the core side when the
+view froze is discarded unseen. This happens only with a slow clock, not a
+stopped one.
+
+Once the reader has accepted every status and taken every word owed, both
+sides of both receive FIFOs and the receive MAC are held in reset together.
+The receive side's reset is asserted asynchronously, so it takes effect while
+RXC is stopped. The hold ends once the clock has run for 16,384 consecutive
+core cycles of the hold without a 64-cycle gap, and any gap restarts the
+count. ``rx_clock_present`` then rises and both sides leave reset together,
+the receive side two RXC edges later. While held, ``rx_status_valid`` and
+``rx_data_valid`` are low. Neither Gray pointer changes under a running
+reader, and no signal is shared with the other ports.
+
+Resets
+~~~~~~
+
+.. list-table:: Port resets
+   :header-rows: 1
+   :widths: 18 82
+
+   * - reset
+     - effect on the port
+   * - ``core_reset``
+     - everything. The receive path starts held as after a clock loss, so
+       ``rx_clock_present`` rises between 16,384 and 16,484 core cycles after
+       the reset ends if RXC runs. The transmit path is reset as by
+       ``tx_reset``.
+   * - ``tx_reset``
+     - the transmit MAC and both sides of the transmit FIFO. A frame on the
+       wire is cut short, committed frames are lost, and the remaining words
+       of a frame that was being written are accepted and dropped up to its
+       ``tx_last``. ``tx_ready`` falls within three core cycles, and words
+       accepted in those cycles are lost with the FIFO. The receive path does
+       not see it.
+   * - receive clock loss
+     - as described above
+
+Either reset clears both sides of the transmit FIFO. Each side enters reset
+within three cycles of its own clock and leaves it ten of its own cycles
+after both reset inputs have ended. A reset must not end while ``clock_tx``
+or ``clock_core`` is stopped, because the stopped side would then clear its
+pointer after the other side has resumed.
+
+Crossings
+~~~~~~~~~
+
+.. list-table:: Port crossings
+   :header-rows: 1
+   :widths: 10 10 40 40
+
+   * - from
+     - to
+     - signals
+     - method
+   * - receive
+     - core
+     - receive FIFO committed write pointer (10 bits), status FIFO write
+       pointer (6 bits)
+     - Gray code, two-flop synchronizer, frozen on clock loss
+   * - core
+     - receive
+     - receive FIFO read pointer, status FIFO read pointer
+     - Gray code, two-flop synchronizer
+   * - receive
+     - core
+     - frame words, status entries
+     - EBR and LUT RAM, read only behind the synchronized pointer
+   * - receive
+     - core
+     - clock activity
+     - toggle every fourth edge, two-flop synchronizer, 64-cycle timeout
+   * - core
+     - receive
+     - hold, and ``core_reset`` for the activity toggle
+     - asynchronous assertion, release through two flops on RXC
+   * - core
+     - transmit
+     - transmit FIFO committed write pointer
+     - Gray code, two-flop synchronizer
+   * - transmit
+     - core
+     - transmit FIFO read pointer
+     - Gray code, two-flop synchronizer
+   * - core
+     - transmit
+     - frame words
+     - EBR, read only behind the synchronized pointer
+   * - core
+     - transmit
+     - ``tx_short_gap``
+     - two-flop synchronizer on a level
+   * - transmit
+     - core
+     - frame sent
+     - toggle, two-flop synchronizer, edge detect
+   * - core, transmit
+     - transmit, core
+     - ``core_reset`` or ``tx_reset`` to both sides of the transmit FIFO
+     - asynchronous assertion into an 8-flop chain in each domain, then a
+       two-flop synchronizer
+   * - core
+     - transmit
+     - ``core_reset`` for the frame sent toggle
+     - asynchronous assertion, release through two flops on ``clock_tx``
+
 Cache bank
 ----------
 

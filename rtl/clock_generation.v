@@ -1,5 +1,8 @@
 `default_nettype none
 
+// unused PLL and port outputs are left open on purpose
+/* verilator lint_off PINCONNECTEMPTY */
+
 module clock_generation #(
     // 162 degrees: 2.25 vco periods of 1.5 ns after the divide-5 default of 4
     parameter SDRAM_PHASE_CPHASE = 6,

@@ -1,5 +1,8 @@
 `default_nettype none
 
+// unused PLL and port outputs are left open on purpose
+/* verilator lint_off PINCONNECTEMPTY */
+
 module embothrium_top (
     input  wire        clock_reference,
     input  wire        board_reset_n,
@@ -282,12 +285,23 @@ module embothrium_top (
             wire        request_stamp;
             wire [31:0] release_sequence;
 
+            // a receive reset from the register is handled like a clock loss:
+            // the port drains, holds both fifo sides and recovers after release
+            wire rx_reset_request;
+
+            synchronizer rx_reset_crossing (
+                .clk      (clock_core),
+                .data_in  (port_rx_reset_request[p]),
+                .data_out (rx_reset_request)
+            );
+
             rgmii_port port (
                 .clock_core          (clock_core),
                 .core_reset          (reset_core),
                 .clock_tx            (clock_tx),
                 .clock_tx90          (clock_tx90),
                 .tx_reset            (reset_tx),
+                .rx_reset_request    (rx_reset_request),
                 .rgmii_rx_clock      (rx_clock_pin[p]),
                 .rgmii_rx_data       (rx_data_pin[4*p +: 4]),
                 .rgmii_rx_control    (rx_control_pin[p]),

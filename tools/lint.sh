@@ -3,8 +3,8 @@
 set -u
 cd "$(dirname "$0")/.."
 
-tops=(rgmii_port sdram_channel host_registers)
-sources=(rtl/*.v)
+tops=(rgmii_port sdram_channel host_registers fragment_parser hold_buffer request_crossbar verdict_merge statistics)
+sources=($(ls rtl/*.v | grep -v -e embothrium_top -e clock_generation))
 primitives=(tb/primitives/*.v)
 
 passed=0

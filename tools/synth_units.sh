@@ -4,15 +4,15 @@ set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/synth build/logs
 
-tops=(rgmii_port sdram_channel host_registers)
+tops=(rgmii_port sdram_channel host_registers fragment_parser hold_buffer request_crossbar verdict_merge statistics)
 
 passed=0
 failed=0
 for top in "${tops[@]}"; do
     log="build/logs/synth-$top.log"
     if yosys -q -l "$log" -p "read_verilog -DSYNTHESIS rtl/*.v; synth_ecp5 -top $top -json build/synth/$top.json; stat" >/dev/null 2>&1 \
-        && grep -q "Number of cells" "$log"; then
-        luts=$(grep -E '^\s+LUT4\s' "$log" | tail -n 1 | awk '{print $2}')
+        && [ -s "build/synth/$top.json" ]; then
+        luts=$(grep -E '^\s+[0-9]+\s+LUT4$|^\s+LUT4\s+[0-9]+' "$log" | tail -n 1 | grep -oE '[0-9]+' | head -n 1)
         echo "synth $top: ${luts:-0} LUT4"
         passed=$((passed + 1))
     else

@@ -1,0 +1,201 @@
+`default_nettype none
+
+module frame_fifo #(
+    parameter DATA_WIDTH = 72,
+    parameter ADDR_WIDTH = 9
+) (
+    input  wire                  write_clock,
+    input  wire                  write_reset,
+    input  wire                  write_enable,
+    input  wire [DATA_WIDTH-1:0] write_data,
+    input  wire                  write_commit,
+    input  wire                  write_discard,
+    output wire [ADDR_WIDTH:0]   write_free,
+    output wire                  write_room,
+
+    input  wire                  read_clock,
+    input  wire                  read_reset,
+    input  wire                  read_freeze,
+    output wire                  read_valid,
+    input  wire                  read_ready,
+    output wire [DATA_WIDTH-1:0] read_data,
+    output wire [ADDR_WIDTH:0]   read_level
+);
+
+    localparam DEPTH = 1 << ADDR_WIDTH;
+
+    function [ADDR_WIDTH:0] to_gray;
+        input [ADDR_WIDTH:0] value;
+        begin
+            to_gray = value ^ (value >> 1);
+        end
+    endfunction
+
+    function [ADDR_WIDTH:0] from_gray;
+        input [ADDR_WIDTH:0] value;
+        integer              index;
+        begin
+            from_gray[ADDR_WIDTH] = value[ADDR_WIDTH];
+            for (index = ADDR_WIDTH - 1; index >= 0; index = index - 1)
+                from_gray[index] = from_gray[index + 1] ^ value[index];
+        end
+    endfunction
+
+    reg [DATA_WIDTH-1:0] memory [0:DEPTH-1];
+
+    // write side
+    // write_free and write_room are registered from the previous cycle's
+    // pointers less one for a write in that cycle, so they never exceed the
+    // true free space
+    reg  [ADDR_WIDTH:0] write_pointer;
+    reg  [ADDR_WIDTH:0] write_pointer_plus;
+    reg  [ADDR_WIDTH:0] commit_pointer;
+    reg  [ADDR_WIDTH:0] commit_pointer_plus;
+    reg  [ADDR_WIDTH:0] commit_gray;
+    reg  [ADDR_WIDTH:0] fetch_seen;
+    reg  [ADDR_WIDTH:0] free_words;
+    reg                 room;
+    wire [ADDR_WIDTH:0] fetch_gray_synced;
+
+    // read side
+    reg  [ADDR_WIDTH:0]   visible_pointer;
+    reg  [ADDR_WIDTH:0]   counted_pointer;
+    reg  [ADDR_WIDTH:0]   fetch_pointer;
+    reg  [ADDR_WIDTH:0]   fetch_pointer_plus;
+    reg  [ADDR_WIDTH:0]   fetch_gray;
+    reg  [ADDR_WIDTH:0]   taken_pointer;
+    reg                   memory_valid;
+    reg                   stage_valid;
+    reg  [DATA_WIDTH-1:0] memory_data;
+    reg  [DATA_WIDTH-1:0] stage_data;
+    reg  [DATA_WIDTH-1:0] slot_first;
+    reg  [DATA_WIDTH-1:0] slot_second;
+    reg  [DATA_WIDTH-1:0] slot_third;
+    reg  [1:0]            slot_count;
+    wire [ADDR_WIDTH:0]   commit_gray_synced;
+
+    wire                write_accept = write_enable && room;
+    wire [ADDR_WIDTH:0] write_pointer_plus_two = write_pointer_plus + 1'b1;
+    wire [ADDR_WIDTH:0] write_pointer_after = write_accept ? write_pointer_plus : write_pointer;
+    wire [ADDR_WIDTH:0] write_pointer_after_plus = write_accept ? write_pointer_plus_two : write_pointer_plus;
+    wire [ADDR_WIDTH:0] used_words = write_pointer - fetch_seen;
+
+    assign write_free = free_words;
+    assign write_room = room;
+
+    always @(posedge write_clock) begin
+        if (write_accept)
+            memory[write_pointer[ADDR_WIDTH-1:0]] <= write_data;
+    end
+
+    always @(posedge write_clock) begin
+        if (write_reset) begin
+            write_pointer       <= {(ADDR_WIDTH + 1){1'b0}};
+            write_pointer_plus  <= {{ADDR_WIDTH{1'b0}}, 1'b1};
+            commit_pointer      <= {(ADDR_WIDTH + 1){1'b0}};
+            commit_pointer_plus <= {{ADDR_WIDTH{1'b0}}, 1'b1};
+            commit_gray         <= {(ADDR_WIDTH + 1){1'b0}};
+            fetch_seen          <= {(ADDR_WIDTH + 1){1'b0}};
+            free_words          <= {(ADDR_WIDTH + 1){1'b0}};
+            room                <= 1'b0;
+        end else begin
+            fetch_seen <= from_gray(fetch_gray_synced);
+            free_words <= used_words[ADDR_WIDTH] ? {(ADDR_WIDTH + 1){1'b0}} : {1'b0, ~used_words[ADDR_WIDTH-1:0]};
+            room       <= !used_words[ADDR_WIDTH] && (used_words[ADDR_WIDTH-1:0] != {ADDR_WIDTH{1'b1}});
+
+            if (write_commit) begin
+                write_pointer       <= write_pointer_after;
+                write_pointer_plus  <= write_pointer_after_plus;
+                commit_pointer      <= write_pointer_after;
+                commit_pointer_plus <= write_pointer_after_plus;
+                commit_gray         <= to_gray(write_pointer_after);
+            end else if (write_discard) begin
+                write_pointer      <= commit_pointer;
+                write_pointer_plus <= commit_pointer_plus;
+            end else begin
+                write_pointer      <= write_pointer_after;
+                write_pointer_plus <= write_pointer_after_plus;
+            end
+        end
+    end
+
+    synchronizer #(.WIDTH(ADDR_WIDTH + 1)) fetch_crossing (
+        .clk      (write_clock),
+        .data_in  (fetch_gray),
+        .data_out (fetch_gray_synced)
+    );
+
+    // the block ram output goes straight into a stage register because its
+    // clock-to-output delay leaves no room for logic, and three output slots
+    // then keep up one word per cycle
+    wire       pop = read_ready && (slot_count != 2'd0);
+    wire [2:0] occupancy = {1'b0, slot_count} + {2'b0, memory_valid} + {2'b0, stage_valid} - {2'b0, pop};
+    wire       fetch = (fetch_pointer != visible_pointer) && (occupancy <= 3'd2);
+    wire [1:0] arrival_slot = slot_count - {1'b0, pop};
+
+    assign read_valid = slot_count != 2'd0;
+    assign read_data  = slot_first;
+    // the level lags the visible pointer by one cycle, so every word it counts
+    // has reached the output slots by the time a reader can ask for it
+    assign read_level = counted_pointer - taken_pointer;
+
+    always @(posedge read_clock) begin
+        if (fetch)
+            memory_data <= memory[fetch_pointer[ADDR_WIDTH-1:0]];
+        stage_data <= memory_data;
+    end
+
+    always @(posedge read_clock) begin
+        if (read_reset) begin
+            visible_pointer    <= {(ADDR_WIDTH + 1){1'b0}};
+            counted_pointer    <= {(ADDR_WIDTH + 1){1'b0}};
+            fetch_pointer      <= {(ADDR_WIDTH + 1){1'b0}};
+            fetch_pointer_plus <= {{ADDR_WIDTH{1'b0}}, 1'b1};
+            fetch_gray         <= {(ADDR_WIDTH + 1){1'b0}};
+            taken_pointer      <= {(ADDR_WIDTH + 1){1'b0}};
+            memory_valid       <= 1'b0;
+            stage_valid        <= 1'b0;
+            slot_count         <= 2'd0;
+            slot_first         <= {DATA_WIDTH{1'b0}};
+        end else begin
+            if (!read_freeze)
+                visible_pointer <= from_gray(commit_gray_synced);
+            counted_pointer <= visible_pointer;
+
+            memory_valid <= fetch;
+            stage_valid  <= memory_valid;
+            if (fetch) begin
+                fetch_pointer      <= fetch_pointer_plus;
+                fetch_pointer_plus <= fetch_pointer_plus + 1'b1;
+                fetch_gray         <= to_gray(fetch_pointer_plus);
+            end
+
+            if (pop)
+                taken_pointer <= taken_pointer + 1'b1;
+
+            slot_count <= arrival_slot + {1'b0, stage_valid};
+
+            if (stage_valid && arrival_slot == 2'd0)
+                slot_first <= stage_data;
+            else if (pop)
+                slot_first <= slot_second;
+
+            if (stage_valid && arrival_slot == 2'd1)
+                slot_second <= stage_data;
+            else if (pop)
+                slot_second <= slot_third;
+
+            if (stage_valid && arrival_slot == 2'd2)
+                slot_third <= stage_data;
+        end
+    end
+
+    synchronizer #(.WIDTH(ADDR_WIDTH + 1)) commit_crossing (
+        .clk      (read_clock),
+        .data_in  (commit_gray),
+        .data_out (commit_gray_synced)
+    );
+
+endmodule
+
+`default_nettype wire
