@@ -6,7 +6,7 @@ BUILD := build
 REFMODEL := $(BUILD)/ref/refmodel
 REF_SOURCES := $(wildcard model/ref/*.cpp) $(wildcard model/ref/*.h)
 
-SUITES := pins ref hash lint unit synth
+SUITES := pins ref hash lint unit synth mutations
 
 .PHONY: test model release clean $(addprefix suite-,$(SUITES))
 
@@ -32,6 +32,18 @@ suite-lint:
 
 suite-unit:
 	tb/unit/run.sh
+
+suite-unit-rgmii:
+	tb/unit/run.sh rgmii
+
+suite-unit-sdram:
+	tb/unit/run.sh sdram
+
+suite-unit-host:
+	tb/unit/run.sh host
+
+suite-mutations:
+	tools/run_mutations.sh
 
 suite-synth:
 	tools/synth_units.sh

@@ -1,0 +1,74 @@
+#!/bin/bash
+# plants each fault of the table in a copy of the tree and expects its suite to fail
+set -u
+cd "$(dirname "$0")/.."
+root=$(pwd)
+table=tests/mutations/table.tsv
+work=build/mutants
+rm -rf "$work"
+mkdir -p "$work"
+
+[ -f "$table" ] || { echo "mutation table missing"; echo "0 passed, 1 failed"; exit 1; }
+
+run_one() {
+    local id=$1 file=$2 line=$3 operator=$4 suite=$5 original=$6 faulty=$7
+    local copy=$work/$id
+    mkdir -p "$copy"
+    git ls-files -z | xargs -0 tar -cf - | tar -xf - -C "$copy"
+    mkdir -p "$copy/build/logs"
+
+    # the recorded line, or the one unique line with the same text if the file has moved on
+    if ! python3 - "$copy/$file" "$line" "$original" "$faulty" <<'PYTHON'
+import sys
+path, number, original, faulty = sys.argv[1], int(sys.argv[2]), sys.argv[3], sys.argv[4]
+lines = open(path).read().split("\n")
+hits = [i for i, text in enumerate(lines) if text.strip() == original]
+if 0 < number <= len(lines) and lines[number - 1].strip() == original:
+    index = number - 1
+elif len(hits) == 1:
+    index = hits[0]
+else:
+    sys.exit(1)
+indent = lines[index][:len(lines[index]) - len(lines[index].lstrip())]
+lines[index] = indent + faulty
+open(path, "w").write("\n".join(lines))
+PYTHON
+    then
+        echo "mutant $id: LINE GONE ($file:$line)"
+        return 2
+    fi
+
+    if (cd "$copy" && timeout 1200 make --no-print-directory "suite-$suite") >"$copy/result.log" 2>&1; then
+        echo "mutant $id: SURVIVED ($file:$line $operator, suite $suite)"
+        return 1
+    fi
+    echo "mutant $id: caught ($file:$line $operator, suite $suite)"
+    return 0
+}
+
+passed=0
+failed=0
+pids=()
+ids=()
+while IFS=$'\t' read -r id file line operator suite original faulty; do
+    [ "$id" = "id" ] && continue
+    run_one "$id" "$file" "$line" "$operator" "$suite" "$original" "$faulty" >"$work/$id.out" 2>&1 &
+    pids+=($!)
+    ids+=("$id")
+done < "$table"
+
+for index in "${!pids[@]}"; do
+    if wait "${pids[$index]}"; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+    fi
+    cat "$work/${ids[$index]}.out"
+done
+
+if [ $((passed + failed)) -lt 3 ]; then
+    echo "fewer than three planted faults"
+    failed=$((failed + 1))
+fi
+echo "mutations: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
