@@ -6,7 +6,7 @@ BUILD := build
 REFMODEL := $(BUILD)/ref/refmodel
 REF_SOURCES := $(wildcard model/ref/*.cpp) $(wildcard model/ref/*.h)
 
-SUITES := pins ref hash lint unit synth mutations
+SUITES := pins ref hash lint unit core synth mutations
 
 .PHONY: test model release clean $(addprefix suite-,$(SUITES))
 
@@ -32,6 +32,9 @@ suite-lint:
 
 suite-unit:
 	tb/unit/run.sh
+
+suite-core:
+	tb/unit/run_core.sh
 
 suite-unit-rgmii:
 	tb/unit/run.sh rgmii

@@ -416,6 +416,25 @@ least as old as the visit did. Verdicts and final counts do not depend on
 when the scanner visits, provided that every slot is visited at least once
 every *T* ticks, so that no open context reaches 2 *T* uncounted.
 
+Slot collisions
+~~~~~~~~~~~~~~~
+
+Each key has exactly one slot, so a new datagram meets a full table
+whenever its slot holds a live context of another key, even while most of
+the table is free. With *n* live contexts spread over the 4,194,304 slots,
+a new datagram finds its slot live with probability *n* / 4,194,304: 25 %
+with a million live contexts. Under a flood the table is full in under a
+second and either organization drops or evicts alike, so the difference
+shows only under partial load.
+
+A set of *k* slots per key, searched on every lookup, would need the *k*
+records read per fill. At *k* = 2 that is 32 data cycles a fill and the
+worst-case channel load rises from 63.5 % to about 82 %, past the 70 %
+allowance. A directory of fingerprints read ahead of the record would need
+memory beyond the 64-byte records, which fill the 256 MB of the four
+channels. The table therefore stays direct-mapped, and this behaviour is
+listed as an open issue.
+
 Bypass
 ~~~~~~
 

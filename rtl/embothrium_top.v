@@ -280,6 +280,7 @@ module embothrium_top (
             wire [7:0]  hold_verdict_slot;
             wire [3:0]  hold_verdict_reason;
             wire        overflow_event;
+            reg         overflow_pending;
             wire [198:0] request;
             wire [31:0] frame_sequence;
             wire        request_stamp;
@@ -372,6 +373,24 @@ module embothrium_top (
 
             assign parser_request_flat[199*p +: 199] = request;
 
+            // a frame refused by the hold buffer is never released, so its
+            // HOLD_OVERFLOW verdict is counted here; a release in the same cycle
+            // goes first and the refusal follows one cycle later
+            always @(posedge clock_core) begin
+                if (reset_core)
+                    overflow_pending <= 1'b0;
+                else
+                    overflow_pending <= overflow_event || (overflow_pending && hold_release_valid);
+            end
+
+            wire        hold_release_valid;
+            wire [3:0]  hold_release_reason;
+            wire [10:0] hold_release_length;
+
+            assign release_valid[p]              = hold_release_valid || overflow_pending;
+            assign release_reason_flat[4*p +: 4] = hold_release_valid ? hold_release_reason : 4'd12;
+            assign release_length_flat[11*p +: 11] = hold_release_valid ? hold_release_length : 11'd0;
+
             // frames from port p leave on its pair p xor 1
             hold_buffer #(.PORT(p)) hold (
                 .clock               (clock_core),
@@ -398,9 +417,9 @@ module embothrium_top (
                 .tx_last             (tx_last[p ^ 1]),
                 .tx_bytes            (tx_bytes[3*(p ^ 1) +: 3]),
                 .tx_fifo_free        (tx_fifo_free[10*(p ^ 1) +: 10]),
-                .release_valid       (release_valid[p]),
-                .release_reason      (release_reason_flat[4*p +: 4]),
-                .release_length      (release_length_flat[11*p +: 11]),
+                .release_valid       (hold_release_valid),
+                .release_reason      (hold_release_reason),
+                .release_length      (hold_release_length),
                 .release_sequence    (release_sequence),
                 .gap_bytes           (config_gap_bytes),
                 .gap_age             (config_gap_age),

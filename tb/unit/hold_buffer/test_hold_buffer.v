@@ -1,0 +1,800 @@
+`default_nettype none
+`timescale 1ns / 1ps
+
+module test_hold_buffer;
+
+    localparam FRAMES     = 16384;
+    localparam STORE      = 2048;
+    localparam RING       = 256;
+    localparam LIMIT      = 10;
+    localparam GAP_SLACK  = 8;
+    localparam ROOM_SLACK = 2;
+    localparam GLITCH     = 3;
+
+    reg         clock = 1'b0;
+    reg         reset = 1'b1;
+    reg         reset_ending = 1'b0;
+    reg  [31:0] cycle = 0;
+
+    always #5 clock = !clock;
+
+    always @(posedge clock)
+        cycle <= cycle + 1;
+
+    // device under test
+    reg         hold_frame_valid;
+    wire        hold_frame_ready;
+    reg  [10:0] hold_frame_length;
+    wire        hold_frame_accept;
+    wire [7:0]  hold_frame_slot;
+    reg         hold_write_valid;
+    wire        hold_write_ready;
+    reg  [63:0] hold_write_data;
+    reg         hold_write_last;
+    reg         hold_verdict_valid;
+    wire        hold_verdict_ready;
+    reg  [7:0]  hold_verdict_slot;
+    reg  [3:0]  hold_verdict_reason;
+    reg         verdict_valid;
+    reg  [7:0]  verdict_slot;
+    reg  [3:0]  verdict_reason;
+    wire        tx_valid;
+    reg         tx_ready;
+    wire [63:0] tx_data;
+    wire        tx_last;
+    wire [2:0]  tx_bytes;
+    reg  [9:0]  tx_fifo_free;
+    wire        release_valid;
+    wire [3:0]  release_reason;
+    wire [10:0] release_length;
+    wire [31:0] release_sequence;
+    reg  [15:0] gap_bytes;
+    reg  [15:0] gap_age;
+    wire        short_gap;
+
+    hold_buffer #(.PORT(1)) dut (
+        .clock               (clock),
+        .reset               (reset),
+        .hold_frame_valid    (hold_frame_valid),
+        .hold_frame_ready    (hold_frame_ready),
+        .hold_frame_length   (hold_frame_length),
+        .hold_frame_accept   (hold_frame_accept),
+        .hold_frame_slot     (hold_frame_slot),
+        .hold_write_valid    (hold_write_valid),
+        .hold_write_ready    (hold_write_ready),
+        .hold_write_data     (hold_write_data),
+        .hold_write_last     (hold_write_last),
+        .hold_verdict_valid  (hold_verdict_valid),
+        .hold_verdict_ready  (hold_verdict_ready),
+        .hold_verdict_slot   (hold_verdict_slot),
+        .hold_verdict_reason (hold_verdict_reason),
+        .verdict_valid       (verdict_valid),
+        .verdict_slot        (verdict_slot),
+        .verdict_reason      (verdict_reason),
+        .tx_valid            (tx_valid),
+        .tx_ready            (tx_ready),
+        .tx_data             (tx_data),
+        .tx_last             (tx_last),
+        .tx_bytes            (tx_bytes),
+        .tx_fifo_free        (tx_fifo_free),
+        .release_valid       (release_valid),
+        .release_reason      (release_reason),
+        .release_length      (release_length),
+        .release_sequence    (release_sequence),
+        .gap_bytes           (gap_bytes),
+        .gap_age             (gap_age),
+        .short_gap           (short_gap)
+    );
+
+    // knobs, set by the phases below
+    reg  [31:0] frames_wanted;
+    reg  [10:0] fixed_length;
+    reg  [6:0]  offer_stall;
+    reg  [6:0]  write_stall;
+    reg  [6:0]  bank_rate;
+    reg  [6:0]  parser_rate;
+    reg         verdicts_enabled;
+    reg  [9:0]  tx_capacity;
+    reg  [6:0]  drain_rate;
+    reg  [6:0]  tx_stall;
+
+    // frame records, by arrival number
+    reg  [10:0] frame_length   [0:FRAMES-1];
+    reg  [7:0]  frame_slot     [0:FRAMES-1];
+    reg  [31:0] frame_sequence [0:FRAMES-1];
+    reg  [31:0] frame_allocated [0:FRAMES-1];
+    reg  [31:0] frame_completed [0:FRAMES-1];
+    reg         frame_complete [0:FRAMES-1];
+    reg         frame_decided  [0:FRAMES-1];
+    reg  [3:0]  frame_reason   [0:FRAMES-1];
+
+    function [63:0] frame_word(input [31:0] frame, input [31:0] index);
+        frame_word = {frame * 32'h9e3779b1 ^ index * 32'h85ebca6b, index ^ (frame << 11) ^ 32'h5bd1e995};
+    endfunction
+
+    function [8:0] words_of(input [10:0] length);
+        words_of = (length + 11'd7) >> 3;
+    endfunction
+
+    function passes(input [3:0] reason);
+        passes = (reason == 4'd0) || (reason == 4'd1) || (reason == 4'd10);
+    endfunction
+
+    reg  [31:0] errors = 0;
+    string      phase = "start";
+
+    task report(input [8*48-1:0] what, input [63:0] expected, input [63:0] seen);
+        begin
+            if (errors < LIMIT)
+                $display("FAIL hold_buffer.%0s at cycle %0d: %0s expected %0h seen %0h", phase, cycle, what, expected, seen);
+            errors = errors + 1;
+        end
+    endtask
+
+    // cycles from the end of a reset until the buffer first takes a frame
+    reg  [31:0] since_reset;
+    reg         ready_seen;
+    reg  [31:0] longest_wait = 0;
+
+    always @(posedge clock) begin
+        if (reset) begin
+            since_reset <= 0;
+            ready_seen  <= 1'b0;
+        end else if (!ready_seen) begin
+            since_reset <= since_reset + 1;
+            if (hold_frame_ready) begin
+                ready_seen <= 1'b1;
+                if (since_reset > longest_wait)
+                    longest_wait <= since_reset;
+            end
+        end
+    end
+
+    // frame source, as the parser drives it
+    localparam [1:0] WRITER_IDLE  = 2'd0;
+    localparam [1:0] WRITER_OFFER = 2'd1;
+    localparam [1:0] WRITER_WRITE = 2'd2;
+
+    reg  [1:0]  writer_state;
+    reg  [31:0] writer_frame;
+    reg  [31:0] writer_word;
+    reg  [31:0] next_frame;
+    reg  [31:0] first_frame_of_phase;
+    reg  [31:0] sequence_base;
+    reg  [31:0] accepted_count;
+    reg  [31:0] refused_count;
+    reg  [10:0] length;
+    reg  [31:0] first_cycle_frames;
+
+    function [10:0] random_length(input integer draw);
+        integer pick;
+        begin
+            pick = draw % 100;
+            if (pick < 40)
+                random_length = 60 + $urandom % 5;
+            else if (pick < 60)
+                random_length = 60 + $urandom % 141;
+            else if (pick < 80)
+                random_length = 200 + $urandom % 1323;
+            else if (pick < 90)
+                random_length = 1522;
+            else
+                random_length = 1514 + $urandom % 9;
+        end
+    endfunction
+
+    task offer_frame;
+        begin
+            length = (fixed_length != 0) ? fixed_length : random_length($urandom);
+            frame_length[next_frame]   <= length;
+            frame_complete[next_frame] <= 1'b0;
+            frame_decided[next_frame]  <= 1'b0;
+            hold_frame_valid  <= 1'b1;
+            hold_frame_length <= length;
+            writer_frame      <= next_frame;
+            next_frame        <= next_frame + 1;
+            writer_state      <= WRITER_OFFER;
+        end
+    endtask
+
+    task write_word(input [31:0] frame, input [31:0] index);
+        begin
+            if ($urandom % 100 < write_stall) begin
+                hold_write_valid <= 1'b0;
+            end else begin
+                hold_write_valid <= 1'b1;
+                hold_write_data  <= frame_word(frame, index);
+                hold_write_last  <= index == words_of(frame_length[frame]) - 1;
+            end
+            writer_word <= index;
+        end
+    endtask
+
+    always @(posedge clock) begin
+        if (reset) begin
+            hold_frame_valid <= 1'b0;
+            hold_write_valid <= 1'b0;
+            writer_state     <= WRITER_IDLE;
+            sequence_base    <= next_frame;
+            if (reset_ending && next_frame - first_frame_of_phase < frames_wanted) begin
+                offer_frame;
+                first_cycle_frames <= first_cycle_frames + 1;
+            end
+        end else begin
+            case (writer_state)
+                WRITER_IDLE: begin
+                    if (next_frame - first_frame_of_phase < frames_wanted && $urandom % 100 >= offer_stall)
+                        offer_frame;
+                end
+
+                WRITER_OFFER: begin
+                    if (hold_frame_ready) begin
+                        hold_frame_valid <= 1'b0;
+                        frame_slot[writer_frame]      <= hold_frame_slot;
+                        frame_sequence[writer_frame]  <= writer_frame - sequence_base;
+                        frame_allocated[writer_frame] <= cycle;
+                        if (hold_frame_accept) begin
+                            accepted_count <= accepted_count + 1;
+                            writer_state   <= WRITER_WRITE;
+                            write_word(writer_frame, 0);
+                        end else begin
+                            refused_count <= refused_count + 1;
+                            writer_state  <= WRITER_IDLE;
+                        end
+                    end
+                end
+
+                WRITER_WRITE: begin
+                    if (!hold_write_valid) begin
+                        write_word(writer_frame, writer_word);
+                    end else if (hold_write_ready) begin
+                        if (hold_write_last) begin
+                            hold_write_valid <= 1'b0;
+                            frame_complete[writer_frame]  <= 1'b1;
+                            frame_completed[writer_frame] <= cycle;
+                            writer_state <= WRITER_IDLE;
+                        end else begin
+                            write_word(writer_frame, writer_word + 1);
+                        end
+                    end
+                end
+
+                default: writer_state <= WRITER_IDLE;
+            endcase
+        end
+    end
+
+    // verdicts for written frames, in random order, from both ports
+    reg  [31:0] pending [0:FRAMES-1];
+    integer     pending_count;
+    integer     pick;
+    reg  [31:0] chosen;
+    reg  [3:0]  reason;
+    reg  [31:0] parser_sent;
+    reg  [31:0] bank_sent;
+    reg  [31:0] both_sent;
+
+    function [3:0] random_reason(input integer draw);
+        reg [3:0] drop;
+        begin
+            if (draw % 2 == 0) begin
+                case ($urandom % 3)
+                    0: random_reason = 4'd0;
+                    1: random_reason = 4'd1;
+                    default: random_reason = 4'd10;
+                endcase
+            end else begin
+                drop = $urandom % 13;
+                random_reason = drop + ((drop >= 4'd8) ? 4'd3 : 4'd2);
+            end
+        end
+    endfunction
+
+    always @(posedge clock) begin
+        if (reset) begin
+            pending_count      = 0;
+            verdict_valid      <= 1'b0;
+            hold_verdict_valid <= 1'b0;
+        end else begin
+            if (hold_write_valid && hold_write_ready && hold_write_last) begin
+                pending[pending_count] = writer_frame;
+                pending_count = pending_count + 1;
+            end
+
+            if (verdict_valid && hold_verdict_valid && hold_verdict_ready)
+                both_sent <= both_sent + 1;
+
+            verdict_valid <= 1'b0;
+            if (verdicts_enabled && pending_count > 0 && $urandom % 100 < bank_rate) begin
+                pick = $urandom % pending_count;
+                chosen = pending[pick];
+                pending[pick] = pending[pending_count - 1];
+                pending_count = pending_count - 1;
+                reason = random_reason($urandom);
+                frame_reason[chosen]  <= reason;
+                frame_decided[chosen] <= 1'b1;
+                verdict_valid  <= 1'b1;
+                verdict_slot   <= frame_slot[chosen];
+                verdict_reason <= reason;
+                bank_sent <= bank_sent + 1;
+            end
+
+            if (!hold_verdict_valid || hold_verdict_ready) begin
+                hold_verdict_valid <= 1'b0;
+                if (verdicts_enabled && pending_count > 0 && $urandom % 100 < parser_rate) begin
+                    pick = $urandom % pending_count;
+                    chosen = pending[pick];
+                    pending[pick] = pending[pending_count - 1];
+                    pending_count = pending_count - 1;
+                    reason = random_reason($urandom);
+                    frame_reason[chosen]  <= reason;
+                    frame_decided[chosen] <= 1'b1;
+                    hold_verdict_valid  <= 1'b1;
+                    hold_verdict_slot   <= frame_slot[chosen];
+                    hold_verdict_reason <= reason;
+                    parser_sent <= parser_sent + 1;
+                end
+            end
+        end
+    end
+
+    // transmit fifo of the paired port
+    reg  [10:0] tx_occupancy;
+    reg  [10:0] occupancy_next;
+
+    always @(posedge clock) begin
+        occupancy_next = tx_occupancy + (tx_valid && tx_ready);
+        if (occupancy_next != 0 && $urandom % 100 < drain_rate)
+            occupancy_next = occupancy_next - 1;
+        tx_occupancy <= occupancy_next;
+        tx_fifo_free <= tx_capacity - occupancy_next;
+        tx_ready     <= (occupancy_next < tx_capacity) && ($urandom % 100 >= tx_stall);
+    end
+
+    // scoreboard of held frames in arrival order
+    reg  [31:0] held [0:FRAMES-1];
+    reg  [31:0] held_read;
+    reg  [31:0] held_write;
+    reg  [31:0] held_words;
+    reg  [31:0] held_bytes;
+    reg  [31:0] lag_words [0:ROOM_SLACK];
+    reg  [31:0] lag_frames [0:ROOM_SLACK];
+    reg  [31:0] tx_frame;
+    reg  [31:0] tx_word;
+    reg         tx_busy;
+    reg  [31:0] head;
+    reg  [31:0] released_pass;
+    reg  [31:0] released_drop;
+    reg         gap_must;
+    reg         gap_may;
+    reg  [31:0] must_since;
+    reg  [31:0] may_clear_since;
+    reg  [31:0] short_gap_cycles;
+    integer     low_run = 0;
+    integer     high_run = 0;
+    integer     glitches_low = 0;
+    integer     glitches_high = 0;
+    integer     index;
+
+    wire [31:0] held_frames = held_write - held_read;
+
+    always @(posedge clock) begin
+        if (reset) begin
+            if (hold_frame_ready || hold_write_ready || hold_verdict_ready || tx_valid || release_valid)
+                report("handshake signals low in reset", 0,
+                       {hold_frame_ready, hold_write_ready, hold_verdict_ready, tx_valid, release_valid});
+            held_read  = held_write;
+            held_words = 0;
+            held_bytes = 0;
+            tx_busy    = 1'b0;
+            for (index = 0; index <= ROOM_SLACK; index = index + 1) begin
+                lag_words[index]  <= 0;
+                lag_frames[index] <= 0;
+            end
+            must_since      <= cycle;
+            may_clear_since <= cycle;
+        end else begin
+            head = held[held_read];
+
+            // copy to the transmit fifo
+            if (tx_valid && tx_ready) begin
+                if (!tx_busy) begin
+                    if (held_read == held_write) begin
+                        report("transmit word with no frame held", 0, tx_data);
+                    end else begin
+                        if (!frame_decided[head])
+                            report("transmit before the verdict of the head frame", head, 0);
+                        else if (!passes(frame_reason[head]))
+                            report("transmit of a dropped frame, reason", frame_reason[head], 1);
+                        if (tx_fifo_free < words_of(frame_length[head]))
+                            report("transmit fifo free words at the first word", words_of(frame_length[head]),
+                                   tx_fifo_free);
+                    end
+                    tx_frame = head;
+                    tx_word  = 0;
+                end
+                if (tx_data !== frame_word(tx_frame, tx_word))
+                    report("transmit data", frame_word(tx_frame, tx_word), tx_data);
+                if (tx_last !== (tx_word == words_of(frame_length[tx_frame]) - 1))
+                    report("transmit last", tx_word == words_of(frame_length[tx_frame]) - 1, tx_last);
+                if (tx_last && tx_bytes !== frame_length[tx_frame][2:0])
+                    report("transmit bytes in the last word", frame_length[tx_frame][2:0], tx_bytes);
+                tx_word = tx_word + 1;
+                tx_busy = !tx_last;
+            end
+
+            // release
+            if (release_valid) begin
+                if (held_read == held_write) begin
+                    report("release with no frame held", 0, release_sequence);
+                end else begin
+                    if (!frame_decided[head])
+                        report("release before the verdict", head, release_sequence);
+                    if (release_reason != frame_reason[head])
+                        report("release reason", frame_reason[head], release_reason);
+                    if (release_length != frame_length[head])
+                        report("release length", frame_length[head], release_length);
+                    if (frame_length[head] >= 60 && release_sequence != frame_sequence[head])
+                        report("release sequence", frame_sequence[head], release_sequence);
+                    if (passes(frame_reason[head])) begin
+                        released_pass <= released_pass + 1;
+                        if (tx_busy || tx_frame != head || tx_word != words_of(frame_length[head]))
+                            report("whole frame transmitted at its release, words", words_of(frame_length[head]),
+                                   (tx_frame == head) ? tx_word : 0);
+                    end else begin
+                        released_drop <= released_drop + 1;
+                    end
+                    held_words = held_words - words_of(frame_length[head]);
+                    held_bytes = held_bytes - frame_length[head];
+                    held_read  = held_read + 1;
+                end
+            end
+
+            // allocation against the room left
+            if (hold_frame_valid && hold_frame_ready) begin
+                if (hold_frame_accept && (held_frames >= RING
+                        || held_words + words_of(hold_frame_length) > STORE))
+                    report("accepted with no room, frames and words held", {held_frames, held_words}, 1);
+                if (!hold_frame_accept && lag_frames[ROOM_SLACK] < RING
+                        && lag_words[ROOM_SLACK] + words_of(hold_frame_length) <= STORE)
+                    report("refused with room, frames and words held", {lag_frames[ROOM_SLACK],
+                           lag_words[ROOM_SLACK]}, 0);
+                if (hold_frame_accept) begin
+                    held[held_write] = writer_frame;
+                    held_write = held_write + 1;
+                    held_words = held_words + words_of(hold_frame_length);
+                    held_bytes = held_bytes + hold_frame_length;
+                end
+            end
+
+            // the room check allows the freed room to show a few cycles late
+            for (index = ROOM_SLACK; index > 0; index = index - 1) begin
+                lag_words[index]  <= (lag_words[index - 1] > held_words) ? lag_words[index - 1] : held_words;
+                lag_frames[index] <= (lag_frames[index - 1] > held_frames) ? lag_frames[index - 1] : held_frames;
+            end
+            lag_words[0]  <= held_words;
+            lag_frames[0] <= held_frames;
+
+            // short gap, where the head's age counts from its allocation or from its last word
+            head = held[held_read];
+            gap_must = held_bytes > gap_bytes
+                    || (held_read != held_write && frame_complete[head] && cycle - frame_completed[head] > gap_age);
+            gap_may  = held_bytes > gap_bytes
+                    || (held_read != held_write && cycle - frame_allocated[head] > gap_age);
+            if (!gap_must)
+                must_since <= cycle + 1;
+            if (gap_may)
+                may_clear_since <= cycle + 1;
+            // a one or two cycle glitch while a release and an allocation meet is tolerated
+            if (!short_gap && gap_must && cycle - must_since >= GAP_SLACK)
+                low_run = low_run + 1;
+            else
+                low_run = 0;
+            if (short_gap && !gap_may && cycle - may_clear_since >= GAP_SLACK)
+                high_run = high_run + 1;
+            else
+                high_run = 0;
+            if (low_run > glitches_low)
+                glitches_low = low_run;
+            if (high_run > glitches_high)
+                glitches_high = high_run;
+            if (low_run == GLITCH)
+                report("short gap with backlog bytes and head age", {held_bytes, cycle - frame_allocated[head]}, 0);
+            if (high_run == GLITCH)
+                report("no short gap with backlog bytes and head age", {held_bytes, cycle - frame_allocated[head]}, 1);
+            if (short_gap)
+                short_gap_cycles <= short_gap_cycles + 1;
+        end
+    end
+
+    // phase control
+    integer failures = 0;
+    integer seed;
+    reg [31:0] errors_before;
+    reg [31:0] phase_cycles;
+
+    task pulse_reset(input integer length);
+        begin
+            reset <= 1'b1;
+            repeat (length - 1) @(posedge clock);
+            reset_ending <= 1'b1;
+            @(posedge clock);
+            reset        <= 1'b0;
+            reset_ending <= 1'b0;
+        end
+    endtask
+
+    task start_phase(input string name);
+        begin
+            phase = name;
+            errors_before = errors;
+            first_frame_of_phase = next_frame;
+            accepted_count   = 0;
+            refused_count    = 0;
+            released_pass    = 0;
+            released_drop    = 0;
+            parser_sent      = 0;
+            bank_sent        = 0;
+            both_sent        = 0;
+            short_gap_cycles = 0;
+            phase_cycles     = 0;
+        end
+    endtask
+
+    // waits for the wanted frames to be offered and every held frame to leave
+    task wait_drained(input integer timeout, output reg drained);
+        begin
+            phase_cycles = 0;
+            drained = 1'b0;
+            while (!drained && phase_cycles < timeout) begin
+                @(posedge clock);
+                phase_cycles = phase_cycles + 1;
+                drained = (next_frame - first_frame_of_phase >= frames_wanted) && writer_state == WRITER_IDLE
+                       && !reset && held_read == held_write && pending_count == 0 && !hold_verdict_valid;
+            end
+            repeat (32) @(posedge clock);
+        end
+    endtask
+
+    task wait_offered(input integer timeout);
+        begin
+            phase_cycles = 0;
+            while (!(next_frame - first_frame_of_phase >= frames_wanted && writer_state == WRITER_IDLE)
+                   && phase_cycles < timeout) begin
+                @(posedge clock);
+                phase_cycles = phase_cycles + 1;
+            end
+            repeat (32) @(posedge clock);
+        end
+    endtask
+
+    task finish_phase(input string name, input reg drained, input integer extra_failures);
+        begin
+            $display("info hold_buffer %0s: %0d accepted, %0d refused, %0d passed, %0d dropped, verdicts %0d parser %0d bank (%0d cycles with both), short gap %0d cycles",
+                     name, accepted_count, refused_count, released_pass, released_drop, parser_sent,
+                     bank_sent, both_sent, short_gap_cycles);
+            if (!drained) begin
+                $display("FAIL hold_buffer.%0s: traffic did not drain, %0d frames held, %0d without a verdict",
+                         name, held_write - held_read, pending_count);
+                failures = failures + 1;
+                $display("result FAIL hold_buffer.%0s", name);
+            end else if (errors != errors_before || extra_failures != 0) begin
+                failures = failures + 1;
+                $display("result FAIL hold_buffer.%0s: %0d errors", name, errors - errors_before + extra_failures);
+            end else begin
+                $display("result PASS hold_buffer.%0s: %0d cycles", name, phase_cycles);
+            end
+        end
+    endtask
+
+    task expect_count(input string what, input integer expected, input integer seen, inout integer bad);
+        begin
+            if (expected != seen) begin
+                $display("FAIL hold_buffer.%0s: %0s expected %0d seen %0d", phase, what, expected, seen);
+                bad = bad + 1;
+            end
+        end
+    endtask
+
+    reg     drained;
+    integer bad;
+    integer resets;
+
+    initial begin
+        if ($value$plusargs("seed=%d", seed))
+            seed = $urandom(seed);
+        hold_frame_valid   = 1'b0;
+        hold_write_valid   = 1'b0;
+        hold_verdict_valid = 1'b0;
+        verdict_valid      = 1'b0;
+        writer_state       = WRITER_IDLE;
+        next_frame         = 0;
+        first_frame_of_phase = 0;
+        sequence_base      = 0;
+        held_read          = 0;
+        held_write         = 0;
+        tx_occupancy       = 0;
+        tx_fifo_free       = 0;
+        tx_ready           = 1'b0;
+        tx_busy            = 1'b0;
+        first_cycle_frames = 0;
+        pending_count      = 0;
+        frames_wanted      = 0;
+        fixed_length       = 0;
+        offer_stall        = 20;
+        write_stall        = 20;
+        bank_rate          = 10;
+        parser_rate        = 10;
+        verdicts_enabled   = 1'b1;
+        tx_capacity        = 400;
+        drain_rate         = 90;
+        tx_stall           = 10;
+        gap_bytes          = 2048;
+        gap_age            = 1406;
+
+        repeat (3) @(posedge clock);
+        pulse_reset(4);
+
+        // release order against verdicts out of order from both ports
+        start_phase("arrival_order");
+        frames_wanted = 3000;
+        fork
+            begin
+                wait_drained(3000000, drained);
+                disable burst_pattern;
+            end
+            begin : burst_pattern
+                forever begin
+                    bank_rate   = 10;
+                    parser_rate = 10;
+                    repeat (500 + $urandom % 2000) @(posedge clock);
+                    verdicts_enabled = 1'b0;
+                    repeat (100 + $urandom % 1000) @(posedge clock);
+                    verdicts_enabled = 1'b1;
+                    bank_rate   = 90;
+                    parser_rate = 90;
+                    repeat (50 + $urandom % 200) @(posedge clock);
+                end
+            end
+        join
+        verdicts_enabled = 1'b1;
+        bank_rate   = 10;
+        parser_rate = 10;
+        finish_phase("arrival_order", drained, both_sent == 0);
+
+        // a transmit fifo that drains slowly and stops for long spells
+        start_phase("transmit_room");
+        frames_wanted = 600;
+        offer_stall   = 95;
+        tx_capacity   = 200;
+        drain_rate    = 0;
+        fork
+            begin
+                wait_drained(3000000, drained);
+                disable drain_pattern;
+            end
+            begin : drain_pattern
+                forever begin
+                    drain_rate = 0;
+                    repeat (200 + $urandom % 2000) @(posedge clock);
+                    drain_rate = 5 + $urandom % 60;
+                    repeat (100 + $urandom % 1000) @(posedge clock);
+                end
+            end
+        join
+        drain_rate = 90;
+        finish_phase("transmit_room", drained, 0);
+        tx_capacity = 400;
+        offer_stall = 20;
+
+        // both limits at once with minimum frames
+        start_phase("full_store_and_ring");
+        bad = 0;
+        verdicts_enabled = 1'b0;
+        fixed_length  = 64;
+        frames_wanted = 300;
+        wait_offered(100000);
+        expect_count("minimum frames accepted before the store and ring fill", 256, accepted_count, bad);
+        verdicts_enabled = 1'b1;
+        wait_drained(200000, drained);
+        finish_phase("full_store_and_ring", drained, bad);
+
+        // the descriptor ring alone, with frames shorter than any legal one
+        start_phase("full_ring");
+        bad = 0;
+        verdicts_enabled = 1'b0;
+        fixed_length  = 8;
+        frames_wanted = 300;
+        wait_offered(100000);
+        expect_count("one-word frames accepted before the ring fills", 256, accepted_count, bad);
+        verdicts_enabled = 1'b1;
+        wait_drained(200000, drained);
+        finish_phase("full_ring", drained, bad);
+
+        // the store alone, filled to its last word
+        start_phase("full_store");
+        bad = 0;
+        verdicts_enabled = 1'b0;
+        fixed_length  = 1522;
+        frames_wanted = 11;
+        wait_offered(100000);
+        expect_count("1522-byte frames accepted", 10, accepted_count, bad);
+        fixed_length  = 1040;
+        frames_wanted = 12;
+        wait_offered(100000);
+        fixed_length  = 64;
+        frames_wanted = 13;
+        wait_offered(100000);
+        expect_count("frames accepted once 2048 words are held", 12, accepted_count, bad);
+        fixed_length  = 1;
+        frames_wanted = 14;
+        wait_offered(100000);
+        expect_count("frames accepted with the store full", 12, accepted_count, bad);
+        verdicts_enabled = 1'b1;
+        wait_drained(200000, drained);
+        finish_phase("full_store", drained, bad);
+        fixed_length = 0;
+
+        // backlog and head age against low marks
+        start_phase("short_gap");
+        frames_wanted = 1500;
+        gap_bytes     = 3000;
+        gap_age       = 300;
+        offer_stall   = 80;
+        bank_rate     = 3;
+        parser_rate   = 2;
+        fork
+            begin
+                wait_drained(3000000, drained);
+                disable gap_pattern;
+            end
+            begin : gap_pattern
+                forever begin
+                    verdicts_enabled = 1'b0;
+                    repeat (100 + $urandom % 1500) @(posedge clock);
+                    verdicts_enabled = 1'b1;
+                    repeat (100 + $urandom % 1500) @(posedge clock);
+                    gap_bytes = $urandom % 8192;
+                    gap_age   = $urandom % 1500;
+                end
+            end
+        join
+        verdicts_enabled = 1'b1;
+        finish_phase("short_gap", drained, short_gap_cycles == 0);
+        gap_bytes   = 2048;
+        gap_age     = 1406;
+        offer_stall = 20;
+        bank_rate   = 10;
+        parser_rate = 10;
+
+        // resets in mid-traffic, each followed by a frame offered in its first cycle
+        start_phase("reset_in_traffic");
+        frames_wanted = 2000;
+        resets = 0;
+        fork
+            begin
+                wait_drained(3000000, drained);
+                disable reset_pattern;
+            end
+            begin : reset_pattern
+                forever begin
+                    repeat (300 + $urandom % 3000) @(posedge clock);
+                    pulse_reset(1 + $urandom % 6);
+                    resets = resets + 1;
+                end
+            end
+        join
+        $display("info hold_buffer: %0d resets, %0d frames offered in the first cycle after one, ready at most %0d cycles after a reset",
+                 resets, first_cycle_frames, longest_wait);
+        finish_phase("reset_in_traffic", drained, (resets < 10) || (first_cycle_frames < 10));
+
+        $display("info hold_buffer: longest short gap mismatch after the slack, %0d cycles low and %0d cycles high",
+                 glitches_low, glitches_high);
+        if (failures == 0)
+            $display("test passed");
+        else
+            $display("test failed: %0d", failures);
+        $finish;
+    end
+
+endmodule

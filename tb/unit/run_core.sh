@@ -1,0 +1,206 @@
+#!/bin/bash
+# usage: tb/unit/run_core.sh [--planted] [seed]
+# The seed also comes from SEED and defaults to 1. With --planted every bench
+# runs against copies of its RTL with one fault planted, and each fault must be
+# caught.
+set -u
+cd "$(dirname "$0")/../.."
+root=$(pwd)
+out=$root/build/coretests
+planted=0
+if [ "${1:-}" = --planted ]; then
+    planted=1
+    shift
+fi
+seed=${1:-${SEED:-1}}
+mkdir -p "$out"
+
+benches="fragment_parser hold_buffer request_crossbar verdict_merge statistics"
+
+# sources of each bench, the bench file first
+sources() {
+    case $1 in
+        fragment_parser) echo "tb/unit/fragment_parser/test_fragment_parser.v rtl/fragment_parser.v rtl/siphash.v" ;;
+        hold_buffer) echo "tb/unit/hold_buffer/test_hold_buffer.v rtl/hold_buffer.v" ;;
+        request_crossbar) echo "tb/unit/request_crossbar/test_request_crossbar.v rtl/request_crossbar.v" ;;
+        verdict_merge) echo "tb/unit/verdict_merge/test_verdict_merge.v rtl/verdict_merge.v" ;;
+        statistics) echo "tb/unit/statistics/test_statistics.v rtl/statistics.v" ;;
+    esac
+}
+
+# the statistics bench runs 2.9 million cycles, which takes Icarus too long
+simulator() {
+    case $1 in
+        statistics) echo verilator ;;
+        *) echo iverilog ;;
+    esac
+}
+
+# reference model and parser vectors, shared by every run of the parser bench
+prepare_vectors() {
+    local dir=$out/fragment_parser
+    mkdir -p "$dir"
+    rm -rf "$dir/vectors"
+    if ! g++ -std=c++17 -O2 -o "$out/refmodel" model/ref/*.cpp >"$dir/refmodel.log" 2>&1; then
+        echo "the reference model does not build, see $dir/refmodel.log" >"$dir/vectors.log"
+        return 1
+    fi
+    python3 tb/unit/fragment_parser/test_fragment_parser_vectors.py --refmodel "$out/refmodel" \
+        --cases tests/cases --output "$dir/vectors" --seed "$seed" >"$dir/vectors.log" 2>&1
+}
+
+# builds and runs one bench in dir, with sources given after the name, and
+# writes its verdict lines to dir/result
+run_bench() {
+    local name=$1
+    local dir=$2
+    shift 2
+    local result=$dir/result
+    local plusargs="+seed=$seed"
+    mkdir -p "$dir"
+    : >"$result"
+
+    if [ "$name" = fragment_parser ]; then
+        if [ ! -d "$out/fragment_parser/vectors" ]; then
+            echo "FAIL $name: no vectors, $(tail -n 1 "$out/fragment_parser/vectors.log")" >>"$result"
+            return
+        fi
+        plusargs="$plusargs +vectors=$out/fragment_parser/vectors"
+    fi
+
+    local command
+    if [ "$(simulator "$name")" = verilator ]; then
+        rm -rf "$dir/obj"
+        if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY \
+                --top-module "test_$name" -Mdir "$dir/obj" -o sim "$@" >"$dir/build.log" 2>&1; then
+            echo "FAIL $name: build failed, see $dir/build.log" >>"$result"
+            return
+        fi
+        command="$dir/obj/sim"
+    else
+        if ! iverilog -g2012 -o "$dir/sim" "$@" >"$dir/build.log" 2>&1; then
+            echo "FAIL $name: build failed, see $dir/build.log" >>"$result"
+            return
+        fi
+        command="vvp -n $dir/sim"
+    fi
+
+    timeout 1200 $command $plusargs >"$dir/run.log" 2>&1
+    local status=$?
+    grep -E '^(result|info|FAIL)' "$dir/run.log" | head -n 60 >>"$result"
+    if [ $status -ne 0 ]; then
+        echo "FAIL $name: simulation exit status $status, see $dir/run.log" >>"$result"
+    elif ! grep -q -E '^test (passed|failed)' "$dir/run.log"; then
+        echo "FAIL $name: the simulation ended without its last line, see $dir/run.log" >>"$result"
+    fi
+}
+
+missing=""
+for tool in iverilog vvp verilator g++ python3 timeout; do
+    command -v "$tool" >/dev/null || missing="$missing $tool"
+done
+if [ -n "$missing" ]; then
+    echo "missing tools:$missing"
+    echo "0 passed, $(echo $benches | wc -w) failed"
+    exit 1
+fi
+
+prepare_vectors
+sed 's/^/info /' "$out/fragment_parser/vectors.log"
+
+if [ $planted -eq 0 ]; then
+    for name in $benches; do
+        run_bench "$name" "$out/$name" $(sources "$name") &
+    done
+    wait
+
+    passed=0
+    failed=0
+    for name in $benches; do
+        result=$out/$name/result
+        echo "== $name"
+        if [ ! -s "$result" ]; then
+            echo "FAIL $name: no result"
+            failed=$((failed + 1))
+            continue
+        fi
+        cat "$result"
+        bench_passed=$(grep -c '^result PASS' "$result")
+        bench_failed=$(grep -c '^result FAIL' "$result")
+        # a bench that stopped early or never ran counts once more
+        if grep -q -E "^FAIL $name:" "$result" || [ $((bench_passed + bench_failed)) -eq 0 ]; then
+            bench_failed=$((bench_failed + 1))
+        fi
+        passed=$((passed + bench_passed))
+        failed=$((failed + bench_failed))
+    done
+    echo "$passed passed, $failed failed"
+    [ $failed -eq 0 ]
+    exit
+fi
+
+# planted faults: bench, file, sed expression, what it breaks
+faults=$(cat <<'EOF'
+fragment_parser@fragment_parser.v@s/bypass_drop ? BYPASS_DROP : BYPASS_PASS/bypass_drop ? BYPASS_PASS : BYPASS_DROP/@bypass reasons swapped
+fragment_parser@fragment_parser.v@s/end else if (malformed) begin/end else if (malformed \&\& channel_tracking[channel]) begin/@bypass wins over MALFORMED
+fragment_parser@fragment_parser.v@s/arrival_tick    <= tick;/arrival_tick    <= arrival_tick;/; s/key_ready   <= 1'b1;/key_ready   <= 1'b1; arrival_tick <= tick;/@tick stamped after the header
+fragment_parser@siphash.v@s/{v1\[50:0\], v1\[63:51\]}/{v1[51:0], v1[63:52]}/@wrong SipHash rotation
+hold_buffer@hold_buffer.v@s/ || (head_reason == 4'd10);/;/@BYPASS_PASS frames discarded
+hold_buffer@hold_buffer.v@s/({4'd0, hold_frame_length} <= {free_words, 3'b000})/({4'd0, hold_frame_length} < {free_words, 3'b000})/@last word of the store never used
+hold_buffer@hold_buffer.v@s/{1'b0, tx_fifo_free} >= {2'b0, frame_words}/1'b1/@transmit room ignored
+hold_buffer@hold_buffer.v@s/({1'b0, backlog_bytes} > gap_bytes)/({1'b0, backlog_bytes} > gap_bytes + 16'd64)/@backlog mark 64 bytes high
+request_crossbar@request_crossbar.v@s/assign full\[bank\] = (write_pointer\[1:0\] == read_pointer\[1:0\])/assign full[bank] = (write_pointer[1:0] + 2'd1 == read_pointer[1:0])/@queue full at three
+request_crossbar@request_crossbar.v@s/!full\[channel\]/!(|full)/@any full queue blocks the port
+verdict_merge@verdict_merge.v@s/filled <= count_next == 5'd16;/filled <= 1'b0;/@queue never refuses
+verdict_merge@verdict_merge.v@s/wire        bank_taken   = found \&\& !parser_first;/wire        bank_taken   = found;/@parser verdict displaces a bank verdict
+statistics@statistics.v@s/wire \[11:0\] tx_bytes  = {1'b0, tx_length} + 12'd4;/wire [11:0] tx_bytes  = {1'b0, tx_length};/@transmit bytes without the FCS
+statistics@statistics.v@s/host_spacing == 3'd7 \&\& !host_hazard;/host_spacing == 3'd7;/@read meets a fold of its counter
+statistics@statistics.v@s/write_data    <= {advance_tally, advance_count + {{32-BYTE_WIDTH{1'b0}}, advance}};/write_data    <= {advance_tally, 1'b0, advance_count[30:0] + {{31-BYTE_WIDTH{1'b0}}, advance}};/@counts wrap at 2^31
+EOF
+)
+
+number=0
+while IFS=@ read -r name file expression what; do
+    number=$((number + 1))
+    dir=$out/planted/$number
+    rm -rf "$dir"
+    mkdir -p "$dir"
+    cp "rtl/$file" "$dir/$file"
+    sed -i "$expression" "$dir/$file"
+    echo "$name@$what" >"$dir/fault"
+    if cmp -s "rtl/$file" "$dir/$file"; then
+        echo "FAIL $name: the planted fault does not apply" >"$dir/result"
+        continue
+    fi
+    list=""
+    for source in $(sources "$name"); do
+        [ "$source" = "rtl/$file" ] && source=$dir/$file
+        list="$list $source"
+    done
+    run_bench "$name" "$dir" $list &
+    # at most six at a time
+    while [ "$(jobs -r | wc -l)" -ge 6 ]; do
+        sleep 1
+    done
+done <<<"$faults"
+wait
+
+passed=0
+failed=0
+for fault in "$out"/planted/*/fault; do
+    dir=$(dirname "$fault")
+    name=$(cut -d@ -f1 "$fault")
+    what=$(cut -d@ -f2 "$fault")
+    if grep -q "does not apply\|build failed" "$dir/result"; then
+        echo "FAIL $name, $what: $(grep -m1 '^FAIL' "$dir/result")"
+        failed=$((failed + 1))
+    elif grep -q -E "^result FAIL|^test failed|^FAIL $name\." "$dir/run.log" 2>/dev/null; then
+        echo "caught $name, $what: $(grep -m1 -E '^FAIL|^result FAIL' "$dir/result")"
+        passed=$((passed + 1))
+    else
+        echo "FAIL $name, $what: not caught"
+        failed=$((failed + 1))
+    fi
+done
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]

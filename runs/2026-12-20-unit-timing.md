@@ -1,0 +1,38 @@
+# Unit timing out of context
+
+Each unit was synthesized alone with `synth_ecp5` and placed and routed with
+`nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context`, every
+clock constrained at its operating frequency. The aim is about a third above
+each clock (125 MHz core, 166.7 MHz receive and transmit, 178 MHz SDRAM),
+because the full device takes margin back.
+
+| unit | LUT4 | FF | EBR | core MHz | other clock MHz | seeds |
+|---|---|---|---|---|---|---|
+| rgmii_port | 1,438 | 1,295 | 4 | 141.2 to 150.9 | rx 175.9 to 205.3, tx 163.2 to 172.9 | 1 to 4 |
+| fragment_parser | 1,555 | 1,055 | 0 | 148.3 to 156.1 | | 1 to 4 |
+| hold_buffer | 1,247 | 582 | 9 | 126.9 to 130.2 | | 1 to 4 |
+| request_crossbar | 5,035 | 128 | 0 | 159.0 | | 1 |
+| verdict_merge | 1,152 | 364 | 0 | 163.8 | | 1 |
+| statistics | 1,961 | 867 | 2 | 159.4 | | 1 |
+| sdram_channel | 776 | 820 | 2 | 183.5 to 195.1 | sdram 178.1 to 194.0 | 1 to 4 |
+| host_registers | 1,526 | 1,534 | 0 | 207.9 | reference 142.8 | 1 |
+
+LUT4 counts are nextpnr's totals after packing, carry and LUT RAM included.
+
+## Misses against the aim
+
+The transmit clock of `rgmii_port` reached 163.2 and 164.3 MHz on seeds 3 and
+2, short of 166.7 MHz, while meeting its 125 MHz operating frequency. Both
+paths start at the transmit FIFO's EBR output (4.26 ns clock to output)
+because yosys does not infer the EBR output register. The same holds for the
+hold buffer's 126.9 MHz path from the descriptor EBR into the word adder.
+Using the output register needs a directly instantiated `DP16KD`, which was
+not done.
+
+## Unchecked
+
+Hold timing is not reported by this nextpnr, so no unit's hold margin was
+checked. Out-of-context runs do not time the I/O paths, and the crossings
+between units are timed only in the full design. The crossbar is larger than
+any unit of the estimate table, which has no row for it: its sixteen queues
+of four 197-bit requests take 800 LUT RAM blocks.
