@@ -409,6 +409,11 @@ with *a* >= *T* is written as expired and counts one expiry event. A context
 other than free with *a* >= 2 *T* is written as free (an open one counts its
 expiry first). A visit writes nothing otherwise.
 
+A visit carries the tick at which the scanner issued it and is judged with
+that tick less one, however long it waits behind refusals or in a waiter
+queue. A visit judged with the tick of its replay could expire a context
+that a frame queued behind it still sees as live.
+
 Every request reaches its bank no later than one tick after its stamp,
 which the testbench asserts. A frame applied after a scanner visit has
 therefore been stamped no earlier than *v* - 1, and it sees the context at
@@ -454,6 +459,17 @@ expiry, eviction or takeover event increments ``EXPIRED_COUNT``,
 after the traffic has drained and every open context has been visited by
 the scanner after passing the timeout, which one full revolution after
 *T* ticks guarantees. The register map is in the interface manual.
+
+The one-tick bound runs from a request's stamp to its grant, the cycle in
+which the bank applies it, queues it as a waiter or allocates a line for
+it. A refused offer is not a grant.
+
+A table clear discards open contexts without counting them, but a visit
+before the clear may already have counted one. After a clear
+``EXPIRED_COUNT`` therefore lies in a range: its low end is the count of the
+same traffic without scanner visits, and its high end adds every open
+context the clear discarded whose age, judged with the reset tick less one,
+had reached *T*. Verdicts are not affected.
 
 RGMII port
 ----------
@@ -852,6 +868,58 @@ written data.
 
 The arbiter serves, in order of priority: a fill return, a waiter replay,
 then the four ports and the scanner in round robin.
+
+The miss status table and the controller's command queue are shared by all
+sets, so the set interlock does not protect them. The compare and decide
+stage claims the miss status entry and the command slots an allocation
+needs in the cycle of its decision, and every later decision counts them
+as taken. The write stage turns the claim into the allocation and queues
+the commands. The controller's command queue must hold both commands of one
+miss, a writeback and a fill: with room for one, a dirty victim could never
+be evicted and the bank would deadlock.
+
+An allocation writes the tag entry in the write stage with the valid bit
+set, the dirty bit clear and the new tag, and the miss status entry marks
+the way as filling. The fill return writes the line data and clears the
+dirty bit. A set's round-robin pointer moves to the way it chose as victim,
+and it does not move when an invalid way is allocated. Fill returns are
+granted in the order the controller delivers them, and when several lines
+are replaying the lowest-numbered miss status entry is served first.
+
+Waiter order is kept by two measures. The arbiter grants a replay ahead of
+any new request, and the interlock keeps new requests for a set out of the
+pipeline while an operation on it is there, so a new request never meets a
+line with waiters. The replaying state makes such a request join the back
+of the queue if it ever does. Either measure alone keeps the order, and the
+bank keeps both. The set interlock spans every stage from grant to write,
+so one set starts at most one operation every six cycles in a six-stage
+pipeline.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+The bank's protocol was model-checked in Murphi before its RTL was written.
+The message model uses two ports, one scanner, two slots in one set of one
+way, a waiter queue and a command queue of two, two frames per port, two
+visits, one channel reset, and ticks 0 to 3 with *T* = 1. It checks one
+authoritative copy per slot, fills returning the last write, per-port order
+for each slot, one verdict per frame, verdicts equal to those of the same
+commit order without visits, the expiry count range, and deadlock freedom.
+The pipeline model checks the same data and order properties cycle by
+cycle, that no two operations of one set are in the pipeline together, that
+no new request overtakes a waiter, that no table overflows and that every
+run can finish. It uses one set of two ways with three slots, and two sets
+of one way for the shared tables, with two miss status entries and waiter
+queues of two.
+
+The models leave out parts to finish within five minutes. Data versions are
+one bit per copy (current or stale), ports, slots and keys are
+interchangeable, liveness is checked at ticks 0 to 2 only, and the pipeline
+model sends three frames on port 0, two on port 1 and one visit. The
+message model has no range rules, dropped or complete states, evict policy,
+tick wrap or arbiter priority, and its table clear is a single step. The
+pipeline model has no tick, verdict rules, reset or fairness between
+sources. The run record gives the states and times.
 
 Table clear
 ~~~~~~~~~~~

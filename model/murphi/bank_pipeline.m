@@ -331,7 +331,7 @@ begin
     return;
   endif;
 
-  -- victim: first invalid way, else the idle way after the pointer
+  -- victim is the first invalid way, else the idle way after the pointer
   chosen := false;
   for w: way_id do
     if !chosen & !op.tags[w].valid then
@@ -491,8 +491,8 @@ begin
   endswitch;
 end;
 
--- arbiter: fill return, then waiter replay, then ports and scanner in
--- round robin, never an operation whose set is still in the pipeline
+-- arbiter priority is fill return, waiter replay, then round robin, and no
+-- operation is granted while its set has one in the pipeline
 
 procedure grant(var op: operation);
 var
@@ -573,7 +573,7 @@ begin
   return forall i: stage_id do !pipe[i].valid endforall;
 end;
 
--- one core cycle: every stage acts on the state left by the stages after it
+-- one core cycle, later stages first, so a read sees a write of the same cycle
 
 rule "clock"
   !pipe_empty() | grantable()

@@ -8,7 +8,7 @@ out=$root/build/reftests
 mkdir -p "$out/logs" "$out/canary"
 
 shopt -s nullglob
-files=("$cases"/*.case)
+files=("$cases"/*.case "$cases"/murphi/*.case)
 if [ ${#files[@]} -eq 0 ]; then
     echo "FAIL no case files in $cases"
     echo "0 passed, 1 failed"
