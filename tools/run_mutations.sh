@@ -42,7 +42,15 @@ PYTHON
         echo "mutant $id: SURVIVED ($file:$line $operator, suite $suite)"
         return 1
     fi
+
+    # a suite that breaks without reporting a failed check has not caught the fault
+    if ! grep -qE '[0-9]+ passed, [1-9][0-9]* failed' "$copy/result.log"; then
+        echo "mutant $id: NOT JUDGED, suite $suite failed without a failed check"
+        tail -n 3 "$copy/result.log"
+        return 1
+    fi
     echo "mutant $id: caught ($file:$line $operator, suite $suite)"
+    grep -m 2 -E 'FAIL|error' "$copy/result.log" | sed 's/^/    /'
     return 0
 }
 
