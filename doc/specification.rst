@@ -1361,7 +1361,13 @@ dropped new datagram leaves the line clean.
    * - line accesses in all
      - 4,361,604
 
-That is 279 MB/s, 52 % of the channel's raw 533 MB/s and 75 % of the 373
+With the drop policy a new datagram that meets a full table leaves its line
+clean. Under a flood a slot then changes owner about once per timeout, so a
+channel writes back about 1.05 M new contexts and 0.3 M expiries a second,
+about 3.9 M line accesses in all. The evict policy is the worse case and
+sets the budget.
+
+The evict figures come to 279 MB/s, 52 % of the channel's raw 533 MB/s and 75 % of the 373
 MB/s that the specification's 70 % efficiency allows.
 
 The SDRAM channel section derives 19.4 cycles a line for alternating
@@ -1432,6 +1438,50 @@ Memory budget
      -
      -
      - 154 of 208
+
+RGMII timing budget
+~~~~~~~~~~~~~~~~~~~
+
+Both directions run DDR at 125 MHz, so each bit has a 4 ns window. The
+figures marked assumed are those of the RGMII specification and of the
+board, and must be checked against the chosen PHY.
+
+.. list-table:: Assumed RGMII figures
+   :header-rows: 1
+
+   * - figure
+     - value
+     - of
+   * - data valid around RXC with the PHY's receive delay on (TsetupT,
+       TholdT)
+     - 1.2 ns, 1.2 ns
+     - PHY (assumed)
+   * - setup and hold required at the PHY's transmit inputs (TsetupR,
+       TholdR)
+     - 1.0 ns, 1.0 ns
+     - PHY (assumed)
+   * - skew between the clock and data traces of one port
+     - 0.1 ns
+     - board (assumed)
+   * - skew between the DDR outputs of one port, TXC included
+     - 0.3 ns
+     - FPGA (assumed)
+
+On transmit, TXD and TX_CTL leave ODDRX1F cells on ``clock_tx`` and TXC
+leaves an ODDRX1F on ``clock_tx90``, 2 ns later. At the PHY each edge of TXC
+sits 2 ns into a 4 ns data window, less 0.3 ns of output skew and 0.1 ns of
+board skew on each side, which leaves 1.6 ns against the 1.0 ns required,
+a margin of 0.6 ns for setup and for hold.
+
+On receive, the PHY delays RXC so that its edges sit in the middle of the
+data window, and the IDDRX1F cells sample RXD and RX_CTL with RXC taken
+through its PCLK pin and the primary clock network. The sampling point
+moves later by the difference between the clock's insertion delay to the
+input cells and the data's delay from pad to cell. With the 1.2 ns windows
+above, that difference must lie between -1.1 and +1.1 ns after the board
+skew. It is read from the routed design, and the PHY's receive delay, which
+is set over MDIO, can be turned off to move the sampling point by about 2
+ns when the insertion delay alone centres it.
 
 Clocks
 ------
@@ -1513,6 +1563,20 @@ low.
 
 A reset longer than the refresh period loses the SDRAM contents, which is
 why a channel always clears its table after a reset.
+
+After a core reset each receive port starts as if its clock had been lost,
+so frames that arrive in the first 175 us (16,384 core cycles) are dropped
+without a status. A core or transmit reset cuts a frame that is on the wire,
+and the cut frame leaves with a bad FCS. Ready and valid outputs fall at
+the first clock edge of a reset at the latest.
+
+The SDRAM model of the testbench counts a refresh debt that starts at zero
+with the first AUTO REFRESH and grows by one every 7.8125 us. Each refresh
+lowers it by one, a refresh that finds no debt restarts the interval, and a
+debt above 8 is an error. The model also requires PRECHARGE ALL first and at
+least two AUTO REFRESH and a LOAD MODE REGISTER before the first ACTIVATE,
+and it allows a WRITE only when no unmasked read word is due at its edge or
+the one before.
 
 Receive clock loss
 ~~~~~~~~~~~~~~~~~~
