@@ -16,7 +16,6 @@ rm -f "$out/stamp"
 
 yosys -q -l "$out/synth.log" \
     -p "read_verilog -DSYNTHESIS rtl/*.v" \
-    -p "hierarchy -check -top embothrium_top" \
     -p "synth_ecp5 -top embothrium_top -nowidelut -json $out/embothrium_top.json" \
     -p "tee -o $out/stat.txt stat"
 
