@@ -1,0 +1,524 @@
+`default_nettype none
+
+module context_update (
+    input  wire         clock,
+
+    // reserved bits are written as zero, so 191:171 are never read
+    // verilator lint_off UNUSEDSIGNAL
+    input  wire [399:0] record,
+    // verilator lint_on UNUSEDSIGNAL
+    input  wire         visit,
+    input  wire [101:0] key,
+    input  wire [12:0]  start,
+    input  wire [16:0]  end_bytes,
+    input  wire [3:0]   ihl,
+    input  wire         last,
+    input  wire [31:0]  tick,
+    input  wire [15:0]  timeout,
+    input  wire         policy_evict,
+
+    // five cycles after the inputs; result holds a record only when changed is set
+    output reg  [511:0] result,
+    output reg  [3:0]   reason,
+    output reg          changed,
+    output reg          expired_event,
+    output reg          evicted_event,
+    output reg          takeover_event
+);
+
+    localparam [2:0] STATE_FREE     = 3'd0;
+    localparam [2:0] STATE_OPEN     = 3'd1;
+    localparam [2:0] STATE_COMPLETE = 3'd2;
+    localparam [2:0] STATE_DROPPED  = 3'd3;
+    localparam [2:0] STATE_EXPIRED  = 3'd4;
+
+    localparam [3:0] PASS_FRAGMENT    = 4'd1;
+    localparam [3:0] OVERLAP          = 4'd2;
+    localparam [3:0] DUPLICATE        = 4'd3;
+    localparam [3:0] TOO_LONG         = 4'd4;
+    localparam [3:0] TOO_MANY_RANGES  = 4'd5;
+    localparam [3:0] EXPIRED          = 4'd6;
+    localparam [3:0] DATAGRAM_DROPPED = 4'd7;
+    localparam [3:0] TABLE_FULL       = 4'd8;
+
+    integer i;
+
+    // input registers
+    reg  [2:0]   in_state;
+    reg          in_seen;
+    reg  [3:0]   in_count;
+    reg  [101:0] in_key_stored;
+    reg  [31:0]  in_created;
+    reg  [16:0]  in_last_end;
+    reg  [3:0]   in_first_ihl;
+    reg  [7:0]   in_fragments;
+    reg  [207:0] in_ranges;
+    reg          in_visit;
+    reg  [101:0] in_key;
+    reg  [12:0]  in_start;
+    reg  [16:0]  in_end;
+    reg  [3:0]   in_ihl;
+    reg          in_last;
+    reg  [31:0]  in_tick;
+    reg  [15:0]  in_timeout;
+    reg          in_evict;
+
+    always @(posedge clock) begin
+        in_state      <= record[2:0];
+        in_seen       <= record[3];
+        in_count      <= record[7:4];
+        in_key_stored <= record[109:8];
+        in_created    <= record[141:110];
+        in_last_end   <= record[158:142];
+        in_first_ihl  <= record[162:159];
+        in_fragments  <= record[170:163];
+        in_ranges     <= record[399:192];
+        in_visit      <= visit;
+        in_key        <= key;
+        in_start      <= start;
+        in_end        <= end_bytes;
+        in_ihl        <= ihl;
+        in_last       <= last;
+        in_tick       <= tick;
+        in_timeout    <= timeout;
+        in_evict      <= policy_evict;
+    end
+
+    // stage 1: age, key, byte tests and the start comparisons
+    wire [31:0] age_difference = in_tick - in_created - {31'd0, in_visit};
+    wire [13:0] end_units      = in_end[16:3] + {13'd0, |in_end[2:0]};
+    wire [17:0] header_end     = {1'b0, in_end} + {12'd0, in_ihl, 2'b00};
+    wire [15:0] timeout_used   = (in_timeout == 16'd0) ? 16'd1 : in_timeout;
+
+    reg  [7:0] range_valid;
+    reg  [7:0] start_below_start;
+    reg  [7:0] start_inside_end;
+    reg  [7:0] end_at_start;
+    reg  [7:0] end_below_start;
+    reg  [7:0] end_past_bytes;
+
+    always @(*) begin
+        for (i = 0; i < 8; i = i + 1) begin
+            range_valid[i]       = i < in_count;
+            start_below_start[i] = in_ranges[26*i +: 13] <= in_start;
+            start_inside_end[i]  = in_start < in_ranges[26*i+13 +: 13];
+            end_at_start[i]      = in_ranges[26*i+13 +: 13] == in_start;
+            end_below_start[i]   = in_ranges[26*i+13 +: 13] < in_start;
+            end_past_bytes[i]    = {1'b0, in_ranges[26*i+13 +: 13], 3'b000} > in_end;
+        end
+    end
+
+    reg  [31:0]  one_age;
+    reg  [15:0]  one_timeout;
+    reg          one_key_same;
+    reg  [13:0]  one_end_units;
+    reg          one_too_long;
+    reg          one_end_past_last;
+    reg          one_end_differs;
+    reg  [7:0]   one_range_valid;
+    reg  [7:0]   one_contains_start;
+    reg  [7:0]   one_start_inside;
+    reg  [7:0]   one_end_at_start;
+    reg  [7:0]   one_below;
+    reg  [7:0]   one_end_past_bytes;
+    reg  [2:0]   one_state;
+    reg          one_seen;
+    reg  [3:0]   one_count;
+    reg  [101:0] one_key;
+    reg  [31:0]  one_created;
+    reg  [16:0]  one_last_end;
+    reg  [3:0]   one_first_ihl;
+    reg  [7:0]   one_fragments;
+    reg  [207:0] one_ranges;
+    reg          one_visit;
+    reg  [12:0]  one_start;
+    reg  [16:0]  one_end;
+    reg  [3:0]   one_ihl;
+    reg          one_last;
+    reg  [31:0]  one_tick;
+    reg          one_evict;
+
+    always @(posedge clock) begin
+        one_age            <= age_difference;
+        one_timeout        <= timeout_used;
+        one_key_same       <= in_key == in_key_stored;
+        one_end_units      <= end_units;
+        one_too_long       <= header_end > 18'd65535;
+        one_end_past_last  <= in_end > in_last_end;
+        one_end_differs    <= in_end != in_last_end;
+        one_range_valid    <= range_valid;
+        one_contains_start <= range_valid & start_below_start;
+        one_start_inside   <= range_valid & start_inside_end;
+        one_end_at_start   <= range_valid & end_at_start;
+        one_below          <= range_valid & end_below_start;
+        one_end_past_bytes <= end_past_bytes;
+        one_state          <= in_state;
+        one_seen           <= in_seen;
+        one_count          <= in_count;
+        // a visit writes the stored key back, a frame always writes its own
+        one_key            <= in_visit ? in_key_stored : in_key;
+        one_created        <= in_created;
+        one_last_end       <= in_last_end;
+        one_first_ihl      <= in_first_ihl;
+        one_fragments      <= in_fragments;
+        one_ranges         <= in_ranges;
+        one_visit          <= in_visit;
+        one_start          <= in_start;
+        one_end            <= in_end;
+        one_ihl            <= in_ihl;
+        one_last           <= in_last;
+        one_tick           <= in_tick;
+        one_evict          <= in_evict;
+    end
+
+    // stage 2: age against T and 2T, end comparisons, rule 2
+    wire [16:0] double_timeout = {one_timeout, 1'b0};
+    wire        age_past_timeout = !one_age[31] && ((|one_age[30:16]) || one_age[15:0] >= one_timeout);
+    wire        age_past_double  = !one_age[31] && ((|one_age[30:17]) || one_age[16:0] >= double_timeout);
+
+    reg  [7:0] end_covered;
+    reg  [7:0] start_before_end;
+    reg  [7:0] start_at_end;
+    reg        highest_past_bytes;
+
+    always @(*) begin
+        for (i = 0; i < 8; i = i + 1) begin
+            end_covered[i]      = {1'b0, one_ranges[26*i+13 +: 13]} >= one_end_units;
+            start_before_end[i] = {1'b0, one_ranges[26*i +: 13]} < one_end_units;
+            start_at_end[i]     = {1'b0, one_ranges[26*i +: 13]} == one_end_units;
+        end
+        case (one_count)
+            4'd1:    highest_past_bytes = one_end_past_bytes[0];
+            4'd2:    highest_past_bytes = one_end_past_bytes[1];
+            4'd3:    highest_past_bytes = one_end_past_bytes[2];
+            4'd4:    highest_past_bytes = one_end_past_bytes[3];
+            4'd5:    highest_past_bytes = one_end_past_bytes[4];
+            4'd6:    highest_past_bytes = one_end_past_bytes[5];
+            4'd7:    highest_past_bytes = one_end_past_bytes[6];
+            4'd8:    highest_past_bytes = one_end_past_bytes[7];
+            default: highest_past_bytes = 1'b0;
+        endcase
+    end
+
+    wire        end_contradicts = (one_seen && one_end_past_last)
+                               || (one_seen && one_last && one_end_differs)
+                               || (!one_seen && one_last && highest_past_bytes);
+    wire [16:0] last_end_next   = one_last ? one_end : one_last_end;
+    wire [13:0] last_units_next = last_end_next[16:3] + {13'd0, |last_end_next[2:0]};
+    wire [7:0]  fragments_next  = (one_fragments == 8'd255) ? 8'd255 : one_fragments + 8'd1;
+
+    reg          two_past_timeout;
+    reg          two_past_double;
+    reg          two_key_same;
+    reg          two_too_long;
+    reg          two_end_contradicts;
+    reg  [7:0]   two_duplicate;
+    reg  [7:0]   two_overlap;
+    reg  [7:0]   two_below;
+    reg  [7:0]   two_join_left;
+    reg  [7:0]   two_join_right;
+    reg  [12:0]  two_end_units;
+    reg  [13:0]  two_last_units;
+    reg  [16:0]  two_last_end;
+    reg  [7:0]   two_fragments_next;
+    reg  [2:0]   two_state;
+    reg          two_seen;
+    reg  [3:0]   two_count;
+    reg  [101:0] two_key;
+    reg  [31:0]  two_created;
+    reg  [16:0]  two_stored_last_end;
+    reg  [3:0]   two_first_ihl;
+    reg  [7:0]   two_fragments;
+    reg  [207:0] two_ranges;
+    reg          two_visit;
+    reg  [12:0]  two_start;
+    reg  [3:0]   two_ihl;
+    reg          two_last;
+    reg  [31:0]  two_tick;
+    reg          two_evict;
+
+    always @(posedge clock) begin
+        two_past_timeout    <= age_past_timeout;
+        two_past_double     <= age_past_double;
+        two_key_same        <= one_key_same;
+        two_too_long        <= one_too_long;
+        two_end_contradicts <= end_contradicts;
+        two_duplicate       <= one_contains_start & end_covered;
+        two_overlap         <= one_start_inside & start_before_end;
+        two_below           <= one_below;
+        two_join_left       <= one_end_at_start;
+        two_join_right      <= one_range_valid & start_at_end;
+        two_end_units       <= one_end_units[12:0];
+        two_last_units      <= last_units_next;
+        two_last_end        <= last_end_next;
+        two_fragments_next  <= fragments_next;
+        two_state           <= one_state;
+        two_seen            <= one_seen;
+        two_count           <= one_count;
+        two_key             <= one_key;
+        two_created         <= one_created;
+        two_stored_last_end <= one_last_end;
+        two_first_ihl       <= one_first_ihl;
+        two_fragments       <= one_fragments;
+        two_ranges          <= one_ranges;
+        two_visit           <= one_visit;
+        two_start           <= one_start;
+        two_ihl             <= one_ihl;
+        two_last            <= one_last;
+        two_tick            <= one_tick;
+        two_evict           <= one_evict;
+    end
+
+    // stage 3: merge, effective state and the occupancy row
+    wire        join_left  = |two_join_left;
+    wire        join_right = |two_join_right;
+    wire [3:0]  count_next = two_count + 4'd1 - {3'd0, join_left} - {3'd0, join_right};
+
+    reg  [12:0]  joined_start;
+    reg  [12:0]  joined_end;
+    reg  [207:0] merged;
+    reg  [25:0]  shifted;
+
+    wire [259:0] padded      = {26'd0, two_ranges, 26'd0};
+    wire [7:0]   below_prior = {two_below[6:0], 1'b1};
+
+    always @(*) begin
+        joined_start = two_start;
+        joined_end   = two_end_units;
+        for (i = 0; i < 8; i = i + 1) begin
+            if (two_join_left[i])
+                joined_start = two_ranges[26*i +: 13];
+            if (two_join_right[i])
+                joined_end = two_ranges[26*i+13 +: 13];
+        end
+
+        // entries above the new range move by the number of joins less one
+        for (i = 0; i < 8; i = i + 1) begin
+            if (join_left && join_right)
+                shifted = padded[26*(i+2) +: 26];
+            else if (join_left || join_right)
+                shifted = padded[26*(i+1) +: 26];
+            else
+                shifted = padded[26*i +: 26];
+
+            if (two_below[i])
+                merged[26*i +: 26] = two_ranges[26*i +: 26];
+            else if (below_prior[i])
+                merged[26*i +: 26] = {joined_end, joined_start};
+            else if (i < count_next)
+                merged[26*i +: 26] = shifted;
+            else
+                merged[26*i +: 26] = 26'd0;
+        end
+    end
+
+    wire       expiring       = two_state == STATE_OPEN && two_past_timeout;
+    wire [2:0] state_expired  = expiring ? STATE_EXPIRED : two_state;
+    wire [2:0] state_effective = (state_expired != STATE_FREE && two_past_double) ? STATE_FREE : state_expired;
+    wire       vacant         = state_effective == STATE_FREE || state_effective == STATE_EXPIRED
+                             || (state_effective == STATE_DROPPED && two_past_timeout);
+
+    localparam [2:0] ROW_APPLY    = 3'd0;
+    localparam [2:0] ROW_EXPIRED  = 3'd1;
+    localparam [2:0] ROW_DROPPED  = 3'd2;
+    localparam [2:0] ROW_NEW      = 3'd3;
+    localparam [2:0] ROW_FULL     = 3'd4;
+    localparam [2:0] ROW_VISIT    = 3'd5;
+
+    reg [2:0] row;
+    reg       takeover;
+    reg       eviction;
+
+    always @(*) begin
+        takeover = 1'b0;
+        eviction = 1'b0;
+        if (two_visit)
+            row = ROW_VISIT;
+        else if (two_key_same && state_effective == STATE_OPEN)
+            row = ROW_APPLY;
+        else if (two_key_same && state_effective == STATE_EXPIRED)
+            row = ROW_EXPIRED;
+        else if (two_key_same && state_effective == STATE_DROPPED)
+            row = ROW_DROPPED;
+        else if (state_effective == STATE_COMPLETE) begin
+            row      = ROW_NEW;
+            takeover = 1'b1;
+        end else if (vacant)
+            row = ROW_NEW;
+        else if (two_evict) begin
+            row      = ROW_NEW;
+            eviction = 1'b1;
+        end else
+            row = ROW_FULL;
+    end
+
+    // rules 1 to 6 on the stored context
+    reg [3:0] apply_reason;
+
+    always @(*) begin
+        if (two_too_long)
+            apply_reason = TOO_LONG;
+        else if (two_end_contradicts)
+            apply_reason = OVERLAP;
+        else if (|two_duplicate)
+            apply_reason = DUPLICATE;
+        else if (|two_overlap)
+            apply_reason = OVERLAP;
+        else if (count_next > 4'd8)
+            apply_reason = TOO_MANY_RANGES;
+        else
+            apply_reason = PASS_FRAGMENT;
+    end
+
+    wire complete_next = count_next == 4'd1 && joined_start == 13'd0
+                      && {1'b0, joined_end} == two_last_units && (two_seen || two_last);
+
+    reg  [2:0]   three_row;
+    reg  [3:0]   three_apply_reason;
+    reg          three_expiring;
+    reg          three_past_double;
+    reg          three_takeover;
+    reg          three_eviction;
+    reg          three_complete;
+    reg          three_new_complete;
+    reg          three_new_too_long;
+    reg  [3:0]   three_count_next;
+    reg  [207:0] three_merged;
+    reg  [2:0]   three_state;
+    reg          three_seen;
+    reg          three_stored_seen;
+    reg  [3:0]   three_count;
+    reg  [101:0] three_key;
+    reg  [31:0]  three_created;
+    reg  [16:0]  three_last_end;
+    reg  [16:0]  three_stored_last_end;
+    reg  [3:0]   three_first_ihl;
+    reg  [3:0]   three_stored_first_ihl;
+    reg  [7:0]   three_fragments;
+    reg  [7:0]   three_fragments_next;
+    reg  [207:0] three_ranges;
+    reg  [12:0]  three_start;
+    reg  [12:0]  three_end_units;
+    reg  [3:0]   three_ihl;
+    reg          three_last;
+    reg  [31:0]  three_tick;
+
+    always @(posedge clock) begin
+        three_row              <= row;
+        three_apply_reason     <= apply_reason;
+        three_expiring         <= expiring;
+        three_past_double      <= state_expired != STATE_FREE && two_past_double;
+        three_takeover         <= takeover;
+        three_eviction         <= eviction;
+        three_complete         <= complete_next;
+        three_new_complete     <= two_last && two_start == 13'd0;
+        three_new_too_long     <= two_too_long;
+        three_count_next       <= count_next;
+        three_merged           <= merged;
+        three_state            <= two_state;
+        three_seen             <= two_seen || two_last;
+        three_stored_seen      <= two_seen;
+        three_count            <= two_count;
+        three_key              <= two_key;
+        three_created          <= two_created;
+        three_last_end         <= two_last_end;
+        three_stored_last_end  <= two_stored_last_end;
+        three_first_ihl        <= (two_start == 13'd0) ? two_ihl : two_first_ihl;
+        three_stored_first_ihl <= two_first_ihl;
+        three_fragments        <= two_fragments;
+        three_fragments_next   <= two_fragments_next;
+        three_ranges           <= two_ranges;
+        three_start            <= two_start;
+        three_end_units        <= two_end_units[12:0];
+        three_ihl              <= two_ihl;
+        three_last             <= two_last;
+        three_tick             <= two_tick;
+    end
+
+    // stage 4: the written record, reason and events
+    function [511:0] pack;
+        input [2:0]   state;
+        input         seen;
+        input [3:0]   count;
+        input [101:0] key_value;
+        input [31:0]  created;
+        input [16:0]  last_end;
+        input [3:0]   first_ihl;
+        input [7:0]   fragments;
+        input [207:0] ranges;
+        begin
+            pack = {112'd0, ranges, 21'd0, fragments, first_ihl, last_end, created, key_value,
+                    count, seen, state};
+        end
+    endfunction
+
+    wire [511:0] stored_as = pack(three_state, three_stored_seen, three_count, three_key, three_created,
+                                  three_stored_last_end, three_stored_first_ihl, three_fragments,
+                                  three_ranges);
+
+    wire [25:0]  new_range  = {three_end_units, three_start};
+    wire [511:0] new_record = pack(three_new_too_long ? STATE_DROPPED
+                                   : (three_new_complete ? STATE_COMPLETE : STATE_OPEN),
+                                   three_new_too_long ? 1'b0 : three_last,
+                                   three_new_too_long ? 4'd0 : 4'd1,
+                                   three_key, three_tick,
+                                   (three_new_too_long || !three_last) ? 17'd0 : three_last_end,
+                                   (three_new_too_long || three_start != 13'd0) ? 4'd0 : three_ihl,
+                                   three_new_too_long ? 8'd0 : 8'd1,
+                                   three_new_too_long ? 208'd0 : {182'd0, new_range});
+
+    reg [511:0] record_next;
+    reg [3:0]   reason_next;
+    reg         changed_next;
+
+    always @(*) begin
+        record_next  = stored_as;
+        reason_next  = PASS_FRAGMENT;
+        changed_next = 1'b0;
+        case (three_row)
+            ROW_APPLY: begin
+                reason_next  = three_apply_reason;
+                changed_next = three_apply_reason != DUPLICATE;
+                if (three_apply_reason == PASS_FRAGMENT)
+                    record_next = pack(three_complete ? STATE_COMPLETE : STATE_OPEN, three_seen,
+                                       three_count_next, three_key, three_created, three_last_end,
+                                       three_first_ihl, three_fragments_next, three_merged);
+                else if (three_apply_reason != DUPLICATE)
+                    record_next[2:0] = STATE_DROPPED;
+            end
+            ROW_EXPIRED: begin
+                reason_next      = EXPIRED;
+                changed_next     = three_expiring;
+                record_next[2:0] = STATE_EXPIRED;
+            end
+            ROW_DROPPED:
+                reason_next = DATAGRAM_DROPPED;
+            ROW_NEW: begin
+                reason_next  = three_new_too_long ? TOO_LONG : PASS_FRAGMENT;
+                changed_next = 1'b1;
+                record_next  = new_record;
+            end
+            ROW_FULL:
+                reason_next = TABLE_FULL;
+            default: begin
+                changed_next = three_expiring || three_past_double;
+                if (three_past_double)
+                    record_next = 512'd0;
+                else if (three_expiring)
+                    record_next[2:0] = STATE_EXPIRED;
+            end
+        endcase
+    end
+
+    always @(posedge clock) begin
+        result         <= record_next;
+        reason         <= reason_next;
+        changed        <= changed_next;
+        expired_event  <= three_expiring;
+        evicted_event  <= three_eviction;
+        takeover_event <= three_takeover;
+    end
+
+endmodule
+
+`default_nettype wire

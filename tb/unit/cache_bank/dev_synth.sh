@@ -1,0 +1,57 @@
+#!/bin/bash
+# synthesizes cache_bank alone and places and routes it out of context
+# usage: tb/unit/cache_bank/dev_synth.sh [frequency in MHz, 125 by default]
+set -u
+cd "$(dirname "$0")/../../.."
+out=build/bank/synth
+mkdir -p "$out"
+export TMPDIR=/tmp
+frequency=${1:-125}
+
+for tool in yosys nextpnr-ecp5; do
+    if ! command -v $tool >/dev/null; then
+        echo "$tool is not on PATH"
+        echo "synth failed"
+        exit 1
+    fi
+done
+
+# multiple drivers or inferred latches fail here, before the long run
+if ! yosys -l "$out/check.log" -p "read_verilog -DSYNTHESIS rtl/cache_bank.v rtl/context_update.v rtl/scanner.v rtl/bank_ram.v; hierarchy -check -top cache_bank; proc; check -assert" >/dev/null 2>&1 \
+    || grep -qE "^Warning: (Latch inferred|multiple conflicting drivers|Driver-driver conflict)" "$out/check.log"; then
+    echo "yosys check failed"
+    grep -iE "warning|error" "$out/check.log" | head -n 10
+    echo "synth failed"
+    exit 1
+fi
+
+if ! yosys -l "$out/yosys.log" -p "read_verilog -DSYNTHESIS rtl/cache_bank.v rtl/context_update.v rtl/scanner.v rtl/bank_ram.v; synth_ecp5 -top cache_bank -json $out/cache_bank.json; stat" >/dev/null 2>&1; then
+    echo "yosys failed"
+    tail -n 20 "$out/yosys.log"
+    echo "synth failed"
+    exit 1
+fi
+if grep -qE "^Warning: (Latch inferred|multiple conflicting drivers|Driver-driver conflict)" "$out/yosys.log"; then
+    echo "yosys reported latches or conflicting drivers"
+    echo "synth failed"
+    exit 1
+fi
+sed -n '/Printing statistics/,$p' "$out/yosys.log" | grep -E "LUT4|TRELLIS_FF|DP16KD|PDPW16KD|TRELLIS_DPR16X4|CCU2C|PFUMX|L6MUX21" | sort | uniq
+
+if ! nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --json "$out/cache_bank.json" \
+    --freq "$frequency" --seed 1 --report "$out/report.json" --log "$out/nextpnr.log" >/dev/null 2>&1; then
+    echo "nextpnr failed"
+    grep -E "ERROR|Max frequency" "$out/nextpnr.log" | tail -n 5
+    echo "synth failed"
+    exit 1
+fi
+grep -E "Max frequency for clock|Info: Device utilisation" -A0 "$out/nextpnr.log" | tail -n 3
+grep -E "^Info:\s+(TRELLIS_COMB|TRELLIS_FF|DP16KD|TRELLIS_RAMW):" "$out/nextpnr.log" | tail -n 4
+awk '/Critical path report for clock/,/^Info: Max frequency/' "$out/nextpnr.log" | grep -E "Source|Sink|Info: [0-9.]+ +[0-9.]+ +Net|logic|routing" | tail -n 30 > "$out/critical.txt"
+achieved=$(grep -E "Max frequency for clock" "$out/nextpnr.log" | tail -n 1 | grep -oE "[0-9]+\.[0-9]+ MHz" | head -n 1)
+echo "achieved: $achieved"
+if grep -q "FAIL" <(grep -E "Max frequency for clock" "$out/nextpnr.log" | tail -n 1); then
+    echo "synth failed: below $frequency MHz"
+    exit 1
+fi
+echo "synth passed"
