@@ -2,6 +2,8 @@
 
 // unused PLL and port outputs are left open on purpose
 /* verilator lint_off PINCONNECTEMPTY */
+// the trace points (sequence, stamp, commit) are read by the testbench only
+/* verilator lint_off UNUSEDSIGNAL */
 
 module embothrium_top (
     input  wire        clock_reference,
@@ -651,7 +653,9 @@ module embothrium_top (
         end
     endgenerate
 
-    // the core side of a channel's crossing resets with its sdram side
+    // the core side of a channel's crossing resets with its sdram side; the
+    // sdram reset is also a synchronous reset inside the controller
+    /* verilator lint_off SYNCASYNCNET */
     generate
         for (c = 0; c < 4; c = c + 1) begin : channel_reset
             reset_synchronizer core_side (
@@ -661,6 +665,8 @@ module embothrium_top (
             );
         end
     endgenerate
+
+    /* verilator lint_on SYNCASYNCNET */
 
     // verdicts back to the hold buffers
     verdict_merge merge (

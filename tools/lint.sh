@@ -3,14 +3,14 @@
 set -u
 cd "$(dirname "$0")/.."
 
-tops=(rgmii_port sdram_channel host_registers fragment_parser hold_buffer request_crossbar verdict_merge statistics)
-sources=($(ls rtl/*.v | grep -v -e embothrium_top -e clock_generation))
+tops=(embothrium_top rgmii_port sdram_channel host_registers fragment_parser hold_buffer request_crossbar verdict_merge statistics cache_bank)
+sources=(rtl/*.v)
 primitives=(tb/primitives/*.v)
 
 passed=0
 failed=0
 for top in "${tops[@]}"; do
-    if verilator --lint-only -Wall -Wno-MULTITOP --top-module "$top" \
+    if verilator --lint-only -Wall -Wno-MULTITOP --top-module "$top" tools/lint.vlt \
         -Itb/primitives "${primitives[@]}" "${sources[@]}" >"build/logs/lint-$top.log" 2>&1; then
         echo "lint $top: clean"
         passed=$((passed + 1))

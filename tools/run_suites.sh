@@ -1,8 +1,15 @@
 #!/bin/bash
-# runs each named suite, keeps its log, and adds up the "N passed, M failed" lines
+# runs the named suites side by side, keeps each log, and adds up their "N passed, M failed" lines
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/logs
+
+pids=()
+for suite in "$@"; do
+    (make --no-print-directory "suite-$suite" >"build/logs/$suite.log" 2>&1; echo $? >"build/logs/$suite.exit") &
+    pids+=($!)
+done
+wait "${pids[@]}"
 
 total_passed=0
 total_failed=0
@@ -10,10 +17,9 @@ status=0
 
 for suite in "$@"; do
     log="build/logs/$suite.log"
+    rc=$(cat "build/logs/$suite.exit" 2>/dev/null || echo 1)
     echo "== $suite"
-    make --no-print-directory "suite-$suite" >"$log" 2>&1
-    rc=$?
-    tail -n 5 "$log"
+    tail -n 6 "$log"
     line=$(grep -E '^([A-Za-z]+: )?[0-9]+ passed, [0-9]+ failed' "$log" | tail -n 1)
     if [ -z "$line" ]; then
         echo "$suite: no result line (exit $rc)"

@@ -4,7 +4,7 @@ set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/synth build/logs
 
-tops=(rgmii_port sdram_channel host_registers fragment_parser hold_buffer request_crossbar verdict_merge statistics)
+tops=(rgmii_port sdram_channel host_registers fragment_parser hold_buffer request_crossbar verdict_merge statistics cache_bank)
 
 passed=0
 failed=0
