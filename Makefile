@@ -6,7 +6,7 @@ BUILD := build
 REFMODEL := $(BUILD)/ref/refmodel
 REF_SOURCES := $(wildcard model/ref/*.cpp) $(wildcard model/ref/*.h)
 
-SUITES := pins ref hash lint unit core synth design mutations
+SUITES := pins ref hash lint unit core synth design toptb mutations
 
 .PHONY: test model release clean $(addprefix suite-,$(SUITES))
 
@@ -47,6 +47,9 @@ suite-unit-host:
 
 suite-mutations:
 	tools/run_mutations.sh
+
+suite-toptb: $(REFMODEL)
+	tb/top/run.sh
 
 suite-design:
 	flow/pack.sh

@@ -283,6 +283,9 @@ module embothrium_top (
             wire [3:0]  hold_verdict_reason;
             wire        overflow_event;
             reg         overflow_pending;
+            wire        hold_release_valid;
+            wire [3:0]  hold_release_reason;
+            wire [10:0] hold_release_length;
             wire [198:0] request;
             wire [31:0] frame_sequence;
             wire        request_stamp;
@@ -384,10 +387,6 @@ module embothrium_top (
                 else
                     overflow_pending <= overflow_event || (overflow_pending && hold_release_valid);
             end
-
-            wire        hold_release_valid;
-            wire [3:0]  hold_release_reason;
-            wire [10:0] hold_release_length;
 
             assign release_valid[p]              = hold_release_valid || overflow_pending;
             assign release_reason_flat[4*p +: 4] = hold_release_valid ? hold_release_reason : 4'd12;
