@@ -5,9 +5,9 @@ The architecture was reviewed before design work by working concrete cases
 through it: rates, buffer depths, clock crossings, resources and pins. A
 second review of the plan added four cases. Every finding below was shown
 with a failing case. The table gives the fix, or the reason for none, and the
-test or run that covers it. Covers marked *not built* name a test of the
-top-level testbench that does not exist yet; they are listed in the known
-issues of the README.
+test or run that covers it. Case files are in ``tests/cases``. Covers
+marked *not built* name a test that does not exist yet; they are listed in
+the known issues of the README.
 
 .. list-table::
    :header-rows: 1
@@ -25,15 +25,18 @@ issues of the README.
      - high
      - Scanner visits judge age with the current tick less one, and every
        request reaches its bank within one tick of its stamp.
-     - Murphi message model (scanner race); case ``expiry.case``
-       (race at *T* - 1); top-level one-tick assertion (*not built*)
+     - Murphi message model (scanner race); cases ``expiry.case`` and
+       ``murphi/scanner_race.case``; the one-tick assertion of the
+       top-level testbench
    * - 2
      - A sender 200 ppm fast fills the hold buffer to its half-full mark of
        8 KB before the gap shortens, so a 64-byte frame waits 86 us.
      - high
      - The gap shortens above ``GAP_BYTES`` (2 KB) or when the head frame
        is older than ``GAP_AGE`` (15 us), derived in the latency budget.
-     - full-length run with every receive clock 200 ppm fast (*not built*)
+     - full-length run with every receive clock 200 ppm fast (*not
+       built*); the short top-level case ``top/drift.case`` runs at
+       +-100 ppm
    * - 3
      - Three fragments of one datagram arrive during a fill. After the
        first waiter is replayed the line is no longer filling, so the third
@@ -41,8 +44,8 @@ issues of the README.
      - high
      - A line stays replaying until its waiter queue is empty, and a new
        request joins the back of the queue.
-     - Murphi pipeline model (replay order); top-level directed test of
-       three fragments, the second and third overlapping (*not built*)
+     - Murphi pipeline model (replay order); top-level case
+       ``top/replay_order.case``
    * - 4
      - A channel reset with fills in flight leaves their waiters blocking
        the hold buffers of every port, and lost writebacks leave stale
@@ -52,9 +55,10 @@ issues of the README.
        without writeback, both sides of the crossing FIFOs reset, and the
        table is cleared before tracking resumes. A core reset ends the
        same way.
-     - top-level tests of a channel reset and a core reset in mid-traffic,
-       each with an access in the first cycle after release (*not built*);
-       SDRAM channel unit test of a reset in mid-traffic
+     - top-level cases ``top/channel_reset.case`` and
+       ``top/core_reset.case`` (the first access after release is measured
+       there, not forced); SDRAM channel unit test of resets in mid-traffic
+       with a transfer in the first cycle after each
    * - 5
      - A receive clock stops mid-frame. Resetting only the write side drops
        the write pointer under a running reader, which then forwards stale
@@ -62,8 +66,8 @@ issues of the README.
      - high
      - The core drains the committed frames, then both FIFO sides are held
        in reset and released together after 16,384 cycles of clean clock.
-     - MAC unit test of a clock stopped mid-frame; top-level test with
-       traffic on all four ports (*not built*)
+     - RGMII port unit test of a clock stopped mid-frame; top-level case
+       ``top/clock_stop.case`` with traffic on all four ports
    * - 6
      - An expired context keeps its slot against its own key, so a tunnel
        that reuses identifications every 3.3 s loses datagrams for minutes.
@@ -71,14 +75,17 @@ issues of the README.
      - high
      - From age 2 *T* a record is free for any key, and the scanner writes
        free into any record it finds that old.
-     - cases ``expiry.case`` (identification reuse) and ``tick_wrap.case``
+     - cases ``expiry.case`` (identification reuse) and ``wrap.case``;
+       top-level case ``top/id_reuse.case``
    * - 7
      - With the drop policy and a 60 s timeout, complete contexts hold 7 %
        of the slots, so 7 % of new datagrams meet a full table.
      - medium
      - Only an open or dropped context of another key younger than *T*
        makes a slot full. A complete context is taken over and counted.
-     - case ``full_table.case``
+     - cases ``fulltable_drop.case`` and ``fulltable_evict.case``;
+       top-level cases ``top/full_table_drop.case`` and
+       ``top/full_table_evict.case``
    * - 8
      - Last fragments at offset 65,528 with 7 and 8 payload bytes give the
        same request in 8-byte units, so one verdict disagrees with the
@@ -86,12 +93,13 @@ issues of the README.
      - high
      - The request carries the end in bytes and the header length, and the
        limit is judged on their sum in bytes.
-     - case ``length.case``
+     - case ``length.case``; top-level case ``top/length_limits.case``
    * - 9
      - PLL 1 at 25 MHz x 32 puts the VCO at its 800 MHz limit.
      - medium
      - CLKI_DIV 3, CLKFB_DIV 16, CLKOP_DIV 5 give 666.7 MHz.
-     - PLL parameter check on the synthesized netlist (*not built*)
+     - the PLL check of the synthesized netlist in CI
+       (``tools/check_pll.py``)
    * - 10
      - A context is created at tick 1000 and judged with tick 999, by the
        scanner or by a frame that waited in the crossbar. The unsigned age
@@ -106,8 +114,9 @@ issues of the README.
      - high
      - The cache is four-way set-associative. A request that cannot get a
        way is refused and offered again.
-     - Murphi pipeline model; top-level directed test of two colliding
-       datagrams at line rate (*not built*)
+     - Murphi pipeline model; the cache bank's development test of four
+       filling slots of one set and a refused fifth; top-level directed
+       test of two colliding datagrams at line rate (*not built*)
    * - 12
      - The key omits the ingress port, so a datagram forwarded from segment
        A back into segment B finds its own context and is dropped as

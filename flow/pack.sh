@@ -23,6 +23,13 @@ else
     failed=$((failed + 1))
 fi
 
+if python3 tools/check_pll.py build/synth/embothrium_top.json; then
+    passed=$((passed + 1))
+else
+    echo "pll settings: FAILED"
+    failed=$((failed + 1))
+fi
+
 mkdir -p build/pack
 if nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --json build/synth/embothrium_top.json \

@@ -35,7 +35,11 @@ def main():
     if "fmax" not in report:
         sys.exit("timing check cannot run: report has no fmax section")
 
-    fmax = report["fmax"]
+    # nextpnr names a clock by its global net, such as $glbnet$clock_core or
+    # $glbnet$rgmii0_rx_clock$TRELLIS_IO_IN
+    fmax = {}
+    for name, entry in report["fmax"].items():
+        fmax[re.sub(r"^\$glbnet\$|\$TRELLIS_IO_IN$", "", name)] = entry
     failures = 0
     print(f"{'clock':24} {'target MHz':>10} {'achieved MHz':>13}  result")
     for clock, target in sorted(planned_clocks(LPF).items()):

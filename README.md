@@ -10,8 +10,8 @@ The target is an LFE5U-85F, speed grade 8, CABGA756, written in Verilog.
 
 | document | contents |
 |---|---|
-| `doc/specification.rst` | frame path, verdict rules, record and request layouts, hash, cache bank protocol, budgets, clocks, resets, crossings, trace formats |
-| `doc/interface.rst` | host bus, register map, counters, configuration changes, shared resources |
+| `doc/specification.rst` | frame path, verdict rules, record and request layouts, hash, RGMII port, cache bank protocol and pipeline, SDRAM channel, budgets, clocks, resets, crossings, trace formats |
+| `doc/interface.rst` | host bus, register map, counters, configuration changes, outcomes where requests meet |
 | `doc/pinout.rst` | pin and bank plan |
 | `doc/design_review.rst` | review findings with their fixes and covers |
 | `runs/` | records of the runs that decided something |
@@ -20,16 +20,80 @@ The target is an LFE5U-85F, speed grade 8, CABGA756, written in Verilog.
 
 | command | what it runs |
 |---|---|
-| `make test` | the CI suites: pin check, reference model cases, hash check, lint, unit tests, unit synthesis |
-| `make model` | the Murphi models of the cache bank (needs `rumur`) |
+| `make test` | every CI suite side by side, ending with `N passed, M failed` |
+| `make model` | the Murphi models of the cache bank (needs `rumur`, outside CI) |
+| `flow/place_route.sh SEED` | whole-design synthesis, then place and route of one seed and the timing check |
+| `make suite-NAME` | one suite: `pins`, `ref`, `hash`, `lint`, `unit`, `core`, `synth`, `design`, `toptb`, `mutations` |
 
 CI runs `.ci/run`, which installs the packages it needs and calls
-`make test`. The test command ends with a line `N passed, M failed`.
+`make test`. The suites are the pin check with twelve broken pin files, the
+reference model's 667 hand-worked expectations, an independent SipHash
+check, Verilator lint of the top level and every unit, the unit tests
+(written from the specification by engineers who did not write the units),
+synthesis of every unit, whole-design synthesis with the netlist pin check
+and nextpnr's packer, the top-level testbench, and four planted faults that
+the checks must catch.
 
 ## Status
 
-STATUS_PLACEHOLDER
+Figures below are from commit `dae4fb8` unless a run record names another.
+
+| item | state |
+|---|---|
+| specification, interface manual, pin and bank plan, review table | written |
+| pin file | every port placed and typed, checked against the Trellis package table |
+| Murphi models | pass at their smallest colliding size, within five minutes each (run record `runs/2026-12-20-murphi.md`) |
+| reference model | 667 of 667 hand-worked expectations pass |
+| RTL | every unit written and integrated at full size |
+| top-level testbench | 18 short cases pass against the reference model, worst added latency 16.5 us |
+| device use after packing | 71,251 of 83,640 logic cells (85 %), 46,291 flip-flops (55 %), 134 of 208 EBRs |
+| timing | not met; see the known issues |
 
 ## Known issues
 
-KNOWN_PLACEHOLDER
+1. The cache bank misses timing. Out of context it reaches 83.5 MHz against
+   the 93.75 MHz core clock and the 125 MHz aim for a unit alone. The worst
+   path runs through the decide stage, from the tag compare through the free
+   miss-status-entry choice and the command-room sum (12.0 ns, 8.5 ns of it
+   routing).
+2. No place and route of the whole design has met timing. The first attempt
+   did not finish routing (run record `runs/2026-12-20-place-route.md`).
+3. The design is larger than the estimate: about 71,000 logic cells against
+   the 50,200 LUTs of the estimate table. Each cache bank takes 8,777 LUT4
+   against 4,000 for bank and rules engine, and the request crossbar, which
+   has no row in the table, takes about 5,000 LUT4 of LUT RAM for its
+   sixteen queues.
+4. Slot collisions (review case 13): each key has one slot, so a new
+   datagram meets a full table whenever its slot is live, one time in four
+   with a quarter of the table live. A set-associative table does not fit
+   the SDRAM allowance (specification, "Slot collisions").
+5. No full-length run at the worst rate has been made. At 28 simulated us a
+   second, the 0.13 s table clear at full size alone takes about two hours,
+   so such a run needs a preloaded table.
+6. Hold timing is not reported by this nextpnr and has not been checked.
+7. The RGMII receive budget depends on the receive clock's insertion delay,
+   which has not been read from a routed design.
+8. The SDRAM read capture margin is 0.33 ns of setup and 0.48 ns of hold on
+   the assumed figures.
+9. Release items not built: line coverage, the smoke test on the synthesized
+   netlist, place and route on four seeds, and the bitstream.
+10. The four-state check of the top level in Icarus runs without the SDRAM
+    models, which use associative arrays that Icarus lacks.
+11. The top-level directed test of two colliding datagrams at line rate
+    (review case 11) is not built.
+12. No test exercises the transmit reset or the receive-port reset bits of
+    the `RESET` register, HOLD_OVERFLOW or a receive FIFO overflow at the
+    top level.
+13. "An access in the first cycle after each reset" is measured, not forced,
+    at the top level: from the pins a transfer cannot be placed in a chosen
+    core cycle. Each unit test forces it.
+14. The PHY interrupt inputs are not connected to any register.
+15. The cache line's byte parity is written but not checked, because the
+    bank has no port to report it.
+16. The transmit FIFO of the RGMII port reached 163.2 MHz on one of four
+    seeds out of context against the 166.7 MHz aim, and the hold buffer
+    126.9 MHz; both paths start at an EBR output without its output register.
+17. After a table clear `EXPIRED_COUNT` is fixed only within a range,
+    because a context counted by the scanner before the clear would
+    otherwise have been discarded uncounted (specification, "Events and
+    counters").
