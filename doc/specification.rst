@@ -1715,6 +1715,18 @@ or ``rx_error`` where it corrupted one) and the registers it writes as
 * ``verdict PORT SEQ REASON`` for every frame as it leaves the hold buffer;
 * ``counter NAME VALUE`` for every counter read back over QSPI at the end.
 
+The testbench writes a ``send`` line when the core takes the frame's
+receive status, with the time at which the frame started on the pins, so a
+frame lost before the core sees it has no ``send`` line. A lost receive
+clock is written as ``given PORT - CLOCK_LOSS``, frames lost to a full
+receive FIFO as ``given PORT INDEX FIFO_OVERFLOW``, and the rise of a bank's
+clearing signal as ``clear CHANNEL``, after which the model starts that
+channel's table empty. A core reset starts a new epoch: the register writes
+are repeated, sequence numbers restart at 0 and the model judges the last
+epoch. The added latency of a frame is measured from the time it is queued
+at the PHY model, at most 8 ns before its first nibble, to its first nibble
+with TX_EN on the transmit pins.
+
 Counter names in traces and cases are ``VERDICT_COUNT.P.REASON`` (for example
 ``VERDICT_COUNT.2.OVERLAP``), ``EXPIRED_COUNT``, ``EVICTED_COUNT``,
 ``TAKEOVER_COUNT`` and ``PORT_COUNT.P.NAME``, with NAME one of
