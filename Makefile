@@ -10,7 +10,8 @@ SUITES := pins ref hash lint unit core synth design toptb mutations
 
 .PHONY: test model release clean $(addprefix suite-,$(SUITES))
 
-test:
+# the model is built once here, because the suites that use it run side by side
+test: $(REFMODEL)
 	tools/run_suites.sh $(SUITES)
 
 # reference model
