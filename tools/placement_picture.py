@@ -36,9 +36,36 @@ def write_png(path, width, height, pixels):
                      + chunk(b"IDAT", zlib.compress(rows, 9)) + chunk(b"IEND", b""))
 
 
+def from_svg(path, out):
+    """Placement render of nextpnr's --placed-svg, for runs that never finished routing."""
+    rectangle = re.compile(r'<rect x="([0-9.]+)" y="([0-9.]+)" width="[0-9.]+" height="[0-9.]+" stroke="#[0-9A-Fa-f]+" fill="#([0-9A-Fa-f]{6})"')
+    view = re.search(r'viewBox="0 0 ([0-9.]+) ([0-9.]+)"', open(path).read(4096))
+    if not view:
+        sys.exit("no viewBox in the SVG")
+    shrink = 8.0
+    width, height = int(float(view.group(1)) / shrink) + 1, int(float(view.group(2)) / shrink) + 1
+    pixels = [[BACKGROUND] * width for _ in range(height)]
+    placed = 0
+    with open(path) as handle:
+        for line in handle:
+            match = rectangle.match(line)
+            if not match or match.group(3).upper() == "FFFFFF":
+                continue
+            x, y = int(float(match.group(1)) / shrink), int(float(match.group(2)) / shrink)
+            pixels[y][x] = (200, 60, 40)
+            placed += 1
+    if not placed:
+        sys.exit("no placed cells found in the SVG")
+    write_png(out, width, height, pixels)
+    print(f"{placed} placed cells drawn")
+
+
 def main():
     if len(sys.argv) != 3:
-        sys.exit("usage: placement_picture.py ROUTED.json OUT.png")
+        sys.exit("usage: placement_picture.py ROUTED.json|PLACED.svg OUT.png")
+    if sys.argv[1].endswith(".svg"):
+        from_svg(sys.argv[1], sys.argv[2])
+        return
     design = json.load(open(sys.argv[1]))
     module = next(iter(design["modules"].values()))
     patterns = [(name, re.compile(pattern), colour) for name, pattern, colour in UNITS]

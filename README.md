@@ -47,7 +47,7 @@ Figures below are from commit `dae4fb8` unless a run record names another.
 | RTL | every unit written and integrated at full size |
 | top-level testbench | 18 short cases pass against the reference model, worst added latency 16.5 us |
 | device use after packing | 71,251 of 83,640 logic cells (85 %), 46,291 flip-flops (55 %), 134 of 208 EBRs |
-| timing | not met; see the known issues |
+| place and route | placed, not routed; timing not met (see the known issues) |
 
 ## Known issues
 
@@ -56,8 +56,12 @@ Figures below are from commit `dae4fb8` unless a run record names another.
    path runs through the decide stage, from the tag compare through the free
    miss-status-entry choice and the command-room sum (12.0 ns, 8.5 ns of it
    routing).
-2. No place and route of the whole design has met timing. The first attempt
-   did not finish routing (run record `runs/2026-12-20-place-route.md`).
+2. The whole design has not been routed. On commit `dae4fb8` three runs
+   placed it, with placement estimates of 33.8 and 35.8 MHz for the core
+   clock against 93.75 MHz, 83.3 and 95.5 MHz for the SDRAM clock against
+   133.33 MHz and 104.5 and 120.6 MHz for the transmit clock against 125
+   MHz, and none finished routing: router2 stalled at about 23,000 overused
+   wires (run record `runs/2026-12-20-place-route.md`).
 3. The design is larger than the estimate: about 71,000 logic cells against
    the 50,200 LUTs of the estimate table. Each cache bank takes 8,777 LUT4
    against 4,000 for bank and rules engine, and the request crossbar, which
