@@ -895,6 +895,69 @@ bank keeps both. The set interlock spans every stage from grant to write,
 so one set starts at most one operation every six cycles in a six-stage
 pipeline.
 
+Pipeline
+~~~~~~~~
+
+Each operation passes eleven stages. The set interlock covers all of them,
+and at most one operation is granted every second cycle.
+
+.. list-table:: Bank pipeline
+   :header-rows: 1
+   :widths: 10 90
+
+   * - stage
+     - work
+   * - 0
+     - grant (fill return, replay, then round robin of the ports and the
+       scanner) and tag RAM read address
+   * - 1
+     - tag read, and the set's miss status entries per way (entry, taken,
+       waiter queue full)
+   * - 2
+     - tag compare and victim choice, payload taken from the crossbar head
+   * - 3
+     - decision; a miss claims its miss status entry, its command slots and
+       the write buffer
+   * - 4
+     - line read address and waiter position
+   * - 5
+     - record into the rules, waiter write, dirty victim into the write
+       buffer
+   * - 6 to 9
+     - rules
+   * - 10
+     - line, tag, entry and command writes, verdict, head pop, trace and
+       events
+
+The free entry and the command room are registered a cycle ahead of the
+decision and leave out that cycle's claim, which is exact because no grant
+follows a grant, and a claim also clears the next cycle's free flag. The
+replay candidate is the lowest-numbered replaying entry with no operation in
+flight, chosen three cycles ahead and checked again a cycle before its
+grant. A request is popped in stage 10, so an operation cancelled by a clear
+leaves its request at the head to receive the bypass verdict. A port request
+is granted only when the bank's 16-entry verdict queue has room for every
+operation in flight plus one. Timeout and policy are sampled when the
+operation enters the rules.
+
+The bank keeps its own four-entry command queue and one line of write
+buffer. A miss is refused when queued plus claimed commands plus those it
+needs exceed four, or when it has a dirty victim while the buffer is busy.
+Fill words are written into the filling line as they arrive, because its old
+contents were copied out before the fill was queued, and the fill operation
+still passes the pipeline to make the line replaying. A line is marked dirty
+only when the record changed. Byte parity is written but not checked.
+
+A clear starts on ``clear_start`` or while ``channel_ready`` is low. The
+operations in flight are cancelled, waiters get the bypass verdict one per
+three cycles (visit waiters are dropped), port heads get it one per cycle
+while the channel does not track, the tags are swept in 128 cycles, and the
+scanner sends zero lines for slots 0 to 2^n - 1, restarting on every
+trigger. Fill returns outstanding at the trigger are discarded, and tracking
+waits for them. The scanner issues a visit every ``SCAN_INTERVAL`` cycles
+only while the channel tracks, takes the tick at issue, offers a refused
+visit again with the same tick, and restarts at slot 0 after each clear.
+
 Protocol models
 ~~~~~~~~~~~~~~~
 

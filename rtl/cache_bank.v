@@ -136,6 +136,7 @@ module cache_bank (
         integer e;
 
         for (e = 0; e < 16; e = e + 1) begin
+            entry_set[7*e +: 7] = entry_slot[20*e +: 7];
             entry_busy[e]      = entry_state[2*e +: 2] != ENTRY_UNUSED;
             entry_replaying[e] = entry_state[2*e +: 2] == ENTRY_REPLAYING;
         end
@@ -151,7 +152,7 @@ module cache_bank (
     reg  [PAYLOAD-1:0] waiter_head;
     reg                waiter_write;
     reg  [5:0]         waiter_write_address;
-    reg  [PAYLOAD-1:0] waiter_write_data;
+    wire [PAYLOAD-1:0] waiter_write_data;
 
     // the head is read from a registered address a cycle before it is used
     always @(posedge clock) begin
@@ -167,7 +168,9 @@ module cache_bank (
     reg [PAYLOAD-1:0]             replay_payload;
     reg [PAYLOAD-1:0]             chosen_payload;
     reg [TAG_WORD*(STAGES-1)-1:0] tag_words;
-    reg [15:0]                    match_2;
+    reg [3:0]                     way_taken;
+    reg [15:0]                    way_entry;
+    reg [3:0]                     way_full;
 
     wire [6:0]          set_1      = meta[M_SLOT +: 7];
     wire [META-1:0]     meta_2     = meta[META*1 +: META];
@@ -177,10 +180,19 @@ module cache_bank (
     wire [META-1:0]     meta_w     = meta[META*(STAGES-1) +: META];
     wire [1:0]          kind_1     = meta[M_KIND +: 2];
     wire [2:0]          source_1   = meta[M_SOURCE +: 3];
-    wire [PAYLOAD-1:0]  payload_4  = payload[PAYLOAD*2 +: PAYLOAD];
     wire [PAYLOAD-1:0]  payload_5  = payload[PAYLOAD*3 +: PAYLOAD];
     wire [TAG_WORD-1:0] tag_word_2 = tag_words[0 +: TAG_WORD];
     wire [TAG_WORD-1:0] tag_word_w = tag_words[TAG_WORD*(STAGES-2) +: TAG_WORD];
+
+    // entries whose index has the given bit set
+    function [15:0] bit_entries;
+        input [1:0] b;
+        integer e;
+        begin
+            for (e = 0; e < 16; e = e + 1)
+                bit_entries[e] = (e >> b) % 2 == 1;
+        end
+    endfunction
 
     // set interlock, against stages 1 to 9
     function set_busy;
@@ -265,49 +277,43 @@ module cache_bank (
 
     // stage 0: arbiter
     reg  [4:0]  in_pipe;
-    reg  [2:0]  round_robin;
+    reg  [4:0]  round_robin;
     reg         arrived_valid;
     reg  [3:0]  arrived_entry;
     reg         replay_pick_valid;
     reg  [3:0]  replay_pick;
     reg         replay_early_valid;
     reg  [3:0]  replay_early;
-    reg         replay_candidate_valid;
     reg  [3:0]  replay_candidate;
     reg  [6:0]  eligible;
     reg         granted_last;
 
-    reg  [6:0]  arrived_set;
     reg  [1:0]  arrived_way;
     reg  [19:0] arrived_slot;
+    wire [6:0]  arrived_set = arrived_slot[6:0];
     reg  [1:0]  replay_way;
     reg  [19:0] replay_slot;
+    reg  [1:0]  replay_way_next;
+    reg  [19:0] replay_slot_next;
     reg  [6:0]  pick_set;
+    reg  [6:0]  pick_set_next;
     reg  [1:0]  pick_head;
 
     always @(*) begin : candidate_entries
         integer e;
 
-        pick_set     = 7'd0;
-        pick_head    = 2'd0;
-        arrived_set  = 7'd0;
-        arrived_way  = 2'd0;
-        arrived_slot = 20'd0;
-        replay_way   = 2'd0;
-        replay_slot  = 20'd0;
+        pick_set_next    = 7'd0;
+        pick_head        = 2'd0;
+        replay_way_next  = 2'd0;
+        replay_slot_next = 20'd0;
         for (e = 0; e < 16; e = e + 1) begin
-            if (arrived_entry == e[3:0]) begin
-                arrived_set  = entry_set[7*e +: 7];
-                arrived_way  = entry_way[2*e +: 2];
-                arrived_slot = entry_slot[20*e +: 20];
+            if (replay_pick == e[3:0]) begin
+                pick_head     = entry_head[2*e +: 2];
+                pick_set_next = entry_set[7*e +: 7];
             end
-            if (replay_pick == e[3:0])
-                pick_head = entry_head[2*e +: 2];
-            if (replay_early == e[3:0])
-                pick_set = entry_set[7*e +: 7];
-            if (replay_candidate == e[3:0]) begin
-                replay_way  = entry_way[2*e +: 2];
-                replay_slot = entry_slot[20*e +: 20];
+            if (replay_early == e[3:0]) begin
+                replay_way_next  = entry_way[2*e +: 2];
+                replay_slot_next = entry_slot[20*e +: 20];
             end
         end
     end
@@ -332,9 +338,10 @@ module cache_bank (
         eligible_next[6] = replay_early_valid && !set_busy(pick_set, meta);
     end
 
-    // the replay candidate is three cycles old and is checked again here
-    wire replay_live  = replay_candidate_valid
-                     && |(entry_replaying & ~entry_in_pipe & (16'd1 << replay_candidate));
+    // the replay candidate is three cycles old and is checked again, a cycle
+    // before its use. Only a grant can put its entry in the pipeline meanwhile,
+    // and no grant follows a grant.
+    reg  replay_live;
     wire grant_enable = tracking && !trigger && !granted_last;
     wire fill_ready   = grant_enable && eligible[5] && arrived_valid;
     wire replay_ready = grant_enable && eligible[6] && replay_live && verdict_room;
@@ -349,69 +356,58 @@ module cache_bank (
         offer_ready[4] = grant_enable && eligible[4] && visit_valid;
     end
 
-    reg         offer_grant;
-    reg  [2:0]  offer_source;
-    reg  [3:0]  candidate;
+    // one-hot grant, so the tag address is a plain and-or of the sources.
+    // The round robin keeps the sources after the last grant as a mask, and
+    // the lowest ready source in the mask goes first.
+    wire [4:0]  offer_later = offer_ready & round_robin;
+    wire [4:0]  offer_pool  = (offer_later != 5'd0) ? offer_later : offer_ready;
+    wire [4:0]  offer_choice = offer_pool & ~{offer_pool[3:0], 1'b0} & ~{offer_pool[2:0], 2'b0}
+                             & ~{offer_pool[1:0], 3'b0} & ~{offer_pool[0], 4'b0};
 
-    always @(*) begin : round_robin_choice
+    wire        offer_grant = |offer_choice;
+    wire [6:0]  grant_select = fill_ready ? 7'b0100000
+                             : replay_ready ? 7'b1000000
+                             : {2'b00, offer_choice};
+
+    reg  [META-1:0] source_meta [0:6];
+    reg  [META-1:0] grant_meta;
+
+    always @(*) begin : grant_fields
         integer k;
 
-        offer_grant  = 1'b0;
-        offer_source = 3'd0;
-        for (k = 5; k >= 1; k = k - 1) begin
-            candidate = {1'b0, round_robin} + k[3:0];
-            if (candidate > 4'd4)
-                candidate = candidate - 4'd5;
-            if (offer_ready[candidate[2:0]]) begin
-                offer_grant  = 1'b1;
-                offer_source = candidate[2:0];
-            end
+        for (k = 0; k < 7; k = k + 1)
+            source_meta[k] = {META{1'b0}};
+        for (k = 0; k < 4; k = k + 1) begin
+            source_meta[k][M_VALID]       = 1'b1;
+            source_meta[k][M_KIND +: 2]   = KIND_OFFER;
+            source_meta[k][M_SOURCE +: 3] = k[2:0];
+            source_meta[k][M_SLOT +: 20]  = head_request[197*k +: 20];
+            source_meta[k][M_HOLD +: 8]   = head_request[197*k + 189 +: 8];
+            source_meta[k][M_PORT +: 2]   = head_request[197*k + 20 +: 2];
         end
-    end
+        source_meta[4][M_VALID]       = 1'b1;
+        source_meta[4][M_KIND +: 2]   = KIND_OFFER;
+        source_meta[4][M_SOURCE +: 3] = SOURCE_SCANNER;
+        source_meta[4][M_VISIT]       = 1'b1;
+        source_meta[4][M_SLOT +: 20]  = visit_slot;
+        source_meta[5][M_VALID]       = 1'b1;
+        source_meta[5][M_KIND +: 2]   = KIND_FILL;
+        source_meta[5][M_SLOT +: 20]  = arrived_slot;
+        source_meta[5][M_ENTRY +: 4]  = arrived_entry;
+        source_meta[5][M_WAY +: 2]    = arrived_way;
+        source_meta[6][M_VALID]       = 1'b1;
+        source_meta[6][M_KIND +: 2]   = KIND_REPLAY;
+        source_meta[6][M_VISIT]       = waiter_head[PAYLOAD-1];
+        source_meta[6][M_SLOT +: 20]  = replay_slot;
+        source_meta[6][M_ENTRY +: 4]  = replay_candidate;
+        source_meta[6][M_WAY +: 2]    = replay_way;
+        source_meta[6][M_HOLD +: 8]   = waiter_head[176:169];
+        source_meta[6][M_PORT +: 2]   = waiter_head[1:0];
 
-    reg  [29:0] offer_head;
-
-    always @(*)
-        case (offer_source[1:0])
-            2'd0:    offer_head = {head_request[196:189], head_request[21:0]};
-            2'd1:    offer_head = {head_request[393:386], head_request[218:197]};
-            2'd2:    offer_head = {head_request[590:583], head_request[415:394]};
-            default: offer_head = {head_request[787:780], head_request[612:591]};
-        endcase
-
-    reg  [META-1:0]    grant_meta;
-
-    always @(*) begin
-        grant_meta    = {META{1'b0}};
-        if (fill_ready) begin
-            grant_meta[M_VALID]      = 1'b1;
-            grant_meta[M_KIND +: 2]  = KIND_FILL;
-            grant_meta[M_SLOT +: 20] = arrived_slot;
-            grant_meta[M_ENTRY +: 4] = arrived_entry;
-            grant_meta[M_WAY +: 2]   = arrived_way;
-        end else if (replay_ready) begin
-            grant_meta[M_VALID]      = 1'b1;
-            grant_meta[M_KIND +: 2]  = KIND_REPLAY;
-            grant_meta[M_VISIT]      = waiter_head[PAYLOAD-1];
-            grant_meta[M_SLOT +: 20] = replay_slot;
-            grant_meta[M_ENTRY +: 4] = replay_candidate;
-            grant_meta[M_WAY +: 2]   = replay_way;
-            grant_meta[M_HOLD +: 8]  = waiter_head[176:169];
-            grant_meta[M_PORT +: 2]  = waiter_head[1:0];
-        end else if (offer_grant && offer_source == SOURCE_SCANNER) begin
-            grant_meta[M_VALID]       = 1'b1;
-            grant_meta[M_KIND +: 2]   = KIND_OFFER;
-            grant_meta[M_SOURCE +: 3] = SOURCE_SCANNER;
-            grant_meta[M_VISIT]       = 1'b1;
-            grant_meta[M_SLOT +: 20]  = visit_slot;
-        end else if (offer_grant) begin
-            grant_meta[M_VALID]       = 1'b1;
-            grant_meta[M_KIND +: 2]   = KIND_OFFER;
-            grant_meta[M_SOURCE +: 3] = offer_source;
-            grant_meta[M_SLOT +: 20]  = offer_head[19:0];
-            grant_meta[M_HOLD +: 8]   = offer_head[29:22];
-            grant_meta[M_PORT +: 2]   = offer_head[21:20];
-        end
+        grant_meta = {META{1'b0}};
+        for (k = 0; k < 7; k = k + 1)
+            if (grant_select[k])
+                grant_meta = grant_meta | source_meta[k];
     end
 
     // heads, the pending visit and the captured waiter stay put until the
@@ -466,42 +462,55 @@ module cache_bank (
         .read_data     (tag_read_data)
     );
 
-    // stage 1: entries of the set
-    reg [15:0] set_entries;
+    // stage 1: miss status entries of the set, per way
+    // entries of a set change only in the write stage of an operation on
+    // that set, which the interlock keeps out, so they can be read a stage
+    // before the tag compare
+    reg [15:0] set_hit;
+    reg [63:0] line_hit;
+    reg [15:0] entry_full;
+    reg [3:0]  set_taken;
+    reg [15:0] set_entry;
+    reg [3:0]  set_full;
 
     always @(*) begin : set_match
         integer e;
+        integer k;
+        integer b;
 
-        for (e = 0; e < 16; e = e + 1)
-            set_entries[e] = entry_busy[e] && entry_set[7*e +: 7] == set_1;
+        for (e = 0; e < 16; e = e + 1) begin
+            set_hit[e]    = entry_busy[e] && entry_set[7*e +: 7] == set_1;
+            entry_full[e] = entry_count[3*e +: 3] == 3'd4;
+            for (k = 0; k < 4; k = k + 1)
+                line_hit[16*k + e] = set_hit[e] && entry_way[2*e +: 2] == k[1:0];
+        end
+        for (k = 0; k < 4; k = k + 1) begin
+            set_taken[k] = |line_hit[16*k +: 16];
+            set_full[k]  = |(line_hit[16*k +: 16] & entry_full);
+            for (b = 0; b < 4; b = b + 1)
+                set_entry[4*k + b] = |(line_hit[16*k +: 16] & bit_entries(b[1:0]));
+        end
     end
 
     // stage 2: tag compare and victim choice, from this set's state only
     wire [12:0] tag_2 = meta_2[M_SLOT + 7 +: 13];
 
     reg  [3:0] way_hit;
-    reg  [3:0] way_taken;
-    reg  [15:0] way_entry;
+    reg  [3:0] first_hit;
 
     always @(*) begin : way_compare
-        integer e;
         integer k;
 
-        for (k = 0; k < 4; k = k + 1) begin
-            way_hit[k]   = tag_word_2[15*k + 14] && tag_word_2[15*k +: 13] == tag_2;
-            way_taken[k] = 1'b0;
-            way_entry[4*k +: 4] = 4'd0;
-            for (e = 0; e < 16; e = e + 1)
-                if (match_2[e] && entry_way[2*e +: 2] == k[1:0]) begin
-                    way_taken[k] = 1'b1;
-                    way_entry[4*k +: 4] = e[3:0];
-                end
-        end
+        for (k = 0; k < 4; k = k + 1)
+            way_hit[k] = tag_word_2[15*k + 14] && tag_word_2[15*k +: 13] == tag_2;
+        first_hit = way_hit & ~{way_hit[2:0], 1'b0} & ~{way_hit[1:0], 2'b0} & ~{way_hit[0], 3'b0};
     end
 
     reg  [1:0] hit_way;
-    reg  [1:0] victim_way;
-    reg        victim_found;
+    reg  [3:0] valid_ways;
+    reg  [3:0] dirty_ways;
+    reg  [3:0] idle_choice;
+    reg  [3:0] victim_choice;
     reg  [1:0] pointer_way;
 
     wire [1:0] pointer = tag_word_2[61:60];
@@ -514,87 +523,78 @@ module cache_bank (
             if (way_hit[k])
                 hit_way = k[1:0];
 
+        for (k = 0; k < 4; k = k + 1) begin
+            valid_ways[k] = tag_word_2[15*k + 14];
+            dirty_ways[k] = tag_word_2[15*k + 13];
+        end
+
         // first invalid way, else the idle way after the pointer
-        victim_found = 1'b0;
-        victim_way   = 2'd0;
+        idle_choice = 4'b0000;
         for (k = 4; k >= 1; k = k - 1) begin
             pointer_way = pointer + k[1:0];
-            if (!way_taken[pointer_way]) begin
-                victim_found = 1'b1;
-                victim_way   = pointer_way;
-            end
+            if (!way_taken[pointer_way])
+                idle_choice = 4'b0001 << pointer_way;
         end
-        for (k = 3; k >= 0; k = k - 1)
-            if (!tag_word_2[15*k + 14]) begin
-                victim_found = 1'b1;
-                victim_way   = k[1:0];
-            end
+        if (!(&valid_ways))
+            victim_choice = ~valid_ways & {valid_ways[2:0], 1'b1} & {valid_ways[1:0], 2'b11}
+                          & {valid_ways[0], 3'b111};
+        else if (idle_choice != 4'b0000)
+            victim_choice = idle_choice;
+        else
+            victim_choice = 4'b0001;
     end
+
+    wire [1:0] victim_way   = {victim_choice[3] | victim_choice[2], victim_choice[3] | victim_choice[1]};
+    wire       victim_found = !(&valid_ways) || !(&way_taken);
 
     reg  [3:0]  hit_entry;
+    reg         hit_taken;
+    reg         hit_full;
 
-    always @(*)
-        case (hit_way)
-            2'd0:    hit_entry = way_entry[3:0];
-            2'd1:    hit_entry = way_entry[7:4];
-            2'd2:    hit_entry = way_entry[11:8];
-            default: hit_entry = way_entry[15:12];
-        endcase
+    always @(*) begin : hit_select
+        integer k;
+
+        hit_entry = 4'd0;
+        hit_taken = 1'b0;
+        hit_full  = 1'b0;
+        for (k = 0; k < 4; k = k + 1) begin
+            hit_entry = hit_entry | (first_hit[k] ? way_entry[4*k +: 4] : 4'd0);
+            hit_taken = hit_taken | (first_hit[k] && way_taken[k]);
+            hit_full  = hit_full | (first_hit[k] && way_full[k]);
+        end
+    end
 
     wire        found        = |way_hit;
-    reg  [14:0] victim_entry;
+    reg  [12:0] victim_tag;
 
-    always @(*)
-        case (victim_way)
-            2'd0:    victim_entry = tag_word_2[14:0];
-            2'd1:    victim_entry = tag_word_2[29:15];
-            2'd2:    victim_entry = tag_word_2[44:30];
-            default: victim_entry = tag_word_2[59:45];
-        endcase
+    always @(*) begin : victim_select
+        integer k;
 
-    wire        victim_valid = victim_entry[14];
-    wire        victim_dirty = victim_valid && victim_entry[13];
-
-    reg  [2:0]  hit_waiters;
-
-    always @(*) begin : hit_count
-        integer e;
-
-        hit_waiters = 3'd0;
-        for (e = 0; e < 16; e = e + 1)
-            if (hit_entry == e[3:0])
-                hit_waiters = entry_count[3*e +: 3];
+        victim_tag = 13'd0;
+        for (k = 0; k < 4; k = k + 1)
+            victim_tag = victim_tag | (victim_choice[k] ? tag_word_2[15*k +: 13] : 13'd0);
     end
+
+    // every way is valid whenever the victim is
+    wire        victim_valid = &valid_ways;
+    wire        victim_dirty = victim_valid && |(victim_choice & dirty_ways);
 
     wire offer_2 = meta_2[M_VALID] && meta_2[M_KIND +: 2] == KIND_OFFER;
 
-    reg [META-1:0]     compared_meta;
-    reg [TAG_WORD-1:0] compared_tag_word;
+    reg [META-1:0] compared_meta;
 
-    always @(*) begin : compare_result
-        integer k;
-
-        k = 0;
-        compared_meta     = meta_2;
-        compared_tag_word = tag_word_2;
+    always @(*) begin
+        compared_meta = meta_2;
         if (offer_2) begin
             compared_meta[M_FOUND]     = found;
-            compared_meta[M_TAKEN]     = way_taken[hit_way];
-            compared_meta[M_FULL]      = hit_waiters == 3'd4;
+            compared_meta[M_TAKEN]     = hit_taken;
+            compared_meta[M_FULL]      = hit_full;
             compared_meta[M_CHOSEN]    = victim_found;
             compared_meta[M_WAY +: 2]  = found ? hit_way : victim_way;
             compared_meta[M_ENTRY +: 4] = hit_entry;
             compared_meta[M_DIRTY]     = victim_dirty;
             compared_meta[M_VICTIM]    = victim_valid;
-            compared_meta[M_TAG +: 13] = victim_entry[12:0];
-            // the tag word an allocation will write
-            if (!found)
-                for (k = 0; k < 4; k = k + 1)
-                    if (victim_way == k[1:0]) begin
-                        compared_tag_word[15*k +: 15] = {2'b10, tag_2};
-                        if (victim_valid)
-                            compared_tag_word[61:60] = k[1:0];
-                    end
+            compared_meta[M_TAG +: 13] = victim_tag;
         end
     end
 
@@ -603,25 +603,20 @@ module cache_bank (
     reg [2:0] commands_claimed;
     reg [1:0] buffer_state;
 
-    reg       free_found;
-    reg [3:0] free_entry;
-
-    always @(*) begin : free_choice
-        integer e;
-
-        free_found = 1'b0;
-        free_entry = 4'd0;
-        for (e = 15; e >= 0; e = e - 1)
-            if (!entry_busy[e]) begin
-                free_found = 1'b1;
-                free_entry = e[3:0];
-            end
-    end
+    // the free entry and the command room are registered a cycle ahead and
+    // leave out that cycle's claim. This is safe because an offer never
+    // reaches this stage in two cycles running, and a claim still blocks the
+    // next allocation in case one does.
+    reg        free_found;
+    reg [3:0]  free_entry;
+    reg [15:0] free_first;
+    reg        room_for_one;
+    reg        room_for_two;
 
     wire       offer_3      = meta_3[M_VALID] && meta_3[M_KIND +: 2] == KIND_OFFER;
     wire       dirty_3      = meta_3[M_DIRTY];
     wire [2:0] needed       = dirty_3 ? 3'd2 : 3'd1;
-    wire       command_room = queue_count + commands_claimed + needed <= QUEUE_DEPTH;
+    wire       command_room = dirty_3 ? room_for_two : room_for_one;
     wire       buffer_room  = !dirty_3 || buffer_state == BUFFER_IDLE;
 
     reg [1:0] decision;
@@ -684,12 +679,19 @@ module cache_bank (
         for (e = 0; e < 16; e = e + 1)
             if (entry_4 == e[3:0])
                 waiter_tail = entry_head[2*e +: 2] + entry_count[3*e +: 2];
-        waiter_write         = offer_4 && !trigger
-                            && (meta_4[M_DECISION +: 2] == DECIDE_APPEND
-                                || meta_4[M_DECISION +: 2] == DECIDE_ALLOCATE);
-        waiter_write_address = {entry_4, waiter_tail};
-        waiter_write_data    = payload_4;
     end
+
+    // the waiter is placed in stage 4 and written in stage 5, because the
+    // address fans out to every cell of the distributed RAM. A replay never
+    // reads the tail of a queue, so the later write is not seen early.
+    always @(posedge clock) begin
+        waiter_write         <= offer_4 && !trigger && !reset
+                             && (meta_4[M_DECISION +: 2] == DECIDE_APPEND
+                                 || meta_4[M_DECISION +: 2] == DECIDE_ALLOCATE);
+        waiter_write_address <= {entry_4, waiter_tail};
+    end
+
+    assign waiter_write_data = payload_5;
 
     // stage 5: record into the rules, victim into the write buffer
     reg [399:0] record_read;
@@ -755,13 +757,22 @@ module cache_bank (
     wire        dirty_w    = meta_w[M_DIRTY];
 
     wire offer_w    = valid_w && kind_w == KIND_OFFER;
-    wire hit_w      = offer_w && decision_w == DECIDE_HIT;
     wire append_w   = offer_w && decision_w == DECIDE_APPEND;
     wire allocate_w = offer_w && decision_w == DECIDE_ALLOCATE;
     wire accepted_w = offer_w && decision_w != DECIDE_REFUSE;
     wire fill_w     = valid_w && kind_w == KIND_FILL;
     wire replay_w   = valid_w && kind_w == KIND_REPLAY;
-    wire applied_w  = hit_w || replay_w;
+    // applied operations are recognised a stage early, since the write
+    // decides whether a fill word can be taken in the same cycle
+    wire [META-1:0] meta_9 = meta[META*(STAGES-2) +: META];
+    reg             applied_last;
+
+    always @(posedge clock)
+        applied_last <= meta_9[M_VALID] && !reset && !trigger
+                     && (meta_9[M_KIND +: 2] == KIND_REPLAY
+                         || (meta_9[M_KIND +: 2] == KIND_OFFER && meta_9[M_DECISION +: 2] == DECIDE_HIT));
+
+    wire applied_w  = applied_last && !trigger;
     wire write_w    = applied_w && rule_changed;
     wire answer_w   = applied_w && !visit_w;
 
@@ -901,12 +912,53 @@ module cache_bank (
                 fill_order_tail <= fill_order_tail + 4'd1;
             if (fill_done)
                 fill_order_head <= fill_order_head + 4'd1;
-            fill_order_count <= fill_order_count + {4'd0, allocate_w} - {4'd0, fill_done};
+            case ({allocate_w, fill_done})
+                2'b10:   fill_order_count <= fill_order_count + 5'd1;
+                2'b01:   fill_order_count <= fill_order_count - 5'd1;
+                default: fill_order_count <= fill_order_count;
+            endcase
             if (trigger)
                 discard_count <= fill_order_count - {4'd0, fill_done};
             else if (fill_done && discarding)
                 discard_count <= discard_count - 5'd1;
         end
+    end
+
+    // free entry and command room for the next decision
+    reg        free_found_next;
+    reg [3:0]  free_entry_next;
+    reg [15:0] free_first_next;
+    reg [15:0] released;
+
+    always @(*) begin : free_choice
+        integer e;
+
+        for (e = 0; e < 16; e = e + 1)
+            released[e] = valid_w && kind_w == KIND_REPLAY && entry_w == e[3:0]
+                       && entry_count[3*e +: 3] == 3'd1;
+        free_found_next = 1'b0;
+        free_entry_next = 4'd0;
+        free_first_next = 16'd0;
+        for (e = 15; e >= 0; e = e - 1)
+            if (!entry_busy[e] || released[e]) begin
+                free_found_next = 1'b1;
+                free_entry_next = e[3:0];
+                free_first_next = 16'd1 << e;
+            end
+    end
+
+    // commands held or claimed next cycle, before this cycle's claim. A
+    // trigger clears the claims and stops the write stage from queueing.
+    wire [2:0] commands_held = trigger ? queue_count : queue_count + commands_claimed;
+
+    always @(posedge clock) begin
+        free_found   <= free_found_next && !claim;
+        free_entry   <= free_entry_next;
+        free_first   <= free_first_next;
+        room_for_one <= reset || !channel_ready
+                     || (queue_pop ? commands_held <= 3'd4 : commands_held <= 3'd3);
+        room_for_two <= reset || !channel_ready
+                     || (queue_pop ? commands_held <= 3'd3 : commands_held <= 3'd2);
     end
 
     // pipeline advance
@@ -926,18 +978,20 @@ module cache_bank (
         for (k = 1; k < 4; k = k + 1)
             payload[PAYLOAD*k +: PAYLOAD] <= payload[PAYLOAD*(k-1) +: PAYLOAD];
 
-        tag_words[0 +: TAG_WORD]        <= tag_read_data;
-        tag_words[TAG_WORD +: TAG_WORD] <= compared_tag_word;
-        for (k = 2; k < STAGES - 1; k = k + 1)
+        tag_words[0 +: TAG_WORD] <= tag_read_data;
+        for (k = 1; k < STAGES - 1; k = k + 1)
             tag_words[TAG_WORD*k +: TAG_WORD] <= tag_words[TAG_WORD*(k-1) +: TAG_WORD];
 
-        match_2 <= set_entries;
+        way_taken <= set_taken;
+        way_entry <= set_entry;
+        way_full  <= set_full;
     end
 
     // line and tag writes
     reg [575:0] record_words;
     reg [35:0]  fill_word_data;
-    reg [6:0]   fill_set;
+    reg [19:0]  fill_slot;
+    wire [6:0]  fill_set = fill_slot[6:0];
     reg [1:0]   fill_way;
 
     always @(*) begin : line_words
@@ -947,12 +1001,12 @@ module cache_bank (
         for (k = 0; k < 16; k = k + 1)
             record_words[36*k +: 36] = with_parity(rule_record[32*k +: 32]);
         fill_word_data = with_parity(read_data);
-        fill_set = 7'd0;
-        fill_way = 2'd0;
+        fill_slot = 20'd0;
+        fill_way  = 2'd0;
         for (e = 0; e < 16; e = e + 1)
             if (fill_entry == e[3:0]) begin
-                fill_set = entry_set[7*e +: 7];
-                fill_way = entry_way[2*e +: 2];
+                fill_slot = entry_slot[20*e +: 20];
+                fill_way  = entry_way[2*e +: 2];
             end
     end
 
@@ -979,7 +1033,14 @@ module cache_bank (
             tag_write_address = sweep_address;
             tag_write_data    = {TAG_WORD{1'b0}};
         end else if (allocate_w) begin
+            // the new tag goes in here rather than after the compare, which
+            // keeps the hit result off the wide tag word
             tag_write = 1'b1;
+            for (k = 0; k < 4; k = k + 1)
+                if (way_w == k[1:0])
+                    tag_write_data[15*k +: 15] = {2'b10, slot_w[19:7]};
+            if (meta_w[M_VICTIM])
+                tag_write_data[61:60] = way_w;
         end else if (write_w) begin
             tag_write = 1'b1;
             for (k = 0; k < 4; k = k + 1)
@@ -995,6 +1056,9 @@ module cache_bank (
     reg  [3:0] flush_entry;
     reg  [2:0] flush_waiters;
     reg  [1:0] flush_head;
+    reg  [2:0] flushed_waiters;
+    reg  [1:0] flushed_head;
+    reg        flushed_busy;
 
     // the flush works on the busy entry picked in the previous cycle
     always @(*) begin : flush_choice
@@ -1020,8 +1084,15 @@ module cache_bank (
     // a waiter is addressed, read and answered in three cycles
     reg  [1:0] flush_phase;
     wire flush_frame = !waiter_head[PAYLOAD-1];
-    wire flush_step  = flushing && flush_phase == 2'd2 && entry_busy[flush_entry]
-                    && (flush_waiters == 3'd0 || !flush_frame || verdict_space);
+    // the flushed entry is read again in phase 1, since only a flush step changes it
+    always @(posedge clock) begin
+        flushed_waiters <= flush_waiters;
+        flushed_head    <= flush_head;
+        flushed_busy    <= |(entry_busy & (16'd1 << flush_entry));
+    end
+
+    wire flush_step  = flushing && flush_phase == 2'd2 && flushed_busy
+                    && (flushed_waiters == 3'd0 || !flush_frame || verdict_space);
 
     wire [3:0] bypass_reason = bypass_drop ? BYPASS_DROP : BYPASS_PASS;
 
@@ -1031,15 +1102,11 @@ module cache_bank (
     always @(*) begin : bypass_choice
         integer k;
 
-        k = 0;
-        bypass_pop  = 1'b0;
         bypass_port = 2'd0;
-        if (!tracking && !flushing && !reset && verdict_space)
-            for (k = 4; k >= 1; k = k - 1)
-                if (head_valid[bypass_turn + k[1:0]]) begin
-                    bypass_pop  = 1'b1;
-                    bypass_port = bypass_turn + k[1:0];
-                end
+        for (k = 4; k >= 1; k = k - 1)
+            if (head_valid[bypass_turn + k[1:0]])
+                bypass_port = bypass_turn + k[1:0];
+        bypass_pop = !tracking && !flushing && !reset && verdict_space && head_valid != 4'd0;
     end
 
     reg  [7:0] bypass_hold;
@@ -1056,18 +1123,17 @@ module cache_bank (
     assign head_pop = (accepted_w && source_w != SOURCE_SCANNER ? (4'b0001 << source_w[1:0]) : 4'b0000)
                     | (bypass_pop ? (4'b0001 << bypass_port) : 4'b0000);
 
+    // the data is chosen without the queue space, which only gates the push
+    wire flush_answer = flushing && flush_phase == 2'd2 && flushed_busy && flushed_waiters != 3'd0 && flush_frame;
+
     always @(*) begin
-        verdict_push      = 1'b0;
-        verdict_push_data = {rule_reason, meta_w[M_HOLD +: 8], meta_w[M_PORT +: 2]};
-        if (answer_w) begin
-            verdict_push = 1'b1;
-        end else if (flush_step && flush_waiters != 3'd0 && flush_frame) begin
-            verdict_push      = 1'b1;
+        verdict_push = answer_w || (flush_step && flushed_waiters != 3'd0 && flush_frame) || bypass_pop;
+        if (answer_w)
+            verdict_push_data = {rule_reason, meta_w[M_HOLD +: 8], meta_w[M_PORT +: 2]};
+        else if (flush_answer)
             verdict_push_data = {bypass_reason, waiter_head[176:169], waiter_head[1:0]};
-        end else if (bypass_pop) begin
-            verdict_push      = 1'b1;
+        else
             verdict_push_data = {bypass_reason, bypass_hold, bypass_key_port};
-        end
     end
 
     // state updates
@@ -1092,7 +1158,7 @@ module cache_bank (
                 in_pipe[k] <= 1'b0;
         end
         if (offer_grant && !fill_ready && !replay_ready)
-            round_robin <= offer_source;
+            round_robin <= {|offer_choice[3:0], |offer_choice[2:0], |offer_choice[1:0], offer_choice[0], 1'b0};
 
         for (e = 0; e < 16; e = e + 1) begin
             if (grant_meta[M_VALID] && grant_meta[M_KIND +: 2] != KIND_OFFER
@@ -1102,32 +1168,43 @@ module cache_bank (
                 entry_in_pipe[e] <= 1'b0;
         end
 
-        verdicts_in_flight <= verdicts_in_flight
-                            + {4'd0, grant_meta[M_VALID] && grant_meta[M_KIND +: 2] != KIND_FILL}
-                            - {4'd0, meta_w[M_VALID] && kind_w != KIND_FILL};
+        case ({!fill_ready && (replay_ready || offer_grant), meta_w[M_VALID] && kind_w != KIND_FILL})
+            2'b10:   verdicts_in_flight <= verdicts_in_flight + 5'd1;
+            2'b01:   verdicts_in_flight <= verdicts_in_flight - 5'd1;
+            default: verdicts_in_flight <= verdicts_in_flight;
+        endcase
 
         replay_pick_valid      <= pick_found;
         replay_pick            <= pick_next;
         replay_early_valid     <= replay_pick_valid;
         replay_early           <= replay_pick;
-        replay_candidate_valid <= replay_early_valid;
+        pick_set               <= pick_set_next;
         replay_candidate       <= replay_early;
+        replay_way             <= replay_way_next;
+        replay_slot            <= replay_slot_next;
+        replay_live            <= replay_early_valid
+                               && |(entry_replaying & ~entry_in_pipe & (16'd1 << replay_early));
         eligible               <= eligible_next;
         granted_last           <= grant_meta[M_VALID];
 
         // fill arrival
         if (fill_ready)
             arrived_valid <= 1'b0;
-        if (fill_done && !discarding) begin
+        if (fill_done && !discarding)
             arrived_valid <= 1'b1;
+
+        // the arrival follows the head of the fill order until it is taken,
+        // which keeps the returned word off the enable of these registers
+        if (!arrived_valid) begin
             arrived_entry <= fill_entry;
+            arrived_way   <= fill_way;
+            arrived_slot  <= fill_slot;
         end
 
         for (e = 0; e < 16; e = e + 1) begin
             // claim at the decision
-            if (claim && free_entry == e[3:0]) begin
+            if (claim && free_first[e]) begin
                 entry_state[2*e +: 2]  <= ENTRY_CLAIMED;
-                entry_set[7*e +: 7]    <= meta_3[M_SLOT +: 7];
                 entry_way[2*e +: 2]    <= meta_3[M_WAY +: 2];
                 entry_slot[20*e +: 20] <= meta_3[M_SLOT +: 20];
                 entry_head[2*e +: 2]   <= 2'd0;
@@ -1154,11 +1231,11 @@ module cache_bank (
 
             // flush of one waiter
             if (flush_step && flush_entry == e[3:0]) begin
-                if (flush_waiters == 3'd0 || flush_waiters == 3'd1)
+                if (flushed_waiters == 3'd0 || flushed_waiters == 3'd1)
                     entry_state[2*e +: 2] <= ENTRY_UNUSED;
-                if (flush_waiters != 3'd0) begin
-                    entry_head[2*e +: 2]  <= flush_head + 2'd1;
-                    entry_count[3*e +: 3] <= flush_waiters - 3'd1;
+                if (flushed_waiters != 3'd0) begin
+                    entry_head[2*e +: 2]  <= flushed_head + 2'd1;
+                    entry_count[3*e +: 3] <= flushed_waiters - 3'd1;
                 end
             end
         end
@@ -1209,7 +1286,7 @@ module cache_bank (
             replay_early_valid <= 1'b0;
             eligible           <= 7'd0;
             granted_last       <= 1'b0;
-            round_robin        <= 3'd4;
+            round_robin        <= 5'd0;
             bypass_turn        <= 2'd3;
             entry_state        <= 32'd0;
             commit_valid       <= 1'b0;

@@ -60,6 +60,7 @@ module context_update (
     reg  [3:0]   in_ihl;
     reg          in_last;
     reg  [31:0]  in_tick;
+    reg  [31:0]  in_now;
     reg  [15:0]  in_timeout;
     reg          in_evict;
 
@@ -80,12 +81,13 @@ module context_update (
         in_ihl        <= ihl;
         in_last       <= last;
         in_tick       <= tick;
+        in_now        <= tick - {31'd0, visit};
         in_timeout    <= timeout;
         in_evict      <= policy_evict;
     end
 
     // stage 1: age, key, byte tests and the start comparisons
-    wire [31:0] age_difference = in_tick - in_created - {31'd0, in_visit};
+    wire [31:0] age_difference = in_now - in_created;
     wire [13:0] end_units      = in_end[16:3] + {13'd0, |in_end[2:0]};
     wire [17:0] header_end     = {1'b0, in_end} + {12'd0, in_ihl, 2'b00};
     wire [15:0] timeout_used   = (in_timeout == 16'd0) ? 16'd1 : in_timeout;
@@ -217,6 +219,10 @@ module context_update (
     reg  [7:0]   two_below;
     reg  [7:0]   two_join_left;
     reg  [7:0]   two_join_right;
+    reg          two_joins_left;
+    reg          two_joins_right;
+    reg          two_joined_start_zero;
+    reg  [12:0]  two_joined_end;
     reg  [12:0]  two_end_units;
     reg  [13:0]  two_last_units;
     reg  [16:0]  two_last_end;
@@ -237,6 +243,28 @@ module context_update (
     reg  [31:0]  two_tick;
     reg          two_evict;
 
+    // joins are settled here so the merge only shifts and compares
+    wire [7:0]  join_right_next = one_range_valid & start_at_end;
+    reg  [7:0]  range_start_zero;
+    reg  [12:0] join_right_end;
+
+    always @(*) begin : joins
+        integer r;
+
+        join_right_end = 13'd0;
+        for (r = 0; r < 8; r = r + 1) begin
+            range_start_zero[r] = one_ranges[26*r +: 13] == 13'd0;
+            join_right_end      = join_right_end | (join_right_next[r] ? one_ranges[26*r+13 +: 13] : 13'd0);
+        end
+    end
+
+    always @(posedge clock) begin
+        two_joins_left        <= |one_end_at_start;
+        two_joins_right       <= |join_right_next;
+        two_joined_start_zero <= (|one_end_at_start) ? |(one_end_at_start & range_start_zero) : one_start == 13'd0;
+        two_joined_end        <= (|join_right_next) ? join_right_end : one_end_units[12:0];
+    end
+
     always @(posedge clock) begin
         two_past_timeout    <= age_past_timeout;
         two_past_double     <= age_past_double;
@@ -247,7 +275,7 @@ module context_update (
         two_overlap         <= one_start_inside & start_before_end;
         two_below           <= one_below;
         two_join_left       <= one_end_at_start;
-        two_join_right      <= one_range_valid & start_at_end;
+        two_join_right      <= join_right_next;
         two_end_units       <= one_end_units[12:0];
         two_last_units      <= last_units_next;
         two_last_end        <= last_end_next;
@@ -270,8 +298,8 @@ module context_update (
     end
 
     // stage 3: merge, effective state and the occupancy row
-    wire        join_left  = |two_join_left;
-    wire        join_right = |two_join_right;
+    wire        join_left  = two_joins_left;
+    wire        join_right = two_joins_right;
     wire [3:0]  count_next = two_count + 4'd1 - {3'd0, join_left} - {3'd0, join_right};
 
     reg  [12:0]  joined_start;
@@ -370,8 +398,8 @@ module context_update (
             apply_reason = PASS_FRAGMENT;
     end
 
-    wire complete_next = count_next == 4'd1 && joined_start == 13'd0
-                      && {1'b0, joined_end} == two_last_units && (two_seen || two_last);
+    wire complete_next = count_next == 4'd1 && two_joined_start_zero
+                      && {1'b0, two_joined_end} == two_last_units && (two_seen || two_last);
 
     reg  [2:0]   three_row;
     reg  [3:0]   three_apply_reason;

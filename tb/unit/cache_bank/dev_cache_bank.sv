@@ -414,7 +414,7 @@ module dev_cache_bank;
             dirty_allocations++;
         if (dut.append_w)
             appends++;
-        if (dut.hit_w)
+        if (dut.offer_w && dut.decision_w == 2'd0)
             hits++;
         if (dut.replay_w)
             replays++;
@@ -468,7 +468,7 @@ module dev_cache_bank;
                 op.kind = KIND_VISIT;
                 op.payload = 178'd0;
                 op.payload[177] = 1'b1;
-                if (dut.hit_w)
+                if (dut.offer_w && dut.decision_w == 2'd0)
                     op.payload[168:137] = dut.visit_tick;
                 else if (visit_ticks.exists(op.slot))
                     op.payload[168:137] = visit_ticks[op.slot];

@@ -1,12 +1,15 @@
 #!/bin/bash
 # synthesizes cache_bank alone and places and routes it out of context
-# usage: tb/unit/cache_bank/dev_synth.sh [frequency in MHz, 125 by default]
+# usage: tb/unit/cache_bank/dev_synth.sh [frequency in MHz, 125 by default] [seed ...]
+# several seeds are placed and routed in parallel from one synthesis
 set -u
 cd "$(dirname "$0")/../../.."
-out=build/bank/synth
-mkdir -p "$out"
 export TMPDIR=/tmp
 frequency=${1:-125}
+seeds=("${@:2}")
+[ ${#seeds[@]} -gt 0 ] || seeds=(1)
+out=build/bank/synth
+mkdir -p "$out"
 
 for tool in yosys nextpnr-ecp5; do
     if ! command -v $tool >/dev/null; then
@@ -38,20 +41,42 @@ if grep -qE "^Warning: (Latch inferred|multiple conflicting drivers|Driver-drive
 fi
 sed -n '/Printing statistics/,$p' "$out/yosys.log" | grep -E "LUT4|TRELLIS_FF|DP16KD|PDPW16KD|TRELLIS_DPR16X4|CCU2C|PFUMX|L6MUX21" | sort | uniq
 
-if ! nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --json "$out/cache_bank.json" \
-    --freq "$frequency" --seed 1 --report "$out/report.json" --log "$out/nextpnr.log" >/dev/null 2>&1; then
-    echo "nextpnr failed"
-    grep -E "ERROR|Max frequency" "$out/nextpnr.log" | tail -n 5
+# a missed frequency is judged below, after the critical path is kept
+declare -A jobs
+for seed in "${seeds[@]}"; do
+    mkdir -p "$out/seed-$seed"
+    rm -f "$out/seed-$seed/nextpnr.log"
+    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --json "$out/cache_bank.json" \
+        --freq "$frequency" --seed "$seed" --timing-allow-fail --report "$out/seed-$seed/report.json" \
+        --log "$out/seed-$seed/nextpnr.log" >/dev/null 2>&1 &
+    jobs[$seed]=$!
+done
+
+failed=0
+for seed in "${seeds[@]}"; do
+    run=$out/seed-$seed
+    # the placer also prints a frequency, so a crash in routing must not pass
+    status=0
+    wait "${jobs[$seed]}" || status=$?
+    achieved=$(grep -E "Max frequency for clock" "$run/nextpnr.log" 2>/dev/null | tail -n 1 | grep -oE "[0-9]+\.[0-9]+ MHz" | head -n 1)
+    if [ $status -ne 0 ] || [ -z "$achieved" ]; then
+        echo "seed $seed: nextpnr failed"
+        grep -E "ERROR" "$run/nextpnr.log" 2>/dev/null | tail -n 5
+        failed=1
+        continue
+    fi
+    grep -E "^Info:\s+(TRELLIS_COMB|TRELLIS_FF|DP16KD|TRELLIS_RAMW):" "$run/nextpnr.log" | tail -n 4
+    awk '/Critical path report for clock/,/^Info: Max frequency/' "$run/nextpnr.log" \
+        | grep -E "Source|Sink|Info: [0-9.]+ +[0-9.]+ +Net|logic|routing" | tail -n 30 > "$run/critical.txt"
+    echo "seed $seed: achieved $achieved"
+    if grep -q "FAIL" <(grep -E "Max frequency for clock" "$run/nextpnr.log" | tail -n 1); then
+        echo "seed $seed: below $frequency MHz"
+        failed=1
+    fi
+done
+
+if [ $failed -ne 0 ]; then
     echo "synth failed"
-    exit 1
-fi
-grep -E "Max frequency for clock|Info: Device utilisation" -A0 "$out/nextpnr.log" | tail -n 3
-grep -E "^Info:\s+(TRELLIS_COMB|TRELLIS_FF|DP16KD|TRELLIS_RAMW):" "$out/nextpnr.log" | tail -n 4
-awk '/Critical path report for clock/,/^Info: Max frequency/' "$out/nextpnr.log" | grep -E "Source|Sink|Info: [0-9.]+ +[0-9.]+ +Net|logic|routing" | tail -n 30 > "$out/critical.txt"
-achieved=$(grep -E "Max frequency for clock" "$out/nextpnr.log" | tail -n 1 | grep -oE "[0-9]+\.[0-9]+ MHz" | head -n 1)
-echo "achieved: $achieved"
-if grep -q "FAIL" <(grep -E "Max frequency for clock" "$out/nextpnr.log" | tail -n 1); then
-    echo "synth failed: below $frequency MHz"
     exit 1
 fi
 echo "synth passed"

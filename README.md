@@ -51,11 +51,12 @@ Figures below are from commit `dae4fb8` unless a run record names another.
 
 ## Known issues
 
-1. The cache bank misses timing. Out of context it reaches 83.5 MHz against
-   the 93.75 MHz core clock and the 125 MHz aim for a unit alone. The worst
-   path runs through the decide stage, from the tag compare through the free
-   miss-status-entry choice and the command-room sum (12.0 ns, 8.5 ns of it
-   routing).
+1. The cache bank reaches 122.3 to 132.5 MHz out of context on four seeds,
+   which meets the 93.75 MHz core clock but reaches the 125 MHz aim on two
+   seeds only. The remaining paths are the stage 1 lookup of the set's miss
+   status entries and the arbiter to the tag RAM address, 75 to 80 % of
+   them routing. The whole-design run below used the earlier bank at 83.5
+   MHz.
 2. The whole design has not been routed. On commit `dae4fb8` three runs
    placed it, with placement estimates of 33.8 and 35.8 MHz for the core
    clock against 93.75 MHz, 83.3 and 95.5 MHz for the SDRAM clock against
@@ -63,8 +64,9 @@ Figures below are from commit `dae4fb8` unless a run record names another.
    MHz, and none finished routing: router2 stalled at about 23,000 overused
    wires (run record `runs/2026-12-20-place-route.md`).
 3. The design is larger than the estimate: about 71,000 logic cells against
-   the 50,200 LUTs of the estimate table. Each cache bank takes 8,777 LUT4
-   against 4,000 for bank and rules engine, and the request crossbar, which
+   the 50,200 LUTs of the estimate table. Each cache bank takes 8,570 LUT4
+   against 4,000 for bank and rules engine, mostly in the widths of its
+   576-bit line write, 178-bit waiter and 512-bit write buffer paths, and the request crossbar, which
    has no row in the table, takes about 5,000 LUT4 of LUT RAM for its
    sixteen queues.
 4. Slot collisions (review case 13): each key has one slot, so a new
