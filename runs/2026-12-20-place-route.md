@@ -39,14 +39,14 @@ figure, critical path or hold check exists for this netlist.
 ## Routing
 
 ```
-seed1-router1: Info:     321000 |    49355     270878 |  346   651 |    144742|      18.11    1540.02|
-seed1-router2: Info:     iter=10 wires=1403394 overused=24525 overuse=25114 archfail=NA
-seed2-router2: Info:     iter=12 wires=1409302 overused=23358 overuse=23829 archfail=NA
+seed1-router1: Info:     366000 |    60621     304215 |  297   699 |    126639|      18.43    1966.30|
+seed1-router2: Info:     iter=12 wires=1419488 overused=26275 overuse=26905 archfail=NA
+seed2-router2: Info:     iter=14 wires=1422614 overused=25152 overuse=25685 archfail=NA
 ```
 
-Router1 still had 144,742 overused wires after 26 minutes. Router2 fell from
-98,464 to about 23,000 overused wires in eight iterations and then stayed
-there.
+Router1 still had 126,639 overused wires after 33 minutes. Router2 fell from
+98,464 to about 23,000 overused wires in eight iterations, then rose again
+to about 25,000. All three runs were stopped there.
 
 ## Cause and what follows
 
