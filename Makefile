@@ -6,7 +6,7 @@ BUILD := build
 REFMODEL := $(BUILD)/ref/refmodel
 REF_SOURCES := $(wildcard model/ref/*.cpp) $(wildcard model/ref/*.h)
 
-SUITES := pins ref hash lint unit core synth design toptb mutations
+SUITES := pins ref hash lint unit core bank synth design toptb mutations
 
 .PHONY: test model release clean $(addprefix suite-,$(SUITES))
 
@@ -51,6 +51,11 @@ suite-mutations:
 
 suite-toptb: $(REFMODEL)
 	tb/top/run.sh
+
+# the cache bank's own bench: rules against the reference model and the bank scenarios
+suite-bank:
+	@if tb/unit/cache_bank/dev_run.sh; then echo "bank: 1 passed, 0 failed"; \
+	else echo "bank: 0 passed, 1 failed"; exit 1; fi
 
 suite-design:
 	flow/pack.sh

@@ -23,13 +23,14 @@ The target is an LFE5U-85F, speed grade 8, CABGA756, written in Verilog.
 | `make test` | every CI suite side by side, ending with `N passed, M failed` |
 | `make model` | the Murphi models of the cache bank (needs `rumur`, outside CI) |
 | `flow/place_route.sh SEED` | whole-design synthesis, then place and route of one seed and the timing check |
-| `make suite-NAME` | one suite: `pins`, `ref`, `hash`, `lint`, `unit`, `core`, `synth`, `design`, `toptb`, `mutations` |
+| `make suite-NAME` | one suite: `pins`, `ref`, `hash`, `lint`, `unit`, `core`, `bank`, `synth`, `design`, `toptb`, `mutations` |
 
 CI runs `.ci/run`, which installs the packages it needs and calls
 `make test`. The suites are the pin check with twelve broken pin files, the
 reference model's 667 hand-worked expectations, an independent SipHash
 check, Verilator lint of the top level and every unit, the unit tests
 (written from the specification by engineers who did not write the units),
+the cache bank's own bench against the reference model,
 synthesis of every unit, whole-design synthesis with the netlist pin check
 and nextpnr's packer, the top-level testbench, and four planted faults that
 the checks must catch.
