@@ -16,10 +16,23 @@ because the full device takes margin back.
 | statistics | 1,961 | 867 | 2 | 159.4 | | 1 |
 | sdram_channel | 776 | 820 | 2 | 183.5 to 195.1 | sdram 178.1 to 194.0 | 1 to 4 |
 | host_registers | 1,526 | 1,534 | 0 | 207.9 | reference 142.8 | 1 |
+| cache_bank, first version | 8,777 | 7,309 | 18 | 83.5 | | 1 |
+| cache_bank | 8,570 | 7,466 | 18 | 122.3 to 132.5 | | 1 to 4 |
 
 LUT4 counts are nextpnr's totals after packing, carry and LUT RAM included.
 
 ## Misses against the aim
+
+The first cache bank reached 83.5 MHz, below the core clock itself. Its
+worst path ran from the tag compare through the hit way into a 16:1 mux of
+the waiter counts and the waiter-queue-full flag (11.98 ns, 8.54 ns of it
+routing), with the free-entry choice and the command-room sum next. The set's
+miss status entries are now looked up per way in stage 1, the hit and victim
+are one-hot, and the free entry and command room are registered a cycle
+ahead, which is exact because no grant follows a grant. The bank then
+reached 122.7, 132.5, 122.3 and 129.7 MHz on seeds 1 to 4, so the 125 MHz aim
+is met on two seeds. The remaining paths are the stage 1 lookup of the set's
+entries and the arbiter to the tag RAM address, 75 to 80 % routing.
 
 The transmit clock of `rgmii_port` reached 163.2 and 164.3 MHz on seeds 3 and
 2, short of 166.7 MHz, while meeting its 125 MHz operating frequency. Both
