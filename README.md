@@ -37,18 +37,22 @@ the checks must catch.
 
 ## Status
 
-Figures below are from commit `dae4fb8` unless a run record names another.
+CI figures are from commit `e732cf1` on a clean checkout: 772 passed, 0
+failed, in 14.6 minutes. The place and route figures are from commit
+`dae4fb8`, whose cache bank was the earlier, slower version.
 
 | item | state |
 |---|---|
 | specification, interface manual, pin and bank plan, review table | written |
 | pin file | every port placed and typed, checked against the Trellis package table |
-| Murphi models | pass at their smallest colliding size, within five minutes each (run record `runs/2026-12-20-murphi.md`) |
+| Murphi models | five configurations pass, each within five minutes (`runs/2026-12-20-murphi.md`) |
 | reference model | 667 of 667 hand-worked expectations pass |
 | RTL | every unit written and integrated at full size |
+| unit tests | 11 edge-unit tests and 26 core-unit tests pass, the bank bench passes |
 | top-level testbench | 18 short cases pass against the reference model, worst added latency 16.5 us |
-| device use after packing | 71,251 of 83,640 logic cells (85 %), 46,291 flip-flops (55 %), 134 of 208 EBRs |
-| place and route | placed, not routed; timing not met (see the known issues) |
+| device use after packing (`e732cf1`) | 71,141 of 83,640 logic cells (85 %), 46,919 flip-flops (56 %), 134 of 208 EBRs |
+| unit timing out of context | every unit meets its clocks (`runs/2026-12-20-unit-timing.md`) |
+| place and route (`dae4fb8`) | placed, not routed; timing not met (see the known issues) |
 
 ## Known issues
 
