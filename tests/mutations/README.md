@@ -1,0 +1,15 @@
+# Planted faults
+
+`table.tsv` is written by `tools/draw_mutations.py`, which draws a line of a
+file and a fault from its fixed list of operators and appends the row. Rows
+are never edited. A row leaves the table only when its line no longer exists
+or its faulty copy does not build, and later draws only add rows.
+`tools/run_mutations.sh` plants each fault in a copy of the tree and fails
+unless the named suite reports a failed check.
+
+| row | drawn with |
+|---|---|
+| 1 | `--seed 1 --file rtl/rgmii_tx.v --suite unit-rgmii --operators equal_to_unequal,and_to_or,constant_plus_one,drop_negation` |
+| 2 | `--seed 2 --file rtl/sdram_controller.v --suite unit-sdram --operators equal_to_unequal,and_to_or,constant_plus_one,less_to_less_equal` |
+| 3 | `--seed 3 --file rtl/qspi_slave.v --suite unit-host --operators equal_to_unequal,and_to_or,constant_plus_one,drop_negation` |
+| 4 | `--seed 4 --file constraints/embothrium.lpf --suite pins --operators frequency_down,io_type_swap` |
