@@ -807,6 +807,19 @@ occupies sixteen EBRs addressed by {way, set}. A miss status table of 16
 entries holds the fills in flight, each with its set, way and slot, and
 each entry owns a waiter queue of four requests.
 
+The line, tag and waiter memories are block RAMs with one write and one
+read port, and a read of the word being written in the same cycle returns
+an undefined word. No operation uses such a read: the set interlock keeps a
+grant's tag read and stage 4 line read off a set whose write stage is in
+progress, a fill word is written only into a filling line, whose reads in
+stage 4 belong to appends and refusals that do not use the line, and a
+waiter is written three or more cycles before any replay or flush reads
+it. Reads nobody uses, such as the idle cycles' reads of address 0, do
+collide. In simulation a colliding read returns the word inverted, so a use
+would show as a mismatch against the reference model; the bank's bench
+fails when every read during a write is inverted and passes with only the
+colliding reads inverted.
+
 A line is *idle* when it is valid and has no miss status entry, *filling*
 while its entry waits for the fill, and *replaying* while its entry still
 has waiters after the fill has been installed.
@@ -914,7 +927,9 @@ and at most one operation is granted every second cycle.
      - tag read, and the set's miss status entries per way (entry, taken,
        waiter queue full)
    * - 2
-     - tag compare and victim choice, payload taken from the crossbar head
+     - tag compare and victim choice; the payload is taken from the
+       crossbar's block RAM, read at the port named in stage 1, from the
+       captured waiter or from the visit
    * - 3
      - decision; a miss claims its miss status entry, its command slots and
        the write buffer
@@ -1229,21 +1244,42 @@ Crossbar, verdict merge and statistics
 Request crossbar
 ~~~~~~~~~~~~~~~~
 
-The crossbar holds one queue of four requests for every port and bank, in
-distributed RAM, so a bank that does not pop blocks no other bank. Queue
-(*b*, *p*) is numbered 4 *b* + *p*, which is the bit order of
-``head_valid`` and ``head_pop`` and the 197-bit field order of
-``head_request_flat``. A head is the request without its channel field:
-bits 19:0 slot, 121:20 key, 134:122 start, 151:135 end, 155:152 IHL, 156
-last, 188:157 tick and 196:189 hold buffer slot. A request taken at a clock
-edge is at the head of its empty queue in the next cycle.
+The crossbar holds one queue of four requests for every port and bank, so
+a bank that does not pop blocks no other bank. Queue (*b*, *p*) is numbered
+4 *b* + *p*, which is the bit order of ``head_valid`` and ``head_pop``. A
+head is the request without its channel field: bits 19:0 slot, 121:20 key,
+134:122 start, 151:135 end, 155:152 IHL, 156 last, 188:157 tick and 196:189
+hold buffer slot.
 
-``request_ready`` of a port is low exactly when the queue that the offered
-request needs is full, so the parser holds the request stable while it is
-valid. A bank pops a head only in the cycle it accepts it. A bank reset or
-channel stop needs nothing from the crossbar, because the bank drains its
-own queues and answers each request with the bypass verdict. Only the core
-reset empties the queues.
+Each port has a staging register for one request. ``request_ready`` of a
+port is high exactly while its staging register is empty and the core is
+out of reset, so it depends on no input, and the parser holds the request
+stable while it is valid. The staging registers take turns on one shared
+bus, port *t* in the cycles where a two-bit counter, cleared by the core
+reset and advanced every cycle, equals *t*. In its turn a staged request is
+written into its queue unless that queue is full, and the staging register
+empties at the same edge; a staged request whose queue is full waits for a
+later turn. A request taken at a clock edge is therefore at the head of its
+queue between two and five cycles later, when the queue has room.
+
+Each bank's queues keep two parts. The slot, the key's port field (head
+bits 21:20) and the hold buffer slot form a 30-bit field word per request,
+``{hold, port, slot}``, in distributed RAM; the bank sees the four field
+words of its heads (``head_fields``, port *p* at bits 30 *p* + 29 : 30 *p*)
+in the cycle it grants. The 177-bit payload, head bits 196:20, is held in
+one block RAM per bank of 16 words addressed by {port, position}. The bank
+names a port on ``payload_port`` in each cycle, and the payload of that
+port's head is on ``head_payload`` in the next cycle. A write goes to the
+tail of a queue that is not full, which is never the head of a non-empty
+queue, so a read of the position being written in the same cycle is a read
+of an empty queue and is never used; the block RAM returns an undefined
+word for it, and in simulation the word is returned inverted so that a use
+shows as a mismatch.
+
+A bank pops a head only in the cycle it accepts it. A bank reset or channel
+stop needs nothing from the crossbar, because the bank drains its own
+queues and answers each request with the bypass verdict. Only the core
+reset empties the staging registers and the queues.
 
 Verdict merge
 ~~~~~~~~~~~~~
@@ -1477,10 +1513,14 @@ Memory budget
      - 4
      - 9
      - 36
-   * - cache bank (16 data, 2 tag)
+   * - cache bank (16 data, 2 tag, 5 waiter queues)
      - 4
-     - 18
-     - 72
+     - 23
+     - 92
+   * - request crossbar payloads
+     - 4
+     - 5
+     - 20
    * - SDRAM controller line FIFOs
      - 4
      - 2
@@ -1500,7 +1540,10 @@ Memory budget
    * - total
      -
      -
-     - 154 of 208
+     - 194 of 208
+
+The table is the budget. The parser, the scanner and the registers need
+no EBR as built, so the design uses 174; the packed count is in the README.
 
 RGMII timing budget
 ~~~~~~~~~~~~~~~~~~~

@@ -1,16 +1,19 @@
 #!/bin/bash
 # place and route of the whole design for one seed
+# usage: flow/place_route.sh [SEED [NAME [nextpnr option ...]]]
 set -euo pipefail
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 
 seed=${1:-1}
-out=build/pnr/seed$seed
+name=${2:-seed$seed}
+options=("${@:3}")
+out=build/pnr/$name
 mkdir -p "$out"
 
 flow/synthesize.sh
 
-stamp=$( (cat build/synth/stamp; cat flow/place_route.sh constraints/embothrium.lpf; echo "$seed") | sha256sum | cut -c1-16)
+stamp=$( (cat build/synth/stamp; cat flow/place_route.sh constraints/embothrium.lpf; echo "$seed ${options[*]}") | sha256sum | cut -c1-16)
 if [ -f "$out/report.json" ] && [ "$(cat "$out/stamp" 2>/dev/null)" = "$stamp" ]; then
     echo "place and route seed $seed: up to date ($stamp)"
     exit 0
@@ -26,6 +29,7 @@ nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --placed-svg "$out/placed.svg" \
     --write "$out/routed.json" \
     --textcfg "$out/embothrium_top.config" \
+    "${options[@]}" \
     >"$out/pnr.log" 2>&1
 
 echo "$stamp" > "$out/stamp"

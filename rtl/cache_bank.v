@@ -5,8 +5,10 @@ module cache_bank (
     input  wire         reset,
 
     input  wire [3:0]   head_valid,
-    input  wire [787:0] head_request,
+    input  wire [119:0] head_fields,
     output wire [3:0]   head_pop,
+    output wire [1:0]   payload_port,
+    input  wire [176:0] head_payload,
 
     input  wire [15:0]  timeout,
     input  wire         policy_evict,
@@ -142,29 +144,39 @@ module cache_bank (
         end
     end
 
-    // waiter queues, four per entry
-    // distributed RAM keeps the bank within its 18 block RAMs
-    (* ram_style = "distributed" *)
+    // waiter queues, four per entry, in block RAM. A waiter is written
+    // only into a queue position that no replay or flush reads within the
+    // next three cycles: the set interlock keeps a replay of the entry out
+    // of the pipeline until the writing operation has left it. So a read of
+    // the position being written is never used, and such a read returns an
+    // undefined word, inverted in simulation so that a use shows.
+    (* ram_style = "block", no_rw_check *)
     reg  [PAYLOAD-1:0] waiter_memory [0:63];
     reg  [5:0]         waiter_read_next;
-    reg  [5:0]         waiter_read_address;
-    wire [PAYLOAD-1:0] waiter_read_data = waiter_memory[waiter_read_address];
+    reg  [PAYLOAD-1:0] waiter_read_data;
     reg  [PAYLOAD-1:0] waiter_head;
     reg                waiter_write;
     reg  [5:0]         waiter_write_address;
     wire [PAYLOAD-1:0] waiter_write_data;
 
-    // the head is read from a registered address a cycle before it is used
+    // the head is read a cycle before it is used
     always @(posedge clock) begin
         if (waiter_write)
             waiter_memory[waiter_write_address] <= waiter_write_data;
-        waiter_read_address <= waiter_read_next;
-        waiter_head         <= waiter_read_data;
+`ifdef SYNTHESIS
+        waiter_read_data <= waiter_memory[waiter_read_next];
+`else
+        if (waiter_write && waiter_write_address == waiter_read_next)
+            waiter_read_data <= ~waiter_memory[waiter_read_next];
+        else
+            waiter_read_data <= waiter_memory[waiter_read_next];
+`endif
+        waiter_head <= waiter_read_data;
     end
 
     // pipeline registers, stage k of a group at offset k - 1
     reg [META*STAGES-1:0]         meta;
-    reg [PAYLOAD*4-1:0]           payload;
+    reg [PAYLOAD*3-1:0]           payload;
     reg [PAYLOAD-1:0]             replay_payload;
     reg [PAYLOAD-1:0]             chosen_payload;
     reg [TAG_WORD*(STAGES-1)-1:0] tag_words;
@@ -178,9 +190,9 @@ module cache_bank (
     wire [META-1:0]     meta_4     = meta[META*3 +: META];
     wire [META-1:0]     meta_5     = meta[META*4 +: META];
     wire [META-1:0]     meta_w     = meta[META*(STAGES-1) +: META];
-    wire [1:0]          kind_1     = meta[M_KIND +: 2];
-    wire [2:0]          source_1   = meta[M_SOURCE +: 3];
-    wire [PAYLOAD-1:0]  payload_5  = payload[PAYLOAD*3 +: PAYLOAD];
+    wire [1:0]          kind_2     = meta_2[M_KIND +: 2];
+    wire [2:0]          source_2   = meta_2[M_SOURCE +: 3];
+    wire [PAYLOAD-1:0]  payload_5  = payload[PAYLOAD*2 +: PAYLOAD];
     wire [TAG_WORD-1:0] tag_word_2 = tag_words[0 +: TAG_WORD];
     wire [TAG_WORD-1:0] tag_word_w = tag_words[TAG_WORD*(STAGES-2) +: TAG_WORD];
 
@@ -332,7 +344,7 @@ module cache_bank (
 
         for (k = 0; k < 4; k = k + 1)
             eligible_next[k] = head_valid[k] && !head_pop[k] && !held[k]
-                            && !set_busy(head_request[197*k +: 7], meta);
+                            && !set_busy(head_fields[30*k +: 7], meta);
         eligible_next[4] = visit_valid && !visit_accepted && !held[4] && !set_busy(visit_slot[6:0], meta);
         eligible_next[5] = arrived_valid && !set_busy(arrived_set, meta);
         eligible_next[6] = replay_early_valid && !set_busy(pick_set, meta);
@@ -381,9 +393,9 @@ module cache_bank (
             source_meta[k][M_VALID]       = 1'b1;
             source_meta[k][M_KIND +: 2]   = KIND_OFFER;
             source_meta[k][M_SOURCE +: 3] = k[2:0];
-            source_meta[k][M_SLOT +: 20]  = head_request[197*k +: 20];
-            source_meta[k][M_HOLD +: 8]   = head_request[197*k + 189 +: 8];
-            source_meta[k][M_PORT +: 2]   = head_request[197*k + 20 +: 2];
+            source_meta[k][M_SLOT +: 20]  = head_fields[30*k +: 20];
+            source_meta[k][M_HOLD +: 8]   = head_fields[30*k + 22 +: 8];
+            source_meta[k][M_PORT +: 2]   = head_fields[30*k + 20 +: 2];
         end
         source_meta[4][M_VALID]       = 1'b1;
         source_meta[4][M_KIND +: 2]   = KIND_OFFER;
@@ -410,26 +422,27 @@ module cache_bank (
                 grant_meta = grant_meta | source_meta[k];
     end
 
-    // heads, the pending visit and the captured waiter stay put until the
-    // operation leaves the last stage, so the payload is chosen in stage 1
+    // heads and the pending visit stay put until the operation leaves the
+    // last stage. The crossbar reads the payload of the port named in stage
+    // 1 from its block RAM, so the payload is chosen in stage 2. The
+    // captured waiter is replaced two cycles after its grant at the
+    // earliest, because no grant follows a grant, so it is still in place
+    // in stage 2.
+    assign payload_port = meta[M_SOURCE +: 2];
+
     always @(posedge clock)
         if (replay_ready)
             replay_payload <= waiter_head;
 
     always @(*) begin
         chosen_payload = {PAYLOAD{1'b0}};
-        if (kind_1 == KIND_REPLAY)
+        if (kind_2 == KIND_REPLAY)
             chosen_payload = replay_payload;
-        else if (source_1 == SOURCE_SCANNER) begin
+        else if (source_2 == SOURCE_SCANNER) begin
             chosen_payload[PAYLOAD-1] = 1'b1;
             chosen_payload[168:137]   = visit_tick;
         end else
-            case (source_1[1:0])
-                2'd0:    chosen_payload = {1'b0, head_request[196:20]};
-                2'd1:    chosen_payload = {1'b0, head_request[393:217]};
-                2'd2:    chosen_payload = {1'b0, head_request[590:414]};
-                default: chosen_payload = {1'b0, head_request[787:611]};
-            endcase
+            chosen_payload = {1'b0, head_payload};
     end
 
     reg [3:0] pick_next;
@@ -975,7 +988,7 @@ module cache_bank (
                 meta[META*k + M_VALID] <= 1'b0;
 
         payload[0 +: PAYLOAD] <= chosen_payload;
-        for (k = 1; k < 4; k = k + 1)
+        for (k = 1; k < 3; k = k + 1)
             payload[PAYLOAD*k +: PAYLOAD] <= payload[PAYLOAD*(k-1) +: PAYLOAD];
 
         tag_words[0 +: TAG_WORD] <= tag_read_data;
@@ -1113,12 +1126,7 @@ module cache_bank (
     reg  [1:0] bypass_key_port;
 
     always @(*)
-        case (bypass_port)
-            2'd0:    {bypass_hold, bypass_key_port} = {head_request[196:189], head_request[21:20]};
-            2'd1:    {bypass_hold, bypass_key_port} = {head_request[393:386], head_request[218:217]};
-            2'd2:    {bypass_hold, bypass_key_port} = {head_request[590:583], head_request[415:414]};
-            default: {bypass_hold, bypass_key_port} = {head_request[787:780], head_request[612:611]};
-        endcase
+        {bypass_hold, bypass_key_port} = head_fields[30*bypass_port + 20 +: 10];
 
     assign head_pop = (accepted_w && source_w != SOURCE_SCANNER ? (4'b0001 << source_w[1:0]) : 4'b0000)
                     | (bypass_pop ? (4'b0001 << bypass_port) : 4'b0000);

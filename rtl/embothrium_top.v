@@ -431,8 +431,10 @@ module embothrium_top (
 
     // requests to banks
     wire [15:0]       head_valid;
-    wire [16*197-1:0] head_request_flat;
+    wire [16*30-1:0]  head_fields_flat;
     wire [15:0]       head_pop;
+    wire [4*2-1:0]    payload_port_flat;
+    wire [4*177-1:0]  head_payload_flat;
 
     request_crossbar crossbar (
         .clock             (clock_core),
@@ -441,8 +443,10 @@ module embothrium_top (
         .request_ready     (parser_request_ready),
         .request_flat      (parser_request_flat),
         .head_valid        (head_valid),
-        .head_request_flat (head_request_flat),
-        .head_pop          (head_pop)
+        .head_fields_flat  (head_fields_flat),
+        .head_pop          (head_pop),
+        .payload_port_flat (payload_port_flat),
+        .head_payload_flat (head_payload_flat)
     );
 
     // per-channel bank and controller
@@ -494,8 +498,10 @@ module embothrium_top (
                 .clock            (clock_core),
                 .reset            (reset_core),
                 .head_valid       (head_valid[4*c +: 4]),
-                .head_request     (head_request_flat[4*197*c +: 4*197]),
+                .head_fields      (head_fields_flat[4*30*c +: 4*30]),
                 .head_pop         (head_pop[4*c +: 4]),
+                .payload_port     (payload_port_flat[2*c +: 2]),
+                .head_payload     (head_payload_flat[177*c +: 177]),
                 .timeout          (config_timeout),
                 .policy_evict     (config_policy_evict),
                 .bypass_drop      (config_bypass_drop),

@@ -13,7 +13,10 @@ module dev_cache_bank;
     reg          reset = 1'b1;
     reg  [3:0]   head_valid = 4'd0;
     reg  [787:0] head_request = 788'd0;
+    wire [119:0] head_fields;
     wire [3:0]   head_pop;
+    wire [1:0]   payload_port;
+    reg  [176:0] head_payload = 177'd0;
     reg  [15:0]  timeout = 16'd1000;
     reg          policy_evict = 1'b0;
     reg          bypass_drop = 1'b0;
@@ -49,8 +52,10 @@ module dev_cache_bank;
         .clock            (clock),
         .reset            (reset),
         .head_valid       (head_valid),
-        .head_request     (head_request),
+        .head_fields      (head_fields),
         .head_pop         (head_pop),
+        .payload_port     (payload_port),
+        .head_payload     (head_payload),
         .timeout          (timeout),
         .policy_evict     (policy_evict),
         .bypass_drop      (bypass_drop),
@@ -160,6 +165,13 @@ module dev_cache_bank;
             head_request[197*p +: 197] <= valid_next[p] ? port_queue[p][0] : 197'd0;
         end
         head_valid <= valid_next;
+        // the crossbar's block RAM read of the named port's head
+        head_payload <= head_request[197*payload_port + 20 +: 177];
+    end
+
+    // slot, key port and hold slot of each head
+    for (genvar p = 0; p < 4; p++) begin : fields
+        assign head_fields[30*p +: 30] = {head_request[197*p + 189 +: 8], head_request[197*p +: 22]};
     end
 
     // ------------------------------------------------------------------
