@@ -4,8 +4,16 @@
 module test_request_crossbar;
 
     localparam DEPTH = 4;
-    localparam MODEL = 16;
-    localparam LIMIT = 10;
+    localparam LIMIT = 12;
+
+    // check classes
+    localparam CHECK_READY   = 0;
+    localparam CHECK_INPUTS  = 1;
+    localparam CHECK_HEAD    = 2;
+    localparam CHECK_FIELDS  = 3;
+    localparam CHECK_PAYLOAD = 4;
+    localparam CHECK_WINDOW  = 5;
+    localparam CHECKS        = 6;
 
     reg         clock = 1'b0;
     reg         reset = 1'b1;
@@ -16,193 +24,382 @@ module test_request_crossbar;
     always @(posedge clock)
         cycle <= cycle + 1;
 
-    reg  [3:0]        request_valid;
-    wire [3:0]        request_ready;
-    reg  [4*199-1:0]  request_flat;
-    wire [15:0]       head_valid;
-    wire [16*197-1:0] head_request_flat;
-    reg  [15:0]       head_pop;
+    reg  [3:0]       request_valid = 4'd0;
+    reg  [4*199-1:0] request_flat = 0;
+    reg  [15:0]      pop_wish = 16'd0;
+    reg  [4*2-1:0]   payload_port_flat = 8'd0;
+    wire [3:0]       request_ready;
+    wire [15:0]      head_valid;
+    wire [16*30-1:0] head_fields_flat;
+    wire [4*177-1:0] head_payload_flat;
+
+    // disturbed in the middle of a cycle, never at an edge
+    reg  [3:0]       disturb_valid = 4'd0;
+    reg  [4*199-1:0] disturb_request = 0;
+    reg  [15:0]      disturb_pop = 16'd0;
+    reg  [4*2-1:0]   disturb_port = 8'd0;
+
+    wire [15:0] head_pop = (pop_wish & head_valid & {16{!reset}}) ^ disturb_pop;
 
     request_crossbar dut (
         .clock             (clock),
         .reset             (reset),
-        .request_valid     (request_valid),
+        .request_valid     (request_valid ^ disturb_valid),
         .request_ready     (request_ready),
-        .request_flat      (request_flat),
+        .request_flat      (request_flat ^ disturb_request),
         .head_valid        (head_valid),
-        .head_request_flat (head_request_flat),
-        .head_pop          (head_pop)
+        .head_fields_flat  (head_fields_flat),
+        .head_pop          (head_pop),
+        .payload_port_flat (payload_port_flat ^ disturb_port),
+        .head_payload_flat (head_payload_flat)
     );
 
     // knobs
-    reg  [6:0]  offer_rate;
-    reg  [6:0]  pop_rate;
-    reg  [3:0]  bank_stuck;
-    reg  [3:0]  port_avoid_stuck;
-    reg         fixed_bank_mode;
-    reg  [1:0]  fixed_bank;
-    reg         sources_on;
+    reg  [6:0]  offer_rate = 70;
+    reg  [6:0]  pop_rate = 40;
+    reg  [3:0]  bank_stuck = 4'd0;
+    reg  [3:0]  allowed_banks [0:3];
+    reg  [1:0]  payload_mode = 2'd0;
+    reg         sources_on = 1'b0;
 
-    reg  [31:0] errors = 0;
-    string      phase = "start";
+    // error reporting
+    integer errors [0:CHECKS-1];
+    integer checks [0:CHECKS-1];
+    integer printed = 0;
+    string  phase = "start";
 
-    task report(input [8*48-1:0] what, input integer queue, input [196:0] expected, input [196:0] seen);
+    task report(input integer check, input integer port, input integer bank, input string what,
+                input [199:0] expected, input [199:0] seen);
         begin
-            if (errors < LIMIT)
-                $display("FAIL request_crossbar.%0s at cycle %0d, port %0d bank %0d: %0s expected %0h seen %0h",
-                         phase, cycle, queue % 4, queue / 4, what, expected, seen);
-            errors = errors + 1;
+            if (printed < LIMIT) begin
+                if (bank < 0)
+                    $display("FAIL request_crossbar.%0s at cycle %0d, port %0d: %0s expected %0h seen %0h",
+                             phase, cycle, port, what, expected, seen);
+                else
+                    $display("FAIL request_crossbar.%0s at cycle %0d, port %0d bank %0d: %0s expected %0h seen %0h",
+                             phase, cycle, port, bank, what, expected, seen);
+            end
+            printed = printed + 1;
+            errors[check] = errors[check] + 1;
         end
     endtask
 
-    // sources, each request numbered by port so that any loss or repeat shows
-    reg  [31:0] serial [0:3];
-    reg  [31:0] accepted [0:3];
-    integer     port, queue;
-    reg  [198:0] fresh;
-    reg  [1:0]  channel;
+    function [799:0] random_wide(input integer dummy);
+        integer word;
+        begin
+            for (word = 0; word < 25; word = word + 1)
+                random_wide[32*word +: 32] = $urandom;
+        end
+    endfunction
 
-    function [198:0] make_request(input integer port_number, input [31:0] number, input [1:0] bank_number);
+    // ready must not follow any input but the reset
+    reg [3:0] ready_before;
+
+    always @(negedge clock) begin
+        ready_before    = request_ready;
+        disturb_valid   = $urandom;
+        disturb_request = random_wide(0);
+        disturb_pop     = $urandom;
+        disturb_port    = $urandom;
+        #1;
+        checks[CHECK_INPUTS] = checks[CHECK_INPUTS] + 1;
+        if (request_ready !== ready_before)
+            report(CHECK_INPUTS, 0, -1, "request_ready moved with the inputs", ready_before, request_ready);
+        disturb_valid   = 4'd0;
+        disturb_request = 0;
+        disturb_pop     = 16'd0;
+        disturb_port    = 8'd0;
+    end
+
+    // sources
+    reg  [31:0] serial [0:3];
+
+    function [198:0] make_request(input integer port, input [31:0] number, input [1:0] bank);
         reg [198:0] value;
         begin
             value = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
-            value[21:20] = bank_number;
-            value[55:22] = {number, port_number[1:0]};
+            value[21:20] = bank;
+            value[57:24] = {port[1:0], number};
             make_request = value;
         end
     endfunction
 
-    // sources keep offering through a reset, so a request is waiting in the first cycle after it
-    always @(posedge clock) begin
-        begin
-            for (port = 0; port < 4; port = port + 1) begin
-                if (!request_valid[port] || (request_ready[port] && !reset)) begin
-                    if (request_valid[port] && !reset)
-                        accepted[port] = accepted[port] + 1;
-                    if (sources_on && $urandom % 100 < offer_rate) begin
-                        if (fixed_bank_mode) begin
-                            channel = fixed_bank;
-                        end else begin
-                            channel = $urandom;
-                            while (port_avoid_stuck[port] && bank_stuck[channel])
-                                channel = $urandom;
-                        end
-                        fresh = make_request(port, serial[port], channel);
-                        serial[port] = serial[port] + 1;
-                        request_flat[199*port +: 199] <= fresh;
-                        request_valid[port] <= 1'b1;
-                    end else begin
-                        request_valid[port] <= 1'b0;
-                    end
+    // a source keeps its request through a reset, so one waits in the first cycle after it
+    always @(posedge clock) begin : sources
+        integer     port;
+        reg [1:0]   bank;
+        reg [198:0] fresh;
+        for (port = 0; port < 4; port = port + 1) begin
+            if (!request_valid[port] || (request_ready[port] && !reset)) begin
+                if (sources_on && allowed_banks[port] != 4'd0 && $urandom % 100 < offer_rate) begin
+                    bank = $urandom;
+                    while (!allowed_banks[port][bank])
+                        bank = $urandom;
+                    fresh = make_request(port, serial[port], bank);
+                    serial[port] = serial[port] + 1;
+                    request_flat[199*port +: 199] <= fresh;
+                    request_valid[port] <= 1'b1;
+                end else begin
+                    request_valid[port] <= 1'b0;
                 end
             end
         end
     end
 
-    // banks pop at random, a stuck bank never
-    always @(posedge clock) begin
-        for (queue = 0; queue < 16; queue = queue + 1)
-            head_pop[queue] <= !bank_stuck[queue / 4] && ($urandom % 100 < pop_rate);
+    // banks
+    always @(posedge clock) begin : banks
+        integer   bank, port;
+        reg [1:0] name;
+        reg [3:0] present;
+        for (bank = 0; bank < 4; bank = bank + 1) begin
+            name = payload_port_flat[2*bank +: 2];
+            case (payload_mode)
+                2'd0: name = $urandom;
+                2'd1: name = name + 1 + $urandom % 3;
+                2'd2: begin
+                    present = head_valid[4*bank +: 4];
+                    name = $urandom;
+                    if (present != 4'd0)
+                        while (!present[name])
+                            name = $urandom;
+                end
+                default: if ($urandom % 10 == 0) name = $urandom;
+            endcase
+            payload_port_flat[2*bank +: 2] <= name;
+
+            // in mode 2 a bank pops only the head it names, as a granting bank does
+            for (port = 0; port < 4; port = port + 1) begin
+                if (bank_stuck[bank])
+                    pop_wish[4*bank + port] <= 1'b0;
+                else if (payload_mode == 2'd2)
+                    pop_wish[4*bank + port] <= port == name && $urandom % 100 < pop_rate;
+                else
+                    pop_wish[4*bank + port] <= $urandom % 100 < pop_rate;
+            end
+        end
     end
 
-    // reference queues, one per port and bank
-    reg  [196:0] model [0:16*MODEL-1];
+    // reference model
+    reg  [196:0] model_entry [0:16*DEPTH-1];
     integer      model_read [0:15];
     integer      model_count [0:15];
-    integer      hidden_run [0:15];
-    integer      blocked_run [0:3];
-    reg  [31:0]  pops [0:15];
-    reg  [196:0] entry;
-    reg  [198:0] offered;
     integer      count_before [0:15];
+    reg  [3:0]   staged = 4'd0;
+    reg  [198:0] staged_request [0:3];
+    reg  [1:0]   turn = 2'd0;
 
-    always @(posedge clock) begin
+    reg  [3:0]   payload_pending = 4'd0;
+    reg  [176:0] payload_expected [0:3];
+    reg  [1:0]   payload_named [0:3];
+    integer      reads_by_mode [0:3];
+
+    reg  [15:0]  window_waiting = 16'd0;
+    reg  [31:0]  window_take [0:15];
+    integer      latency_seen [0:31];
+
+    integer      taken [0:3];
+    integer      pops = 0;
+    integer      discarded = 0;
+
+    function [196:0] head_of(input [198:0] request);
+        head_of = {request[198:22], request[19:0]};
+    endfunction
+
+    function [29:0] fields_of(input [196:0] head);
+        fields_of = {head[196:189], head[21:20], head[19:0]};
+    endfunction
+
+    always @(posedge clock) begin : model
+        integer     queue, port, bank, position, latency;
+        reg [196:0] head;
+        reg [1:0]   name;
+        reg [198:0] request;
+
+        // payload named in the previous cycle
+        for (bank = 0; bank < 4; bank = bank + 1) begin
+            if (payload_pending[bank]) begin
+                checks[CHECK_PAYLOAD] = checks[CHECK_PAYLOAD] + 1;
+                if (head_payload_flat[177*bank +: 177] !== payload_expected[bank])
+                    report(CHECK_PAYLOAD, payload_named[bank], bank, "head_payload",
+                           payload_expected[bank], head_payload_flat[177*bank +: 177]);
+            end
+        end
+        payload_pending = 4'd0;
+
         if (reset) begin
-            if (request_ready != 4'd0 || head_valid != 16'd0)
-                report("ready and valid low in reset", 0, 0, {request_ready, head_valid});
-            for (queue = 0; queue < 16; queue = queue + 1) begin
-                model_read[queue]  = 0;
-                model_count[queue] = 0;
-                hidden_run[queue]  = 0;
-            end
+            checks[CHECK_READY] = checks[CHECK_READY] + 1;
+            if (request_ready !== 4'd0)
+                report(CHECK_READY, 0, -1, "request_ready in reset", 0, request_ready);
             for (port = 0; port < 4; port = port + 1)
-                blocked_run[port] = 0;
-        end else begin
+                if (staged[port])
+                    discarded = discarded + 1;
             for (queue = 0; queue < 16; queue = queue + 1) begin
-                count_before[queue] = model_count[queue];
-
-                // the head must be the oldest request, unchanged until popped
-                if (head_valid[queue]) begin
-                    if (model_count[queue] == 0)
-                        report("no head in an empty queue", queue, 0, head_request_flat[197*queue +: 197]);
-                    else if (head_request_flat[197*queue +: 197] !== model[MODEL*queue + model_read[queue]])
-                        report("head request", queue, model[MODEL*queue + model_read[queue]],
-                               head_request_flat[197*queue +: 197]);
-                end
-                hidden_run[queue] = (!head_valid[queue] && model_count[queue] != 0) ? hidden_run[queue] + 1 : 0;
-                if (hidden_run[queue] == 2)
-                    report("head valid with a request queued", queue, 1, 0);
-
-                if (head_pop[queue] && head_valid[queue] && model_count[queue] != 0) begin
-                    model_read[queue]  = (model_read[queue] + 1) % MODEL;
-                    model_count[queue] = model_count[queue] - 1;
-                    pops[queue] = pops[queue] + 1;
-                end
+                discarded = discarded + model_count[queue];
+                model_count[queue] = 0;
+                model_read[queue]  = 0;
             end
-
+            staged         = 4'd0;
+            turn           = 2'd0;
+            window_waiting = 16'd0;
+        end else begin
+            // ready rule
             for (port = 0; port < 4; port = port + 1) begin
-                if (request_valid[port]) begin
-                    offered = request_flat[199*port +: 199];
-                    queue = 4 * offered[21:20] + port;
-                    entry = {offered[198:22], offered[19:0]};
+                checks[CHECK_READY] = checks[CHECK_READY] + 1;
+                if (request_ready[port] !== !staged[port])
+                    report(CHECK_READY, port, -1, "request_ready", !staged[port], request_ready[port]);
+            end
 
-                    // a queue holds four requests, and only a full one may refuse
-                    if (request_ready[port] && count_before[queue] >= DEPTH && model_count[queue] >= DEPTH)
-                        report("request taken into a full queue, entries", queue, DEPTH, count_before[queue] + 1);
-                    blocked_run[port] = (!request_ready[port] && count_before[queue] < DEPTH) ? blocked_run[port] + 1 : 0;
-                    if (blocked_run[port] == 2)
-                        report("ready with room in the queue, entries", queue, 1, count_before[queue]);
-
-                    if (request_ready[port]) begin
-                        if (model_count[queue] == MODEL)
-                            report("reference queue overflow", queue, MODEL, MODEL + 1);
-                        else begin
-                            model[MODEL*queue + (model_read[queue] + model_count[queue]) % MODEL] = entry;
-                            model_count[queue] = model_count[queue] + 1;
-                        end
+            // arrival window
+            for (queue = 0; queue < 16; queue = queue + 1) begin
+                if (window_waiting[queue]) begin
+                    latency = cycle - window_take[queue];
+                    if (head_valid[queue] === 1'b1 || latency >= 5) begin
+                        checks[CHECK_WINDOW] = checks[CHECK_WINDOW] + 1;
+                        window_waiting[queue] = 1'b0;
+                        if (head_valid[queue] !== 1'b1)
+                            report(CHECK_WINDOW, queue % 4, queue / 4, "no head five cycles after the take", 1, 0);
+                        else if (latency < 2)
+                            report(CHECK_WINDOW, queue % 4, queue / 4, "cycles from take to head at least", 2, latency);
+                        else
+                            latency_seen[8*(queue % 4) + latency] = latency_seen[8*(queue % 4) + latency] + 1;
                     end
-                end else begin
-                    blocked_run[port] = 0;
                 end
             end
+
+            // heads and their field words
+            for (queue = 0; queue < 16; queue = queue + 1) begin
+                checks[CHECK_HEAD] = checks[CHECK_HEAD] + 1;
+                if (head_valid[queue] !== (model_count[queue] != 0)) begin
+                    report(CHECK_HEAD, queue % 4, queue / 4, "head_valid with entries queued", model_count[queue],
+                           head_valid[queue]);
+                end else if (model_count[queue] != 0) begin
+                    head = model_entry[DEPTH*queue + model_read[queue]];
+                    checks[CHECK_FIELDS] = checks[CHECK_FIELDS] + 1;
+                    if (head_fields_flat[30*queue +: 30] !== fields_of(head))
+                        report(CHECK_FIELDS, queue % 4, queue / 4, "head_fields", fields_of(head),
+                               head_fields_flat[30*queue +: 30]);
+                end
+                count_before[queue] = model_count[queue];
+            end
+
+            // payload named in this cycle
+            for (bank = 0; bank < 4; bank = bank + 1) begin
+                name  = payload_port_flat[2*bank +: 2];
+                queue = 4*bank + name;
+                payload_named[bank] = name;
+                if (model_count[queue] != 0) begin
+                    payload_pending[bank]  = 1'b1;
+                    payload_expected[bank] = model_entry[DEPTH*queue + model_read[queue]][196:20];
+                    reads_by_mode[payload_mode] = reads_by_mode[payload_mode] + 1;
+                end
+            end
+
+            // turn of one staging register
+            if (staged[turn]) begin
+                request = staged_request[turn];
+                queue = 4*request[21:20] + turn;
+                if (model_count[queue] < DEPTH) begin
+                    position = (model_read[queue] + model_count[queue]) % DEPTH;
+                    model_entry[DEPTH*queue + position] = head_of(request);
+                    model_count[queue] = model_count[queue] + 1;
+                    staged[turn] = 1'b0;
+                end
+            end
+
+            // pops
+            for (queue = 0; queue < 16; queue = queue + 1) begin
+                if (head_pop[queue] && count_before[queue] != 0) begin
+                    model_read[queue]  = (model_read[queue] + 1) % DEPTH;
+                    model_count[queue] = model_count[queue] - 1;
+                    pops = pops + 1;
+                end
+            end
+
+            // takes
+            for (port = 0; port < 4; port = port + 1) begin
+                if (request_valid[port] && request_ready[port]) begin
+                    request = request_flat[199*port +: 199];
+                    staged[port] = 1'b1;
+                    staged_request[port] = request;
+                    taken[port] = taken[port] + 1;
+                    queue = 4*request[21:20] + port;
+                    if (model_count[queue] == 0) begin
+                        window_waiting[queue] = 1'b1;
+                        window_take[queue]    = cycle;
+                    end
+                end
+            end
+
+            turn = turn + 1;
         end
     end
 
     // phase control
     integer failures = 0;
     integer seed;
+    integer errors_before;
+    integer taken_before [0:3];
+    integer taken_mark [0:3];
+    integer pops_before;
+    integer discarded_before;
     integer bad;
-    reg [31:0] errors_before;
-    reg [31:0] accepted_before [0:3];
-    reg [31:0] accepted_late [0:3];
 
-    task pulse_reset(input integer length);
+    function integer error_total(input integer dummy);
+        integer check;
         begin
-            reset <= 1'b1;
-            repeat (length) @(posedge clock);
-            reset <= 1'b0;
+            error_total = 0;
+            for (check = 0; check < CHECKS; check = check + 1)
+                error_total = error_total + errors[check];
+        end
+    endfunction
+
+    function integer queued(input integer dummy);
+        integer queue;
+        begin
+            queued = 0;
+            for (queue = 0; queue < 16; queue = queue + 1)
+                queued = queued + model_count[queue];
+        end
+    endfunction
+
+    function integer taken_total(input integer dummy);
+        begin
+            taken_total = taken[0] + taken[1] + taken[2] + taken[3];
+        end
+    endfunction
+
+    // every test action lands 2 ns after an edge, clear of the model
+    task step(input integer count);
+        begin
+            repeat (count) @(posedge clock);
+            #2;
         end
     endtask
 
-    function integer queued;
-        input dummy;
-        integer index;
+    task pulse_reset(input integer length);
         begin
-            queued = 0;
-            for (index = 0; index < 16; index = index + 1)
-                queued = queued + model_count[index];
+            reset = 1'b1;
+            step(length);
+            reset = 1'b0;
         end
-    endfunction
+    endtask
+
+    task set_allowed(input [3:0] port0, input [3:0] port1, input [3:0] port2, input [3:0] port3);
+        begin
+            allowed_banks[0] = port0;
+            allowed_banks[1] = port1;
+            allowed_banks[2] = port2;
+            allowed_banks[3] = port3;
+        end
+    endtask
+
+    task mark_taken;
+        integer port;
+        begin
+            for (port = 0; port < 4; port = port + 1)
+                taken_mark[port] = taken[port];
+        end
+    endtask
 
     // stops the sources and lets every bank pop until all queues are empty
     task drain(output reg empty);
@@ -212,89 +409,142 @@ module test_request_crossbar;
             bank_stuck = 4'd0;
             pop_rate   = 60;
             spent = 0;
-            while ((queued(0) != 0 || request_valid != 4'd0 || head_valid != 16'd0) && spent < 10000) begin
-                @(posedge clock);
+            while ((queued(0) != 0 || staged != 4'd0 || request_valid != 4'd0 || head_valid != 16'd0)
+                   && spent < 10000) begin
+                step(1);
                 spent = spent + 1;
             end
-            repeat (8) @(posedge clock);
-            empty = queued(0) == 0 && head_valid == 16'd0;
-        end
-    endtask
-
-    task finish_phase(input string name, input reg empty, input integer extra);
-        begin
-            if (!empty) begin
-                $display("FAIL request_crossbar.%0s: %0d requests never reached a bank", name, queued(0));
-                failures = failures + 1;
-                $display("result FAIL request_crossbar.%0s", name);
-            end else if (errors != errors_before || extra != 0) begin
-                failures = failures + 1;
-                $display("result FAIL request_crossbar.%0s: %0d errors", name, errors - errors_before + extra);
-            end else begin
-                $display("result PASS request_crossbar.%0s: %0d requests", name,
-                         accepted[0] + accepted[1] + accepted[2] + accepted[3]
-                         - accepted_before[0] - accepted_before[1] - accepted_before[2] - accepted_before[3]);
-            end
+            step(8);
+            empty = queued(0) == 0 && staged == 4'd0 && request_valid == 4'd0 && head_valid == 16'd0;
         end
     endtask
 
     task start_phase(input string name);
+        integer port;
         begin
             phase = name;
-            errors_before = errors;
+            errors_before = error_total(0);
             for (port = 0; port < 4; port = port + 1)
-                accepted_before[port] = accepted[port];
+                taken_before[port] = taken[port];
+            pops_before      = pops;
+            discarded_before = discarded;
+            bad = 0;
         end
     endtask
 
-    reg empty;
-    integer round;
-    integer resets;
+    task finish_phase(input reg empty);
+        integer requests;
+        begin
+            requests = taken_total(0) - taken_before[0] - taken_before[1] - taken_before[2] - taken_before[3];
+            if (!empty) begin
+                $display("FAIL request_crossbar.%0s: %0d requests never reached a bank", phase,
+                         queued(0) + (staged[0] + staged[1] + staged[2] + staged[3]));
+                bad = bad + 1;
+            end else if (pops - pops_before + discarded - discarded_before != requests) begin
+                $display("FAIL request_crossbar.%0s: %0d requests taken, %0d popped and %0d discarded by reset",
+                         phase, requests, pops - pops_before, discarded - discarded_before);
+                bad = bad + 1;
+            end
+            if (error_total(0) != errors_before || bad != 0) begin
+                failures = failures + 1;
+                $display("result FAIL request_crossbar.%0s: %0d errors", phase, error_total(0) - errors_before + bad);
+            end else begin
+                $display("result PASS request_crossbar.%0s: %0d requests, %0d popped, %0d discarded by reset",
+                         phase, requests, pops - pops_before, discarded - discarded_before);
+            end
+        end
+    endtask
+
+    task finish_check(input string name, input integer check, input integer minimum, input string unit);
+        begin
+            if (errors[check] != 0 || checks[check] < minimum) begin
+                failures = failures + 1;
+                $display("result FAIL request_crossbar.%0s: %0d errors in %0d %0s, of which at least %0d must run",
+                         name, errors[check], checks[check], unit, minimum);
+            end else begin
+                $display("result PASS request_crossbar.%0s: %0d %0s", name, checks[check], unit);
+            end
+        end
+    endtask
+
+    reg     empty;
+    integer round, segment, port, latency, stuck, mode;
+    integer reads_before [0:3];
 
     initial begin
         if ($value$plusargs("seed=%d", seed))
             seed = $urandom(seed);
         for (port = 0; port < 4; port = port + 1) begin
-            serial[port]   = 0;
-            accepted[port] = 0;
+            serial[port] = 0;
+            taken[port]  = 0;
+            reads_by_mode[port] = 0;
         end
-        for (queue = 0; queue < 16; queue = queue + 1)
-            pops[queue] = 0;
-        request_valid    = 4'd0;
-        request_flat     = 0;
-        head_pop         = 16'd0;
-        offer_rate       = 70;
-        pop_rate         = 40;
-        bank_stuck       = 4'd0;
-        port_avoid_stuck = 4'd0;
-        fixed_bank_mode  = 1'b0;
-        fixed_bank       = 2'd0;
-        sources_on       = 1'b0;
-        repeat (4) @(posedge clock);
-        reset <= 1'b0;
-        @(posedge clock);
+        for (round = 0; round < CHECKS; round = round + 1) begin
+            errors[round] = 0;
+            checks[round] = 0;
+        end
+        for (round = 0; round < 16; round = round + 1) begin
+            model_read[round]  = 0;
+            model_count[round] = 0;
+        end
+        for (round = 0; round < 32; round = round + 1)
+            latency_seen[round] = 0;
+        set_allowed(4'hf, 4'hf, 4'hf, 4'hf);
+        step(4);
+        reset = 1'b0;
+        step(1);
 
-        // order, loss and duplication under random offers and pops
+        // order, loss and repeats under random offers and pops
         start_phase("fifo_order");
         sources_on = 1'b1;
-        repeat (30000) @(posedge clock);
+        for (segment = 0; segment < 48; segment = segment + 1) begin
+            payload_mode = segment % 4;
+            pop_rate     = (segment % 3 == 0) ? 15 : (segment % 3 == 1) ? 40 : 90;
+            step(500);
+        end
+        pop_rate = 40;
         drain(empty);
-        finish_phase("fifo_order", empty, 0);
+        finish_phase(empty);
 
-        // each of the sixteen queues holds exactly four requests
+        // a lone request reaches its head two to five cycles after the take
+        start_phase("arrival_window");
+        for (round = 0; round < 32; round = round + 1)
+            latency_seen[round] = 0;
+        offer_rate   = 10;
+        pop_rate     = 90;
+        payload_mode = 2'd0;
+        sources_on   = 1'b1;
+        step(8000);
+        offer_rate = 70;
+        drain(empty);
+        for (port = 0; port < 4; port = port + 1) begin
+            for (latency = 2; latency <= 5; latency = latency + 1) begin
+                if (latency_seen[8*port + latency] == 0) begin
+                    $display("FAIL request_crossbar.arrival_window: port %0d never reached its head %0d cycles after the take",
+                             port, latency);
+                    bad = bad + 1;
+                end
+            end
+            $display("info request_crossbar arrival_window: port %0d heads after 2, 3, 4, 5 cycles: %0d %0d %0d %0d",
+                     port, latency_seen[8*port + 2], latency_seen[8*port + 3], latency_seen[8*port + 4],
+                     latency_seen[8*port + 5]);
+        end
+        finish_phase(empty);
+
+        // every queue holds exactly four requests and its staging register one more
         start_phase("depth_four");
-        bad = 0;
         for (round = 0; round < 4; round = round + 1) begin
-            bank_stuck      = 4'hf;
-            fixed_bank_mode = 1'b1;
-            fixed_bank      = round;
-            offer_rate      = 100;
-            sources_on      = 1'b1;
-            repeat (200) @(posedge clock);
+            bank_stuck = 4'hf;
+            set_allowed(4'd1 << round, 4'd1 << round, 4'd1 << round, 4'd1 << round);
+            offer_rate = 100;
+            sources_on = 1'b1;
+            mark_taken;
+            step(200);
             for (port = 0; port < 4; port = port + 1) begin
-                if (model_count[4 * round + port] != DEPTH || request_ready[port] || !request_valid[port]) begin
-                    $display("FAIL request_crossbar.depth_four: port %0d bank %0d expected %0d queued and ready low, seen %0d queued and ready %b",
-                             port, round, DEPTH, model_count[4 * round + port], request_ready[port]);
+                if (taken[port] - taken_mark[port] != DEPTH + 1 || request_ready[port] !== 1'b0
+                    || !request_valid[port] || head_valid[4*round + port] !== 1'b1) begin
+                    $display("FAIL request_crossbar.depth_four: port %0d bank %0d expected %0d taken and ready low, seen %0d taken and ready %b",
+                             port, round, DEPTH + 1, taken[port] - taken_mark[port], request_ready[port]);
                     bad = bad + 1;
                 end
             end
@@ -302,53 +552,134 @@ module test_request_crossbar;
             if (!empty)
                 bad = bad + 1;
         end
-        fixed_bank_mode = 1'b0;
-        offer_rate      = 70;
-        finish_phase("depth_four", 1'b1, bad);
+        set_allowed(4'hf, 4'hf, 4'hf, 4'hf);
+        offer_rate = 70;
+        finish_phase(1'b1);
+
+        // a full queue keeps its port's staged request while the other ports flow
+        start_phase("full_queue_holds");
+        for (round = 0; round < 4; round = round + 1) begin
+            stuck = (round + 1) % 4;
+            bank_stuck = 4'd1 << stuck;
+            set_allowed(4'hf & ~bank_stuck, 4'hf & ~bank_stuck, 4'hf & ~bank_stuck, 4'hf & ~bank_stuck);
+            allowed_banks[round] = bank_stuck;
+            offer_rate   = 100;
+            pop_rate     = 50;
+            payload_mode = round;
+            sources_on   = 1'b1;
+            step(100);
+            mark_taken;
+            step(300);
+            for (port = 0; port < 4; port = port + 1) begin
+                if (port == round) begin
+                    if (taken[port] != taken_mark[port] || request_ready[port] !== 1'b0 || !staged[port]
+                        || model_count[4*stuck + port] != DEPTH) begin
+                        $display("FAIL request_crossbar.full_queue_holds: port %0d expected to wait for bank %0d, seen %0d taken and ready %b",
+                                 port, stuck, taken[port] - taken_mark[port], request_ready[port]);
+                        bad = bad + 1;
+                    end
+                end else if (taken[port] - taken_mark[port] < 40) begin
+                    $display("FAIL request_crossbar.full_queue_holds: port %0d expected at least 40 requests taken while port %0d waited, seen %0d",
+                             port, round, taken[port] - taken_mark[port]);
+                    bad = bad + 1;
+                end
+            end
+
+            // the bank wakes, so the waiting request moves on at the port's next turn
+            bank_stuck = 4'd0;
+            mark_taken;
+            step(100);
+            if (taken[round] == taken_mark[round]) begin
+                $display("FAIL request_crossbar.full_queue_holds: port %0d took nothing after bank %0d popped again",
+                         round, stuck);
+                bad = bad + 1;
+            end
+            drain(empty);
+            if (!empty)
+                bad = bad + 1;
+        end
+        set_allowed(4'hf, 4'hf, 4'hf, 4'hf);
+        offer_rate = 70;
+        pop_rate   = 40;
+        finish_phase(1'b1);
 
         // a bank that never pops blocks only the ports that wait for it
         start_phase("stuck_bank");
-        bad = 0;
-        bank_stuck       = 4'b0001;
-        port_avoid_stuck = 4'b1100;
-        pop_rate         = 40;
-        sources_on       = 1'b1;
-        repeat (3000) @(posedge clock);
-        for (port = 0; port < 4; port = port + 1)
-            accepted_late[port] = accepted[port];
-        repeat (3000) @(posedge clock);
+        bank_stuck = 4'b0001;
+        set_allowed(4'hf, 4'hf, 4'he, 4'he);
+        payload_mode = 2'd0;
+        sources_on   = 1'b1;
+        step(3000);
+        mark_taken;
+        step(3000);
         for (port = 2; port < 4; port = port + 1) begin
-            if (accepted[port] - accepted_late[port] < 500) begin
+            if (taken[port] - taken_mark[port] < 500) begin
                 $display("FAIL request_crossbar.stuck_bank: port %0d expected at least 500 requests taken, seen %0d",
-                         port, accepted[port] - accepted_late[port]);
+                         port, taken[port] - taken_mark[port]);
                 bad = bad + 1;
             end
         end
         for (port = 0; port < 2; port = port + 1) begin
-            if (request_ready[port] || model_count[port] != DEPTH || request_flat[199*port + 20 +: 2] != 2'd0) begin
-                $display("FAIL request_crossbar.stuck_bank: port %0d expected to wait for bank 0 with %0d queued, seen %0d",
+            if (request_ready[port] !== 1'b0 || model_count[port] != DEPTH || !staged[port]
+                || staged_request[port][21:20] != 2'd0) begin
+                $display("FAIL request_crossbar.stuck_bank: port %0d expected to wait for bank 0 with %0d queued, seen %0d queued",
                          port, DEPTH, model_count[port]);
                 bad = bad + 1;
             end
         end
         $display("info request_crossbar stuck_bank: ports 2 and 3 took %0d and %0d requests while ports 0 and 1 waited",
-                 accepted[2] - accepted_late[2], accepted[3] - accepted_late[3]);
-        port_avoid_stuck = 4'd0;
+                 taken[2] - taken_mark[2], taken[3] - taken_mark[3]);
+        set_allowed(4'hf, 4'hf, 4'hf, 4'hf);
         drain(empty);
-        finish_phase("stuck_bank", empty, bad);
+        finish_phase(empty);
+
+        // payload reads under each way of naming ports
+        start_phase("payload_port_sequences");
+        sources_on = 1'b1;
+        for (mode = 0; mode < 4; mode = mode + 1) begin
+            payload_mode = mode;
+            reads_before[mode] = reads_by_mode[mode];
+            for (segment = 0; segment < 6; segment = segment + 1) begin
+                pop_rate = (segment % 3 == 0) ? 15 : (segment % 3 == 1) ? 40 : 90;
+                step(500);
+            end
+            if (reads_by_mode[mode] - reads_before[mode] < 1000) begin
+                $display("FAIL request_crossbar.payload_port_sequences: mode %0d checked %0d reads, at least 1000 needed",
+                         mode, reads_by_mode[mode] - reads_before[mode]);
+                bad = bad + 1;
+            end
+        end
+        $display("info request_crossbar payload_port_sequences: reads checked with random, changing, granted and held names: %0d %0d %0d %0d",
+                 reads_by_mode[0] - reads_before[0], reads_by_mode[1] - reads_before[1],
+                 reads_by_mode[2] - reads_before[2], reads_by_mode[3] - reads_before[3]);
+        pop_rate = 40;
+        drain(empty);
+        finish_phase(empty);
 
         // resets in mid-traffic
         start_phase("reset_in_traffic");
-        resets = 0;
         sources_on = 1'b1;
         pop_rate   = 30;
         for (round = 0; round < 40; round = round + 1) begin
-            repeat (50 + $urandom % 500) @(posedge clock);
+            payload_mode = round % 4;
+            step(50 + $urandom % 500);
             pulse_reset(1 + $urandom % 4);
-            resets = resets + 1;
+            #1;
+            if (request_ready !== 4'hf || head_valid !== 16'd0) begin
+                $display("FAIL request_crossbar.reset_in_traffic: after reset expected ready f and no head, seen ready %h heads %h",
+                         request_ready, head_valid);
+                bad = bad + 1;
+            end
         end
         drain(empty);
-        finish_phase("reset_in_traffic", empty, 0);
+        finish_phase(empty);
+
+        finish_check("ready_rule", CHECK_READY, 1000, "port cycles");
+        finish_check("ready_independent_of_inputs", CHECK_INPUTS, 1000, "disturbed cycles");
+        finish_check("head_valid", CHECK_HEAD, 1000, "queue cycles");
+        finish_check("head_fields", CHECK_FIELDS, 1000, "heads");
+        finish_check("head_payload", CHECK_PAYLOAD, 1000, "reads");
+        finish_check("arrival_window_every_phase", CHECK_WINDOW, 100, "lone requests");
 
         if (failures == 0)
             $display("test passed");
