@@ -964,6 +964,9 @@ still passes the pipeline to make the line replaying. A line is marked dirty
 only when the record changed. Byte parity is written but not checked.
 
 A clear starts on ``clear_start`` or while ``channel_ready`` is low. The
+bank registers ``channel_ready`` once, because it comes from the channel's
+crossing at the chip edge; the channel closes its handshakes in the cycle it
+drops ready, so nothing is transferred in the cycle between. The
 operations in flight are cancelled, waiters get the bypass verdict one per
 three cycles (visit waiters are dropped), port heads get it one per cycle
 while the channel does not track, the tags are swept in 128 cycles, and the
@@ -1669,6 +1672,14 @@ low.
 
 A reset longer than the refresh period loses the SDRAM contents, which is
 why a channel always clears its table after a reset.
+
+The core reset leaves its synchronizer on one net and is copied into one
+register per unit (each port's core side, parser and hold buffer, each bank,
+each channel's core side, the crossbar, the merge, the statistics and the
+shared top-level registers), so no unit's logic reads a net that spans the
+chip. Every copy is one cycle behind the synchronizer, so all units enter
+and leave reset in the same cycle. The register block uses the
+synchronizer's output directly.
 
 After a core reset each receive port starts as if its clock had been lost,
 so frames that arrive in the first 175 us (16,384 core cycles) are dropped

@@ -13,7 +13,7 @@ mkdir -p "$out"
 
 flow/synthesize.sh
 
-stamp=$( (cat build/synth/stamp; cat flow/place_route.sh constraints/embothrium.lpf; echo "$seed ${options[*]}") | sha256sum | cut -c1-16)
+stamp=$( (cat build/synth/stamp; cat flow/place_route.sh flow/floorplan.py constraints/embothrium.lpf; echo "$seed ${options[*]}") | sha256sum | cut -c1-16)
 if [ -f "$out/report.json" ] && [ "$(cat "$out/stamp" 2>/dev/null)" = "$stamp" ]; then
     echo "place and route seed $seed: up to date ($stamp)"
     exit 0
@@ -23,6 +23,7 @@ rm -f "$out/stamp"
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --json build/synth/embothrium_top.json \
     --lpf constraints/embothrium.lpf \
+    --pre-place flow/floorplan.py \
     --placer static \
     --seed "$seed" \
     --report "$out/report.json" \

@@ -110,7 +110,16 @@ module cache_bank (
     localparam TAG_WORD = 62;
 
     // clear and tracking
-    wire trigger = clear_start || !channel_ready;
+    // The channel's ready is registered once here, since it comes from the
+    // SDRAM controller's crossing at the chip edge. The channel closes its
+    // own handshakes in the cycle it drops ready, so the bank reacts a cycle
+    // later without any transfer in between.
+    reg  channel_up;
+
+    always @(posedge clock)
+        channel_up <= channel_ready && !reset;
+
+    wire trigger = clear_start || !channel_up;
 
     reg        cleared;
     reg        flushing;
@@ -120,7 +129,7 @@ module cache_bank (
     reg  [4:0] discard_count;
     wire       discarding = discard_count != 5'd0;
 
-    assign tracking = cleared && channel_ready;
+    assign tracking = cleared && channel_up;
     assign clearing = !cleared;
 
     // miss status table
@@ -665,15 +674,32 @@ module cache_bank (
     reg  [8:0]   line_write_address;
     reg  [575:0] line_write_data;
 
+    // line writes are registered once, because the fill address comes
+    // through the fill order and the entry table and fans out to sixteen
+    // EBRs. The later write is safe: the next operation on the set reaches
+    // its line read three cycles after it at the earliest, and a fill line
+    // is read only by its own fill operation, granted after the last word.
+    reg          line_write_late;
+    reg  [15:0]  line_word_write_late;
+    reg  [8:0]   line_write_address_late;
+    reg  [575:0] line_write_data_late;
+
+    always @(posedge clock) begin
+        line_write_late         <= line_write;
+        line_word_write_late    <= line_word_write;
+        line_write_address_late <= line_write_address;
+        line_write_data_late    <= line_write_data;
+    end
+
     wire [8:0]   line_read_address = {meta_4[M_WAY +: 2], meta_4[M_SLOT +: 7]};
 
     generate
         for (j = 0; j < 16; j = j + 1) begin : line
             bank_ram #(.WIDTH(36), .ADDRESS_BITS(9)) word (
                 .clock         (clock),
-                .write_enable  (line_write || line_word_write[j]),
-                .write_address (line_write_address),
-                .write_data    (line_write_data[36*j +: 36]),
+                .write_enable  (line_write_late || line_word_write_late[j]),
+                .write_address (line_write_address_late),
+                .write_data    (line_write_data_late[36*j +: 36]),
                 .read_address  (line_read_address),
                 .read_data     (line_read_data[36*j +: 36])
             );
@@ -830,7 +856,7 @@ module cache_bank (
                            && (queue_first[21:20] != OP_WRITE || lines_pushed != 2'd0);
     wire        zero_issue  = queue_count == 3'd0 && zero_valid;
 
-    assign command_valid = channel_ready && (queue_issue || zero_issue);
+    assign command_valid = channel_up && (queue_issue || zero_issue);
     assign command_op    = queue_count != 3'd0 ? queue_first[21:20] : OP_ZERO;
     assign command_slot  = queue_count != 3'd0 ? queue_first[19:0] : zero_slot;
 
@@ -838,7 +864,7 @@ module cache_bank (
     wire   queue_pop     = command_taken && queue_count != 3'd0;
     assign zero_accepted = command_taken && queue_count == 3'd0;
 
-    assign write_data_valid = channel_ready && buffer_state == BUFFER_PUSHING;
+    assign write_data_valid = channel_up && buffer_state == BUFFER_PUSHING;
     reg [31:0] buffer_selected;
 
     always @(*) begin : buffer_output
@@ -855,7 +881,7 @@ module cache_bank (
 
     // fill returns are written into the line word by word
     wire [3:0] fill_entry  = fill_order[fill_order_head];
-    assign read_data_ready = channel_ready && fill_order_count != 5'd0
+    assign read_data_ready = channel_up && fill_order_count != 5'd0
                           && (discarding || (!arrived_valid && !write_w));
     wire       word_taken  = read_data_valid && read_data_ready;
     wire       fill_done   = word_taken && read_data_last;
@@ -873,7 +899,7 @@ module cache_bank (
             fill_order[fill_order_tail] <= entry_w;
         end
 
-        if (reset || !channel_ready) begin
+        if (reset || !channel_up) begin
             queue_head       <= 2'd0;
             queue_tail       <= 2'd0;
             queue_count      <= 3'd0;
@@ -968,9 +994,9 @@ module cache_bank (
         free_found   <= free_found_next && !claim;
         free_entry   <= free_entry_next;
         free_first   <= free_first_next;
-        room_for_one <= reset || !channel_ready
+        room_for_one <= reset || !channel_up
                      || (queue_pop ? commands_held <= 3'd4 : commands_held <= 3'd3);
-        room_for_two <= reset || !channel_ready
+        room_for_two <= reset || !channel_up
                      || (queue_pop ? commands_held <= 3'd3 : commands_held <= 3'd2);
     end
 

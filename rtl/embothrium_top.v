@@ -204,6 +204,36 @@ module embothrium_top (
         .counter_read_data       (counter_read_data)
     );
 
+    // core reset copies
+    // Each unit takes its own registered copy of the core reset, so no unit
+    // reads one chip-wide net in its logic. Every copy is one cycle behind
+    // the synchronizer, so all units leave reset in the same cycle.
+    reg  [3:0] reset_port;
+    reg  [3:0] reset_parser;
+    reg  [3:0] reset_hold;
+    reg  [3:0] reset_bank;
+    reg  [3:0] reset_channel;
+    reg        reset_crossbar;
+    reg        reset_merge;
+    reg        reset_statistics;
+    reg        reset_shared;
+
+    genvar copy;
+    generate
+        for (copy = 0; copy < 4; copy = copy + 1) begin : reset_copy
+            (* keep *) always @(posedge clock_core) reset_port[copy]    <= reset_core;
+            (* keep *) always @(posedge clock_core) reset_parser[copy]  <= reset_core;
+            (* keep *) always @(posedge clock_core) reset_hold[copy]    <= reset_core;
+            (* keep *) always @(posedge clock_core) reset_bank[copy]    <= reset_core;
+            (* keep *) always @(posedge clock_core) reset_channel[copy] <= reset_core;
+        end
+    endgenerate
+
+    (* keep *) always @(posedge clock_core) reset_crossbar   <= reset_core;
+    (* keep *) always @(posedge clock_core) reset_merge      <= reset_core;
+    (* keep *) always @(posedge clock_core) reset_statistics <= reset_core;
+    (* keep *) always @(posedge clock_core) reset_shared     <= reset_core;
+
     // tracking: hash key and table size are captured when tracking is enabled
     reg          enable_previous;
     reg [127:0]  tracking_hash_key;
@@ -214,7 +244,7 @@ module embothrium_top (
     wire [3:0]   channel_tracking = bank_tracking & {4{enable_previous}};
 
     always @(posedge clock_core) begin
-        if (reset_core) begin
+        if (reset_shared) begin
             enable_previous     <= 1'b0;
             clear_start         <= 1'b0;
             tracking_hash_key   <= 128'd0;
@@ -303,7 +333,7 @@ module embothrium_top (
 
             rgmii_port port (
                 .clock_core          (clock_core),
-                .core_reset          (reset_core),
+                .core_reset          (reset_port[p]),
                 .clock_tx            (clock_tx),
                 .clock_tx90          (clock_tx90),
                 .tx_reset            (reset_tx),
@@ -341,7 +371,7 @@ module embothrium_top (
 
             fragment_parser #(.PORT(p)) parser (
                 .clock               (clock_core),
-                .reset               (reset_core),
+                .reset               (reset_parser[p]),
                 .rx_status_valid     (rx_status_valid),
                 .rx_status_ready     (rx_status_ready),
                 .rx_status_code      (rx_status_code),
@@ -382,7 +412,7 @@ module embothrium_top (
             // HOLD_OVERFLOW verdict is counted here; a release in the same cycle
             // goes first and the refusal follows one cycle later
             always @(posedge clock_core) begin
-                if (reset_core)
+                if (reset_hold[p])
                     overflow_pending <= 1'b0;
                 else
                     overflow_pending <= overflow_event || (overflow_pending && hold_release_valid);
@@ -395,7 +425,7 @@ module embothrium_top (
             // frames from port p leave on its pair p xor 1
             hold_buffer #(.PORT(p)) hold (
                 .clock               (clock_core),
-                .reset               (reset_core),
+                .reset               (reset_hold[p]),
                 .hold_frame_valid    (hold_frame_valid),
                 .hold_frame_ready    (hold_frame_ready),
                 .hold_frame_length   (hold_frame_length),
@@ -438,7 +468,7 @@ module embothrium_top (
 
     request_crossbar crossbar (
         .clock             (clock_core),
-        .reset             (reset_core),
+        .reset             (reset_crossbar),
         .request_valid     (parser_request_valid),
         .request_ready     (parser_request_ready),
         .request_flat      (parser_request_flat),
@@ -496,7 +526,7 @@ module embothrium_top (
 
             cache_bank bank (
                 .clock            (clock_core),
-                .reset            (reset_core),
+                .reset            (reset_bank[c]),
                 .head_valid       (head_valid[4*c +: 4]),
                 .head_fields      (head_fields_flat[4*30*c +: 4*30]),
                 .head_pop         (head_pop[4*c +: 4]),
@@ -541,7 +571,7 @@ module embothrium_top (
                 0: begin : io
                     sdram_channel memory (
                         .core_clock        (clock_core),
-                        .core_reset        (reset_core | reset_sdram_core[c]),
+                        .core_reset        (reset_channel[c] | reset_sdram_core[c]),
                         .sdram_clock       (clock_sdram),
                         .sdram_phase_clock (clock_sdram_phase),
                         .sdram_reset       (reset_sdram[c]),
@@ -570,7 +600,7 @@ module embothrium_top (
                 1: begin : io
                     sdram_channel memory (
                         .core_clock        (clock_core),
-                        .core_reset        (reset_core | reset_sdram_core[c]),
+                        .core_reset        (reset_channel[c] | reset_sdram_core[c]),
                         .sdram_clock       (clock_sdram),
                         .sdram_phase_clock (clock_sdram_phase),
                         .sdram_reset       (reset_sdram[c]),
@@ -599,7 +629,7 @@ module embothrium_top (
                 2: begin : io
                     sdram_channel memory (
                         .core_clock        (clock_core),
-                        .core_reset        (reset_core | reset_sdram_core[c]),
+                        .core_reset        (reset_channel[c] | reset_sdram_core[c]),
                         .sdram_clock       (clock_sdram),
                         .sdram_phase_clock (clock_sdram_phase),
                         .sdram_reset       (reset_sdram[c]),
@@ -628,7 +658,7 @@ module embothrium_top (
                 default: begin : io
                     sdram_channel memory (
                         .core_clock        (clock_core),
-                        .core_reset        (reset_core | reset_sdram_core[c]),
+                        .core_reset        (reset_channel[c] | reset_sdram_core[c]),
                         .sdram_clock       (clock_sdram),
                         .sdram_phase_clock (clock_sdram_phase),
                         .sdram_reset       (reset_sdram[c]),
@@ -676,7 +706,7 @@ module embothrium_top (
     // verdicts back to the hold buffers
     verdict_merge merge (
         .clock                      (clock_core),
-        .reset                      (reset_core),
+        .reset                      (reset_merge),
         .bank_verdict_valid         (bank_verdict_valid),
         .bank_verdict_ready         (bank_verdict_ready),
         .bank_verdict_flat          (bank_verdict_flat),
@@ -690,7 +720,7 @@ module embothrium_top (
 
     statistics statistics (
         .clock                (clock_core),
-        .reset                (reset_core),
+        .reset                (reset_statistics),
         .release_valid        (release_valid),
         .release_reason_flat  (release_reason_flat),
         .release_length_flat  (release_length_flat),
@@ -709,7 +739,7 @@ module embothrium_top (
 
     // heartbeat: progress is any frame leaving a hold buffer
     always @(posedge clock_core) begin
-        if (reset_core)
+        if (reset_shared)
             core_progress <= 1'b0;
         else if (|release_valid)
             core_progress <= !core_progress;
