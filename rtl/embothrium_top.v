@@ -238,7 +238,7 @@ module embothrium_top (
     reg          enable_previous;
     reg [127:0]  tracking_hash_key;
     reg [4:0]    tracking_table_bits;
-    reg          clear_start;
+    reg  [3:0]   clear_start;
     wire [3:0]   bank_tracking;
     wire [3:0]   bank_clearing;
     wire [3:0]   channel_tracking = bank_tracking & {4{enable_previous}};
@@ -246,18 +246,24 @@ module embothrium_top (
     always @(posedge clock_core) begin
         if (reset_shared) begin
             enable_previous     <= 1'b0;
-            clear_start         <= 1'b0;
             tracking_hash_key   <= 128'd0;
             tracking_table_bits <= 5'd20;
         end else begin
             enable_previous <= config_enable;
-            clear_start     <= config_enable && !enable_previous;
             if (config_enable && !enable_previous) begin
                 tracking_hash_key   <= config_hash_key;
                 tracking_table_bits <= config_table_bits;
             end
         end
     end
+
+    // one copy of the clear pulse per bank, placed beside it
+    generate
+        for (copy = 0; copy < 4; copy = copy + 1) begin : clear_copy
+            (* keep *) always @(posedge clock_core)
+                clear_start[copy] <= !reset_shared && config_enable && !enable_previous;
+        end
+    endgenerate
 
     assign status_tracking = &channel_tracking;
     assign status_clearing = |bank_clearing;
@@ -537,7 +543,7 @@ module embothrium_top (
                 .bypass_drop      (config_bypass_drop),
                 .table_bits       (tracking_table_bits),
                 .scan_interval    (config_scan_interval),
-                .clear_start      (clear_start),
+                .clear_start      (clear_start[c]),
                 .tick             (core_tick),
                 .verdict_valid    (bank_verdict_valid[c]),
                 .verdict_ready    (bank_verdict_ready[c]),

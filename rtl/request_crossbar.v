@@ -29,6 +29,10 @@ module request_crossbar (
     wire [196:0] bus_entry   = {bus[198:22], bus[19:0]};
     wire [3:0]   taken;
 
+    // queue (bank, port) is numbered 4 * bank + port
+    wire [15:0] queue_full;
+    wire [3:0]  bank_writes;
+
     always @(*)
         case (turn)
             2'd0:    bus = staged_flat[0 +: 199];
@@ -41,6 +45,14 @@ module request_crossbar (
         for (port = 0; port < 4; port = port + 1) begin : port_side
             reg         held;
             reg [198:0] staged_request;
+
+            // the full flags are flip-flops, so a port decides its own
+            // write without waiting for logic at the bank side
+            wire [1:0] channel = staged_request[21:20];
+            wire [3:0] full    = {queue_full[12 + port], queue_full[8 + port],
+                                  queue_full[4 + port], queue_full[port]};
+
+            assign taken[port] = turn == port && held && !full[channel];
 
             assign request_ready[port] = !reset && !held;
             assign staged[port] = held;
@@ -64,12 +76,6 @@ module request_crossbar (
             turn <= 2'd0;
         else
             turn <= turn + 2'd1;
-
-    // queue (bank, port) is numbered 4 * bank + port
-    wire [15:0] queue_full;
-    wire [3:0]  bank_writes;
-
-    assign taken = {4{|bank_writes}} & (4'b0001 << turn);
 
     generate
         for (bank = 0; bank < 4; bank = bank + 1) begin : bank_side
@@ -120,14 +126,23 @@ module request_crossbar (
                 reg  [29:0] fields [0:3];
                 reg  [2:0]  write_pointer;
                 reg  [2:0]  read_pointer;
+                reg         full;
 
                 wire push = bank_writes[bank] && turn == port;
                 wire pop  = head_pop[INDEX] && head_valid[INDEX];
 
                 assign write_pointers[3*port +: 3] = write_pointer;
                 assign read_pointers[3*port +: 3]  = read_pointer;
-                assign queue_full[INDEX] = (write_pointer[1:0] == read_pointer[1:0])
-                                        && (write_pointer[2] != read_pointer[2]);
+                wire [2:0] write_next = write_pointer + {2'd0, push};
+                wire [2:0] read_next  = read_pointer + {2'd0, pop};
+
+                // registered from the next pointers, so equal to the
+                // pointers' own full state in every cycle
+                always @(posedge clock)
+                    full <= !reset && (write_next[1:0] == read_next[1:0])
+                         && (write_next[2] != read_next[2]);
+
+                assign queue_full[INDEX] = full;
 
                 always @(posedge clock) begin
                     if (push)
