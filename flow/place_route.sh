@@ -8,6 +8,10 @@ export TMPDIR=/tmp
 seed=${1:-1}
 name=${2:-seed$seed}
 options=("${@:3}")
+case " ${options[*]} " in
+    *" --placer "*) ;;
+    *) options=(--placer static "${options[@]}") ;;
+esac
 out=build/pnr/$name
 mkdir -p "$out"
 
@@ -24,7 +28,6 @@ nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --json build/synth/embothrium_top.json \
     --lpf constraints/embothrium.lpf \
     --pre-place flow/floorplan.py \
-    --placer static \
     --seed "$seed" \
     --report "$out/report.json" \
     --placed-svg "$out/placed.svg" \
