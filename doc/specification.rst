@@ -1145,7 +1145,9 @@ stay asserted for at least eight cycles of the slower clock (86 ns).
 Everything queued is lost, and a write line cut by a reset can leave its
 slot partly written. While a reset is asserted the memory pins show NOP
 with DQM high and the data lines released, through the asynchronous set and
-clear of the I/O registers.
+clear of the I/O registers. The controller and the SDRAM sides of the
+crossing FIFOs take the SDRAM-side reset through one register, because it
+comes from the reset block at the other edge of the chip.
 
 The first initialization after configuration waits 200 us with NOP and DQM
 high, then issues PRECHARGE ALL, eight AUTO REFRESH spaced by tRFC and LOAD

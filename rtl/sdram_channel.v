@@ -61,6 +61,14 @@ module sdram_channel #(
     wire sdram_side_reset = sdram_reset | core_reset_seen;
     // verilator lint_on SYNCASYNCNET
 
+    // The fabric takes a registered copy, because the reset comes from the
+    // reset block at the far edge of the chip. The I/O registers keep the
+    // direct reset, so the pins still go idle at once.
+    reg fabric_reset;
+
+    always @(posedge sdram_clock)
+        fabric_reset <= sdram_side_reset;
+
     // channel ready
     wire initialized;
     (* async_reg = "true" *) reg initialized_meta;
@@ -114,7 +122,7 @@ module sdram_channel #(
         .write_full(command_full),
         .write_level(command_write_level),
         .read_clock(sdram_clock),
-        .read_reset(sdram_side_reset),
+        .read_reset(fabric_reset),
         .read_enable(command_read),
         .read_data(command_data),
         .read_empty(command_empty),
@@ -129,7 +137,7 @@ module sdram_channel #(
         .write_full(write_full),
         .write_level(write_write_level),
         .read_clock(sdram_clock),
-        .read_reset(sdram_side_reset),
+        .read_reset(fabric_reset),
         .read_enable(write_read),
         .read_data(write_word),
         .read_empty(write_empty),
@@ -138,7 +146,7 @@ module sdram_channel #(
 
     async_fifo #(.WIDTH(33), .ADDRESS_WIDTH(9)) read_fifo (
         .write_clock(sdram_clock),
-        .write_reset(sdram_side_reset),
+        .write_reset(fabric_reset),
         .write_enable(read_write),
         .write_data(read_word),
         .write_full(read_full),
@@ -199,7 +207,7 @@ module sdram_channel #(
         .LEVEL_WIDTH(10)
     ) controller (
         .clock(sdram_clock),
-        .reset(sdram_side_reset),
+        .reset(fabric_reset),
         .initialized(initialized),
         .command_empty(command_empty),
         .command_read(command_read),
