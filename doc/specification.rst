@@ -1145,9 +1145,11 @@ stay asserted for at least eight cycles of the slower clock (86 ns).
 Everything queued is lost, and a write line cut by a reset can leave its
 slot partly written. While a reset is asserted the memory pins show NOP
 with DQM high and the data lines released, through the asynchronous set and
-clear of the I/O registers. The controller and the SDRAM sides of the
-crossing FIFOs take the SDRAM-side reset through one register, because it
-comes from the reset block at the other edge of the chip.
+clear of the I/O registers. The SDRAM-side reset comes from the reset block
+at the other edge of the chip, so each channel copies it locally: the
+controller and the SDRAM sides of the crossing FIFOs take it through one
+register, and the I/O registers through one that is set asynchronously
+and released a cycle after the reset ends.
 
 The first initialization after configuration waits 200 us with NOP and DQM
 high, then issues PRECHARGE ALL, eight AUTO REFRESH spaced by tRFC and LOAD
@@ -1262,10 +1264,15 @@ out of reset, so it depends on no input, and the parser holds the request
 stable while it is valid. The staging registers take turns on one shared
 bus, port *t* in the cycles where a two-bit counter, cleared by the core
 reset and advanced every cycle, equals *t*. In its turn a staged request is
-written into its queue unless that queue is full, and the staging register
-empties at the same edge; a staged request whose queue is full waits for a
-later turn. A request taken at a clock edge is therefore at the head of its
-queue between two and five cycles later, when the queue has room.
+taken unless its queue is full, and the staging register empties at the
+edge that ends the turn; a staged request whose queue is full waits for a
+later turn. A taken request is registered once more and written into its
+queue at the next edge, so the bus never reaches the banks in the cycle of
+its decision. A request taken from the parser at a clock edge is therefore
+at the head of its queue between three and six cycles later, when the
+queue has room. The full flag that a turn reads is a register set from the
+queue's next pointers, which is exact because a port's turn comes round
+three cycles after the write of its previous turn.
 
 Each bank's queues keep two parts. The slot, the key's port field (head
 bits 21:20) and the hold buffer slot form a 30-bit field word per request,

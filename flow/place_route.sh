@@ -20,7 +20,8 @@ flow/synthesize.sh
 stamp=$( (cat build/synth/stamp; cat flow/place_route.sh flow/floorplan.py constraints/embothrium.lpf; echo "$seed ${options[*]}") | sha256sum | cut -c1-16)
 if [ -f "$out/report.json" ] && [ "$(cat "$out/stamp" 2>/dev/null)" = "$stamp" ]; then
     echo "place and route seed $seed: up to date ($stamp)"
-    exit 0
+    python3 tools/timing_check.py "$out/report.json"
+    exit
 fi
 rm -f "$out/stamp"
 
@@ -34,7 +35,12 @@ nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --write "$out/routed.json" \
     --textcfg "$out/embothrium_top.config" \
     "${options[@]}" \
-    >"$out/pnr.log" 2>&1
+    >"$out/pnr.log" 2>&1 || status=$?
 
+# nextpnr fails a routed design whose clocks miss; the report still stands
+if ! grep -q "^Info: Routing complete" "$out/pnr.log" || [ ! -s "$out/report.json" ]; then
+    echo "place and route seed $seed: not routed (nextpnr exit ${status:-0}), see $out/pnr.log"
+    exit 1
+fi
 echo "$stamp" > "$out/stamp"
 python3 tools/timing_check.py "$out/report.json"

@@ -129,7 +129,22 @@ module cache_bank (
     reg  [4:0] discard_count;
     wire       discarding = discard_count != 5'd0;
 
-    assign tracking = cleared && channel_up;
+    // tracking leaves the bank from a flip-flop, set from the next values of
+    // cleared and channel_up so it keeps their timing
+    reg  tracking_flag;
+    wire cleared_next = !reset && !trigger
+                     && (cleared || (!flushing && !sweeping && zeroed && !discarding));
+
+    always @(posedge clock)
+        tracking_flag <= cleared_next && channel_ready && !reset;
+
+`ifndef SYNTHESIS
+    always @(posedge clock)
+        if (reset === 1'b0 && tracking_flag != (cleared && channel_up))
+            $fatal(1, "cache_bank: tracking flag differs from cleared and channel_up");
+`endif
+
+    assign tracking = tracking_flag;
     assign clearing = !cleared;
 
     // miss status table
@@ -1152,7 +1167,12 @@ module cache_bank (
     reg  [1:0] bypass_key_port;
 
     always @(*)
-        {bypass_hold, bypass_key_port} = head_fields[30*bypass_port + 20 +: 10];
+        case (bypass_port)
+            2'd0:    {bypass_hold, bypass_key_port} = head_fields[20 +: 10];
+            2'd1:    {bypass_hold, bypass_key_port} = head_fields[50 +: 10];
+            2'd2:    {bypass_hold, bypass_key_port} = head_fields[80 +: 10];
+            default: {bypass_hold, bypass_key_port} = head_fields[110 +: 10];
+        endcase
 
     assign head_pop = (accepted_w && source_w != SOURCE_SCANNER ? (4'b0001 << source_w[1:0]) : 4'b0000)
                     | (bypass_pop ? (4'b0001 << bypass_port) : 4'b0000);

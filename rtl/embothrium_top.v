@@ -237,7 +237,8 @@ module embothrium_top (
     // tracking: hash key and table size are captured when tracking is enabled
     reg          enable_previous;
     reg [127:0]  tracking_hash_key;
-    reg [4:0]    tracking_table_bits;
+    reg  [19:0]  parser_table_bits;
+    reg  [19:0]  bank_table_bits;
     reg  [3:0]   clear_start;
     wire [3:0]   bank_tracking;
     wire [3:0]   bank_clearing;
@@ -247,21 +248,32 @@ module embothrium_top (
         if (reset_shared) begin
             enable_previous     <= 1'b0;
             tracking_hash_key   <= 128'd0;
-            tracking_table_bits <= 5'd20;
         end else begin
             enable_previous <= config_enable;
             if (config_enable && !enable_previous) begin
                 tracking_hash_key   <= config_hash_key;
-                tracking_table_bits <= config_table_bits;
             end
         end
     end
 
-    // one copy of the clear pulse per bank, placed beside it
+    // one copy of the clear pulse per bank and of the table size per bank
+    // and parser, placed beside each, so no logic is shared across units
     generate
         for (copy = 0; copy < 4; copy = copy + 1) begin : clear_copy
             (* keep *) always @(posedge clock_core)
                 clear_start[copy] <= !reset_shared && config_enable && !enable_previous;
+
+            (* keep *) always @(posedge clock_core)
+                if (reset_shared)
+                    parser_table_bits[5*copy +: 5] <= 5'd20;
+                else if (config_enable && !enable_previous)
+                    parser_table_bits[5*copy +: 5] <= config_table_bits;
+
+            (* keep *) always @(posedge clock_core)
+                if (reset_shared)
+                    bank_table_bits[5*copy +: 5] <= 5'd20;
+                else if (config_enable && !enable_previous)
+                    bank_table_bits[5*copy +: 5] <= config_table_bits;
         end
     endgenerate
 
@@ -387,7 +399,7 @@ module embothrium_top (
                 .rx_data             (rx_data),
                 .rx_data_last        (rx_data_last),
                 .hash_key            (tracking_hash_key),
-                .table_bits          (tracking_table_bits),
+                .table_bits          (parser_table_bits[5*p +: 5]),
                 .channel_tracking    (channel_tracking),
                 .bypass_drop         (config_bypass_drop),
                 .tick                (core_tick),
@@ -541,7 +553,7 @@ module embothrium_top (
                 .timeout          (config_timeout),
                 .policy_evict     (config_policy_evict),
                 .bypass_drop      (config_bypass_drop),
-                .table_bits       (tracking_table_bits),
+                .table_bits       (bank_table_bits[5*c +: 5]),
                 .scan_interval    (config_scan_interval),
                 .clear_start      (clear_start[c]),
                 .tick             (core_tick),

@@ -19,12 +19,10 @@ module request_crossbar (
     genvar port, bank;
 
     // each port holds one request until its turn on the shared bus
-    wire [3:0]       staged;
     wire [4*199-1:0] staged_flat;
     reg  [1:0]       turn;
 
     reg  [198:0] bus;
-    wire         bus_valid   = staged[turn];
     wire [1:0]   bus_channel = bus[21:20];
     wire [196:0] bus_entry   = {bus[198:22], bus[19:0]};
     wire [3:0]   taken;
@@ -55,7 +53,6 @@ module request_crossbar (
             assign taken[port] = turn == port && held && !full[channel];
 
             assign request_ready[port] = !reset && !held;
-            assign staged[port] = held;
             assign staged_flat[199*port +: 199] = staged_request;
 
             always @(posedge clock) begin
@@ -77,14 +74,36 @@ module request_crossbar (
         else
             turn <= turn + 2'd1;
 
+    // the taken request is written into its queue at the next edge, from
+    // registers, so the bus does not travel to the banks in the cycle of
+    // its decision
+    reg [196:0] write_entry;
+    reg [1:0]   write_turn;
+    reg [3:0]   write_bank;
+
+    always @(posedge clock) begin
+        write_entry <= bus_entry;
+        write_turn  <= turn;
+        write_bank  <= reset ? 4'd0 : (|taken ? 4'b0001 << bus_channel : 4'd0);
+    end
+
     generate
         for (bank = 0; bank < 4; bank = bank + 1) begin : bank_side
-            assign bank_writes[bank] = bus_valid && bus_channel == bank && !queue_full[4*bank + turn];
+            assign bank_writes[bank] = write_bank[bank];
 
-            wire [11:0] write_pointers;
-            wire [11:0] read_pointers;
+            wire [7:0] write_slots;
+            wire [7:0] read_slots;
 
-            wire [1:0] turn_slot    = write_pointers[3*turn +: 2];
+            reg  [1:0] turn_slot;
+            reg  [1:0] head_slot;
+
+            always @(*)
+                case (write_turn)
+                    2'd0:    turn_slot = write_slots[1:0];
+                    2'd1:    turn_slot = write_slots[3:2];
+                    2'd2:    turn_slot = write_slots[5:4];
+                    default: turn_slot = write_slots[7:6];
+                endcase
 
             // payloads of the bank's four queues, in one block RAM; the read
             // address is the head of the port the bank names, and the data
@@ -94,8 +113,16 @@ module request_crossbar (
             // an empty queue that no bank uses. Such a read returns an
             // undefined word, inverted in simulation so that a use shows.
             wire [1:0] payload_port = payload_port_flat[2*bank +: 2];
-            wire [1:0] head_slot    = read_pointers[3*payload_port +: 2];
-            wire [3:0] write_index  = {turn, turn_slot};
+
+            always @(*)
+                case (payload_port)
+                    2'd0:    head_slot = read_slots[1:0];
+                    2'd1:    head_slot = read_slots[3:2];
+                    2'd2:    head_slot = read_slots[5:4];
+                    default: head_slot = read_slots[7:6];
+                endcase
+
+            wire [3:0] write_index  = {write_turn, turn_slot};
             wire [3:0] read_index   = {payload_port, head_slot};
 
             (* ram_style = "block", no_rw_check *)
@@ -104,7 +131,7 @@ module request_crossbar (
 
             always @(posedge clock) begin
                 if (bank_writes[bank])
-                    payloads[write_index] <= bus_entry[196:20];
+                    payloads[write_index] <= write_entry[196:20];
 `ifdef SYNTHESIS
                 payload_read <= payloads[read_index];
 `else
@@ -127,26 +154,31 @@ module request_crossbar (
                 reg  [2:0]  write_pointer;
                 reg  [2:0]  read_pointer;
                 reg         full;
+                reg         valid;
 
-                wire push = bank_writes[bank] && turn == port;
+                wire push = bank_writes[bank] && write_turn == port;
                 wire pop  = head_pop[INDEX] && head_valid[INDEX];
 
-                assign write_pointers[3*port +: 3] = write_pointer;
-                assign read_pointers[3*port +: 3]  = read_pointer;
+                assign write_slots[2*port +: 2] = write_pointer[1:0];
+                assign read_slots[2*port +: 2]  = read_pointer[1:0];
                 wire [2:0] write_next = write_pointer + {2'd0, push};
                 wire [2:0] read_next  = read_pointer + {2'd0, pop};
 
                 // registered from the next pointers, so equal to the
-                // pointers' own full state in every cycle
-                always @(posedge clock)
-                    full <= !reset && (write_next[1:0] == read_next[1:0])
-                         && (write_next[2] != read_next[2]);
+                // pointers' own state in every cycle out of reset. A full
+                // flag is read only in its port's turn, which comes round
+                // three cycles after the write of the previous turn.
+                always @(posedge clock) begin
+                    full  <= !reset && (write_next[1:0] == read_next[1:0])
+                          && (write_next[2] != read_next[2]);
+                    valid <= !reset && write_next != read_next;
+                end
 
                 assign queue_full[INDEX] = full;
 
                 always @(posedge clock) begin
                     if (push)
-                        fields[write_pointer[1:0]] <= {bus_entry[196:189], bus_entry[21:0]};
+                        fields[write_pointer[1:0]] <= {write_entry[196:189], write_entry[21:0]};
                 end
 
                 always @(posedge clock) begin
@@ -161,7 +193,7 @@ module request_crossbar (
                     end
                 end
 
-                assign head_valid[INDEX] = !reset && (write_pointer != read_pointer);
+                assign head_valid[INDEX] = valid;
                 assign head_fields_flat[30*INDEX +: 30] = fields[read_pointer[1:0]];
             end
         end

@@ -62,12 +62,20 @@ module sdram_channel #(
     // verilator lint_on SYNCASYNCNET
 
     // The fabric takes a registered copy, because the reset comes from the
-    // reset block at the far edge of the chip. The I/O registers keep the
-    // direct reset, so the pins still go idle at once.
+    // reset block at the far edge of the chip. The I/O registers take a copy
+    // that is set asynchronously, so the pins still go idle at once, and
+    // released a cycle after the reset ends.
     reg fabric_reset;
+    reg pin_reset;
 
     always @(posedge sdram_clock)
         fabric_reset <= sdram_side_reset;
+
+    always @(posedge sdram_clock or posedge sdram_side_reset)
+        if (sdram_side_reset)
+            pin_reset <= 1'b1;
+        else
+            pin_reset <= 1'b0;
 
     // channel ready
     wire initialized;
@@ -232,7 +240,7 @@ module sdram_channel #(
     sdram_io io (
         .clock(sdram_clock),
         .phase_clock(sdram_phase_clock),
-        .reset(sdram_side_reset),
+        .reset(pin_reset),
         .ras_n(io_ras_n),
         .cas_n(io_cas_n),
         .we_n(io_we_n),

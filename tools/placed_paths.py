@@ -6,8 +6,8 @@ usage: tools/placed_paths.py PLACED_JSON [CLOCK [COUNT]]
 nextpnr reports a critical path only after routing, so this estimates one
 from the placement written with --no-route --write: 0.25 ns per logic cell,
 0.05 ns per carry step and 0.45 ns plus 0.045 ns per tile of Manhattan
-distance per net, 0.4 ns clock to output for a flip-flop and 3.0 ns for an
-EBR. The figures are rough; the paths they rank are what it is for.
+distance per net, 0.4 ns clock to output for a flip-flop, 3.0 ns for an
+EBR and 3.0 ns through an unregistered multiplier; other cells end a path. The figures are rough; the paths they rank are what it is for.
 """
 import json
 import re
@@ -86,7 +86,7 @@ def arrival(bit):
         result = (0.4, None) if clocked(cell, ["CLK"]) else NONE
     elif kind == "DP16KD":
         result = (3.0, None) if clocked(cell, ["CLKA", "CLKB"]) else NONE
-    elif kind == "TRELLIS_COMB":
+    elif kind in ("TRELLIS_COMB", "MULT18X18D"):
         best = NONE
         for input_port, bits in cell["connections"].items():
             if cell["port_directions"].get(input_port) != "input" or input_port in SEQUENTIAL_INPUTS:
@@ -102,7 +102,8 @@ def arrival(bit):
                 if time > best[0]:
                     best = (time, source)
         if best[0] > -1e8:
-            result = (best[0] + (0.05 if port == "FCO" else 0.25), best[1])
+            step = 3.0 if kind == "MULT18X18D" else 0.05 if port == "FCO" else 0.25
+            result = (best[0] + step, best[1])
     arrivals[bit] = result
     return result
 
@@ -111,7 +112,7 @@ endpoints = []
 for name, cell in cells.items():
     kind = cell["type"]
     if kind == "TRELLIS_FF" and clocked(cell, ["CLK"]):
-        ports = ["M", "CE", "LSR"]
+        ports = ["DI", "M", "CE", "LSR"]
     elif kind == "DP16KD" and clocked(cell, ["CLKA", "CLKB"]):
         ports = [port for port, direction in cell["port_directions"].items()
                  if direction == "input" and not port.startswith("CLK")]
