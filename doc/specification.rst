@@ -1291,7 +1291,10 @@ shows as a mismatch.
 A bank pops a head only in the cycle it accepts it. A bank reset or channel
 stop needs nothing from the crossbar, because the bank drains its own
 queues and answers each request with the bypass verdict. Only the core
-reset empties the staging registers and the queues.
+reset empties the staging registers, the write register and the queues,
+and a request in any of them is lost. During the core reset only
+``request_ready`` is defined; ``head_valid`` is low from the first cycle
+after it.
 
 Verdict merge
 ~~~~~~~~~~~~~

@@ -149,10 +149,10 @@ hold_buffer@hold_buffer.v@s/ || (head_reason == 4'd10);/;/@BYPASS_PASS frames di
 hold_buffer@hold_buffer.v@s/({4'd0, hold_frame_length} <= {free_words, 3'b000})/({4'd0, hold_frame_length} < {free_words, 3'b000})/@last word of the store never used
 hold_buffer@hold_buffer.v@s/{1'b0, tx_fifo_free} >= {2'b0, frame_words}/1'b1/@transmit room ignored
 hold_buffer@hold_buffer.v@s/({1'b0, backlog_bytes} > gap_bytes)/({1'b0, backlog_bytes} > gap_bytes + 16'd64)/@backlog mark 64 bytes high
-request_crossbar@request_crossbar.v@s/full <= !reset \&\& (write_next\[1:0\] == read_next\[1:0\])/full <= !reset \&\& (write_next[1:0] + 2'd1 == read_next[1:0]) || (write_next[1:0] == read_next[1:0])/@queue full at three
+request_crossbar@request_crossbar.v@s/full  <= !reset \&\& (write_next\[1:0\] == read_next\[1:0\])/full  <= !reset \&\& (write_next[1:0] + 2'd1 == read_next[1:0]) || (write_next[1:0] == read_next[1:0])/@queue full at three
 request_crossbar@request_crossbar.v@s/else if (taken\[port\])/else if (turn == port)/@staging register cleared without a write
-request_crossbar@request_crossbar.v@s/head_slot    = read_pointers/head_slot    = write_pointers/@payload read at the tail
-request_crossbar@request_crossbar.v@s/{bus_entry\[196:189\], bus_entry\[21:0\]}/{bus_entry[196:189], turn, bus_entry[19:0]}/@field word carries the crossbar port, not the key port
+request_crossbar@request_crossbar.v@s/head_slot = read_slots/head_slot = write_slots/@payload read at the tail
+request_crossbar@request_crossbar.v@s/{write_entry\[196:189\], write_entry\[21:0\]}/{write_entry[196:189], write_turn, write_entry[19:0]}/@field word carries the crossbar port, not the key port
 verdict_merge@verdict_merge.v@s/filled <= count_next == 5'd16;/filled <= 1'b0;/@queue never refuses
 verdict_merge@verdict_merge.v@s/wire        bank_taken   = found \&\& !parser_first;/wire        bank_taken   = found;/@parser verdict displaces a bank verdict
 statistics@statistics.v@s/wire \[11:0\] tx_bytes  = {1'b0, tx_length} + 12'd4;/wire [11:0] tx_bytes  = {1'b0, tx_length};/@transmit bytes without the FCS

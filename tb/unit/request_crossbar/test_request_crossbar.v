@@ -187,6 +187,9 @@ module test_request_crossbar;
     reg  [3:0]   staged = 4'd0;
     reg  [198:0] staged_request [0:3];
     reg  [1:0]   turn = 2'd0;
+    reg          writing = 1'b0;
+    integer      write_queue;
+    reg  [196:0] write_entry;
 
     reg  [3:0]   payload_pending = 4'd0;
     reg  [176:0] payload_expected [0:3];
@@ -200,6 +203,7 @@ module test_request_crossbar;
     integer      taken [0:3];
     integer      pops = 0;
     integer      discarded = 0;
+    integer      writes_discarded = 0;
 
     function [196:0] head_of(input [198:0] request);
         head_of = {request[198:22], request[19:0]};
@@ -233,12 +237,17 @@ module test_request_crossbar;
             for (port = 0; port < 4; port = port + 1)
                 if (staged[port])
                     discarded = discarded + 1;
+            if (writing) begin
+                discarded = discarded + 1;
+                writes_discarded = writes_discarded + 1;
+            end
             for (queue = 0; queue < 16; queue = queue + 1) begin
                 discarded = discarded + model_count[queue];
                 model_count[queue] = 0;
                 model_read[queue]  = 0;
             end
             staged         = 4'd0;
+            writing        = 1'b0;
             turn           = 2'd0;
             window_waiting = 16'd0;
         end else begin
@@ -253,13 +262,13 @@ module test_request_crossbar;
             for (queue = 0; queue < 16; queue = queue + 1) begin
                 if (window_waiting[queue]) begin
                     latency = cycle - window_take[queue];
-                    if (head_valid[queue] === 1'b1 || latency >= 5) begin
+                    if (head_valid[queue] === 1'b1 || latency >= 6) begin
                         checks[CHECK_WINDOW] = checks[CHECK_WINDOW] + 1;
                         window_waiting[queue] = 1'b0;
                         if (head_valid[queue] !== 1'b1)
-                            report(CHECK_WINDOW, queue % 4, queue / 4, "no head five cycles after the take", 1, 0);
-                        else if (latency < 2)
-                            report(CHECK_WINDOW, queue % 4, queue / 4, "cycles from take to head at least", 2, latency);
+                            report(CHECK_WINDOW, queue % 4, queue / 4, "no head six cycles after the take", 1, 0);
+                        else if (latency < 3)
+                            report(CHECK_WINDOW, queue % 4, queue / 4, "cycles from take to head at least", 3, latency);
                         else
                             latency_seen[8*(queue % 4) + latency] = latency_seen[8*(queue % 4) + latency] + 1;
                     end
@@ -294,14 +303,22 @@ module test_request_crossbar;
                 end
             end
 
+            // write taken in the previous turn
+            if (writing) begin
+                position = (model_read[write_queue] + model_count[write_queue]) % DEPTH;
+                model_entry[DEPTH*write_queue + position] = write_entry;
+                model_count[write_queue] = model_count[write_queue] + 1;
+                writing = 1'b0;
+            end
+
             // turn of one staging register
             if (staged[turn]) begin
                 request = staged_request[turn];
                 queue = 4*request[21:20] + turn;
                 if (model_count[queue] < DEPTH) begin
-                    position = (model_read[queue] + model_count[queue]) % DEPTH;
-                    model_entry[DEPTH*queue + position] = head_of(request);
-                    model_count[queue] = model_count[queue] + 1;
+                    writing      = 1'b1;
+                    write_queue  = queue;
+                    write_entry  = head_of(request);
                     staged[turn] = 1'b0;
                 end
             end
@@ -356,7 +373,7 @@ module test_request_crossbar;
     function integer queued(input integer dummy);
         integer queue;
         begin
-            queued = 0;
+            queued = writing;
             for (queue = 0; queue < 16; queue = queue + 1)
                 queued = queued + model_count[queue];
         end
@@ -470,6 +487,7 @@ module test_request_crossbar;
     reg     empty;
     integer round, segment, port, latency, stuck, mode;
     integer reads_before [0:3];
+    integer writes_before;
 
     initial begin
         if ($value$plusargs("seed=%d", seed))
@@ -506,7 +524,7 @@ module test_request_crossbar;
         drain(empty);
         finish_phase(empty);
 
-        // a lone request reaches its head two to five cycles after the take
+        // a lone request reaches its head three to six cycles after the take
         start_phase("arrival_window");
         for (round = 0; round < 32; round = round + 1)
             latency_seen[round] = 0;
@@ -518,16 +536,16 @@ module test_request_crossbar;
         offer_rate = 70;
         drain(empty);
         for (port = 0; port < 4; port = port + 1) begin
-            for (latency = 2; latency <= 5; latency = latency + 1) begin
+            for (latency = 3; latency <= 6; latency = latency + 1) begin
                 if (latency_seen[8*port + latency] == 0) begin
                     $display("FAIL request_crossbar.arrival_window: port %0d never reached its head %0d cycles after the take",
                              port, latency);
                     bad = bad + 1;
                 end
             end
-            $display("info request_crossbar arrival_window: port %0d heads after 2, 3, 4, 5 cycles: %0d %0d %0d %0d",
-                     port, latency_seen[8*port + 2], latency_seen[8*port + 3], latency_seen[8*port + 4],
-                     latency_seen[8*port + 5]);
+            $display("info request_crossbar arrival_window: port %0d heads after 3, 4, 5, 6 cycles: %0d %0d %0d %0d",
+                     port, latency_seen[8*port + 3], latency_seen[8*port + 4], latency_seen[8*port + 5],
+                     latency_seen[8*port + 6]);
         end
         finish_phase(empty);
 
@@ -656,8 +674,9 @@ module test_request_crossbar;
         drain(empty);
         finish_phase(empty);
 
-        // resets in mid-traffic
+        // resets in mid-traffic, most of them while a taken request is on its way to its queue
         start_phase("reset_in_traffic");
+        writes_before = writes_discarded;
         sources_on = 1'b1;
         pop_rate   = 30;
         for (round = 0; round < 40; round = round + 1) begin
@@ -671,6 +690,13 @@ module test_request_crossbar;
                 bad = bad + 1;
             end
         end
+        if (writes_discarded - writes_before < 10) begin
+            $display("FAIL request_crossbar.reset_in_traffic: %0d resets met a write on its way to a queue, at least 10 needed",
+                     writes_discarded - writes_before);
+            bad = bad + 1;
+        end
+        $display("info request_crossbar reset_in_traffic: %0d of 40 resets met a write on its way to a queue",
+                 writes_discarded - writes_before);
         drain(empty);
         finish_phase(empty);
 
