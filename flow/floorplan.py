@@ -3,8 +3,10 @@
 # Each cache bank's 23 EBRs take one stretch of an EBR row near its SDRAM
 # pins, with the channel's two crossing FIFOs beside it, so a bank's line
 # buses stay local and no two banks interleave. The crossbar payload RAMs
-# sit in the middle row between the ports and the banks. The ports, hold
-# buffers and statistics are left to the placer.
+# sit in the middle row between the ports and the banks. Each port's
+# receive and transmit FIFOs take the left end of the rows nearest its
+# pins and each hold buffer a stretch below them. The statistics are left
+# to the placer.
 
 import re
 
@@ -31,6 +33,14 @@ groups = [
     (r"crossbar\.bank_side\[3\]\.", 70, 21),
     (r"channel\[3\]\.bank\.", 70, 27),
     (r"channel\[3\]\.io\.", 70, 50),
+    (r"lane\[0\]\.port\.", 46, 0),
+    (r"lane\[1\]\.port\.", 46, 4),
+    (r"lane\[2\]\.port\.", 70, 0),
+    (r"lane\[3\]\.port\.", 70, 4),
+    (r"lane\[0\]\.hold\.", 70, 8),
+    (r"lane\[1\]\.hold\.", 82, 0),
+    (r"lane\[2\]\.hold\.", 82, 9),
+    (r"lane\[3\]\.hold\.", 82, 18),
 ]
 
 

@@ -18,6 +18,9 @@ because the full device takes margin back.
 | host_registers | 1,526 | 1,534 | 0 | 207.9 | reference 142.8 | 1 |
 | cache_bank, first version | 8,777 | 7,309 | 18 | 83.5 | | 1 |
 | cache_bank | 8,570 | 7,466 | 18 | 122.3 to 132.5 | | 1 to 4 |
+| request_crossbar, block RAM payloads (`02f15e7`) | 1,742 | 1,165 | 20 | 201.0 to 206.1 | | 1 to 2 |
+| cache_bank, block RAM waiters (`02f15e7`) | 8,739 | 6,725 | 23 | 114.0 to 123.5 | | 1 to 4 |
+| sdram_channel, local resets (`02f15e7`) | 773 | 822 | 2 | 194.1 to 197.9 | sdram 186.7 to 186.8 | 1 to 2 |
 
 LUT4 counts are nextpnr's totals after packing, carry and LUT RAM included.
 
@@ -42,10 +45,19 @@ hold buffer's 126.9 MHz path from the descriptor EBR into the word adder.
 Using the output register needs a directly instantiated `DP16KD`, which was
 not done.
 
+The later cache bank of commit `02f15e7`, with its waiter queues in block
+RAM and its payload picked in stage 2, reaches 122.1, 114.0, 123.5 and 118.5
+MHz on seeds 1 to 4, so the core clock is met and the 125 MHz aim is missed
+on every seed. Every worst path runs from the replay pick or the flush entry
+through the entry heads to the waiter RAM's read address, which the block
+RAM registers inside itself, so the route to the EBR is in the path (run
+record `2026-12-20-area-floorplan.md`).
+
 ## Unchecked
 
 Hold timing is not reported by this nextpnr, so no unit's hold margin was
 checked. Out-of-context runs do not time the I/O paths, and the crossings
-between units are timed only in the full design. The crossbar is larger than
+between units are timed only in the full design. The first crossbar was larger than
 any unit of the estimate table, which has no row for it: its sixteen queues
-of four 197-bit requests take 800 LUT RAM blocks.
+of four 197-bit requests took 800 LUT RAM blocks; the later one keeps the
+payloads in 20 EBRs.
