@@ -22,7 +22,8 @@ The target is an LFE5U-85F, speed grade 8, CABGA756, written in Verilog.
 |---|---|
 | `make test` | every CI suite side by side, ending with `N passed, M failed` |
 | `make model` | the Murphi models of the cache bank (needs `rumur`, outside CI) |
-| `flow/place_route.sh SEED` | whole-design synthesis, then place and route of one seed and the timing check |
+| `flow/place_route.sh SEED [NAME [OPTION ...]]` | whole-design synthesis, then place and route of one seed with the block RAM floorplan of `flow/floorplan.py`, and the timing check; extra options go to nextpnr |
+| `tools/placed_paths.py PLACED.json [CLOCK]` | longest register-to-register paths of a placement written before routing, from a simple delay model |
 | `make suite-NAME` | one suite: `pins`, `ref`, `hash`, `lint`, `unit`, `core`, `bank`, `synth`, `design`, `toptb`, `mutations` |
 
 CI runs `.ci/run`, which installs the packages it needs and calls
@@ -38,8 +39,8 @@ the checks must catch.
 ## Status
 
 CI figures are from commit `e732cf1` on a clean checkout: 772 passed, 0
-failed, in 14.6 minutes. The place and route figures are from commit
-`dae4fb8`, whose cache bank was the earlier, slower version.
+failed, in 14.6 minutes. The place and route figures are from the netlist of
+commit `02f15e7` (run record `runs/2026-12-20-area-floorplan.md`).
 
 | item | state |
 |---|---|
@@ -48,32 +49,34 @@ failed, in 14.6 minutes. The place and route figures are from commit
 | Murphi models | five configurations pass, each within five minutes (`runs/2026-12-20-murphi.md`) |
 | reference model | 667 of 667 hand-worked expectations pass |
 | RTL | every unit written and integrated at full size |
-| unit tests | 11 edge-unit tests and 26 core-unit tests pass, the bank bench passes |
+| unit tests | the edge-unit tests, the core-unit tests and the bank bench pass |
 | top-level testbench | 18 short cases pass against the reference model, worst added latency 16.5 us |
-| device use after packing (`e732cf1`) | 71,141 of 83,640 logic cells (85 %), 46,919 flip-flops (56 %), 134 of 208 EBRs |
-| unit timing out of context | every unit meets its clocks (`runs/2026-12-20-unit-timing.md`) |
-| place and route (`dae4fb8`) | placed, not routed; timing not met (see the known issues) |
+| device use after packing (`02f15e7`) | 57,591 of 83,640 logic cells (68 %), 45,114 flip-flops (53 %), 174 of 208 EBRs (84 %) |
+| unit timing out of context | every unit meets its clocks; the cache bank misses the 125 MHz aim (`runs/2026-12-20-unit-timing.md`) |
+| place and route (`02f15e7`) | routed on seeds 1 and 2; seed 2 meets every clock but the transmit clock (124.05 of 125 MHz), seed 1 reaches 86.30 MHz for the core clock |
 
 ## Known issues
 
-1. The cache bank reaches 122.3 to 132.5 MHz out of context on four seeds,
-   which meets the 93.75 MHz core clock but reaches the 125 MHz aim on two
-   seeds only. The remaining paths are the stage 1 lookup of the set's miss
-   status entries and the arbiter to the tag RAM address, 75 to 80 % of
-   them routing. The whole-design run below used the earlier bank at 83.5
-   MHz.
-2. The whole design has not been routed. On commit `dae4fb8` three runs
-   placed it, with placement estimates of 33.8 and 35.8 MHz for the core
-   clock against 93.75 MHz, 83.3 and 95.5 MHz for the SDRAM clock against
-   133.33 MHz and 104.5 and 120.6 MHz for the transmit clock against 125
-   MHz, and none finished routing: router2 stalled at about 23,000 overused
-   wires (run record `runs/2026-12-20-place-route.md`).
-3. The design is larger than the estimate: about 71,000 logic cells against
-   the 50,200 LUTs of the estimate table. Each cache bank takes 8,570 LUT4
-   against 4,000 for bank and rules engine, mostly in the widths of its
-   576-bit line write, 178-bit waiter and 512-bit write buffer paths, and the request crossbar, which
-   has no row in the table, takes about 5,000 LUT4 of LUT RAM for its
-   sixteen queues.
+1. Timing is not met on any routed seed. On the netlist of `02f15e7`,
+   seed 2 reaches 94.70 MHz for the core clock (93.75 MHz), 150.88 MHz for
+   the SDRAM clock (133.33 MHz) and 124.05 MHz for the transmit clock (125
+   MHz); seed 1 reaches 86.30, 151.19 and 118.23 MHz. Both transmit paths
+   end at a transmit FIFO EBR placed far from its port, which the later
+   floorplan of `a74f07d` addresses. The core paths are the merge's ready,
+   combinational from a bank's verdict head through the merge's full flags
+   and back into the bank, and the clear pulse, whose copy sits between the
+   top-level registers and its bank.
+2. The cache bank reaches 114.0 to 123.5 MHz out of context on four seeds
+   (`02f15e7`), which meets the 93.75 MHz core clock and misses the 125 MHz
+   aim. Every worst path runs from the replay pick or the flush entry
+   through the entry heads to the waiter RAM's read address, registered
+   inside the block RAM.
+3. The design is larger than the estimate: 57,591 logic cells against the
+   50,200 LUTs of the estimate table and 174 EBRs against 154. Each cache
+   bank takes about 8,700 LUT4 and 23 EBRs against 4,000 LUTs and 18 EBRs
+   for bank and rules engine, mostly in its 576-bit line write, 178-bit
+   waiter and 512-bit write buffer paths. The crossbar, which has no row in
+   the table, takes 20 EBRs for its payloads.
 4. Slot collisions (review case 13): each key has one slot, so a new
    datagram meets a full table whenever its slot is live, one time in four
    with a quarter of the table live. A set-associative table does not fit
@@ -87,7 +90,8 @@ failed, in 14.6 minutes. The place and route figures are from commit
 8. The SDRAM read capture margin is 0.33 ns of setup and 0.48 ns of hold on
    the assumed figures.
 9. Release items not built: line coverage, the smoke test on the synthesized
-   netlist, place and route on four seeds, and the bitstream.
+   netlist, place and route on four seeds of one netlist with every clock
+   met, and the bitstream.
 10. The four-state check of the top level in Icarus runs without the SDRAM
     models, which use associative arrays that Icarus lacks.
 11. The top-level directed test of two colliding datagrams at line rate
@@ -108,3 +112,9 @@ failed, in 14.6 minutes. The place and route figures are from commit
     because a context counted by the scanner before the clear would
     otherwise have been discarded uncounted (specification, "Events and
     counters").
+18. `tools/placed_paths.py`, which ranks paths of a placement before
+    routing, uses a simple delay model that was compared with one routed
+    path only.
+19. The hold buffer's and the statistics' block RAMs still carry yosys's
+    soft collision logic, because their reads during a write of the same
+    address have not been shown to be unused.
