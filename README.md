@@ -38,8 +38,9 @@ the checks must catch.
 
 ## Status
 
-CI figures are from commit `e732cf1` on a clean checkout: 772 passed, 0
-failed, in 14.6 minutes. The place and route figures are from the netlist of
+CI figures are from commit `a7f38c7` on a clean checkout: 781 passed, 0
+failed, in 18.2 minutes while four place and route runs used four other
+cores. The place and route figures are from the netlist of
 commit `02f15e7` (run record `runs/2026-12-20-area-floorplan.md`).
 
 | item | state |
@@ -49,7 +50,7 @@ commit `02f15e7` (run record `runs/2026-12-20-area-floorplan.md`).
 | Murphi models | five configurations pass, each within five minutes (`runs/2026-12-20-murphi.md`) |
 | reference model | 667 of 667 hand-worked expectations pass |
 | RTL | every unit written and integrated at full size |
-| unit tests | the edge-unit tests, the core-unit tests and the bank bench pass |
+| unit tests | 11 edge-unit tests and 35 core-unit results pass, the bank bench passes |
 | top-level testbench | 18 short cases pass against the reference model, worst added latency 16.5 us |
 | device use after packing (`02f15e7`) | 57,591 of 83,640 logic cells (68 %), 45,114 flip-flops (53 %), 174 of 208 EBRs (84 %) |
 | unit timing out of context | every unit meets its clocks; the cache bank misses the 125 MHz aim (`runs/2026-12-20-unit-timing.md`) |
