@@ -42,5 +42,7 @@ if ! grep -q "^Info: Routing complete" "$out/pnr.log" || [ ! -s "$out/report.jso
     echo "place and route seed $seed: not routed (nextpnr exit ${status:-0}), see $out/pnr.log"
     exit 1
 fi
+ecppack --compress "$out/embothrium_top.config" "$out/embothrium_top.bit" >"$out/ecppack.log" 2>&1 \
+    || { echo "place and route seed $seed: ecppack failed, see $out/ecppack.log"; exit 1; }
 echo "$stamp" > "$out/stamp"
 python3 tools/timing_check.py "$out/report.json"

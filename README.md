@@ -41,7 +41,9 @@ the checks must catch.
 CI figures are from commit `a7f38c7` on a clean checkout: 781 passed, 0
 failed, in 18.2 minutes while four place and route runs used four other
 cores. The place and route figures are from the netlist of
-commit `02f15e7` (run record `runs/2026-12-20-area-floorplan.md`).
+commit `02f15e7`, whose RTL is unchanged in `a7f38c7`, placed with the
+floorplan of commit `a74f07d` (run record
+`runs/2026-12-20-area-floorplan.md`).
 
 | item | state |
 |---|---|
@@ -54,19 +56,20 @@ commit `02f15e7` (run record `runs/2026-12-20-area-floorplan.md`).
 | top-level testbench | 18 short cases pass against the reference model, worst added latency 16.5 us |
 | device use after packing (`02f15e7`) | 57,591 of 83,640 logic cells (68 %), 45,114 flip-flops (53 %), 174 of 208 EBRs (84 %) |
 | unit timing out of context | every unit meets its clocks; the cache bank misses the 125 MHz aim (`runs/2026-12-20-unit-timing.md`) |
-| place and route (`02f15e7`) | routed on seeds 1 and 2; seed 2 meets every clock but the transmit clock (124.05 of 125 MHz), seed 1 reaches 86.30 MHz for the core clock |
+| place and route (`02f15e7`, `a74f07d`) | routed on four seeds; seeds 2, 3 and 4 meet every clock (core 99.47, 97.90 and 93.98 MHz against 93.75), seed 1 reaches 93.69 MHz for the core clock; each packed into a bitstream |
 
 ## Known issues
 
-1. Timing is not met on any routed seed. On the netlist of `02f15e7`,
-   seed 2 reaches 94.70 MHz for the core clock (93.75 MHz), 150.88 MHz for
-   the SDRAM clock (133.33 MHz) and 124.05 MHz for the transmit clock (125
-   MHz); seed 1 reaches 86.30, 151.19 and 118.23 MHz. Both transmit paths
-   end at a transmit FIFO EBR placed far from its port, which the later
-   floorplan of `a74f07d` addresses. The core paths are the merge's ready,
-   combinational from a bank's verdict head through the merge's full flags
-   and back into the bank, and the clear pulse, whose copy sits between the
-   top-level registers and its bank.
+1. Timing is met on three of four seeds only, and narrowly. With the
+   floorplan of `a74f07d`, seed 1 misses the core clock by 0.06 MHz (93.69
+   MHz) through the crossbar's write address, spread between the port side
+   and bank 3, and seed 4 meets it by 0.23 MHz through the handshake
+   between port 1's parser and its hold buffer. Other paths near the limit
+   are the merge's ready, combinational from a bank's verdict head through
+   the merge's full flags and back into the bank, and the clear pulse,
+   whose copy sits between the top-level registers and its bank. Without
+   the port floorplan, seeds 1 and 2 missed the transmit clock (118.23 and
+   124.05 MHz) and seed 1 the core clock (86.30 MHz).
 2. The cache bank reaches 114.0 to 123.5 MHz out of context on four seeds
    (`02f15e7`), which meets the 93.75 MHz core clock and misses the 125 MHz
    aim. Every worst path runs from the replay pick or the flush entry
@@ -85,14 +88,17 @@ commit `02f15e7` (run record `runs/2026-12-20-area-floorplan.md`).
 5. No full-length run at the worst rate has been made. At 28 simulated us a
    second, the 0.13 s table clear at full size alone takes about two hours,
    so such a run needs a preloaded table.
-6. Hold timing is not reported by this nextpnr and has not been checked.
+6. Hold timing is not reported by this nextpnr and has not been checked,
+   and nextpnr times no path through the package pins, so the RGMII and
+   SDRAM I/O budgets rest on the specification's derivations alone.
 7. The RGMII receive budget depends on the receive clock's insertion delay,
    which has not been read from a routed design.
 8. The SDRAM read capture margin is 0.33 ns of setup and 0.48 ns of hold on
    the assumed figures.
 9. Release items not built: line coverage, the smoke test on the synthesized
-   netlist, place and route on four seeds of one netlist with every clock
-   met, and the bitstream.
+   netlist, and place and route on four seeds of one netlist with every
+   clock met (three of four so far). The bitstreams are packed but have not
+   been loaded into a device.
 10. The four-state check of the top level in Icarus runs without the SDRAM
     models, which use associative arrays that Icarus lacks.
 11. The top-level directed test of two colliding datagrams at line rate

@@ -99,6 +99,7 @@ The placer's wire length fell from 520,972 to 453,809 with the floorplan.
 | `1bdf25b` | seed 3, heap placer at density 0.75, router1, floorplan | routed in 2,458 s |
 | `02f15e7` | seed 1, router1, floorplan | routed in 1,923 s |
 | `02f15e7` | seed 2, router1, floorplan | routed in 1,811 s |
+| `02f15e7` netlist, `a74f07d` floorplan | seeds 1 to 4, router1 | routed in 1,552, 1,680, 1,611 and 1,477 s |
 
 Router1 finishes once the banks no longer interleave; router2 does not. The
 heap placer at a lower density routed too, more slowly, and gained
@@ -155,14 +156,47 @@ bank's verdict head through the merge's full flags and back into the bank,
 and the clear pulse, whose copy sits between the top-level registers and
 its bank.
 
+## Ports and hold buffers floorplanned
+
+The same netlist was placed and routed again on four seeds with the floorplan
+of `a74f07d`, which gives each port's two FIFOs and each hold buffer a
+stretch of an EBR row near the port. Seeds 2, 3 and 4 meet every clock;
+seed 1 misses the core clock by 0.06 MHz.
+
+| clock | target | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| core | 93.75 | 93.69 | 99.47 | 97.90 | 93.98 |
+| SDRAM | 133.33 | 156.30 | 139.65 | 142.71 | 147.60 |
+| transmit | 125 | 143.18 | 140.37 | 153.35 | 149.45 |
+| receive 0 to 3 | 125 | 156.5 to 176.4 | 152.6 to 166.1 | 158.9 to 171.6 | 155.3 to 185.3 |
+| reference | 25 | 139.06 | 132.26 | 140.39 | 129.15 |
+
+```
+seed 1, core, 10.67 ns:
+Info:    routing  2.43  2.82 Net crossbar.write_turn[0] (41,59) -> (78,45)
+Info:    routing  2.86  9.34 Net crossbar.bank_side[3].turn_slot_LUT4_Z_1_D[2] (105,59) -> (55,69)
+Info:      setup  0.20  10.67 Source crossbar.bank_side[3].payloads.0.4.ADA5
+seed 4, core, 10.64 ns:
+Info:    routing  2.31  3.68 Net lane[1].hold.head_current_LUT4_A_C_LUT4_Z_C[2] (16,83) -> (24,47)
+Info:    routing  1.25  8.78 Net lane[1].hold.allocate (17,80) -> (13,85)
+```
+
+Seed 1's path is the crossbar's write address, whose slot select the placer
+spread between the port side and bank 3; seed 4's runs between port 1's
+parser and its hold buffer, whose EBRs now sit in the bottom row. Each
+routed configuration was packed into a bitstream with `ecppack`, which
+`flow/place_route.sh` now does after routing; the bitstreams are not
+committed and have not been loaded into a device.
+
 Device use after packing (`02f15e7`): 57,591 of 83,640 logic cells (68 %),
 45,114 flip-flops (53 %), 174 of 208 EBRs (84 %), 464 LUT RAM write ports.
 
 ## Not checked
 
-Hold timing is not reported by this nextpnr. The placed-path model was
-compared with one routed path only (21.07 ns modelled, 19.96 ns routed).
-No bitstream was written.
+Hold timing is not reported by this nextpnr, and nextpnr times no path
+through the package pins, so the RGMII and SDRAM I/O budgets rest on the
+specification's derivations only. The placed-path model was compared with
+one routed path only (21.07 ns modelled, 19.96 ns routed).
 
 The pictures `2026-12-20-routed-*.png` are drawn from each routed design
 by `tools/placement_picture.py`, one colour per unit.
