@@ -95,10 +95,15 @@ module request_crossbar (
             wire [7:0] read_slots;
 
             reg  [1:0] turn_slot;
+            reg  [1:0] write_slot;
             reg  [1:0] head_slot;
 
+            // The write position is taken a cycle early, with the request,
+            // so the block RAM's write address comes from a register. The
+            // queue's pointer cannot move in between, because the write at
+            // that edge belongs to the previous turn's port.
             always @(*)
-                case (write_turn)
+                case (turn)
                     2'd0:    turn_slot = write_slots[1:0];
                     2'd1:    turn_slot = write_slots[3:2];
                     2'd2:    turn_slot = write_slots[5:4];
@@ -122,7 +127,10 @@ module request_crossbar (
                     default: head_slot = read_slots[7:6];
                 endcase
 
-            wire [3:0] write_index  = {write_turn, turn_slot};
+            always @(posedge clock)
+                write_slot <= turn_slot;
+
+            wire [3:0] write_index  = {write_turn, write_slot};
             wire [3:0] read_index   = {payload_port, head_slot};
 
             (* ram_style = "block", no_rw_check *)
@@ -180,6 +188,13 @@ module request_crossbar (
                     if (push)
                         fields[write_pointer[1:0]] <= {write_entry[196:189], write_entry[21:0]};
                 end
+
+`ifndef SYNTHESIS
+                always @(posedge clock)
+                    if (!reset && push && write_slot != write_pointer[1:0])
+                        $fatal(1, "request_crossbar: payload written at slot %0d of queue %0d, tail at %0d",
+                               write_slot, INDEX, write_pointer[1:0]);
+`endif
 
                 always @(posedge clock) begin
                     if (reset) begin
