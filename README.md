@@ -38,12 +38,11 @@ the checks must catch.
 
 ## Status
 
-CI figures are from commit `a7f38c7` on a clean checkout: 781 passed, 0
-failed, in 18.2 minutes while four place and route runs used four other
-cores. The place and route figures are from the netlist of
-commit `02f15e7`, whose RTL is unchanged in `a7f38c7`, placed with the
-floorplan of commit `a74f07d` (run record
-`runs/2026-12-20-area-floorplan.md`).
+CI figures are from commit `9a514ce` on a clean checkout: 781 passed, 0
+failed, in 14.8 minutes while synthesis and place and route used other
+cores. The place and route figures are from the netlist of the same commit
+on four seeds, and from the netlist of `02f15e7` with the floorplan of
+`a74f07d` where named (run record `runs/2026-12-20-area-floorplan.md`).
 
 | item | state |
 |---|---|
@@ -54,28 +53,29 @@ floorplan of commit `a74f07d` (run record
 | RTL | every unit written and integrated at full size |
 | unit tests | 11 edge-unit tests and 35 core-unit results pass, the bank bench passes |
 | top-level testbench | 18 short cases pass against the reference model, worst added latency 16.5 us |
-| device use after packing (`02f15e7`) | 57,591 of 83,640 logic cells (68 %), 45,114 flip-flops (53 %), 174 of 208 EBRs (84 %) |
+| device use after packing (`9a514ce`) | 57,516 of 83,640 logic cells (68 %), 45,122 flip-flops (53 %), 174 of 208 EBRs (84 %) |
 | unit timing out of context | every unit meets its clocks; the cache bank misses the 125 MHz aim (`runs/2026-12-20-unit-timing.md`) |
-| place and route (`02f15e7`, `a74f07d`) | routed on four seeds; seeds 2, 3 and 4 meet every clock (core 99.47, 97.90 and 93.98 MHz against 93.75), seed 1 reaches 93.69 MHz for the core clock; each packed into a bitstream |
+| place and route (`9a514ce`) | routed on four seeds, each packed into a bitstream; seeds 1 and 2 meet every clock (core 94.63 and 98.16 MHz against 93.75), seeds 3 and 4 reach 91.94 and 89.15 MHz for the core clock |
 
 ## Known issues
 
-1. Timing is met on three of four seeds only, and narrowly. With the
-   floorplan of `a74f07d`, seed 1 misses the core clock by 0.06 MHz (93.69
-   MHz) through the crossbar's write address, spread between the port side
-   and bank 3, and seed 4 meets it by 0.23 MHz through the handshake
-   between port 1's parser and its hold buffer. Other paths near the limit
-   are the merge's ready, combinational from a bank's verdict head through
-   the merge's full flags and back into the bank, and the clear pulse,
-   whose copy sits between the top-level registers and its bank. Without
-   the port floorplan, seeds 1 and 2 missed the transmit clock (118.23 and
-   124.05 MHz) and seed 1 the core clock (86.30 MHz).
+1. Timing is met on two of four seeds of `9a514ce`, and narrowly. Seeds 3
+   and 4 miss the core clock (91.94 and 89.15 MHz against 93.75) through
+   the statistics unit's counter read, which the placer spread from the
+   middle of the device to its bottom edge and back; seed 1 meets it by
+   0.88 MHz. On the netlist of `02f15e7` with the same floorplan, seeds 2
+   to 4 met every clock and seed 1 missed the core clock by 0.06 MHz through
+   the crossbar's payload write address, which `9a514ce` registers. Other
+   paths near the limit are the handshake between a parser and its hold
+   buffer, the merge's ready, combinational from a bank's verdict head
+   through the merge's full flags and back into the bank, and the clear
+   pulse, whose copy sits between the top-level registers and its bank.
 2. The cache bank reaches 114.0 to 123.5 MHz out of context on four seeds
    (`02f15e7`), which meets the 93.75 MHz core clock and misses the 125 MHz
    aim. Every worst path runs from the replay pick or the flush entry
    through the entry heads to the waiter RAM's read address, registered
    inside the block RAM.
-3. The design is larger than the estimate: 57,591 logic cells against the
+3. The design is larger than the estimate: 57,516 logic cells against the
    50,200 LUTs of the estimate table and 174 EBRs against 154. Each cache
    bank takes about 8,700 LUT4 and 23 EBRs against 4,000 LUTs and 18 EBRs
    for bank and rules engine, mostly in its 576-bit line write, 178-bit
@@ -97,8 +97,9 @@ floorplan of commit `a74f07d` (run record
    the assumed figures.
 9. Release items not built: line coverage, the smoke test on the synthesized
    netlist, and place and route on four seeds of one netlist with every
-   clock met (three of four so far). The bitstreams are packed but have not
-   been loaded into a device.
+   clock met (two of four for `9a514ce`, three of four for `02f15e7` with
+   the floorplan of `a74f07d`). The bitstreams are packed but have not been
+   loaded into a device.
 10. The four-state check of the top level in Icarus runs without the SDRAM
     models, which use associative arrays that Icarus lacks.
 11. The top-level directed test of two colliding datagrams at line rate

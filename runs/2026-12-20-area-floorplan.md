@@ -100,6 +100,7 @@ The placer's wire length fell from 520,972 to 453,809 with the floorplan.
 | `02f15e7` | seed 1, router1, floorplan | routed in 1,923 s |
 | `02f15e7` | seed 2, router1, floorplan | routed in 1,811 s |
 | `02f15e7` netlist, `a74f07d` floorplan | seeds 1 to 4, router1 | routed in 1,552, 1,680, 1,611 and 1,477 s |
+| `9a514ce` | seeds 1 to 4, router1, floorplan | routed in 1,679, 1,525, 1,366 and 1,497 s |
 
 Router1 finishes once the banks no longer interleave; router2 does not. The
 heap placer at a lower density routed too, more slowly, and gained
@@ -187,6 +188,37 @@ parser and its hold buffer, whose EBRs now sit in the bottom row. Each
 routed configuration was packed into a bitstream with `ecppack`, which
 `flow/place_route.sh` now does after routing; the bitstreams are not
 committed and have not been loaded into a device.
+
+## Crossbar write position registered
+
+Seed 1's path above led to commit `9a514ce`, which takes the payload RAM's
+write position a cycle early with the taken request; a simulation check
+stops on a write at any slot but the queue's tail, and it fired on a
+planted off-by-one (`payload written at slot 1 of queue 11, tail at 0`).
+The new netlist was placed and routed on the same four seeds.
+
+| clock | target | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| core | 93.75 | 94.63 | 98.16 | 91.94 | 89.15 |
+| SDRAM | 133.33 | 160.46 | 151.22 | 145.18 | 152.11 |
+| transmit | 125 | 146.58 | 139.04 | 143.08 | 146.01 |
+| receive 0 to 3 | 125 | 145.1 to 179.0 | 154.5 to 177.2 | 154.6 to 179.6 | 162.0 to 169.2 |
+| reference | 25 | 137.01 | 133.89 | 136.17 | 132.94 |
+
+Seeds 1 and 2 meet every clock. Seeds 3 and 4 miss the core clock through
+the statistics unit, whose counter read the placer spread from the middle
+of the device to its bottom edge and back:
+
+```
+seed 4, core, 11.22 ns:
+Info:    routing  3.67  4.07 Net statistics.access_address[1] (67,51) -> (34,91)
+Info:    routing  1.78  8.61 Net statistics.verdict_port[1].tally.0.1_DO_1_... (28,87) -> (27,62)
+Info:    routing  1.62  10.92 Net statistics.verdict_port[1].tally.0.1_DO_1_... (27,62) -> (55,62)
+```
+
+So the share of seeds that meet every clock went from three in four to two
+in four, while the path the change aimed at left the list; the statistics
+unit is the next one to floorplan or to register.
 
 Device use after packing (`02f15e7`): 57,591 of 83,640 logic cells (68 %),
 45,114 flip-flops (53 %), 174 of 208 EBRs (84 %), 464 LUT RAM write ports.
