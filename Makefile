@@ -1,4 +1,4 @@
-# test is what CI runs; model and release run outside it
+# test is what CI runs; model, fullrun and release run outside it
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
@@ -8,7 +8,7 @@ REF_SOURCES := $(wildcard model/ref/*.cpp) $(wildcard model/ref/*.h)
 
 SUITES := pins ref hash lint unit core bank synth design toptb mutations
 
-.PHONY: test model release clean $(addprefix suite-,$(SUITES))
+.PHONY: test model fullrun release clean $(addprefix suite-,$(SUITES))
 
 # the model is built once here, because the suites that use it run side by side
 test: $(REFMODEL)
@@ -66,6 +66,15 @@ suite-synth:
 # protocol models, outside CI
 model:
 	model/murphi/run.sh
+
+# line coverage of the RTL by the Verilator benches, outside CI
+.PHONY: coverage
+coverage:
+	tools/coverage.sh
+
+# long top-level runs at the full table size and the worst rate, outside CI
+fullrun: $(REFMODEL)
+	tools/full_runs.sh
 
 clean:
 	rm -rf $(BUILD)/*

@@ -3,11 +3,11 @@ Design review
 
 The architecture was reviewed before design work by working concrete cases
 through it: rates, buffer depths, clock crossings, resources and pins. A
-second review of the plan added four cases. Every finding below was shown
-with a failing case. The table gives the fix, or the reason for none, and the
-test or run that covers it. Case files are in ``tests/cases``. Covers
-marked *not built* name a test that does not exist yet; they are listed in
-the known issues of the README.
+second review of the plan added four cases, and a review of the
+set-associative table added the last five. Every finding below was shown
+with a failing case. The table gives the fix and the test or run that covers
+it. Case files are in ``tests/cases``. Covers marked *not built yet* name a
+test that does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +35,7 @@ the known issues of the README.
      - The gap shortens above ``GAP_BYTES`` (2 KB) or when the head frame
        is older than ``GAP_AGE`` (15 us), derived in the latency budget.
      - full-length run with every receive clock 200 ppm fast (*not
-       built*); the short top-level case ``top/drift.case`` runs at
+       built yet*); the short top-level case ``top/drift.case`` runs at
        +-100 ppm
    * - 3
      - Three fragments of one datagram arrive during a fill. After the
@@ -115,8 +115,9 @@ the known issues of the README.
      - The cache is four-way set-associative. A request that cannot get a
        way is refused and offered again.
      - Murphi pipeline model; the cache bank's development test of four
-       filling slots of one set and a refused fifth; top-level directed
-       test of two colliding datagrams at line rate (*not built*)
+       filling slots of one set and a refused fifth; top-level case
+       ``top/set_pair_rate.case`` (two datagrams of one set alternating at
+       line rate on all four ports)
    * - 12
      - The key omits the ingress port, so a datagram forwarded from segment
        A back into segment B finds its own context and is dropped as
@@ -130,9 +131,82 @@ the known issues of the README.
      - Each key has one slot, so with a quarter of the table live a new
        datagram meets a full table one time in four.
      - medium
-     - None yet. A set of *k* slots needs all *k* records read per lookup,
-       which at *k* = 2 raises the worst-case channel load from 66 % to
-       about 82 %, past the 70 % allowance. A directory of fingerprints
-       needs memory beyond the 64-byte records, which fill the 256 MB.
-       Listed as an open issue.
-     - none
+     - The table is four-way set-associative. The head record of each set
+       carries a directory of ways 1 to 3 with fingerprints, states and
+       19-bit ticks in bits the record left unused, so a lookup reads the
+       head half alone, and a new context is written without a read. A new
+       datagram meets a full table 1.9 % of the time at a quarter load.
+     - cases ``way_order.case`` (way order), ``fingerprint.case`` (forced
+       fingerprint match), ``fulltable_drop.case`` and
+       ``fulltable_evict.case`` (set full under each policy),
+       ``wrap19.case`` and ``wrap32.case``, ``scan_ways.case`` (visits of
+       sets with several live ways); top-level cases
+       ``top/full_table_drop.case``, ``top/full_table_evict.case``,
+       ``top/fingerprint_match.case``, ``top/set_pair_rate.case`` and
+       ``top/resident_ways.case``
+   * - 14
+     - Datagram D completes in way 0 of a set whose ways 1 to 3 are free,
+       and an unrelated datagram reaches the set 50 ticks later. Taking the
+       lowest allowed way overwrites D with a takeover, so a late
+       overlapping copy of D's last fragment opens a new context and passes.
+       An expired context is lost the same way, and its late fragment passes
+       instead of being dropped as expired.
+     - high
+     - A new datagram takes a free way first, then the expired way of
+       greatest age, then the complete way of greatest age, the lowest way
+       on a tie. A takeover is counted only when no free or expired way is
+       left.
+     - case ``way_order.case``; top-level case ``top/way_order.case``
+       (a complete way 0 with free ways 1 to 3, and an expired way beside a
+       free one)
+   * - 15
+     - Stored 19-bit ticks wrap every 524,288 ticks. At tick 524,300 a way
+       created at 524,200 and one created at 524,290, stored as 2, are both
+       live. Evicting the smallest stored tick removes the younger way, and
+       the model, which keeps 32-bit ticks, evicts the older one.
+     - medium
+     - Ways are ranked by their signed age at the request's own tick, with
+       a negative age taken as zero, and the way of greatest age is
+       evicted, the lowest on a tie.
+     - cases ``wrap19.case``, ``wrap32.case`` and ``evict_age.case``;
+       top-level cases ``top/wrap19.case`` and ``top/wrap32.case``, which
+       start the tick a few ticks before a wrap of 19 and of 32 bits
+   * - 16
+     - Every request reads its set's head first, so a hot context in way 1
+       to 3 needs the head's line and its own. With the table full, 512
+       lines hold about 290 hot contexts against the 512 required, and 400
+       datagrams per bank receiving fragments in turn miss almost every
+       time, at two serial fills each.
+     - medium
+     - The heads' lookup fields are kept in a 512-entry head store of seven
+       EBRs per bank beside the 512 record lines, and the other large
+       memories are sized from their specified depths to keep the design
+       within 202 of 208 EBRs.
+     - top-level case ``top/resident_ways.case``: 512 datagrams per bank
+       in ways 1 to 3 receiving fragments in turn, failing on any SDRAM
+       read after the first pass
+   * - 17
+     - A scanner visit expires an open context in way 2 by writing the
+       directory alone, so the directory says expired while the record
+       still says open. A model property that the two always agree reports
+       a counterexample on legal behaviour, and writing the record on every
+       change would cost a fill per expiry.
+     - medium
+     - The property is that for every way the directory marks in use, the
+       record's key gives the stored fingerprint and the low 19 bits of its
+       created tick equal the stored tick. The state and created fields of
+       the records of ways 1 to 3 are never read.
+     - Murphi models of the set-associative table (message and pipeline
+       models, run record of 2026-12-21)
+   * - 18
+     - The directory budget counted the 21 reserved bits twice and found
+       133 free bits where the record leaves 112. With 32-bit ticks the
+       directory would leave two-bit fingerprints, so a lookup in a full
+       set would read a way in vain one time in four and raise the flood's
+       demand to about 90 % of the allowance.
+     - medium
+     - The directory keeps a 19-bit tick, which holds every age the rules
+       can meet, and a 15-bit fingerprint: 3 x (15 + 3 + 19) = 111 of the
+       112 bits. A write of way 0's body leaves the directory alone.
+     - the record layout of the specification; SDRAM channel unit test
+       ``test_sdram_load`` of the flood and of two-fragment datagrams

@@ -265,7 +265,8 @@ writes. Unused addresses read as 0 and ignore writes.
      - ``TABLE_BITS``
      - RW
      - 20
-     - [4:0] log2 of the slots per channel, 8 to 20
+     - [4:0] log2 of the slots per channel, 8 to 20. The 2^n slots form
+       2^(n-2) table sets of four ways.
    * - 0x0006
      - ``TICK_PERIOD``
      - RW
@@ -274,9 +275,9 @@ writes. Unused addresses read as 0 and ignore writes.
    * - 0x0007
      - ``SCAN_INTERVAL``
      - RW
-     - 88
+     - 352
      - [15:0] core cycles between two scanner visits in each channel, at
-       least 16
+       least 16. Each visit covers one table set.
    * - 0x0008 to 0x000B
      - ``HASH_KEY0`` to ``HASH_KEY3``
      - RW
@@ -326,7 +327,7 @@ writes. Unused addresses read as 0 and ignore writes.
      - RW1C
      - 0
      - [3:0] receive clock of port *p* lost, [4] PLL lock lost, [5]
-       heartbeat stopped
+       heartbeat stopped, [9:6] interrupt line of PHY *p* low
    * - 0x0014
      - ``INTERRUPT_ENABLE``
      - RW
@@ -346,17 +347,22 @@ writes. Unused addresses read as 0 and ignore writes.
      - ``EXPIRED_COUNT``
      - RO
      - 0
-     - contexts expired
+     - open contexts expired, each counted once, when a scanner visit or a
+       fragment of its own datagram first finds it past the timeout or when
+       a new datagram replaces it. One visit can count up to four, one per
+       way.
    * - 0x0141
      - ``EVICTED_COUNT``
      - RO
      - 0
-     - live contexts evicted by a new datagram
+     - live contexts evicted, under the evict policy, by a new datagram
+       that found all four ways of its set live
    * - 0x0142
      - ``TAKEOVER_COUNT``
      - RO
      - 0
-     - complete contexts taken over
+     - complete contexts taken over by a new datagram that found no free
+       or expired way in its set
    * - 0x0180 + 16 *p* + *k*
      - ``PORT_COUNT``
      - RO
@@ -373,6 +379,27 @@ limit the value written and read back the limited value.
   below 16 to 16.
 
 ``TIMEOUT`` reads back the value written, and 0 is sent to the core as 1.
+
+Scanner interval
+~~~~~~~~~~~~~~~~
+
+Each channel's scanner visits one table set every ``SCAN_INTERVAL`` core
+cycles, so a revolution over the 2^(n-2) sets of a table of ``TABLE_BITS``
+*n* takes 2^(n-2) x ``SCAN_INTERVAL`` core cycles. At the reset value of 352
+a revolution of 2^18 sets takes 0.984 s, below the smallest timeout of
+1 s. Every set must be visited at least once per timeout, which with a tick
+of 3.75 x ``TICK_PERIOD`` core cycles is
+
+   2^(n-2) x ``SCAN_INTERVAL`` <= 3.75 x ``TICK_PERIOD`` x ``TIMEOUT``,
+
+with ``TIMEOUT`` 0 taken as 1 and *n* the table size captured at the last
+rising enable. The reset values give 92,274,688 against 93,750,000 core
+cycles. Under this condition the 19-bit ages of the table are exact and the
+final expiry count does not depend on when the scanner visits. When the
+registers break it, ages wrap modulo 2^19, so a context older than 2^18
+ticks is judged young and stays in its way beyond its timeout. The reference
+model uses the same arithmetic and still agrees with the hardware. The
+register block does not check the condition.
 
 Configuration changes
 ---------------------
@@ -682,9 +709,15 @@ one reference cycle later.
      - the lock of either PLL falls after it had been high
    * - 5
      - the heartbeat stops
+   * - 6 to 9
+     - ``phy_interrupt_n`` [*p*] of PHY *p* (bit 6 + *p*) is low, sampled
+       through a two-flop synchronizer on the reference clock
 
 A status bit stays set until the host writes 1 to it. An event in the same
-cycle as the clearing write sets the bit again.
+cycle as the clearing write sets the bit again. A PHY interrupt line is a
+level, so its bit is set in every cycle in which the line is low, and a
+clear takes effect only after the PHY has released the line (normally after
+the host has read the PHY's own interrupt status over MDIO).
 
 Core interface
 --------------
@@ -757,9 +790,10 @@ fragment tracker specification.
 Shared resources
 ----------------
 
-Where two requests can meet on one slot, line or resource, the outcome is
-fixed as below, or the order is free and the testbench takes it from the
-design.
+Where two requests can meet on one table set, cache set or resource, the
+outcome is fixed as below, or the order is free and the testbench takes it
+from the design. The order of requests from different ports is free, and the
+order of requests from one port is fixed.
 
 .. list-table::
    :header-rows: 1
@@ -767,20 +801,22 @@ design.
 
    * - requests that meet
      - outcome
-   * - two fragments of one port for one slot
+   * - two fragments of one port for one table set
      - applied in arrival order
-   * - fragments of two ports for one slot (two keys, since the port is part
-       of the key)
-     - order free; the bank's commit order decides which one finds the
-       slot full, and the testbench gives that order to the model
-   * - a fragment and a scanner visit for one slot
-     - order free; the verdict and the final counts are the same either
+   * - fragments of two ports for one table set (two keys, since the port
+       is part of the key)
+     - order free; the bank's commit order decides which way each takes,
+       which one finds the set full and which way is evicted, and the
+       testbench gives that order to the model
+   * - a fragment and a scanner visit for one table set
+     - order free; the verdicts and the final counts are the same either
        way, given the one-tick bound of the specification
-   * - two operations on one cache set
+   * - two operations whose table sets share a cache set (the low seven
+       set bits)
      - never in the read-modify-write loop together; the second waits
-   * - a new request and the waiters of a filling or replaying line
-     - the new request joins the back of the queue
-   * - a fill and the writeback of the same slot in one channel
+   * - a new request and the waiters of a busy table set
+     - the new request joins the back of the set's queue
+   * - a fill and the writeback of the same record half in one channel
      - executed in queue order, so the fill reads the written data
    * - verdicts of several banks for one port in one cycle
      - queued, order free; the hold buffer releases frames in arrival

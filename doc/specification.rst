@@ -79,8 +79,8 @@ statistics and the counters.
    * - 8
      - ``TABLE_FULL``
      - drop
-     - the slot is held by a live context of another datagram and the
-       policy is to drop new datagrams
+     - all four ways of the fragment's set hold live contexts of other
+       datagrams and the policy is to drop new datagrams
    * - 9
      - ``MALFORMED``
      - drop
@@ -185,19 +185,22 @@ zero). The 128-bit secret comes from the ``HASH_KEY`` registers with
 k0 = {``HASH_KEY1``, ``HASH_KEY0``} and k1 = {``HASH_KEY3``,
 ``HASH_KEY2``}, so the key bytes 00 01 ... 0F of the published test vectors
 are ``HASH_KEY0`` = 0x03020100 up to ``HASH_KEY3`` = 0x0F0E0D0C. Of the
-64-bit result *h*, bits 1:0 select the channel and bits 21:2, masked to the
-table size, select the slot within the channel. SipHash uses only additions,
-rotations and exclusive-or, so it needs no multipliers, and a sender who
-does not know the secret cannot aim at one channel or one slot.
+64-bit result *h*, bits 1:0 select the channel, bits 19:2 masked to *n* - 2
+bits select the table set *S* within the channel, and bits 34:20 are the
+key's 15-bit fingerprint *f*. SipHash uses only additions, rotations and
+exclusive-or, so it needs no multipliers, and a sender who does not know the
+secret cannot aim at one channel or one set.
 
 The table size is 2^n slots per channel with *n* from ``TABLE_BITS``
-(8 to 20). The hash key and the table size are captured when tracking is
-enabled and stay fixed until it is enabled again.
+(8 to 20). The slots form 2^(n-2) table sets of four ways, and way *w* of set
+*S* is slot {*S*, *w*}, a 20-bit number at full size. The hash key and the
+table size are captured when tracking is enabled and stay fixed until it is
+enabled again.
 
 Requests and verdicts
 ~~~~~~~~~~~~~~~~~~~~~
 
-A table request is 199 bits. The crossbar uses the channel field to pick the
+A table request is 212 bits. The crossbar uses the channel field to pick the
 bank and drops it from what it forwards.
 
 .. list-table:: Table request
@@ -205,83 +208,74 @@ bank and drops it from what it forwards.
 
    * - bits
      - field
-   * - 19:0
-     - slot
-   * - 21:20
+   * - 17:0
+     - set *S*
+   * - 19:18
      - channel
-   * - 123:22
-     - key, in the key layout
-   * - 136:124
+   * - 121:20
+     - key, in the key layout, so the key's port is in bits 21:20
+   * - 134:122
      - start *s*, 8-byte units
-   * - 153:137
+   * - 151:135
      - end *E*, bytes
-   * - 157:154
+   * - 155:152
      - IHL, 32-bit words
-   * - 158
+   * - 156
      - last
-   * - 190:159
+   * - 188:157
      - arrival tick
-   * - 198:191
+   * - 196:189
      - hold buffer slot
+   * - 211:197
+     - fingerprint *f*
 
 A verdict is 14 bits: ingress port (bits 1:0), hold buffer slot (bits 9:2)
-and reason (bits 13:10). The bank also reports three events with each
-operation, used only by the statistics: an expiry, an eviction and a
-takeover, each at most once per operation.
+and reason (bits 13:10). The bank also reports the events of each
+operation, used only by the statistics: an expiry count from 0 to 4 in
+three bits, an eviction and a takeover. A frame operation has at most one
+event, and only a scanner visit can count more than one expiry.
 
 Context record
 --------------
 
 A context is a 64-byte record, stored in SDRAM as sixteen 32-bit words with
-word 0 holding bits 31:0. The key fields sit at bits 109:8, so the record's
-key is the request's key shifted by eight.
+word 0 holding bits 31:0. Words 0 to 7 (bits 255:0) are the record's body and
+words 8 to 15 (bits 511:256) its upper half. Each half is read or written as
+one burst of eight words.
 
-.. list-table:: Context record
+.. list-table:: Record body
    :header-rows: 1
 
    * - bits
      - field
      - meaning
-   * - 2:0
-     - state
-     - 0 free, 1 open, 2 complete, 3 dropped, 4 expired
-   * - 3
+   * - 0
      - last seen
      - a fragment with MF clear has been accepted
-   * - 7:4
+   * - 4:1
      - range count
      - number of valid ranges, 0 to 8
-   * - 109:8
-     - key
-     - port, VLAN, source, destination, protocol, identification
-   * - 141:110
-     - created
-     - arrival tick of the fragment that opened the context
-   * - 158:142
+   * - 21:5
      - last end
      - *E* of the accepted last fragment, 0 until one is seen
-   * - 162:159
+   * - 25:22
      - first IHL
      - IHL of the accepted fragment with offset 0, 0 until one is seen
-   * - 170:163
+   * - 33:26
      - fragment count
      - accepted fragments, saturating at 255
-   * - 191:171
+   * - 47:34
      - reserved
      - written as zero
-   * - 192 + 26 *i* + 12 : 192 + 26 *i*
+   * - 48 + 26 *i* + 12 : 48 + 26 *i*
      - range *i* start
      - 8-byte units, *i* = 0 to 7
-   * - 192 + 26 *i* + 25 : 192 + 26 *i* + 13
+   * - 48 + 26 *i* + 25 : 48 + 26 *i* + 13
      - range *i* end
      - 8-byte units, exclusive
-   * - 511:400
-     - reserved
-     - written as zero, kept for later policy rules
 
 Valid ranges occupy entries 0 to count - 1, sorted by start, disjoint and
 never adjacent (two ranges that touch are merged). Unused entries are zero.
-A record of all zeros is a free slot, which is what the table clear writes.
 
 A fragment covers the units [*s*, *e*) with *e* = ceil(*E* / 8). Testing
 overlap in 8-byte units is exact because every fragment starts on a multiple
@@ -292,82 +286,197 @@ fragment with *E* above 65,515, so 13-bit fields suffice. The exception is a
 fragment that ends inside the datagram's last 8-byte unit, which the byte
 test of rule 2 in "Applying a fragment" catches before the unit tests run.
 
-The cache line is 576 bits across sixteen 512 x 36 EBRs. EBR *j* holds
-record word *j* in bits 31:0 and one even parity bit per byte in bits 35:32.
+.. list-table:: Record upper half
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 258:256
+     - state
+     - 0 free, 1 open, 2 complete, 3 dropped, 4 expired
+   * - 263:259
+     - reserved
+     - written as zero
+   * - 365:264
+     - key
+     - port, VLAN, source, destination, protocol, identification
+   * - 397:366
+     - created
+     - arrival tick of the fragment that opened the context
+   * - 399:398
+     - reserved
+     - written as zero
+   * - 510:400
+     - directory
+     - in way 0's record only, zero in ways 1 to 3
+   * - 511
+     - unused
+     - written as zero
+
+The 21 reserved bits of the two halves are kept for later policy rules.
+
+The upper half of way 0's record is the set's *head half*. It holds way 0's
+state, key and created tick and the directory of ways 1 to 3, three entries
+of 37 bits. The entry of way *w* starts at bit *b* = 400 + 37 (*w* - 1).
+
+.. list-table:: Directory entry of way *w*
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - *b* + 14 : *b*
+     - fingerprint
+   * - *b* + 17 : *b* + 15
+     - state
+   * - *b* + 36 : *b* + 18
+     - created, low 19 bits
+
+The directory is the authority for the state and created tick of ways 1 to
+3. The records of those ways carry state and created fields as well, which
+are written but never read. For way 0 the state, key and created fields of
+the head half are the authority. The head half alone therefore tells which
+ways of a set are in use, how old they are, and which of them can hold a
+given key.
+
+A head half is written only as a whole, and way 0's body only as words 0 to
+7, so a write of way 0's body leaves the directory alone, and a change of
+any way's state or created tick is one burst of the head half in the same
+row. The records of ways 1 to 3 are written whole. No write needs a word
+mask. A way that the directory marks free is never read before it is written
+whole, so a set whose head half is zero is empty, which is what the table
+clear writes.
 
 Verdict rules
 -------------
 
-Verdicts depend only on the stored context, the request and three registers
-(``TIMEOUT`` as *T*, the policy and the bypass action). The bank applies the
-rules below to one request at a time, in the order in which it commits
-requests for that slot. The order in which requests from different ports
-reach a slot is free, and the testbench gives the model the order the banks
-chose.
+Verdicts depend only on the stored contexts of a set, the request and three
+registers (``TIMEOUT`` as *T*, the policy and the bypass action). The bank
+applies the rules below to one request at a time, in the order in which it
+commits requests for that table set. The order in which requests from
+different ports reach a set is free, and the testbench gives the model the
+order the banks chose.
 
 Age
 ~~~
 
-The age of a context at tick *t* is *t* - created, computed as a signed
-32-bit difference. A negative age counts as zero. A frame stamped one tick
-earlier than the fragment that created its context, because it waited
-longer in the crossbar, therefore sees a young context, never one that is
-four billion ticks old.
+The age *a* of a way at tick *t* is the signed 19-bit difference
+*t*\ [18:0] - *c*\ [18:0], where *c* is the way's created tick, and a
+negative age counts as zero. The rule is the same for every way. Way 0
+stores its created tick in 32 bits, of which only the low 19 are read, and
+the directory keeps the low 19 bits for ways 1 to 3. A frame judges age with
+its arrival tick and a scanner visit with its issue tick less one. A frame
+stamped one tick earlier than the fragment that created its context,
+because it waited longer in the crossbar, therefore sees a young context,
+never one that is 2^19 - 1 ticks old.
+
+A 19-bit difference is exact for ages below 2^18 = 262,144 ticks. Let *R* be
+the longest time in ticks from the issue of one visit of a set to the grant
+of the next, which is 2^(n-2) x ``SCAN_INTERVAL`` core cycles while visits
+are not held up by refusals. A way that is not free survives a visit only
+while it is younger than 2 *T* at the visit's judging tick, one tick before
+the visit's issue. The next visit of its set is granted at most *R* ticks
+later, rounded up to a whole tick, so no frame or visit can see a way that
+is not free older than 2 *T* + *R* + 2 ticks. Ages are therefore exact while
+2 *T* + *R* + 2 < 2^18.
+
+The registers must keep *R* <= *T*, which exact expiry counting needs as
+well. With *T* at most 65,535 the largest age is then 3 x 65,535 + 2 =
+196,607 ticks, which leaves 65,537 ticks for visits held up by refusals. A
+tick lasts 3.75 x ``TICK_PERIOD`` core cycles, so in register terms the
+condition is 2^(n-2) x ``SCAN_INTERVAL`` <= 3.75 x ``TICK_PERIOD`` x
+``TIMEOUT``. The reset values give 92,274,688 against 93,750,000 core cycles.
+When the registers break the bound, ages wrap modulo 2^19 and a way older
+than 2^18 ticks is judged young. The reference model uses the same
+arithmetic, so the hardware and the model still agree, but such a way no
+longer expires on time.
 
 Occupancy
 ~~~~~~~~~
 
-Let *a* be the age at the request's arrival tick and take the stored state
-as the effective state, with two changes made in this order:
+A frame request with key *K*, fingerprint *f* and tick *t* is judged on the
+four ways of its set. Each way's stored state becomes its effective state
+with two changes, made in this order:
 
-1. an open context with *a* >= *T* becomes expired, and one expiry event is
-   counted;
-2. any context other than free with *a* >= 2 *T* becomes free.
+1. an open way with *a* >= *T* becomes expired;
+2. a way other than free with *a* >= 2 *T* becomes free.
 
-Then the first matching row decides.
+A frame writes these changes only for a way that it matches or takes. The
+scanner or a later access writes them for the others.
 
-.. list-table:: Slot occupancy
+The ways are then tried in the order 0, 1, 2, 3, and the first match
+decides.
+
+* Way 0 matches when its effective state is open, expired or dropped and
+  the key of the head half equals *K*.
+* Way 1, 2 or 3 is a candidate when its effective state is open, expired or
+  dropped and its directory fingerprint equals *f*. The candidate's record
+  is read, and the way matches when the record's key equals *K*. A
+  candidate with another key costs one record read and changes nothing.
+
+A context of *K* is opened only when no way matches *K*, so normally at
+most one way matches. Two can match when a frame stamped earlier than the
+fragment that reopened *K* arrives later and still sees the old way as
+expired. The lowest matching way then decides, and a candidate in ways 1 to
+3 is read only when no lower way has matched.
+
+.. list-table:: Matched way
    :header-rows: 1
-   :widths: 12 20 68
+   :widths: 20 80
 
-   * - key
-     - effective state
+   * - effective state
      - outcome
-   * - same
-     - open
-     - apply the fragment to the context
-   * - same
-     - expired
-     - ``EXPIRED``; the record is written with state expired
-   * - same
-     - dropped
-     - ``DATAGRAM_DROPPED``
-   * - any
-     - complete
-     - takeover event; open a new context
-   * - any
+   * - open
+     - The fragment is applied and the record written. A change to
+       complete or dropped also writes the head half.
+   * - expired
+     - ``EXPIRED``. When the stored state was open, it is written as
+       expired and one expiry event is counted.
+   * - dropped
+     - ``DATAGRAM_DROPPED``, and nothing is written.
+
+When no way matches, the frame starts a new datagram. Each way falls into a
+class by its effective state and age.
+
+.. list-table:: Way classes for a new datagram
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - class
+     - effective state
+     - way taken within the class
+   * - free
      - free
-     - open a new context
-   * - other
-     - expired
-     - open a new context
-   * - other
-     - dropped, *a* >= *T*
-     - open a new context
-   * - other
+     - the lowest
+   * - expired
+     - expired, or dropped with *a* >= *T*
+     - the greatest age
+   * - complete
+     - complete
+     - the greatest age, with a takeover event
+   * - live
      - open, or dropped with *a* < *T*
-     - the slot is full: with the drop policy ``TABLE_FULL`` and the record
-       is unchanged; with the evict policy an eviction event and a new
-       context
+     - none, the set is full
 
-A complete context therefore never holds its slot, not even against its own
-key, so a sender that reuses an identification soon after a datagram
-completes starts a new datagram. A late duplicate of a completed datagram
-opens a context of its own that times out unseen.
+The new datagram takes a way from the first of the classes free, expired
+and complete that has one, and the lowest way on a tie of ages. When all
+four ways are live the set is full. The drop policy then gives
+``TABLE_FULL`` and writes nothing, and the evict policy takes the live way
+of greatest age, the lowest on a tie, with an eviction event. A taken way
+whose stored state was open and whose age had reached *T* counts one expiry
+event as it is replaced. A frame operation counts at most one event.
 
-A new context starts as the all-zero record with state open, the request's
-key and created set to the request's tick, and the fragment is then applied
-to it.
+The new record has state open, key *K*, created *t* and every other field
+zero. The fragment is applied to it, and the result is written whole
+without a read: the way's record, and the head half with way 0's state, key
+and created tick or with the directory entry of way *w* (fingerprint *f*,
+state and *t*\ [18:0]).
+
+A complete context is never matched, not even by its own key, and keeps its
+way only while a free or expired way remains in its set. A sender that
+reuses an identification soon after a datagram completes therefore starts
+a new datagram, and a late duplicate of a completed datagram opens a
+context of its own that times out unseen.
 
 Applying a fragment
 ~~~~~~~~~~~~~~~~~~~
@@ -404,10 +513,13 @@ stored range in units, and only the byte comparison of rule 2 sees it.
 Scanner visits
 ~~~~~~~~~~~~~~
 
-A scanner visit at tick *v* judges the age with *v* - 1. An open context
-with *a* >= *T* is written as expired and counts one expiry event. A context
-other than free with *a* >= 2 *T* is written as free (an open one counts its
-expiry first). A visit writes nothing otherwise.
+A scanner visit of a set at tick *v* reads the head half alone and judges
+each way's age with *v* - 1. A way stored open with *a* >= *T* is written
+as expired and counts one expiry event. Then a way other than free with
+*a* >= 2 *T* is written as free (an open one counts its expiry first). The
+head half is written only when some way changed. One visit can count up to
+four expiry events, so the bank reports an operation's expiries as a count
+from 0 to 4.
 
 A visit carries the tick at which the scanner issued it and is judged with
 that tick less one, however long it waits behind refusals or in a waiter
@@ -416,29 +528,39 @@ that a frame queued behind it still sees as live.
 
 Every request reaches its bank no later than one tick after its stamp,
 which the testbench asserts. A frame applied after a scanner visit has
-therefore been stamped no earlier than *v* - 1, and it sees the context at
-least as old as the visit did. Verdicts and final counts do not depend on
-when the scanner visits, provided that every slot is visited at least once
-every *T* ticks, so that no open context reaches 2 *T* uncounted.
+therefore been stamped no earlier than *v* - 1, and it sees the way at least
+as old as the visit did. Verdicts and final counts do not depend on when the
+scanner visits, provided that every set is visited at least once every *T*
+ticks, so that no open context reaches 2 *T* uncounted.
 
-Slot collisions
-~~~~~~~~~~~~~~~
+Set collisions
+~~~~~~~~~~~~~~
 
-Each key has exactly one slot, so a new datagram meets a full table
-whenever its slot holds a live context of another key, even while most of
-the table is free. With *n* live contexts spread over the 4,194,304 slots,
-a new datagram finds its slot live with probability *n* / 4,194,304: 25 %
-with a million live contexts. Under a flood the table is full in under a
-second and either organization drops or evicts alike, so the difference
-shows only under partial load.
+A key may sit in any of the four ways of its set, so a new datagram meets a
+full table only when all four are live. Let the load be the number of live
+datagrams divided by the 4,194,304 contexts. With keys spread by the hash,
+the number of live datagrams whose keys fall in one set is close to Poisson
+distributed with a mean of four times the load. A new datagram finds its set
+full when four or more others fall in it. A direct-mapped table, with one
+slot per key, would find the slot taken when one or more does.
 
-A set of *k* slots per key, searched on every lookup, would need the *k*
-records read per fill. At *k* = 2 that is 32 data cycles a fill and the
-worst-case channel load rises from 63.5 % to about 82 %, past the 70 %
-allowance. A directory of fingerprints read ahead of the record would need
-memory beyond the 64-byte records, which fill the 256 MB of the four
-channels. The table therefore stays direct-mapped, and this behaviour is
-listed as an open issue.
+.. list-table:: Chance that a new datagram meets a full table (derived)
+   :header-rows: 1
+
+   * - load
+     - four-way sets
+     - one slot per key
+   * - 25 %
+     - 1.9 %
+     - 22.1 %
+   * - 50 %
+     - 14.3 %
+     - 39.3 %
+
+Under a flood the table is full within a second in either organization, and
+both drop or evict alike, so the difference shows under partial load. A
+candidate whose fingerprint matches another key costs one record read in
+vain, at most 3 x 2^-15 = 9.2 x 10^-5 per lookup with three ways live.
 
 Bypass
 ~~~~~~
@@ -454,15 +576,17 @@ Events and counters
 ~~~~~~~~~~~~~~~~~~~
 
 Each verdict increments the counter of its ingress port and reason. An
-expiry, eviction or takeover event increments ``EXPIRED_COUNT``,
-``EVICTED_COUNT`` or ``TAKEOVER_COUNT``. The expiry count is final only
-after the traffic has drained and every open context has been visited by
-the scanner after passing the timeout, which one full revolution after
-*T* ticks guarantees. The register map is in the interface manual.
+eviction or takeover event increments ``EVICTED_COUNT`` or
+``TAKEOVER_COUNT``, and an operation's expiry count, at most 1 for a frame
+and at most 4 for a scanner visit, is added to ``EXPIRED_COUNT``. The
+expiry count is final only after the traffic has drained and every open
+context has been visited by the scanner after passing the timeout, which one
+full revolution after *T* ticks guarantees. The register map is in the
+interface manual.
 
 The one-tick bound runs from a request's stamp to its grant, the cycle in
-which the bank applies it, queues it as a waiter or allocates a line for
-it. A refused offer is not a grant.
+which the bank applies it, queues it as a waiter or allocates a head entry
+or line for it. A refused offer is not a grant.
 
 A table clear discards open contexts without counting them, but a visit
 before the clear may already have counted one. After a clear
@@ -793,126 +917,242 @@ Crossings
 Cache bank
 ----------
 
-Each bank is the single ordering point for the slots of its channel. Frame
-requests from the crossbar, fill returns and scanner visits enter through
-one arbiter into a read-modify-write pipeline.
+Each bank is the single ordering point for the table sets of its channel.
+Frame requests from the crossbar, fill returns and scanner visits enter
+through one arbiter into a read-modify-write pipeline. The bank caches the
+head halves of table sets in a head store and the records of ways in record
+lines. An operation looks up its set's head first, and the head decides
+which way, if any, the operation needs. A record line is read only to apply
+a fragment to a way or to check the key of a candidate in ways 1 to 3.
 
 Organization
 ~~~~~~~~~~~~
 
-The cache holds 512 records as 128 sets of four ways. The set index is
-slot bits 6:0 and the tag is slot bits 19:7. A tag RAM entry per set holds,
-for each way, a valid bit, a dirty bit and the 13-bit tag. Line data
-occupies sixteen EBRs addressed by {way, set}. A miss status table of 16
-entries holds the fills in flight, each with its set, way and slot, and
-each entry owns a waiter queue of four requests.
+The head store and the record lines are each four-way set-associative over
+128 cache sets, with the cache set index *S*\ [6:0].
 
-The line, tag and waiter memories are block RAMs with one write and one
-read port, and a read of the word being written in the same cycle returns
-an undefined word. No operation uses such a read: the set interlock keeps a
-grant's tag read and stage 4 line read off a set whose write stage is in
-progress, a fill word is written only into a filling line, whose reads in
-stage 4 belong to appends and refusals that do not use the line, and a
-waiter is written three or more cycles before any replay or flush reads
-it. Reads nobody uses, such as the idle cycles' reads of address 0, do
-collide. In simulation a colliding read returns the word inverted, so a use
-would show as a mismatch against the reference model; the bank's bench
-fails when every read during a write is inverted and passes with only the
-colliding reads inverted.
+.. list-table:: Bank memories
+   :header-rows: 1
+   :widths: 16 26 46 12
 
-A line is *idle* when it is valid and has no miss status entry, *filling*
-while its entry waits for the fill, and *replaying* while its entry still
-has waiters after the fill has been installed.
+   * - memory
+     - organization
+     - contents
+     - EBRs
+   * - head store
+     - 512 entries as 128 sets of 4 ways
+     - the lookup fields of a head half: way 0 state (3 bits), key (102),
+       created (32) and directory (111), 248 bits
+     - 7
+   * - head tags
+     - 128 entries
+     - per way a valid bit, a dirty bit and the tag *S*\ [17:7] (11 bits),
+       and a round-robin pointer
+     - 2
+   * - record lines
+     - 512 lines as 128 sets of 4 ways
+     - 576 bits, record word *j* in bits 31:0 of EBR *j* and one even
+       parity bit per byte in bits 35:32
+     - 16
+   * - line tags
+     - 128 entries
+     - per way a valid bit, a dirty bit and the tag {*S*\ [17:7], *w*}
+       (13 bits), and a round-robin pointer
+     - 2
+   * - waiter memory
+     - 128 x 108 bits, two rows per waiter
+     - 64 waiters, each the 177-bit payload, the fingerprint and the visit
+       flag
+     - 3
+   * - miss status
+     - 16 entries in registers
+     - one entry per busy table set
+     - 0
 
-Four ways close a rate hazard of a direct-mapped cache. Two datagrams that
-map to one line, sent alternately on all four ports, would make every
-request miss, write back and refill the line, which concentrates the full
-5.95 M fragments a second on one channel at 32 data cycles each. With four
-ways, five live slots of one set must be hit in rotation before any request
-misses, and a sender who does not know the hash secret finds such a group
-with a probability of about 512^-4 per try.
+The head store owns the head half of every cached table set. A head entry
+is filled from half 1 of slot {*S*, 0}, and when dirty it is written back to
+that half. A line of way 0 holds the body alone, so only its words 0 to 7
+are meaningful, its fill reads half 0 and its writeback writes half 0. A
+line of way 1, 2 or 3 is filled and written back whole. The head store and
+way 0's line own different words, so no word of the table has a second copy
+in the bank. The reserved bits of a head half are not stored and are
+written back as zero.
+
+A hot context in any way needs its set's head entry and its own line, so
+512 head entries beside 512 lines hold 512 hot contexts in whichever ways
+they sit.
+
+A table set is *busy* while an operation on it waits for a fill or while
+requests wait behind one. A busy set holds one of the 16 miss status
+entries, with the set, a phase (head filling, line filling or replaying),
+the pinned head way, at most one pinned line, a 3-bit mask of the ways 1 to
+3 whose key was found to differ, and a queue of four waiters in arrival
+order. A waiter takes two rows of the waiter memory, so reading or writing
+one takes two cycles.
+
+The head store, the lines, the tags and the waiter memory are block RAMs
+with one write and one read port, and a read of the word being written in
+the same cycle returns an undefined word. No operation may use such a read.
+The set interlock keeps the reads of an operation off a cache set whose
+write is in progress, a fill word is written only into a filling entry or
+line, which no other operation reads, and a waiter is written before any
+replay or flush reads it. Reads nobody uses can collide. In simulation a
+colliding read returns the word inverted, so a use would show as a mismatch
+against the reference model.
+
+Four ways close a rate hazard of a direct-mapped cache. Two table sets that
+share a cache set, sent alternately on all four ports, would make every
+request miss, write back and refill its head, which concentrates the full
+5.95 M fragments a second on one channel. With four ways, five table sets of
+one cache set must be hit in rotation before any request misses, and a
+sender who does not know the hash secret finds such a group with a
+probability of about 512^-4 per try.
 
 Operations
 ~~~~~~~~~~
 
-A frame request or scanner visit for slot *X* in set *S* is handled as
-follows, with the first matching case deciding.
+A frame request, scanner visit or replayed waiter for table set *S* is
+handled as follows, with the first matching case deciding.
 
 .. list-table:: Bank operations
    :header-rows: 1
-   :widths: 30 70
+   :widths: 28 72
 
    * - case
      - action
-   * - *X* in an idle way
-     - hit: apply the rules and write the line, mark it dirty if the record
-       changed, send the verdict
-   * - *X* in a filling or replaying way
-     - append to that line's waiter queue
-   * - *X* absent, a way of *S* is invalid or idle, a miss status entry is
-       free
-     - allocate the way (first invalid way, else the idle way after the
-       set's round-robin pointer); if the victim is dirty copy it to the
-       controller's write buffer and queue its writeback; queue the fill
-       read of *X*; the request becomes the line's first waiter
+   * - *S* is busy and the operation is a new request
+     - Join the back of the set's waiter queue.
+   * - head miss
+     - Allocate a head way (the first invalid way, else the idle way after
+       the set's round-robin pointer, never a pinned way) and a miss status
+       entry in the head filling phase. A dirty victim's head half is
+       written back to half 1 of its slot {*S'*, 0}, and the fill reads half
+       1 of {*S*, 0}. The request becomes the first waiter, and the head way
+       is pinned.
+   * - head hit, no line needed
+     - A scanner visit, an ``EXPIRED`` or ``DATAGRAM_DROPPED`` verdict on
+       way 0, or ``TABLE_FULL``. Apply the rules, write the head entry and
+       mark it dirty when it changed, and send the verdict.
+   * - head hit, new datagram
+     - Take a way by the rules and write its line without a read. A hit is
+       overwritten. A miss allocates a line by the same victim rule, writes
+       back a dirty victim (half 0 for way 0, both halves otherwise) and
+       writes the new record into the line. The line and the head entry are
+       marked dirty, and the verdict is sent without a fill or a wait.
+   * - head hit, the line of the matched way or candidate is cached
+     - Apply the rules to the matched way, or compare the candidate's key
+       and apply them when it equals *K*. A candidate with another key sets
+       its bit in the mask, and the operation stays or becomes the first
+       waiter to go on with the next candidate or with a new datagram.
+   * - head hit, that line is not cached
+     - Allocate a line by the same victim rule, write back a dirty victim,
+       fill the line (half 0 for way 0, both halves otherwise), and wait as
+       the first waiter in the line filling phase with that line pinned.
    * - anything else
-     - refuse: the request stays at the head of its queue and is offered
-       again later
+     - Refuse. The request stays at the head of its queue and is offered
+       again later.
 
-A request is also refused when its line's waiter queue is full or the
-controller cannot take both the writeback and the fill. A refused request
-has not been applied, and nothing behind it from the same source has been
-granted, because the arbiter keeps at most one request of each port and of
-the scanner in the pipeline.
+A request is refused when it finds no unpinned way, no free miss status
+entry, a full waiter queue or no room for its commands, or when it has a
+dirty victim while the write buffer is busy. The bank keeps a four-entry
+command queue and a write buffer of one line, and a miss is refused when
+queued plus claimed commands plus those it needs exceed four. A refused
+request has not been applied, and nothing behind it from the same source
+has been granted, because the arbiter keeps at most one request of each
+port and of the scanner in the pipeline.
 
-When a fill returns, the line is written with the record and its state
-becomes replaying. Its waiters re-enter the pipeline in arrival order ahead
-of any new request and are applied as hits. A new request for the line that
-arrives while it is filling or replaying joins the back of the queue, so it
+A replayed waiter leaves its queue only when its operation completes. When
+it needs another fill, or it met a candidate with another key, it stays
+first. An operation that needs another line releases its pinned line before
+it asks for the next.
+
+When a fill returns, its words are written into the filling head entry or
+line as they arrive, because the victim was copied out before the fill was
+queued, and the fill passes the pipeline once to make the set replaying.
+The waiters re-enter the pipeline in arrival order ahead of any new
+request. A new request for a busy set joins the back of the queue, so it
 never overtakes a waiter. When the queue is empty the miss status entry is
-freed and the line becomes idle.
+freed and the set is idle again.
 
-The arbiter grants no operation whose set matches an operation still in the
-pipeline. Operations on one set therefore never overlap in the
-read-modify-write loop, and no update needs to be forwarded from a later
-stage to an earlier one. The SDRAM controller executes its commands in
-order, so a fill queued after the writeback of the same slot reads the
-written data.
+The interlock is on *S*\ [6:0]. The arbiter grants no operation whose cache
+set index matches that of an operation still in the pipeline, and the head
+store and the lines share that index, so the interlock covers both.
+Operations on one table set therefore never overlap in the read-modify-write
+loop, and no update needs to be forwarded from a later stage to an earlier
+one. An operation owns its table set from its grant to its last write, and
+the first waiter of a busy set owns it until the queue is empty.
 
 The arbiter serves, in order of priority: a fill return, a waiter replay,
 then the four ports and the scanner in round robin.
 
-The miss status table and the controller's command queue are shared by all
-sets, so the set interlock does not protect them. The compare and decide
-stage claims the miss status entry and the command slots an allocation
-needs in the cycle of its decision, and every later decision counts them
-as taken. The write stage turns the claim into the allocation and queues
-the commands. The controller's command queue must hold both commands of one
-miss, a writeback and a fill: with room for one, a dirty victim could never
-be evicted and the bank would deadlock.
+The miss status table and the command queue are shared by all sets, so the
+interlock does not protect them. The decision claims the miss status entry,
+the command slots and the write buffer that an allocation needs in the
+cycle it is made, and every later decision counts them as taken. The
+commands of one miss, a writeback and a fill, are queued together, and the
+command queue must hold both. With room for one, a dirty victim could never
+be evicted and the bank would deadlock. The SDRAM controller executes its
+commands in order, so a fill queued after a writeback of the same half reads
+the written data.
 
-An allocation writes the tag entry in the write stage with the valid bit
-set, the dirty bit clear and the new tag, and the miss status entry marks
-the way as filling. The fill return writes the line data and clears the
-dirty bit. A set's round-robin pointer moves to the way it chose as victim,
-and it does not move when an invalid way is allocated. Fill returns are
-granted in the order the controller delivers them, and when several lines
-are replaying the lowest-numbered miss status entry is served first.
+An allocation writes the tag entry with the valid bit set, the dirty bit
+clear and the new tag. A fill leaves the dirty bit clear, and an operation
+that changes an entry or line sets it. A set's round-robin pointer moves to
+the way it chose as victim and does not move when an invalid way is
+allocated. Fill returns are granted in the order the controller delivers
+them, and when several sets are replaying the lowest-numbered miss status
+entry is served first.
 
 Waiter order is kept by two measures. The arbiter grants a replay ahead of
-any new request, and the interlock keeps new requests for a set out of the
-pipeline while an operation on it is there, so a new request never meets a
-line with waiters. The replaying state makes such a request join the back
-of the queue if it ever does. Either measure alone keeps the order, and the
-bank keeps both. The set interlock spans every stage from grant to write,
-so one set starts at most one operation every six cycles in a six-stage
-pipeline.
+any new request, and the interlock keeps new requests for a cache set out of
+the pipeline while an operation on it is there, so a new request never meets
+a set whose waiters are in the pipeline. The busy state makes such a request
+join the back of the queue if it ever does. Either measure alone keeps the
+order, and the bank keeps both.
+
+Requests that meet on one table set have these outcomes:
+
+* two fragments of one port are applied in arrival order;
+* fragments of two ports are applied in a free order, and the bank's commit
+  order decides which way each takes, which finds the set full and which
+  way is evicted;
+* a fragment and a scanner visit are applied in a free order, with the same
+  verdicts and final counts either way, given the one-tick bound;
+* a new request and the waiters of a busy set are applied in arrival order,
+  because the new request joins the back of the queue.
+
+Deadlock freedom
+~~~~~~~~~~~~~~~~
+
+The bank is free of deadlock by construction, not by timing. Four rules make
+it so:
+
+* an operation acquires its head before any line and never waits for a head
+  while it holds a line;
+* an operation pins at most one line and releases it before it asks for
+  another;
+* a pinned line belongs to an operation whose fill is in flight or whose
+  replay needs nothing more, and pinned heads and lines are never victims;
+* a request that finds no unpinned way, no free miss status entry, a full
+  waiter queue or no command room is refused and offered again, and holds
+  nothing while it waits.
+
+An operation can then wait only for a fill, which the controller completes
+in queue order, or for a way pinned by other operations. A pinned line is
+released once its fill is installed and its replay has run, and neither
+needs another resource. A pinned head belongs to an operation that waits
+only for fills and for lines, which are released as above. Miss status
+entries, waiter places and command slots are freed as these operations
+complete, so no cycle of operations can wait on one another.
 
 Pipeline
 ~~~~~~~~
 
-Each operation passes eleven stages. The set interlock covers all of them,
-and at most one operation is granted every second cycle.
+Each operation passes fifteen stages. The set interlock covers all of them
+and the cycle after the last, in which the line, head store and tag writes
+take effect, so one cache set index starts at most one operation every 15
+cycles (6.25 M a second, above the 5.95 M fragments a second of all four
+ports). No grant follows a grant.
 
 .. list-table:: Bank pipeline
    :header-rows: 1
@@ -921,106 +1161,157 @@ and at most one operation is granted every second cycle.
    * - stage
      - work
    * - 0
-     - grant (fill return, replay, then round robin of the ports and the
-       scanner) and tag RAM read address
+     - grant; head tag and line tag read address
    * - 1
-     - tag read, and the set's miss status entries per way (entry, taken,
-       waiter queue full)
+     - tag words; the set's miss status entry (busy, queue full); head ways
+       and lines pinned in the cache set
    * - 2
-     - tag compare and victim choice; the payload is taken from the
-       crossbar's block RAM, read at the port named in stage 1, from the
-       captured waiter or from the visit
+     - head tag compare and victim; line compare per way and line victim;
+       the payload from the crossbar, the waiter's two rows or the visit
    * - 3
-     - decision; a miss claims its miss status entry, its command slots and
-       the write buffer
+     - judged tick (a frame's arrival tick, a visit's issue tick less one);
+       head store read address
    * - 4
-     - line read address and waiter position
+     - head entry registered
    * - 5
-     - record into the rules, waiter write, dirty victim into the write
-       buffer
-   * - 6 to 9
-     - rules
+     - 19-bit ages, way 0 key compare, fingerprints of ways 1 to 3; timeout
+       and policy sampled
+   * - 6
+     - ages against *T* and 2 *T*; age order
+   * - 7
+     - effective states, match, candidate, classes, way taken, events; the
+       decision short of the shared tables; the line of the chosen way
+   * - 8
+     - line read; decision and claims (miss status entry, commands, write
+       buffer); head template; waiter position
+   * - 9
+     - record into the rules; victim into the write buffer; waiter row 0
    * - 10
-     - line, tag, entry and command writes, verdict, head pop, trace and
+     - waiter row 1; candidate key compare
+   * - 11 to 13
+     - rules
+   * - 14
+     - line, head, tag, entry and command writes; verdict, pop, trace and
        events
 
-The free entry and the command room are registered a cycle ahead of the
-decision and leave out that cycle's claim, which is exact because no grant
-follows a grant, and a claim also clears the next cycle's free flag. The
-replay candidate is the lowest-numbered replaying entry with no operation in
-flight, chosen three cycles ahead and checked again a cycle before its
-grant. A request is popped in stage 10, so an operation cancelled by a clear
-leaves its request at the head to receive the bypass verdict. A port request
-is granted only when the bank's 16-entry verdict queue has room for every
-operation in flight plus one. Timeout and policy are sampled when the
-operation enters the rules.
+The arbiter serves a fill return first, then a replay (round robin over the
+replaying entries with nothing in the pipeline), then the four ports and the
+scanner in round robin, and chooses its source a cycle ahead. Replaying
+entries are served in round robin rather than lowest first, because a
+replay can now be refused and a fixed order could starve an entry. A port
+request or replay is granted only when the bank's 16-entry verdict queue
+has room for every operation in flight plus one. A request leaves its
+crossbar queue in stage 14, so an operation cancelled by a clear leaves its
+request at the head to receive the bypass verdict.
 
-The bank keeps its own four-entry command queue and one line of write
-buffer. A miss is refused when queued plus claimed commands plus those it
-needs exceed four, or when it has a dirty victim while the buffer is busy.
-Fill words are written into the filling line as they arrive, because its old
-contents were copied out before the fill was queued, and the fill operation
-still passes the pipeline to make the line replaying. A line is marked dirty
-only when the record changed. Byte parity is written but not checked.
+A request is refused, changing nothing, and offered again when it meets a
+busy set whose queue is full; a head miss with no unpinned head way, no free
+miss status entry, no room for one or two commands, or a dirty victim while
+the write buffer is busy; a needed line that misses with no unpinned line
+way, no free entry, no command room or a dirty victim while the buffer is
+busy; a cached candidate of ways 1 to 3 with no free entry; or a new
+datagram whose line misses with no unpinned way, or with a dirty victim and
+no room for its command or a busy buffer.
 
-A clear starts on ``clear_start`` or while ``channel_ready`` is low. The
-bank registers ``channel_ready`` once, because it comes from the channel's
-crossing at the chip edge; the channel closes its handshakes in the cycle it
-drops ready, so nothing is transferred in the cycle between. The
-operations in flight are cancelled, waiters get the bypass verdict one per
-three cycles (visit waiters are dropped), port heads get it one per cycle
-while the channel does not track, the tags are swept in 128 cycles, and the
-scanner sends zero lines for slots 0 to 2^n - 1, restarting on every
-trigger. Fill returns outstanding at the trigger are discarded, and tracking
-waits for them. The scanner issues a visit every ``SCAN_INTERVAL`` cycles
-only while the channel tracks, takes the tick at issue, offers a refused
-visit again with the same tick, and restarts at slot 0 after each clear.
+A candidate whose key differs is handled through a miss status entry: an
+offer that reads a candidate claims an entry at the decision, releases it in
+stage 14 when the key matches, and otherwise becomes the entry's first
+waiter, replaying without a fill with that way added to its mask. Another
+entry's pinned line is never a victim, but a replay may evict its own; the
+line pin is released when the first waiter completes. A visit writes only
+state fields, so a freed way keeps its key, created tick and fingerprint. A
+fill word waits while stage 14 may write, and a head fill writes the head
+store with its last word.
 
 Protocol models
 ~~~~~~~~~~~~~~~
 
 The bank's protocol was model-checked in Murphi before its RTL was written.
-The message model uses two ports, one scanner, two slots in one set of one
-way, a waiter queue and a command queue of two, two frames per port, two
-visits, one channel reset, and ticks 0 to 3 with *T* = 1. It checks one
-authoritative copy per slot, fills returning the last write, per-port order
-for each slot, one verdict per frame, verdicts equal to those of the same
-commit order without visits, the expiry count range, and deadlock freedom.
-The pipeline model checks the same data and order properties cycle by
-cycle, that no two operations of one set are in the pipeline together, that
-no new request overtakes a waiter, that no table overflows and that every
-run can finish. It uses one set of two ways with three slots, and two sets
-of one way for the shared tables, with two miss status entries and waiter
-queues of two.
+The message model has two ports, one scanner and two table sets of two ways
+that share one cache set, with one head way and one line for that cache set.
+It has a miss status entry and a waiter queue of two per set, and one fill
+and one writeback in flight. The keys of a set share one fingerprint, so
+every candidate way is read, and a fragment's effect on an open context
+(accepted, completing or rejected) is chosen freely in place of the range
+rules. It checks that each half of a record has at most one cached copy and
+that the authoritative copy holds the last write, that every fill and every
+use reads the last write, and that the frames of one port are applied to
+each table set in arrival order. For every way that the directory marks in
+use, it checks that the record's key gives the stored fingerprint and that
+its created tick matches the stored one; the state fields of the records of
+ways 1 to 3 are never read and are not compared. Verdicts and events must
+equal those of a plain table that no visit touches, the expiry count must
+lie in its range, and the bank must be free of deadlock. Further runs use
+two head ways, one table set at ticks 0 to 3, three keys with either policy,
+distinct fingerprints and a channel reset.
 
-The models leave out parts to finish within five minutes. Data versions are
-one bit per copy (current or stale), ports, slots and keys are
-interchangeable, liveness is checked at ticks 0 to 2 only, and the pipeline
-model sends three frames on port 0, two on port 1 and one visit. The
-message model has no range rules, dropped or complete states, evict policy,
-tick wrap or arbiter priority, and its table clear is a single step. The
-pipeline model has no tick, verdict rules, reset or fairness between
-sources. The run record gives the states and times.
+The pipeline model runs the same data and order checks cycle by cycle
+through six stages. It has the head and line tags, the head store, the
+lines, the miss status entries with their pins and waiter queues, and the
+fill and writeback claims. It also checks the interlock on the cache set
+index, that no new request overtakes a waiter, that no second fill or
+writeback is put in flight, and that every run can finish.
+
+The models leave out parts to finish within five minutes. No run has two
+table sets and ticks past 1, so scanner timing, the expiry count and the
+table clear are checked with one table set. A set has two ways, data
+versions are one bit per copy, ages are small integers without the 19-bit
+difference, and the table clear is one step. Liveness is proved only at tick
+0 in the message model and with one frame per port in the pipeline model.
+The pipeline model has no ticks, verdict rules or reset; each request
+carries what its head would decide, and one decision stage compares the
+head and line tags and claims what the operation needs, where the RTL reads
+the head before it knows which line it needs.
+
+Four rules were settled in the models. A replay releases its pinned line
+when it starts, so an operation never asks for a line while it holds one;
+keeping the pin deadlocks the model. A new request that meets a key in vain
+takes a miss status entry and replays as the first waiter with that way in
+its mask, and the mask is cleared when that waiter completes. A fill counts
+as in flight until the bank takes its return, and a fill return passes the
+interlock like any other operation. Every request is assumed to reach its
+bank within one tick of its stamp. The run record gives the states, the
+times and the planted faults that each check caught.
 
 Table clear
 ~~~~~~~~~~~
 
 When tracking is enabled, after a core reset and after a reset of its
-channel, a bank invalidates every line without writeback, drops its miss
-status entries, gives every waiting request the bypass verdict, and has its
-scanner write a zero line to every slot of the table size. At 2^20 slots and
-16 data cycles a slot the clear takes about 0.13 s. The channel tracks again
-when the clear has finished.
+channel, a bank invalidates every head entry and line without writeback,
+drops its miss status entries, gives every waiting request the bypass
+verdict, and has its scanner write a zero head half to every set below
+2^(n-2), a one-half zero write of words 8 to 15 of slot {*S*, 0}. A zero
+head half marks all four ways free with an empty directory. A way that the
+directory marks free is never read before it is written whole, so the bodies
+and the records of ways 1 to 3 need no clear. The channel tracks again when
+the clear has finished.
+
+A clear starts on ``clear_start`` or while ``channel_ready`` is low. The
+bank registers ``channel_ready`` once, because it comes from the channel's
+crossing at the chip edge. The channel closes its handshakes in the cycle it
+drops ready, so nothing is transferred in the cycle between. The operations
+in flight are cancelled, waiters get the bypass verdict (visit waiters are
+dropped), port heads get it while the channel does not track, and the head
+and line tags are swept in 128 cycles. The zero writes run over sets 0 to
+2^(n-2) - 1 and restart on every trigger. Fill returns outstanding at the
+trigger are discarded, and tracking waits for them.
+
+At full size the clear is 2^18 one-half writes. Consecutive sets rotate over
+the four SDRAM banks, so each write takes 8 cycles, and with refresh the
+clear takes 2^18 x 8 x 1.016 / 133.33 MHz = 16 ms (derived). It would stay
+below 0.03 s even if every write waited for its bank's precharge (15
+cycles).
 
 Scanner
 ~~~~~~~
 
-Each channel's scanner visits slot 0, 1, 2 and so on up to the table size
-and wraps, one visit every ``SCAN_INTERVAL`` core cycles. At the reset value
-of 88 cycles a revolution of 2^20 slots takes 0.984 s at 93.75 MHz, which is
-below the smallest timeout of 1 s. A refused visit is offered again, and
-the scanner does not advance until the visit is granted.
-
+Each channel's scanner visits sets 0, 1, 2 and so on up to 2^(n-2) - 1 and
+wraps, one visit every ``SCAN_INTERVAL`` core cycles, only while the channel
+tracks. It takes the tick at issue, offers a refused visit again with the
+same tick and does not advance until the visit is granted, and it restarts
+at set 0 after each clear. At the reset value of 352 cycles a revolution of
+2^18 sets takes 2^18 x 352 / 93.75 MHz = 0.984 s, which is below the
+smallest timeout of 1 s.
 
 SDRAM channel
 -------------
@@ -1036,16 +1327,20 @@ three use Gray-coded pointers with two-flop synchronizers.
 
    * - signal
      - meaning
-   * - ``command_valid``, ``command_ready``, ``command_op``, ``command_slot``
-     - one line command; op 0 reads a line, 1 writes a line, 2 writes a zero
-       line, and 3 is reserved and is executed as a read line
+   * - ``command_valid``, ``command_ready``, ``command_op[1:0]``,
+       ``command_halves[1:0]``, ``command_slot[19:0]``
+     - One command. Op 0 reads, 1 writes, 2 writes zeros, and 3 is reserved
+       and executed as a read. Halves bit 0 selects words 0 to 7 and bit 1
+       words 8 to 15, and 2'b00, which is never issued, is executed as
+       2'b11. The slot is {*S*, *w*}.
    * - ``write_data_valid``, ``write_data_ready``, ``write_data``
-     - the sixteen words of a write line, word 0 first, all pushed before its
-       command
+     - eight words per selected half of a write, in ascending word order,
+       all pushed before its command, and none for a zero write
    * - ``read_data_valid``, ``read_data_ready``, ``read_data``,
        ``read_data_last``
-     - sixteen words per read line in command order, with
-       ``read_data_last`` on word 15
+     - eight words per selected half of a read, in ascending word order and
+       in command order, with ``read_data_last`` on the last word of each
+       command
    * - ``channel_ready``
      - initialization is done and neither reset is asserted
 
@@ -1053,51 +1348,64 @@ Command execution
 ~~~~~~~~~~~~~~~~~
 
 Commands are executed strictly in queue order, so a read queued after a
-write of the same slot returns the written data. A line is an ACTIVATE of
-its bank and row, a READ or WRITE of the first eight columns after tRCD, and
-a second READ or WRITE of the last eight columns with auto-precharge exactly
-eight cycles later, so its sixteen data words are contiguous. A zero line
-drives zero without taking write data.
+write of the same half returns the written data. An access is an ACTIVATE of
+its bank and row and, from tRCD on, one READ or WRITE burst of eight for
+each selected half, half 0 first. When both halves are selected the second
+burst follows the first exactly eight cycles later, so the sixteen data
+words are contiguous. The last burst of a command carries auto-precharge. A
+zero write drives zero without taking write data.
 
-While one line transfers data, the controller activates the next queued
-line once that line's bank has finished its precharge, tRRD has passed and
-its line buffer is ready. A read line is ready when the read FIFO has room
-for its sixteen words on top of every read already activated, and a write
-line when its sixteen words are in the write FIFO beyond those claimed by
-earlier writes. Room and data are reserved at the activate, and at most one
-line is activated ahead of the line in transfer. Once activated, a line
-waits only for SDRAM timing, so a core that stops reading can never delay
-refresh or keep a row open.
+While one access transfers data, the controller activates the next queued
+access once that access's bank has finished its precharge, tRRD has passed
+and its buffer is ready. A read is ready when the read FIFO has room for its
+words on top of every read already activated, and a write when its words
+are in the write FIFO beyond those claimed by earlier writes. Room and data
+are reserved at the activate, and at most one access is activated ahead of
+the access in transfer. Once activated, an access waits only for SDRAM
+timing, so a core that stops reading can never delay refresh or keep a row
+open.
 
-.. list-table:: Cycles between the first column commands of two lines
+.. list-table:: Cycles between the first column commands of two accesses
    :header-rows: 1
 
-   * - first line
-     - next line
-     - other bank
-     - same bank
+   * - first access
+     - next access
+     - other bank after one half
+     - other bank after two halves
+     - same bank after one half
+     - same bank after two halves
    * - read
      - read
+     - 8
      - 16
+     - 14
      - 22
    * - read
      - write
+     - 12
      - 20
+     - 14
      - 22
    * - write
      - read
+     - 8
      - 16
+     - 15
      - 23
    * - write
      - write
+     - 8
      - 16
+     - 15
      - 23
 
 The first WRITE after a READ is placed at least 12 cycles after it (burst
-length plus CAS latency plus one), so the memory has released the data
-lines before the FPGA drives them. A line to the bank just used waits for
-the auto-precharge, which ends 11 cycles after a second READ and 12 cycles
-after a second WRITE, and then for tRCD.
+length plus CAS latency plus one), so the memory has released the data lines
+before the FPGA drives them. An access to the bank just used waits for the
+auto-precharge, which ends 11 cycles after a READ with auto-precharge and 12
+cycles after a WRITE with auto-precharge, and then for tRCD. The figures
+are derived from the assumed timing, and the channel's unit test measures
+them.
 
 .. list-table:: Command addresses
    :header-rows: 1
@@ -1106,20 +1414,25 @@ after a second WRITE, and then for tRCD.
      - bank
      - address
    * - ACTIVATE
-     - slot[1:0]
+     - slot[3:2]
      - slot[19:7]
-   * - first READ or WRITE
-     - slot[1:0]
-     - A10 = 0, A[8:0] = {slot[6:2], 0000}
-   * - second READ or WRITE
-     - slot[1:0]
-     - A10 = 1, A[8:0] = {slot[6:2], 1000}
+   * - READ or WRITE of half 0
+     - slot[3:2]
+     - A10 = 1 when half 1 is not selected and 0 when it is, A[8:0] =
+       {slot[6:4], slot[1:0], 0000}
+   * - READ or WRITE of half 1
+     - slot[3:2]
+     - A10 = 1, A[8:0] = {slot[6:4], slot[1:0], 1000}
    * - PRECHARGE ALL
      - 0
      - A10 = 1
    * - LOAD MODE REGISTER
      - 0
      - 0x033 (burst length 8, sequential, CAS latency 3, burst writes)
+
+The SDRAM bank is *S*\ [1:0], the row *S*\ [17:5] and the column
+{*S*\ [4:2], *w*, word}. The four records of a set are therefore consecutive
+in one bank and row, and consecutive sets rotate over the four banks.
 
 DQM is high from reset to the end of initialization and low afterwards, and
 the controller never masks data.
@@ -1128,8 +1441,8 @@ Refresh
 ~~~~~~~
 
 A refresh debt counter gains one every 1,041 cycles, starting when
-initialization ends. While the debt is not zero no new line is activated,
-the lines already activated finish, and AUTO REFRESH is issued once every
+initialization ends. While the debt is not zero no new access is activated,
+the accesses already activated finish, and AUTO REFRESH is issued once every
 bank has finished its precharge and tRFC has passed since the last refresh.
 A due refresh waits about 40 cycles at most, so the debt never exceeds one,
 and one refresh per 1,041 cycles covers 8,192 refreshes in every 64 ms.
@@ -1142,8 +1455,8 @@ synchronized into the other domain and combined with that domain's own
 reset. ``core_reset`` takes the port's ready and valid outputs low in the
 same cycle, and ``sdram_reset`` within three core cycles. Each reset must
 stay asserted for at least eight cycles of the slower clock (86 ns).
-Everything queued is lost, and a write line cut by a reset can leave its
-slot partly written. While a reset is asserted the memory pins show NOP
+Everything queued is lost, and a write cut by a reset can leave its halves
+partly written. While a reset is asserted the memory pins show NOP
 with DQM high and the data lines released, through the asynchronous set and
 clear of the I/O registers. The SDRAM-side reset comes from the reset block
 at the other edge of the chip, so each channel copies it locally: the
@@ -1165,14 +1478,15 @@ channel reset in any case.
 Efficiency
 ~~~~~~~~~~
 
-With random slots the next line goes to another bank three times in four.
-When fills and writebacks alternate, a read is followed by a write one time
-in two, so a line costs 0.75 x 18 + 0.25 x 22.5 = 19.1 cycles, and refresh
-multiplies that by 1.016, giving 19.4 cycles (82 % of the data bus). A
-random mix of reads and writes costs 18.7 cycles. The unit testbench
-measured 19.4 and 18.6 cycles over 4,000 lines. A read into an idle channel
-returns its first word 19 core cycles after the command is accepted and its
-last word after 35.
+With random sets the next access goes to another bank three times in four.
+When reads and writes alternate, a two-half access costs 0.75 x 18 + 0.25 x
+22.5 = 19.1 cycles and a one-half access 0.75 x 10 + 0.25 x 14.5 = 11.1
+cycles. Refresh multiplies these by 1.016, which gives 19.4 cycles for a
+two-half access (82 % of them carry data) and 11.3 cycles for a one-half
+access (71 %). A random mix of reads and writes costs 18.7 and 10.5 cycles.
+These figures are derived, and the channel's unit test measures them. A
+two-half read into an idle channel returns its first word 19 core cycles
+after the command is accepted and its last word after 35.
 
 SDRAM timing budget
 ~~~~~~~~~~~~~~~~~~~
@@ -1254,9 +1568,8 @@ Request crossbar
 The crossbar holds one queue of four requests for every port and bank, so
 a bank that does not pop blocks no other bank. Queue (*b*, *p*) is numbered
 4 *b* + *p*, which is the bit order of ``head_valid`` and ``head_pop``. A
-head is the request without its channel field: bits 19:0 slot, 121:20 key,
-134:122 start, 151:135 end, 155:152 IHL, 156 last, 188:157 tick and 196:189
-hold buffer slot.
+head is the request without its channel field, kept as a field word and a
+payload.
 
 Each port has a staging register for one request. ``request_ready`` of a
 port is high exactly while its staging register is empty and the core is
@@ -1274,12 +1587,15 @@ queue has room. The full flag that a turn reads is a register set from the
 queue's next pointers, which is exact because a port's turn comes round
 three cycles after the write of its previous turn.
 
-Each bank's queues keep two parts. The slot, the key's port field (head
-bits 21:20) and the hold buffer slot form a 30-bit field word per request,
-``{hold, port, slot}``, in distributed RAM; the bank sees the four field
-words of its heads (``head_fields``, port *p* at bits 30 *p* + 29 : 30 *p*)
-in the cycle it grants. The 177-bit payload, head bits 196:20, is held in
-one block RAM per bank of 16 words addressed by {port, position}. The bank
+Each bank's queues keep two parts. The set, the key's port field (request
+bits 21:20), the hold buffer slot and the fingerprint form a 43-bit field
+word per request in distributed RAM, with the set in bits 17:0, the key's
+port in bits 19:18, the hold buffer slot in bits 27:20 and the fingerprint
+in bits 42:28. The bank sees the four field words of its heads
+(``head_fields``, 172 bits, port *p* at bits 43 *p* + 42 : 43 *p*) in the
+cycle it grants. The 177-bit payload, request bits 196:20 from the key to
+the hold buffer slot, is held in one block RAM per bank of 16 words
+addressed by {port, position}. The bank
 names a port on ``payload_port`` in each cycle, and the payload of that
 port's head is on ``head_payload`` in the next cycle. A write goes to the
 tail of a queue that is not full, which is never the head of a non-empty
@@ -1314,16 +1630,18 @@ Statistics
 ~~~~~~~~~~
 
 Events are summed in free-running tallies that are never cleared: seven
-bits for frame and event counts, nine bits for the table events and 18 bits
-for byte counts. The counters are held in one 256 x 50 store in two EBRs,
-each word holding a 32-bit count and the value its tally had at the last
+bits for frame and event counts, eleven bits for the table events
+(expiries, evictions and takeovers) and 18 bits for byte counts. The
+counters are held in one 256 x 50 store in two EBRs, each word holding a 32-bit count and the value its tally had at the last
 fold. A scan folds one of the 103 counters each cycle and adds the tally's
 advance since the last fold, modulo the tally width. A host read takes the
 scan's cycle at most once every eight cycles, so every counter is folded at
 least every 118 cycles. That bounds a tally's advance at 118 frames, 472
-table events or 242,018 bytes, within every tally width, even with every
-source active in every cycle. The testbench asserts the bound on every
-fold.
+evictions or takeovers, 1,888 expiries or 242,018 bytes, within every tally
+width, even with every source active in every cycle and every bank reporting
+four expiries in each. Evictions and takeovers would fit nine bits; they
+share the expiry tally's eleven, which placed and timed better out of
+context. The testbench asserts the bound on every fold.
 
 A read returns the stored count plus the tally's advance in the cycle the
 read is issued, so it counts every event up to that cycle. It answers 6 to
@@ -1440,71 +1758,153 @@ x32 SDR SDRAM at 133 MHz and must be checked against the chosen device.
      - 8,192 per 64 ms
      - one per 1,041
 
-A slot maps to SDRAM bank slot[1:0], row slot[19:7] and columns {slot[6:2],
-word}, so consecutive slots rotate over the four banks. A line is sixteen
-words, read or written as two bursts of eight with auto-precharge on the
-second.
+A slot {*S*, *w*} maps to SDRAM bank *S*\ [1:0], row *S*\ [17:5] and
+columns {*S*\ [4:2], *w*, word}, so consecutive sets rotate over the four
+banks. A one-half access is one burst of eight words, and a two-half access
+reads or writes the sixteen words of a record as two bursts with
+auto-precharge on the second.
 
 Channel load
 ~~~~~~~~~~~~
 
-Each fragment of a random-key flood misses, so it costs one fill, and the
-new context makes the line dirty, so it later costs one writeback. Each
-scanner visit also misses. At ``SCAN_INTERVAL`` = 88 a channel makes
-1,065,341 visits a second. With the evict policy and a 1 s timeout a slot
-is hit 1.42 times a second, so a visit finds the context older than *T*
-with probability exp(-1.42) = 0.242 and older than 2 *T* with probability
-0.059, and writes it back. The drop policy writes back less, because a
-dropped new datagram leaves the line clean.
+Every figure in this section is derived from the rules, the assumed SDRAM
+timing and the access costs under "Command execution". None has been
+measured yet. The SDRAM channel's unit test and the full-length run measure
+them.
 
-.. list-table:: Demand per channel, evict policy, 1 s timeout
+Every operation starts with its set's head. A bank holds 512 of the 2^18
+heads of its channel, so a random key finds its head cached one time in 512,
+and every fragment of a random-key flood and every scanner visit costs a
+head fill, a one-half read. At ``SCAN_INTERVAL`` = 352 a channel makes
+266,335 visits a second. A random key matches no way. A fragment that takes
+a way writes a new record into a line and changes its head, and each is
+written back once when it is evicted: the head half and the body of way 0
+as one-half writes, and the record of way 1, 2 or 3 as a two-half write.
+Reads in vain for a fingerprint that matches another key occur at most 3 x
+2^-15 times per lookup and are left out.
+
+With the evict policy every fragment of the flood takes a way. A set
+receives 5.68 new datagrams a second and its four ways hold the last four,
+so each way is equally likely to be taken and the age of the oldest way
+follows an Erlang distribution of order four. With a 1 s timeout a visit
+finds that way past *T* with probability 0.182 and writes the head half.
+A longer timeout makes visit writes rarer, so 1 s sets the budget.
+
+.. list-table:: Demand per channel, random-key flood, evict policy, 1 s timeout (derived)
    :header-rows: 1
 
-   * - operation
+   * - access
      - per second
-   * - fragment fills
+     - words per second
+   * - head fill for a fragment, one half
      - 1,488,095
-   * - fragment writebacks
+     - 11.9 M
+   * - head fill for a visit, one half
+     - 266,335
+     - 2.1 M
+   * - head writeback after a new datagram, one half
      - 1,488,095
-   * - scanner fills
-     - 1,065,341
-   * - expiry writebacks
-     - 257,726
-   * - free writebacks
-     - 62,348
-   * - line accesses in all
-     - 4,361,604
+     - 11.9 M
+   * - head writeback after a visit, one half
+     - 48,599
+     - 0.4 M
+   * - body writeback of way 0, one half
+     - 372,024
+     - 3.0 M
+   * - record writeback of way 1, 2 or 3, two halves
+     - 1,116,071
+     - 17.9 M
+   * - in all
+     - 4,779,219
+     - 47.2 M
 
-With the drop policy a new datagram that meets a full table leaves its line
-clean. Under a flood a slot then changes owner about once per timeout, so a
-channel writes back about 1.05 M new contexts and 0.3 M expiries a second,
-about 3.9 M line accesses in all. The evict policy is the worse case and
-sets the budget.
+The drop policy costs less. A fragment that meets a full set costs its head
+fill alone. Under the flood a taken way holds an open context for at least
+*T*, so a channel takes at most 2^20 ways per timeout (1.05 M a second at
+1 s), and a visit writes at most one head half. That bounds the flood's
+demand at 39.2 M words a second.
 
-The evict figures come to 279 MB/s, 52 % of the channel's raw 533 MB/s and 75 % of the 373
-MB/s that the specification's 70 % efficiency allows.
+The worst pattern found is a flood of two-fragment datagrams in ways 1 to 3
+whose head and line are both evicted between the fragments. The first
+fragment costs a head fill, a head writeback and a two-half record
+writeback. The second costs a head fill, a two-half record fill, a head
+writeback and a two-half record writeback. That is 3.5 accesses and 40
+words a fragment, and the scanner is charged here with a head writeback on
+every visit. Longer datagrams cost the same 40 words a fragment in fewer
+accesses, because a middle fragment changes no state and leaves its head
+clean. Duplicates, dropped datagrams and expired fragments write less, and
+a datagram in way 0 costs 28 words a fragment because its body and head are
+single halves. A sender who does not know the hash secret cannot aim
+fingerprint matches, so reads in vain stay negligible.
 
-The SDRAM channel section derives 19.4 cycles a line for alternating
-fills and writebacks, and its unit test measured the same, so the load is
-4,361,604 x 19.4 / 133.33 M = 63.5 % of the channel's cycles.
+The cycles of a channel follow from the access costs with a random bank for
+every access and as many turns between reads and writes as the mix allows.
+
+.. list-table:: Demand per channel (derived)
+   :header-rows: 1
+
+   * - traffic
+     - accesses per second
+     - MB/s
+     - share of 373 MB/s
+     - cycles per access
+     - channel busy
+   * - random-key flood, evict policy, 1 s
+     - 4.78 M
+     - 188.6
+     - 51 %
+     - 12.8
+     - 46 %
+   * - random-key flood, drop policy, 1 s, bound
+     - 4.12 M
+     - 156.9
+     - 42 %
+     - 12.6
+     - 39 %
+   * - two-fragment datagrams in ways 1 to 3
+     - 5.74 M
+     - 255.1
+     - 68 %
+     - 14.3
+     - 62 %
+
+Every case stays inside the allowance of 373 MB/s, 70 % of the channel's
+raw 533 MB/s, and leaves at least 38 % of the channel's cycles free.
 
 Bank capacity
 ~~~~~~~~~~~~~
 
-Each miss passes through the pipeline three times (request, fill install,
-replay), so a bank makes about 7.7 M passes a second at the worst rate
-against 93.75 M cycles. The limits are the line ports to the controller:
-installing 2,553,436 fills at 16 words each keeps the read-data port 44 %
-busy, and 1,808,168 writebacks keep the write-data port 31 % busy.
+Each fill adds two passes through the pipeline to its operation, the fill's
+install and the replay. A fragment or visit of the random flood passes three
+times, and the two fragments of the worst pattern pass three and five times.
+A bank therefore makes about 5.3 M passes a second under the flood and 6.8 M
+under the worst pattern, against 93.75 M cycles.
 
-The fill round trip is about 0.6 us (crossing FIFOs, a queue at 66 % load,
-CAS latency and 16 words), so by Little's law a bank has 1.5 fills in flight
-on average. Sixteen miss status entries cover bursts in which all four
-ports and the scanner miss in one bank together several times over. A line
-waits for its fill with at most one or two later fragments of the same
-datagram, which arrive every 672 ns on one port, so four waiters per entry
-leave room for colliding keys from other ports. A full queue refuses, and
-loses nothing.
+The limits are the line ports to the controller, which carry one word per
+core cycle each.
+
+.. list-table:: Line port load per bank (derived)
+   :header-rows: 1
+
+   * - traffic
+     - read-data port
+     - write-data port
+   * - random-key flood, evict policy, 1 s
+     - 14.0 M words a second, 15 %
+     - 33.1 M words a second, 35 %
+   * - two-fragment datagrams in ways 1 to 3
+     - 25.9 M words a second, 28 %
+     - 37.8 M words a second, 40 %
+
+The fill round trip is about 0.6 us (crossing FIFOs, a command queue at up
+to 62 % load, CAS latency and up to 16 words), so by Little's law a bank has
+1.1 fills in flight under the flood (1.75 M fills a second) and 1.5 under
+the worst pattern (2.50 M). Sixteen miss status entries cover bursts in
+which all four ports and the scanner miss in one bank together several
+times over. A busy set waits for its fill with at most one or two later
+fragments of the same datagram, which arrive every 672 ns on one port, so
+four waiters per entry leave room for colliding keys from other ports. A
+full queue refuses, and loses nothing.
 
 Memory budget
 ~~~~~~~~~~~~~
@@ -1520,18 +1920,15 @@ Memory budget
      - 4
      - 4
      - 16
-   * - parser
-     - 4
-     - 1
-     - 4
    * - hold buffer
      - 4
      - 9
      - 36
-   * - cache bank (16 data, 2 tag, 5 waiter queues)
+   * - cache bank (16 lines, 7 head store, 2 head tags, 2 line tags, 3
+       waiters)
      - 4
-     - 23
-     - 92
+     - 30
+     - 120
    * - request crossbar payloads
      - 4
      - 5
@@ -1540,25 +1937,18 @@ Memory budget
      - 4
      - 2
      - 8
-   * - scanner
-     - 4
-     - 2
-     - 8
    * - statistics
-     - 1
-     - 8
-     - 8
-   * - registers
      - 1
      - 2
      - 2
    * - total
      -
      -
-     - 194 of 208
+     - 202 of 208
 
-The table is the budget. The parser, the scanner and the registers need
-no EBR as built, so the design uses 174; the packed count is in the README.
+The parser, the scanner and the registers use no EBR. Six EBRs remain, so
+the crossbar's payload RAMs and the other large memories must be sized from
+their specified depths, never rounded up.
 
 RGMII timing budget
 ~~~~~~~~~~~~~~~~~~~
@@ -1667,12 +2057,12 @@ low.
        frames with ``HOLD_OVERFLOW`` when full
    * - SDRAM channel *c*
      - both sides of the channel's crossing FIFOs reset and queued fills
-       and writebacks are lost; the bank invalidates its lines without
-       writeback and gives every request waiting on it the bypass
+       and writebacks are lost; the bank invalidates its head entries and
+       lines without writeback and gives every request waiting on it the bypass
        verdict; the channel stops tracking until its table clear ends
    * - core
      - every frame held in the core is lost, counters clear, every bank
-       invalidates its lines, and every channel's core side resets with its
+       invalidates its head entries and lines, and every channel's core side resets with its
        SDRAM side; all channels clear their tables again before tracking
    * - reference
      - registers return to their reset values, so tracking is disabled;
@@ -1811,7 +2201,12 @@ extension ``.case``. A ``#`` starts a comment. Each line is one of:
    * - ``expect REASON``
      - the verdict reason of the previous frame, by name
    * - ``scan tick=T``
-     - a scanner visit of every slot at tick *T*
+     - a scanner visit of every table set at tick *T*
+   * - ``force fingerprint N``
+     - every frame's fingerprint is *N* (0 to 32,767), in the model and in
+       the top-level testbench, which forces the parsers' fingerprint
+       outputs. The line must come before any frame. Any two keys of one
+       set then share a fingerprint.
    * - ``expect_counter NAME VALUE``
      - a counter value after everything above has been applied
 
@@ -1865,5 +2260,6 @@ Counter names in traces and cases are ``VERDICT_COUNT.P.REASON`` (for example
 
 The reference model reads the sent frames, the register writes and the
 recorded ticks, commit order and given verdicts, checks that the commit
-order keeps each port's order for each slot, computes every verdict and
-counter, and reports each difference.
+order keeps each port's order for each table set, computes every verdict and
+counter, and reports each difference. It also prints the channel, set and
+fingerprint of a given key, so that cases can pick keys that share a set.

@@ -1,12 +1,16 @@
 # block RAM floorplan, run by nextpnr-ecp5 before placement
 #
-# Each cache bank's 23 EBRs take one stretch of an EBR row near its SDRAM
-# pins, with the channel's two crossing FIFOs beside it, so a bank's line
-# buses stay local and no two banks interleave. The crossbar payload RAMs
-# sit in the middle row between the ports and the banks. Each port's
-# receive and transmit FIFOs take the left end of the rows nearest its
-# pins and each hold buffer a stretch below them. The statistics are left
-# to the placer.
+# A cache bank's 30 EBRs take 30 of the 52 sites of an EBR row, so every row
+# holds one bank in one stretch and no two banks interleave. Bank 1 takes
+# the right part of the row at Y = 22, under its pins. Bank 0 takes the
+# middle of the row at Y = 46, and its crossing FIFOs stay in the top row
+# near its pins. Banks 2 and 3 take the rows at Y = 70 and 82 toward the
+# right side, and the crossing FIFOs of channel 2 sit at the right end of
+# the row at Y = 46, beside its command pins. Each crossbar payload RAM sits
+# in its bank's row or the next one. The port FIFOs take the left ends of
+# the rows at Y = 46 and 70, level with the RGMII pins, and the hold buffers
+# the left ends of the top and bottom rows. The statistics store is left to
+# the placer, which has six free sites.
 
 import re
 
@@ -19,35 +23,60 @@ def site(row, position):
     return f"X{columns[position]}/Y{row}/EBR{position % 4}"
 
 
-# row and first position of each group, which fills positions upward
+# a bank's memories in the order they fill its stretch, the lines in the middle
+bank_parts = [
+    ("head tags", r"head_tags\."),
+    ("head store", r"head_store\."),
+    ("lines", r"line\[\d+\]\."),
+    ("line tags", r"line_tags\."),
+    ("waiters", r"waiter_memory\."),
+]
+
+# pattern, row, first position and number of sites of each group
 groups = [
-    (r"channel\[0\]\.bank\.", 22, 0),
-    (r"channel\[0\]\.io\.", 22, 23),
-    (r"channel\[1\]\.io\.", 22, 25),
-    (r"channel\[1\]\.bank\.", 22, 27),
-    (r"crossbar\.bank_side\[0\]\.", 46, 10),
-    (r"crossbar\.bank_side\[1\]\.", 46, 16),
-    (r"crossbar\.bank_side\[2\]\.", 46, 21),
-    (r"channel\[2\]\.bank\.", 46, 27),
-    (r"channel\[2\]\.io\.", 46, 50),
-    (r"crossbar\.bank_side\[3\]\.", 70, 21),
-    (r"channel\[3\]\.bank\.", 70, 27),
-    (r"channel\[3\]\.io\.", 70, 50),
-    (r"lane\[0\]\.port\.", 46, 0),
-    (r"lane\[1\]\.port\.", 46, 4),
-    (r"lane\[2\]\.port\.", 70, 0),
-    (r"lane\[3\]\.port\.", 70, 4),
-    (r"lane\[0\]\.hold\.", 70, 8),
-    (r"lane\[1\]\.hold\.", 82, 0),
-    (r"lane\[2\]\.hold\.", 82, 9),
-    (r"lane\[3\]\.hold\.", 82, 18),
+    (r"lane\[0\]\.hold\.", 22, 0, 9),
+    (r"lane\[1\]\.hold\.", 22, 9, 9),
+    (r"channel\[0\]\.io\.", 22, 18, 2),
+    (r"channel\[1\]\.io\.", 22, 20, 2),
+    (r"channel\[1\]\.bank\.", 22, 22, 30),
+    (r"lane\[0\]\.port\.", 46, 0, 4),
+    (r"lane\[1\]\.port\.", 46, 4, 4),
+    (r"channel\[0\]\.bank\.", 46, 8, 30),
+    (r"crossbar\.bank_side\[0\]\.", 46, 38, 5),
+    (r"crossbar\.bank_side\[1\]\.", 46, 43, 5),
+    (r"channel\[2\]\.io\.", 46, 48, 2),
+    (r"lane\[2\]\.port\.", 70, 0, 4),
+    (r"lane\[3\]\.port\.", 70, 4, 4),
+    (r"crossbar\.bank_side\[2\]\.", 70, 8, 5),
+    (r"crossbar\.bank_side\[3\]\.", 70, 13, 5),
+    (r"channel\[2\]\.bank\.", 70, 18, 30),
+    (r"channel\[3\]\.io\.", 70, 48, 2),
+    (r"lane\[2\]\.hold\.", 82, 0, 9),
+    (r"lane\[3\]\.hold\.", 82, 9, 9),
+    (r"channel\[3\]\.bank\.", 82, 22, 30),
 ]
 
 
-def order(name):
-    # lines in index order, then the rest by name
+def index_order(name):
     match = re.search(r"line\[(\d+)\]", name)
-    return (0, int(match.group(1)), name) if match else (1, 0, name)
+    return (int(match.group(1)) if match else 0, name)
+
+
+def bank_order(group, members):
+    # every memory of a bank must belong to exactly one part, and every part
+    # must be present, or the bank's layout has changed under the plan
+    ordered = []
+    for part, pattern in bank_parts:
+        found = sorted((name for name in members if re.search(pattern, name)), key=index_order)
+        if not found:
+            raise RuntimeError(f"floorplan: no EBR of {group} matches the {part} pattern {pattern}")
+        ordered += found
+    stray = sorted(set(members) - set(ordered))
+    if stray:
+        raise RuntimeError(f"floorplan: EBRs of {group} outside every bank part: {', '.join(stray)}")
+    if len(ordered) != len(set(ordered)):
+        raise RuntimeError(f"floorplan: an EBR of {group} matches two bank parts")
+    return ordered
 
 
 # the cell map's iterator works in a plain loop only
@@ -56,11 +85,17 @@ for item in ctx.cells:
     if item.second.type == "DP16KD":
         memories.append(item.first)
 memories.sort()
+
 taken = set()
-for pattern, row, first in groups:
-    members = sorted((name for name in memories if re.match(pattern, name)), key=order)
+placed = set()
+for pattern, row, first, size in groups:
+    members = sorted(name for name in memories if re.match(pattern, name))
     if not members:
         raise RuntimeError(f"floorplan: no EBR matches {pattern}")
+    if pattern.endswith(r"\.bank\."):
+        members = bank_order(pattern, members)
+    if len(members) > size:
+        raise RuntimeError(f"floorplan: {len(members)} EBRs of {pattern} for {size} sites")
     for offset, name in enumerate(members):
         position = first + offset
         if position >= len(columns):
@@ -68,6 +103,12 @@ for pattern, row, first in groups:
         bel = site(row, position)
         if bel in taken:
             raise RuntimeError(f"floorplan: {bel} given twice")
+        if name in placed:
+            raise RuntimeError(f"floorplan: {name} matches two groups")
         taken.add(bel)
+        placed.add(name)
         ctx.cells[name].setAttr("BEL", bel)
     print(f"floorplan: {len(members)} EBRs of {pattern} from {site(row, first)}")
+
+left = [name for name in memories if name not in placed]
+print(f"floorplan: {len(placed)} EBRs placed, {len(left)} left to the placer: {', '.join(left)}")

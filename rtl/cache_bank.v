@@ -5,7 +5,7 @@ module cache_bank (
     input  wire         reset,
 
     input  wire [3:0]   head_valid,
-    input  wire [119:0] head_fields,
+    input  wire [171:0] head_fields,
     output wire [3:0]   head_pop,
     output wire [1:0]   payload_port,
     input  wire [176:0] head_payload,
@@ -21,7 +21,7 @@ module cache_bank (
     output wire         verdict_valid,
     input  wire         verdict_ready,
     output wire [13:0]  verdict,
-    output reg          event_expired,
+    output reg  [2:0]   event_expired,
     output reg          event_evicted,
     output reg          event_takeover,
 
@@ -32,6 +32,7 @@ module cache_bank (
     output wire         command_valid,
     input  wire         command_ready,
     output wire [1:0]   command_op,
+    output wire [1:0]   command_halves,
     output wire [19:0]  command_slot,
     output wire         write_data_valid,
     input  wire         write_data_ready,
@@ -52,62 +53,235 @@ module cache_bank (
     localparam [1:0] OP_WRITE = 2'd1;
     localparam [1:0] OP_ZERO  = 2'd2;
 
+    localparam [1:0] HALF_BODY = 2'b01;
+    localparam [1:0] HALF_HEAD = 2'b10;
+    localparam [1:0] HALF_BOTH = 2'b11;
+
     localparam [1:0] KIND_OFFER  = 2'd0;
     localparam [1:0] KIND_FILL   = 2'd1;
     localparam [1:0] KIND_REPLAY = 2'd2;
 
-    localparam [1:0] DECIDE_HIT      = 2'd0;
-    localparam [1:0] DECIDE_APPEND   = 2'd1;
-    localparam [1:0] DECIDE_ALLOCATE = 2'd2;
-    localparam [1:0] DECIDE_REFUSE   = 2'd3;
+    localparam [2:0] TARGET_VISIT     = 3'd0;
+    localparam [2:0] TARGET_MATCH     = 3'd1;
+    localparam [2:0] TARGET_CANDIDATE = 3'd2;
+    localparam [2:0] TARGET_NEW       = 3'd3;
+    localparam [2:0] TARGET_FULL      = 3'd4;
 
-    localparam [1:0] ENTRY_UNUSED    = 2'd0;
-    localparam [1:0] ENTRY_CLAIMED   = 2'd1;
-    localparam [1:0] ENTRY_FILLING   = 2'd2;
-    localparam [1:0] ENTRY_REPLAYING = 2'd3;
+    localparam [2:0] DECIDE_REFUSE    = 3'd0;
+    localparam [2:0] DECIDE_APPEND    = 3'd1;
+    localparam [2:0] DECIDE_HEAD_FILL = 3'd2;
+    localparam [2:0] DECIDE_LINE_FILL = 3'd3;
+    localparam [2:0] DECIDE_APPLY     = 3'd4;
+    localparam [2:0] DECIDE_NEW       = 3'd5;
+    localparam [2:0] DECIDE_HEAD      = 3'd6;
+    localparam [2:0] DECIDE_PASS      = 3'd7;
+
+    // bit 2 marks a busy entry
+    localparam [2:0] ENTRY_UNUSED       = 3'b000;
+    localparam [2:0] ENTRY_CLAIMED      = 3'b100;
+    localparam [2:0] ENTRY_HEAD_FILLING = 3'b101;
+    localparam [2:0] ENTRY_LINE_FILLING = 3'b110;
+    localparam [2:0] ENTRY_REPLAYING    = 3'b111;
 
     localparam [1:0] BUFFER_IDLE    = 2'd0;
     localparam [1:0] BUFFER_CLAIMED = 2'd1;
     localparam [1:0] BUFFER_LOADED  = 2'd2;
     localparam [1:0] BUFFER_PUSHING = 2'd3;
 
-    localparam [2:0] SOURCE_SCANNER = 3'd4;
+    localparam [2:0] STATE_FREE     = 3'd0;
+    localparam [2:0] STATE_OPEN     = 3'd1;
+    localparam [2:0] STATE_COMPLETE = 3'd2;
+    localparam [2:0] STATE_DROPPED  = 3'd3;
+    localparam [2:0] STATE_EXPIRED  = 3'd4;
 
-    localparam [3:0] BYPASS_PASS = 4'd10;
-    localparam [3:0] BYPASS_DROP = 4'd11;
+    localparam [3:0] EXPIRED          = 4'd6;
+    localparam [3:0] DATAGRAM_DROPPED = 4'd7;
+    localparam [3:0] TABLE_FULL       = 4'd8;
+    localparam [3:0] BYPASS_PASS      = 4'd10;
+    localparam [3:0] BYPASS_DROP      = 4'd11;
+
+    localparam [2:0] SOURCE_SCANNER = 3'd4;
 
     localparam QUEUE_DEPTH   = 4;
     localparam VERDICT_DEPTH = 16;
 
-    // stages: 1 tag read, 2 compare, 3 decide, 4 line read, 5 into the
-    // rules, 10 write back
-    localparam STAGES = 10;
+    // stages after the grant: 1 tag read, 2 compare, 3 head read, 5 ages,
+    // 7 way choice, 8 decision and line read, 9 into the rules, 14 write back
+    localparam STAGES = 14;
 
     // fields of an operation, carried through every stage
-    localparam M_VALID    = 0;
-    localparam M_KIND     = 1;
-    localparam M_SOURCE   = 3;
-    localparam M_VISIT    = 6;
-    localparam M_SLOT     = 7;
-    localparam M_ENTRY    = 27;
-    localparam M_WAY      = 31;
-    localparam M_DECISION = 33;
-    localparam M_DIRTY    = 35;
-    localparam M_VICTIM   = 36;
-    localparam M_TAG      = 37;
-    localparam M_HOLD     = 50;
-    localparam M_PORT     = 58;
-    localparam M_FOUND    = 60;
-    localparam M_TAKEN    = 61;
-    localparam M_FULL     = 62;
-    localparam M_CHOSEN   = 63;
-    localparam META       = 64;
+    localparam M_VALID        = 0;
+    localparam M_KIND         = 1;
+    localparam M_SOURCE       = 3;
+    localparam M_VISIT        = 6;
+    localparam M_SET          = 7;
+    localparam M_ENTRY        = 25;
+    localparam M_HOLD         = 29;
+    localparam M_PORT         = 37;
+    localparam M_PRINT        = 39;
+    localparam M_BUSY         = 54;
+    localparam M_QUEUE_FULL   = 55;
+    localparam M_HEAD_PINS    = 56;
+    localparam M_LINE_PINS    = 60;
+    localparam M_HEAD_HIT     = 64;
+    localparam M_HEAD_WAY     = 65;
+    localparam M_HEAD_FOUND   = 67;
+    localparam M_HEAD_VALID   = 68;
+    localparam M_HEAD_DIRTY   = 69;
+    localparam M_HEAD_TAG     = 70;
+    localparam M_LINE_HITS    = 81;
+    localparam M_LINE_WAYS    = 85;
+    localparam M_VICTIM       = 93;
+    localparam M_VICTIM_FOUND = 95;
+    localparam M_VICTIM_VALID = 96;
+    localparam M_VICTIM_DIRTY = 97;
+    localparam M_VICTIM_TAG   = 98;
+    localparam M_TICK         = 111;
+    localparam M_TIMEOUT      = 130;
+    localparam M_EVICT        = 146;
+    localparam M_TARGET       = 147;
+    localparam M_WAY          = 150;
+    localparam M_EFFECTIVE    = 152;
+    localparam M_STORED       = 155;
+    localparam M_CHANGE       = 158;
+    localparam M_EXPIRIES     = 159;
+    localparam M_EVICTION     = 162;
+    localparam M_TAKEOVER     = 163;
+    localparam M_LINE_HIT     = 164;
+    localparam M_LINE_AT      = 165;
+    localparam M_PAST         = 167;
+    localparam M_DOUBLE       = 171;
+    localparam M_DECISION     = 175;
+    localparam M_SAME         = 178;
+    localparam M_WANT         = 179;
+    localparam M_NEED_ENTRY   = 182;
+    localparam M_NEED_ONE     = 183;
+    localparam M_NEED_TWO     = 184;
+    localparam M_NEED_BUFFER  = 185;
+    localparam META           = 186;
 
-    // a request without its slot, plus the visit flag, as held by a waiter
-    localparam PAYLOAD = 178;
+    // a request without its set, as the crossbar keeps it
+    localparam PAYLOAD = 177;
 
-    // pointer, then valid, dirty and tag of each way
-    localparam TAG_WORD = 62;
+    // a set's lookup fields: way 0 state, key and created, then the directory
+    localparam HEAD      = 248;
+    localparam DIRECTORY = 137;
+
+    // head tags: pointer, then valid, dirty and tag of each way
+    localparam HEAD_TAGS = 54;
+    // line tags: pointer, then valid, dirty and {set[17:7], way} of each way
+    localparam LINE_TAGS = 62;
+
+    // field positions of a directory entry
+    function integer print_at;
+        input integer way;
+        begin
+            print_at = DIRECTORY + 37 * (way - 1);
+        end
+    endfunction
+
+    function [2:0] way_state;
+        // verilator lint_off UNUSEDSIGNAL
+        input [HEAD-1:0] entry;
+        // verilator lint_on UNUSEDSIGNAL
+        input [1:0]      way;
+        begin
+            case (way)
+                2'd0:    way_state = entry[2:0];
+                2'd1:    way_state = entry[DIRECTORY + 15 +: 3];
+                2'd2:    way_state = entry[DIRECTORY + 52 +: 3];
+                default: way_state = entry[DIRECTORY + 89 +: 3];
+            endcase
+        end
+    endfunction
+
+    function [HEAD-1:0] with_state;
+        input [HEAD-1:0] entry;
+        input [1:0]      way;
+        input [2:0]      state;
+        begin
+            with_state = entry;
+            case (way)
+                2'd0:    with_state[2:0] = state;
+                2'd1:    with_state[DIRECTORY + 15 +: 3] = state;
+                2'd2:    with_state[DIRECTORY + 52 +: 3] = state;
+                default: with_state[DIRECTORY + 89 +: 3] = state;
+            endcase
+        end
+    endfunction
+
+    // record words 8-15 and the head entry; reserved bits are zero
+    function [255:0] upper_half;
+        input [HEAD-1:0] entry;
+        begin
+            upper_half = {1'b0, entry[247:137], 2'b00, entry[136:105], entry[104:3], 5'd0, entry[2:0]};
+        end
+    endfunction
+
+    function [HEAD-1:0] head_entry;
+        // verilator lint_off UNUSEDSIGNAL
+        input [255:0] upper;
+        // verilator lint_on UNUSEDSIGNAL
+        begin
+            head_entry = {upper[254:144], upper[141:110], upper[109:8], upper[2:0]};
+        end
+    endfunction
+
+    function [1:0] encode;
+        // verilator lint_off UNUSEDSIGNAL
+        input [3:0] one_hot;
+        // verilator lint_on UNUSEDSIGNAL
+        begin
+            encode = {one_hot[3] | one_hot[2], one_hot[3] | one_hot[1]};
+        end
+    endfunction
+
+    function [3:0] lowest;
+        input [3:0] members;
+        begin
+            lowest = members & ~{members[2:0], 1'b0} & ~{members[1:0], 2'b0} & ~{members[0], 3'b0};
+        end
+    endfunction
+
+    // the member of greatest age, the lowest way on a tie; older holds
+    // "way i at least as old as way j" for (i, j) = 01, 02, 03, 12, 13, 23
+    function [3:0] oldest;
+        input [3:0] members;
+        input [5:0] older;
+        begin
+            oldest[0] = members[0] && (!members[1] || older[0]) && (!members[2] || older[1])
+                     && (!members[3] || older[2]);
+            oldest[1] = members[1] && (!members[0] || !older[0]) && (!members[2] || older[3])
+                     && (!members[3] || older[4]);
+            oldest[2] = members[2] && (!members[0] || !older[1]) && (!members[1] || !older[3])
+                     && (!members[3] || older[5]);
+            oldest[3] = members[3] && (!members[0] || !older[2]) && (!members[1] || !older[4])
+                     && (!members[2] || !older[5]);
+        end
+    endfunction
+
+    // the first way after the pointer that is not pinned, the pointer's own way last
+    function [3:0] after_pointer;
+        input [3:0] pinned;
+        input [1:0] pointer;
+        integer k;
+        reg [1:0] way;
+        begin
+            after_pointer = 4'b0000;
+            for (k = 4; k >= 1; k = k - 1) begin
+                way = pointer + k[1:0];
+                if (!pinned[way])
+                    after_pointer = 4'b0001 << way;
+            end
+        end
+    endfunction
+
+    function [1:0] halves_of;
+        input [1:0] way;
+        begin
+            halves_of = (way == 2'd0) ? HALF_BODY : HALF_BOTH;
+        end
+    endfunction
 
     // clear and tracking
     // The channel's ready is registered once here, since it comes from the
@@ -147,98 +321,102 @@ module cache_bank (
     assign tracking = tracking_flag;
     assign clearing = !cleared;
 
-    // miss status table
-    reg  [31:0]  entry_state;
-    reg  [111:0] entry_set;
-    reg  [31:0]  entry_way;
-    reg  [319:0] entry_slot;
+    // miss status table, one entry per busy table set
+    reg  [47:0]  entry_state;
+    reg  [287:0] entry_set;
+    reg  [31:0]  entry_head_way;
+    reg  [15:0]  entry_line_pinned;
+    reg  [31:0]  entry_line_way;
+    reg  [47:0]  entry_differ;
     reg  [31:0]  entry_head;
     reg  [47:0]  entry_count;
     reg  [15:0]  entry_in_pipe;
     reg  [15:0]  entry_busy;
     reg  [15:0]  entry_replaying;
+    reg  [15:0]  entry_full;
 
     always @(*) begin : entry_flags
         integer e;
 
         for (e = 0; e < 16; e = e + 1) begin
-            entry_set[7*e +: 7] = entry_slot[20*e +: 7];
-            entry_busy[e]      = entry_state[2*e +: 2] != ENTRY_UNUSED;
-            entry_replaying[e] = entry_state[2*e +: 2] == ENTRY_REPLAYING;
+            entry_busy[e]      = entry_state[3*e + 2];
+            entry_replaying[e] = entry_state[3*e +: 3] == ENTRY_REPLAYING;
+            entry_full[e]      = entry_count[3*e +: 3] == 3'd4;
         end
     end
 
-    // waiter queues, four per entry, in block RAM. A waiter is written
-    // only into a queue position that no replay or flush reads within the
-    // next three cycles: the set interlock keeps a replay of the entry out
-    // of the pipeline until the writing operation has left it. So a read of
-    // the position being written is never used, and such a read returns an
-    // undefined word, inverted in simulation so that a use shows.
+    // waiters, two rows each, in block RAM: row 0 holds payload bits 107:2,
+    // row 1 the key port, payload bits 176:108, the visit flag and the
+    // fingerprint. A waiter is written only into a queue position that no
+    // replay reads until the writing operation has left the pipeline, since
+    // the set interlock keeps the entry's replay out, and a flush reads only
+    // while nothing is written. A read of the row being written is therefore
+    // never used, and returns its word inverted in simulation so that a use
+    // shows.
     (* ram_style = "block", no_rw_check *)
-    reg  [PAYLOAD-1:0] waiter_memory [0:63];
-    reg  [5:0]         waiter_read_next;
-    reg  [PAYLOAD-1:0] waiter_read_data;
-    reg  [PAYLOAD-1:0] waiter_head;
-    reg                waiter_write;
-    reg  [5:0]         waiter_write_address;
-    wire [PAYLOAD-1:0] waiter_write_data;
+    reg  [105:0] waiter_memory [0:127];
+    reg  [6:0]   waiter_read_address;
+    reg  [105:0] waiter_read_data;
+    reg          waiter_write;
+    reg  [6:0]   waiter_write_address;
+    reg  [105:0] waiter_write_data;
 
-    // the head is read a cycle before it is used
     always @(posedge clock) begin
         if (waiter_write)
             waiter_memory[waiter_write_address] <= waiter_write_data;
 `ifdef SYNTHESIS
-        waiter_read_data <= waiter_memory[waiter_read_next];
+        waiter_read_data <= waiter_memory[waiter_read_address];
 `else
-        if (waiter_write && waiter_write_address == waiter_read_next)
-            waiter_read_data <= ~waiter_memory[waiter_read_next];
+        if (waiter_write && waiter_write_address == waiter_read_address)
+            waiter_read_data <= ~waiter_memory[waiter_read_address];
         else
-            waiter_read_data <= waiter_memory[waiter_read_next];
+            waiter_read_data <= waiter_memory[waiter_read_address];
 `endif
-        waiter_head <= waiter_read_data;
     end
 
-    // pipeline registers, stage k of a group at offset k - 1
-    reg [META*STAGES-1:0]         meta;
-    reg [PAYLOAD*3-1:0]           payload;
-    reg [PAYLOAD-1:0]             replay_payload;
-    reg [PAYLOAD-1:0]             chosen_payload;
-    reg [TAG_WORD*(STAGES-1)-1:0] tag_words;
-    reg [3:0]                     way_taken;
-    reg [15:0]                    way_entry;
-    reg [3:0]                     way_full;
+    // pipeline registers, stage k at offset k - 1
+    reg  [META*STAGES-1:0]          meta;
+    reg  [PAYLOAD*8-1:0]            payload;
+    reg  [HEAD*10-1:0]              heads;
+    reg  [HEAD_TAGS*(STAGES-1)-1:0] head_tag_words;
+    reg  [LINE_TAGS*(STAGES-1)-1:0] line_tag_words;
 
-    wire [6:0]          set_1      = meta[M_SLOT +: 7];
-    wire [META-1:0]     meta_2     = meta[META*1 +: META];
-    wire [META-1:0]     meta_3     = meta[META*2 +: META];
-    wire [META-1:0]     meta_4     = meta[META*3 +: META];
-    wire [META-1:0]     meta_5     = meta[META*4 +: META];
-    wire [META-1:0]     meta_w     = meta[META*(STAGES-1) +: META];
-    wire [1:0]          kind_2     = meta_2[M_KIND +: 2];
-    wire [2:0]          source_2   = meta_2[M_SOURCE +: 3];
-    wire [PAYLOAD-1:0]  payload_5  = payload[PAYLOAD*2 +: PAYLOAD];
-    wire [TAG_WORD-1:0] tag_word_2 = tag_words[0 +: TAG_WORD];
-    wire [TAG_WORD-1:0] tag_word_w = tag_words[TAG_WORD*(STAGES-2) +: TAG_WORD];
+    wire [META-1:0] meta_1  = meta[0 +: META];
+    wire [META-1:0] meta_2  = meta[META*1 +: META];
+    wire [META-1:0] meta_5  = meta[META*4 +: META];
+    wire [META-1:0] meta_7  = meta[META*6 +: META];
+    wire [META-1:0] meta_8  = meta[META*7 +: META];
+    wire [META-1:0] meta_9  = meta[META*8 +: META];
+    wire [META-1:0] meta_10 = meta[META*9 +: META];
+    wire [META-1:0] meta_13 = meta[META*12 +: META];
+    wire [META-1:0] meta_w  = meta[META*(STAGES-1) +: META];
 
-    // entries whose index has the given bit set
-    function [15:0] bit_entries;
-        input [1:0] b;
-        integer e;
-        begin
-            for (e = 0; e < 16; e = e + 1)
-                bit_entries[e] = (e >> b) % 2 == 1;
-        end
-    endfunction
+    wire [101:0]       key_5      = payload[PAYLOAD*2 +: 102];
+    wire [101:0]       key_8      = payload[PAYLOAD*5 +: 102];
+    wire [31:0]        tick_8     = payload[PAYLOAD*5 + 137 +: 32];
+    wire [168:0]       payload_9  = payload[PAYLOAD*6 +: 169];
+    wire [101:0]       key_10     = payload[PAYLOAD*7 +: 102];
+    wire [68:0]        upper_10   = payload[PAYLOAD*7 + 108 +: 69];
 
-    // set interlock, against stages 1 to 9
+    wire [HEAD-1:0] head_5 = heads[0 +: HEAD];
+    wire [HEAD-1:0] head_7 = heads[HEAD*2 +: HEAD];
+    wire [HEAD-1:0] head_8 = heads[HEAD*3 +: HEAD];
+    wire [HEAD-1:0] head_w = heads[HEAD*9 +: HEAD];
+
+    wire [HEAD_TAGS-1:0] head_tags_2 = head_tag_words[0 +: HEAD_TAGS];
+    wire [HEAD_TAGS-1:0] head_tags_w = head_tag_words[HEAD_TAGS*(STAGES-2) +: HEAD_TAGS];
+    wire [LINE_TAGS-1:0] line_tags_2 = line_tag_words[0 +: LINE_TAGS];
+    wire [LINE_TAGS-1:0] line_tags_w = line_tag_words[LINE_TAGS*(STAGES-2) +: LINE_TAGS];
+
+    // set interlock on the set index, against stages 1 to 14
     function set_busy;
-        input [6:0]             set;
+        input [6:0]             index;
         input [META*STAGES-1:0] stages;
         integer s;
         begin
             set_busy = 1'b0;
             for (s = 0; s < STAGES; s = s + 1)
-                if (s < STAGES - 1 && stages[META*s + M_VALID] && stages[META*s + M_SLOT +: 7] == set)
+                if (stages[META*s + M_VALID] && stages[META*s + M_SET +: 7] == index)
                     set_busy = 1'b1;
         end
     endfunction
@@ -259,19 +437,18 @@ module cache_bank (
 
     wire verdict_pop   = verdict_valid && verdict_ready;
     wire [4:0] verdicts_held = verdict_count + {4'd0, verdict_stored};
-    reg  verdict_room;
     wire verdict_space = verdicts_held < VERDICT_DEPTH;
+
+    // room for every operation in flight and the one granted next
+    wire verdict_room = verdicts_held + verdicts_in_flight + 5'd1 < VERDICT_DEPTH;
 
     // pushes are registered once before they enter the queue
     always @(posedge clock) begin
-        // judged a cycle early with room for the one grant made meanwhile
-        verdict_room        <= verdicts_held + verdicts_in_flight + 5'd1 < VERDICT_DEPTH;
         verdict_stored      <= verdict_push && !reset;
         verdict_stored_data <= verdict_push_data;
         if (verdict_stored)
             verdict_memory[verdict_tail] <= verdict_stored_data;
         if (reset) begin
-            verdict_room  <= 1'b0;
             verdict_head  <= 4'd0;
             verdict_tail  <= 4'd0;
             verdict_count <= 5'd0;
@@ -286,11 +463,11 @@ module cache_bank (
 
     // scanner
     wire        visit_valid;
-    wire [19:0] visit_slot;
+    wire [17:0] visit_set;
     wire [31:0] visit_tick;
     wire        visit_accepted;
     wire        zero_valid;
-    wire [19:0] zero_slot;
+    wire [17:0] zero_set;
     wire        zero_accepted;
 
     scanner wheel (
@@ -302,11 +479,11 @@ module cache_bank (
         .restart        (trigger),
         .tracking       (tracking),
         .visit_valid    (visit_valid),
-        .visit_slot     (visit_slot),
+        .visit_set      (visit_set),
         .visit_tick     (visit_tick),
         .visit_accepted (visit_accepted),
         .zero_valid     (zero_valid),
-        .zero_slot      (zero_slot),
+        .zero_set       (zero_set),
         .zero_accepted  (zero_accepted),
         .zeroed         (zeroed)
     );
@@ -314,49 +491,60 @@ module cache_bank (
     // stage 0: arbiter
     reg  [4:0]  in_pipe;
     reg  [4:0]  round_robin;
+    reg  [15:0] replay_turn;
     reg         arrived_valid;
     reg  [3:0]  arrived_entry;
+    reg  [17:0] arrived_set;
     reg         replay_pick_valid;
     reg  [3:0]  replay_pick;
     reg         replay_early_valid;
     reg  [3:0]  replay_early;
+    reg  [17:0] replay_early_set;
+    reg  [1:0]  replay_early_head;
     reg  [3:0]  replay_candidate;
-    reg  [6:0]  eligible;
+    reg  [17:0] replay_set;
+    reg  [1:0]  replay_head;
     reg         granted_last;
 
-    reg  [1:0]  arrived_way;
-    reg  [19:0] arrived_slot;
-    wire [6:0]  arrived_set = arrived_slot[6:0];
-    reg  [1:0]  replay_way;
-    reg  [19:0] replay_slot;
-    reg  [1:0]  replay_way_next;
-    reg  [19:0] replay_slot_next;
-    reg  [6:0]  pick_set;
-    reg  [6:0]  pick_set_next;
-    reg  [1:0]  pick_head;
+    // a replaying entry is picked in round robin, after the last one granted
+    reg  [15:0] pick_ready;
+    reg  [15:0] pick_later;
+    reg  [15:0] pick_pool;
+    reg  [3:0]  pick_next;
+    reg         pick_found;
 
-    always @(*) begin : candidate_entries
+    always @(*) begin : replay_choice
         integer e;
 
-        pick_set_next    = 7'd0;
-        pick_head        = 2'd0;
-        replay_way_next  = 2'd0;
-        replay_slot_next = 20'd0;
-        for (e = 0; e < 16; e = e + 1) begin
-            if (replay_pick == e[3:0]) begin
-                pick_head     = entry_head[2*e +: 2];
-                pick_set_next = entry_set[7*e +: 7];
-            end
-            if (replay_early == e[3:0]) begin
-                replay_way_next  = entry_way[2*e +: 2];
-                replay_slot_next = entry_slot[20*e +: 20];
-            end
-        end
+        pick_ready = entry_replaying & ~entry_in_pipe;
+        pick_later = pick_ready & replay_turn;
+        pick_pool  = (pick_later != 16'd0) ? pick_later : pick_ready;
+        pick_found = pick_pool != 16'd0;
+        pick_next  = 4'd0;
+        for (e = 15; e >= 0; e = e - 1)
+            if (pick_pool[e])
+                pick_next = e[3:0];
     end
 
-    // eligibility is judged a cycle ahead against stages 1 to 9, which are
-    // stages 2 to 10 at the grant. A grant is allowed only after a cycle
-    // without one, so stage 1 is empty whenever the judgement is used.
+    reg  [17:0] pick_set;
+    reg  [1:0]  pick_head;
+
+    always @(*) begin : picked_fields
+        integer e;
+
+        pick_set  = 18'd0;
+        pick_head = 2'd0;
+        for (e = 0; e < 16; e = e + 1)
+            if (replay_pick == e[3:0]) begin
+                pick_set  = entry_set[18*e +: 18];
+                pick_head = entry_head[2*e +: 2];
+            end
+    end
+
+    // eligibility is judged a cycle ahead against stages 1 to 14, which are
+    // stages 2 to 14 and the cycle of the late tag write at the grant. A
+    // grant is allowed only after a cycle without one, so stage 1 is empty
+    // whenever the judgement is used.
     reg [6:0] eligible_next;
 
     wire [4:0] leaving = (meta_w[M_VALID] && meta_w[M_KIND +: 2] == KIND_OFFER)
@@ -368,42 +556,48 @@ module cache_bank (
 
         for (k = 0; k < 4; k = k + 1)
             eligible_next[k] = head_valid[k] && !head_pop[k] && !held[k]
-                            && !set_busy(head_fields[30*k +: 7], meta);
-        eligible_next[4] = visit_valid && !visit_accepted && !held[4] && !set_busy(visit_slot[6:0], meta);
-        eligible_next[5] = arrived_valid && !set_busy(arrived_set, meta);
-        eligible_next[6] = replay_early_valid && !set_busy(pick_set, meta);
+                            && !set_busy(head_fields[43*k +: 7], meta);
+        eligible_next[4] = visit_valid && !visit_accepted && !held[4] && !set_busy(visit_set[6:0], meta);
+        eligible_next[5] = arrived_valid && !set_busy(arrived_set[6:0], meta);
+        eligible_next[6] = replay_early_valid && !set_busy(replay_early_set[6:0], meta);
     end
 
-    // the replay candidate is three cycles old and is checked again, a cycle
-    // before its use. Only a grant can put its entry in the pipeline meanwhile,
-    // and no grant follows a grant.
-    reg  replay_live;
-    wire grant_enable = tracking && !trigger && !granted_last;
-    wire fill_ready   = grant_enable && eligible[5] && arrived_valid;
-    wire replay_ready = grant_enable && eligible[6] && replay_live && verdict_room;
+    // The source is chosen a cycle ahead, from the same eligibility and the
+    // next values of the replay check and the verdict room. Only a grant
+    // changes the round robin, and no grant follows a grant. A fill or head
+    // that arrives meanwhile waits a cycle. The replay candidate is checked
+    // again a cycle before its grant: only a grant can put its entry in the
+    // pipeline meanwhile.
+    reg  [6:0]  grant_select;
+    wire        replay_live_next  = replay_early_valid
+                                 && |(entry_replaying & ~entry_in_pipe & (16'd1 << replay_early));
 
-    reg  [4:0]  offer_ready;
+    reg  [4:0]  offer_wanted;
 
     always @(*) begin : offers
         integer k;
 
         for (k = 0; k < 4; k = k + 1)
-            offer_ready[k] = grant_enable && eligible[k] && head_valid[k] && verdict_room;
-        offer_ready[4] = grant_enable && eligible[4] && visit_valid;
+            offer_wanted[k] = eligible_next[k] && head_valid[k] && verdict_room;
+        offer_wanted[4] = eligible_next[4] && visit_valid;
     end
 
-    // one-hot grant, so the tag address is a plain and-or of the sources.
+    // one-hot choice, so the tag address is a plain and-or of the sources.
     // The round robin keeps the sources after the last grant as a mask, and
-    // the lowest ready source in the mask goes first.
-    wire [4:0]  offer_later = offer_ready & round_robin;
-    wire [4:0]  offer_pool  = (offer_later != 5'd0) ? offer_later : offer_ready;
+    // the lowest ready source in the mask goes first. A trigger cancels a
+    // grant of its own cycle, since it clears every valid bit at that edge.
+    wire [4:0]  offer_later  = offer_wanted & round_robin;
+    wire [4:0]  offer_pool   = (offer_later != 5'd0) ? offer_later : offer_wanted;
     wire [4:0]  offer_choice = offer_pool & ~{offer_pool[3:0], 1'b0} & ~{offer_pool[2:0], 2'b0}
                              & ~{offer_pool[1:0], 3'b0} & ~{offer_pool[0], 4'b0};
-
-    wire        offer_grant = |offer_choice;
-    wire [6:0]  grant_select = fill_ready ? 7'b0100000
-                             : replay_ready ? 7'b1000000
+    wire [6:0]  select_next  = eligible_next[5] ? 7'b0100000
+                             : (eligible_next[6] && replay_live_next && verdict_room) ? 7'b1000000
                              : {2'b00, offer_choice};
+
+    wire grant_enable = tracking && !granted_last;
+    wire fill_ready   = grant_enable && grant_select[5];
+    wire replay_ready = grant_enable && grant_select[6];
+    wire offer_grant  = grant_enable && |grant_select[4:0];
 
     reg  [META-1:0] source_meta [0:6];
     reg  [META-1:0] grant_meta;
@@ -417,386 +611,702 @@ module cache_bank (
             source_meta[k][M_VALID]       = 1'b1;
             source_meta[k][M_KIND +: 2]   = KIND_OFFER;
             source_meta[k][M_SOURCE +: 3] = k[2:0];
-            source_meta[k][M_SLOT +: 20]  = head_fields[30*k +: 20];
-            source_meta[k][M_HOLD +: 8]   = head_fields[30*k + 22 +: 8];
-            source_meta[k][M_PORT +: 2]   = head_fields[30*k + 20 +: 2];
+            source_meta[k][M_SET +: 18]   = head_fields[43*k +: 18];
+            source_meta[k][M_PORT +: 2]   = head_fields[43*k + 18 +: 2];
+            source_meta[k][M_HOLD +: 8]   = head_fields[43*k + 20 +: 8];
+            source_meta[k][M_PRINT +: 15] = head_fields[43*k + 28 +: 15];
         end
         source_meta[4][M_VALID]       = 1'b1;
         source_meta[4][M_KIND +: 2]   = KIND_OFFER;
         source_meta[4][M_SOURCE +: 3] = SOURCE_SCANNER;
         source_meta[4][M_VISIT]       = 1'b1;
-        source_meta[4][M_SLOT +: 20]  = visit_slot;
+        source_meta[4][M_SET +: 18]   = visit_set;
         source_meta[5][M_VALID]       = 1'b1;
         source_meta[5][M_KIND +: 2]   = KIND_FILL;
-        source_meta[5][M_SLOT +: 20]  = arrived_slot;
+        source_meta[5][M_SET +: 18]   = arrived_set;
         source_meta[5][M_ENTRY +: 4]  = arrived_entry;
-        source_meta[5][M_WAY +: 2]    = arrived_way;
         source_meta[6][M_VALID]       = 1'b1;
         source_meta[6][M_KIND +: 2]   = KIND_REPLAY;
-        source_meta[6][M_VISIT]       = waiter_head[PAYLOAD-1];
-        source_meta[6][M_SLOT +: 20]  = replay_slot;
+        source_meta[6][M_SET +: 18]   = replay_set;
         source_meta[6][M_ENTRY +: 4]  = replay_candidate;
-        source_meta[6][M_WAY +: 2]    = replay_way;
-        source_meta[6][M_HOLD +: 8]   = waiter_head[176:169];
-        source_meta[6][M_PORT +: 2]   = waiter_head[1:0];
 
         grant_meta = {META{1'b0}};
         for (k = 0; k < 7; k = k + 1)
             if (grant_select[k])
                 grant_meta = grant_meta | source_meta[k];
+        grant_meta[M_VALID] = grant_enable && grant_select != 7'd0;
     end
 
     // heads and the pending visit stay put until the operation leaves the
     // last stage. The crossbar reads the payload of the port named in stage
-    // 1 from its block RAM, so the payload is chosen in stage 2. The
-    // captured waiter is replaced two cycles after its grant at the
-    // earliest, because no grant follows a grant, so it is still in place
-    // in stage 2.
-    assign payload_port = meta[M_SOURCE +: 2];
+    // 1 from its block RAM, so the payload is chosen in stage 2. A replay
+    // reads its waiter's row 0 in the grant cycle and row 1 a cycle later.
+    assign payload_port = meta_1[M_SOURCE +: 2];
+
+    reg  [6:0]   replay_row_address;
+    reg  [105:0] waiter_low;
+
+    wire replay_1 = meta_1[M_VALID] && meta_1[M_KIND +: 2] == KIND_REPLAY;
 
     always @(posedge clock)
-        if (replay_ready)
-            replay_payload <= waiter_head;
+        if (replay_1)
+            waiter_low <= waiter_read_data;
+
+    // tag RAMs
+    wire [HEAD_TAGS-1:0] head_tag_read;
+    reg                  head_tag_write;
+    reg  [6:0]           head_tag_address;
+    reg  [HEAD_TAGS-1:0] head_tag_data;
+    wire [LINE_TAGS-1:0] line_tag_read;
+    reg                  line_tag_write;
+    reg  [6:0]           line_tag_address;
+    reg  [LINE_TAGS-1:0] line_tag_data;
+
+    // tag writes are registered once too; the interlock covers their cycle
+    reg                  head_tag_write_late;
+    reg  [6:0]           head_tag_address_late;
+    reg  [HEAD_TAGS-1:0] head_tag_data_late;
+    reg                  line_tag_write_late;
+    reg  [6:0]           line_tag_address_late;
+    reg  [LINE_TAGS-1:0] line_tag_data_late;
+
+    always @(posedge clock) begin
+        head_tag_write_late   <= head_tag_write;
+        head_tag_address_late <= head_tag_address;
+        head_tag_data_late    <= head_tag_data;
+        line_tag_write_late   <= line_tag_write;
+        line_tag_address_late <= line_tag_address;
+        line_tag_data_late    <= line_tag_data;
+    end
+
+    bank_ram #(.WIDTH(HEAD_TAGS), .ADDRESS_BITS(7)) head_tags (
+        .clock         (clock),
+        .write_enable  (head_tag_write_late),
+        .write_address (head_tag_address_late),
+        .write_data    (head_tag_data_late),
+        .read_address  (grant_meta[M_SET +: 7]),
+        .read_data     (head_tag_read)
+    );
+
+    bank_ram #(.WIDTH(LINE_TAGS), .ADDRESS_BITS(7)) line_tags (
+        .clock         (clock),
+        .write_enable  (line_tag_write_late),
+        .write_address (line_tag_address_late),
+        .write_data    (line_tag_data_late),
+        .read_address  (grant_meta[M_SET +: 7]),
+        .read_data     (line_tag_read)
+    );
+
+    // stage 1: the set's miss status entry and the ways pinned in its index
+    // Entries of an index change only in the decision and write stages of
+    // operations on that index, which the interlock keeps out.
+    wire [17:0] set_1  = meta_1[M_SET +: 18];
+    wire [3:0]  own_1  = meta_1[M_ENTRY +: 4];
+
+    reg  [15:0] index_match;
+    reg  [15:0] set_match;
+    reg         busy_1;
+    reg  [3:0]  found_1;
+    reg  [3:0]  head_pins_1;
+    reg  [3:0]  line_pins_1;
+
+    always @(*) begin : set_lookup
+        integer e;
+
+        found_1     = 4'd0;
+        head_pins_1 = 4'd0;
+        line_pins_1 = 4'd0;
+        for (e = 0; e < 16; e = e + 1) begin
+            index_match[e] = entry_busy[e] && entry_set[18*e +: 7] == set_1[6:0];
+            set_match[e]   = index_match[e] && entry_set[18*e + 7 +: 11] == set_1[17:7];
+            if (set_match[e])
+                found_1 = found_1 | e[3:0];
+            if (index_match[e])
+                head_pins_1 = head_pins_1 | (4'b0001 << entry_head_way[2*e +: 2]);
+            if (index_match[e] && entry_line_pinned[e] && !(replay_1 && own_1 == e[3:0]))
+                line_pins_1 = line_pins_1 | (4'b0001 << entry_line_way[2*e +: 2]);
+        end
+        busy_1 = |set_match;
+    end
+
+    reg [META-1:0] looked_meta;
+
+    always @(*) begin
+        looked_meta = meta_1;
+        looked_meta[M_BUSY]         = busy_1;
+        looked_meta[M_QUEUE_FULL]   = |(set_match & entry_full);
+        looked_meta[M_HEAD_PINS +: 4] = head_pins_1;
+        looked_meta[M_LINE_PINS +: 4] = line_pins_1;
+        if (meta_1[M_KIND +: 2] == KIND_OFFER && busy_1)
+            looked_meta[M_ENTRY +: 4] = found_1;
+    end
+
+    // stage 2: tag compares and victims
+    wire [10:0] tag_2      = meta_2[M_SET + 7 +: 11];
+    wire [1:0]  kind_2     = meta_2[M_KIND +: 2];
+    wire [2:0]  source_2   = meta_2[M_SOURCE +: 3];
+    wire        replay_2   = meta_2[M_VALID] && kind_2 == KIND_REPLAY;
+
+    reg  [3:0]  head_valid_ways;
+    reg  [3:0]  head_dirty_ways;
+    reg  [3:0]  head_hits;
+    reg  [3:0]  line_valid_ways;
+    reg  [3:0]  line_dirty_ways;
+    reg  [3:0]  line_upper_hits;
+    reg  [3:0]  line_hits;
+    reg  [7:0]  line_ways;
+
+    always @(*) begin : tag_compare
+        integer k;
+        integer x;
+        reg [3:0] owners;
+
+        for (k = 0; k < 4; k = k + 1) begin
+            head_valid_ways[k] = head_tags_2[13*k + 12];
+            head_dirty_ways[k] = head_tags_2[13*k + 11];
+            head_hits[k]       = head_valid_ways[k] && head_tags_2[13*k +: 11] == tag_2;
+            line_valid_ways[k] = line_tags_2[15*k + 14];
+            line_dirty_ways[k] = line_tags_2[15*k + 13];
+            line_upper_hits[k] = line_valid_ways[k] && line_tags_2[15*k + 2 +: 11] == tag_2;
+        end
+        for (x = 0; x < 4; x = x + 1) begin
+            for (k = 0; k < 4; k = k + 1)
+                owners[k] = line_upper_hits[k] && line_tags_2[15*k +: 2] == x[1:0];
+            line_hits[x]       = |owners;
+            line_ways[2*x +: 2] = encode(owners);
+        end
+    end
+
+    // first invalid way, else the unpinned way after the pointer; a pinned
+    // way is always valid
+    wire [3:0] head_pins   = meta_2[M_HEAD_PINS +: 4];
+    wire [3:0] head_choice = !(&head_valid_ways) ? lowest(~head_valid_ways)
+                           : after_pointer(head_pins, head_tags_2[53:52]);
+    wire [1:0] head_victim = encode(head_choice);
+    wire       head_found  = !(&head_valid_ways) || !(&head_pins);
+    wire       head_full   = &head_valid_ways;
+
+    wire [3:0] line_pins   = meta_2[M_LINE_PINS +: 4];
+    wire [3:0] line_choice = !(&line_valid_ways) ? lowest(~line_valid_ways)
+                           : after_pointer(line_pins, line_tags_2[61:60]);
+    wire [1:0] line_victim = encode(line_choice);
+    wire       line_found  = !(&line_valid_ways) || !(&line_pins);
+    wire       line_full   = &line_valid_ways;
+
+    reg [10:0] head_victim_tag;
+    reg [12:0] line_victim_tag;
+
+    always @(*) begin : victim_tags
+        integer k;
+
+        head_victim_tag = 11'd0;
+        line_victim_tag = 13'd0;
+        for (k = 0; k < 4; k = k + 1) begin
+            head_victim_tag = head_victim_tag | (head_choice[k] ? head_tags_2[13*k +: 11] : 11'd0);
+            line_victim_tag = line_victim_tag | (line_choice[k] ? line_tags_2[15*k +: 13] : 13'd0);
+        end
+    end
+
+    // the payload, from the crossbar, the waiter or the visit
+    reg  [PAYLOAD-1:0] chosen_payload;
+    reg                chosen_visit;
+    reg  [14:0]        chosen_print;
 
     always @(*) begin
         chosen_payload = {PAYLOAD{1'b0}};
-        if (kind_2 == KIND_REPLAY)
-            chosen_payload = replay_payload;
-        else if (source_2 == SOURCE_SCANNER) begin
-            chosen_payload[PAYLOAD-1] = 1'b1;
-            chosen_payload[168:137]   = visit_tick;
-        end else
-            chosen_payload = {1'b0, head_payload};
+        chosen_visit   = meta_2[M_VISIT];
+        chosen_print   = meta_2[M_PRINT +: 15];
+        if (kind_2 == KIND_REPLAY) begin
+            chosen_payload = {waiter_read_data[70:2], waiter_low, waiter_read_data[1:0]};
+            chosen_visit   = waiter_read_data[71];
+            chosen_print   = waiter_read_data[86:72];
+        end else if (source_2 == SOURCE_SCANNER)
+            chosen_payload[168:137] = visit_tick;
+        else if (kind_2 == KIND_OFFER)
+            chosen_payload = head_payload;
     end
-
-    reg [3:0] pick_next;
-    reg       pick_found;
-
-    always @(*) begin : replay_choice
-        integer e;
-
-        pick_found = 1'b0;
-        pick_next  = 4'd0;
-        for (e = 15; e >= 0; e = e - 1)
-            if (entry_replaying[e] && !entry_in_pipe[e]) begin
-                pick_found = 1'b1;
-                pick_next  = e[3:0];
-            end
-    end
-
-    // tag RAM
-    wire [TAG_WORD-1:0] tag_read_data;
-    reg                 tag_write;
-    reg  [6:0]          tag_write_address;
-    reg  [TAG_WORD-1:0] tag_write_data;
-
-    bank_ram #(.WIDTH(TAG_WORD), .ADDRESS_BITS(7)) tags (
-        .clock         (clock),
-        .write_enable  (tag_write),
-        .write_address (tag_write_address),
-        .write_data    (tag_write_data),
-        .read_address  (grant_meta[M_SLOT +: 7]),
-        .read_data     (tag_read_data)
-    );
-
-    // stage 1: miss status entries of the set, per way
-    // entries of a set change only in the write stage of an operation on
-    // that set, which the interlock keeps out, so they can be read a stage
-    // before the tag compare
-    reg [15:0] set_hit;
-    reg [63:0] line_hit;
-    reg [15:0] entry_full;
-    reg [3:0]  set_taken;
-    reg [15:0] set_entry;
-    reg [3:0]  set_full;
-
-    always @(*) begin : set_match
-        integer e;
-        integer k;
-        integer b;
-
-        for (e = 0; e < 16; e = e + 1) begin
-            set_hit[e]    = entry_busy[e] && entry_set[7*e +: 7] == set_1;
-            entry_full[e] = entry_count[3*e +: 3] == 3'd4;
-            for (k = 0; k < 4; k = k + 1)
-                line_hit[16*k + e] = set_hit[e] && entry_way[2*e +: 2] == k[1:0];
-        end
-        for (k = 0; k < 4; k = k + 1) begin
-            set_taken[k] = |line_hit[16*k +: 16];
-            set_full[k]  = |(line_hit[16*k +: 16] & entry_full);
-            for (b = 0; b < 4; b = b + 1)
-                set_entry[4*k + b] = |(line_hit[16*k +: 16] & bit_entries(b[1:0]));
-        end
-    end
-
-    // stage 2: tag compare and victim choice, from this set's state only
-    wire [12:0] tag_2 = meta_2[M_SLOT + 7 +: 13];
-
-    reg  [3:0] way_hit;
-    reg  [3:0] first_hit;
-
-    always @(*) begin : way_compare
-        integer k;
-
-        for (k = 0; k < 4; k = k + 1)
-            way_hit[k] = tag_word_2[15*k + 14] && tag_word_2[15*k +: 13] == tag_2;
-        first_hit = way_hit & ~{way_hit[2:0], 1'b0} & ~{way_hit[1:0], 2'b0} & ~{way_hit[0], 3'b0};
-    end
-
-    reg  [1:0] hit_way;
-    reg  [3:0] valid_ways;
-    reg  [3:0] dirty_ways;
-    reg  [3:0] idle_choice;
-    reg  [3:0] victim_choice;
-    reg  [1:0] pointer_way;
-
-    wire [1:0] pointer = tag_word_2[61:60];
-
-    always @(*) begin : way_choice
-        integer k;
-
-        hit_way = 2'd0;
-        for (k = 3; k >= 0; k = k - 1)
-            if (way_hit[k])
-                hit_way = k[1:0];
-
-        for (k = 0; k < 4; k = k + 1) begin
-            valid_ways[k] = tag_word_2[15*k + 14];
-            dirty_ways[k] = tag_word_2[15*k + 13];
-        end
-
-        // first invalid way, else the idle way after the pointer
-        idle_choice = 4'b0000;
-        for (k = 4; k >= 1; k = k - 1) begin
-            pointer_way = pointer + k[1:0];
-            if (!way_taken[pointer_way])
-                idle_choice = 4'b0001 << pointer_way;
-        end
-        if (!(&valid_ways))
-            victim_choice = ~valid_ways & {valid_ways[2:0], 1'b1} & {valid_ways[1:0], 2'b11}
-                          & {valid_ways[0], 3'b111};
-        else if (idle_choice != 4'b0000)
-            victim_choice = idle_choice;
-        else
-            victim_choice = 4'b0001;
-    end
-
-    wire [1:0] victim_way   = {victim_choice[3] | victim_choice[2], victim_choice[3] | victim_choice[1]};
-    wire       victim_found = !(&valid_ways) || !(&way_taken);
-
-    reg  [3:0]  hit_entry;
-    reg         hit_taken;
-    reg         hit_full;
-
-    always @(*) begin : hit_select
-        integer k;
-
-        hit_entry = 4'd0;
-        hit_taken = 1'b0;
-        hit_full  = 1'b0;
-        for (k = 0; k < 4; k = k + 1) begin
-            hit_entry = hit_entry | (first_hit[k] ? way_entry[4*k +: 4] : 4'd0);
-            hit_taken = hit_taken | (first_hit[k] && way_taken[k]);
-            hit_full  = hit_full | (first_hit[k] && way_full[k]);
-        end
-    end
-
-    wire        found        = |way_hit;
-    reg  [12:0] victim_tag;
-
-    always @(*) begin : victim_select
-        integer k;
-
-        victim_tag = 13'd0;
-        for (k = 0; k < 4; k = k + 1)
-            victim_tag = victim_tag | (victim_choice[k] ? tag_word_2[15*k +: 13] : 13'd0);
-    end
-
-    // every way is valid whenever the victim is
-    wire        victim_valid = &valid_ways;
-    wire        victim_dirty = victim_valid && |(victim_choice & dirty_ways);
-
-    wire offer_2 = meta_2[M_VALID] && meta_2[M_KIND +: 2] == KIND_OFFER;
 
     reg [META-1:0] compared_meta;
 
     always @(*) begin
         compared_meta = meta_2;
-        if (offer_2) begin
-            compared_meta[M_FOUND]     = found;
-            compared_meta[M_TAKEN]     = hit_taken;
-            compared_meta[M_FULL]      = hit_full;
-            compared_meta[M_CHOSEN]    = victim_found;
-            compared_meta[M_WAY +: 2]  = found ? hit_way : victim_way;
-            compared_meta[M_ENTRY +: 4] = hit_entry;
-            compared_meta[M_DIRTY]     = victim_dirty;
-            compared_meta[M_VICTIM]    = victim_valid;
-            compared_meta[M_TAG +: 13] = victim_tag;
+        compared_meta[M_HEAD_HIT]          = |head_hits;
+        compared_meta[M_HEAD_WAY +: 2]     = (|head_hits) ? encode(head_hits) : head_victim;
+        compared_meta[M_HEAD_FOUND]        = head_found;
+        compared_meta[M_HEAD_VALID]        = head_full;
+        compared_meta[M_HEAD_DIRTY]        = head_full && |(head_choice & head_dirty_ways);
+        compared_meta[M_HEAD_TAG +: 11]    = head_victim_tag;
+        compared_meta[M_LINE_HITS +: 4]    = line_hits;
+        compared_meta[M_LINE_WAYS +: 8]    = line_ways;
+        compared_meta[M_VICTIM +: 2]       = line_victim;
+        compared_meta[M_VICTIM_FOUND]      = line_found;
+        compared_meta[M_VICTIM_VALID]      = line_full;
+        compared_meta[M_VICTIM_DIRTY]      = line_full && |(line_choice & line_dirty_ways);
+        compared_meta[M_VICTIM_TAG +: 13]  = line_victim_tag;
+        compared_meta[M_VISIT]             = chosen_visit;
+        compared_meta[M_PRINT +: 15]       = chosen_print;
+        if (replay_2) begin
+            compared_meta[M_HOLD +: 8] = chosen_payload[176:169];
+            compared_meta[M_PORT +: 2] = chosen_payload[1:0];
         end
     end
 
-    // stage 3: decide, claiming the shared tables in the same cycle
+    // stage 3: frames are judged at their arrival tick, visits a tick before their own
+    wire [18:0] tick_3 = payload[137 +: 19];
+
+    reg [META-1:0] ticked_meta;
+
+    always @(*) begin
+        ticked_meta = meta[META*2 +: META];
+        ticked_meta[M_TICK +: 19] = tick_3 - {18'd0, meta[META*2 + M_VISIT]};
+    end
+
+    // stage 3: head store read; stage 4: its data, registered
+    wire [HEAD-1:0] head_read_data;
+    reg             head_write;
+    reg  [8:0]      head_write_address;
+    reg  [HEAD-1:0] head_write_data;
+
+    // head writes are registered once, like the line writes below
+    reg             head_write_late;
+    reg  [8:0]      head_write_address_late;
+    reg  [HEAD-1:0] head_write_data_late;
+
+    always @(posedge clock) begin
+        head_write_late         <= head_write;
+        head_write_address_late <= head_write_address;
+        head_write_data_late    <= head_write_data;
+    end
+
+    bank_ram #(.WIDTH(HEAD), .ADDRESS_BITS(9)) head_store (
+        .clock         (clock),
+        .write_enable  (head_write_late),
+        .write_address (head_write_address_late),
+        .write_data    (head_write_data_late),
+        .read_address  ({meta[META*2 + M_HEAD_WAY +: 2], meta[META*2 + M_SET +: 7]}),
+        .read_data     (head_read_data)
+    );
+
+    // stage 5: ages, the key of way 0 and the fingerprints of ways 1-3
+    reg  [75:0] difference_6;
+    reg         key_same_6;
+    reg  [3:1]  print_same_6;
+
+    always @(posedge clock) begin : ages
+        integer w;
+
+        difference_6[18:0] <= meta_5[M_TICK +: 19] - head_5[105 +: 19];
+        for (w = 1; w < 4; w = w + 1) begin
+            difference_6[19*w +: 19] <= meta_5[M_TICK +: 19] - head_5[print_at(w) + 18 +: 19];
+            print_same_6[w]          <= head_5[print_at(w) +: 15] == meta_5[M_PRINT +: 15];
+        end
+        key_same_6 <= head_5[104:3] == key_5;
+    end
+
+    // timeout and policy are sampled as the operation leaves stage 5
+    reg [META-1:0] sampled_meta;
+
+    always @(*) begin
+        sampled_meta = meta_5;
+        sampled_meta[M_TIMEOUT +: 16] = (timeout == 16'd0) ? 16'd1 : timeout;
+        sampled_meta[M_EVICT]         = policy_evict;
+    end
+
+    // stage 6: ages against T and 2T, and their order; a negative age is zero
+    wire [15:0] timeout_6 = meta[META*5 + M_TIMEOUT +: 16];
+
+    reg  [3:0]  past_7;
+    reg  [3:0]  double_7;
+    reg  [5:0]  older_7;
+    reg         key_same_7;
+    reg  [3:1]  print_same_7;
+    reg  [71:0] age_6;
+
+    always @(*) begin : clamp
+        integer w;
+
+        for (w = 0; w < 4; w = w + 1)
+            age_6[18*w +: 18] = difference_6[19*w + 18] ? 18'd0 : difference_6[19*w +: 18];
+    end
+
+    always @(posedge clock) begin : age_order
+        integer w;
+
+        for (w = 0; w < 4; w = w + 1) begin
+            past_7[w]   <= !difference_6[19*w + 18] && difference_6[19*w +: 18] >= {2'b00, timeout_6};
+            double_7[w] <= !difference_6[19*w + 18] && difference_6[19*w +: 18] >= {1'b0, timeout_6, 1'b0};
+        end
+        older_7[0]   <= age_6[0 +: 18] >= age_6[18 +: 18];
+        older_7[1]   <= age_6[0 +: 18] >= age_6[36 +: 18];
+        older_7[2]   <= age_6[0 +: 18] >= age_6[54 +: 18];
+        older_7[3]   <= age_6[18 +: 18] >= age_6[36 +: 18];
+        older_7[4]   <= age_6[18 +: 18] >= age_6[54 +: 18];
+        older_7[5]   <= age_6[36 +: 18] >= age_6[54 +: 18];
+        key_same_7   <= key_same_6;
+        print_same_7 <= print_same_6;
+    end
+
+    // stage 7: effective states, the match and the way a new datagram takes
+    wire [1:0] kind_7 = meta_7[M_KIND +: 2];
+
+    reg  [2:0]  differ_7;
+
+    always @(*) begin : own_differ
+        integer e;
+
+        differ_7 = 3'd0;
+        for (e = 0; e < 16; e = e + 1)
+            if (meta_7[M_ENTRY +: 4] == e[3:0])
+                differ_7 = entry_differ[3*e +: 3];
+        if (kind_7 != KIND_REPLAY)
+            differ_7 = 3'd0;
+    end
+
+    reg  [11:0] stored_7;
+    reg  [11:0] effective_7;
+    reg  [3:0]  matchable;
+    reg  [3:0]  free_class;
+    reg  [3:0]  expired_class;
+    reg  [3:0]  complete_class;
+    reg  [3:0]  expiring;
+    reg  [3:0]  changing;
+    reg  [3:0]  candidates;
+    reg  [2:0]  target;
+    reg  [3:0]  chosen;
+    reg         eviction;
+    reg         takeover;
+
+    always @(*) begin : selection
+        integer w;
+        reg [2:0] state;
+
+        for (w = 0; w < 4; w = w + 1) begin
+            stored_7[3*w +: 3] = way_state(head_7, w[1:0]);
+            state = stored_7[3*w +: 3];
+            if (state == STATE_OPEN && past_7[w])
+                state = STATE_EXPIRED;
+            if (state != STATE_FREE && double_7[w])
+                state = STATE_FREE;
+            effective_7[3*w +: 3] = state;
+            matchable[w]      = state == STATE_OPEN || state == STATE_EXPIRED || state == STATE_DROPPED;
+            free_class[w]     = state == STATE_FREE;
+            expired_class[w]  = state == STATE_EXPIRED || (state == STATE_DROPPED && past_7[w]);
+            complete_class[w] = state == STATE_COMPLETE;
+            expiring[w]       = stored_7[3*w +: 3] == STATE_OPEN && past_7[w];
+            changing[w]       = expiring[w] || (stored_7[3*w +: 3] != STATE_FREE && double_7[w]);
+        end
+        candidates = {matchable[3:1] & print_same_7 & ~differ_7, 1'b0};
+
+        eviction = 1'b0;
+        takeover = 1'b0;
+        chosen   = 4'b0001;
+        if (meta_7[M_VISIT])
+            target = TARGET_VISIT;
+        else if (matchable[0] && key_same_7)
+            target = TARGET_MATCH;
+        else if (candidates != 4'd0) begin
+            target = TARGET_CANDIDATE;
+            chosen = lowest(candidates);
+        end else if (free_class != 4'd0) begin
+            target = TARGET_NEW;
+            chosen = lowest(free_class);
+        end else if (expired_class != 4'd0) begin
+            target = TARGET_NEW;
+            chosen = oldest(expired_class, older_7);
+        end else if (complete_class != 4'd0) begin
+            target   = TARGET_NEW;
+            chosen   = oldest(complete_class, older_7);
+            takeover = 1'b1;
+        end else if (meta_7[M_EVICT]) begin
+            target   = TARGET_NEW;
+            chosen   = oldest(4'b1111, older_7);
+            eviction = 1'b1;
+        end else
+            target = TARGET_FULL;
+    end
+
+    wire [1:0] way_7       = encode(chosen);
+    wire [2:0] effective_x = effective_7[3*way_7 +: 3];
+    wire [2:0] stored_x    = stored_7[3*way_7 +: 3];
+    wire [3:0] line_hits_7 = meta_7[M_LINE_HITS +: 4];
+    wire [7:0] line_ways_7 = meta_7[M_LINE_WAYS +: 8];
+    wire       line_hit_7  = line_hits_7[way_7];
+    wire [1:0] line_way_7  = line_ways_7[{way_7, 1'b0} +: 2];
+
+    // the decision as far as it does not depend on the shared tables
+    wire offer_7      = kind_7 == KIND_OFFER;
+    wire needs_line_7 = target == TARGET_CANDIDATE || (target == TARGET_MATCH && effective_x == STATE_OPEN);
+
+    reg [2:0] want;
+    reg       need_entry;
+    reg       need_one;
+    reg       need_two;
+    reg       need_buffer;
+
+    always @(*) begin
+        need_entry  = 1'b0;
+        need_one    = 1'b0;
+        need_two    = 1'b0;
+        need_buffer = 1'b0;
+        if (kind_7 == KIND_FILL)
+            want = DECIDE_PASS;
+        else if (offer_7 && meta_7[M_BUSY])
+            want = meta_7[M_QUEUE_FULL] ? DECIDE_REFUSE : DECIDE_APPEND;
+        else if (!meta_7[M_HEAD_HIT]) begin
+            want        = (offer_7 && meta_7[M_HEAD_FOUND]) ? DECIDE_HEAD_FILL : DECIDE_REFUSE;
+            need_entry  = 1'b1;
+            need_one    = 1'b1;
+            need_two    = meta_7[M_HEAD_DIRTY];
+            need_buffer = meta_7[M_HEAD_DIRTY];
+        end else if (needs_line_7 && !line_hit_7) begin
+            want        = meta_7[M_VICTIM_FOUND] ? DECIDE_LINE_FILL : DECIDE_REFUSE;
+            need_entry  = offer_7;
+            need_one    = 1'b1;
+            need_two    = meta_7[M_VICTIM_DIRTY];
+            need_buffer = meta_7[M_VICTIM_DIRTY];
+        end else if (target == TARGET_CANDIDATE) begin
+            want       = DECIDE_APPLY;
+            need_entry = offer_7;
+        end else if (needs_line_7)
+            want = DECIDE_APPLY;
+        else if (target == TARGET_NEW) begin
+            want        = (line_hit_7 || meta_7[M_VICTIM_FOUND]) ? DECIDE_NEW : DECIDE_REFUSE;
+            need_one    = !line_hit_7 && meta_7[M_VICTIM_DIRTY];
+            need_buffer = !line_hit_7 && meta_7[M_VICTIM_DIRTY];
+        end else
+            want = DECIDE_HEAD;
+    end
+
+    reg [META-1:0] selected_meta;
+
+    always @(*) begin
+        selected_meta = meta_7;
+        selected_meta[M_WANT +: 3]     = want;
+        selected_meta[M_NEED_ENTRY]    = need_entry;
+        selected_meta[M_NEED_ONE]      = need_one;
+        selected_meta[M_NEED_TWO]      = need_two;
+        selected_meta[M_NEED_BUFFER]   = need_buffer;
+        selected_meta[M_TARGET +: 3]    = target;
+        selected_meta[M_WAY +: 2]       = way_7;
+        selected_meta[M_EFFECTIVE +: 3] = effective_x;
+        selected_meta[M_STORED +: 3]    = stored_x;
+        selected_meta[M_EVICTION]       = eviction;
+        selected_meta[M_TAKEOVER]       = takeover;
+        selected_meta[M_LINE_HIT]       = line_hit_7;
+        selected_meta[M_LINE_AT +: 2]   = line_hit_7 ? line_way_7 : meta_7[M_VICTIM +: 2];
+        selected_meta[M_PAST +: 4]      = past_7;
+        selected_meta[M_DOUBLE +: 4]    = double_7;
+        case (target)
+            TARGET_VISIT: begin
+                selected_meta[M_CHANGE]       = |changing;
+                selected_meta[M_EXPIRIES +: 3] = {2'b00, expiring[0]} + {2'b00, expiring[1]}
+                                               + {2'b00, expiring[2]} + {2'b00, expiring[3]};
+            end
+            TARGET_MATCH, TARGET_CANDIDATE: begin
+                selected_meta[M_CHANGE]       = effective_x == STATE_EXPIRED && stored_x == STATE_OPEN;
+                selected_meta[M_EXPIRIES +: 3] = {2'b00, effective_x == STATE_EXPIRED && stored_x == STATE_OPEN};
+            end
+            TARGET_NEW: begin
+                selected_meta[M_CHANGE]       = 1'b1;
+                selected_meta[M_EXPIRIES +: 3] = {2'b00, expiring[way_7]};
+            end
+            default: begin
+                selected_meta[M_CHANGE]       = 1'b0;
+                selected_meta[M_EXPIRIES +: 3] = 3'd0;
+            end
+        endcase
+    end
+
+    // stage 8: decision, claiming the shared tables in the same cycle
     reg [2:0] queue_count;
     reg [2:0] commands_claimed;
     reg [1:0] buffer_state;
 
     // the free entry and the command room are registered a cycle ahead and
-    // leave out that cycle's claim. This is safe because an offer never
+    // leave out that cycle's claim. This is safe because an operation never
     // reaches this stage in two cycles running, and a claim still blocks the
-    // next allocation in case one does.
+    // next one in case one does.
     reg        free_found;
     reg [3:0]  free_entry;
     reg [15:0] free_first;
     reg        room_for_one;
     reg        room_for_two;
 
-    wire       offer_3      = meta_3[M_VALID] && meta_3[M_KIND +: 2] == KIND_OFFER;
-    wire       dirty_3      = meta_3[M_DIRTY];
-    wire [2:0] needed       = dirty_3 ? 3'd2 : 3'd1;
-    wire       command_room = dirty_3 ? room_for_two : room_for_one;
-    wire       buffer_room  = !dirty_3 || buffer_state == BUFFER_IDLE;
+    wire        valid_8      = meta_8[M_VALID] && !trigger;
+    wire [2:0]  target_8     = meta_8[M_TARGET +: 3];
+    wire [1:0]  way_8        = meta_8[M_WAY +: 2];
+    wire [2:0]  want_8       = meta_8[M_WANT +: 3];
 
-    reg [1:0] decision;
+    wire resources = (!meta_8[M_NEED_ENTRY] || free_found)
+                  && (!meta_8[M_NEED_ONE] || room_for_one)
+                  && (!meta_8[M_NEED_TWO] || room_for_two)
+                  && (!meta_8[M_NEED_BUFFER] || buffer_state == BUFFER_IDLE);
+    wire [2:0] decision = resources ? want_8 : DECIDE_REFUSE;
+    wire       granted_8 = valid_8 && resources && want_8 != DECIDE_REFUSE;
 
-    always @(*) begin
-        if (meta_3[M_FOUND] && meta_3[M_TAKEN])
-            decision = meta_3[M_FULL] ? DECIDE_REFUSE : DECIDE_APPEND;
-        else if (meta_3[M_FOUND])
-            decision = DECIDE_HIT;
-        else if (meta_3[M_CHOSEN] && free_found && command_room && buffer_room)
-            decision = DECIDE_ALLOCATE;
-        else
-            decision = DECIDE_REFUSE;
-    end
-
-    wire claim = offer_3 && decision == DECIDE_ALLOCATE && !trigger;
+    // an offer that may wait takes an entry: a fill, or a candidate whose
+    // key may differ from the request's
+    wire claim_entry  = granted_8 && meta_8[M_NEED_ENTRY];
+    wire claim_buffer = granted_8 && meta_8[M_NEED_BUFFER];
+    wire [2:0] commands_claim = !granted_8 ? 3'd0
+                              : meta_8[M_NEED_TWO] ? 3'd2 : {2'b00, meta_8[M_NEED_ONE]};
 
     reg [META-1:0] decided_meta;
 
     always @(*) begin
-        decided_meta = meta_3;
-        if (offer_3) begin
-            decided_meta[M_DECISION +: 2] = decision;
-            if (!meta_3[M_FOUND])
-                decided_meta[M_ENTRY +: 4] = free_entry;
+        decided_meta = meta_8;
+        decided_meta[M_DECISION +: 3] = decision;
+        if (claim_entry)
+            decided_meta[M_ENTRY +: 4] = free_entry;
+    end
+
+    // the head entry as it will be written, less the state of an applied way
+    reg [HEAD-1:0] visited;
+    reg [HEAD-1:0] template;
+
+    always @(*) begin : visit_template
+        integer w;
+        reg [2:0] state;
+
+        visited = head_8;
+        for (w = 0; w < 4; w = w + 1) begin
+            state = way_state(head_8, w[1:0]);
+            if (state == STATE_OPEN && meta_8[M_PAST + w])
+                state = STATE_EXPIRED;
+            if (state != STATE_FREE && meta_8[M_DOUBLE + w])
+                state = STATE_FREE;
+            visited = with_state(visited, w[1:0], state);
         end
     end
 
-    // stage 4: line read and waiter write
-    wire [575:0] line_read_data;
-    reg          line_write;
-    reg  [15:0]  line_word_write;
-    reg  [8:0]   line_write_address;
-    reg  [575:0] line_write_data;
-
-    // line writes are registered once, because the fill address comes
-    // through the fill order and the entry table and fans out to sixteen
-    // EBRs. The later write is safe: the next operation on the set reaches
-    // its line read three cycles after it at the earliest, and a fill line
-    // is read only by its own fill operation, granted after the last word.
-    reg          line_write_late;
-    reg  [15:0]  line_word_write_late;
-    reg  [8:0]   line_write_address_late;
-    reg  [575:0] line_write_data_late;
-
-    always @(posedge clock) begin
-        line_write_late         <= line_write;
-        line_word_write_late    <= line_word_write;
-        line_write_address_late <= line_write_address;
-        line_write_data_late    <= line_write_data;
+    always @(*) begin : head_template
+        template = head_8;
+        if (meta_8[M_HEAD_HIT])
+            case (target_8)
+                TARGET_VISIT:
+                    template = visited;
+                TARGET_MATCH, TARGET_CANDIDATE:
+                    if (meta_8[M_EFFECTIVE +: 3] == STATE_EXPIRED)
+                        template = with_state(template, way_8, STATE_EXPIRED);
+                TARGET_NEW:
+                    case (way_8)
+                        2'd0: begin
+                            template[104:3]   = key_8;
+                            template[136:105] = tick_8;
+                        end
+                        2'd1: begin
+                            template[print_at(1) +: 15]      = meta_8[M_PRINT +: 15];
+                            template[print_at(1) + 18 +: 19] = tick_8[18:0];
+                        end
+                        2'd2: begin
+                            template[print_at(2) +: 15]      = meta_8[M_PRINT +: 15];
+                            template[print_at(2) + 18 +: 19] = tick_8[18:0];
+                        end
+                        default: begin
+                            template[print_at(3) +: 15]      = meta_8[M_PRINT +: 15];
+                            template[print_at(3) + 18 +: 19] = tick_8[18:0];
+                        end
+                    endcase
+                default: ;
+            endcase
     end
 
-    wire [8:0]   line_read_address = {meta_4[M_WAY +: 2], meta_4[M_SLOT +: 7]};
-
-    generate
-        for (j = 0; j < 16; j = j + 1) begin : line
-            bank_ram #(.WIDTH(36), .ADDRESS_BITS(9)) word (
-                .clock         (clock),
-                .write_enable  (line_write_late || line_word_write_late[j]),
-                .write_address (line_write_address_late),
-                .write_data    (line_write_data_late[36*j +: 36]),
-                .read_address  (line_read_address),
-                .read_data     (line_read_data[36*j +: 36])
-            );
-        end
-    endgenerate
-
-    wire       offer_4 = meta_4[M_VALID] && meta_4[M_KIND +: 2] == KIND_OFFER;
-    wire [3:0] entry_4 = meta_4[M_ENTRY +: 4];
-
-    reg  [1:0] waiter_tail;
+    // the waiter goes to the tail of the found entry, or heads a new one
+    reg [1:0] waiter_tail;
 
     always @(*) begin : waiter_position
         integer e;
 
         waiter_tail = 2'd0;
         for (e = 0; e < 16; e = e + 1)
-            if (entry_4 == e[3:0])
+            if (meta_8[M_ENTRY +: 4] == e[3:0])
                 waiter_tail = entry_head[2*e +: 2] + entry_count[3*e +: 2];
+        if (decision != DECIDE_APPEND)
+            waiter_tail = 2'd0;
     end
 
-    // the waiter is placed in stage 4 and written in stage 5, because the
-    // address fans out to every cell of the distributed RAM. A replay never
-    // reads the tail of a queue, so the later write is not seen early.
+    wire waiting_8 = (valid_8 && decision == DECIDE_APPEND) || claim_entry;
+
+    reg       waiter_row_0;
+    reg       waiter_row_1;
+    reg [5:0] waiter_place;
+
     always @(posedge clock) begin
-        waiter_write         <= offer_4 && !trigger && !reset
-                             && (meta_4[M_DECISION +: 2] == DECIDE_APPEND
-                                 || meta_4[M_DECISION +: 2] == DECIDE_ALLOCATE);
-        waiter_write_address <= {entry_4, waiter_tail};
+        waiter_row_0 <= waiting_8 && !reset;
+        waiter_row_1 <= waiter_row_0 && !trigger && !reset;
+        if (waiting_8)
+            waiter_place <= {decided_meta[M_ENTRY +: 4], waiter_tail};
     end
 
-    assign waiter_write_data = payload_5;
+    // stage 9: the record into the rules, a dirty victim into the write buffer
+    wire [575:0] line_read_data;
+    reg  [511:0] record_read;
 
-    // stage 5: record into the rules, victim into the write buffer
-    reg [399:0] record_read;
-
-    always @(*) begin : record_words_read
+    always @(*) begin : record_words
         integer k;
 
-        for (k = 0; k < 12; k = k + 1)
+        for (k = 0; k < 16; k = k + 1)
             record_read[32*k +: 32] = line_read_data[36*k +: 32];
-        record_read[399:384] = line_read_data[36*12 +: 16];
     end
 
     wire [511:0] rule_record;
     wire [3:0]   rule_reason;
     wire         rule_changed;
-    wire         rule_expired;
-    wire         rule_evicted;
-    wire         rule_takeover;
 
     context_update rules (
-        .clock          (clock),
-        .record         (record_read),
-        .visit          (payload_5[PAYLOAD-1]),
-        .key            (payload_5[101:0]),
-        .start          (payload_5[114:102]),
-        .end_bytes      (payload_5[131:115]),
-        .ihl            (payload_5[135:132]),
-        .last           (payload_5[136]),
-        .tick           (payload_5[168:137]),
-        .timeout        (timeout),
-        .policy_evict   (policy_evict),
-        .result         (rule_record),
-        .reason         (rule_reason),
-        .changed        (rule_changed),
-        .expired_event  (rule_expired),
-        .evicted_event  (rule_evicted),
-        .takeover_event (rule_takeover)
+        .clock     (clock),
+        .record    (record_read),
+        .state     (meta_9[M_EFFECTIVE +: 3]),
+        .fresh     (meta_9[M_TARGET +: 3] == TARGET_NEW),
+        .key       (payload_9[101:0]),
+        .start     (payload_9[114:102]),
+        .end_bytes (payload_9[131:115]),
+        .ihl       (payload_9[135:132]),
+        .last      (payload_9[136]),
+        .tick      (payload_9[168:137]),
+        .result    (rule_record),
+        .reason    (rule_reason),
+        .changed   (rule_changed)
     );
+
+    // a candidate's key is compared in stage 10
+    reg  [101:0] record_key_10;
+
+    always @(posedge clock)
+        record_key_10 <= record_read[365:264];
+
+    reg [META-1:0] keyed_meta;
+
+    always @(*) begin
+        keyed_meta = meta_10;
+        keyed_meta[M_SAME] = record_key_10 == key_10;
+    end
+
+    // waiter rows, written in stages 9 and 10
+    always @(*) begin
+        waiter_write         = (waiter_row_0 && !trigger) || waiter_row_1;
+        waiter_write_address = {waiter_place, waiter_row_1};
+        if (waiter_row_1)
+            waiter_write_data = {19'd0, meta_10[M_PRINT +: 15], meta_10[M_VISIT], upper_10, key_10[1:0]};
+        else
+            waiter_write_data = payload_9[107:2];
+    end
 
     reg [511:0] buffer_data;
     reg [3:0]   buffer_word;
+    reg [3:0]   buffer_last;
 
-    wire load_buffer = meta_5[M_VALID] && meta_5[M_KIND +: 2] == KIND_OFFER
-                    && meta_5[M_DECISION +: 2] == DECIDE_ALLOCATE && meta_5[M_DIRTY] && !trigger;
+    // a head victim is the raw entry, which stage 8 passes on unchanged
+    wire load_buffer      = meta_9[M_VALID] && !trigger && meta_9[M_NEED_BUFFER]
+                         && meta_9[M_DECISION +: 3] != DECIDE_REFUSE;
+    wire load_head_buffer = load_buffer && !meta_9[M_HEAD_HIT];
+    wire load_line_buffer = load_buffer && meta_9[M_HEAD_HIT];
 
-    always @(posedge clock) begin : buffer_load
-        integer k;
-
-        if (load_buffer)
-            for (k = 0; k < 16; k = k + 1)
-                buffer_data[32*k +: 32] <= line_read_data[36*k +: 32];
+    always @(posedge clock) begin
+        if (load_head_buffer)
+            buffer_data[511:256] <= upper_half(heads[HEAD*4 +: HEAD]);
+        else if (load_line_buffer)
+            buffer_data <= record_read;
     end
 
     // last stage: write back and answer
@@ -804,44 +1314,72 @@ module cache_bank (
     wire [1:0]  kind_w     = meta_w[M_KIND +: 2];
     wire [2:0]  source_w   = meta_w[M_SOURCE +: 3];
     wire        visit_w    = meta_w[M_VISIT];
-    wire [19:0] slot_w     = meta_w[M_SLOT +: 20];
+    wire [17:0] set_w      = meta_w[M_SET +: 18];
     wire [3:0]  entry_w    = meta_w[M_ENTRY +: 4];
+    wire [2:0]  decision_w = meta_w[M_DECISION +: 3];
+    wire [2:0]  target_w   = meta_w[M_TARGET +: 3];
     wire [1:0]  way_w      = meta_w[M_WAY +: 2];
-    wire [1:0]  decision_w = meta_w[M_DECISION +: 2];
-    wire        dirty_w    = meta_w[M_DIRTY];
+    wire [1:0]  head_way_w = meta_w[M_HEAD_WAY +: 2];
+    wire [1:0]  line_at_w  = meta_w[M_LINE_AT +: 2];
+    wire [12:0] victim_w   = meta_w[M_VICTIM_TAG +: 13];
 
-    wire offer_w    = valid_w && kind_w == KIND_OFFER;
-    wire append_w   = offer_w && decision_w == DECIDE_APPEND;
-    wire allocate_w = offer_w && decision_w == DECIDE_ALLOCATE;
-    wire accepted_w = offer_w && decision_w != DECIDE_REFUSE;
-    wire fill_w     = valid_w && kind_w == KIND_FILL;
-    wire replay_w   = valid_w && kind_w == KIND_REPLAY;
-    // applied operations are recognised a stage early, since the write
-    // decides whether a fill word can be taken in the same cycle
-    wire [META-1:0] meta_9 = meta[META*(STAGES-2) +: META];
-    reg             applied_last;
+    wire offer_w     = valid_w && kind_w == KIND_OFFER;
+    wire replay_w    = valid_w && kind_w == KIND_REPLAY;
+    wire fill_w      = valid_w && kind_w == KIND_FILL;
+    wire apply_w     = valid_w && decision_w == DECIDE_APPLY;
+    wire matched_w   = apply_w && (target_w != TARGET_CANDIDATE || meta_w[M_SAME]);
+    wire vain_w      = apply_w && !matched_w;
+    wire new_w       = valid_w && decision_w == DECIDE_NEW;
+    wire head_only_w = valid_w && decision_w == DECIDE_HEAD;
+    wire complete_w  = matched_w || new_w || head_only_w;
+    wire head_fill_w = valid_w && decision_w == DECIDE_HEAD_FILL;
+    wire line_fill_w = valid_w && decision_w == DECIDE_LINE_FILL;
+    wire append_w    = valid_w && decision_w == DECIDE_APPEND;
+    wire waiting_w   = offer_w && (append_w || head_fill_w || line_fill_w || vain_w);
+    wire accepted_w  = offer_w && (complete_w || waiting_w);
+    wire answer_w    = complete_w && !visit_w;
+
+    wire line_write_w = (matched_w && rule_changed) || new_w;
+    wire head_write_w = new_w || (head_only_w && meta_w[M_CHANGE])
+                     || (matched_w && rule_record[258:256] != meta_w[M_STORED +: 3]);
+    wire [HEAD-1:0] head_written = (new_w || matched_w) ? with_state(head_w, way_w, rule_record[258:256]) : head_w;
+
+    // a fill word waits while the last stage may write, judged a stage early
+    reg may_write;
 
     always @(posedge clock)
-        applied_last <= meta_9[M_VALID] && !reset && !trigger
-                     && (meta_9[M_KIND +: 2] == KIND_REPLAY
-                         || (meta_9[M_KIND +: 2] == KIND_OFFER && meta_9[M_DECISION +: 2] == DECIDE_HIT));
+        may_write <= meta_13[M_VALID] && !reset && !trigger
+                  && (meta_13[M_DECISION +: 3] == DECIDE_APPLY || meta_13[M_DECISION +: 3] == DECIDE_NEW
+                      || meta_13[M_DECISION +: 3] == DECIDE_HEAD);
 
-    wire applied_w  = applied_last && !trigger;
-    wire write_w    = applied_w && rule_changed;
-    wire answer_w   = applied_w && !visit_w;
+    reg [3:0] head_reason;
+
+    always @(*) begin
+        if (target_w == TARGET_FULL)
+            head_reason = TABLE_FULL;
+        else if (meta_w[M_EFFECTIVE +: 3] == STATE_EXPIRED)
+            head_reason = EXPIRED;
+        else
+            head_reason = DATAGRAM_DROPPED;
+    end
+
+    wire [3:0] reason_w = head_only_w ? head_reason : rule_reason;
 
     reg [2:0] waiters_w;
-    reg [1:0] head_w;
+    reg [1:0] queue_head_w;
+    reg [2:0] differ_w;
 
     always @(*) begin : last_stage_entry
         integer e;
 
-        waiters_w = 3'd0;
-        head_w    = 2'd0;
+        waiters_w    = 3'd0;
+        queue_head_w = 2'd0;
+        differ_w     = 3'd0;
         for (e = 0; e < 16; e = e + 1)
             if (entry_w == e[3:0]) begin
-                waiters_w = entry_count[3*e +: 3];
-                head_w    = entry_head[2*e +: 2];
+                waiters_w    = entry_count[3*e +: 3];
+                queue_head_w = entry_head[2*e +: 2];
+                differ_w     = entry_differ[3*e +: 3];
             end
     end
 
@@ -855,8 +1393,8 @@ module cache_bank (
         end
     endfunction
 
-    // command queue, where a write waits until its line has been pushed
-    reg  [21:0] queue_memory [0:QUEUE_DEPTH-1];
+    // command queue, where a write waits until its data has been pushed
+    reg  [23:0] queue_memory [0:QUEUE_DEPTH-1];
     reg  [1:0]  queue_head;
     reg  [1:0]  queue_tail;
     reg  [1:0]  lines_pushed;
@@ -866,14 +1404,15 @@ module cache_bank (
     reg  [4:0]  fill_order_count;
     reg  [3:0]  fill_word;
 
-    wire [21:0] queue_first = queue_memory[queue_head];
+    wire [23:0] queue_first = queue_memory[queue_head];
     wire        queue_issue = queue_count != 3'd0
                            && (queue_first[21:20] != OP_WRITE || lines_pushed != 2'd0);
     wire        zero_issue  = queue_count == 3'd0 && zero_valid;
 
-    assign command_valid = channel_up && (queue_issue || zero_issue);
-    assign command_op    = queue_count != 3'd0 ? queue_first[21:20] : OP_ZERO;
-    assign command_slot  = queue_count != 3'd0 ? queue_first[19:0] : zero_slot;
+    assign command_valid  = channel_up && (queue_issue || zero_issue);
+    assign command_op     = queue_count != 3'd0 ? queue_first[21:20] : OP_ZERO;
+    assign command_halves = queue_count != 3'd0 ? queue_first[23:22] : HALF_HEAD;
+    assign command_slot   = queue_count != 3'd0 ? queue_first[19:0] : {zero_set, 2'b00};
 
     wire   command_taken = command_valid && command_ready;
     wire   queue_pop     = command_taken && queue_count != 3'd0;
@@ -892,27 +1431,73 @@ module cache_bank (
     end
 
     assign write_data = buffer_selected;
-    wire   word_pushed      = write_data_valid && write_data_ready;
+    wire   word_pushed = write_data_valid && write_data_ready;
+    wire   push_done   = word_pushed && buffer_word == buffer_last;
 
-    // fill returns are written into the line word by word
-    wire [3:0] fill_entry  = fill_order[fill_order_head];
+    // fill returns are written into the line word by word, or gathered for
+    // the head store. The target of the first fill in order is registered.
+    // It is stale for a cycle after the last word, while the arrival holds
+    // back the next fill's words, and an entry's fill is queued in its
+    // write stage, long before the first word can return.
+    reg  [3:0]  fill_entry;
+    reg  [17:0] fill_set;
+    reg  [1:0]  fill_head_way;
+    reg  [1:0]  fill_line_way;
+    reg         fill_head;
+
     assign read_data_ready = channel_up && fill_order_count != 5'd0
-                          && (discarding || (!arrived_valid && !write_w));
+                          && (discarding || (!arrived_valid && !may_write));
     wire       word_taken  = read_data_valid && read_data_ready;
     wire       fill_done   = word_taken && read_data_last;
 
-    wire [2:0] queue_added = allocate_w ? (dirty_w ? 3'd2 : 3'd1) : 3'd0;
+    wire [3:0]  fill_next   = fill_order[fill_order_head];
+
+    always @(posedge clock) begin : fill_target
+        integer e;
+
+        fill_entry <= fill_next;
+        for (e = 0; e < 16; e = e + 1)
+            if (fill_next == e[3:0]) begin
+                fill_set      <= entry_set[18*e +: 18];
+                fill_head_way <= entry_head_way[2*e +: 2];
+                fill_line_way <= entry_line_way[2*e +: 2];
+                fill_head     <= entry_state[3*e +: 3] == ENTRY_HEAD_FILLING;
+            end
+    end
+
+    reg [223:0] fill_words;
+
+    always @(posedge clock)
+        if (word_taken && fill_head)
+            fill_words <= {read_data, fill_words[223:32]};
+
+    wire writeback_w = (head_fill_w && meta_w[M_HEAD_DIRTY])
+                    || ((line_fill_w || (new_w && !meta_w[M_LINE_HIT])) && meta_w[M_VICTIM_DIRTY]);
+    wire queue_fill_w = head_fill_w || line_fill_w;
+    wire [2:0] queue_added = {2'b00, writeback_w} + {2'b00, queue_fill_w};
+
+    reg [23:0] writeback_command;
+    reg [23:0] fill_command;
+
+    always @(*) begin
+        if (head_fill_w) begin
+            writeback_command = {HALF_HEAD, OP_WRITE, meta_w[M_HEAD_TAG +: 11], set_w[6:0], 2'b00};
+            fill_command      = {HALF_HEAD, OP_READ, set_w, 2'b00};
+        end else begin
+            writeback_command = {halves_of(victim_w[1:0]), OP_WRITE, victim_w[12:2], set_w[6:0], victim_w[1:0]};
+            fill_command      = {halves_of(way_w), OP_READ, set_w, way_w};
+        end
+    end
 
     always @(posedge clock) begin
-        if (allocate_w) begin
-            if (dirty_w) begin
-                queue_memory[queue_tail]        <= {OP_WRITE, meta_w[M_TAG +: 13], slot_w[6:0]};
-                queue_memory[queue_tail + 2'd1] <= {OP_READ, slot_w};
-            end else begin
-                queue_memory[queue_tail] <= {OP_READ, slot_w};
-            end
+        if (writeback_w) begin
+            queue_memory[queue_tail] <= writeback_command;
+            if (queue_fill_w)
+                queue_memory[queue_tail + 2'd1] <= fill_command;
+        end else if (queue_fill_w)
+            queue_memory[queue_tail] <= fill_command;
+        if (queue_fill_w)
             fill_order[fill_order_tail] <= entry_w;
-        end
 
         if (reset || !channel_up) begin
             queue_head       <= 2'd0;
@@ -933,7 +1518,7 @@ module cache_bank (
             if (queue_pop)
                 queue_head <= queue_head + 2'd1;
 
-            lines_pushed <= lines_pushed + {1'b0, word_pushed && buffer_word == 4'd15}
+            lines_pushed <= lines_pushed + {1'b0, push_done}
                           - {1'b0, queue_pop && queue_first[21:20] == OP_WRITE};
 
             // write buffer
@@ -942,31 +1527,37 @@ module cache_bank (
             if (trigger) begin
                 if (buffer_state != BUFFER_PUSHING)
                     buffer_state <= BUFFER_IDLE;
-            end else if (claim && dirty_3)
+            end else if (claim_buffer)
                 buffer_state <= BUFFER_CLAIMED;
-            else if (load_buffer)
+            else if (load_head_buffer) begin
                 buffer_state <= BUFFER_LOADED;
-            else if (allocate_w && dirty_w)
+                buffer_word  <= 4'd8;
+                buffer_last  <= 4'd15;
+            end else if (load_line_buffer) begin
+                buffer_state <= BUFFER_LOADED;
+                buffer_word  <= 4'd0;
+                buffer_last  <= (meta_9[M_VICTIM_TAG +: 2] == 2'd0) ? 4'd7 : 4'd15;
+            end else if (writeback_w)
                 buffer_state <= BUFFER_PUSHING;
-            if (word_pushed && buffer_word == 4'd15)
+            if (push_done)
                 buffer_state <= BUFFER_IDLE;
 
-            // command slots are claimed at the decision and released at the push
+            // command slots are claimed at the decision and released as they are queued
             if (trigger)
                 commands_claimed <= 3'd0;
             else
-                commands_claimed <= commands_claimed + (claim ? needed : 3'd0) - queue_added;
+                commands_claimed <= commands_claimed + commands_claim - queue_added;
 
             // fill returns, in command order
             if (fill_done)
                 fill_word <= 4'd0;
             else if (word_taken)
                 fill_word <= fill_word + 4'd1;
-            if (allocate_w)
+            if (queue_fill_w)
                 fill_order_tail <= fill_order_tail + 4'd1;
             if (fill_done)
                 fill_order_head <= fill_order_head + 4'd1;
-            case ({allocate_w, fill_done})
+            case ({queue_fill_w, fill_done})
                 2'b10:   fill_order_count <= fill_order_count + 5'd1;
                 2'b01:   fill_order_count <= fill_order_count - 5'd1;
                 default: fill_order_count <= fill_order_count;
@@ -982,19 +1573,15 @@ module cache_bank (
     reg        free_found_next;
     reg [3:0]  free_entry_next;
     reg [15:0] free_first_next;
-    reg [15:0] released;
 
     always @(*) begin : free_choice
         integer e;
 
-        for (e = 0; e < 16; e = e + 1)
-            released[e] = valid_w && kind_w == KIND_REPLAY && entry_w == e[3:0]
-                       && entry_count[3*e +: 3] == 3'd1;
         free_found_next = 1'b0;
         free_entry_next = 4'd0;
         free_first_next = 16'd0;
         for (e = 15; e >= 0; e = e - 1)
-            if (!entry_busy[e] || released[e]) begin
+            if (!entry_busy[e]) begin
                 free_found_next = 1'b1;
                 free_entry_next = e[3:0];
                 free_first_next = 16'd1 << e;
@@ -1004,6 +1591,7 @@ module cache_bank (
     // commands held or claimed next cycle, before this cycle's claim. A
     // trigger clears the claims and stops the write stage from queueing.
     wire [2:0] commands_held = trigger ? queue_count : queue_count + commands_claimed;
+    wire       claim         = claim_entry && !trigger;
 
     always @(posedge clock) begin
         free_found   <= free_found_next && !claim;
@@ -1022,84 +1610,134 @@ module cache_bank (
         meta[0 +: META] <= grant_meta;
         for (k = 1; k < STAGES; k = k + 1)
             meta[META*k +: META] <= meta[META*(k-1) +: META];
+        meta[META*1 +: META] <= looked_meta;
         meta[META*2 +: META] <= compared_meta;
-        meta[META*3 +: META] <= decided_meta;
+        meta[META*3 +: META] <= ticked_meta;
+        meta[META*5 +: META] <= sampled_meta;
+        meta[META*7 +: META] <= selected_meta;
+        meta[META*8 +: META] <= decided_meta;
+        meta[META*10 +: META] <= keyed_meta;
         if (reset || trigger)
             for (k = 0; k < STAGES; k = k + 1)
                 meta[META*k + M_VALID] <= 1'b0;
 
         payload[0 +: PAYLOAD] <= chosen_payload;
-        for (k = 1; k < 3; k = k + 1)
+        for (k = 1; k < 8; k = k + 1)
             payload[PAYLOAD*k +: PAYLOAD] <= payload[PAYLOAD*(k-1) +: PAYLOAD];
 
-        tag_words[0 +: TAG_WORD] <= tag_read_data;
-        for (k = 1; k < STAGES - 1; k = k + 1)
-            tag_words[TAG_WORD*k +: TAG_WORD] <= tag_words[TAG_WORD*(k-1) +: TAG_WORD];
+        heads[0 +: HEAD] <= head_read_data;
+        for (k = 1; k < 10; k = k + 1)
+            heads[HEAD*k +: HEAD] <= heads[HEAD*(k-1) +: HEAD];
+        heads[HEAD*4 +: HEAD] <= template;
 
-        way_taken <= set_taken;
-        way_entry <= set_entry;
-        way_full  <= set_full;
+        head_tag_words[0 +: HEAD_TAGS] <= head_tag_read;
+        line_tag_words[0 +: LINE_TAGS] <= line_tag_read;
+        for (k = 1; k < STAGES - 1; k = k + 1) begin
+            head_tag_words[HEAD_TAGS*k +: HEAD_TAGS] <= head_tag_words[HEAD_TAGS*(k-1) +: HEAD_TAGS];
+            line_tag_words[LINE_TAGS*k +: LINE_TAGS] <= line_tag_words[LINE_TAGS*(k-1) +: LINE_TAGS];
+        end
     end
 
-    // line and tag writes
-    reg [575:0] record_words;
-    reg [35:0]  fill_word_data;
-    reg [19:0]  fill_slot;
-    wire [6:0]  fill_set = fill_slot[6:0];
-    reg [1:0]   fill_way;
+    // line writes are registered once, because the fill address comes
+    // through the fill order and the entry table and fans out to sixteen
+    // EBRs. The later write is safe: the next operation on the index reads
+    // its line in stage 8, ten cycles after the write stage at the
+    // earliest, and a filling line is pinned, so only operations that do
+    // not use its data read it.
+    reg          line_write;
+    reg  [15:0]  line_word_write;
+    reg  [8:0]   line_write_address;
+    reg  [575:0] line_write_data;
+    reg          line_write_late;
+    reg  [15:0]  line_word_write_late;
+    reg  [8:0]   line_write_address_late;
+    reg  [575:0] line_write_data_late;
 
-    always @(*) begin : line_words
-        integer e;
-        integer k;
-
-        for (k = 0; k < 16; k = k + 1)
-            record_words[36*k +: 36] = with_parity(rule_record[32*k +: 32]);
-        fill_word_data = with_parity(read_data);
-        fill_slot = 20'd0;
-        fill_way  = 2'd0;
-        for (e = 0; e < 16; e = e + 1)
-            if (fill_entry == e[3:0]) begin
-                fill_slot = entry_slot[20*e +: 20];
-                fill_way  = entry_way[2*e +: 2];
-            end
+    always @(posedge clock) begin
+        line_write_late         <= line_write;
+        line_word_write_late    <= line_word_write;
+        line_write_address_late <= line_write_address;
+        line_write_data_late    <= line_write_data;
     end
+
+    generate
+        for (j = 0; j < 16; j = j + 1) begin : line
+            bank_ram #(.WIDTH(36), .ADDRESS_BITS(9)) word (
+                .clock         (clock),
+                .write_enable  (line_write_late || line_word_write_late[j]),
+                .write_address (line_write_address_late),
+                .write_data    (line_write_data_late[36*j +: 36]),
+                .read_address  ({meta_8[M_LINE_AT +: 2], meta_8[M_SET +: 7]}),
+                .read_data     (line_read_data[36*j +: 36])
+            );
+        end
+    endgenerate
 
     always @(*) begin : memory_writes
         integer k;
 
-        k = 0;
-        line_write         = write_w;
+        line_write         = line_write_w;
         line_word_write    = 16'd0;
-        line_write_address = {way_w, slot_w[6:0]};
-        line_write_data    = record_words;
-        if (!write_w) begin
-            line_write_address = {fill_way, fill_set};
-            line_write_data    = {16{fill_word_data}};
+        line_write_address = {line_at_w, set_w[6:0]};
+        for (k = 0; k < 16; k = k + 1)
+            line_write_data[36*k +: 36] = with_parity(rule_record[32*k +: 32]);
+        if (!line_write_w) begin
+            line_write_address = {fill_line_way, fill_set[6:0]};
+            line_write_data    = {16{with_parity(read_data)}};
             for (k = 0; k < 16; k = k + 1)
-                line_word_write[k] = word_taken && !discarding && fill_word == k[3:0];
+                line_word_write[k] = word_taken && !discarding && !fill_head && fill_word == k[3:0];
         end
 
-        tag_write         = 1'b0;
-        tag_write_address = slot_w[6:0];
-        tag_write_data    = tag_word_w;
+        head_write         = head_write_w || (fill_done && !discarding && fill_head);
+        head_write_address = {head_way_w, set_w[6:0]};
+        head_write_data    = head_written;
+        if (!head_write_w) begin
+            head_write_address = {fill_head_way, fill_set[6:0]};
+            head_write_data    = head_entry({read_data, fill_words});
+        end
+
+        head_tag_write   = 1'b0;
+        head_tag_address = set_w[6:0];
+        head_tag_data    = head_tags_w;
+        line_tag_write   = 1'b0;
+        line_tag_address = set_w[6:0];
+        line_tag_data    = line_tags_w;
         if (sweeping) begin
-            tag_write         = 1'b1;
-            tag_write_address = sweep_address;
-            tag_write_data    = {TAG_WORD{1'b0}};
-        end else if (allocate_w) begin
-            // the new tag goes in here rather than after the compare, which
-            // keeps the hit result off the wide tag word
-            tag_write = 1'b1;
-            for (k = 0; k < 4; k = k + 1)
-                if (way_w == k[1:0])
-                    tag_write_data[15*k +: 15] = {2'b10, slot_w[19:7]};
-            if (meta_w[M_VICTIM])
-                tag_write_data[61:60] = way_w;
-        end else if (write_w) begin
-            tag_write = 1'b1;
-            for (k = 0; k < 4; k = k + 1)
-                if (way_w == k[1:0])
-                    tag_write_data[15*k + 13] = 1'b1;
+            head_tag_write   = 1'b1;
+            head_tag_address = sweep_address;
+            head_tag_data    = {HEAD_TAGS{1'b0}};
+            line_tag_write   = 1'b1;
+            line_tag_address = sweep_address;
+            line_tag_data    = {LINE_TAGS{1'b0}};
+        end else begin
+            // the new tags go in here rather than after the compare, which
+            // keeps the hit result off the wide tag words
+            if (head_fill_w) begin
+                head_tag_write = 1'b1;
+                for (k = 0; k < 4; k = k + 1)
+                    if (head_way_w == k[1:0])
+                        head_tag_data[13*k +: 13] = {2'b10, set_w[17:7]};
+                if (meta_w[M_HEAD_VALID])
+                    head_tag_data[53:52] = head_way_w;
+            end else if (head_write_w) begin
+                head_tag_write = 1'b1;
+                for (k = 0; k < 4; k = k + 1)
+                    if (head_way_w == k[1:0])
+                        head_tag_data[13*k + 11] = 1'b1;
+            end
+            if (line_fill_w || (new_w && !meta_w[M_LINE_HIT])) begin
+                line_tag_write = 1'b1;
+                for (k = 0; k < 4; k = k + 1)
+                    if (line_at_w == k[1:0])
+                        line_tag_data[15*k +: 15] = {1'b1, new_w, set_w[17:7], way_w};
+                if (meta_w[M_VICTIM_VALID])
+                    line_tag_data[61:60] = line_at_w;
+            end else if (line_write_w) begin
+                line_tag_write = 1'b1;
+                for (k = 0; k < 4; k = k + 1)
+                    if (line_at_w == k[1:0])
+                        line_tag_data[15*k + 13] = 1'b1;
+            end
         end
     end
 
@@ -1113,6 +1751,7 @@ module cache_bank (
     reg  [2:0] flushed_waiters;
     reg  [1:0] flushed_head;
     reg        flushed_busy;
+    reg  [6:0] flush_address;
 
     // the flush works on the busy entry picked in the previous cycle
     always @(*) begin : flush_choice
@@ -1132,20 +1771,33 @@ module cache_bank (
                 flush_waiters = entry_count[3*e +: 3];
                 flush_head    = entry_head[2*e +: 2];
             end
-        waiter_read_next = flushing ? {flush_entry, flush_head} : {replay_pick, pick_head};
     end
 
-    // a waiter is addressed, read and answered in three cycles
-    reg  [1:0] flush_phase;
-    wire flush_frame = !waiter_head[PAYLOAD-1];
-    // the flushed entry is read again in phase 1, since only a flush step changes it
+    // a replay reads row 1 of its waiter in the cycle after its grant
+    always @(*) begin
+        if (flushing)
+            waiter_read_address = flush_address;
+        else if (replay_1)
+            waiter_read_address = replay_row_address;
+        else
+            waiter_read_address = {replay_candidate, replay_head, 1'b0};
+    end
+
+    // a waiter is addressed, read, registered and answered in four cycles
+    reg  [1:0]  flush_phase;
+    reg  [10:0] flush_row;
+    wire        flush_frame = !flush_row[10];
+
+    // the flushed entry is registered every cycle, since only a flush step changes it
     always @(posedge clock) begin
         flushed_waiters <= flush_waiters;
         flushed_head    <= flush_head;
         flushed_busy    <= |(entry_busy & (16'd1 << flush_entry));
+        flush_address   <= {flush_entry, flush_head, 1'b1};
+        flush_row       <= {waiter_read_data[71], waiter_read_data[70:63], waiter_read_data[1:0]};
     end
 
-    wire flush_step  = flushing && flush_phase == 2'd2 && flushed_busy
+    wire flush_step  = flushing && flush_phase == 2'd3 && flushed_busy
                     && (flushed_waiters == 3'd0 || !flush_frame || verdict_space);
 
     wire [3:0] bypass_reason = bypass_drop ? BYPASS_DROP : BYPASS_PASS;
@@ -1168,24 +1820,24 @@ module cache_bank (
 
     always @(*)
         case (bypass_port)
-            2'd0:    {bypass_hold, bypass_key_port} = head_fields[20 +: 10];
-            2'd1:    {bypass_hold, bypass_key_port} = head_fields[50 +: 10];
-            2'd2:    {bypass_hold, bypass_key_port} = head_fields[80 +: 10];
-            default: {bypass_hold, bypass_key_port} = head_fields[110 +: 10];
+            2'd0:    {bypass_hold, bypass_key_port} = head_fields[18 +: 10];
+            2'd1:    {bypass_hold, bypass_key_port} = head_fields[61 +: 10];
+            2'd2:    {bypass_hold, bypass_key_port} = head_fields[104 +: 10];
+            default: {bypass_hold, bypass_key_port} = head_fields[147 +: 10];
         endcase
 
     assign head_pop = (accepted_w && source_w != SOURCE_SCANNER ? (4'b0001 << source_w[1:0]) : 4'b0000)
                     | (bypass_pop ? (4'b0001 << bypass_port) : 4'b0000);
 
     // the data is chosen without the queue space, which only gates the push
-    wire flush_answer = flushing && flush_phase == 2'd2 && flushed_busy && flushed_waiters != 3'd0 && flush_frame;
+    wire flush_answer = flushing && flush_phase == 2'd3 && flushed_busy && flushed_waiters != 3'd0 && flush_frame;
 
     always @(*) begin
         verdict_push = answer_w || (flush_step && flushed_waiters != 3'd0 && flush_frame) || bypass_pop;
         if (answer_w)
-            verdict_push_data = {rule_reason, meta_w[M_HOLD +: 8], meta_w[M_PORT +: 2]};
+            verdict_push_data = {reason_w, meta_w[M_HOLD +: 8], meta_w[M_PORT +: 2]};
         else if (flush_answer)
-            verdict_push_data = {bypass_reason, waiter_head[176:169], waiter_head[1:0]};
+            verdict_push_data = {bypass_reason, flush_row[9:0]};
         else
             verdict_push_data = {bypass_reason, bypass_hold, bypass_key_port};
     end
@@ -1199,9 +1851,9 @@ module cache_bank (
         commit_valid     <= answer_w;
         commit_port      <= meta_w[M_PORT +: 2];
         commit_hold_slot <= meta_w[M_HOLD +: 8];
-        event_expired    <= applied_w && rule_expired;
-        event_evicted    <= applied_w && rule_evicted;
-        event_takeover   <= applied_w && rule_takeover;
+        event_expired    <= complete_w ? meta_w[M_EXPIRIES +: 3] : 3'd0;
+        event_evicted    <= new_w && meta_w[M_EVICTION];
+        event_takeover   <= new_w && meta_w[M_TAKEOVER];
 
         // sources and entries in the pipeline
         for (k = 0; k < 5; k = k + 1) begin
@@ -1211,8 +1863,10 @@ module cache_bank (
             if (meta_w[M_VALID] && kind_w == KIND_OFFER && source_w == k[2:0])
                 in_pipe[k] <= 1'b0;
         end
-        if (offer_grant && !fill_ready && !replay_ready)
-            round_robin <= {|offer_choice[3:0], |offer_choice[2:0], |offer_choice[1:0], offer_choice[0], 1'b0};
+        if (offer_grant)
+            round_robin <= {|grant_select[3:0], |grant_select[2:0], |grant_select[1:0], grant_select[0], 1'b0};
+        if (replay_ready)
+            replay_turn <= ~(16'hffff >> (5'd15 - {1'b0, replay_candidate}));
 
         for (e = 0; e < 16; e = e + 1) begin
             if (grant_meta[M_VALID] && grant_meta[M_KIND +: 2] != KIND_OFFER
@@ -1228,18 +1882,19 @@ module cache_bank (
             default: verdicts_in_flight <= verdicts_in_flight;
         endcase
 
-        replay_pick_valid      <= pick_found;
-        replay_pick            <= pick_next;
-        replay_early_valid     <= replay_pick_valid;
-        replay_early           <= replay_pick;
-        pick_set               <= pick_set_next;
-        replay_candidate       <= replay_early;
-        replay_way             <= replay_way_next;
-        replay_slot            <= replay_slot_next;
-        replay_live            <= replay_early_valid
-                               && |(entry_replaying & ~entry_in_pipe & (16'd1 << replay_early));
-        eligible               <= eligible_next;
-        granted_last           <= grant_meta[M_VALID];
+        replay_pick_valid  <= pick_found;
+        replay_pick        <= pick_next;
+        replay_early_valid <= replay_pick_valid;
+        replay_early       <= replay_pick;
+        replay_early_set   <= pick_set;
+        replay_early_head  <= pick_head;
+        replay_candidate   <= replay_early;
+        replay_set         <= replay_early_set;
+        replay_head        <= replay_early_head;
+        grant_select       <= select_next;
+        granted_last       <= grant_meta[M_VALID];
+        if (replay_ready)
+            replay_row_address <= {replay_candidate, replay_head, 1'b1};
 
         // fill arrival
         if (fill_ready)
@@ -1251,42 +1906,66 @@ module cache_bank (
         // which keeps the returned word off the enable of these registers
         if (!arrived_valid) begin
             arrived_entry <= fill_entry;
-            arrived_way   <= fill_way;
-            arrived_slot  <= fill_slot;
+            arrived_set   <= fill_set;
         end
 
         for (e = 0; e < 16; e = e + 1) begin
             // claim at the decision
             if (claim && free_first[e]) begin
-                entry_state[2*e +: 2]  <= ENTRY_CLAIMED;
-                entry_way[2*e +: 2]    <= meta_3[M_WAY +: 2];
-                entry_slot[20*e +: 20] <= meta_3[M_SLOT +: 20];
+                entry_state[3*e +: 3]  <= ENTRY_CLAIMED;
+                entry_set[18*e +: 18]  <= meta_8[M_SET +: 18];
                 entry_head[2*e +: 2]   <= 2'd0;
                 entry_count[3*e +: 3]  <= 3'd0;
             end
 
             // last stage
             if (entry_w == e[3:0]) begin
-                if (append_w)
-                    entry_count[3*e +: 3] <= waiters_w + 3'd1;
-                if (allocate_w) begin
-                    entry_state[2*e +: 2] <= ENTRY_FILLING;
-                    entry_count[3*e +: 3] <= 3'd1;
+                if (offer_w) begin
+                    if (append_w)
+                        entry_count[3*e +: 3] <= waiters_w + 3'd1;
+                    if (head_fill_w || line_fill_w || vain_w) begin
+                        entry_count[3*e +: 3]    <= 3'd1;
+                        entry_head_way[2*e +: 2] <= head_way_w;
+                        entry_differ[3*e +: 3]   <= 3'd0;
+                        entry_line_pinned[e]     <= 1'b0;
+                    end
+                    if (head_fill_w)
+                        entry_state[3*e +: 3] <= ENTRY_HEAD_FILLING;
+                    if (line_fill_w)
+                        entry_state[3*e +: 3] <= ENTRY_LINE_FILLING;
+                    if (vain_w) begin
+                        entry_state[3*e +: 3]  <= ENTRY_REPLAYING;
+                        entry_differ[3*e +: 3] <= 3'b001 << (way_w - 2'd1);
+                    end
+                    if (matched_w && target_w == TARGET_CANDIDATE)
+                        entry_state[3*e +: 3] <= ENTRY_UNUSED;
+                end
+                if (replay_w) begin
+                    if (complete_w) begin
+                        entry_head[2*e +: 2]   <= queue_head_w + 2'd1;
+                        entry_count[3*e +: 3]  <= waiters_w - 3'd1;
+                        entry_differ[3*e +: 3] <= 3'd0;
+                        entry_line_pinned[e]   <= 1'b0;
+                        if (waiters_w == 3'd1)
+                            entry_state[3*e +: 3] <= ENTRY_UNUSED;
+                    end
+                    if (line_fill_w)
+                        entry_state[3*e +: 3] <= ENTRY_LINE_FILLING;
+                    if (vain_w)
+                        entry_differ[3*e +: 3] <= differ_w | (3'b001 << (way_w - 2'd1));
+                end
+                if (line_fill_w) begin
+                    entry_line_pinned[e]     <= 1'b1;
+                    entry_line_way[2*e +: 2] <= line_at_w;
                 end
                 if (fill_w)
-                    entry_state[2*e +: 2] <= ENTRY_REPLAYING;
-                if (replay_w) begin
-                    entry_head[2*e +: 2]  <= head_w + 2'd1;
-                    entry_count[3*e +: 3] <= waiters_w - 3'd1;
-                    if (waiters_w == 3'd1)
-                        entry_state[2*e +: 2] <= ENTRY_UNUSED;
-                end
+                    entry_state[3*e +: 3] <= ENTRY_REPLAYING;
             end
 
             // flush of one waiter
             if (flush_step && flush_entry == e[3:0]) begin
                 if (flushed_waiters == 3'd0 || flushed_waiters == 3'd1)
-                    entry_state[2*e +: 2] <= ENTRY_UNUSED;
+                    entry_state[3*e +: 3] <= ENTRY_UNUSED;
                 if (flushed_waiters != 3'd0) begin
                     entry_head[2*e +: 2]  <= flushed_head + 2'd1;
                     entry_count[3*e +: 3] <= flushed_waiters - 3'd1;
@@ -1294,8 +1973,8 @@ module cache_bank (
             end
         end
 
-        flush_phase <= (!flushing || flush_phase == 2'd2) ? 2'd0 : flush_phase + 2'd1;
-        if (flush_phase == 2'd2 || !flushing)
+        flush_phase <= flushing ? flush_phase + 2'd1 : 2'd0;
+        if (flush_phase == 2'd3 || !flushing)
             flush_entry <= flush_next;
         if (flushing && !flush_found)
             flushing <= 1'b0;
@@ -1324,7 +2003,7 @@ module cache_bank (
             arrived_valid      <= 1'b0;
             replay_pick_valid  <= 1'b0;
             replay_early_valid <= 1'b0;
-            eligible           <= 7'd0;
+            grant_select       <= 7'd0;
         end
 
         if (reset) begin
@@ -1338,13 +2017,14 @@ module cache_bank (
             arrived_valid      <= 1'b0;
             replay_pick_valid  <= 1'b0;
             replay_early_valid <= 1'b0;
-            eligible           <= 7'd0;
+            grant_select       <= 7'd0;
             granted_last       <= 1'b0;
             round_robin        <= 5'd0;
+            replay_turn        <= 16'd0;
             bypass_turn        <= 2'd3;
-            entry_state        <= 32'd0;
+            entry_state        <= 48'd0;
             commit_valid       <= 1'b0;
-            event_expired      <= 1'b0;
+            event_expired      <= 3'd0;
             event_evicted      <= 1'b0;
             event_takeover     <= 1'b0;
         end

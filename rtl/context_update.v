@@ -3,30 +3,25 @@
 module context_update (
     input  wire         clock,
 
-    // reserved bits are written as zero, so 191:171 are never read
+    // only the body and the created tick are read; the key written is the request's
     // verilator lint_off UNUSEDSIGNAL
-    input  wire [399:0] record,
+    input  wire [511:0] record,
     // verilator lint_on UNUSEDSIGNAL
-    input  wire         visit,
+    input  wire [2:0]   state,
+    input  wire         fresh,
     input  wire [101:0] key,
     input  wire [12:0]  start,
     input  wire [16:0]  end_bytes,
     input  wire [3:0]   ihl,
     input  wire         last,
     input  wire [31:0]  tick,
-    input  wire [15:0]  timeout,
-    input  wire         policy_evict,
 
     // five cycles after the inputs; result holds a record only when changed is set
     output reg  [511:0] result,
     output reg  [3:0]   reason,
-    output reg          changed,
-    output reg          expired_event,
-    output reg          evicted_event,
-    output reg          takeover_event
+    output reg          changed
 );
 
-    localparam [2:0] STATE_FREE     = 3'd0;
     localparam [2:0] STATE_OPEN     = 3'd1;
     localparam [2:0] STATE_COMPLETE = 3'd2;
     localparam [2:0] STATE_DROPPED  = 3'd3;
@@ -39,58 +34,43 @@ module context_update (
     localparam [3:0] TOO_MANY_RANGES  = 4'd5;
     localparam [3:0] EXPIRED          = 4'd6;
     localparam [3:0] DATAGRAM_DROPPED = 4'd7;
-    localparam [3:0] TABLE_FULL       = 4'd8;
 
     integer i;
 
-    // input registers
+    // input registers; a new datagram starts from an empty body
     reg  [2:0]   in_state;
     reg          in_seen;
     reg  [3:0]   in_count;
-    reg  [101:0] in_key_stored;
     reg  [31:0]  in_created;
     reg  [16:0]  in_last_end;
     reg  [3:0]   in_first_ihl;
     reg  [7:0]   in_fragments;
     reg  [207:0] in_ranges;
-    reg          in_visit;
     reg  [101:0] in_key;
     reg  [12:0]  in_start;
     reg  [16:0]  in_end;
     reg  [3:0]   in_ihl;
     reg          in_last;
-    reg  [31:0]  in_tick;
-    reg  [31:0]  in_now;
-    reg  [15:0]  in_timeout;
-    reg          in_evict;
 
     always @(posedge clock) begin
-        in_state      <= record[2:0];
-        in_seen       <= record[3];
-        in_count      <= record[7:4];
-        in_key_stored <= record[109:8];
-        in_created    <= record[141:110];
-        in_last_end   <= record[158:142];
-        in_first_ihl  <= record[162:159];
-        in_fragments  <= record[170:163];
-        in_ranges     <= record[399:192];
-        in_visit      <= visit;
-        in_key        <= key;
-        in_start      <= start;
-        in_end        <= end_bytes;
-        in_ihl        <= ihl;
-        in_last       <= last;
-        in_tick       <= tick;
-        in_now        <= tick - {31'd0, visit};
-        in_timeout    <= timeout;
-        in_evict      <= policy_evict;
+        in_state     <= fresh ? STATE_OPEN : state;
+        in_seen      <= record[0] && !fresh;
+        in_count     <= fresh ? 4'd0 : record[4:1];
+        in_created   <= fresh ? tick : record[397:366];
+        in_last_end  <= fresh ? 17'd0 : record[21:5];
+        in_first_ihl <= fresh ? 4'd0 : record[25:22];
+        in_fragments <= fresh ? 8'd0 : record[33:26];
+        in_ranges    <= fresh ? 208'd0 : record[255:48];
+        in_key       <= key;
+        in_start     <= start;
+        in_end       <= end_bytes;
+        in_ihl       <= ihl;
+        in_last      <= last;
     end
 
-    // stage 1: age, key, byte tests and the start comparisons
-    wire [31:0] age_difference = in_now - in_created;
+    // stage 1: byte tests and the start comparisons
     wire [13:0] end_units      = in_end[16:3] + {13'd0, |in_end[2:0]};
     wire [17:0] header_end     = {1'b0, in_end} + {12'd0, in_ihl, 2'b00};
-    wire [15:0] timeout_used   = (in_timeout == 16'd0) ? 16'd1 : in_timeout;
 
     reg  [7:0] range_valid;
     reg  [7:0] start_below_start;
@@ -110,9 +90,6 @@ module context_update (
         end
     end
 
-    reg  [31:0]  one_age;
-    reg  [15:0]  one_timeout;
-    reg          one_key_same;
     reg  [13:0]  one_end_units;
     reg          one_too_long;
     reg          one_end_past_last;
@@ -132,18 +109,12 @@ module context_update (
     reg  [3:0]   one_first_ihl;
     reg  [7:0]   one_fragments;
     reg  [207:0] one_ranges;
-    reg          one_visit;
     reg  [12:0]  one_start;
     reg  [16:0]  one_end;
     reg  [3:0]   one_ihl;
     reg          one_last;
-    reg  [31:0]  one_tick;
-    reg          one_evict;
 
     always @(posedge clock) begin
-        one_age            <= age_difference;
-        one_timeout        <= timeout_used;
-        one_key_same       <= in_key == in_key_stored;
         one_end_units      <= end_units;
         one_too_long       <= header_end > 18'd65535;
         one_end_past_last  <= in_end > in_last_end;
@@ -157,26 +128,19 @@ module context_update (
         one_state          <= in_state;
         one_seen           <= in_seen;
         one_count          <= in_count;
-        // a visit writes the stored key back, a frame always writes its own
-        one_key            <= in_visit ? in_key_stored : in_key;
+        one_key            <= in_key;
         one_created        <= in_created;
         one_last_end       <= in_last_end;
         one_first_ihl      <= in_first_ihl;
         one_fragments      <= in_fragments;
         one_ranges         <= in_ranges;
-        one_visit          <= in_visit;
         one_start          <= in_start;
         one_end            <= in_end;
         one_ihl            <= in_ihl;
         one_last           <= in_last;
-        one_tick           <= in_tick;
-        one_evict          <= in_evict;
     end
 
-    // stage 2: age against T and 2T, end comparisons, rule 2
-    wire [16:0] double_timeout = {one_timeout, 1'b0};
-    wire        age_past_timeout = !one_age[31] && ((|one_age[30:16]) || one_age[15:0] >= one_timeout);
-    wire        age_past_double  = !one_age[31] && ((|one_age[30:17]) || one_age[16:0] >= double_timeout);
+    // stage 2: end comparisons, rule 2
 
     reg  [7:0] end_covered;
     reg  [7:0] start_before_end;
@@ -209,9 +173,6 @@ module context_update (
     wire [13:0] last_units_next = last_end_next[16:3] + {13'd0, |last_end_next[2:0]};
     wire [7:0]  fragments_next  = (one_fragments == 8'd255) ? 8'd255 : one_fragments + 8'd1;
 
-    reg          two_past_timeout;
-    reg          two_past_double;
-    reg          two_key_same;
     reg          two_too_long;
     reg          two_end_contradicts;
     reg  [7:0]   two_duplicate;
@@ -236,12 +197,9 @@ module context_update (
     reg  [3:0]   two_first_ihl;
     reg  [7:0]   two_fragments;
     reg  [207:0] two_ranges;
-    reg          two_visit;
     reg  [12:0]  two_start;
     reg  [3:0]   two_ihl;
     reg          two_last;
-    reg  [31:0]  two_tick;
-    reg          two_evict;
 
     // joins are settled here so the merge only shifts and compares
     wire [7:0]  join_right_next = one_range_valid & start_at_end;
@@ -266,9 +224,6 @@ module context_update (
     end
 
     always @(posedge clock) begin
-        two_past_timeout    <= age_past_timeout;
-        two_past_double     <= age_past_double;
-        two_key_same        <= one_key_same;
         two_too_long        <= one_too_long;
         two_end_contradicts <= end_contradicts;
         two_duplicate       <= one_contains_start & end_covered;
@@ -289,15 +244,12 @@ module context_update (
         two_first_ihl       <= one_first_ihl;
         two_fragments       <= one_fragments;
         two_ranges          <= one_ranges;
-        two_visit           <= one_visit;
         two_start           <= one_start;
         two_ihl             <= one_ihl;
         two_last            <= one_last;
-        two_tick            <= one_tick;
-        two_evict           <= one_evict;
     end
 
-    // stage 3: merge, effective state and the occupancy row
+    // stage 3: merge
     wire        join_left  = two_joins_left;
     wire        join_right = two_joins_right;
     wire [3:0]  count_next = two_count + 4'd1 - {3'd0, join_left} - {3'd0, join_right};
@@ -340,47 +292,7 @@ module context_update (
         end
     end
 
-    wire       expiring       = two_state == STATE_OPEN && two_past_timeout;
-    wire [2:0] state_expired  = expiring ? STATE_EXPIRED : two_state;
-    wire [2:0] state_effective = (state_expired != STATE_FREE && two_past_double) ? STATE_FREE : state_expired;
-    wire       vacant         = state_effective == STATE_FREE || state_effective == STATE_EXPIRED
-                             || (state_effective == STATE_DROPPED && two_past_timeout);
-
-    localparam [2:0] ROW_APPLY    = 3'd0;
-    localparam [2:0] ROW_EXPIRED  = 3'd1;
-    localparam [2:0] ROW_DROPPED  = 3'd2;
-    localparam [2:0] ROW_NEW      = 3'd3;
-    localparam [2:0] ROW_FULL     = 3'd4;
-    localparam [2:0] ROW_VISIT    = 3'd5;
-
-    reg [2:0] row;
-    reg       takeover;
-    reg       eviction;
-
-    always @(*) begin
-        takeover = 1'b0;
-        eviction = 1'b0;
-        if (two_visit)
-            row = ROW_VISIT;
-        else if (two_key_same && state_effective == STATE_OPEN)
-            row = ROW_APPLY;
-        else if (two_key_same && state_effective == STATE_EXPIRED)
-            row = ROW_EXPIRED;
-        else if (two_key_same && state_effective == STATE_DROPPED)
-            row = ROW_DROPPED;
-        else if (state_effective == STATE_COMPLETE) begin
-            row      = ROW_NEW;
-            takeover = 1'b1;
-        end else if (vacant)
-            row = ROW_NEW;
-        else if (two_evict) begin
-            row      = ROW_NEW;
-            eviction = 1'b1;
-        end else
-            row = ROW_FULL;
-    end
-
-    // rules 1 to 6 on the stored context
+    // rules 1 to 6
     reg [3:0] apply_reason;
 
     always @(*) begin
@@ -401,15 +313,8 @@ module context_update (
     wire complete_next = count_next == 4'd1 && two_joined_start_zero
                       && {1'b0, two_joined_end} == two_last_units && (two_seen || two_last);
 
-    reg  [2:0]   three_row;
     reg  [3:0]   three_apply_reason;
-    reg          three_expiring;
-    reg          three_past_double;
-    reg          three_takeover;
-    reg          three_eviction;
     reg          three_complete;
-    reg          three_new_complete;
-    reg          three_new_too_long;
     reg  [3:0]   three_count_next;
     reg  [207:0] three_merged;
     reg  [2:0]   three_state;
@@ -425,22 +330,10 @@ module context_update (
     reg  [7:0]   three_fragments;
     reg  [7:0]   three_fragments_next;
     reg  [207:0] three_ranges;
-    reg  [12:0]  three_start;
-    reg  [12:0]  three_end_units;
-    reg  [3:0]   three_ihl;
-    reg          three_last;
-    reg  [31:0]  three_tick;
 
     always @(posedge clock) begin
-        three_row              <= row;
         three_apply_reason     <= apply_reason;
-        three_expiring         <= expiring;
-        three_past_double      <= state_expired != STATE_FREE && two_past_double;
-        three_takeover         <= takeover;
-        three_eviction         <= eviction;
         three_complete         <= complete_next;
-        three_new_complete     <= two_last && two_start == 13'd0;
-        three_new_too_long     <= two_too_long;
         three_count_next       <= count_next;
         three_merged           <= merged;
         three_state            <= two_state;
@@ -456,16 +349,11 @@ module context_update (
         three_fragments        <= two_fragments;
         three_fragments_next   <= two_fragments_next;
         three_ranges           <= two_ranges;
-        three_start            <= two_start;
-        three_end_units        <= two_end_units[12:0];
-        three_ihl              <= two_ihl;
-        three_last             <= two_last;
-        three_tick             <= two_tick;
     end
 
-    // stage 4: the written record, reason and events
+    // stage 4: the written record and reason
     function [511:0] pack;
-        input [2:0]   state;
+        input [2:0]   state_value;
         input         seen;
         input [3:0]   count;
         input [101:0] key_value;
@@ -475,8 +363,8 @@ module context_update (
         input [7:0]   fragments;
         input [207:0] ranges;
         begin
-            pack = {112'd0, ranges, 21'd0, fragments, first_ihl, last_end, created, key_value,
-                    count, seen, state};
+            pack = {114'd0, created, key_value, 5'd0, state_value, ranges, 14'd0, fragments, first_ihl,
+                    last_end, count, seen};
         end
     endfunction
 
@@ -484,67 +372,31 @@ module context_update (
                                   three_stored_last_end, three_stored_first_ihl, three_fragments,
                                   three_ranges);
 
-    wire [25:0]  new_range  = {three_end_units, three_start};
-    wire [511:0] new_record = pack(three_new_too_long ? STATE_DROPPED
-                                   : (three_new_complete ? STATE_COMPLETE : STATE_OPEN),
-                                   three_new_too_long ? 1'b0 : three_last,
-                                   three_new_too_long ? 4'd0 : 4'd1,
-                                   three_key, three_tick,
-                                   (three_new_too_long || !three_last) ? 17'd0 : three_last_end,
-                                   (three_new_too_long || three_start != 13'd0) ? 4'd0 : three_ihl,
-                                   three_new_too_long ? 8'd0 : 8'd1,
-                                   three_new_too_long ? 208'd0 : {182'd0, new_range});
-
     reg [511:0] record_next;
     reg [3:0]   reason_next;
     reg         changed_next;
 
     always @(*) begin
         record_next  = stored_as;
-        reason_next  = PASS_FRAGMENT;
+        reason_next  = DATAGRAM_DROPPED;
         changed_next = 1'b0;
-        case (three_row)
-            ROW_APPLY: begin
-                reason_next  = three_apply_reason;
-                changed_next = three_apply_reason != DUPLICATE;
-                if (three_apply_reason == PASS_FRAGMENT)
-                    record_next = pack(three_complete ? STATE_COMPLETE : STATE_OPEN, three_seen,
-                                       three_count_next, three_key, three_created, three_last_end,
-                                       three_first_ihl, three_fragments_next, three_merged);
-                else if (three_apply_reason != DUPLICATE)
-                    record_next[2:0] = STATE_DROPPED;
-            end
-            ROW_EXPIRED: begin
-                reason_next      = EXPIRED;
-                changed_next     = three_expiring;
-                record_next[2:0] = STATE_EXPIRED;
-            end
-            ROW_DROPPED:
-                reason_next = DATAGRAM_DROPPED;
-            ROW_NEW: begin
-                reason_next  = three_new_too_long ? TOO_LONG : PASS_FRAGMENT;
-                changed_next = 1'b1;
-                record_next  = new_record;
-            end
-            ROW_FULL:
-                reason_next = TABLE_FULL;
-            default: begin
-                changed_next = three_expiring || three_past_double;
-                if (three_past_double)
-                    record_next = 512'd0;
-                else if (three_expiring)
-                    record_next[2:0] = STATE_EXPIRED;
-            end
-        endcase
+        if (three_state == STATE_OPEN) begin
+            reason_next  = three_apply_reason;
+            changed_next = three_apply_reason != DUPLICATE;
+            if (three_apply_reason == PASS_FRAGMENT)
+                record_next = pack(three_complete ? STATE_COMPLETE : STATE_OPEN, three_seen,
+                                   three_count_next, three_key, three_created, three_last_end,
+                                   three_first_ihl, three_fragments_next, three_merged);
+            else if (three_apply_reason != DUPLICATE)
+                record_next[258:256] = STATE_DROPPED;
+        end else if (three_state == STATE_EXPIRED)
+            reason_next = EXPIRED;
     end
 
     always @(posedge clock) begin
-        result         <= record_next;
-        reason         <= reason_next;
-        changed        <= changed_next;
-        expired_event  <= three_expiring;
-        evicted_event  <= three_eviction;
-        takeover_event <= three_takeover;
+        result  <= record_next;
+        reason  <= reason_next;
+        changed <= changed_next;
     end
 
 endmodule

@@ -179,6 +179,7 @@ module embothrium_top (
         .mdio_out                (mdio_out),
         .mdio_output_enable      (mdio_output_enable),
         .phy_reset_n             (phy_reset_n),
+        .phy_interrupt_n         (phy_interrupt_n),
         .led                     (led),
         .heartbeat               (heartbeat),
         .config_enable           (config_enable),
@@ -283,7 +284,7 @@ module embothrium_top (
     // per-port lanes
     wire [3:0]     parser_request_valid;
     wire [3:0]     parser_request_ready;
-    wire [4*199-1:0] parser_request_flat;
+    wire [4*212-1:0] parser_request_flat;
     wire [3:0]     merged_verdict_valid;
     wire [31:0]    merged_verdict_slot_flat;
     wire [15:0]    merged_verdict_reason_flat;
@@ -334,7 +335,7 @@ module embothrium_top (
             wire        hold_release_valid;
             wire [3:0]  hold_release_reason;
             wire [10:0] hold_release_length;
-            wire [198:0] request;
+            wire [211:0] request;
             wire [31:0] frame_sequence;
             wire        request_stamp;
             wire [31:0] release_sequence;
@@ -424,7 +425,7 @@ module embothrium_top (
                 .request_stamp       (request_stamp)
             );
 
-            assign parser_request_flat[199*p +: 199] = request;
+            assign parser_request_flat[212*p +: 212] = request;
 
             // a frame refused by the hold buffer is never released, so its
             // HOLD_OVERFLOW verdict is counted here; a release in the same cycle
@@ -479,7 +480,7 @@ module embothrium_top (
 
     // requests to banks
     wire [15:0]       head_valid;
-    wire [16*30-1:0]  head_fields_flat;
+    wire [16*43-1:0]  head_fields_flat;
     wire [15:0]       head_pop;
     wire [4*2-1:0]    payload_port_flat;
     wire [4*177-1:0]  head_payload_flat;
@@ -501,7 +502,7 @@ module embothrium_top (
     wire [3:0]  bank_verdict_valid;
     wire [3:0]  bank_verdict_ready;
     wire [55:0] bank_verdict_flat;
-    wire [3:0]  event_expired;
+    wire [11:0] event_expired;
     wire [3:0]  event_evicted;
     wire [3:0]  event_takeover;
 
@@ -529,6 +530,7 @@ module embothrium_top (
             wire        command_valid;
             wire        command_ready;
             wire [1:0]  command_op;
+            wire [1:0]  command_halves;
             wire [19:0] command_slot;
             wire        write_data_valid;
             wire        write_data_ready;
@@ -546,7 +548,7 @@ module embothrium_top (
                 .clock            (clock_core),
                 .reset            (reset_bank[c]),
                 .head_valid       (head_valid[4*c +: 4]),
-                .head_fields      (head_fields_flat[4*30*c +: 4*30]),
+                .head_fields      (head_fields_flat[4*43*c +: 4*43]),
                 .head_pop         (head_pop[4*c +: 4]),
                 .payload_port     (payload_port_flat[2*c +: 2]),
                 .head_payload     (head_payload_flat[177*c +: 177]),
@@ -560,7 +562,7 @@ module embothrium_top (
                 .verdict_valid    (bank_verdict_valid[c]),
                 .verdict_ready    (bank_verdict_ready[c]),
                 .verdict          (verdict),
-                .event_expired    (event_expired[c]),
+                .event_expired    (event_expired[3*c +: 3]),
                 .event_evicted    (event_evicted[c]),
                 .event_takeover   (event_takeover[c]),
                 .commit_valid     (commit_valid),
@@ -569,6 +571,7 @@ module embothrium_top (
                 .command_valid    (command_valid),
                 .command_ready    (command_ready),
                 .command_op       (command_op),
+                .command_halves   (command_halves),
                 .command_slot     (command_slot),
                 .write_data_valid (write_data_valid),
                 .write_data_ready (write_data_ready),
@@ -596,6 +599,7 @@ module embothrium_top (
                         .command_valid     (command_valid),
                         .command_ready     (command_ready),
                         .command_op        (command_op),
+                        .command_halves    (command_halves),
                         .command_slot      (command_slot),
                         .write_data_valid  (write_data_valid),
                         .write_data_ready  (write_data_ready),
@@ -625,6 +629,7 @@ module embothrium_top (
                         .command_valid     (command_valid),
                         .command_ready     (command_ready),
                         .command_op        (command_op),
+                        .command_halves    (command_halves),
                         .command_slot      (command_slot),
                         .write_data_valid  (write_data_valid),
                         .write_data_ready  (write_data_ready),
@@ -654,6 +659,7 @@ module embothrium_top (
                         .command_valid     (command_valid),
                         .command_ready     (command_ready),
                         .command_op        (command_op),
+                        .command_halves    (command_halves),
                         .command_slot      (command_slot),
                         .write_data_valid  (write_data_valid),
                         .write_data_ready  (write_data_ready),
@@ -683,6 +689,7 @@ module embothrium_top (
                         .command_valid     (command_valid),
                         .command_ready     (command_ready),
                         .command_op        (command_op),
+                        .command_halves    (command_halves),
                         .command_slot      (command_slot),
                         .write_data_valid  (write_data_valid),
                         .write_data_ready  (write_data_ready),

@@ -38,7 +38,7 @@ module fragment_parser #(
 
     output wire         request_valid,
     input  wire         request_ready,
-    output reg  [198:0] request,
+    output reg  [211:0] request,
 
     output reg  [31:0]  frame_sequence,
     output wire         request_stamp
@@ -208,17 +208,19 @@ module fragment_parser #(
     wire        hash_settled   = !(key_ready && fragment) || (hash_started && hash_valid);
 
     // table position
-    wire [1:0]  channel = hash[1:0];
-    wire [19:0] slot_mask;
+    // A testbench may force the fingerprint to make keys of one set collide.
+    wire [1:0]  channel     = hash[1:0];
+    wire [14:0] fingerprint = hash[34:20];
+    wire [17:0] set_mask;
 
     genvar bit_index;
     generate
-        for (bit_index = 0; bit_index < 20; bit_index = bit_index + 1) begin : mask
-            assign slot_mask[bit_index] = bit_index < table_bits;
+        for (bit_index = 0; bit_index < 18; bit_index = bit_index + 1) begin : mask
+            assign set_mask[bit_index] = bit_index + 2 < table_bits;
         end
     endgenerate
 
-    wire [19:0] slot = hash[21:2] & slot_mask;
+    wire [17:0] table_set = hash[19:2] & set_mask;
 
     assign request_stamp = request_valid && request_ready;
 
@@ -297,8 +299,8 @@ module fragment_parser #(
                             verdict_offer       <= 1'b1;
                             state               <= STATE_VERDICT;
                         end else begin
-                            request       <= {hold_slot, arrival_tick, !more_fragments, ihl, fragment_end,
-                                              fragment_offset, key, channel, slot};
+                            request       <= {fingerprint, hold_slot, arrival_tick, !more_fragments, ihl,
+                                              fragment_end, fragment_offset, key, channel, table_set};
                             request_offer <= 1'b1;
                             state         <= STATE_REQUEST;
                         end

@@ -31,6 +31,7 @@ module host_registers (
     output wire         mdio_out,
     output wire         mdio_output_enable,
     output wire [3:0]   phy_reset_n,
+    input  wire [3:0]   phy_interrupt_n,
     output reg  [7:0]   led,
     output wire         heartbeat,
 
@@ -87,7 +88,7 @@ module host_registers (
     localparam [15:0] TIMEOUT_RESET       = 16'd1000;
     localparam [4:0]  TABLE_BITS_RESET    = 5'd20;
     localparam [15:0] TICK_PERIOD_RESET   = 16'd25000;
-    localparam [15:0] SCAN_INTERVAL_RESET = 16'd88;
+    localparam [15:0] SCAN_INTERVAL_RESET = 16'd352;
     localparam [15:0] GAP_BYTES_RESET     = 16'd2048;
     localparam [15:0] GAP_AGE_RESET       = 16'd1406;
 
@@ -190,15 +191,15 @@ module host_registers (
     reg [9:0]   reset_bits;
     reg [26:0]  mdio_command;
     reg [3:0]   phy_reset;
-    reg [5:0]   interrupt_status;
-    reg [5:0]   interrupt_enable;
+    reg [9:0]   interrupt_status;
+    reg [9:0]   interrupt_enable;
     reg [4:0]   applied_table_bits;
     reg [127:0] applied_hash_key;
     reg         config_send;
 
     wire        mdio_busy;
     wire [15:0] mdio_read_data;
-    wire [5:0]  interrupt_set;
+    wire [9:0]  interrupt_set;
 
     wire write_control  = bus_write && bus_address == ADDRESS_CONTROL;
     wire write_mdio     = bus_write && bus_address == ADDRESS_MDIO_COMMAND;
@@ -224,8 +225,8 @@ module host_registers (
             reset_bits         <= 10'd0;
             mdio_command       <= 27'd0;
             phy_reset          <= 4'h0;
-            interrupt_status   <= 6'd0;
-            interrupt_enable   <= 6'd0;
+            interrupt_status   <= 10'd0;
+            interrupt_enable   <= 10'd0;
             led                <= 8'h00;
             applied_table_bits <= TABLE_BITS_RESET;
             applied_hash_key   <= 128'd0;
@@ -249,7 +250,7 @@ module host_registers (
                     ADDRESS_GAP_AGE:          gap_age          <= bus_write_data[15:0];
                     ADDRESS_RESET:            reset_bits       <= bus_write_data[9:0];
                     ADDRESS_PHY_RESET:        phy_reset        <= bus_write_data[3:0];
-                    ADDRESS_INTERRUPT_ENABLE: interrupt_enable <= bus_write_data[5:0];
+                    ADDRESS_INTERRUPT_ENABLE: interrupt_enable <= bus_write_data[9:0];
                     ADDRESS_LED:              led              <= bus_write_data[7:0];
                     default:                  ;
                 endcase
@@ -266,7 +267,7 @@ module host_registers (
 
             // a set event wins over a clear in the same cycle
             if (bus_write && bus_address == ADDRESS_INTERRUPT_STATUS)
-                interrupt_status <= (interrupt_status & ~bus_write_data[5:0]) | interrupt_set;
+                interrupt_status <= (interrupt_status & ~bus_write_data[9:0]) | interrupt_set;
             else
                 interrupt_status <= interrupt_status | interrupt_set;
         end
@@ -398,7 +399,18 @@ module host_registers (
             heartbeat_stopped_previous <= heartbeat_stopped;
     end
 
-    assign interrupt_set = {heartbeat_stopped && !heartbeat_stopped_previous,
+    // PHY interrupt lines are levels, so a bit cleared while its line is
+    // still low is set again in the next cycle
+    wire [3:0] phy_interrupt_sync_n;
+
+    synchronizer #(.WIDTH(4)) phy_interrupt_synchronizer (
+        .clk      (clock_reference),
+        .data_in  (phy_interrupt_n),
+        .data_out (phy_interrupt_sync_n)
+    );
+
+    assign interrupt_set = {~phy_interrupt_sync_n,
+                            heartbeat_stopped && !heartbeat_stopped_previous,
                             lock_lost, lost_sync & ~lost_seen};
 
     // mdio
@@ -443,8 +455,8 @@ module host_registers (
             ADDRESS_MDIO_COMMAND:     local_data = {mdio_busy, 4'd0, mdio_command};
             ADDRESS_MDIO_DATA:        local_data = {16'd0, mdio_read_data};
             ADDRESS_PHY_RESET:        local_data = {28'd0, phy_reset};
-            ADDRESS_INTERRUPT_STATUS: local_data = {26'd0, interrupt_status};
-            ADDRESS_INTERRUPT_ENABLE: local_data = {26'd0, interrupt_enable};
+            ADDRESS_INTERRUPT_STATUS: local_data = {22'd0, interrupt_status};
+            ADDRESS_INTERRUPT_ENABLE: local_data = {22'd0, interrupt_enable};
             ADDRESS_LED:              local_data = {24'd0, led};
             default:                  local_data = 32'd0;
         endcase

@@ -6,10 +6,10 @@ module request_crossbar (
 
     input  wire [3:0]        request_valid,
     output wire [3:0]        request_ready,
-    input  wire [4*199-1:0]  request_flat,
+    input  wire [4*212-1:0]  request_flat,
 
     output wire [15:0]       head_valid,
-    output wire [16*30-1:0]  head_fields_flat,
+    output wire [16*43-1:0]  head_fields_flat,
     input  wire [15:0]       head_pop,
 
     input  wire [4*2-1:0]    payload_port_flat,
@@ -19,12 +19,11 @@ module request_crossbar (
     genvar port, bank;
 
     // each port holds one request until its turn on the shared bus
-    wire [4*199-1:0] staged_flat;
+    wire [4*212-1:0] staged_flat;
     reg  [1:0]       turn;
 
-    reg  [198:0] bus;
-    wire [1:0]   bus_channel = bus[21:20];
-    wire [196:0] bus_entry   = {bus[198:22], bus[19:0]};
+    reg  [211:0] bus;
+    wire [1:0]   bus_channel = bus[19:18];
     wire [3:0]   taken;
 
     // queue (bank, port) is numbered 4 * bank + port
@@ -33,31 +32,31 @@ module request_crossbar (
 
     always @(*)
         case (turn)
-            2'd0:    bus = staged_flat[0 +: 199];
-            2'd1:    bus = staged_flat[199 +: 199];
-            2'd2:    bus = staged_flat[398 +: 199];
-            default: bus = staged_flat[597 +: 199];
+            2'd0:    bus = staged_flat[0 +: 212];
+            2'd1:    bus = staged_flat[212 +: 212];
+            2'd2:    bus = staged_flat[424 +: 212];
+            default: bus = staged_flat[636 +: 212];
         endcase
 
     generate
         for (port = 0; port < 4; port = port + 1) begin : port_side
             reg         held;
-            reg [198:0] staged_request;
+            reg [211:0] staged_request;
 
             // the full flags are flip-flops, so a port decides its own
             // write without waiting for logic at the bank side
-            wire [1:0] channel = staged_request[21:20];
+            wire [1:0] channel = staged_request[19:18];
             wire [3:0] full    = {queue_full[12 + port], queue_full[8 + port],
                                   queue_full[4 + port], queue_full[port]};
 
             assign taken[port] = turn == port && held && !full[channel];
 
             assign request_ready[port] = !reset && !held;
-            assign staged_flat[199*port +: 199] = staged_request;
+            assign staged_flat[212*port +: 212] = staged_request;
 
             always @(posedge clock) begin
                 if (request_valid[port] && request_ready[port])
-                    staged_request <= request_flat[199*port +: 199];
+                    staged_request <= request_flat[212*port +: 212];
                 if (reset)
                     held <= 1'b0;
                 else if (request_valid[port] && request_ready[port])
@@ -77,14 +76,18 @@ module request_crossbar (
     // the taken request is written into its queue at the next edge, from
     // registers, so the bus does not travel to the banks in the cycle of
     // its decision
-    reg [196:0] write_entry;
+    reg [176:0] write_payload;
+    reg [17:0]  write_set;
+    reg [14:0]  write_fingerprint;
     reg [1:0]   write_turn;
     reg [3:0]   write_bank;
 
     always @(posedge clock) begin
-        write_entry <= bus_entry;
-        write_turn  <= turn;
-        write_bank  <= reset ? 4'd0 : (|taken ? 4'b0001 << bus_channel : 4'd0);
+        write_payload     <= bus[196:20];
+        write_set         <= bus[17:0];
+        write_fingerprint <= bus[211:197];
+        write_turn        <= turn;
+        write_bank        <= reset ? 4'd0 : (|taken ? 4'b0001 << bus_channel : 4'd0);
     end
 
     generate
@@ -139,7 +142,7 @@ module request_crossbar (
 
             always @(posedge clock) begin
                 if (bank_writes[bank])
-                    payloads[write_index] <= write_entry[196:20];
+                    payloads[write_index] <= write_payload;
 `ifdef SYNTHESIS
                 payload_read <= payloads[read_index];
 `else
@@ -155,10 +158,10 @@ module request_crossbar (
             for (port = 0; port < 4; port = port + 1) begin : queue
                 localparam INDEX = 4 * bank + port;
 
-                // slot, key port and hold slot of the queue, which the bank
-                // reads in the cycle of its grant
+                // set, key port, hold slot and fingerprint of the queue,
+                // which the bank reads in the cycle of its grant
                 (* ram_style = "distributed" *)
-                reg  [29:0] fields [0:3];
+                reg  [42:0] fields [0:3];
                 reg  [2:0]  write_pointer;
                 reg  [2:0]  read_pointer;
                 reg         full;
@@ -186,7 +189,8 @@ module request_crossbar (
 
                 always @(posedge clock) begin
                     if (push)
-                        fields[write_pointer[1:0]] <= {write_entry[196:189], write_entry[21:0]};
+                        fields[write_pointer[1:0]] <= {write_fingerprint, write_payload[176:169],
+                                                       write_payload[1:0], write_set};
                 end
 
 `ifndef SYNTHESIS
@@ -209,7 +213,7 @@ module request_crossbar (
                 end
 
                 assign head_valid[INDEX] = valid;
-                assign head_fields_flat[30*INDEX +: 30] = fields[read_pointer[1:0]];
+                assign head_fields_flat[43*INDEX +: 43] = fields[read_pointer[1:0]];
             end
         end
     endgenerate

@@ -11,29 +11,29 @@ module scanner (
     input  wire        tracking,
 
     output reg         visit_valid,
-    output reg  [19:0] visit_slot,
+    output reg  [17:0] visit_set,
     output reg  [31:0] visit_tick,
     input  wire        visit_accepted,
 
     output wire        zero_valid,
-    output reg  [19:0] zero_slot,
+    output reg  [17:0] zero_set,
     input  wire        zero_accepted,
     output wire        zeroed
 );
 
-    // table size
-    reg [19:0] slot_mask;
+    // table sets, four slots each
+    reg [17:0] set_mask;
 
     always @(*) begin
         if (table_bits <= 5'd8)
-            slot_mask = 20'h000ff;
+            set_mask = 18'h0003f;
         else if (table_bits >= 5'd20)
-            slot_mask = 20'hfffff;
+            set_mask = 18'h3ffff;
         else
-            slot_mask = ~(20'hfffff << table_bits);
+            set_mask = ~(18'h3ffff << (table_bits - 5'd2));
     end
 
-    // table clear, one zero line per slot
+    // table clear, one zero head half per set
     reg zeroing;
 
     assign zero_valid = zeroing;
@@ -41,11 +41,11 @@ module scanner (
 
     always @(posedge clock) begin
         if (reset || restart) begin
-            zeroing   <= 1'b1;
-            zero_slot <= 20'd0;
+            zeroing  <= 1'b1;
+            zero_set <= 18'd0;
         end else if (zeroing && zero_accepted) begin
-            zero_slot <= (zero_slot + 20'd1) & slot_mask;
-            if (zero_slot == slot_mask)
+            zero_set <= (zero_set + 18'd1) & set_mask;
+            if (zero_set == set_mask)
                 zeroing <= 1'b0;
         end
     end
@@ -56,14 +56,14 @@ module scanner (
     always @(posedge clock) begin
         if (reset || restart || !tracking) begin
             visit_valid    <= 1'b0;
-            visit_slot     <= 20'd0;
+            visit_set      <= 18'd0;
             interval_count <= 16'd0;
         end else begin
             if (interval_count + 16'd1 < scan_interval)
                 interval_count <= interval_count + 16'd1;
             if (visit_valid && visit_accepted) begin
                 visit_valid <= 1'b0;
-                visit_slot  <= (visit_slot + 20'd1) & slot_mask;
+                visit_set   <= (visit_set + 18'd1) & set_mask;
             end else if (!visit_valid && interval_count + 16'd1 >= scan_interval) begin
                 visit_valid    <= 1'b1;
                 visit_tick     <= tick;

@@ -15,6 +15,7 @@ module sdram_channel #(
     input  wire        command_valid,
     output wire        command_ready,
     input  wire [1:0]  command_op,
+    input  wire [1:0]  command_halves,
     input  wire [19:0] command_slot,
 
     input  wire        write_data_valid,
@@ -98,7 +99,7 @@ module sdram_channel #(
     wire        command_full;
     wire        command_empty;
     wire        command_read;
-    wire [21:0] command_data;
+    wire [23:0] command_data;
     wire        write_full;
     wire        write_read;
     wire [31:0] write_word;
@@ -122,11 +123,11 @@ module sdram_channel #(
     assign command_ready = channel_ready & ~command_full;
     assign write_data_ready = channel_ready & ~write_full;
 
-    async_fifo #(.WIDTH(22), .ADDRESS_WIDTH(4)) command_fifo (
+    async_fifo #(.WIDTH(24), .ADDRESS_WIDTH(4)) command_fifo (
         .write_clock(core_clock),
         .write_reset(core_side_reset),
         .write_enable(command_valid & command_ready),
-        .write_data({command_op, command_slot}),
+        .write_data({command_halves, command_op, command_slot}),
         .write_full(command_full),
         .write_level(command_write_level),
         .read_clock(sdram_clock),

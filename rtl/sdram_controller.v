@@ -24,7 +24,7 @@ module sdram_controller #(
 
     input  wire                   command_empty,
     output wire                   command_read,
-    input  wire [21:0]            command_data,
+    input  wire [23:0]            command_data,
 
     input  wire [LEVEL_WIDTH-1:0] write_level,
     output wire                   write_read,
@@ -58,13 +58,22 @@ module sdram_controller #(
     localparam REFRESH_CYCLES = REFRESH_PERIOD_PS / CLOCK_PERIOD_PS;
     localparam POWER_UP_CYCLES = (POWER_UP_PS + CLOCK_PERIOD_PS - 1) / CLOCK_PERIOD_PS;
 
-    // cycles from a line's second column command until its bank takes an activate
-    localparam RAS_REMAINDER = RAS - RCD - BURST;
-    localparam RC_REMAINDER = RC - RCD - BURST;
+    // cycles from the last column command until the bank takes an activate, for one half and for a line
+    localparam RAS_REMAINDER = RAS - RCD;
+    localparam RC_REMAINDER = RC - RCD;
     localparam READ_PRECHARGE = RAS_REMAINDER > BURST ? RAS_REMAINDER : BURST;
     localparam WRITE_PRECHARGE = RAS_REMAINDER > BURST - 1 + WR ? RAS_REMAINDER : BURST - 1 + WR;
     localparam READ_RECOVERY = READ_PRECHARGE + RP > RC_REMAINDER ? READ_PRECHARGE + RP : RC_REMAINDER;
     localparam WRITE_RECOVERY = WRITE_PRECHARGE + RP > RC_REMAINDER ? WRITE_PRECHARGE + RP : RC_REMAINDER;
+
+    localparam LINE_RAS_REMAINDER = RAS - RCD - BURST;
+    localparam LINE_RC_REMAINDER = RC - RCD - BURST;
+    localparam LINE_READ_PRECHARGE = LINE_RAS_REMAINDER > BURST ? LINE_RAS_REMAINDER : BURST;
+    localparam LINE_WRITE_PRECHARGE = LINE_RAS_REMAINDER > BURST - 1 + WR ? LINE_RAS_REMAINDER : BURST - 1 + WR;
+    localparam LINE_READ_RECOVERY = LINE_READ_PRECHARGE + RP > LINE_RC_REMAINDER ? LINE_READ_PRECHARGE + RP
+                                                                                 : LINE_RC_REMAINDER;
+    localparam LINE_WRITE_RECOVERY = LINE_WRITE_PRECHARGE + RP > LINE_RC_REMAINDER ? LINE_WRITE_PRECHARGE + RP
+                                                                                   : LINE_RC_REMAINDER;
 
     // a write waits until the last read word has left the bus, plus one cycle for the turnaround
     localparam READ_TO_WRITE = BURST + CAS_LATENCY + 1;
@@ -87,12 +96,15 @@ module sdram_controller #(
     localparam [31:0] READ_TO_WRITE_VALUE = load_value(READ_TO_WRITE);
     localparam [31:0] READ_RECOVERY_VALUE = load_value(READ_RECOVERY);
     localparam [31:0] WRITE_RECOVERY_VALUE = load_value(WRITE_RECOVERY);
+    localparam [31:0] LINE_READ_RECOVERY_VALUE = load_value(LINE_READ_RECOVERY);
+    localparam [31:0] LINE_WRITE_RECOVERY_VALUE = load_value(LINE_WRITE_RECOVERY);
     localparam [31:0] POWER_UP_VALUE = load_value(POWER_UP_CYCLES);
     localparam [31:0] RESTART_VALUE = load_value(WRITE_RECOVERY);
     localparam [31:0] RP_VALUE = load_value(RP);
     localparam [31:0] MRD_VALUE = load_value(MRD_CYCLES);
     localparam [31:0] REFRESH_VALUE = load_value(REFRESH_CYCLES);
-    localparam [31:0] READ_ROOM_VALUE = READ_FIFO_DEPTH - LINE;
+    localparam [31:0] READ_LINE_ROOM_VALUE = READ_FIFO_DEPTH - LINE;
+    localparam [31:0] READ_HALF_ROOM_VALUE = READ_FIFO_DEPTH - BURST;
 
     localparam [TIMER_WIDTH-1:0] RCD_LOAD = RCD_VALUE[TIMER_WIDTH-1:0];
     localparam [TIMER_WIDTH-1:0] RRD_LOAD = RRD_VALUE[TIMER_WIDTH-1:0];
@@ -101,13 +113,16 @@ module sdram_controller #(
     localparam [TIMER_WIDTH-1:0] READ_TO_WRITE_LOAD = READ_TO_WRITE_VALUE[TIMER_WIDTH-1:0];
     localparam [TIMER_WIDTH-1:0] READ_RECOVERY_LOAD = READ_RECOVERY_VALUE[TIMER_WIDTH-1:0];
     localparam [TIMER_WIDTH-1:0] WRITE_RECOVERY_LOAD = WRITE_RECOVERY_VALUE[TIMER_WIDTH-1:0];
+    localparam [TIMER_WIDTH-1:0] LINE_READ_RECOVERY_LOAD = LINE_READ_RECOVERY_VALUE[TIMER_WIDTH-1:0];
+    localparam [TIMER_WIDTH-1:0] LINE_WRITE_RECOVERY_LOAD = LINE_WRITE_RECOVERY_VALUE[TIMER_WIDTH-1:0];
     localparam [INIT_WIDTH-1:0] POWER_UP_LOAD = POWER_UP_VALUE[INIT_WIDTH-1:0];
     localparam [INIT_WIDTH-1:0] RESTART_LOAD = RESTART_VALUE[INIT_WIDTH-1:0];
     localparam [INIT_WIDTH-1:0] INIT_RP_LOAD = RP_VALUE[INIT_WIDTH-1:0];
     localparam [INIT_WIDTH-1:0] INIT_RFC_LOAD = RFC_VALUE[INIT_WIDTH-1:0];
     localparam [INIT_WIDTH-1:0] INIT_MRD_LOAD = MRD_VALUE[INIT_WIDTH-1:0];
     localparam [REFRESH_WIDTH-1:0] REFRESH_LOAD = REFRESH_VALUE[REFRESH_WIDTH-1:0];
-    localparam [LEVEL_WIDTH:0] READ_ROOM_LIMIT = READ_ROOM_VALUE[LEVEL_WIDTH:0];
+    localparam [LEVEL_WIDTH:0] READ_LINE_ROOM_LIMIT = READ_LINE_ROOM_VALUE[LEVEL_WIDTH:0];
+    localparam [LEVEL_WIDTH:0] READ_HALF_ROOM_LIMIT = READ_HALF_ROOM_VALUE[LEVEL_WIDTH:0];
 
     // burst length 8, sequential, programmed CAS latency, burst writes
     localparam [2:0] CAS_CODE = CAS_LATENCY;
@@ -203,9 +218,14 @@ module sdram_controller #(
     reg head_valid;
     wire activate_issue;
 
+    wire [1:0]  head_halves = command_data[23:22];
     wire [1:0]  head_op = command_data[21:20];
     wire [19:0] head_slot = command_data[19:0];
-    wire [1:0]  head_bank = head_slot[1:0];
+    wire [1:0]  head_bank = head_slot[3:2];
+
+    // no half selected is taken as both
+    wire head_line = head_halves[0] == head_halves[1];
+    wire head_upper = head_halves == 2'b10;
 
     assign command_read = ~command_empty & (~head_valid | activate_issue);
 
@@ -216,21 +236,25 @@ module sdram_controller #(
             head_valid <= command_read | (head_valid & ~activate_issue);
     end
 
-    // activated line, waiting for its first column command
+    // activated access, waiting for its first column command
     reg       act_valid;
     reg [1:0] act_op;
+    reg       act_line;
+    reg       act_upper;
     reg [1:0] act_bank;
     reg [4:0] act_column;
 
-    // line in its column phase
+    // line between its two column commands
     reg       column_active;
     reg [1:0] column_op;
     reg [1:0] column_bank;
     reg [4:0] column_column;
 
-    // line buffer room, reserved when a line is activated
-    reg       write_available;
-    reg       read_room;
+    // buffer room, reserved when an access is activated
+    reg       write_line_available;
+    reg       write_half_available;
+    reg       read_line_room;
+    reg       read_half_room;
     reg [5:0] write_reserved;
     reg [6:0] read_reserved;
     reg [4:0] stream_count;
@@ -262,15 +286,22 @@ module sdram_controller #(
         expiring = value <= {{(TIMER_WIDTH - 1){1'b0}}, 1'b1};
     endfunction
 
-    // an activated line waits only for timers, so a stalled core never holds up refresh
+    // an activated access waits only for timers, so a stalled core never holds up refresh
     wire head_read = head_op != OP_WRITE && head_op != OP_ZERO;
     wire act_read = act_op != OP_WRITE && act_op != OP_ZERO;
     wire column_read = column_op != OP_WRITE && column_op != OP_ZERO;
 
-    wire head_buffer_ready = head_read ? read_room : head_op == OP_ZERO || write_available;
+    wire head_read_room = head_line ? read_line_room : read_half_room;
+    wire head_write_available = head_line ? write_line_available : write_half_available;
+    wire head_buffer_ready = head_read ? head_read_room : head_op == OP_ZERO || head_write_available;
 
     wire second_issue = column_active & column_done;
     wire first_issue = initialized & act_valid & ~column_active & rcd_done & (act_read ? read_done : write_done);
+
+    // the command's last burst carries the auto-precharge and closes the bank
+    wire half_issue = first_issue & ~act_line;
+    wire last_issue = second_issue | half_issue;
+    wire [1:0] last_bank = second_issue ? column_bank : act_bank;
 
     assign activate_issue = initialized & head_valid & ~act_valid & ~refresh_pending & ~second_issue
                           & rrd_done & rfc_done & bank_ready[head_bank] & head_buffer_ready;
@@ -288,7 +319,7 @@ module sdram_controller #(
             reg [TIMER_WIDTH-1:0] timer;
 
             wire opened = activate_issue && head_bank == b;
-            wire closed = second_issue && column_bank == b;
+            wire closed = last_issue && last_bank == b;
 
             always @(posedge clock) begin
                 if (reset) begin
@@ -296,8 +327,10 @@ module sdram_controller #(
                     bank_open[b]  <= 1'b0;
                     bank_ready[b] <= 1'b1;
                 end else begin
-                    if (closed)
-                        timer <= column_read ? READ_RECOVERY_LOAD : WRITE_RECOVERY_LOAD;
+                    if (closed && second_issue)
+                        timer <= column_read ? LINE_READ_RECOVERY_LOAD : LINE_WRITE_RECOVERY_LOAD;
+                    else if (closed)
+                        timer <= act_read ? READ_RECOVERY_LOAD : WRITE_RECOVERY_LOAD;
                     else
                         timer <= count_down(timer);
                     if (opened)
@@ -348,7 +381,7 @@ module sdram_controller #(
                 rfc_done  <= expiring(rfc_timer);
             end
 
-            if (first_issue) begin
+            if (first_issue & act_line) begin
                 column_timer <= BURST_LOAD;
                 column_done  <= 1'b0;
             end else begin
@@ -378,7 +411,7 @@ module sdram_controller #(
             else if (first_issue)
                 act_valid <= 1'b0;
 
-            if (first_issue)
+            if (first_issue & act_line)
                 column_active <= 1'b1;
             else if (second_issue)
                 column_active <= 1'b0;
@@ -388,8 +421,10 @@ module sdram_controller #(
     always @(posedge clock) begin
         if (activate_issue) begin
             act_op     <= head_op;
+            act_line   <= head_line;
+            act_upper  <= head_upper;
             act_bank   <= head_bank;
-            act_column <= head_slot[6:2];
+            act_column <= {head_slot[6:4], head_slot[1:0]};
         end
         if (first_issue) begin
             column_op     <= act_op;
@@ -429,7 +464,7 @@ module sdram_controller #(
             next_bank    = column_bank;
         end else if (first_issue) begin
             next_command = act_read ? COMMAND_READ : COMMAND_WRITE;
-            next_address = {4'b0000, act_column, 4'b0000};
+            next_address = {2'b00, ~act_line, 1'b0, act_column, act_upper, 3'b000};
             next_bank    = act_bank;
         end else if (activate_issue) begin
             next_command = COMMAND_ACTIVATE;
@@ -482,7 +517,7 @@ module sdram_controller #(
     assign io_cas_n = io_command[1];
     assign io_we_n  = io_command[0];
 
-    // write data stream, sixteen pops from the first column command and one register after the EBR
+    // write data stream, eight pops a burst from the first column command and one register after the EBR
     reg        stream_valid;
     reg        stream_valid_zero;
     reg        stage_valid;
@@ -502,7 +537,7 @@ module sdram_controller #(
             io_dq_tristate    <= 1'b1;
         end else begin
             if (stream_start) begin
-                stream_count <= LINE[4:0] - 5'd1;
+                stream_count <= (act_line ? LINE[4:0] : BURST[4:0]) - 5'd1;
                 stream_zero  <= act_op == OP_ZERO;
             end else if (stream_count != 5'd0) begin
                 stream_count <= stream_count - 5'd1;
@@ -521,23 +556,23 @@ module sdram_controller #(
 
     // read capture, a marker per read burst follows the command to the input registers
     reg [MARKER_LAST:0] read_marker;
-    reg [MARKER_LAST:0] second_marker;
+    reg [MARKER_LAST:0] last_marker;
     reg [3:0]           capture_count;
-    reg                 capture_second;
+    reg                 capture_last;
 
     always @(posedge clock) begin
         if (reset) begin
-            read_marker    <= {(MARKER_LAST + 1){1'b0}};
-            second_marker  <= {(MARKER_LAST + 1){1'b0}};
-            capture_count  <= 4'd0;
-            capture_second <= 1'b0;
-            read_write     <= 1'b0;
+            read_marker   <= {(MARKER_LAST + 1){1'b0}};
+            last_marker   <= {(MARKER_LAST + 1){1'b0}};
+            capture_count <= 4'd0;
+            capture_last  <= 1'b0;
+            read_write    <= 1'b0;
         end else begin
-            read_marker   <= {read_marker[MARKER_LAST-1:0], column_read_issue};
-            second_marker <= {second_marker[MARKER_LAST-1:0], second_issue};
+            read_marker <= {read_marker[MARKER_LAST-1:0], column_read_issue};
+            last_marker <= {last_marker[MARKER_LAST-1:0], last_issue};
             if (read_marker[MARKER_LAST]) begin
-                capture_count  <= BURST[3:0];
-                capture_second <= second_marker[MARKER_LAST];
+                capture_count <= BURST[3:0];
+                capture_last  <= last_marker[MARKER_LAST];
             end else if (capture_count != 4'd0) begin
                 capture_count <= capture_count - 4'd1;
             end
@@ -546,24 +581,32 @@ module sdram_controller #(
     end
 
     always @(posedge clock)
-        read_word <= {capture_second && capture_count == 4'd1, io_dq_in};
+        read_word <= {capture_last && capture_count == 4'd1, io_dq_in};
 
-    // line buffer room, judged a cycle late, which is safe because activates are at least two cycles apart
+    // room is judged a cycle late, which is safe because activates are at least two cycles apart, and
+    // for both sizes, because a new head's size is known only once it is in the fifo's output register
+    wire [6:0] head_words = head_line ? LINE[6:0] : BURST[6:0];
+
     wire [LEVEL_WIDTH:0] read_committed = {1'b0, read_level} + {{(LEVEL_WIDTH - 6){1'b0}}, read_reserved};
-    wire [LEVEL_WIDTH:0] write_needed = LINE[LEVEL_WIDTH:0] + {{(LEVEL_WIDTH - 5){1'b0}}, write_reserved};
+    wire [LEVEL_WIDTH:0] write_unclaimed = {1'b0, write_level} - {{(LEVEL_WIDTH - 5){1'b0}}, write_reserved};
 
     always @(posedge clock) begin
         if (reset) begin
-            read_reserved   <= 7'd0;
-            write_reserved  <= 6'd0;
-            read_room       <= 1'b0;
-            write_available <= 1'b0;
+            read_reserved        <= 7'd0;
+            write_reserved       <= 6'd0;
+            read_line_room       <= 1'b0;
+            read_half_room       <= 1'b0;
+            write_line_available <= 1'b0;
+            write_half_available <= 1'b0;
         end else begin
-            read_reserved   <= read_reserved + (activate_issue && head_read ? LINE[6:0] : 7'd0) - {6'd0, read_write};
-            write_reserved  <= write_reserved + (activate_issue && head_op == OP_WRITE ? LINE[5:0] : 6'd0)
-                             - {5'd0, write_read};
-            read_room       <= read_committed <= READ_ROOM_LIMIT;
-            write_available <= {1'b0, write_level} >= write_needed;
+            read_reserved        <= read_reserved + (activate_issue && head_read ? head_words : 7'd0)
+                                  - {6'd0, read_write};
+            write_reserved       <= write_reserved + (activate_issue && head_op == OP_WRITE ? head_words[5:0] : 6'd0)
+                                  - {5'd0, write_read};
+            read_line_room       <= read_committed <= READ_LINE_ROOM_LIMIT;
+            read_half_room       <= read_committed <= READ_HALF_ROOM_LIMIT;
+            write_line_available <= write_unclaimed >= LINE[LEVEL_WIDTH:0] && !write_unclaimed[LEVEL_WIDTH];
+            write_half_available <= write_unclaimed >= BURST[LEVEL_WIDTH:0] && !write_unclaimed[LEVEL_WIDTH];
         end
     end
 

@@ -8,7 +8,7 @@ module statistics (
     input  wire [15:0] release_reason_flat,
     input  wire [43:0] release_length_flat,
 
-    input  wire [3:0]  event_expired,
+    input  wire [11:0] event_expired,
     input  wire [3:0]  event_evicted,
     input  wire [3:0]  event_takeover,
 
@@ -25,7 +25,7 @@ module statistics (
 );
 
     localparam COUNT_WIDTH = 7;
-    localparam BANK_WIDTH  = 9;
+    localparam BANK_WIDTH  = 11;
     localparam BYTE_WIDTH  = 18;
 
     localparam [7:0] FIRST_ADDRESS = 8'h00;
@@ -107,24 +107,63 @@ module statistics (
     endgenerate
 
     // table events, offsets 0x40 to 0x42
+    // A scanner visit can expire four ways, so a fold can find up to 1,888
+    // expiries (four banks, four a cycle, 118 cycles). The eviction and
+    // takeover tallies take the same width, which keeps the read select plain.
     wire [3*BANK_WIDTH-1:0] bank_tally_flat;
-    wire [11:0]             bank_events = {event_takeover, event_evicted, event_expired};
 
     generate
         for (kind = 0; kind < 3; kind = kind + 1) begin : bank_event
             reg  [BANK_WIDTH-1:0] tally;
-            wire [3:0]            pulses = bank_events[4*kind +: 4];
-            wire [2:0]            count  = {2'd0, pulses[0]} + {2'd0, pulses[1]}
-                                         + {2'd0, pulses[2]} + {2'd0, pulses[3]};
+            wire [4:0]            count;
+
+            case (kind)
+                0: begin : expired
+                    assign count = ({2'd0, event_expired[2:0]} + {2'd0, event_expired[5:3]})
+                                 + ({2'd0, event_expired[8:6]} + {2'd0, event_expired[11:9]});
+                end
+                1: begin : evicted
+                    assign count = ({4'd0, event_evicted[0]} + {4'd0, event_evicted[1]})
+                                 + ({4'd0, event_evicted[2]} + {4'd0, event_evicted[3]});
+                end
+                default: begin : takeover
+                    assign count = ({4'd0, event_takeover[0]} + {4'd0, event_takeover[1]})
+                                 + ({4'd0, event_takeover[2]} + {4'd0, event_takeover[3]});
+                end
+            endcase
 
             always @(posedge clock) begin
                 if (reset)
                     tally <= {BANK_WIDTH{1'b0}};
                 else
-                    tally <= tally + {{BANK_WIDTH-3{1'b0}}, count};
+                    tally <= tally + {{BANK_WIDTH-5{1'b0}}, count};
             end
 
             assign bank_tally_flat[BANK_WIDTH*kind +: BANK_WIDTH] = tally;
+
+`ifndef SYNTHESIS
+            // Simulation keeps the exact count as well and stops when more
+            // events than the tally can hold fall between two folds.
+            localparam [7:0] ADDRESS = 8'h40 + kind;
+
+            reg [31:0] exact;
+            reg [31:0] exact_folded;
+
+            always @(posedge clock) begin
+                if (reset) begin
+                    exact        <= 32'd0;
+                    exact_folded <= 32'd0;
+                end else begin
+                    exact <= exact + {27'd0, count};
+                    if (scan_go && scan_address == ADDRESS) begin
+                        if (exact - exact_folded >= (32'd1 << BANK_WIDTH))
+                            $fatal(1, "statistics: %0d events at offset 0x%02x between two folds, over its %0d-bit tally",
+                                   exact - exact_folded, ADDRESS, BANK_WIDTH);
+                        exact_folded <= exact;
+                    end
+                end
+            end
+`endif
         end
     endgenerate
 

@@ -1,14 +1,14 @@
 const
-  set_count: 1;
+  set_count: 2;
+  -- table set s uses cache set s % cache_sets
+  cache_sets: 1;
   way_count: 2;
-  slot_count: 3;
+  head_ways: 1;
+  line_ways: 1;
   entry_count: 2;
   waiter_depth: 2;
-  queue_depth: 2;
-  -- port 0 sends the longer burst, enough for three frames of one slot
-  -- to meet a fill
-  first_port_limit: 3;
-  second_port_limit: 2;
+  first_port_limit: 2;
+  second_port_limit: 1;
   visit_limit: 1;
   stage_count: 6;
   scanner: 2;
@@ -22,9 +22,15 @@ const
 
 type
   set_id: 0..set_count - 1;
+  cache_set_id: 0..cache_sets - 1;
   way_id: 0..way_count - 1;
-  slot_id: scalarset(slot_count);
+  half_id: 0..1;
+  head_id: 0..head_ways - 1;
+  head_search: -1..head_ways - 1;
+  line_id: 0..line_ways - 1;
+  line_search: -1..line_ways - 1;
   entry_id: 0..entry_count - 1;
+  entry_search: -1..entry_count - 1;
   port_id: 0..1;
   source_id: 0..2;
   stage_id: 0..stage_count - 1;
@@ -32,81 +38,100 @@ type
   request_count: 0..first_port_limit;
   waiter_index: 0..waiter_depth - 1;
   waiter_count: 0..waiter_depth;
-  queue_index: 0..queue_depth - 1;
-  queue_count: 0..queue_depth;
-  return_index: 0..entry_count - 1;
-  return_count: 0..entry_count;
+  queue_index: 0..1;
+  queue_count: 0..2;
+  claim_count: 0..2;
 
+  -- what the head decides for a request: nothing beyond the head, apply
+  -- to a way, meet the key of way 1 in vain and then open a new record,
+  -- or open a new record
+  pattern: enum { head_read, head_write, apply, vain_then_new, new_record };
   request: record
     source: source_id;
     sequence: sequence;
-    slot: slot_id;
-    changes: boolean;
+    set: set_id;
+    pattern: pattern;
+    way: way_id;
   end;
 
-  tag_entry: record
+  -- data fields hold whether the copy is the last write of its half
+  head_entry: record
     valid: boolean;
     dirty: boolean;
-    slot: slot_id;
+    set: set_id;
+    data: boolean;
   end;
 
-  entry_state: enum { unused, claimed, filling, replaying };
+  line_entry: record
+    valid: boolean;
+    dirty: boolean;
+    set: set_id;
+    way: way_id;
+    data: array [half_id] of boolean;
+  end;
+
+  entry_state: enum { unused, claimed, head_filling, line_filling, replaying };
   miss_entry: record
     state: entry_state;
     set: set_id;
-    way: way_id;
-    slot: slot_id;
+    head: head_id;
+    pinned: boolean;
+    line: line_id;
+    differs: boolean;
     waiter: array [waiter_index] of request;
     waiters: waiter_count;
   end;
 
   operation_kind: enum { offer_operation, fill_operation, replay_operation };
-  decision: enum { hit, append, allocate, refuse };
+  decision: enum { hit, append, head_miss, line_miss, new_line, key_differs, refuse };
 
-  -- data fields hold only whether the copy is the last committed record
+  target: enum { head_target, line_target };
+  command_kind: enum { fill, writeback };
+  command: record
+    kind: command_kind;
+    target: target;
+    set: set_id;
+    way: way_id;
+    entry: entry_id;
+    data: array [half_id] of boolean;
+  end;
+
   operation: record
     valid: boolean;
     kind: operation_kind;
     request: request;
     set: set_id;
     entry: entry_id;
-    way: way_id;
-    tags: array [way_id] of tag_entry;
     decision: decision;
-    victim: tag_entry;
-    data: boolean;
-  end;
-
-  command_kind: enum { fill, writeback };
-  command: record
-    kind: command_kind;
-    slot: slot_id;
-    entry: entry_id;
-    data: boolean;
-  end;
-
-  fill_return: record
-    entry: entry_id;
-    slot: slot_id;
-    data: boolean;
+    head: head_id;
+    line: line_id;
+    fills: boolean;
+    victim: command;
+    victim_dirty: boolean;
+    head_data: boolean;
+    line_data: array [half_id] of boolean;
+    fill: command;
   end;
 
 var
   pipe: array [stage_id] of operation;
   arbiter_pointer: source_id;
 
-  tags: array [set_id] of array [way_id] of tag_entry;
-  lines: array [set_id] of array [way_id] of boolean;
-  victim_pointer: array [set_id] of way_id;
+  heads: array [cache_set_id] of array [head_id] of head_entry;
+  head_pointer: array [cache_set_id] of head_id;
+  lines: array [cache_set_id] of array [line_id] of line_entry;
+  line_pointer: array [cache_set_id] of line_id;
   entries: array [entry_id] of miss_entry;
 
   queue: array [queue_index] of command;
   queued: queue_count;
-  claimed_commands: queue_count;
-  returns: array [return_index] of fill_return;
-  returned: return_count;
-  memory: array [slot_id] of boolean;
-  home: array [slot_id] of set_id;
+  claimed_fills: claim_count;
+  claimed_writebacks: claim_count;
+  returned: record
+    valid: boolean;
+    command: command;
+  end;
+  memory: array [set_id] of array [way_id] of array [half_id] of boolean;
 
   sources: array [source_id] of record
     issued: request_count;
@@ -116,11 +141,27 @@ var
 
   -- reference state, not hardware
   given: array [port_id] of array [sequence] of boolean;
-  next_sequence: array [port_id] of array [slot_id] of request_count;
+  next_sequence: array [port_id] of array [set_id] of request_count;
 
-function set_of(s: slot_id): set_id;
+function cache_set_of(s: set_id): cache_set_id;
 begin
-  return home[s];
+  return s % cache_sets;
+end;
+
+function held(w: way_id; h: half_id): boolean;
+begin
+  return w != 0 | h = 0;
+end;
+
+function covers(c: command; s: set_id; w: way_id; h: half_id): boolean;
+begin
+  if c.set != s | c.way != w then
+    return false;
+  endif;
+  if c.target = head_target then
+    return w = 0 & h = 1;
+  endif;
+  return held(w, h);
 end;
 
 function limit_of(source: source_id): request_count;
@@ -133,10 +174,11 @@ begin
   return first_port_limit;
 end;
 
-function busy(set: set_id): boolean;
+-- the interlock is on the cache set index
+function busy(s: set_id): boolean;
 begin
   return exists i: stage_id do
-    pipe[i].valid & pipe[i].set = set
+    pipe[i].valid & cache_set_of(pipe[i].set) = cache_set_of(s)
   endexists;
 end;
 
@@ -147,176 +189,310 @@ begin
   endexists;
 end;
 
--- miss status table
+-- lookups
 
-function line_entry(set: set_id; way: way_id): entry_id;
+function entry_of(s: set_id): entry_search;
 begin
   for e: entry_id do
-    if entries[e].state != unused & entries[e].set = set & entries[e].way = way then
+    if entries[e].state != unused & entries[e].set = s then
       return e;
     endif;
   endfor;
-  error "no miss status entry for the line";
+  return -1;
 end;
 
-function has_entry(set: set_id; way: way_id): boolean;
+function free_entry(): entry_search;
+begin
+  for e: entry_id do
+    if entries[e].state = unused then
+      return e;
+    endif;
+  endfor;
+  return -1;
+end;
+
+function head_of(s: set_id): head_search;
+begin
+  for h: head_id do
+    if heads[cache_set_of(s)][h].valid & heads[cache_set_of(s)][h].set = s then
+      return h;
+    endif;
+  endfor;
+  return -1;
+end;
+
+function line_of(s: set_id; w: way_id): line_search;
+begin
+  for l: line_id do
+    if lines[cache_set_of(s)][l].valid & lines[cache_set_of(s)][l].set = s
+       & lines[cache_set_of(s)][l].way = w then
+      return l;
+    endif;
+  endfor;
+  return -1;
+end;
+
+function head_pinned(c: cache_set_id; h: head_id): boolean;
 begin
   return exists e: entry_id do
-    entries[e].state != unused & entries[e].set = set & entries[e].way = way
+    entries[e].state != unused & entries[e].state != claimed
+    & cache_set_of(entries[e].set) = c & entries[e].head = h
   endexists;
 end;
 
-function entry_free(e: entry_id): boolean;
-begin
-  return entries[e].state = unused;
-end;
-
-function queue_free(): queue_count;
-begin
-  return queue_depth - queued - claimed_commands;
-end;
-
-function waiting(s: slot_id): boolean;
+function line_pinned(c: cache_set_id; l: line_id): boolean;
 begin
   return exists e: entry_id do
-    entries[e].state != unused & entries[e].slot = s & entries[e].waiters > 0
+    entries[e].state != unused & entries[e].state != claimed & entries[e].pinned
+    & cache_set_of(entries[e].set) = c & entries[e].line = l
   endexists;
 end;
 
--- copies of a slot
-
-function installed_way(set: set_id; way: way_id; s: slot_id): boolean;
+function head_installed(c: cache_set_id; h: head_id): boolean;
 begin
-  if !tags[set][way].valid | tags[set][way].slot != s then
-    return false;
-  endif;
-  -- a claimed line keeps its victim until the allocation is written
-  if has_entry(set, way) then
-    return entries[line_entry(set, way)].state != filling;
-  endif;
-  return true;
+  return heads[c][h].valid
+    & !exists e: entry_id do
+         entries[e].state = head_filling & cache_set_of(entries[e].set) = c
+         & entries[e].head = h
+       endexists;
 end;
 
-function backing_current(s: slot_id): boolean;
-var latest: -1..queue_depth - 1;
+function line_installed(c: cache_set_id; l: line_id): boolean;
+begin
+  return lines[c][l].valid
+    & !exists e: entry_id do
+         entries[e].state = line_filling & cache_set_of(entries[e].set) = c
+         & entries[e].pinned & entries[e].line = l
+       endexists;
+end;
+
+function head_victim(c: cache_set_id): head_search;
+var h: head_id;
+begin
+  for i: head_id do
+    if !heads[c][i].valid then
+      return i;
+    endif;
+  endfor;
+  for step := 1 to head_ways do
+    h := (head_pointer[c] + step) % head_ways;
+    if !head_pinned(c, h) then
+      return h;
+    endif;
+  endfor;
+  return -1;
+end;
+
+function line_victim(c: cache_set_id): line_search;
+var l: line_id;
+begin
+  for i: line_id do
+    if !lines[c][i].valid then
+      return i;
+    endif;
+  endfor;
+  for step := 1 to line_ways do
+    l := (line_pointer[c] + step) % line_ways;
+    if !line_pinned(c, l) then
+      return l;
+    endif;
+  endfor;
+  return -1;
+end;
+
+-- one fill and one writeback in flight, and decisions count the claims
+
+function fill_room_unclaimed(): boolean;
+begin
+  return !returned.valid
+    & !exists i: queue_index do i < queued & queue[i].kind = fill endexists;
+end;
+
+function writeback_room_unclaimed(): boolean;
+begin
+  return !exists i: queue_index do i < queued & queue[i].kind = writeback endexists;
+end;
+
+function fill_room(): boolean;
+begin
+  return claimed_fills = 0 & fill_room_unclaimed();
+end;
+
+function writeback_room(): boolean;
+begin
+  return claimed_writebacks = 0 & writeback_room_unclaimed();
+end;
+
+-- copies
+
+function backing_current(s: set_id; w: way_id; h: half_id): boolean;
+var latest: -1..1;
 begin
   latest := -1;
   for i: queue_index do
-    if i < queued & queue[i].kind = writeback & queue[i].slot = s then
+    if i < queued & queue[i].kind = writeback & covers(queue[i], s, w, h) then
       latest := i;
     endif;
   endfor;
   if latest >= 0 then
-    return queue[latest].data;
+    return queue[latest].data[h];
   endif;
-  return memory[s];
+  return memory[s][w][h];
 end;
 
-function authority_current(s: slot_id): boolean;
+function cached_copies(s: set_id; w: way_id; h: half_id): 0..head_ways + line_ways;
+var
+  copies: 0..head_ways + line_ways;
+  c: cache_set_id;
 begin
-  for w: way_id do
-    if installed_way(set_of(s), w, s) then
-      return lines[set_of(s)][w];
+  copies := 0;
+  c := cache_set_of(s);
+  if w = 0 & h = 1 then
+    for i: head_id do
+      if heads[c][i].valid & heads[c][i].set = s then
+        copies := copies + 1;
+      endif;
+    endfor;
+  endif;
+  for l: line_id do
+    if lines[c][l].valid & lines[c][l].set = s & lines[c][l].way = w & held(w, h) then
+      copies := copies + 1;
     endif;
   endfor;
-  return backing_current(s);
+  return copies;
 end;
 
--- an allocation carries the victim's record to the write buffer
-function data_slot(op: operation): slot_id;
+function authority_current(s: set_id; w: way_id; h: half_id): boolean;
+var c: cache_set_id;
 begin
-  if op.kind = offer_operation & op.decision = allocate then
-    return op.victim.slot;
+  c := cache_set_of(s);
+  if w = 0 & h = 1 then
+    for i: head_id do
+      if heads[c][i].valid & heads[c][i].set = s & head_installed(c, i) then
+        return heads[c][i].data;
+      endif;
+    endfor;
   endif;
-  return op.request.slot;
+  for l: line_id do
+    if lines[c][l].valid & lines[c][l].set = s & lines[c][l].way = w & held(w, h)
+       & line_installed(c, l) then
+      return lines[c][l].data[h];
+    endif;
+  endfor;
+  return backing_current(s, w, h);
 end;
 
-procedure make_stale(s: slot_id; set: set_id; way: way_id);
+procedure make_stale(s: set_id; w: way_id; h: half_id);
+var c: cache_set_id;
 begin
-  memory[s] := false;
+  c := cache_set_of(s);
+  memory[s][w][h] := false;
   for i: queue_index do
-    if i < queued & queue[i].kind = writeback & queue[i].slot = s then
-      queue[i].data := false;
+    if i < queued & queue[i].kind = writeback & covers(queue[i], s, w, h) then
+      queue[i].data[h] := false;
     endif;
   endfor;
-  for i: return_index do
-    if i < returned & returns[i].slot = s then
-      returns[i].data := false;
+  if returned.valid & covers(returned.command, s, w, h) then
+    returned.command.data[h] := false;
+  endif;
+  if w = 0 & h = 1 then
+    for i: head_id do
+      if heads[c][i].valid & heads[c][i].set = s then
+        heads[c][i].data := false;
+      endif;
+    endfor;
+  endif;
+  for l: line_id do
+    if lines[c][l].valid & lines[c][l].set = s & lines[c][l].way = w & held(w, h) then
+      lines[c][l].data[h] := false;
     endif;
   endfor;
-  for w: way_id do
-    if w != way & tags[set][w].valid & tags[set][w].slot = s then
-      lines[set][w] := false;
-    endif;
-  endfor;
+  -- copies on their way to the write stage
   for i: stage_id do
-    if pipe[i].valid & i != write_stage & !isundefined(pipe[i].data) then
-      if data_slot(pipe[i]) = s then
-        pipe[i].data := false;
+    if pipe[i].valid & !isundefined(pipe[i].victim.set) then
+      if covers(pipe[i].victim, s, w, h) & !isundefined(pipe[i].victim.data[h]) then
+        pipe[i].victim.data[h] := false;
+      endif;
+    endif;
+    if pipe[i].valid & pipe[i].kind = fill_operation then
+      if covers(pipe[i].fill, s, w, h) then
+        pipe[i].fill.data[h] := false;
       endif;
     endif;
   endfor;
 end;
 
--- commit of one frame or visit
-
-procedure commit(r: request; set: set_id; way: way_id);
+procedure write_head(s: set_id; h: head_id);
 begin
-  if r.source != scanner then
-    assert r.sequence >= next_sequence[r.source][r.slot]
-      "frames of one port applied out of order";
-    next_sequence[r.source][r.slot] := r.sequence + 1;
-    if given[r.source][r.sequence] then
-      error "second verdict for one frame";
+  make_stale(s, 0, 1);
+  heads[cache_set_of(s)][h].data := true;
+  heads[cache_set_of(s)][h].dirty := true;
+end;
+
+procedure write_line(s: set_id; l: line_id);
+var w: way_id;
+begin
+  w := lines[cache_set_of(s)][l].way;
+  for h: half_id do
+    if held(w, h) then
+      make_stale(s, w, h);
+      lines[cache_set_of(s)][l].data[h] := true;
     endif;
-    given[r.source][r.sequence] := true;
-  endif;
-  if r.changes then
-    lines[set][way] := true;
-    tags[set][way].dirty := true;
-    make_stale(r.slot, set, way);
-  endif;
+  endfor;
+  lines[cache_set_of(s)][l].dirty := true;
+end;
+
+-- the request's needs in this pass, from its pattern and its entry
+
+function needs_line(r: request; differs: boolean; var w: way_id): boolean;
+begin
+  switch r.pattern
+  case apply:
+    w := r.way;
+    return true;
+  case vain_then_new:
+    if !differs then
+      w := 1;
+      return true;
+    endif;
+  endswitch;
+  return false;
+end;
+
+function writes_new(r: request; differs: boolean): boolean;
+begin
+  return r.pattern = new_record | (r.pattern = vain_then_new & differs);
 end;
 
 -- stages
 
-procedure read_tags(var op: operation);
-begin
-  if op.kind = offer_operation then
-    op.tags := tags[op.set];
-  endif;
-end;
-
 procedure decide(var op: operation);
 var
-  s: slot_id;
-  found: boolean;
-  way: way_id;
-  chosen: boolean;
-  needed: 1..2;
-  free_entry: boolean;
-  e: entry_id;
+  s: set_id;
+  c: cache_set_id;
+  e: entry_search;
+  h: head_search;
+  l: line_search;
+  w: way_id;
+  differs: boolean;
+  fills: 0..1;
+  writebacks: 0..1;
 begin
-  if op.kind != offer_operation then
+  if op.kind = fill_operation then
     return;
   endif;
-  s := op.request.slot;
+  s := op.set;
+  c := cache_set_of(s);
+  fills := 0;
+  writebacks := 0;
+  op.fills := false;
 
-  -- tag compare
-  found := false;
-  for w: way_id do
-    if !found & op.tags[w].valid & op.tags[w].slot = s then
-      found := true;
-      way := w;
-    endif;
-  endfor;
-
-  if found then
-    op.way := way;
-    if has_entry(op.set, way) then
-      e := line_entry(op.set, way);
+  -- a busy set queues every new request
+  if op.kind = offer_operation then
+    e := entry_of(s);
+    if e >= 0 then
       if entries[e].state = claimed then
-        error "lookup found a line claimed by another operation";
+        error "lookup found an entry claimed by another operation";
       endif;
       if entries[e].waiters < waiter_depth then
         op.decision := append;
@@ -324,175 +500,372 @@ begin
       else
         op.decision := refuse;
       endif;
+      return;
+    endif;
+    differs := false;
+  else
+    differs := entries[op.entry].differs;
+  endif;
+
+  h := head_of(s);
+  if h < 0 then
+    if op.kind != offer_operation then
+      error "replay without its head";
+    endif;
+    h := head_victim(c);
+    e := free_entry();
+    if h < 0 | e < 0 | !fill_room() then
+      op.decision := refuse;
+      return;
+    endif;
+    if heads[c][h].valid & heads[c][h].dirty then
+      if !writeback_room() then
+        op.decision := refuse;
+        return;
+      endif;
+      writebacks := 1;
+    endif;
+    op.decision := head_miss;
+    op.head := h;
+    op.entry := e;
+    fills := 1;
+    op.fills := true;
+  else
+    op.head := h;
+    l := -1;
+    if needs_line(op.request, differs, w) then
+      l := line_of(s, w);
+      if l >= 0 then
+        op.line := l;
+        if op.request.pattern = vain_then_new then
+          op.decision := key_differs;
+        else
+          op.decision := hit;
+        endif;
+      else
+        op.decision := line_miss;
+        fills := 1;
+        op.fills := true;
+      endif;
+    elsif writes_new(op.request, differs) then
+      op.decision := new_line;
+      w := op.request.way;
+      l := line_of(s, w);
+      if l >= 0 then
+        op.line := l;
+      endif;
     else
       op.decision := hit;
     endif;
-    undefine op.tags;
-    return;
-  endif;
 
-  -- victim is the first invalid way, else the idle way after the pointer
-  chosen := false;
-  for w: way_id do
-    if !chosen & !op.tags[w].valid then
-      chosen := true;
-      way := w;
-    endif;
-  endfor;
-  for step := 1 to way_count do
-    if !chosen then
-      way := (victim_pointer[op.set] + step) % way_count;
-      if !has_entry(op.set, way) then
-        chosen := true;
+    -- a line without a fill, or with one
+    if l < 0 & (op.decision = line_miss | op.decision = new_line) then
+      l := line_victim(c);
+      if l < 0 | (op.fills & !fill_room()) then
+        op.decision := refuse;
+        return;
+      endif;
+      if lines[c][l].valid & lines[c][l].dirty then
+        if !writeback_room() then
+          op.decision := refuse;
+          return;
+        endif;
+        writebacks := 1;
+      endif;
+      op.line := l;
+      if writebacks = 1 then
+        op.victim.kind := writeback;
+        op.victim.target := line_target;
+        op.victim.set := lines[c][l].set;
+        op.victim.way := lines[c][l].way;
       endif;
     endif;
-  endfor;
 
-  free_entry := false;
-  for f: entry_id do
-    if !free_entry & entry_free(f) then
-      free_entry := true;
-      e := f;
-    endif;
-  endfor;
-
-  if chosen then
-    needed := 1;
-    if op.tags[way].valid & op.tags[way].dirty then
-      needed := 2;
+    -- a new request that waits or stays first needs an entry
+    if op.kind = offer_operation & (op.decision = line_miss | op.decision = key_differs) then
+      e := free_entry();
+      if e < 0 then
+        op.decision := refuse;
+        return;
+      endif;
+      op.entry := e;
     endif;
   endif;
 
-  if !chosen | !free_entry | queue_free() < needed then
-    op.decision := refuse;
-  else
-    op.decision := allocate;
-    op.way := way;
-    op.entry := e;
-    op.victim := op.tags[way];
-    entries[e].state := claimed;
-    entries[e].set := op.set;
-    entries[e].way := way;
-    entries[e].slot := s;
-    claimed_commands := claimed_commands + needed;
+  op.victim_dirty := writebacks = 1;
+  if op.decision = head_miss & writebacks = 1 then
+    op.victim.kind := writeback;
+    op.victim.target := head_target;
+    op.victim.set := heads[c][h].set;
+    op.victim.way := 0;
   endif;
-  undefine op.tags;
+  undefine op.fills;
+
+  -- claims for the tables that all sets share
+  if op.kind = offer_operation & (op.decision = head_miss | op.decision = line_miss
+                                  | op.decision = key_differs) then
+    entries[op.entry].state := claimed;
+    entries[op.entry].set := s;
+  endif;
+  claimed_fills := claimed_fills + fills;
+  claimed_writebacks := claimed_writebacks + writebacks;
 end;
 
 procedure read_data(var op: operation);
+var c: cache_set_id;
 begin
-  switch op.kind
-  case replay_operation:
-    op.data := lines[op.set][op.way];
-  case offer_operation:
-    if op.decision = hit | (op.decision = allocate & op.victim.valid & op.victim.dirty) then
-      op.data := lines[op.set][op.way];
+  if op.kind = fill_operation | op.decision = refuse | op.decision = append then
+    return;
+  endif;
+  c := cache_set_of(op.set);
+  if op.decision != head_miss then
+    op.head_data := heads[c][op.head].data;
+  endif;
+  if (op.decision = hit & op.request.pattern = apply) | op.decision = key_differs then
+    op.line_data := lines[c][op.line].data;
+  endif;
+  if op.victim_dirty then
+    if op.victim.target = head_target then
+      op.victim.data[1] := heads[c][op.head].data;
+    else
+      op.victim.data := lines[c][op.line].data;
     endif;
-  endswitch;
-end;
-
-procedure apply(var op: operation);
-begin
-  if op.kind = replay_operation | (op.kind = offer_operation & op.decision = hit) then
-    assert op.data "operation applied to a stale record";
-    undefine op.data;
   endif;
 end;
 
-procedure push(kind: command_kind; s: slot_id; e: entry_id; data: boolean);
+procedure apply_rules(var op: operation);
 begin
-  if queued = queue_depth then
-    error "controller command queue overflow";
+  if op.kind = fill_operation | op.decision = refuse | op.decision = append
+     | op.decision = head_miss then
+    return;
   endif;
-  queue[queued].kind := kind;
-  queue[queued].slot := s;
-  if kind = fill then
-    queue[queued].entry := e;
-    undefine queue[queued].data;
-  else
-    undefine queue[queued].entry;
-    queue[queued].data := data;
+  assert op.head_data "operation applied to a stale record";
+  undefine op.head_data;
+  if !isundefined(op.line_data[0]) | !isundefined(op.line_data[1]) then
+    for h: half_id do
+      if held(lines[cache_set_of(op.set)][op.line].way, h) then
+        assert op.line_data[h] "operation applied to a stale record";
+      endif;
+    endfor;
+    undefine op.line_data;
   endif;
+end;
+
+procedure push(c: command);
+begin
+  if c.kind = fill & !fill_room_unclaimed() then
+    error "more than one fill in flight";
+  endif;
+  if c.kind = writeback & !writeback_room_unclaimed() then
+    error "more than one writeback in flight";
+  endif;
+  queue[queued] := c;
   queued := queued + 1;
-  claimed_commands := claimed_commands - 1;
+  if c.kind = fill then
+    claimed_fills := claimed_fills - 1;
+  else
+    claimed_writebacks := claimed_writebacks - 1;
+  endif;
+end;
+
+procedure commit(r: request);
+begin
+  if r.source != scanner then
+    assert r.sequence >= next_sequence[r.source][r.set]
+      "frames of one port applied out of order";
+    next_sequence[r.source][r.set] := r.sequence + 1;
+    if given[r.source][r.sequence] then
+      error "second verdict for one frame";
+    endif;
+    given[r.source][r.sequence] := true;
+  endif;
+end;
+
+procedure pop(e: entry_id);
+begin
+  for i: waiter_index do
+    if i < entries[e].waiters - 1 then
+      entries[e].waiter[i] := entries[e].waiter[i + 1];
+    endif;
+  endfor;
+  undefine entries[e].waiter[entries[e].waiters - 1];
+  entries[e].waiters := entries[e].waiters - 1;
+  entries[e].differs := false;
+  if entries[e].waiters = 0 then
+    undefine entries[e];
+    entries[e].state := unused;
+    entries[e].waiters := 0;
+  endif;
+end;
+
+-- allocations: the victim's tag is replaced and its writeback queued
+
+procedure take_line(op: operation; w: way_id);
+var c: cache_set_id;
+begin
+  c := cache_set_of(op.set);
+  if lines[c][op.line].valid then
+    if op.victim_dirty then
+      cover "a dirty line written back" true;
+      push(op.victim);
+    endif;
+    line_pointer[c] := op.line;
+  endif;
+  lines[c][op.line].valid := true;
+  lines[c][op.line].dirty := false;
+  lines[c][op.line].set := op.set;
+  lines[c][op.line].way := w;
+  undefine lines[c][op.line].data;
+end;
+
+procedure queue_fill(op: operation; t: target; w: way_id);
+var f: command;
+begin
+  f.kind := fill;
+  f.target := t;
+  f.set := op.set;
+  f.way := w;
+  f.entry := op.entry;
+  undefine f.data;
+  push(f);
+end;
+
+procedure start_entry(op: operation; state: entry_state);
+var e: entry_id;
+begin
+  e := op.entry;
+  if op.kind = offer_operation then
+    if entries[e].state != claimed | entries[e].set != op.set then
+      error "miss status entry taken by another operation";
+    endif;
+    entries[e].head := op.head;
+    entries[e].pinned := false;
+    entries[e].differs := false;
+    undefine entries[e].waiter;
+    entries[e].waiter[0] := op.request;
+    entries[e].waiters := 1;
+  endif;
+  entries[e].state := state;
 end;
 
 procedure write(var op: operation);
 var
+  c: cache_set_id;
   e: entry_id;
-  r: request;
+  w: way_id;
+  done: boolean;
 begin
-  switch op.kind
-  case fill_operation:
-    e := op.entry;
-    if entries[e].state != filling then
-      error "fill return for an entry that is not filling";
-    endif;
-    assert op.data "fill returned a stale record";
-    lines[op.set][op.way] := op.data;
-    tags[op.set][op.way].dirty := false;
-    entries[e].state := replaying;
+  c := cache_set_of(op.set);
 
-  case replay_operation:
+  if op.kind = fill_operation then
     e := op.entry;
-    r := entries[e].waiter[0];
-    if r != op.request then
+    if op.fill.target = head_target then
+      if entries[e].state != head_filling then
+        error "fill return for an entry that is not filling";
+      endif;
+      assert op.fill.data[1] "fill returned a stale record";
+      heads[c][entries[e].head].data := op.fill.data[1];
+    else
+      if entries[e].state != line_filling | !entries[e].pinned then
+        error "fill return for an entry that is not filling";
+      endif;
+      for h: half_id do
+        if held(op.fill.way, h) then
+          assert op.fill.data[h] "fill returned a stale record";
+        endif;
+      endfor;
+      lines[c][entries[e].line].data := op.fill.data;
+    endif;
+    entries[e].state := replaying;
+    return;
+  endif;
+
+  if op.kind = replay_operation then
+    if entries[op.entry].waiter[0] != op.request then
       error "replayed waiter is not the head of its queue";
     endif;
-    for i: waiter_index do
-      if i < entries[e].waiters - 1 then
-        entries[e].waiter[i] := entries[e].waiter[i + 1];
-      endif;
-    endfor;
-    undefine entries[e].waiter[entries[e].waiters - 1];
-    entries[e].waiters := entries[e].waiters - 1;
-    commit(r, op.set, op.way);
-    if entries[e].waiters = 0 then
-      entries[e].state := unused;
-      undefine entries[e].set;
-      undefine entries[e].way;
-      undefine entries[e].slot;
-    endif;
+    -- the pinned line was used by this pass, or is not needed
+    entries[op.entry].pinned := false;
+    undefine entries[op.entry].line;
+  endif;
 
-  case offer_operation:
-    switch op.decision
-    case hit:
-      assert !waiting(op.request.slot) "new request overtook a waiter of its line";
-      commit(op.request, op.set, op.way);
-    case append:
-      e := op.entry;
-      entries[e].waiter[entries[e].waiters] := op.request;
-      entries[e].waiters := entries[e].waiters + 1;
-    case allocate:
-      e := op.entry;
-      if entries[e].state != claimed | entries[e].set != op.set | entries[e].way != op.way then
-        error "miss status entry taken by another operation";
+  done := false;
+  switch op.decision
+  case refuse:
+    cover "a replay refused" op.kind = replay_operation;
+  case append:
+    cover "a request joins a waiter queue" true;
+    e := op.entry;
+    entries[e].waiter[entries[e].waiters] := op.request;
+    entries[e].waiters := entries[e].waiters + 1;
+    done := true;
+  case head_miss:
+    if heads[c][op.head].valid then
+      if op.victim_dirty then
+        cover "a dirty head written back" true;
+        push(op.victim);
       endif;
-      if op.victim.valid & op.victim.dirty then
-        push(writeback, op.victim.slot, e, op.data);
-      endif;
-      push(fill, op.request.slot, e, false);
-      if op.victim.valid then
-        victim_pointer[op.set] := op.way;
-      endif;
-      tags[op.set][op.way].valid := true;
-      tags[op.set][op.way].dirty := false;
-      tags[op.set][op.way].slot := op.request.slot;
-      undefine lines[op.set][op.way];
-      entries[e].state := filling;
-      entries[e].waiter[0] := op.request;
-      entries[e].waiters := 1;
-    case refuse:
-    endswitch;
-    if op.decision != refuse then
-      sources[op.request.source].offered := false;
-      undefine sources[op.request.source].request;
+      head_pointer[c] := op.head;
     endif;
+    heads[c][op.head].valid := true;
+    heads[c][op.head].dirty := false;
+    heads[c][op.head].set := op.set;
+    undefine heads[c][op.head].data;
+    queue_fill(op, head_target, 0);
+    start_entry(op, head_filling);
+    done := true;
+  case line_miss:
+    if !needs_line(op.request, op.kind = replay_operation & entries[op.entry].differs, w) then
+      error "line miss without a line";
+    endif;
+    cover "a waiter waits for a second fill" op.kind = replay_operation;
+    take_line(op, w);
+    queue_fill(op, line_target, w);
+    start_entry(op, line_filling);
+    entries[op.entry].pinned := true;
+    entries[op.entry].line := op.line;
+    done := true;
+  case key_differs:
+    cover "a candidate key differs" true;
+    start_entry(op, replaying);
+    entries[op.entry].differs := true;
+    done := true;
+  case new_line:
+    w := op.request.way;
+    if line_of(op.set, w) < 0 then
+      take_line(op, w);
+    endif;
+    write_line(op.set, op.line);
+    write_head(op.set, op.head);
+    commit(op.request);
+    if op.kind = replay_operation then
+      pop(op.entry);
+    endif;
+    done := true;
+  case hit:
+    if op.kind = offer_operation then
+      assert entry_of(op.set) < 0 "new request overtook a waiter of its set";
+    endif;
+    if op.request.pattern = apply then
+      write_line(op.set, op.line);
+    elsif op.request.pattern = head_write then
+      write_head(op.set, op.head);
+    endif;
+    commit(op.request);
+    if op.kind = replay_operation then
+      pop(op.entry);
+    endif;
+    done := true;
   endswitch;
+
+  if op.kind = offer_operation & done then
+    sources[op.request.source].offered := false;
+    undefine sources[op.request.source].request;
+  endif;
 end;
 
 -- arbiter priority is fill return, waiter replay, then round robin, and no
--- operation is granted while its set has one in the pipeline
+-- operation is granted while its cache set has one in the pipeline
 
 procedure grant(var op: operation);
 var
@@ -502,37 +875,26 @@ var
 begin
   op.valid := false;
 
-  if returned > 0 then
-    e := returns[0].entry;
-    if entries[e].state != filling | entries[e].slot != returns[0].slot then
-      error "fill return for an entry that is not filling";
-    endif;
+  if returned.valid then
+    e := returned.command.entry;
     if !busy(entries[e].set) then
       op.valid := true;
       op.kind := fill_operation;
       op.entry := e;
       op.set := entries[e].set;
-      op.way := entries[e].way;
-      op.request.slot := returns[0].slot;
-      op.data := returns[0].data;
-      for i: return_index do
-        if i < returned - 1 then
-          returns[i] := returns[i + 1];
-        endif;
-      endfor;
-      undefine returns[returned - 1];
-      returned := returned - 1;
+      op.fill := returned.command;
+      returned.valid := false;
+      undefine returned.command;
     endif;
   endif;
 
-  for e: entry_id do
-    if !op.valid & entries[e].state = replaying & !busy(entries[e].set) then
+  for f: entry_id do
+    if !op.valid & entries[f].state = replaying & !busy(entries[f].set) then
       op.valid := true;
       op.kind := replay_operation;
-      op.entry := e;
-      op.set := entries[e].set;
-      op.way := entries[e].way;
-      op.request := entries[e].waiter[0];
+      op.entry := f;
+      op.set := entries[f].set;
+      op.request := entries[f].waiter[0];
     endif;
   endfor;
 
@@ -540,21 +902,21 @@ begin
   for step := 1 to 3 do
     candidate := (arbiter_pointer + step) % 3;
     if !op.valid & !chosen & sources[candidate].offered & !in_pipe(candidate)
-       & !busy(set_of(sources[candidate].request.slot)) then
+       & !busy(sources[candidate].request.set) then
       chosen := true;
       arbiter_pointer := candidate;
       op.valid := true;
       op.kind := offer_operation;
       op.request := sources[candidate].request;
-      op.set := set_of(op.request.slot);
+      op.set := op.request.set;
     endif;
   endfor;
 end;
 
 function grantable(): boolean;
 begin
-  if returned > 0 then
-    if !busy(entries[returns[0].entry].set) then
+  if returned.valid then
+    if !busy(entries[returned.command.entry].set) then
       return true;
     endif;
   endif;
@@ -564,7 +926,7 @@ begin
     return true;
   endif;
   return exists c: source_id do
-    sources[c].offered & !in_pipe(c) & !busy(set_of(sources[c].request.slot))
+    sources[c].offered & !in_pipe(c) & !busy(sources[c].request.set)
   endexists;
 end;
 
@@ -583,16 +945,13 @@ begin
     write(pipe[write_stage]);
   endif;
   if pipe[apply_stage].valid then
-    apply(pipe[apply_stage]);
+    apply_rules(pipe[apply_stage]);
   endif;
   if pipe[data_read_stage].valid then
     read_data(pipe[data_read_stage]);
   endif;
   if pipe[decide_stage].valid then
     decide(pipe[decide_stage]);
-  endif;
-  if pipe[tag_read_stage].valid then
-    read_tags(pipe[tag_read_stage]);
   endif;
 
   for i := stage_count - 1 to 1 by -1 do
@@ -602,11 +961,25 @@ begin
   grant(pipe[grant_stage]);
 endrule;
 
--- ports and scanner
+-- ports and scanner, a new record after a key in vain taking way 0
 
-ruleset c: source_id; s: slot_id; changes: boolean do
+function issues(c: source_id; p: pattern; w: way_id): boolean;
+begin
+  switch p
+  case head_read:
+    return c = scanner & w = 0;
+  case head_write:
+    return w = 0;
+  case vain_then_new:
+    return c != scanner & w = 0;
+  else
+    return c != scanner;
+  endswitch;
+end;
+
+ruleset c: source_id; s: set_id; p: pattern; w: way_id do
   rule "source issues request"
-    !sources[c].offered & sources[c].issued < limit_of(c) & (changes | c = scanner)
+    !sources[c].offered & sources[c].issued < limit_of(c) & issues(c, p, w)
   ==>
   begin
     sources[c].request.source := c;
@@ -615,8 +988,9 @@ ruleset c: source_id; s: slot_id; changes: boolean do
     else
       sources[c].request.sequence := sources[c].issued;
     endif;
-    sources[c].request.slot := s;
-    sources[c].request.changes := changes;
+    sources[c].request.set := s;
+    sources[c].request.pattern := p;
+    sources[c].request.way := w;
     sources[c].offered := true;
     sources[c].issued := sources[c].issued + 1;
   endrule;
@@ -630,46 +1004,60 @@ rule "controller executes command"
 var c: command;
 begin
   c := queue[0];
-  for i: queue_index do
-    if i < queued - 1 then
-      queue[i] := queue[i + 1];
-    endif;
-  endfor;
-  undefine queue[queued - 1];
+  queue[0] := queue[1];
+  undefine queue[1];
   queued := queued - 1;
 
   switch c.kind
   case writeback:
-    memory[c.slot] := c.data;
+    for h: half_id do
+      if covers(c, c.set, c.way, h) then
+        memory[c.set][c.way][h] := c.data[h];
+      endif;
+    endfor;
   case fill:
-    if returned = entry_count then
+    if returned.valid then
       error "fill return buffer overflow";
     endif;
-    returns[returned].entry := c.entry;
-    returns[returned].slot := c.slot;
-    returns[returned].data := memory[c.slot];
-    returned := returned + 1;
+    returned.valid := true;
+    returned.command := c;
+    for h: half_id do
+      if covers(c, c.set, c.way, h) then
+        returned.command.data[h] := memory[c.set][c.way][h];
+      endif;
+    endfor;
   endswitch;
 endrule;
 
 -- start and end of a run
 
+function overlapping(): boolean;
+begin
+  return exists i: stage_id do
+    exists j: stage_id do
+      i < j & pipe[i].valid & pipe[j].valid
+    endexists
+  endexists;
+end;
+
 procedure initialize();
-var next_home: set_id;
 begin
   for i: stage_id do
     undefine pipe[i];
     pipe[i].valid := false;
   endfor;
   arbiter_pointer := scanner;
-  for set: set_id do
-    for w: way_id do
-      tags[set][w].valid := false;
-      tags[set][w].dirty := false;
-      undefine tags[set][w].slot;
-      undefine lines[set][w];
+  for c: cache_set_id do
+    for h: head_id do
+      undefine heads[c][h];
+      heads[c][h].valid := false;
     endfor;
-    victim_pointer[set] := way_count - 1;
+    for l: line_id do
+      undefine lines[c][l];
+      lines[c][l].valid := false;
+    endfor;
+    head_pointer[c] := head_ways - 1;
+    line_pointer[c] := line_ways - 1;
   endfor;
   for e: entry_id do
     undefine entries[e];
@@ -678,14 +1066,16 @@ begin
   endfor;
   undefine queue;
   queued := 0;
-  claimed_commands := 0;
-  undefine returns;
-  returned := 0;
-  next_home := 0;
-  for s: slot_id do
-    memory[s] := true;
-    home[s] := next_home;
-    next_home := (next_home + 1) % set_count;
+  claimed_fills := 0;
+  claimed_writebacks := 0;
+  returned.valid := false;
+  undefine returned.command;
+  for s: set_id do
+    for w: way_id do
+      for h: half_id do
+        memory[s][w][h] := true;
+      endfor;
+    endfor;
   endfor;
   for c: source_id do
     sources[c].issued := 0;
@@ -696,7 +1086,7 @@ begin
     for q: sequence do
       given[p][q] := false;
     endfor;
-    for s: slot_id do
+    for s: set_id do
       next_sequence[p][s] := 0;
     endfor;
   endfor;
@@ -711,7 +1101,7 @@ function finished(): boolean;
 begin
   return pipe_empty()
     & queued = 0
-    & returned = 0
+    & !returned.valid
     & (forall e: entry_id do entries[e].state = unused endforall)
     & forall c: source_id do
         sources[c].issued = limit_of(c) & !sources[c].offered
@@ -733,50 +1123,73 @@ endrule;
 
 -- properties
 
-invariant "the authoritative copy holds the last committed record"
-  forall s: slot_id do
-    authority_current(s)
-  endforall;
-
-invariant "a clean line matches its backing copy"
-  forall set: set_id do
+invariant "each half of a record has at most one cached copy"
+  forall s: set_id do
     forall w: way_id do
-      tags[set][w].valid & !tags[set][w].dirty & installed_way(set, w, tags[set][w].slot)
-        -> backing_current(tags[set][w].slot)
-    endforall
-  endforall;
-
-invariant "a slot is held by at most one way"
-  forall set: set_id do
-    forall w: way_id do
-      forall v: way_id do
-        w < v & tags[set][w].valid & tags[set][v].valid
-          -> tags[set][w].slot != tags[set][v].slot
+      forall h: half_id do
+        cached_copies(s, w, h) <= 1
       endforall
     endforall
   endforall;
 
-invariant "at most one operation per set in the pipeline"
+invariant "the authoritative copy holds the last write"
+  forall s: set_id do
+    forall w: way_id do
+      forall h: half_id do
+        held(w, h) | (w = 0 & h = 1) -> authority_current(s, w, h)
+      endforall
+    endforall
+  endforall;
+
+invariant "a clean copy matches its backing copy"
+  forall c: cache_set_id do
+    (forall h: head_id do
+       heads[c][h].valid & !heads[c][h].dirty & head_installed(c, h)
+         -> backing_current(heads[c][h].set, 0, 1)
+     endforall)
+    & forall l: line_id do
+        forall h: half_id do
+          lines[c][l].valid & !lines[c][l].dirty & line_installed(c, l)
+            & held(lines[c][l].way, h)
+            -> backing_current(lines[c][l].set, lines[c][l].way, h)
+        endforall
+      endforall
+  endforall;
+
+invariant "at most one operation per cache set in the pipeline"
   forall i: stage_id do
     forall j: stage_id do
-      i < j & pipe[i].valid & pipe[j].valid -> pipe[i].set != pipe[j].set
+      i < j & pipe[i].valid & pipe[j].valid
+        -> cache_set_of(pipe[i].set) != cache_set_of(pipe[j].set)
     endforall
   endforall;
 
-invariant "waiters belong to the line of their entry"
-  forall e: entry_id do
-    forall i: waiter_index do
-      i < entries[e].waiters -> entries[e].waiter[i].slot = entries[e].slot
-    endforall
-  endforall;
-
-invariant "one miss status entry per line"
+invariant "one miss status entry per set"
   forall e: entry_id do
     forall f: entry_id do
       e < f & entries[e].state != unused & entries[f].state != unused
-        -> entries[e].set != entries[f].set | entries[e].way != entries[f].way
+        -> entries[e].set != entries[f].set
     endforall
   endforall;
+
+invariant "waiters belong to the set of their entry"
+  forall e: entry_id do
+    forall i: waiter_index do
+      i < entries[e].waiters -> entries[e].waiter[i].set = entries[e].set
+    endforall
+  endforall;
+
+invariant "a pinned head and line belong to their set"
+  forall e: entry_id do
+    entries[e].state != unused & entries[e].state != claimed
+      -> heads[cache_set_of(entries[e].set)][entries[e].head].valid
+         & heads[cache_set_of(entries[e].set)][entries[e].head].set = entries[e].set
+         & (entries[e].pinned
+              -> lines[cache_set_of(entries[e].set)][entries[e].line].valid
+                 & lines[cache_set_of(entries[e].set)][entries[e].line].set = entries[e].set)
+  endforall;
+
+cover "two operations in the pipeline" overlapping();
 
 liveness "every run can end"
   finished();

@@ -5,8 +5,12 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 build=${MURPHI_BUILD:-$root/build/murphi}
 limit=${MURPHI_LIMIT:-300}
+threads=${MURPHI_THREADS:-3}
 mode=${1:-check}
+shift || true
+selection=("$@")
 failures=0
+runs=0
 
 for tool in rumur cc timeout; do
   if ! command -v "$tool" > /dev/null; then
@@ -16,10 +20,21 @@ for tool in rumur cc timeout; do
 done
 mkdir -p "$build"
 
+# runs named after the mode, or all of them
+wanted() {
+  local name
+  [ "${#selection[@]}" -eq 0 ] && return 0
+  for name in "${selection[@]}"; do
+    [ "$name" = "$1" ] && return 0
+  done
+  return 1
+}
+
 # copy a model with each sed expression applied, failing on one that matches nothing
 variant() {
   local name=$1 model=$2
   shift 2
+  wanted "$name" || return 0
   cp "$here/$model.m" "$build/$name.m"
   for expression in "$@"; do
     cp "$build/$name.m" "$build/$name.before"
@@ -32,17 +47,26 @@ variant() {
   rm -f "$build/$name.before"
 }
 
+# the first error with a trace, else the first cover that was not reached
 reason() {
-  grep -A 3 'error trace for' "$1" | sed '1d;/^[[:space:]]*$/d;s/^[[:space:]]*//' | head -n 1
+  local text
+  text=$(grep -A 3 'error trace for' "$1" | sed '1d;/^[[:space:]]*$/d;s/^[[:space:]]*//' \
+         | head -n 1 || true)
+  if [ -z "$text" ]; then
+    text=$(grep -m 1 'not hit' "$1" | sed 's/^[[:space:]]*//' || true)
+  fi
+  echo "${text:-no result}"
 }
 
 # expect is "pass" or the text that the error trace must contain
 run() {
   local name=$1 capacity=$2 expect=$3
-  local log=$build/$name.log status start seconds states verdict
+  local log=$build/$name.log status start seconds states rules verdict
 
+  wanted "$name" || return 0
+  runs=$((runs + 1))
   if ! rumur --colour off --deadlock-detection stuttering --pack-state off \
-       --set-capacity "$capacity" \
+       --threads "$threads" --set-capacity "$capacity" \
        "$build/$name.m" --output "$build/$name.c" > "$build/$name.rumur.log" 2>&1; then
     echo "error: $name: rumur failed, see $build/$name.rumur.log" >&2
     exit 1
@@ -60,6 +84,7 @@ run() {
   set -e
   seconds=$(( $(date +%s) - start ))
   states=$(sed -n 's/^[[:space:]]*\([0-9]*\) states, .*/\1/p' "$log" | tail -n 1)
+  rules=$(sed -n 's/^[[:space:]]*[0-9]* states, \([0-9]*\) rules fired.*/\1/p' "$log" | tail -n 1)
 
   if [ "$status" -eq 124 ]; then
     verdict="FAIL (over ${limit} s)"
@@ -77,87 +102,168 @@ run() {
     fi
   fi
 
-  printf '%-28s %12s states %5s s  %s\n' "$name" "${states:-?}" "$seconds" "$verdict"
+  printf '%-30s %10s states %11s rules %4s s  %s\n' \
+    "$name" "${states:-?}" "${rules:-?}" "$seconds" "$verdict"
   case $verdict in
     FAIL*) failures=$((failures + 1)) ;;
   esac
 }
 
-two_sets=(
-  's/^  set_count: 1;/  set_count: 2;/'
-  's/^  way_count: 2;/  way_count: 1;/'
-  's/^  slot_count: 3;/  slot_count: 2;/'
+no_liveness='/^liveness/,/finished();/d'
+one_set='s/^  set_count: 2;/  set_count: 1;/'
+three_keys='s/^  key_count: 2;/  key_count: 3;/'
+two_heads='s/^  head_ways: 1;/  head_ways: 2;/'
+no_ticks='s/^  last_tick: 1;/  last_tick: 0;/'
+two_ticks='s/^  last_tick: 1;/  last_tick: 2;/'
+three_ticks='s/^  last_tick: 1;/  last_tick: 3;/'
+two_visits='s/^  visit_limit: 1;/  visit_limit: 2;/'
+with_reset='s/^  reset_limit: 0;/  reset_limit: 1;/'
+evict='s/^  evict_policy: false;/  evict_policy: true;/'
+fingerprints=(
+  's/^  key_id: scalarset(key_count);/  key_id: 0..key_count - 1;/'
+  '/^function fingerprint_of/,/^end;/s/return 0;/return k;/'
 )
+two_cache_sets='s/^  cache_sets: 1;/  cache_sets: 2;/'
 one_entry='s/^  entry_count: 2;/  entry_count: 1;/'
-short_queue='s/^  queue_depth: 2;/  queue_depth: 1;/'
+one_frame='s/^  first_port_limit: 2;/  first_port_limit: 1;/'
+
+# each cover must be reached, so a configuration drops those it cannot reach
+uncover() {
+  local name
+  for name in "$@"; do
+    printf '/cover "%s"/d\n' "$name"
+  done
+}
 
 check() {
-  # the liveness proof at ticks 0 to 3 takes longer than the limit
-  variant messages bank_messages '/^liveness/,/finished();/d'
+  mapfile -t skip < <(uncover "a table full verdict" "an eviction" "a visit counts an expiry" \
+    "every set waits at once")
+  variant messages bank_messages "${skip[@]}" "$no_liveness"
   run messages 1073741824 pass
 
-  variant messages_liveness bank_messages 's/^  last_tick: 3;/  last_tick: 2;/'
-  run messages_liveness 536870912 pass
+  mapfile -t skip < <(uncover "an expired verdict" "a table full verdict" "an eviction" \
+    "a visit counts an expiry" "a dirty head written back")
+  variant messages_two_heads bank_messages "$two_heads" "$no_ticks" "${skip[@]}" "$no_liveness"
+  run messages_two_heads 1073741824 pass
 
-  variant pipeline bank_pipeline
-  run pipeline 268435456 pass
+  mapfile -t skip < <(uncover "a table full verdict" "an eviction" "a dirty head written back" \
+    "every set waits at once")
+  variant messages_one_set bank_messages "$one_set" "$three_ticks" "$two_visits" "${skip[@]}" \
+    "$no_liveness"
+  run messages_one_set 1073741824 pass
 
-  variant pipeline_two_sets_one_entry bank_pipeline "${two_sets[@]}" "$one_entry"
-  run pipeline_two_sets_one_entry 134217728 pass
+  mapfile -t skip < <(uncover "an eviction" "a dirty head written back" "every set waits at once")
+  variant messages_three_keys bank_messages "$one_set" "$three_keys" "$two_ticks" "$two_visits" \
+    "${skip[@]}" "$no_liveness"
+  run messages_three_keys 1073741824 pass
 
-  variant pipeline_two_sets_short_queue bank_pipeline "${two_sets[@]}" "$short_queue"
-  run pipeline_two_sets_short_queue 134217728 pass
+  mapfile -t skip < <(uncover "a table full verdict" "a dirty head written back" \
+    "every set waits at once")
+  variant messages_evict bank_messages "$one_set" "$three_keys" "$two_ticks" "$two_visits" "$evict" \
+    "${skip[@]}" "$no_liveness"
+  run messages_evict 1073741824 pass
+
+  mapfile -t skip < <(uncover "a candidate key differs" "a table full verdict" "an eviction" \
+    "a dirty head written back" "every set waits at once")
+  variant messages_fingerprints bank_messages "$one_set" "$two_ticks" "$two_visits" \
+    "${fingerprints[@]}" "${skip[@]}" "$no_liveness"
+  run messages_fingerprints 1073741824 pass
+
+  mapfile -t skip < <(uncover "a table full verdict" "an eviction" "a dirty head written back" \
+    "every set waits at once")
+  variant messages_reset bank_messages "$one_set" "$two_ticks" "$two_visits" "$with_reset" \
+    "${skip[@]}" "$no_liveness"
+  run messages_reset 1073741824 pass
+
+  mapfile -t skip < <(uncover "an expired verdict" "a table full verdict" "an eviction" \
+    "a visit counts an expiry" "every set waits at once")
+  variant messages_liveness bank_messages "$no_ticks" "${skip[@]}"
+  run messages_liveness 268435456 pass
+
+  mapfile -t skip < <(uncover "two operations in the pipeline")
+  variant pipeline bank_pipeline "${skip[@]}" "$no_liveness"
+  run pipeline 1073741824 pass
+
+  mapfile -t skip < <(uncover "a replay refused" "a dirty head written back")
+  variant pipeline_two_cache_sets bank_pipeline "$two_cache_sets" "$one_entry" "$one_frame" \
+    "${skip[@]}" "$no_liveness"
+  run pipeline_two_cache_sets 1073741824 pass
+
+  mapfile -t skip < <(uncover "two operations in the pipeline" "a replay refused")
+  variant pipeline_liveness bank_pipeline "$one_frame" "${skip[@]}"
+  run pipeline_liveness 268435456 pass
 }
 
 # planted faults, each of which must be caught
 faults() {
-  variant fault_scan_lag bank_messages 's/^  scan_lag: 1;/  scan_lag: 0;/'
-  run fault_scan_lag 67108864 "verdict depends on scanner timing"
+  variant fault_two_copies bank_messages "$no_liveness" \
+    's/^  lines\[l\].held\[1\] := w != 0;/  lines[l].held[1] := true;/' \
+    's/^      push(fill, s, check, true, check != 0);/      push(fill, s, check, true, true);/'
+  run fault_two_copies 268435456 "each half of a record has at most one cached copy"
 
-  variant fault_visit_tick bank_messages \
-    's/apply_visit(line.data.context, r.stamp - scan_lag/apply_visit(line.data.context, tick - scan_lag/'
-  run fault_visit_tick 67108864 "verdict depends on scanner timing"
+  variant fault_queue_order bank_messages "$no_liveness" 's/^  execute(0);/  execute(queued - 1);/'
+  run fault_queue_order 268435456 "fill returned a stale record"
 
-  variant fault_replay_hit bank_messages \
-    's/^      append(r);/      if line.state = replaying then commit(r); else append(r); endif;/'
-  run fault_replay_hit 67108864 "frames of one port applied out of order"
+  variant fault_replay_skip bank_messages "$no_liveness" \
+    's/^  if entries\[r.set\].phase != unused then/  if entries[r.set].phase != unused \& entries[r.set].phase != replaying then/'
+  run fault_replay_skip 268435456 "frames of one port applied out of order"
 
-  variant fault_queue_order bank_messages 's/^  execute(0);/  execute(queued - 1);/'
-  run fault_queue_order 67108864 "fill returned a stale record"
+  variant fault_directory_tick bank_messages "$no_liveness" \
+    '/^        table\[s\].head.directory\[m\].created := r.stamp;/d'
+  run fault_directory_tick 268435456 "the directory agrees with the records"
 
-  variant fault_queue_depth bank_messages "$short_queue"
-  run fault_queue_depth 67108864 "deadlock"
+  variant fault_scan_lag bank_messages "$no_liveness" 's/^  scan_lag: 1;/  scan_lag: 0;/'
+  run fault_scan_lag 268435456 "verdict depends on scanner timing"
 
-  variant fault_exact_count bank_messages 's/surplus + opened <= hidden/surplus + opened <= 0/'
-  run fault_exact_count 67108864 "expiry count depends on scanner timing"
+  variant fault_visit_tick bank_messages "$one_set" "$three_ticks" "$two_visits" "$no_liveness" \
+    's/^  now := r.stamp - scan_lag;/  now := tick - scan_lag;/'
+  run fault_visit_tick 268435456 "verdict depends on scanner timing"
 
-  variant fault_replay_order bank_pipeline \
-    's/^    if has_entry(op.set, way) then/    if has_entry(op.set, way) \& entries[line_entry(op.set, way)].state = filling then/' \
-    's/^    if !op.valid \& entries\[e\].state = replaying \& !busy(entries\[e\].set) then/    if !op.valid \& entries[e].state = replaying \& !busy(entries[e].set) \& !exists c: source_id do sources[c].offered \& !in_pipe(c) \& !busy(set_of(sources[c].request.slot)) endexists then/'
-  run fault_replay_order 67108864 "new request overtook a waiter of its line"
+  variant fault_visit_count bank_messages "$one_set" "$three_ticks" "$two_visits" "$no_liveness" \
+    '/^procedure visit/,/^end;/s/^      if v.stored = open \& v.age >= timeout then/      if v.stored = open \& v.effective = expired then/'
+  run fault_visit_count 268435456 "expiry count depends on scanner timing"
 
-  variant fault_interlock bank_pipeline \
-    's/^    pipe\[i\].valid \& pipe\[i\].set = set$/    pipe[i].valid \& pipe[i].set = set \& i < data_read_stage/'
-  run fault_interlock 67108864 "at most one operation per set in the pipeline"
+  variant fault_visit_free bank_messages "$one_set" "$two_ticks" "$two_visits" "$no_liveness" \
+    '/^procedure visit/,/^end;/s/^      if v.effective = free then/      if v.effective = free | (v.stored = complete \& v.age >= timeout) then/'
+  run fault_visit_free 268435456 "event depends on scanner timing"
 
-  variant fault_entry_claim bank_pipeline "${two_sets[@]}" "$one_entry" \
-    's/^  return entries\[e\].state = unused;/  return entries[e].state = unused | entries[e].state = claimed;/'
-  run fault_entry_claim 67108864 "miss status entry taken by another operation"
+  variant fault_exact_count bank_messages "$one_set" "$two_ticks" "$two_visits" "$with_reset" "$no_liveness" \
+    's/surplus + opened <= hidden/surplus + opened <= 0/'
+  run fault_exact_count 268435456 "expiry count depends on scanner timing"
 
-  variant fault_queue_claim bank_pipeline "${two_sets[@]}" "$short_queue" \
-    's/^    claimed_commands := claimed_commands + needed;//' \
-    's/^  claimed_commands := claimed_commands - 1;//' \
-    's/^  return queue_depth - queued - claimed_commands;/  return queue_depth - queued;/'
-  run fault_queue_claim 67108864 "controller command queue overflow"
+  variant fault_pin_kept bank_messages "$no_ticks" "$no_liveness" \
+    '/^    -- the pinned line is used by this replay, or not at all/,/^    undefine entries\[s\].line;/d'
+  run fault_pin_kept 268435456 "deadlock"
+
+  variant fault_interlock bank_pipeline "$no_liveness" \
+    's/^    pipe\[i\].valid \& cache_set_of(pipe\[i\].set) = cache_set_of(s)$/    pipe[i].valid \& cache_set_of(pipe[i].set) = cache_set_of(s) \& i < data_read_stage/'
+  run fault_interlock 268435456 "at most one operation per cache set in the pipeline"
+
+  variant fault_entry_claim bank_pipeline "$two_cache_sets" "$one_entry" "$one_frame" "$no_liveness" \
+    's/^    if entries\[e\].state = unused then/    if entries[e].state = unused | entries[e].state = claimed then/'
+  run fault_entry_claim 268435456 "miss status entry taken by another operation"
+
+  variant fault_fill_claim bank_pipeline "$two_cache_sets" "$one_frame" "$no_liveness" \
+    's/^  return claimed_fills = 0 \& fill_room_unclaimed();/  return fill_room_unclaimed();/'
+  run fault_fill_claim 268435456 "more than one fill in flight"
+
+  variant fault_replay_order bank_pipeline "$no_liveness" \
+    's/^    if e >= 0 then$/    if e >= 0 \& !(entries[e].state = replaying \& op.request.pattern = head_write) then/' \
+    's/^    if !op.valid \& entries\[f\].state = replaying \& !busy(entries\[f\].set) then/    if !op.valid \& entries[f].state = replaying \& !busy(entries[f].set) \& !exists c: source_id do sources[c].offered \& !in_pipe(c) \& !busy(sources[c].request.set) endexists then/'
+  run fault_replay_order 268435456 "new request overtook a waiter of its set"
 }
 
 case $mode in
   check) check ;;
   faults) faults ;;
   all) check; faults ;;
-  *) echo "usage: $0 [check|faults|all]" >&2; exit 2 ;;
+  *) echo "usage: $0 [check|faults|all] [run ...]" >&2; exit 2 ;;
 esac
 
+if [ "$runs" -eq 0 ]; then
+  echo "error: no run matches '${selection[*]}'" >&2
+  exit 1
+fi
 if [ "$failures" -ne 0 ]; then
   echo "$failures run(s) failed" >&2
   exit 1

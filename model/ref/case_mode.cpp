@@ -18,6 +18,8 @@ struct case_model {
     unsigned table_bits = 20;
     unsigned pending_table_bits = 20;
     bool traffic_seen = false;
+    bool fingerprint_forced = false;
+    unsigned forced_fingerprint = 0;
 
     context_table table;
     counter_bank counters;
@@ -66,7 +68,7 @@ void apply_config(case_model &model, const std::vector<std::string> &words)
         if (enable && !model.tracking) {
             model.secret = model.pending_secret;
             model.table_bits = model.pending_table_bits;
-            model.table.clear();
+            model.table.clear(model.table_bits);
         }
         model.tracking = enable;
     } else {
@@ -181,11 +183,17 @@ void apply_frame(case_model &model, const frame_fields &fields)
         reason = model.bypass_drop ? bypass_drop : bypass_pass;
     } else {
         table_request request = make_request(parsed, fields.tick, model.secret, model.table_bits);
+        if (model.fingerprint_forced)
+            request.fingerprint = model.forced_fingerprint;
         operation_events events;
-        reason = model.table.apply(request, model.policy, events);
+        unsigned way;
+        reason = model.table.apply(request, model.policy, events, &way);
         model.counters.add(events);
-        model.frame_detail = " channel " + std::to_string(request.channel) + " slot " +
-                             std::to_string(request.slot);
+        model.frame_detail = " channel " + std::to_string(request.channel) + " set " +
+                             std::to_string(request.set) + " fingerprint " +
+                             std::to_string(request.fingerprint);
+        if (way < ways_per_set)
+            model.frame_detail += " way " + std::to_string(way);
     }
 
     model.counters.verdict[fields.port][reason]++;
@@ -255,7 +263,14 @@ void run_file(const std::string &path, bool verbose, tally &result)
                     throw parse_error("scan takes tick=T");
                 model.traffic_seen = true;
                 uint32_t tick = uint32_t(parse_number(words[1].substr(5), 0xffffffff));
-                model.table.visit_all(tick, model.policy.timeout, model.counters);
+                model.table.visit_all(tick, model.policy.timeout, model.counters, model.table_bits);
+            } else if (command == "force") {
+                if (words.size() != 3 || words[1] != "fingerprint")
+                    throw parse_error("force takes fingerprint N");
+                if (model.frame_seen)
+                    throw parse_error("force fingerprint must come before any frame");
+                model.fingerprint_forced = true;
+                model.forced_fingerprint = unsigned(parse_number(words[2], (1u << fingerprint_bits) - 1));
             } else if (command == "expect_counter") {
                 if (words.size() != 3)
                     throw parse_error("expect_counter takes a name and a value");

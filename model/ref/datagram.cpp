@@ -62,6 +62,7 @@ table_position locate(const datagram_key &key, const hash_secret &secret, unsign
     table_position position;
     position.hash = key_hash(key, secret);
     position.channel = unsigned(position.hash & 3);
-    position.slot = uint32_t((position.hash >> 2) & ((1u << table_bits) - 1));
+    position.set = uint32_t((position.hash >> 2) & ((1u << (table_bits - 2)) - 1));
+    position.fingerprint = unsigned((position.hash >> 20) & ((1u << fingerprint_bits) - 1));
     return position;
 }

@@ -45,10 +45,14 @@ struct hash_secret {
     uint32_t word[4] = {0, 0, 0, 0};
 };
 
+const unsigned ways_per_set = 4;
+const unsigned fingerprint_bits = 15;
+
 struct table_position {
     uint64_t hash;
     unsigned channel;
-    uint32_t slot;
+    uint32_t set;
+    unsigned fingerprint;
 };
 
 uint64_t key_hash(const datagram_key &key, const hash_secret &secret);

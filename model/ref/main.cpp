@@ -8,7 +8,7 @@ int main(int argc, char **argv)
 {
     std::vector<std::string> arguments(argv + 1, argv + argc);
     if (arguments.empty()) {
-        std::fprintf(stderr, "usage: refmodel case|frame|trace|slot|collide|selftest ...\n");
+        std::fprintf(stderr, "usage: refmodel case|frame|trace|set|collide|selftest ...\n");
         return 2;
     }
 
@@ -20,8 +20,8 @@ int main(int argc, char **argv)
         return run_frame(arguments);
     if (mode == "trace")
         return run_trace(arguments);
-    if (mode == "slot")
-        return run_slot(arguments);
+    if (mode == "set")
+        return run_set(arguments);
     if (mode == "collide")
         return run_collide(arguments);
     if (mode == "selftest")

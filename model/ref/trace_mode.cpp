@@ -52,11 +52,16 @@ struct core_frame {
     uint8_t expected = no_reason;
 };
 
+enum event_kind : uint8_t { commit_event, clear_event, preload_event, visit_event };
+
+// a visit carries its set in seq, a preload the index of its file
 struct trace_event {
-    bool clear;
+    event_kind kind;
     uint8_t port_or_channel;
     uint32_t seq;
     unsigned line;
+    uint32_t tick = 0;
+    uint8_t expiries = 0;
 };
 
 struct trace_run {
@@ -71,8 +76,12 @@ struct trace_run {
     std::map<std::pair<unsigned, unsigned>, std::pair<unsigned, unsigned>> givens;
     std::map<std::pair<unsigned, uint64_t>, std::pair<loss_kind, unsigned>> losses;
     unsigned bare_clock_losses[4] = {};
+    bool fingerprint_forced = false;
+    unsigned forced_fingerprint = 0;
     std::vector<trace_event> events;
     bool clear_lines = false;
+    bool visit_lines = false;
+    std::vector<std::string> preload_paths;
     std::vector<design_verdict> verdicts[4];
     std::map<unsigned, std::pair<uint64_t, unsigned>> counter_values;
 
@@ -142,7 +151,7 @@ void apply_register(register_state &state, const std::string &name, uint64_t val
         state.policy.evict = (value & 2) != 0;
         state.bypass_drop = (value & 4) != 0;
     } else if (name == "TIMEOUT") {
-        state.policy.timeout = uint32_t(value);
+        state.policy.timeout = std::max<uint32_t>(uint32_t(value & 0xffff), 1);
     } else if (name == "TABLE_BITS") {
         state.pending_table_bits = unsigned(std::min<uint64_t>(std::max<uint64_t>(value, 8), 20));
     } else if (name.size() == 9 && name.compare(0, 8, "HASH_KEY") == 0 && name[8] >= '0' &&
@@ -184,12 +193,27 @@ void read_trace(trace_run &run)
             } else if (command == "commit") {
                 if (words.size() != 3)
                     throw parse_error("commit takes PORT SEQ");
-                run.events.push_back({false, uint8_t(read_port(words[1])), read_seq(words[2]), number});
+                run.events.push_back({commit_event, uint8_t(read_port(words[1])), read_seq(words[2]), number});
             } else if (command == "clear") {
                 if (words.size() != 2)
                     throw parse_error("clear takes CHANNEL");
-                run.events.push_back({true, uint8_t(parse_number(words[1], 3)), 0, number});
+                run.events.push_back({clear_event, uint8_t(parse_number(words[1], 3)), 0, number});
                 run.clear_lines = true;
+            } else if (command == "preload") {
+                if (words.size() != 3)
+                    throw parse_error("preload takes CHANNEL FILE");
+                run.events.push_back({preload_event, uint8_t(parse_number(words[1], 3)),
+                                      uint32_t(run.preload_paths.size()), number});
+                run.preload_paths.push_back(words[2]);
+            } else if (command == "visit") {
+                if (words.size() != 5)
+                    throw parse_error("visit takes CHANNEL SET TICK EXPIRIES");
+                trace_event visit{visit_event, uint8_t(parse_number(words[1], 3)),
+                                  uint32_t(parse_number(words[2], 0x3ffff)), number};
+                visit.tick = uint32_t(parse_number(words[3], 0xffffffff));
+                visit.expiries = uint8_t(parse_number(words[4], ways_per_set));
+                run.events.push_back(visit);
+                run.visit_lines = true;
             } else if (command == "given") {
                 if (words.size() != 4)
                     throw parse_error("given takes PORT SEQ REASON");
@@ -338,6 +362,15 @@ void read_sends(trace_run &run)
         if (words.empty() || words[0] == "register")
             continue;
         try {
+            if (words[0] == "force") {
+                if (words.size() != 3 || words[1] != "fingerprint")
+                    throw parse_error("force takes fingerprint N");
+                if (run.sends[0] + run.sends[1] + run.sends[2] + run.sends[3] != 0)
+                    throw parse_error("force fingerprint must come before any send");
+                run.fingerprint_forced = true;
+                run.forced_fingerprint = unsigned(parse_number(words[2], (1u << fingerprint_bits) - 1));
+                continue;
+            }
             if (words[0] != "send")
                 throw parse_error("unknown stimulus line '" + words[0] + "'");
             if (words.size() < 4 || words.size() > 6)
@@ -433,14 +466,87 @@ void attach_design_lines(trace_run &run)
     }
 }
 
+// lowest tick of the commits from each event on, unwrapped to 64 bits in commit order
+std::vector<int64_t> tick_floors(trace_run &run)
+{
+    std::vector<int64_t> floors(run.events.size() + 1, INT64_MAX);
+    std::vector<int64_t> unwrapped(run.events.size(), INT64_MAX);
+    bool started = false;
+    int64_t previous = 0;
+    for (size_t i = 0; i < run.events.size(); i++) {
+        const trace_event &event = run.events[i];
+        core_frame *frame = event.kind != commit_event ? nullptr : find_frame(run, event.port_or_channel, event.seq);
+        if (!frame || !frame->requested)
+            continue;
+        previous = started ? previous + int32_t(frame->tick - uint32_t(previous)) : int64_t(frame->tick);
+        started = true;
+        unwrapped[i] = previous;
+    }
+    for (size_t i = run.events.size(); i-- > 0;)
+        floors[i] = std::min(floors[i + 1], unwrapped[i]);
+    return floors;
+}
+
+// one line of 128 hex digits per slot, word 15 first, replacing every record of the channel
+void load_preload(trace_run &run, unsigned channel, const std::string &path, unsigned table_bits,
+                  const std::string &where)
+{
+    std::ifstream input(path);
+    if (!input) {
+        run.fail(where + ": cannot open the preload " + path);
+        return;
+    }
+    uint32_t slots = uint32_t(1) << table_bits;
+    uint32_t slot = 0;
+    std::string line;
+    while (std::getline(input, line)) {
+        if (slot >= slots || line.size() != 8 * record_words ||
+            line.find_first_not_of("0123456789abcdefABCDEF") != std::string::npos) {
+            run.fail(where + ": line " + std::to_string(slot + 1) + " of " + path + " is not a record of the table");
+            return;
+        }
+        context_record record;
+        for (unsigned word = 0; word < record_words; word++)
+            record.word[word] = uint32_t(std::stoul(line.substr(8 * (record_words - 1 - word), 8), nullptr, 16));
+        run.table.write(channel, slot++, record);
+    }
+    if (slot != slots)
+        run.fail(where + ": " + path + " holds " + std::to_string(slot) + " records, the table has " +
+                 std::to_string(slots) + " slots");
+}
+
 void replay_commits(trace_run &run)
 {
     std::unordered_map<uint64_t, unsigned> last_seq;
     unsigned enables_applied = 0;
 
-    for (const trace_event &event : run.events) {
-        if (event.clear) {
+    // the model stands in for the scanner with visits every 2^16 ticks, judged no later than
+    // any commit still to come, because ages are 19-bit and only visits keep them below 2^18
+    const int64_t visit_step = 1 << 16;
+    std::vector<int64_t> floors = tick_floors(run);
+    int64_t visited = floors[0];
+
+    for (size_t index = 0; index < run.events.size(); index++) {
+        const trace_event &event = run.events[index];
+        if (event.kind == clear_event) {
             run.table.clear_channel(event.port_or_channel);
+            continue;
+        }
+
+        // the last register state rules the preloads and visits, which come after every register write
+        const register_state &last = run.snapshots.back();
+        if (event.kind == preload_event) {
+            load_preload(run, event.port_or_channel, run.preload_paths[event.seq], last.table_bits,
+                         run.at_trace(event.line));
+            continue;
+        }
+        if (event.kind == visit_event) {
+            unsigned counted = run.table.visit(event.port_or_channel, event.seq, event.tick, last.policy.timeout);
+            run.counters.expired_count += counted;
+            if (counted != event.expiries)
+                run.fail(run.at_trace(event.line) + ": visit of set " + std::to_string(event.seq) + " of channel " +
+                         std::to_string(event.port_or_channel) + " counted " + std::to_string(event.expiries) +
+                         " expiries, expected " + std::to_string(counted));
             continue;
         }
 
@@ -473,14 +579,24 @@ void replay_commits(trace_run &run)
         if (!config.tracking)
             run.fail(where + ": commit of " + frame_name(port, seq) + ", sent while tracking was off");
 
+        while (!run.visit_lines && floors[index] - visited >= visit_step) {
+            visited += visit_step;
+            size_t busy = run.table.visit_all(uint32_t(visited + 1), config.policy.timeout, run.counters,
+                                              config.table_bits);
+            if (busy == 0)
+                visited = floors[index];
+        }
+
         table_request request = make_request(frame->parsed, frame->tick, config.secret, config.table_bits);
-        uint64_t slot = (uint64_t(port) << 40) | (uint64_t(request.channel) << 32) | request.slot;
-        auto previous = last_seq.find(slot);
+        if (run.fingerprint_forced)
+            request.fingerprint = run.forced_fingerprint;
+        uint64_t set = (uint64_t(port) << 40) | (uint64_t(request.channel) << 32) | request.set;
+        auto previous = last_seq.find(set);
         if (previous != last_seq.end() && previous->second > seq)
             run.fail(where + ": " + frame_name(port, seq) + " committed after seq " +
-                     std::to_string(previous->second) + " of the same port and slot");
+                     std::to_string(previous->second) + " of the same port and table set");
         else
-            last_seq[slot] = seq;
+            last_seq[set] = seq;
 
         operation_events events;
         frame->expected = uint8_t(run.table.apply(request, config.policy, events));
@@ -598,8 +714,9 @@ int run_trace(const std::vector<std::string> &arguments)
     replay_commits(run);
     settle_frames(run);
 
-    // once drained, the scanner expires every context still open
-    run.counters.expired_count += run.table.count_state(state_open);
+    // once drained, the scanner expires every context still open, unless the trace gives its visits
+    if (!run.visit_lines)
+        run.counters.expired_count += run.table.count_state(state_open);
 
     compare_verdicts(run);
     compare_counters(run);

@@ -50,7 +50,17 @@ module sdram_model #(
     bit trace = 1'b0;
 
     // storage, unwritten words read as an address pattern
+`ifdef __ICARUS__
+    // Icarus has no associative arrays, so written words go to an open-addressed table instead. It holds
+    // 65,535 words, enough for a table clear of up to 2^13 slots, and a write that finds it full is fatal.
+    localparam integer STORE_SIZE = 1 << 16;
+    bit store_used [STORE_SIZE];
+    bit [23:0] store_location [STORE_SIZE];
+    bit [31:0] store_data [STORE_SIZE];
+    int store_count = 0;
+`else
     bit [31:0] memory [bit [23:0]];
+`endif
     bit [7:0] contents_epoch = 8'hc3;
 
     reg [31:0] dq_out = 32'h0;
@@ -128,10 +138,51 @@ module sdram_model #(
         return {contents_epoch, location};
     endfunction
 
+`ifdef __ICARUS__
+    function automatic int store_index(input bit [23:0] location);
+        int index = int'(location[15:0] ^ {location[7:0], location[23:16]});
+        while (store_used[index] && store_location[index] != location)
+            index = (index + 1) % STORE_SIZE;
+        return index;
+    endfunction
+
+    function automatic bit [31:0] load_word(input bit [1:0] b, input bit [12:0] row, input bit [8:0] column);
+        bit [23:0] location = {b, row, column};
+        int index = store_index(location);
+        return store_used[index] ? store_data[index] : unwritten_word(location);
+    endfunction
+
+    task automatic store_word(input bit [23:0] location, input bit [31:0] value);
+        int index = store_index(location);
+        if (!store_used[index]) begin
+            if (store_count == STORE_SIZE - 1)
+                $fatal(1, "%s: the store of written words is full", NAME);
+            store_used[index] = 1'b1;
+            store_location[index] = location;
+            store_count++;
+        end
+        store_data[index] = value;
+    endtask
+
+    task automatic clear_store();
+        for (int i = 0; i < STORE_SIZE; i++)
+            store_used[i] = 1'b0;
+        store_count = 0;
+    endtask
+`else
     function automatic bit [31:0] load_word(input bit [1:0] b, input bit [12:0] row, input bit [8:0] column);
         bit [23:0] location = {b, row, column};
         return memory.exists(location) ? memory[location] : unwritten_word(location);
     endfunction
+
+    task automatic store_word(input bit [23:0] location, input bit [31:0] value);
+        memory[location] = value;
+    endtask
+
+    task automatic clear_store();
+        memory.delete();
+    endtask
+`endif
 
     function automatic bit [8:0] burst_column(input bit [8:0] start, input int beat);
         bit [2:0] low = start[2:0] + beat[2:0];
@@ -162,15 +213,16 @@ module sdram_model #(
             fail($sformatf("%s violated: %s %0.2f ns after, needs %0.2f ns", parameter_name, what, elapsed, minimum));
     endtask
 
-    // backdoor, slot bits map to bank 1:0, row 19:7, column {6:2, word}
+    // backdoor, slot bits map to bank 3:2, row 19:7, column {6:4, 1:0, word}, so the four ways of a set
+    // share a bank and a row
     task automatic write_record(input bit [19:0] slot, input bit [511:0] record);
         for (int word = 0; word < 16; word++)
-            memory[{slot[1:0], slot[19:7], slot[6:2], word[3:0]}] = record[32 * word +: 32];
+            store_word({slot[3:2], slot[19:7], slot[6:4], slot[1:0], word[3:0]}, record[32 * word +: 32]);
     endtask
 
     task automatic read_record(input bit [19:0] slot, output bit [511:0] record);
         for (int word = 0; word < 16; word++)
-            record[32 * word +: 32] = load_word(slot[1:0], slot[19:7], {slot[6:2], word[3:0]});
+            record[32 * word +: 32] = load_word(slot[3:2], slot[19:7], {slot[6:4], slot[1:0], word[3:0]});
     endtask
 
     // a test that resets the controller on purpose may accept a refresh lapse, the contents are then lost
@@ -179,7 +231,7 @@ module sdram_model #(
     endtask
 
     task automatic lose_contents();
-        memory.delete();
+        clear_store();
         contents_epoch = contents_epoch + 8'd1;
         lost_contents_count++;
     endtask
@@ -221,7 +273,7 @@ module sdram_model #(
         if (!masked) begin
             if ($isunknown(dq))
                 fail($sformatf("unknown write data at bank %0d row %0d column %0d", write_bank, write_row, column));
-            memory[{write_bank, write_row, column}] = dq;
+            store_word({write_bank, write_row, column}, dq);
             write_time[write_bank] = $realtime;
             write_beats++;
         end
@@ -262,7 +314,8 @@ module sdram_model #(
             fail($sformatf("ACTIVATE of bank %0d which has row %0d open", b, bank_row[b]));
         else
             check_min(bank_auto_write[b] ? "tWR + tRP" : "tRP",
-                      $sformatf(bank_auto_write[b] ? "ACTIVATE bank %0d, last write data + tWR" : "ACTIVATE bank %0d, precharge", b),
+                      bank_auto_write[b] ? $sformatf("ACTIVATE bank %0d, last write data + tWR", b)
+                                         : $sformatf("ACTIVATE bank %0d, precharge", b),
                       precharge_time[b], T_RP_NS);
         check_min("tRC", $sformatf("ACTIVATE bank %0d, previous ACTIVATE", b), activate_time[b], T_RC_NS);
         check_min("tRRD", "ACTIVATE, ACTIVATE of another bank", last_activate_time, T_RRD_NS);
@@ -398,10 +451,13 @@ module sdram_model #(
     // command decode at the rising edge
     always @(posedge clk) begin : edge_process
         bit [2:0] command;
+        logic [2:0] command_pins;
         int next_entry;
         bit next_valid;
 
-        command = {ras_n, cas_n, we_n};
+        // Icarus misjudges $isunknown of a concatenation in a condition, so the pins are gathered first
+        command_pins = {ras_n, cas_n, we_n};
+        command = command_pins;
         cycle_count++;
         dqm_history[cycle_count % 16] = dqm;
         pipe_valid[(cycle_count + 14) % 16] = 1'b0;
@@ -426,7 +482,7 @@ module sdram_model #(
         if (write_active && write_beat >= BURST_LENGTH)
             end_write_burst();
 
-        if ($isunknown({ras_n, cas_n, we_n})) begin
+        if ($isunknown(command_pins)) begin
             fail("unknown command inputs");
             command = 3'b111;
         end

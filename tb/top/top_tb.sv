@@ -34,6 +34,7 @@ module top_tb;
     wire        mdio_clock;
     wire        mdio_data;
     wire [3:0]  phy_reset_n;
+    wire [3:0]  phy_interrupt_n;
     wire        qspi_clock;
     wire        qspi_select_n;
     wire [3:0]  qspi_data;
@@ -107,7 +108,7 @@ module top_tb;
         .mdio_clock        (mdio_clock),
         .mdio_data         (mdio_data),
         .phy_reset_n       (phy_reset_n),
-        .phy_interrupt_n   (4'hf),
+        .phy_interrupt_n   (phy_interrupt_n),
         .qspi_clock        (qspi_clock),
         .qspi_select_n     (qspi_select_n),
         .qspi_data         (qspi_data),
@@ -303,6 +304,14 @@ module top_tb;
     real    ppm [4] = '{0.0, 0.0, 0.0, 0.0};
     bit     stimulus_loaded = 1'b0;
 
+    // test hooks of the stimulus
+    bit [14:0] forced_fingerprint;
+    bit        fingerprint_forced = 1'b0;
+    bit [31:0] start_tick;
+    bit        tick_preset = 1'b0;
+    longint    read_window_at = -1;
+    int        read_window_limit;
+
     function automatic int text_number(input string text);
         if (text.len() > 2 && text.substr(0, 1) == "0x")
             return text.substr(2, text.len() - 1).atohex();
@@ -367,6 +376,21 @@ module top_tb;
                     plan[port][index].stop_at_ns = at_ns;
                     plan[port][index].stop_off_ns = off_ns;
                 end
+                "fingerprint": begin
+                    void'($sscanf(line, "%s %d", kind, index));
+                    forced_fingerprint = index;
+                    fingerprint_forced = 1'b1;
+                end
+                "start_tick": begin
+                    void'($sscanf(line, "%s %s", kind, value));
+                    start_tick = text_number(value);
+                    tick_preset = 1'b1;
+                end
+                "sdram_reads": begin
+                    void'($sscanf(line, "%s %d %d", kind, at_ns, index));
+                    read_window_at = at_ns;
+                    read_window_limit = index;
+                end
                 "reset": begin
                     reset = new();
                     void'($sscanf(line, "%s %d %s %d", kind, at_ns, value, off_ns));
@@ -375,6 +399,15 @@ module top_tb;
                     reset.length_ns = off_ns;
                     resets.push_back(reset);
                 end
+                "unlock", "board_reset", "align":
+                    read_domain_reset(line);
+                "millisecond", "heartbeat", "freeze_core", "stall_reader", "mdio", "phy_reset", "phy_interrupt",
+                "interrupt_enable", "hold_overflows", "fifo_overflows":
+                    read_management(line);
+`ifdef LONG_RUN
+                "preload":
+                    read_preload_line(line);
+`endif
                 default:
                     $fatal(1, "unknown stimulus line: %s", line);
             endcase
@@ -406,6 +439,8 @@ module top_tb;
         trace_file = $fopen($sformatf("%s/trace.%0d", output_path, epoch), "w");
         if (record_file == 0 || trace_file == 0)
             $fatal(1, "cannot write the model files in %s", output_path);
+        if (fingerprint_forced)
+            $fdisplay(record_file, "force fingerprint %0d", forced_fingerprint);
         foreach (register_times[i])
             $fdisplay(record_file, "register %0d %s 0x%08h", register_times[i], register_names[i],
                       register_values[i]);
@@ -552,6 +587,20 @@ module top_tb;
     real     latency_worst = 0.0;
     int      latency_port = -1;
 
+    `include "table_hooks.svh"
+    `include "resets.svh"
+    `include "management.svh"
+
+    // A core reset can cut a frame in its preamble, which the PHY model then
+    // drops, so a transmit start without a frame is allowed around a reset.
+    task automatic unmatched_start(input int port, input realtime at);
+        if (at >= last_transmit_reset - 1000.0 && at < last_transmit_reset + 20000.0)
+            $display("note %0.0f ns: port %0d started a frame at %0.0f ns that a reset cut", $realtime,
+                     port, at);
+        else
+            fail($sformatf("port %0d: a transmit start at %0.0f ns without a frame", port, at));
+    endtask
+
     // per-port processes: the PHY, its sender, the transmit check and probes
     genvar p;
     generate
@@ -576,7 +625,7 @@ module top_tb;
             always @(phy.error_count) begin
                 while (errors_counted < phy.error_count) begin
                     errors_counted++;
-                    if ($realtime >= last_core_reset && $realtime < last_core_reset + 20000.0)
+                    if ($realtime >= last_transmit_reset && $realtime < last_transmit_reset + 20000.0)
                         phy_errors_cut++;
                     else
                         phy_errors_other++;
@@ -604,6 +653,7 @@ module top_tb;
                     target = traffic_start + frame.planned_ns;
                     if ($realtime < target)
                         #(target - $realtime);
+                    await_alignment(p, i);
                     phy.wait_idle();
                     frame.start_time = $realtime;
                     frame.queued = 1'b1;
@@ -658,12 +708,14 @@ module top_tb;
 
                 forever begin
                     phy.receive_frame(received, gap);
+                    while (tx_start[p].size() > 1 && tx_start[p][0] < phy.last_start_time - 100.0)
+                        unmatched_start(p, tx_start[p].pop_front());
                     started = tx_start[p].size() != 0 ? tx_start[p].pop_front() : $realtime;
 
                     // a frame already on the wire when a core reset flushed the transmit side
-                    if (tx_expected[p].size() == 0 && flushed[p].size() != 0 && started < last_core_reset + 20000.0) begin
+                    if (tx_expected[p].size() == 0 && flushed[p].size() != 0 && started < last_transmit_reset + 20000.0) begin
                         void'(flushed[p].pop_front());
-                        $display("note %0.0f ns: port %0d sent a frame that was in flight at the core reset", $realtime, p);
+                        $display("note %0.0f ns: port %0d sent a frame that was in flight at a reset", $realtime, p);
                         continue;
                     end
                     if (tx_expected[p].size() == 0) begin
@@ -694,11 +746,14 @@ module top_tb;
                     check(found == 0, $sformatf("port %0d: port %0d seq %0d left %0d frames early", p, p ^ 1,
                                                 expected.seq, found));
                     expected.left = 1'b1;
+`ifdef LONG_RUN
+                    note_latency(p ^ 1, expected.seq, expected.sent.start_time, started);
+`endif
                     if (started - expected.sent.start_time > latency_worst) begin
                         latency_worst = started - expected.sent.start_time;
                         latency_port = p ^ 1;
                     end
-                    check(started - expected.sent.start_time <= latency_limit_ns,
+                    check(started - expected.sent.start_time <= latency_limit_ns + transmit_stall_ns(expected.sent.start_time),
                           $sformatf("port %0d seq %0d added %0.0f ns of latency", p ^ 1, expected.seq,
                                     started - expected.sent.start_time));
                 end
@@ -716,7 +771,7 @@ module top_tb;
             wire [7:0]  allocated_slot = dut.lane[p].hold_frame_slot;
             wire        overflow       = dut.lane[p].overflow_event;
             wire        stamped        = dut.lane[p].request_stamp;
-            wire [198:0] request       = dut.lane[p].request;
+            wire [211:0] request       = dut.lane[p].request;
             wire        parser_verdict = dut.lane[p].hold_verdict_valid && dut.lane[p].hold_verdict_ready;
             wire [7:0]  parser_slot    = dut.lane[p].hold_verdict_slot;
             wire [3:0]  parser_reason  = dut.lane[p].hold_verdict_reason;
@@ -759,12 +814,15 @@ module top_tb;
                     end
 
                     if (stamped && frame != null) begin
-                        $fdisplay(trace_file, "request %0d %0d %0d", p, frame.seq, request[190:159]);
+                        $fdisplay(trace_file, "request %0d %0d %0d", p, frame.seq, request[188:157]);
                         frame.requested = 1'b1;
-                        frame.tick = request[190:159];
-                        if (slot_seq[p][request[198:191]] != frame.seq)
+                        frame.tick = request[188:157];
+                        if (slot_seq[p][request[196:189]] != frame.seq)
                             fail($sformatf("port %0d seq %0d requested with hold slot %0d", p, frame.seq,
-                                           request[198:191]));
+                                           request[196:189]));
+                        if (fingerprint_forced && request[211:197] != forced_fingerprint)
+                            fail($sformatf("port %0d seq %0d requested with fingerprint %0d, not the forced one",
+                                           p, frame.seq, request[211:197]));
                     end
 
                     if (parser_verdict && (parser_reason == BYPASS_PASS || parser_reason == BYPASS_DROP))
@@ -897,7 +955,9 @@ module top_tb;
                     channel_wait[c]++;
                 end
             end
-            if (dut.reset_core && core_moves) begin
+            // each unit takes a registered copy of the core reset, equal to
+            // core_reset_previous, so that copy decides
+            if (core_reset_previous && core_moves) begin
                 for (int k = 0; k < 7; k++)
                     if (core_moving[6 - k])
                         fail($sformatf("%s moved while the core was in reset", CORE_INTERFACES[k]));
@@ -1065,7 +1125,7 @@ module top_tb;
         int        frame_count;
         int        passed_count;
         int        left_count;
-        bit [31:0] start_tick;
+        bit [31:0] boundary_tick;
         frame_entry sent;
         core_frame frame;
 
@@ -1095,9 +1155,9 @@ module top_tb;
             register_times.push_back(longint'($realtime));
             $fdisplay(record_file, "register %0d %s 0x%08h", register_times[i], register_names[i],
                       register_values[i]);
-            // the table clear writes every slot, about 120 ns each
+            // the table clear writes one head half per set, about 120 ns each
             if (register_names[i] == "CONTROL" && register_values[i][0]) begin
-                deadline = $realtime + 2.0e6 + 200.0 * (1 << register_setting("TABLE_BITS", 20));
+                deadline = $realtime + 2.0e6 + 200.0 * (1 << (register_setting("TABLE_BITS", 20) - 2));
                 do begin
                     #5000;
                     read_register("STATUS", value);
@@ -1108,7 +1168,7 @@ module top_tb;
 
         timeout_ticks = register_setting("TIMEOUT", 1000);
         table_bits = register_setting("TABLE_BITS", 20);
-        scan_interval = register_setting("SCAN_INTERVAL", 88);
+        scan_interval = register_setting("SCAN_INTERVAL", 352);
         tick_ns = 40.0 * register_setting("TICK_PERIOD", 25000);
 
         // the receive sides leave reset once their clocks have run cleanly for a while
@@ -1121,15 +1181,18 @@ module top_tb;
         check(value[11:8] == 4'hf, $sformatf("STATUS shows every receive clock present, STATUS 0x%08h", value));
 
         // traffic starts just after a tick boundary
-        start_tick = dut.core_tick;
-        while (dut.core_tick == start_tick)
+        if (tick_preset)
+            preset_tick();
+        boundary_tick = dut.core_tick;
+        while (dut.core_tick == boundary_tick)
             #100;
         traffic_start = $realtime + 1000.0;
         #1000;
         traffic_started = 1'b1;
         $display("note %0.0f ns: traffic starts at tick %0d", $realtime, dut.core_tick);
 
-        wait (senders_done == 4 && reset_writes_done == resets.size());
+        wait (senders_done == 4 && reset_writes_done == resets.size() && domain_resets_done == domain_resets.size() &&
+              management_done);
         if ($test$plusargs("stop_after_traffic")) begin
             $display("stopped after the traffic, %0d checks passed and %0d failed so far", checks_passed,
                      checks_failed);
@@ -1141,9 +1204,13 @@ module top_tb;
         while (!drained() && $realtime < deadline)
             #1000;
         check(drained(), "every frame drained within the limit after the last send");
+        close_read_window();
 
         // then every open context passes the timeout and one scanner revolution
-        tail_ns = (timeout_ticks + 2) * tick_ns + (1 << table_bits) * scan_interval * 10.6667;
+        tail_ns = (timeout_ticks + 2) * tick_ns + (1 << (table_bits - 2)) * scan_interval * 10.6667;
+`ifdef LONG_RUN
+        close_visits(tail_ns);
+`endif
         $display("note %0.0f ns: drained, waiting %0.0f ns for expiry", $realtime, tail_ns);
         #(tail_ns);
         read_counters();
@@ -1177,15 +1244,15 @@ module top_tb;
                     end
                 end
             end
-            check(tx_start[q].size() == 0, $sformatf("port %0d: %0d transmit starts without a frame", q,
-                                                      tx_start[q].size()));
+            foreach (tx_start[q][k])
+                unmatched_start(q, tx_start[q][k]);
         end
 
         check(memory_errors() == 0, $sformatf("%0d SDRAM model errors", memory_errors()));
         check(contentions() == 0, $sformatf("%0d times both ends drove the SDRAM data lines", contentions()));
         check(phy_errors_other == 0, $sformatf("%0d PHY model errors", phy_errors_other));
         if (phy_errors_cut != 0)
-            $display("note: %0d PHY model errors within 20 us of a core reset, from frames it cut", phy_errors_cut);
+            $display("note: %0d PHY model errors within 20 us of a core or transmit reset, from frames it cut", phy_errors_cut);
         check(host.error_count == 0, $sformatf("%0d QSPI host model errors", host.error_count));
         check(one_tick_violations == 0, $sformatf("%0d commits outside the one-tick bound", one_tick_violations));
 
@@ -1202,6 +1269,10 @@ module top_tb;
         $display("toptb: %0d passed, %0d failed", checks_passed, checks_failed);
         $finish;
     end
+
+`ifdef LONG_RUN
+    `include "long_run.svh"
+`endif
 
 endmodule
 

@@ -6,8 +6,6 @@
 set -u
 cd "$(dirname "$0")/../.."
 root=$(pwd)
-out=$root/build/tbunit
-mkdir -p "$out"
 
 tests=()
 # the core units' .v tests have their own runner, tb/unit/run_core.sh
@@ -31,7 +29,7 @@ if [ ${#tests[@]} -eq 0 ]; then
 fi
 
 missing=""
-for tool in verilator iverilog vvp python3 g++; do
+for tool in verilator iverilog vvp python3 g++ flock; do
     command -v $tool >/dev/null || missing="$missing $tool"
 done
 if [ -n "$missing" ]; then
@@ -39,6 +37,24 @@ if [ -n "$missing" ]; then
     echo "0 passed, ${#tests[@]} failed"
     exit 1
 fi
+
+# Every run works in a folder of its own and holds a lock on it until it ends,
+# so a second run at the same time neither shares nor removes its files.
+runs=$root/build/tbunit
+mkdir -p "$runs"
+out=$(mktemp -d "$runs/run.XXXXXX") || { echo "cannot make a run folder in $runs"; echo "0 passed, ${#tests[@]} failed"; exit 1; }
+exec 9>"$out/lock"
+flock 9
+
+# finished runs older than six hours go, except the latest
+latest=$(readlink "$runs/latest" 2>/dev/null)
+for old in "$runs"/run.*; do
+    [ -d "$old" ] && [ "$old" != "$out" ] && [ "$(basename "$old")" != "$latest" ] || continue
+    if [ -n "$(find "$old" -maxdepth 0 -mmin +360)" ] && flock -n "$old/lock" true 2>/dev/null; then
+        rm -rf "$old"
+    fi
+done
+ln -s "$(basename "$out")" "$runs/.latest.$$" && mv -T "$runs/.latest.$$" "$runs/latest"
 
 # the reference model, for the generators that need it
 refmodel=$out/refmodel/refmodel
@@ -53,7 +69,6 @@ run_test() {
     local here
     here=$(dirname "$file")
     local dir=$out/$name
-    rm -rf "$dir"
     mkdir -p "$dir"
 
     local arguments=()
@@ -72,14 +87,18 @@ run_test() {
 
     local simulation
     if [ "${file##*.}" = sv ] || head -n 10 "$file" | grep -q '^// simulator: verilator'; then
+        # COVERAGE names a folder for line coverage
+        local coverage=()
+        [ -z "${COVERAGE:-}" ] || coverage=(--coverage-line)
         if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-MULTIDRIVEN \
-                --top-module "$name" -Mdir "$dir/obj" -o sim \
+                "${coverage[@]}" --top-module "$name" -Mdir "$dir/obj" -o sim \
                 -I"$here" -y rtl -y tb/primitives -y tb/models +libext+.v+.sv \
                 "$file" >"$dir/build.log" 2>&1; then
             echo "FAIL $name: build failed, see $dir/build.log" >"$dir/result"
             return
         fi
         simulation=("$dir/obj/sim" +verilator+error+limit+1000000)
+        [ -z "${COVERAGE:-}" ] || simulation+=("+verilator+coverage+file+$COVERAGE/unit_$name.dat")
     else
         if ! iverilog -g2012 -s "$name" -o "$dir/sim.vvp" -I"$here" -y rtl -y tb/primitives -y tb/models \
                 -Y .v -Y .sv "$file" >"$dir/build.log" 2>&1; then

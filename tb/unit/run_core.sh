@@ -6,14 +6,12 @@
 set -u
 cd "$(dirname "$0")/../.."
 root=$(pwd)
-out=$root/build/coretests
 planted=0
 if [ "${1:-}" = --planted ]; then
     planted=1
     shift
 fi
 seed=${1:-${SEED:-1}}
-mkdir -p "$out"
 
 benches="fragment_parser hold_buffer request_crossbar verdict_merge statistics"
 
@@ -32,6 +30,8 @@ sources() {
 simulator() {
     case $1 in
         statistics) echo verilator ;;
+        # line coverage needs Verilator, in which the hold buffer's bench does not finish
+        fragment_parser|request_crossbar|verdict_merge) [ -n "${COVERAGE:-}" ] && echo verilator || echo iverilog ;;
         *) echo iverilog ;;
     esac
 }
@@ -70,8 +70,14 @@ run_bench() {
 
     local command
     if [ "$(simulator "$name")" = verilator ]; then
+        # COVERAGE names a folder for line coverage, planted runs excepted
+        local coverage=""
+        if [ -n "${COVERAGE:-}" ] && [ $planted -eq 0 ]; then
+            coverage=--coverage-line
+            plusargs="$plusargs +verilator+coverage+file+$COVERAGE/core_$name.dat"
+        fi
         rm -rf "$dir/obj"
-        if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY \
+        if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY $coverage \
                 --top-module "test_$name" -Mdir "$dir/obj" -o sim "$@" >"$dir/build.log" 2>&1; then
             echo "FAIL $name: build failed, see $dir/build.log" >>"$result"
             return
@@ -96,7 +102,7 @@ run_bench() {
 }
 
 missing=""
-for tool in iverilog vvp verilator g++ python3 timeout; do
+for tool in iverilog vvp verilator g++ python3 timeout flock; do
     command -v "$tool" >/dev/null || missing="$missing $tool"
 done
 if [ -n "$missing" ]; then
@@ -104,6 +110,24 @@ if [ -n "$missing" ]; then
     echo "0 passed, $(echo $benches | wc -w) failed"
     exit 1
 fi
+
+# Every run works in a folder of its own and holds a lock on it until it ends,
+# so a second run at the same time neither shares nor removes its files.
+runs=$root/build/coretests
+mkdir -p "$runs"
+out=$(mktemp -d "$runs/run.XXXXXX") || { echo "cannot make a run folder in $runs"; echo "0 passed, 1 failed"; exit 1; }
+exec 9>"$out/lock"
+flock 9
+
+# finished runs older than six hours go, except the latest
+latest=$(readlink "$runs/latest" 2>/dev/null)
+for old in "$runs"/run.*; do
+    [ -d "$old" ] && [ "$old" != "$out" ] && [ "$(basename "$old")" != "$latest" ] || continue
+    if [ -n "$(find "$old" -maxdepth 0 -mmin +360)" ] && flock -n "$old/lock" true 2>/dev/null; then
+        rm -rf "$old"
+    fi
+done
+ln -s "$(basename "$out")" "$runs/.latest.$$" && mv -T "$runs/.latest.$$" "$runs/latest"
 
 prepare_vectors
 sed 's/^/info /' "$out/fragment_parser/vectors.log"
@@ -145,6 +169,8 @@ fragment_parser@fragment_parser.v@s/bypass_drop ? BYPASS_DROP : BYPASS_PASS/bypa
 fragment_parser@fragment_parser.v@s/end else if (malformed) begin/end else if (malformed \&\& channel_tracking[channel]) begin/@bypass wins over MALFORMED
 fragment_parser@fragment_parser.v@s/arrival_tick    <= tick;/arrival_tick    <= arrival_tick;/; s/key_ready   <= 1'b1;/key_ready   <= 1'b1; arrival_tick <= tick;/@tick stamped after the header
 fragment_parser@siphash.v@s/{v1\[50:0\], v1\[63:51\]}/{v1[51:0], v1[63:52]}/@wrong SipHash rotation
+fragment_parser@fragment_parser.v@s/hash\[34:20\]/hash[35:21]/@fingerprint taken one bit high
+fragment_parser@fragment_parser.v@s/bit_index + 2 < table_bits/bit_index + 1 < table_bits/@set one bit wider than the table
 hold_buffer@hold_buffer.v@s/ || (head_reason == 4'd10);/;/@BYPASS_PASS frames discarded
 hold_buffer@hold_buffer.v@s/({4'd0, hold_frame_length} <= {free_words, 3'b000})/({4'd0, hold_frame_length} < {free_words, 3'b000})/@last word of the store never used
 hold_buffer@hold_buffer.v@s/{1'b0, tx_fifo_free} >= {2'b0, frame_words}/1'b1/@transmit room ignored
@@ -152,12 +178,15 @@ hold_buffer@hold_buffer.v@s/({1'b0, backlog_bytes} > gap_bytes)/({1'b0, backlog_
 request_crossbar@request_crossbar.v@s/full  <= !reset \&\& (write_next\[1:0\] == read_next\[1:0\])/full  <= !reset \&\& (write_next[1:0] + 2'd1 == read_next[1:0]) || (write_next[1:0] == read_next[1:0])/@queue full at three
 request_crossbar@request_crossbar.v@s/else if (taken\[port\])/else if (turn == port)/@staging register cleared without a write
 request_crossbar@request_crossbar.v@s/head_slot = read_slots/head_slot = write_slots/@payload read at the tail
-request_crossbar@request_crossbar.v@s/{write_entry\[196:189\], write_entry\[21:0\]}/{write_entry[196:189], write_turn, write_entry[19:0]}/@field word carries the crossbar port, not the key port
+request_crossbar@request_crossbar.v@s/write_payload\[1:0\], write_set}/write_turn, write_set}/@field word carries the crossbar port, not the key port
+request_crossbar@request_crossbar.v@s/write_fingerprint <= bus\[211:197\];/write_fingerprint <= bus[210:196];/@fingerprint taken one bit low
 verdict_merge@verdict_merge.v@s/filled <= count_next == 5'd16;/filled <= 1'b0;/@queue never refuses
 verdict_merge@verdict_merge.v@s/wire        bank_taken   = found \&\& !parser_first;/wire        bank_taken   = found;/@parser verdict displaces a bank verdict
 statistics@statistics.v@s/wire \[11:0\] tx_bytes  = {1'b0, tx_length} + 12'd4;/wire [11:0] tx_bytes  = {1'b0, tx_length};/@transmit bytes without the FCS
 statistics@statistics.v@s/host_spacing == 3'd7 \&\& !host_hazard;/host_spacing == 3'd7;/@read meets a fold of its counter
 statistics@statistics.v@s/write_data    <= {advance_tally, advance_count + {{32-BYTE_WIDTH{1'b0}}, advance}};/write_data    <= {advance_tally, 1'b0, advance_count[30:0] + {{31-BYTE_WIDTH{1'b0}}, advance}};/@counts wrap at 2^31
+statistics@statistics.v@s/({2'd0, event_expired\[2:0\]} + {2'd0, event_expired\[5:3\]})/({4'd0, event_expired[0]} + {4'd0, event_expired[3]})/@expiry counts of two banks taken as single events
+statistics@statistics.v@s/else if (scan_address == 8'h42)/else if (scan_address == 8'h52)/@scan also folds sixteen unused offsets
 EOF
 )
 

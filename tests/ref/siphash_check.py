@@ -64,13 +64,17 @@ def pack_key(port, vlan, src, dst, proto, ident):
     return key.to_bytes(13, "little")
 
 
-def slot_of(hash_key, table_bits, port, vlan, src, dst, proto, ident):
+FIELDS = ("hash", "channel", "set", "fingerprint")
+
+
+def position_of(hash_key, table_bits, port, vlan, src, dst, proto, ident):
     k0 = (hash_key[1] << 32) | hash_key[0]
     k1 = (hash_key[3] << 32) | hash_key[2]
     value = siphash24(k0, k1, pack_key(port, vlan, src, dst, proto, ident))
     channel = value & 0x3
-    slot = (value >> 2) & ((1 << table_bits) - 1)
-    return value, channel, slot
+    table_set = (value >> 2) & ((1 << (table_bits - 2)) - 1)
+    fingerprint = (value >> 20) & 0x7FFF
+    return dict(zip(FIELDS, (value, channel, table_set, fingerprint)))
 
 
 def published_vectors():
@@ -91,12 +95,17 @@ def published_vectors():
 
 def parse_refmodel(text):
     fields = {}
-    for name in ("hash", "channel", "slot"):
-        match = re.search(name + r"\s*[=:]?\s*(0x[0-9a-fA-F]+|[0-9]+)",
-                          text, re.IGNORECASE)
+    for name in FIELDS:
+        match = re.search(r"^" + name + r" (0x[0-9a-fA-F]+|[0-9]+)$", text,
+                          re.MULTILINE)
         if match:
             fields[name] = int(match.group(1), 0)
     return fields
+
+
+def describe(fields):
+    return (f"hash 0x{fields['hash']:016x} channel {fields['channel']} "
+            f"set {fields['set']} fingerprint {fields['fingerprint']}")
 
 
 CASES = (
@@ -119,13 +128,12 @@ def compare_refmodel():
         return len(CASES)
     failures = 0
     for hash_key, table_bits, port, vlan, src, dst, proto, ident in CASES:
-        command = [REFMODEL, "slot", "--table-bits", str(table_bits),
+        command = [REFMODEL, "set", "--table-bits", str(table_bits),
                    "--hash-key"] + [f"0x{word:08x}" for word in hash_key] + [
                    "--port", str(port), "--vlan", str(vlan), "--src", src,
                    "--dst", dst, "--proto", str(proto), "--id", str(ident)]
-        expected = slot_of(hash_key, table_bits, port, vlan, src, dst,
-                           proto, ident)
-        expected = dict(zip(("hash", "channel", "slot"), expected))
+        expected = position_of(hash_key, table_bits, port, vlan, src, dst,
+                               proto, ident)
         try:
             result = subprocess.run(command, capture_output=True, text=True,
                                     timeout=30)
@@ -134,22 +142,18 @@ def compare_refmodel():
             failures += 1
             continue
         seen = parse_refmodel(result.stdout)
-        if result.returncode != 0 or len(seen) != 3:
+        if result.returncode != 0 or len(seen) != len(FIELDS):
             print(f"FAIL {' '.join(command)}: exit {result.returncode}, "
                   f"output {result.stdout.strip()!r} {result.stderr.strip()!r}")
             failures += 1
             continue
         if seen != expected:
-            print(f"FAIL {' '.join(command)}: expected "
-                  f"hash 0x{expected['hash']:016x} channel {expected['channel']} "
-                  f"slot {expected['slot']}, seen hash 0x{seen['hash']:016x} "
-                  f"channel {seen['channel']} slot {seen['slot']}")
+            print(f"FAIL {' '.join(command)}: expected {describe(expected)}, "
+                  f"seen {describe(seen)}")
             failures += 1
         else:
             print(f"ok port {port} vlan {vlan} {src} {dst} proto {proto} "
-                  f"id {ident} table_bits {table_bits}: "
-                  f"hash 0x{seen['hash']:016x} channel {seen['channel']} "
-                  f"slot {seen['slot']}")
+                  f"id {ident} table_bits {table_bits}: {describe(seen)}")
     return failures
 
 

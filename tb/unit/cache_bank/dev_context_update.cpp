@@ -3,7 +3,6 @@
 #include <fstream>
 #include <map>
 #include <random>
-#include <set>
 #include <string>
 #include <vector>
 
@@ -12,28 +11,26 @@
 
 #include "frame.h"
 #include "text.h"
-// the random test plants records directly into the model's table
-#define private public
 #include "tracker.h"
-#undef private
 
 namespace {
 
 const unsigned latency = 5;
 
+// the rules write bits 397:0, and the directory and bit 511 are left to the bank
+const unsigned compared_bits = 398;
+
 struct operation {
     context_record record;
-    bool visit = false;
+    unsigned state = state_open;
+    bool fresh = false;
     table_request request;
-    uint32_t timeout = 1000;
-    bool evict = false;
 };
 
 struct outcome {
     context_record record;
     unsigned reason = 0;
     bool changed = false;
-    operation_events events;
 };
 
 Vcontext_update *dut;
@@ -50,9 +47,10 @@ void clock_cycle()
 
 void drive(const operation &op)
 {
-    for (int w = 0; w < 13; w++)
-        dut->record[w] = op.record.word[w] & (w == 12 ? 0xffffu : 0xffffffffu);
-    dut->visit = op.visit;
+    for (int w = 0; w < 16; w++)
+        dut->record[w] = op.record.word[w];
+    dut->state = op.state;
+    dut->fresh = op.fresh;
     for (int w = 0; w < 4; w++)
         dut->key[w] = uint32_t(op.request.key >> (32 * w)) & (w == 3 ? 0x3fu : 0xffffffffu);
     dut->start = op.request.start;
@@ -60,8 +58,6 @@ void drive(const operation &op)
     dut->ihl = op.request.ihl;
     dut->last = op.request.last;
     dut->tick = op.request.tick;
-    dut->timeout = op.timeout & 0xffff;
-    dut->policy_evict = op.evict;
 }
 
 outcome sample()
@@ -71,9 +67,6 @@ outcome sample()
         result.record.word[w] = dut->result[w];
     result.reason = dut->reason;
     result.changed = dut->changed;
-    result.events.expiry = dut->expired_event;
-    result.events.eviction = dut->evicted_event;
-    result.events.takeover = dut->takeover_event;
     return result;
 }
 
@@ -85,20 +78,36 @@ outcome run_one(const operation &op)
     return sample();
 }
 
-bool same_record(const context_record &a, const context_record &b)
+outcome reference(const operation &op)
 {
-    for (int w = 0; w < 16; w++)
-        if (a.word[w] != b.word[w])
-            return false;
-    return true;
+    record_result result = apply_to_record(op.record, op.state, op.fresh, op.request);
+    return {result.record, result.reason, result.written};
 }
 
 std::string show(const context_record &r)
 {
     std::string text;
     for (int w = 15; w >= 0; w--)
-        text += format_hex(r.word[w], 8) + (w ? "_" : "");
+        text += format_hex(r.word[w], 8).substr(2) + (w ? "_" : "");
     return text;
+}
+
+context_record written_bits(const context_record &r)
+{
+    context_record masked;
+    for (unsigned w = 0; w < compared_bits / 32; w++)
+        masked.word[w] = r.word[w];
+    unsigned low = compared_bits / 32 * 32;
+    masked.set_bits(low, compared_bits % 32, r.bits(low, compared_bits % 32));
+    return masked;
+}
+
+bool same_written_bits(const context_record &a, const context_record &b)
+{
+    for (unsigned w = 0; w < compared_bits / 32; w++)
+        if (a.word[w] != b.word[w])
+            return false;
+    return a.bits(compared_bits / 32 * 32, compared_bits % 32) == b.bits(compared_bits / 32 * 32, compared_bits % 32);
 }
 
 unsigned failures;
@@ -111,50 +120,27 @@ void fail(const std::string &where, const std::string &message)
         std::printf("FAIL %s: %s\n", where.c_str(), message.c_str());
 }
 
-// the reference result of one frame on one record, from the model's own code
-outcome reference_apply(const operation &op)
-{
-    context_table table;
-    outcome result;
-    if (!op.record.is_free_pattern())
-        table.records[uint64_t(op.request.slot)] = op.record;
-    table_request request = op.request;
-    request.channel = 0;
-    table_policy policy;
-    policy.timeout = op.timeout;
-    policy.evict = op.evict;
-    result.reason = table.apply(request, policy, result.events);
-    result.record = table.read(0, request.slot);
-    return result;
-}
-
-outcome reference_visit(const operation &op)
-{
-    context_table table;
-    counter_bank counters;
-    outcome result;
-    if (!op.record.is_free_pattern())
-        table.records[0] = op.record;
-    table.visit_all(op.request.tick, op.timeout, counters);
-    result.events.expiry = counters.expired_count != 0;
-    result.record = table.read(0, 0);
-    return result;
-}
-
-void compare(const std::string &where, const operation &op, const outcome &want, const outcome &have)
+void compare(const std::string &where, const outcome &want, const outcome &have)
 {
     checks++;
-    context_record written = have.changed ? have.record : op.record;
-    if (!same_record(written, want.record))
-        fail(where, "record\n  want " + show(want.record) + "\n  have " + show(written));
-    if (!op.visit && have.reason != want.reason)
+    if (have.reason != want.reason)
         fail(where, "reason want " + reason_name(want.reason) + " have " + reason_name(have.reason));
-    if (have.events.expiry != want.events.expiry || have.events.eviction != want.events.eviction ||
-        have.events.takeover != want.events.takeover)
-        fail(where, "events want " + std::to_string(want.events.expiry) +
-                        std::to_string(want.events.eviction) + std::to_string(want.events.takeover) +
-                        " have " + std::to_string(have.events.expiry) +
-                        std::to_string(have.events.eviction) + std::to_string(have.events.takeover));
+    if (have.changed != want.changed)
+        fail(where, "changed want " + std::to_string(want.changed) + " have " + std::to_string(have.changed));
+    else if (have.changed && !same_written_bits(have.record, want.record))
+        fail(where, "record bits 397:0\n  want " + show(written_bits(want.record)) + "\n  have " +
+                        show(written_bits(have.record)));
+}
+
+// the rules' record merged into the stored one as the bank writes it
+context_record written_record(const context_record &stored, const outcome &have)
+{
+    context_record merged = stored;
+    for (unsigned w = 0; w < compared_bits / 32; w++)
+        merged.word[w] = have.record.word[w];
+    unsigned low = compared_bits / 32 * 32;
+    merged.set_bits(low, compared_bits % 32, have.record.bits(low, compared_bits % 32));
+    return merged;
 }
 
 // case files
@@ -168,7 +154,10 @@ struct case_state {
     unsigned table_bits = 20;
     unsigned pending_table_bits = 20;
     bool traffic_seen = false;
-    std::map<uint64_t, context_record> table;
+    bool fingerprint_forced = false;
+    unsigned forced_fingerprint = 0;
+    context_table table;
+    context_table shadow;
     counter_bank counters;
     bool frame_seen = false;
     bool has_verdict = false;
@@ -216,12 +205,12 @@ frame_fields read_fields(const std::vector<std::string> &words)
             fields.dont_fragment = parse_number(value, 1) != 0;
         else if (name == "version")
             fields.version = unsigned(parse_number(value, 15));
-        else if (name == "checksum")
+        else if (name == "checksum" && (value == "bad" || value == "good"))
             fields.bad_checksum = value == "bad";
         else if (name == "total") {
             fields.total_given = true;
             fields.total = unsigned(parse_number(value, 0xffff));
-        } else if (name == "fcs")
+        } else if (name == "fcs" && (value == "bad" || value == "good"))
             fields.bad_fcs = value == "bad";
         else
             throw parse_error("unknown field " + name);
@@ -248,7 +237,8 @@ void config_line(case_state &state, const std::vector<std::string> &words)
         if (enable && !state.tracking) {
             state.secret = state.pending_secret;
             state.table_bits = state.pending_table_bits;
-            state.table.clear();
+            state.table.clear(state.table_bits);
+            state.shadow.clear(state.table_bits);
         }
         state.tracking = enable;
     } else
@@ -259,9 +249,68 @@ void config_line(case_state &state, const std::vector<std::string> &words)
     }
 }
 
-uint64_t slot_key(unsigned channel, uint32_t slot)
+// one request on its set, with every record update made by the rules
+unsigned apply_through_rules(case_state &state, const table_request &request, operation_events &events,
+                             const std::string &where)
 {
-    return (uint64_t(channel) << 32) | slot;
+    context_table &table = state.table;
+    unsigned channel = request.channel;
+    context_record head = table.read_head(channel, request.set);
+
+    unsigned differ = 0;
+    unsigned same = 0;
+    set_decision decision = decide_set(head, request, state.policy, differ, same);
+    while (decision.action == action_check) {
+        context_record candidate = table.read(channel, slot_number(request.set, decision.way));
+        if (candidate.key() == request.key)
+            same |= 1u << decision.way;
+        else
+            differ |= 1u << decision.way;
+        decision = decide_set(head, request, state.policy, differ, same);
+    }
+    events = decision.events;
+    if (decision.action == action_full)
+        return table_full;
+
+    uint32_t slot = slot_number(request.set, decision.way);
+    operation op;
+    op.request = request;
+    op.fresh = decision.action == action_new;
+    op.record = op.fresh ? (decision.way == 0 ? head : context_record()) : table.read(channel, slot);
+    op.state = op.fresh ? state_free : decision.effective_state;
+    outcome have = run_one(op);
+    compare(where + " way " + std::to_string(decision.way), reference(op), have);
+
+    switch (decision.action) {
+    case action_apply:
+        if (have.changed) {
+            context_record record = written_record(op.record, have);
+            table.write(channel, slot, record);
+            if (decision.way != 0 && record.state() != state_open) {
+                head.set_directory_state(decision.way, record.state());
+                table.write_head(channel, request.set, head);
+            }
+        }
+        break;
+    case action_expired:
+        if (decision.stored_state == state_open) {
+            head.set_way_state(decision.way, state_expired);
+            table.write_head(channel, request.set, head);
+        }
+        break;
+    case action_new: {
+        context_record record = written_record(op.record, have);
+        table.write(channel, slot, record);
+        if (decision.way != 0) {
+            head.set_directory(decision.way, request.fingerprint, record.state(), request.tick);
+            table.write_head(channel, request.set, head);
+        }
+        break;
+    }
+    default:
+        break;
+    }
+    return have.reason;
 }
 
 void frame_line(case_state &state, const frame_fields &fields, const std::string &where)
@@ -297,24 +346,30 @@ void frame_line(case_state &state, const frame_fields &fields, const std::string
     } else if (!state.tracking) {
         reason = state.bypass_drop ? bypass_drop : bypass_pass;
     } else {
-        operation op;
-        op.request = make_request(parsed, fields.tick, state.secret, state.table_bits);
-        uint64_t index = slot_key(op.request.channel, op.request.slot);
-        auto found = state.table.find(index);
-        if (found != state.table.end())
-            op.record = found->second;
-        op.timeout = state.policy.timeout;
-        op.evict = state.policy.evict;
-        outcome have = run_one(op);
-        compare(where, op, reference_apply(op), have);
-        if (have.changed) {
-            if (have.record.is_free_pattern())
-                state.table.erase(index);
-            else
-                state.table[index] = have.record;
+        table_request request = make_request(parsed, fields.tick, state.secret, state.table_bits);
+        if (state.fingerprint_forced)
+            request.fingerprint = state.forced_fingerprint;
+        operation_events events;
+        reason = apply_through_rules(state, request, events, where);
+        state.counters.add(events);
+
+        // the model's own table walk must agree with the one built from the rules
+        operation_events shadow_events;
+        unsigned shadow_reason = state.shadow.apply(request, state.policy, shadow_events);
+        checks++;
+        if (shadow_reason != reason || shadow_events.expiry != events.expiry ||
+            shadow_events.eviction != events.eviction || shadow_events.takeover != events.takeover)
+            fail(where, "model gives " + reason_name(shadow_reason) + ", rules " + reason_name(reason));
+        for (unsigned way = 0; way < ways_per_set; way++) {
+            uint32_t slot = slot_number(request.set, way);
+            context_record want = state.shadow.read(request.channel, slot);
+            context_record have = state.table.read(request.channel, slot);
+            if (!want.same_as(have)) {
+                fail(where, "way " + std::to_string(way) + " differs from the model's table\n  want " + show(want) +
+                                "\n  have " + show(have));
+                break;
+            }
         }
-        state.counters.add(have.events);
-        reason = have.reason;
     }
     state.counters.verdict[fields.port][reason]++;
     if (reason_passes(reason)) {
@@ -323,27 +378,6 @@ void frame_line(case_state &state, const frame_fields &fields, const std::string
     }
     state.has_verdict = true;
     state.reason = reason;
-}
-
-void scan_line(case_state &state, uint32_t tick, const std::string &where)
-{
-    state.traffic_seen = true;
-    for (auto entry = state.table.begin(); entry != state.table.end();) {
-        operation op;
-        op.record = entry->second;
-        op.visit = true;
-        op.request.tick = tick;
-        op.timeout = state.policy.timeout;
-        outcome have = run_one(op);
-        compare(where, op, reference_visit(op), have);
-        state.counters.add(have.events);
-        if (have.changed)
-            entry->second = have.record;
-        if (entry->second.is_free_pattern())
-            entry = state.table.erase(entry);
-        else
-            ++entry;
-    }
 }
 
 void run_case(const std::string &path)
@@ -367,6 +401,13 @@ void run_case(const std::string &path)
                 config_line(state, words);
             } else if (words[0] == "frame") {
                 frame_line(state, read_fields(words), where);
+            } else if (words[0] == "force") {
+                if (words.size() != 3 || words[1] != "fingerprint")
+                    throw parse_error("force takes fingerprint N");
+                if (state.frame_seen)
+                    throw parse_error("force fingerprint after a frame");
+                state.fingerprint_forced = true;
+                state.forced_fingerprint = unsigned(parse_number(words[2], (1u << fingerprint_bits) - 1));
             } else if (words[0] == "expect") {
                 checks++;
                 unsigned want = 0;
@@ -378,7 +419,13 @@ void run_case(const std::string &path)
                     fail(where, "expected " + words[1] + ", got " +
                                     (state.has_verdict ? reason_name(state.reason) : "NONE"));
             } else if (words[0] == "scan") {
-                scan_line(state, uint32_t(parse_number(words.at(1).substr(5), 0xffffffff)), where);
+                if (words.size() != 2 || words[1].compare(0, 5, "tick=") != 0)
+                    throw parse_error("scan takes tick=T");
+                state.traffic_seen = true;
+                uint32_t tick = uint32_t(parse_number(words[1].substr(5), 0xffffffff));
+                state.table.visit_all(tick, state.policy.timeout, state.counters, state.table_bits);
+                counter_bank ignored;
+                state.shadow.visit_all(tick, state.policy.timeout, ignored, state.table_bits);
             } else if (words[0] == "expect_counter") {
                 checks++;
                 unsigned address;
@@ -411,12 +458,9 @@ unsigned pick(unsigned limit)
 context_record random_record(uint128 key, uint32_t tick)
 {
     context_record r;
-    if (pick(8) == 0)
-        return r;
-    r.set_state(pick(10) == 0 ? pick(8) : 1 + pick(4));
-    r.set_key(pick(4) == 0 ? (key ^ (uint128(1) << pick(102))) : key);
-    int32_t spread = int32_t(pick(9000)) - 1000;
-    r.set_created(tick - uint32_t(spread));
+    r.set_state(1 + pick(4));
+    r.set_key(key);
+    r.set_created(tick - pick(9000));
     // sorted, disjoint, never adjacent ranges inside 0..8190
     std::vector<unit_range> ranges;
     unsigned count = pick(9);
@@ -441,6 +485,10 @@ context_record random_record(uint128 key, uint32_t tick)
         r.set_last_end(std::min(bytes, 65535u));
     }
     r.set_first_ihl(pick(2) ? 5 + pick(11) : 0);
+    // a way 0 record carries the directory, which the rules must leave to the bank
+    if (pick(2))
+        for (unsigned way = 1; way < ways_per_set; way++)
+            r.set_directory(way, pick(1u << fingerprint_bits), pick(5), uint32_t(generator()));
     return r;
 }
 
@@ -449,7 +497,8 @@ table_request random_request(uint128 key, uint32_t tick, const context_record &r
     table_request request;
     request.key = key;
     request.channel = 0;
-    request.slot = pick(64);
+    request.set = pick(1u << 18);
+    request.fingerprint = pick(1u << fingerprint_bits);
     request.tick = tick;
     request.ihl = pick(16) == 0 ? 15 : 5 + pick(3);
     request.last = pick(3) == 0;
@@ -496,7 +545,7 @@ table_request random_request(uint128 key, uint32_t tick, const context_record &r
 }
 
 unsigned reason_seen[reason_count];
-unsigned visit_writes;
+unsigned fresh_seen;
 
 void run_random(unsigned count)
 {
@@ -507,37 +556,31 @@ void run_random(unsigned count)
             operation op;
             uint128 key = (uint128(generator()) << 64 | generator()) & ((uint128(1) << 102) - 1);
             uint32_t tick = uint32_t(generator());
-            if (pick(4) == 0)
-                tick = pick(3000);
-            op.timeout = pick(6) == 0 ? 0 : (pick(3) == 0 ? 65535 - pick(3) : 1 + pick(3000));
-            op.evict = pick(2);
             op.record = random_record(key, tick);
-            op.visit = pick(5) == 0;
             op.request = random_request(key, tick, op.record);
-            if (op.visit) {
-                op.request.key = 0;
-                op.request.start = 0;
-                op.request.end = 0;
-                op.request.ihl = 0;
-                op.request.last = false;
+            unsigned kind = pick(20);
+            if (kind < 3) {
+                // the body and created tick of a taken way are never looked at
+                op.fresh = true;
+                op.state = pick(5);
+                fresh_seen++;
+            } else if (kind < 5) {
+                op.state = state_expired;
+            } else if (kind < 7) {
+                op.state = state_dropped;
+            } else {
+                op.state = state_open;
             }
-            // a timeout of 0 reaches the bank as 1, the model takes it as given
-            operation model_op = op;
-            if (model_op.timeout == 0)
-                model_op.timeout = 1;
             issued.push_back(op);
-            wanted.push_back(op.visit ? reference_visit(model_op) : reference_apply(model_op));
-            if (!op.visit)
-                reason_seen[wanted.back().reason]++;
-            else
-                visit_writes += wanted.back().events.expiry || !same_record(wanted.back().record, op.record);
+            wanted.push_back(reference(op));
+            reason_seen[wanted.back().reason]++;
             drive(op);
         }
         clock_cycle();
         if (n + 1 >= latency) {
             size_t index = n + 1 - latency;
             if (index < issued.size())
-                compare("random " + std::to_string(index), issued[index], wanted[index], sample());
+                compare("random " + std::to_string(index), wanted[index], sample());
         }
     }
 }
@@ -564,17 +607,20 @@ int main(int argc, char **argv)
     }
     for (const std::string &file : files) {
         unsigned before = failures;
+        unsigned checks_before = checks;
         run_case(file);
+        if (checks == checks_before)
+            fail(file, "no checks");
         std::printf("%-44s %s\n", file.c_str(), failures == before ? "ok" : "FAILED");
     }
     if (random_count) {
         unsigned before = failures;
         run_random(random_count);
-        std::printf("random operations: %u, %s\n", random_count, failures == before ? "ok" : "FAILED");
+        std::printf("random operations: %u (%u new datagrams), %s\n", random_count, fresh_seen,
+                    failures == before ? "ok" : "FAILED");
         for (unsigned reason = 0; reason < reason_count; reason++)
             if (reason_seen[reason])
                 std::printf("  %-18s %u\n", reason_name(reason).c_str(), reason_seen[reason]);
-        std::printf("  visits that write   %u\n", visit_writes);
     }
     std::printf("%u checks, %u failures, %llu cycles\n", checks, failures, (unsigned long long)cycles);
     std::printf(failures ? "test failed\n" : "test passed\n");

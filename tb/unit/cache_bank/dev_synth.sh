@@ -2,13 +2,16 @@
 # synthesizes cache_bank alone and places and routes it out of context
 # usage: tb/unit/cache_bank/dev_synth.sh [frequency in MHz, 125 by default] [seed ...]
 # several seeds are placed and routed in parallel from one synthesis
+# BANK_RTL names another folder of bank sources and BANK_OUT another build folder
 set -u
 cd "$(dirname "$0")/../../.."
 export TMPDIR=/tmp
 frequency=${1:-125}
 seeds=("${@:2}")
 [ ${#seeds[@]} -gt 0 ] || seeds=(1)
-out=build/bank/synth
+out=${BANK_OUT:-build/bank}/synth
+rtl=${BANK_RTL:-rtl}
+sources="$rtl/cache_bank.v $rtl/context_update.v $rtl/scanner.v $rtl/bank_ram.v"
 mkdir -p "$out"
 
 for tool in yosys nextpnr-ecp5; do
@@ -20,7 +23,7 @@ for tool in yosys nextpnr-ecp5; do
 done
 
 # multiple drivers or inferred latches fail here, before the long run
-if ! yosys -l "$out/check.log" -p "read_verilog -DSYNTHESIS rtl/cache_bank.v rtl/context_update.v rtl/scanner.v rtl/bank_ram.v; hierarchy -check -top cache_bank; proc; check -assert" >/dev/null 2>&1 \
+if ! yosys -l "$out/check.log" -p "read_verilog -DSYNTHESIS $sources; hierarchy -check -top cache_bank; proc; check -assert" >/dev/null 2>&1 \
     || grep -qE "^Warning: (Latch inferred|multiple conflicting drivers|Driver-driver conflict)" "$out/check.log"; then
     echo "yosys check failed"
     grep -iE "warning|error" "$out/check.log" | head -n 10
@@ -28,7 +31,7 @@ if ! yosys -l "$out/check.log" -p "read_verilog -DSYNTHESIS rtl/cache_bank.v rtl
     exit 1
 fi
 
-if ! yosys -l "$out/yosys.log" -p "read_verilog -DSYNTHESIS rtl/cache_bank.v rtl/context_update.v rtl/scanner.v rtl/bank_ram.v; synth_ecp5 -top cache_bank -json $out/cache_bank.json; stat" >/dev/null 2>&1; then
+if ! yosys -l "$out/yosys.log" -p "read_verilog -DSYNTHESIS $sources; synth_ecp5 -top cache_bank -json $out/cache_bank.json; stat" >/dev/null 2>&1; then
     echo "yosys failed"
     tail -n 20 "$out/yosys.log"
     echo "synth failed"
@@ -40,6 +43,16 @@ if grep -qE "^Warning: (Latch inferred|multiple conflicting drivers|Driver-drive
     exit 1
 fi
 sed -n '/Printing statistics/,$p' "$out/yosys.log" | grep -E "LUT4|TRELLIS_FF|DP16KD|PDPW16KD|TRELLIS_DPR16X4|CCU2C|PFUMX|L6MUX21" | sort | uniq
+
+# the device budget gives each bank 30 EBRs; the last statistics of the module count
+ebrs=$(awk '/=== cache_bank ===/ { total = 0 } $1 ~ /^[0-9]+$/ && $2 ~ /^(DP16KD|PDPW16KD)$/ { total += $1 }
+    END { print total + 0 }' "$out/yosys.log")
+echo "EBRs: $ebrs"
+if [ "$ebrs" -ne 30 ]; then
+    echo "the bank takes $ebrs EBRs against 30"
+    echo "synth failed"
+    exit 1
+fi
 
 # a missed frequency is judged below, after the critical path is kept
 declare -A jobs

@@ -212,10 +212,15 @@ def dotted(address):
     return ".".join(str((address >> shift) & 0xFF) for shift in (24, 16, 8, 0))
 
 
+def table_position(position_hash, table_bits):
+    return (position_hash & 3, (position_hash >> 2) & ((1 << (table_bits - 2)) - 1),
+            (position_hash >> 20) & 0x7FFF)
+
+
 def request_bits(position_hash, table_bits, bits, ihl, start, end, last):
-    slot = (position_hash >> 2) & ((1 << table_bits) - 1)
-    channel = position_hash & 3
-    return slot | (channel << 20) | (bits << 22) | (start << 124) | (end << 137) | (ihl << 154) | (last << 158)
+    channel, table_set, fingerprint = table_position(position_hash, table_bits)
+    return (table_set | (channel << 18) | (bits << 20) | (start << 122) | (end << 135) | (ihl << 152)
+            | (last << 156) | (fingerprint << 197))
 
 
 def main():
@@ -226,7 +231,7 @@ def main():
     parser.add_argument("--seed", type=int, default=7)
     parser.add_argument("--port", type=int, default=2)
     parser.add_argument("--burst", type=int, default=64, help="minimum fragments at the end, for the rate")
-    parser.add_argument("--refmodel", help="compare hashes with the reference model's slot mode")
+    parser.add_argument("--refmodel", help="compare hashes with the reference model's set mode")
     parser.add_argument("--cases", help="folder of hand-written cases to add, needs --refmodel")
     parser.add_argument("--corrupt", action="store_true", help="flip one expected request bit")
     arguments = parser.parse_args()
@@ -267,7 +272,7 @@ def main():
             image.extend(frame)
             image.extend(bytes(-len(frame) % 8))
         lines.append(f"{code} {length:x} {offset:x} {secret:032x} {table_bits:x} {tracking:x} {bypass:x} "
-                     f"{outcome} {reason:x} {request:050x} {keep}")
+                     f"{outcome} {reason:x} {request:053x} {keep}")
 
     for index, (frame, edge) in enumerate(frames):
         if not edge and generator.random() < 0.05:
@@ -318,7 +323,7 @@ def main():
         for at, line in enumerate(lines):
             fields = line.split()
             if fields[7] == str(REQUEST):
-                fields[9] = f"{int(fields[9], 16) ^ (1 << 30):050x}"
+                fields[9] = f"{int(fields[9], 16) ^ (1 << 30):053x}"
                 lines[at] = " ".join(fields)
                 break
 
@@ -332,7 +337,7 @@ def main():
         mismatches = 0
         for bits, key, bits_of_table, position_hash in checked_hashes:
             words = [(key >> (32 * i)) & 0xFFFFFFFF for i in range(4)]
-            command = [arguments.refmodel, "slot", "--table-bits", str(bits_of_table),
+            command = [arguments.refmodel, "set", "--table-bits", str(bits_of_table),
                        "--hash-key"] + [str(word) for word in words] + [
                 "--port", str(bits & 3), "--vlan", str((bits >> 2) & 0xFFF),
                 "--src", dotted((bits >> 14) & 0xFFFFFFFF), "--dst", dotted((bits >> 46) & 0xFFFFFFFF),
@@ -342,9 +347,9 @@ def main():
             except (OSError, subprocess.CalledProcessError) as problem:
                 print(f"frames: reference model failed: {problem}")
                 return 1
-            expected_slot = (position_hash >> 2) & ((1 << bits_of_table) - 1)
-            if int(answer[1], 16) != position_hash or int(answer[3]) != position_hash & 3 \
-                    or int(answer[5]) != expected_slot:
+            channel, table_set, fingerprint = table_position(position_hash, bits_of_table)
+            if answer[0::2] != ["hash", "channel", "set", "fingerprint"] or int(answer[1], 16) != position_hash \
+                    or int(answer[3]) != channel or int(answer[5]) != table_set or int(answer[7]) != fingerprint:
                 print(f"frames: reference model gives {' '.join(answer)} for hash {position_hash:016x}")
                 mismatches += 1
         print(f"frames: {len(checked_hashes) - mismatches} hashes agree with the reference model, "

@@ -44,7 +44,7 @@ module dev_parser_tb;
     wire         overflow_event;
     wire         request_valid;
     reg          request_ready = 1'b0;
-    wire [198:0] request;
+    wire [211:0] request;
     wire [31:0]  frame_sequence;
     wire         request_stamp;
 
@@ -95,7 +95,7 @@ module dev_parser_tb;
     reg          frame_bypass   [0:MAX_FRAMES-1];
     reg  [1:0]   frame_outcome  [0:MAX_FRAMES-1];
     reg  [3:0]   frame_reason   [0:MAX_FRAMES-1];
-    reg  [199:0] frame_request  [0:MAX_FRAMES-1];
+    reg  [211:0] frame_request  [0:MAX_FRAMES-1];
     reg          frame_keep     [0:MAX_FRAMES-1];
     reg  [63:0]  image          [0:MAX_WORDS-1];
     integer      frame_total;
@@ -212,11 +212,12 @@ module dev_parser_tb;
                     fail("request for a refused or finished frame");
                 else if (frame_outcome[current] < 2'd2)
                     fail("request where a verdict was expected");
-                else if (request[158:0] != frame_request[current][158:0])
+                else if (request[156:0] != frame_request[current][156:0]
+                         || request[211:197] != frame_request[current][211:197])
                     fail("request fields differ");
-                else if (request[198:191] != current_slot)
+                else if (request[196:189] != current_slot)
                     fail("request hold slot differs");
-                else if (request[190:159] < tick_low || request[190:159] > tick_high)
+                else if (request[188:157] < tick_low || request[188:157] > tick_high)
                     fail("request tick is outside the header");
                 else if (frame_sequence != good_frames - 1)
                     fail("request with the wrong sequence");

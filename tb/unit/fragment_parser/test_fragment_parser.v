@@ -34,7 +34,8 @@ module parser_harness #(
     reg  [2:0]   item_code   [0:ITEMS-1];
     reg  [1:0]   item_kind   [0:ITEMS-1];
     reg  [1:0]   item_channel[0:ITEMS-1];
-    reg  [19:0]  item_slot   [0:ITEMS-1];
+    reg  [17:0]  item_set    [0:ITEMS-1];
+    reg  [14:0]  item_fingerprint [0:ITEMS-1];
     reg  [101:0] item_hash_key [0:ITEMS-1];
     reg  [12:0]  item_start  [0:ITEMS-1];
     reg  [16:0]  item_end    [0:ITEMS-1];
@@ -56,7 +57,7 @@ module parser_harness #(
     task load(input string path);
         integer file, status, count, index, base, word_count_read;
         reg [8*16-1:0] token;
-        reg [31:0] key0, key1, key2, key3, number, code, kind, channel, slot, start, finish;
+        reg [31:0] key0, key1, key2, key3, number, code, kind, channel, table_set, fingerprint, start, finish;
         reg [31:0] ihl, last, first_word, last_word, bits, mask, bypass;
         reg [101:0] key;
         reg [63:0]  word;
@@ -75,6 +76,10 @@ module parser_harness #(
                     $display("FAIL fragment_parser: %0s ends without its end line", path);
                     $finish;
                 end
+                if (count >= ITEMS && token != "end") begin
+                    $display("FAIL fragment_parser: %0s holds more than %0d items", path, ITEMS);
+                    $finish;
+                end
                 if (token == "config") begin
                     status = $fscanf(file, "%h %h %h %h %d %h %d", key0, key1, key2, key3, bits, mask, bypass);
                     item_type[count]   = ITEM_CONFIG;
@@ -84,14 +89,20 @@ module parser_harness #(
                     item_bypass[count] = bypass;
                     count = count + 1;
                 end else if (token == "frame") begin
-                    status = $fscanf(file, "%d %d %d %d %h %h %d %d %d %d %d %d %d", number, code, kind,
-                                     channel, slot, key, start, finish, ihl, last, first_word, last_word, word_count_read);
+                    status = $fscanf(file, "%d %d %d %d %h %h %h %d %d %d %d %d %d %d", number, code, kind,
+                                     channel, table_set, fingerprint, key, start, finish, ihl, last, first_word, last_word,
+                                     word_count_read);
+                    if (status != 14) begin
+                        $display("FAIL fragment_parser: item %0d of %0s does not parse", count, path);
+                        $finish;
+                    end
                     item_type[count]       = ITEM_FRAME;
                     item_length[count]     = number;
                     item_code[count]       = code;
                     item_kind[count]       = kind;
                     item_channel[count]    = channel;
-                    item_slot[count]       = slot;
+                    item_set[count]        = table_set;
+                    item_fingerprint[count] = fingerprint;
                     item_hash_key[count]   = key;
                     item_start[count]      = start;
                     item_end[count]        = finish;
@@ -101,6 +112,10 @@ module parser_harness #(
                     item_last_word[count]  = last_word;
                     item_base[count]       = base;
                     item_words[count]      = word_count_read;
+                    if (base + word_count_read > WORDS) begin
+                        $display("FAIL fragment_parser: %0s holds more than %0d words", path, WORDS);
+                        $finish;
+                    end
                     for (index = 0; index < word_count_read; index = index + 1) begin
                         status = $fscanf(file, "%h", word);
                         words[base + index] = word;
@@ -142,7 +157,7 @@ module parser_harness #(
     wire         overflow_event;
     wire         request_valid;
     reg          request_ready;
-    wire [198:0] request;
+    wire [211:0] request;
     wire [31:0]  frame_sequence;
     wire         request_stamp;
 
@@ -409,7 +424,7 @@ module parser_harness #(
     reg  [31:0] stamp;
     integer     reason;
 
-    task report(input [8*40-1:0] what, input [199:0] expected, input [199:0] seen);
+    task report(input [8*40-1:0] what, input [211:0] expected, input [211:0] seen);
         begin
             if (errors < LIMIT)
                 $display("FAIL fragment_parser.%0s port %0d frame %0d at cycle %0d: %0s expected %0h seen %0h",
@@ -553,29 +568,31 @@ module parser_harness #(
                     end else begin
                         if (expected_reason != 4'd15)
                             report("verdict instead of a table request", expected_reason, 15);
-                        if (request[19:0] != item_slot[frame_item])
-                            report("request slot", item_slot[frame_item], request[19:0]);
-                        if (request[21:20] != item_channel[frame_item])
-                            report("request channel", item_channel[frame_item], request[21:20]);
-                        if (request[123:22] != item_hash_key[frame_item])
-                            report("request key", item_hash_key[frame_item], request[123:22]);
-                        if (request[136:124] != item_start[frame_item])
-                            report("request start", item_start[frame_item], request[136:124]);
-                        if (request[153:137] != item_end[frame_item])
-                            report("request end", item_end[frame_item], request[153:137]);
-                        if (request[157:154] != item_ihl[frame_item])
-                            report("request ihl", item_ihl[frame_item], request[157:154]);
-                        if (request[158] != item_last[frame_item])
-                            report("request last", item_last[frame_item], request[158]);
-                        if (request[198:191] != taken_slot[decided])
-                            report("request hold slot", taken_slot[decided], request[198:191]);
+                        if (request[17:0] !== item_set[frame_item])
+                            report("request set", item_set[frame_item], request[17:0]);
+                        if (request[19:18] !== item_channel[frame_item])
+                            report("request channel", item_channel[frame_item], request[19:18]);
+                        if (request[121:20] !== item_hash_key[frame_item])
+                            report("request key", item_hash_key[frame_item], request[121:20]);
+                        if (request[134:122] !== item_start[frame_item])
+                            report("request start", item_start[frame_item], request[134:122]);
+                        if (request[151:135] !== item_end[frame_item])
+                            report("request end", item_end[frame_item], request[151:135]);
+                        if (request[155:152] !== item_ihl[frame_item])
+                            report("request ihl", item_ihl[frame_item], request[155:152]);
+                        if (request[156] !== item_last[frame_item])
+                            report("request last", item_last[frame_item], request[156]);
+                        if (request[196:189] !== taken_slot[decided])
+                            report("request hold slot", taken_slot[decided], request[196:189]);
+                        if (request[211:197] !== item_fingerprint[frame_item])
+                            report("request fingerprint", item_fingerprint[frame_item], request[211:197]);
                         if (frame_sequence != decided - sequence_base)
                             report("frame sequence at the request", decided - sequence_base, frame_sequence);
 
                         // header window
                         low   = taken_low[decided];
                         high  = taken_high_set[decided] ? taken_high[decided] : tick;
-                        stamp = request[190:159];
+                        stamp = request[188:157];
                         if (stamp - low > high - low)
                             report("request tick in the header window", {low, high}, stamp);
                     end

@@ -130,7 +130,7 @@ class Generator:
         key = (tuple(config["key"]), config["bits"], port, parsed["vlan"], parsed["source"],
                parsed["destination"], parsed["protocol"], parsed["identification"])
         if key not in self.hash_cache:
-            arguments = ["slot", "--table-bits", str(config["bits"]), "--hash-key"]
+            arguments = ["set", "--table-bits", str(config["bits"]), "--hash-key"]
             arguments += [hex(word) for word in config["key"]]
             arguments += ["--port", str(port), "--vlan", str(parsed["vlan"]),
                           "--src", dotted(parsed["source"]), "--dst", dotted(parsed["destination"]),
@@ -139,8 +139,18 @@ class Generator:
             for line in run_model(self.refmodel, arguments).splitlines():
                 name, value = line.split()
                 answer[name] = int(value, 16) if name == "hash" else int(value)
-            if answer["channel"] != answer["hash"] & 3:
-                raise GeneratorError("slot mode channel disagrees with its own hash")
+            if sorted(answer) != ["channel", "fingerprint", "hash", "set"]:
+                raise GeneratorError(f"set mode answered {sorted(answer)}")
+
+            # channel h[1:0], set h[19:2] masked to n - 2 bits, fingerprint h[34:20]
+            position_hash = answer["hash"]
+            expected = {"channel": position_hash & 3,
+                        "set": (position_hash >> 2) & ((1 << (config["bits"] - 2)) - 1),
+                        "fingerprint": (position_hash >> 20) & 0x7FFF}
+            for name, value in expected.items():
+                if answer[name] != value:
+                    raise GeneratorError(f"set mode {name} {answer[name]} disagrees with its own hash "
+                                         f"{position_hash:016x}, which gives {value}")
             self.hash_cache[key] = answer
         return self.hash_cache[key]
 
@@ -153,14 +163,11 @@ class Generator:
         else:
             code = STATUS_GOOD
         parsed = parse(data, port)
-        entry = {"data": data, "code": code, "parsed": parsed, "channel": 0, "slot": 0}
+        entry = {"data": data, "code": code, "parsed": parsed, "channel": 0, "set": 0, "fingerprint": 0}
         if parsed["kind"] == FRAGMENT:
             answer = self.position(config, parsed, port)
-            entry["channel"] = answer["channel"]
-            entry["slot"] = answer["slot"]
-            mask = (1 << config["bits"]) - 1
-            if answer["slot"] != (answer["hash"] >> 2) & mask:
-                raise GeneratorError("slot mode slot disagrees with its own hash")
+            for name in ("channel", "set", "fingerprint"):
+                entry[name] = answer[name]
         return entry
 
     def words(self, data):
@@ -221,8 +228,9 @@ def write_vectors(path, generator, items):
             words = generator.words(entry["data"])
             if entry["code"] != STATUS_GOOD:
                 words = []
-            handle.write("frame {} {} {} {} {:05x} {:026x} {} {} {} {} {} {} {}\n".format(
-                len(entry["data"]), entry["code"], parsed["kind"], entry["channel"], entry["slot"],
+            handle.write("frame {} {} {} {} {:05x} {:04x} {:026x} {} {} {} {} {} {} {}\n".format(
+                len(entry["data"]), entry["code"], parsed["kind"], entry["channel"], entry["set"],
+                entry["fingerprint"],
                 parsed.get("key", 0), parsed.get("start", 0), parsed.get("end", 0),
                 parsed.get("ihl", 0), parsed.get("last", 0), parsed.get("first_word", 0),
                 parsed.get("last_word", 0), len(words)))

@@ -1,7 +1,7 @@
 ROOT    := $(abspath ../../..)
 BUILD   ?= $(ROOT)/build/host
 RTL_DIR ?= $(ROOT)/rtl
-RTL     := $(addprefix $(RTL_DIR)/, reset_synchronizer.v reset_control.v tick_counter.v \
+RTL     := $(addprefix $(RTL_DIR)/, synchronizer.v reset_synchronizer.v reset_control.v tick_counter.v \
            config_crossing.v heartbeat.v mdio_master.v qspi_slave.v host_registers.v)
 TB      := $(CURDIR)/host_registers_tb.v
 SEED    ?= 1

@@ -51,6 +51,7 @@ module host_registers_tb;
     wire       dut_mdio_output_enable;
     reg        phy_drive = 1'b0;
     reg        phy_bit   = 1'b1;
+    reg  [3:0] phy_interrupt_n = 4'hf;
 
     assign mdio = dut_mdio_output_enable ? dut_mdio_out : 1'bz;
     assign mdio = phy_drive ? phy_bit : 1'bz;
@@ -103,6 +104,7 @@ module host_registers_tb;
         .mdio_out                (dut_mdio_out),
         .mdio_output_enable      (dut_mdio_output_enable),
         .phy_reset_n             (phy_reset_n),
+        .phy_interrupt_n         (phy_interrupt_n),
         .led                     (led),
         .heartbeat               (heartbeat),
         .config_enable           (config_enable),
@@ -539,7 +541,7 @@ module host_registers_tb;
         check(phy_reset_n === 4'h0, "phy reset held after board reset");
         check(config_enable === 1'b0 && config_policy_evict === 1'b0 &&
               config_bypass_drop === 1'b0 && config_timeout === 16'd1000 &&
-              config_table_bits === 5'd20 && config_scan_interval === 16'd88 &&
+              config_table_bits === 5'd20 && config_scan_interval === 16'd352 &&
               config_hash_key === 128'd0 && config_gap_bytes === 16'd2048 &&
               config_gap_age === 16'd1406, "configuration reset values");
         check(host_interrupt_n === 1'b1 && led === 8'h00 &&
@@ -559,7 +561,7 @@ module host_registers_tb;
         check_equal(read_words[4],  32'd1000,     "TIMEOUT");
         check_equal(read_words[5],  32'd20,       "TABLE_BITS");
         check_equal(read_words[6],  32'd25000,    "TICK_PERIOD");
-        check_equal(read_words[7],  32'd88,       "SCAN_INTERVAL");
+        check_equal(read_words[7],  32'd352,      "SCAN_INTERVAL");
         for (index = 8; index < 12; index = index + 1)
             check_equal(read_words[index], 32'd0, "HASH_KEY");
         check_equal(read_words[12], 32'd2048,     "GAP_BYTES");
@@ -810,6 +812,26 @@ module host_registers_tb;
         register_write(16'h0013, 32'h00000001);
         check(host_interrupt_n === 1'b1, "masked bit leaves interrupt off");
         register_write(16'h0013, 32'h0000003f);
+
+        // PHY interrupt lines
+        $display("%0d ns: PHY interrupt lines", $time);
+        register_write(16'h0014, 32'h00000080);
+        phy_interrupt_n = 4'b1101;
+        #200;
+        check(host_interrupt_n === 1'b0, "interrupt on the PHY 1 line");
+        register_read(16'h0013, word);
+        check_equal(word, 32'h00000080, "INTERRUPT_STATUS PHY 1");
+        register_write(16'h0013, 32'h000003ff);
+        register_read(16'h0013, word);
+        check_equal(word, 32'h00000080, "clear while the line is low");
+        phy_interrupt_n = 4'hf;
+        #200;
+        register_read(16'h0013, word);
+        check_equal(word, 32'h00000080, "bit held after the line is released");
+        register_write(16'h0013, 32'h00000080);
+        register_read(16'h0013, word);
+        check_equal(word, 32'h00000000, "clear after the line is released");
+        check(host_interrupt_n === 1'b1, "PHY interrupt released");
         register_write(16'h0014, 32'h0000003f);
 
         // register driven resets

@@ -36,6 +36,7 @@
     wire [3:0] phy_reset_n;
     wire [7:0] led;
     wire heartbeat;
+    reg [3:0] phy_interrupt_n = 4'hf;
 
     wire config_enable;
     wire config_policy_evict;
@@ -69,7 +70,7 @@
         .qspi_data_out(slave_data), .qspi_data_output_enable(slave_output_enable),
         .host_interrupt_n(host_interrupt_n),
         .mdc(mdc), .mdio_in(mdio_output_enable ? mdio_out : 1'b1), .mdio_out(mdio_out),
-        .mdio_output_enable(mdio_output_enable), .phy_reset_n(phy_reset_n), .led(led), .heartbeat(heartbeat),
+        .mdio_output_enable(mdio_output_enable), .phy_reset_n(phy_reset_n), .phy_interrupt_n(phy_interrupt_n), .led(led), .heartbeat(heartbeat),
         .config_enable(config_enable), .config_policy_evict(config_policy_evict),
         .config_bypass_drop(config_bypass_drop), .config_timeout(config_timeout),
         .config_table_bits(config_table_bits), .config_scan_interval(config_scan_interval),

@@ -44,7 +44,7 @@ module test_host_registers;
             TIMEOUT: return 32'd1000;
             TABLE_BITS: return 32'd20;
             TICK_PERIOD: return 32'd25000;
-            SCAN_INTERVAL: return 32'd88;
+            SCAN_INTERVAL: return 32'd352;
             GAP_BYTES: return 32'd2048;
             GAP_AGE: return 32'd1406;
             default: return 32'h0;
@@ -60,7 +60,7 @@ module test_host_registers;
             TICK_PERIOD, SCAN_INTERVAL: return written[15:0] < 16 ? 32'd16 : {16'h0, written[15:0]};
             RESET: return written & 32'h3ff;
             PHY_RESET: return written & 32'hf;
-            INTERRUPT_ENABLE: return written & 32'h3f;
+            INTERRUPT_ENABLE: return written & 32'h3ff;
             LED: return written & 32'hff;
             default: return written;
         endcase
@@ -136,7 +136,7 @@ module test_host_registers;
         check(config_timeout == 16'd1, $sformatf("TIMEOUT 0 reaches the core as %0d", config_timeout));
         host.write_register(TIMEOUT, 32'd1000);
         host.write_register(TICK_PERIOD, 32'd25000);
-        host.write_register(SCAN_INTERVAL, 32'd88);
+        host.write_register(SCAN_INTERVAL, 32'd352);
         host.write_register(TABLE_BITS, 32'd20);
         host.set_frequency_mhz(3.125);
 
@@ -249,7 +249,7 @@ module test_host_registers;
         host.write_register(INTERRUPT_ENABLE, 32'h4);
         #100;
         check(host_interrupt_n == 1'b0, "interrupt asserted once enabled");
-        host.write_register(INTERRUPT_STATUS, 32'h3b);
+        host.write_register(INTERRUPT_STATUS, 32'h3fb);
         expect_register("interrupt", INTERRUPT_STATUS, 32'h4);
         host.write_register(INTERRUPT_STATUS, 32'h4);
         expect_register("interrupt", INTERRUPT_STATUS, 32'h0);
@@ -263,6 +263,10 @@ module test_host_registers;
         host.write_register(GAP_BYTES, 32'h1234);
         #1us;
         check(config_gap_bytes == 16'h1234, "GAP_BYTES reaches the core");
+        check(config_scan_interval == 16'd352, $sformatf("SCAN_INTERVAL of 352 reaches the core as %0d", config_scan_interval));
+        host.write_register(SCAN_INTERVAL, 32'd5000);
+        #1us;
+        check(config_scan_interval == 16'd5000, "SCAN_INTERVAL reaches the core");
 
         finish_test();
     end

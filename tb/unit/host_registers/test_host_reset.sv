@@ -84,8 +84,8 @@ module test_host_reset;
         check(config_enable && config_policy_evict, "CONTROL reaches the core");
         host.write_register(RESET, 32'h1);
         #200;
-        check(!config_enable && !config_policy_evict && config_timeout == 16'd1000,
-              "configuration outputs at their reset values during a core reset");
+        check(!config_enable && !config_policy_evict && config_timeout == 16'd1000 && config_table_bits == 5'd20
+              && config_scan_interval == 16'd352, "configuration outputs at their reset values during a core reset");
         host.write_register(RESET, 32'h0);
         #2us;
         check(config_enable && config_policy_evict, "configuration sent again after the core reset");

@@ -25,17 +25,17 @@ module test_request_crossbar;
         cycle <= cycle + 1;
 
     reg  [3:0]       request_valid = 4'd0;
-    reg  [4*199-1:0] request_flat = 0;
+    reg  [4*212-1:0] request_flat = 0;
     reg  [15:0]      pop_wish = 16'd0;
     reg  [4*2-1:0]   payload_port_flat = 8'd0;
     wire [3:0]       request_ready;
     wire [15:0]      head_valid;
-    wire [16*30-1:0] head_fields_flat;
+    wire [16*43-1:0] head_fields_flat;
     wire [4*177-1:0] head_payload_flat;
 
     // disturbed in the middle of a cycle, never at an edge
     reg  [3:0]       disturb_valid = 4'd0;
-    reg  [4*199-1:0] disturb_request = 0;
+    reg  [4*212-1:0] disturb_request = 0;
     reg  [15:0]      disturb_pop = 16'd0;
     reg  [4*2-1:0]   disturb_port = 8'd0;
 
@@ -69,7 +69,7 @@ module test_request_crossbar;
     string  phase = "start";
 
     task report(input integer check, input integer port, input integer bank, input string what,
-                input [199:0] expected, input [199:0] seen);
+                input [211:0] expected, input [211:0] seen);
         begin
             if (printed < LIMIT) begin
                 if (bank < 0)
@@ -84,10 +84,10 @@ module test_request_crossbar;
         end
     endtask
 
-    function [799:0] random_wide(input integer dummy);
+    function [863:0] random_wide(input integer dummy);
         integer word;
         begin
-            for (word = 0; word < 25; word = word + 1)
+            for (word = 0; word < 27; word = word + 1)
                 random_wide[32*word +: 32] = $urandom;
         end
     endfunction
@@ -114,11 +114,11 @@ module test_request_crossbar;
     // sources
     reg  [31:0] serial [0:3];
 
-    function [198:0] make_request(input integer port, input [31:0] number, input [1:0] bank);
-        reg [198:0] value;
+    function [211:0] make_request(input integer port, input [31:0] number, input [1:0] bank);
+        reg [211:0] value;
         begin
             value = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
-            value[21:20] = bank;
+            value[19:18] = bank;
             value[57:24] = {port[1:0], number};
             make_request = value;
         end
@@ -128,7 +128,7 @@ module test_request_crossbar;
     always @(posedge clock) begin : sources
         integer     port;
         reg [1:0]   bank;
-        reg [198:0] fresh;
+        reg [211:0] fresh;
         for (port = 0; port < 4; port = port + 1) begin
             if (!request_valid[port] || (request_ready[port] && !reset)) begin
                 if (sources_on && allowed_banks[port] != 4'd0 && $urandom % 100 < offer_rate) begin
@@ -137,7 +137,7 @@ module test_request_crossbar;
                         bank = $urandom;
                     fresh = make_request(port, serial[port], bank);
                     serial[port] = serial[port] + 1;
-                    request_flat[199*port +: 199] <= fresh;
+                    request_flat[212*port +: 212] <= fresh;
                     request_valid[port] <= 1'b1;
                 end else begin
                     request_valid[port] <= 1'b0;
@@ -180,16 +180,16 @@ module test_request_crossbar;
     end
 
     // reference model
-    reg  [196:0] model_entry [0:16*DEPTH-1];
+    reg  [211:0] model_entry [0:16*DEPTH-1];
     integer      model_read [0:15];
     integer      model_count [0:15];
     integer      count_before [0:15];
     reg  [3:0]   staged = 4'd0;
-    reg  [198:0] staged_request [0:3];
+    reg  [211:0] staged_request [0:3];
     reg  [1:0]   turn = 2'd0;
     reg          writing = 1'b0;
     integer      write_queue;
-    reg  [196:0] write_entry;
+    reg  [211:0] write_entry;
 
     reg  [3:0]   payload_pending = 4'd0;
     reg  [176:0] payload_expected [0:3];
@@ -205,19 +205,21 @@ module test_request_crossbar;
     integer      discarded = 0;
     integer      writes_discarded = 0;
 
-    function [196:0] head_of(input [198:0] request);
-        head_of = {request[198:22], request[19:0]};
+    // fingerprint, hold buffer slot, key port and set
+    function [42:0] fields_of(input [211:0] request);
+        fields_of = {request[211:197], request[196:189], request[21:20], request[17:0]};
     endfunction
 
-    function [29:0] fields_of(input [196:0] head);
-        fields_of = {head[196:189], head[21:20], head[19:0]};
+    // key to hold buffer slot
+    function [176:0] payload_of(input [211:0] request);
+        payload_of = request[196:20];
     endfunction
 
     always @(posedge clock) begin : model
         integer     queue, port, bank, position, latency;
-        reg [196:0] head;
+        reg [211:0] head;
         reg [1:0]   name;
-        reg [198:0] request;
+        reg [211:0] request;
 
         // payload named in the previous cycle
         for (bank = 0; bank < 4; bank = bank + 1) begin
@@ -284,9 +286,9 @@ module test_request_crossbar;
                 end else if (model_count[queue] != 0) begin
                     head = model_entry[DEPTH*queue + model_read[queue]];
                     checks[CHECK_FIELDS] = checks[CHECK_FIELDS] + 1;
-                    if (head_fields_flat[30*queue +: 30] !== fields_of(head))
+                    if (head_fields_flat[43*queue +: 43] !== fields_of(head))
                         report(CHECK_FIELDS, queue % 4, queue / 4, "head_fields", fields_of(head),
-                               head_fields_flat[30*queue +: 30]);
+                               head_fields_flat[43*queue +: 43]);
                 end
                 count_before[queue] = model_count[queue];
             end
@@ -298,7 +300,7 @@ module test_request_crossbar;
                 payload_named[bank] = name;
                 if (model_count[queue] != 0) begin
                     payload_pending[bank]  = 1'b1;
-                    payload_expected[bank] = model_entry[DEPTH*queue + model_read[queue]][196:20];
+                    payload_expected[bank] = payload_of(model_entry[DEPTH*queue + model_read[queue]]);
                     reads_by_mode[payload_mode] = reads_by_mode[payload_mode] + 1;
                 end
             end
@@ -314,11 +316,11 @@ module test_request_crossbar;
             // turn of one staging register
             if (staged[turn]) begin
                 request = staged_request[turn];
-                queue = 4*request[21:20] + turn;
+                queue = 4*request[19:18] + turn;
                 if (model_count[queue] < DEPTH) begin
                     writing      = 1'b1;
                     write_queue  = queue;
-                    write_entry  = head_of(request);
+                    write_entry  = request;
                     staged[turn] = 1'b0;
                 end
             end
@@ -335,11 +337,11 @@ module test_request_crossbar;
             // takes
             for (port = 0; port < 4; port = port + 1) begin
                 if (request_valid[port] && request_ready[port]) begin
-                    request = request_flat[199*port +: 199];
+                    request = request_flat[212*port +: 212];
                     staged[port] = 1'b1;
                     staged_request[port] = request;
                     taken[port] = taken[port] + 1;
-                    queue = 4*request[21:20] + port;
+                    queue = 4*request[19:18] + port;
                     if (model_count[queue] == 0) begin
                         window_waiting[queue] = 1'b1;
                         window_take[queue]    = cycle;
@@ -639,7 +641,7 @@ module test_request_crossbar;
         end
         for (port = 0; port < 2; port = port + 1) begin
             if (request_ready[port] !== 1'b0 || model_count[port] != DEPTH || !staged[port]
-                || staged_request[port][21:20] != 2'd0) begin
+                || staged_request[port][19:18] != 2'd0) begin
                 $display("FAIL request_crossbar.stuck_bank: port %0d expected to wait for bank 0 with %0d queued, seen %0d queued",
                          port, DEPTH, model_count[port]);
                 bad = bad + 1;

@@ -38,6 +38,7 @@ module sdram_channel_tb;
     reg         command_valid = 1'b0;
     wire        command_ready;
     reg  [1:0]  command_op = 2'd0;
+    reg  [1:0]  command_halves = 2'b11;
     reg  [19:0] command_slot = 20'd0;
     reg         write_data_valid = 1'b0;
     wire        write_data_ready;
@@ -69,6 +70,7 @@ module sdram_channel_tb;
         .command_valid(command_valid),
         .command_ready(command_ready),
         .command_op(command_op),
+        .command_halves(command_halves),
         .command_slot(command_slot),
         .write_data_valid(write_data_valid),
         .write_data_ready(write_data_ready),
@@ -170,6 +172,7 @@ module sdram_channel_tb;
     bit         unknown [bit [19:0]];
     bit [511:0] expected_line [$];
     bit [19:0]  expected_slot [$];
+    bit [1:0]   expected_halves [$];
     bit         expected_known [$];
     int         read_words = 0;
     int         read_lines = 0;
@@ -180,21 +183,26 @@ module sdram_channel_tb;
         if (shadow.exists(slot))
             return shadow[slot];
         for (int word = 0; word < 16; word++)
-            line[32 * word +: 32] = {memory.contents_epoch, slot[1:0], slot[19:7], slot[6:2], word[3:0]};
+            line[32 * word +: 32] = {memory.contents_epoch, slot[3:2], slot[19:7], slot[6:4], slot[1:0], word[3:0]};
         return line;
     endfunction
 
+    function automatic bit [511:0] half_mask(input bit [1:0] halves);
+        return {{256{halves[1]}}, {256{halves[0]}}};
+    endfunction
+
     // a queued command is applied to the reference when it is accepted, which is execution order
-    task automatic account(input bit [1:0] op, input bit [19:0] slot, input bit [511:0] line);
-        if (op == OP_WRITE) begin
-            shadow[slot] = line;
-            unknown.delete(slot);
-        end else if (op == OP_ZERO) begin
-            shadow[slot] = 512'd0;
-            unknown.delete(slot);
+    task automatic account(input bit [1:0] op, input bit [1:0] halves, input bit [19:0] slot, input bit [511:0] line);
+        bit [511:0] mask;
+        mask = half_mask(halves);
+        if (op == OP_WRITE || op == OP_ZERO) begin
+            shadow[slot] = (stored_line(slot) & ~mask) | (op == OP_WRITE ? line & mask : 512'd0);
+            if (halves == 2'b11)
+                unknown.delete(slot);
         end else begin
             expected_line.push_back(stored_line(slot));
             expected_slot.push_back(slot);
+            expected_halves.push_back(halves);
             expected_known.push_back(!unknown.exists(slot));
         end
     endtask
@@ -207,20 +215,25 @@ module sdram_channel_tb;
             if (expected_line.size() == 0) begin
                 fail("read data with no read outstanding");
             end else begin
-                if (expected_known[0] && read_data !== expected_line[0][32 * word_index +: 32]) begin
+                int word;
+                int last_index;
+                word = (expected_halves[0] == 2'b10 ? 8 : 0) + word_index;
+                last_index = expected_halves[0] == 2'b11 ? 15 : 7;
+                if (expected_known[0] && read_data !== expected_line[0][32 * word +: 32]) begin
                     mismatches++;
                     failures++;
                     if (mismatches <= 10)
                         $display("FAIL %0t: slot %05h word %0d read %08h expected %08h", $time, expected_slot[0],
-                                 word_index, read_data, expected_line[0][32 * word_index +: 32]);
+                                 word, read_data, expected_line[0][32 * word +: 32]);
                 end
-                if (read_data_last != (word_index == 15))
-                    fail($sformatf("read_data_last %0d at word %0d", read_data_last, word_index));
-                if (word_index == 15) begin
+                if (read_data_last != (word_index == last_index))
+                    fail($sformatf("read_data_last %0d at word %0d", read_data_last, word));
+                if (word_index == last_index) begin
                     word_index = 0;
                     read_lines++;
                     void'(expected_line.pop_front());
                     void'(expected_slot.pop_front());
+                    void'(expected_halves.pop_front());
                     void'(expected_known.pop_front());
                 end else begin
                     word_index++;
@@ -232,6 +245,7 @@ module sdram_channel_tb;
     // traffic, the data pusher runs ahead of the command pusher
     typedef struct {
         bit [1:0]   op;
+        bit [1:0]   halves;
         bit [19:0]  slot;
         bit [511:0] line;
     } line_command;
@@ -253,7 +267,8 @@ module sdram_channel_tb;
                 data_index++;
                 continue;
             end
-            for (int word = 0; word < 16 && !traffic_stop; word++) begin
+            for (int word = lines[data_index].halves == 2'b10 ? 8 : 0;
+                 word < (lines[data_index].halves == 2'b01 ? 8 : 16) && !traffic_stop; word++) begin
                 @(negedge core_clock);
                 while ($urandom_range(99) < stall_percent) begin
                     write_data_valid = 1'b0;
@@ -278,10 +293,12 @@ module sdram_channel_tb;
             end
             command_valid = 1'b1;
             command_op = lines[command_index].op;
+            command_halves = lines[command_index].halves;
             command_slot = lines[command_index].slot;
             @(posedge core_clock);
             if (command_ready) begin
-                account(lines[command_index].op, lines[command_index].slot, lines[command_index].line);
+                account(lines[command_index].op, lines[command_index].halves, lines[command_index].slot,
+                        lines[command_index].line);
                 command_index++;
             end
         end
@@ -317,9 +334,12 @@ module sdram_channel_tb;
 
     bit [19:0] written [$];
 
+    bit random_halves = 1'b0;
+
     function automatic line_command make_line(input bit [1:0] op, input bit [19:0] slot);
         line_command entry;
         entry.op = op;
+        entry.halves = random_halves ? 2'($urandom_range(2) + 1) : 2'b11;
         entry.slot = slot;
         entry.line = op == OP_WRITE ? random_line() : 512'd0;
         if (op != OP_READ)
@@ -399,18 +419,6 @@ module sdram_channel_tb;
         if (measuring && !dut.controller.head_valid && !dut.controller.act_valid && !dut.controller.column_active)
             starved_cycles++;
 
-    // cycles in which the queue head waited only for line buffer room or write data
-    longint room_waits = 0;
-    longint data_waits = 0;
-    always @(posedge sdram_clock)
-        if (dut.controller.head_valid && !dut.controller.act_valid && !dut.controller.refresh_pending
-                && dut.controller.bank_ready[dut.controller.head_bank]) begin
-            if (dut.controller.head_read && !dut.controller.read_room)
-                room_waits++;
-            if (dut.controller.head_op == OP_WRITE && !dut.controller.write_available)
-                data_waits++;
-        end
-
     task automatic reset_channel(input bit core_side, input bit sdram_side, input int cycles);
         traffic_stop = 1'b1;
         @(negedge core_clock);
@@ -433,6 +441,7 @@ module sdram_channel_tb;
             end
         expected_line.delete();
         expected_slot.delete();
+        expected_halves.delete();
         expected_known.delete();
         word_index = 0;
         lines.delete();
@@ -456,6 +465,7 @@ module sdram_channel_tb;
         forget_queued();
         command_valid = 1'b1;
         command_op = OP_READ;
+        command_halves = 2'b11;
         command_slot = slot;
         do begin
             @(posedge core_clock);
@@ -467,7 +477,7 @@ module sdram_channel_tb;
             fail($sformatf("read held after reset accepted only after %0d cycles", waited));
         else if (!channel_ready)
             fail("read accepted before channel ready");
-        account(OP_READ, slot, 512'd0);
+        account(OP_READ, 2'b11, slot, 512'd0);
         @(negedge core_clock);
         command_valid = 1'b0;
         wait_drained(2000);
@@ -516,9 +526,10 @@ module sdram_channel_tb;
             @(negedge core_clock);
             command_valid = 1'b1;
             command_op = OP_READ;
+            command_halves = 2'b11;
             command_slot = 20'h00abc;
             do @(posedge core_clock); while (!command_ready);
-            account(OP_READ, 20'h00abc, 512'd0);
+            account(OP_READ, 2'b11, 20'h00abc, 512'd0);
             @(negedge core_clock);
             command_valid = 1'b0;
             while (expected_line.size() != 0 && cycles < 1000) begin
@@ -568,9 +579,10 @@ module sdram_channel_tb;
                  failures == failures_before ? "ok  " : "FAIL", measured_lines,
                  last_second_cycle + 8 - first_column_cycle, cycles_per_line, starved_cycles);
 
-        // stalls on every port
+        // stalls on every port, with one-half commands from here on
         failures_before = failures;
         lines.delete();
+        random_halves = 1'b1;
         stall_percent = 30;
         random_lines(STALL_LINES, 20'h003ff, 1'b0);
         ready_stalls = 1'b1;
@@ -618,7 +630,6 @@ module sdram_channel_tb;
         $display("refreshes %0d, longest gap after initialization %0d cycles, longest wait for a due refresh %0d cycles",
                  refreshes_seen, longest_refresh_gap, longest_refresh_wait);
         $display("read lines %0d, read words %0d, mismatches %0d", read_lines, read_words, mismatches);
-        $display("cycles waiting for read buffer room %0d, for write data %0d", room_waits, data_waits);
         $display("sdram_channel_tb: %0d passed, %0d failed", failures == 0 ? checks : 0, failures == 0 ? 0 : failures);
         $finish;
     end

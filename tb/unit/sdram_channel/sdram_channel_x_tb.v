@@ -18,6 +18,7 @@ module sdram_channel_x_tb;
 
     reg         command_valid = 1'b0;
     reg  [1:0]  command_op = 2'd0;
+    reg  [1:0]  command_halves = 2'b11;
     reg  [19:0] command_slot = 20'd0;
     reg         write_data_valid = 1'b0;
     reg  [31:0] write_data = 32'd0;
@@ -41,7 +42,7 @@ module sdram_channel_x_tb;
         .core_clock(core_clock), .core_reset(core_reset),
         .sdram_clock(sdram_clock), .sdram_phase_clock(sdram_phase_clock), .sdram_reset(sdram_reset),
         .command_valid(command_valid), .command_ready(command_ready),
-        .command_op(command_op), .command_slot(command_slot),
+        .command_op(command_op), .command_halves(command_halves), .command_slot(command_slot),
         .write_data_valid(write_data_valid), .write_data_ready(write_data_ready), .write_data(write_data),
         .read_data_valid(read_data_valid), .read_data_ready(1'b1), .read_data(read_data),
         .read_data_last(read_data_last), .channel_ready(channel_ready),
@@ -107,11 +108,15 @@ module sdram_channel_x_tb;
         @(posedge core_clock);
         while (!command_ready) @(posedge core_clock);
         @(negedge core_clock);
+        command_halves = 2'b10;
+        @(posedge core_clock);
+        while (!command_ready) @(posedge core_clock);
+        @(negedge core_clock);
         command_valid = 1'b0;
 
-        // the read line returns sixteen words, unknown here, with known valid and last
+        // the reads return 16 and 8 words, unknown here, with known valid and last
         word = 0;
-        while (word < 16) begin
+        while (word < 24) begin
             @(posedge core_clock);
             if (read_data_valid)
                 word = word + 1;

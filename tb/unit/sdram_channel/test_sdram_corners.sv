@@ -9,15 +9,8 @@ module test_sdram_corners;
     initial output_delay_ns = 2.5;
 
     task automatic corner_traffic(input string step);
-        for (int i = 0; i < 1000; i++) begin
-            bit [19:0] slot;
-            slot = slots[random_below(slots.size())];
-            case (random_below(3))
-                0: read_line(slot);
-                1: write_line(slot, random_line());
-                default: zero_line(slot);
-            endcase
-        end
+        for (int i = 0; i < 1000; i++)
+            random_operation(slots[random_below(slots.size())], 34, 33);
         foreach (slots[i])
             read_line(slots[i]);
         wait_reads(step);

@@ -9,16 +9,8 @@ module test_sdram_reset;
 
     task automatic traffic_until_abort();
         traffic_running = 1'b1;
-        while (!abort_traffic) begin
-            bit [19:0] slot = slots[random_below(slots.size())];
-            int choice = random_below(100);
-            if (choice < 50)
-                read_line(slot);
-            else if (choice < 90)
-                write_line(slot, random_line());
-            else
-                zero_line(slot);
-        end
+        while (!abort_traffic)
+            random_operation(slots[random_below(slots.size())], 50, 40);
         traffic_running = 1'b0;
     endtask
 
@@ -41,12 +33,14 @@ module test_sdram_reset;
         #2.1;
         core_reset = 1'b1;
         sdram_reset = 1'b1;
+        monitor_enabled = 1'b0;
         memory.allow_refresh_lapse(1'b1);
         abort_traffic = 1'b1;
         wait (!traffic_running);
         repeat (2) @(posedge core_clock);
         expected_lines.delete();
         expected_slots.delete();
+        expected_halves.delete();
         word_index = 0;
         abort_traffic = 1'b0;
         #(hold_ns);
@@ -68,6 +62,7 @@ module test_sdram_reset;
             @(posedge core_clock);
         while (!channel_ready && $realtime - start < 400000.0);
         check(channel_ready, $sformatf("%s: channel_ready %0.1f us after the reset ended", step, ($realtime - start) / 1000.0));
+        resynchronize_monitor();
 
         // the table may have lost its contents, the shadow is loaded again through the backdoor
         foreach (shadow[preloaded])
@@ -81,11 +76,11 @@ module test_sdram_reset;
         case (op)
             OP_READ: read_line(slot);
             OP_WRITE: begin
-                write_line(slot, line);
+                write_line(slot, line, HALF_HIGH);
                 read_line(slot);
             end
             default: begin
-                zero_line(slot);
+                zero_line(slot, HALF_LOW);
                 read_line(slot);
             end
         endcase
@@ -93,18 +88,12 @@ module test_sdram_reset;
         $display("info %s: first transfer %0d core cycles after the edge at which channel_ready was seen", step,
                  int'((first_transfer_time - ready_time + 1.0) / 10.666));
         wait_reads(step);
-        name = op == OP_READ ? "read" : op == OP_WRITE ? "write" : "zero line";
+        name = op == OP_READ ? "read" : op == OP_WRITE ? "write of words 8-15" : "zero write of words 0-7";
         check(read_errors == 0, $sformatf("%s: first access, a %s of slot 0x%05h offered in the first cycle after channel_ready",
                                           step, name, slot));
 
-        for (int i = 0; i < 300; i++) begin
-            slot = slots[random_below(slots.size())];
-            case (random_below(3))
-                0: read_line(slot);
-                1: write_line(slot, random_line());
-                default: zero_line(slot);
-            endcase
-        end
+        for (int i = 0; i < 300; i++)
+            random_operation(slots[random_below(slots.size())], 34, 33);
         wait_reads(step);
         check(read_errors == 0, $sformatf("%s: 300 operations after the reset", step));
     endtask
@@ -140,15 +129,15 @@ module test_sdram_reset;
         stall_percent = 0;
         first_access("after a reset in running traffic", OP_WRITE);
 
-        // in the middle of the words of a write line
+        // in the middle of the words of a write
         begin
             longint base;
             base = words_sent;
-            queue_words(random_line());
+            queue_words(random_line(), HALF_BOTH);
             wait (words_sent == base + 7);
-            channel_reset("seven words of a write line", 500.0);
+            channel_reset("seven words of a write", 500.0);
         end
-        first_access("after a reset between the words of a write line", OP_ZERO);
+        first_access("after a reset between the words of a write", OP_ZERO);
 
         // during the initialization that follows a reset
         channel_reset("before a reset in the initialization", 1000.0);

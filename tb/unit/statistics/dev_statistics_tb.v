@@ -20,7 +20,7 @@ module dev_statistics_tb;
     reg  [3:0]  release_valid = 4'd0;
     reg  [15:0] release_reason_flat = 16'd0;
     reg  [43:0] release_length_flat = 44'd0;
-    reg  [3:0]  event_expired = 4'd0;
+    reg  [11:0] event_expired = 12'd0;
     reg  [3:0]  event_evicted = 4'd0;
     reg  [3:0]  event_takeover = 4'd0;
     reg  [3:0]  rx_event_valid = 4'd0;
@@ -71,6 +71,8 @@ module dev_statistics_tb;
         begin
             if (address < 64)
                 tally_width = 7;
+            else if (address == 64)
+                tally_width = 11;
             else if (address < 128)
                 tally_width = 9;
             else if ((address % 16) == 1 || (address % 16) == 5 || (address % 16) == 7)
@@ -199,8 +201,7 @@ module dev_statistics_tb;
                 end
                 if (rx_clock_lost[port])
                     count(128 + 16*port + 8, 1);
-                if (event_expired[port])
-                    count(64, 1);
+                count(64, event_expired[3*port +: 3]);
                 if (event_evicted[port])
                     count(65, 1);
                 if (event_takeover[port])
@@ -264,7 +265,7 @@ module dev_statistics_tb;
                 rx_event_code_flat[3*p +: 3]     = most_bytes ? (chance(50) ? 3'd0 : 3'd5) : $random(seed);
                 rx_event_length_flat[11*p +: 11] = full_rate ? 11'h7ff : $random(seed);
                 rx_clock_lost[p]                 = full_rate || chance(rate / 4);
-                event_expired[p]                 = full_rate || chance(rate);
+                event_expired[3*p +: 3]          = full_rate ? 3'd4 : chance(rate) ? 3'd1 + (($random(seed) & 32'h7fffffff) % 4) : 3'd0;
                 event_evicted[p]                 = full_rate || chance(rate);
                 event_takeover[p]                = full_rate || chance(rate);
             end
@@ -276,7 +277,7 @@ module dev_statistics_tb;
             release_valid  = 4'd0;
             rx_event_valid = 4'd0;
             rx_clock_lost  = 4'd0;
-            event_expired  = 4'd0;
+            event_expired  = 12'd0;
             event_evicted  = 4'd0;
             event_takeover = 4'd0;
         end

@@ -20,7 +20,7 @@ module test_statistics;
     reg  [3:0]  release_valid;
     reg  [15:0] release_reason_flat;
     reg  [43:0] release_length_flat;
-    reg  [3:0]  event_expired;
+    reg  [11:0] event_expired;
     reg  [3:0]  event_evicted;
     reg  [3:0]  event_takeover;
     reg  [3:0]  rx_event_valid;
@@ -94,10 +94,20 @@ module test_statistics;
     reg  [63:0] total [0:255];
     integer     port, reason, kind, index;
 
+    // events since the last fold of each counter, kept apart from presets
+    reg  [31:0] since_fold [0:255];
+
     task add(input [7:0] address, input [31:0] amount);
         begin
             count[address] = count[address] + amount;
             total[address] = total[address] + amount;
+        end
+    endtask
+
+    task event_count(input [7:0] address, input [31:0] amount);
+        begin
+            add(address, amount);
+            since_fold[address] = since_fold[address] + amount;
         end
     endtask
 
@@ -110,6 +120,7 @@ module test_statistics;
     reg         sources_on;
     reg         reads_on;
     reg         long_lengths;
+    reg         expiry_full;
 
     reg  [31:0] errors = 0;
     string      phase = "start";
@@ -150,7 +161,12 @@ module test_statistics;
                 rx_event_length_flat[11*port +: 11] <= length;
                 rx_clock_lost[port] <= enabled && $urandom % 100 < lost_rate;
 
-                event_expired[port]  <= enabled && $urandom % 100 < bank_rate;
+                if (!enabled)
+                    event_expired[3*port +: 3] <= 3'd0;
+                else if (expiry_full)
+                    event_expired[3*port +: 3] <= 3'd4;
+                else
+                    event_expired[3*port +: 3] <= $urandom % 100 < bank_rate ? $urandom % 5 : 3'd0;
                 event_evicted[port]  <= enabled && $urandom % 100 < bank_rate;
                 event_takeover[port] <= enabled && $urandom % 100 < bank_rate;
             end
@@ -173,16 +189,96 @@ module test_statistics;
     reg  [8:0]  request_address;
     reg  [31:0] request_low;
 
+    // fold bound
+    // A fold is the store write of its counter. Each comes at most 118
+    // cycles after the one before, and the events in between stay within the
+    // counter's bound and tally width.
+    localparam FOLD_CYCLES = 118;
+
+    reg  [31:0] last_fold [0:255];
+    reg         folded [0:255];
+    reg  [7:0]  fold_address;
+    reg  [31:0] fold_gap;
+    reg  [31:0] fold_checks;
+    reg  [31:0] fold_errors;
+    reg  [31:0] longest_fold_gap;
+    reg  [31:0] most_in_fold [0:3];
+
+    // frames and events, evictions and takeovers, expiries, bytes
+    function [1:0] tally_class(input [7:0] address);
+        begin
+            if (address == EXPIRED)
+                tally_class = 2;
+            else if (address == EVICTED || address == TAKEOVER)
+                tally_class = 1;
+            else if (address[7] && (address[3:0] == RX_BYTES || address[3:0] == RX_OVERFLOWS
+                                    || address[3:0] == TX_BYTES))
+                tally_class = 3;
+            else
+                tally_class = 0;
+        end
+    endfunction
+
+    function [31:0] fold_bound(input [1:0] kind_of_tally);
+        case (kind_of_tally)
+            2'd0: fold_bound = 118;
+            2'd1: fold_bound = 472;
+            2'd2: fold_bound = 1888;
+            default: fold_bound = 242018;
+        endcase
+    endfunction
+
+    function [31:0] tally_limit(input [1:0] kind_of_tally);
+        case (kind_of_tally)
+            2'd0: tally_limit = (1 << 7) - 1;
+            2'd1: tally_limit = (1 << 9) - 1;
+            2'd2: tally_limit = (1 << 11) - 1;
+            default: tally_limit = (1 << 18) - 1;
+        endcase
+    endfunction
+
+    // expiry counts seen per bank, and cycles with all four banks reporting
+    integer     expiry_seen [0:19];
+    integer     expiry_all_banks;
+    integer     expiry_all_four;
+
     always @(posedge clock) begin
         if (reset) begin
             if (counter_read_valid)
                 report("no answer in reset", counter_read_address, 0, 1);
             for (index = 0; index < 256; index = index + 1) begin
-                count[index] = 0;
-                total[index] = 0;
+                count[index]      = 0;
+                total[index]      = 0;
+                since_fold[index] = 0;
+                folded[index]     = 1'b0;
             end
             read_open = 1'b0;
         end else begin
+            if (dut.write_valid === 1'b1) begin
+                fold_address = dut.write_address;
+                fold_gap     = cycle - last_fold[fold_address];
+                if (folded[fold_address]) begin
+                    fold_checks = fold_checks + 1;
+                    if (fold_gap > longest_fold_gap)
+                        longest_fold_gap = fold_gap;
+                    if (since_fold[fold_address] > most_in_fold[tally_class(fold_address)])
+                        most_in_fold[tally_class(fold_address)] = since_fold[fold_address];
+                    if (fold_gap > FOLD_CYCLES) begin
+                        report("fold bound, cycles since the last fold", fold_address, FOLD_CYCLES, fold_gap);
+                        fold_errors = fold_errors + 1;
+                    end
+                    if (since_fold[fold_address] > fold_bound(tally_class(fold_address))
+                            || since_fold[fold_address] > tally_limit(tally_class(fold_address))) begin
+                        report("fold bound, events since the last fold", fold_address,
+                               fold_bound(tally_class(fold_address)), since_fold[fold_address]);
+                        fold_errors = fold_errors + 1;
+                    end
+                end
+                folded[fold_address]     = 1'b1;
+                last_fold[fold_address]  = cycle;
+                since_fold[fold_address] = 0;
+            end
+
             // a request sees the counts before this cycle's events
             request_now = counter_read_request;
             if (counter_read_request) begin
@@ -193,35 +289,43 @@ module test_statistics;
             for (port = 0; port < 4; port = port + 1) begin
                 if (release_valid[port]) begin
                     reason = release_reason_flat[4*port +: 4];
-                    add(verdict_counter(port, reason), 1);
+                    event_count(verdict_counter(port, reason), 1);
                     if (passes(reason)) begin
-                        add(port_counter(port ^ 1, TX_FRAMES), 1);
-                        add(port_counter(port ^ 1, TX_BYTES), release_length_flat[11*port +: 11] + 4);
+                        event_count(port_counter(port ^ 1, TX_FRAMES), 1);
+                        event_count(port_counter(port ^ 1, TX_BYTES), release_length_flat[11*port +: 11] + 4);
                     end
                 end
                 if (rx_event_valid[port]) begin
                     length = rx_event_length_flat[11*port +: 11];
                     case (rx_event_code_flat[3*port +: 3])
                         CODE_GOOD: begin
-                            add(port_counter(port, RX_FRAMES), 1);
-                            add(port_counter(port, RX_BYTES), length + 4);
+                            event_count(port_counter(port, RX_FRAMES), 1);
+                            event_count(port_counter(port, RX_BYTES), length + 4);
                         end
-                        CODE_FCS:      add(port_counter(port, RX_FCS_ERRORS), 1);
-                        CODE_LENGTH:   add(port_counter(port, RX_LENGTH_ERRORS), 1);
-                        CODE_ERROR:    add(port_counter(port, RX_ERRORS), 1);
-                        CODE_OVERFLOW: add(port_counter(port, RX_OVERFLOWS), 1);
-                        CODE_LOST:     add(port_counter(port, RX_OVERFLOWS), length);
+                        CODE_FCS:      event_count(port_counter(port, RX_FCS_ERRORS), 1);
+                        CODE_LENGTH:   event_count(port_counter(port, RX_LENGTH_ERRORS), 1);
+                        CODE_ERROR:    event_count(port_counter(port, RX_ERRORS), 1);
+                        CODE_OVERFLOW: event_count(port_counter(port, RX_OVERFLOWS), 1);
+                        CODE_LOST:     event_count(port_counter(port, RX_OVERFLOWS), length);
                         default: ;
                     endcase
                 end
                 if (rx_clock_lost[port])
-                    add(port_counter(port, RX_CLOCK_LOSSES), 1);
-                if (event_expired[port])
-                    add(EXPIRED, 1);
+                    event_count(port_counter(port, RX_CLOCK_LOSSES), 1);
+                event_count(EXPIRED, event_expired[3*port +: 3]);
+                if (sources_on && event_expired[3*port +: 3] <= 3'd4)
+                    expiry_seen[5*port + event_expired[3*port +: 3]] = expiry_seen[5*port + event_expired[3*port +: 3]] + 1;
                 if (event_evicted[port])
-                    add(EVICTED, 1);
+                    event_count(EVICTED, 1);
                 if (event_takeover[port])
-                    add(TAKEOVER, 1);
+                    event_count(TAKEOVER, 1);
+            end
+
+            if (event_expired[2:0] != 3'd0 && event_expired[5:3] != 3'd0 && event_expired[8:6] != 3'd0
+                    && event_expired[11:9] != 3'd0) begin
+                expiry_all_banks = expiry_all_banks + 1;
+                if (event_expired == {4{3'd4}})
+                    expiry_all_four = expiry_all_four + 1;
             end
 
             // an answer holds the count of some cycle between its request and itself
@@ -435,6 +539,16 @@ module test_statistics;
         sources_on = 1'b0;
         reads_on = 1'b0;
         long_lengths = 1'b0;
+        expiry_full = 1'b1;
+        fold_checks = 0;
+        fold_errors = 0;
+        longest_fold_gap = 0;
+        expiry_all_banks = 0;
+        expiry_all_four = 0;
+        for (index = 0; index < 4; index = index + 1)
+            most_in_fold[index] = 0;
+        for (index = 0; index < 20; index = index + 1)
+            expiry_seen[index] = 0;
         release_rate = 100;
         bank_rate = 100;
         rx_rate = 100;
@@ -444,15 +558,16 @@ module test_statistics;
         repeat (3) @(posedge clock);
         pulse_reset(4);
 
-        // every source in every cycle, with reads at random times
+        // every source in every cycle and four expiries from every bank, with reads at random times
         start_phase("worst_rate");
         sources_on = 1'b1;
         reads_on   = 1'b1;
         repeat (40000) @(posedge clock);
         finish_phase("worst_rate", 0);
 
-        // random rates, counts accumulate on top of the last phase
+        // random rates and expiry counts of 0 to 4, counts accumulate on top of the last phase
         start_phase("random_rate");
+        expiry_full = 1'b0;
         sources_on = 1'b1;
         reads_on   = 1'b1;
         for (round = 0; round < 20; round = round + 1) begin
@@ -468,6 +583,7 @@ module test_statistics;
         // every count preset close to 2^32, then driven past it
         start_phase("wrap_preset");
         preset_counts(32'd300);
+        expiry_full  = 1'b1;
         release_rate = 100;
         bank_rate    = 100;
         rx_rate      = 100;
@@ -482,6 +598,7 @@ module test_statistics;
 
         // resets in mid-traffic, with events and a read in the first cycle after each
         start_phase("reset_in_traffic");
+        expiry_full = 1'b0;
         sources_on = 1'b1;
         reads_on   = 1'b1;
         for (round = 0; round < 30; round = round + 1) begin
@@ -496,6 +613,7 @@ module test_statistics;
             pulse_reset(4);
             start_phase("wrap_long");
             long_lengths = 1'b1;
+            expiry_full  = 1'b1;
             release_rate = 100;
             bank_rate    = 100;
             rx_rate      = 100;
@@ -507,6 +625,35 @@ module test_statistics;
             wrapped = wrapped_counters(0);
             $display("info statistics wrap_long: %0d counters wrapped after %0d cycles", wrapped, 2850000);
             finish_phase("wrap_long", wrapped < 8);
+        end
+
+        // every bank with each count, and all four banks at once
+        bad = 0;
+        for (port = 0; port < 4; port = port + 1) begin
+            $display("info statistics expiry_counts: bank %0d reported 0, 1, 2, 3, 4 expiries in %0d %0d %0d %0d %0d cycles",
+                     port, expiry_seen[5*port], expiry_seen[5*port + 1], expiry_seen[5*port + 2],
+                     expiry_seen[5*port + 3], expiry_seen[5*port + 4]);
+            for (kind = 0; kind < 5; kind = kind + 1)
+                if (expiry_seen[5*port + kind] < 1000)
+                    bad = bad + 1;
+        end
+        $display("info statistics expiry_counts: %0d cycles with every bank reporting, %0d of them with four each",
+                 expiry_all_banks, expiry_all_four);
+        if (bad != 0 || expiry_all_banks - expiry_all_four < 1000 || expiry_all_four < 1000) begin
+            failures = failures + 1;
+            $display("result FAIL statistics.expiry_counts: each count in at least 1000 cycles per bank, and 1000 cycles each of mixed and full counts from all banks");
+        end else begin
+            $display("result PASS statistics.expiry_counts");
+        end
+
+        $display("info statistics fold_bound: %0d folds, longest gap %0d cycles, most events in one %0d frames, %0d evictions or takeovers, %0d expiries, %0d bytes",
+                 fold_checks, longest_fold_gap, most_in_fold[0], most_in_fold[1], most_in_fold[2], most_in_fold[3]);
+        if (fold_errors != 0 || fold_checks < 50000) begin
+            failures = failures + 1;
+            $display("result FAIL statistics.fold_bound: %0d errors in %0d folds, of which at least 50000 must run",
+                     fold_errors, fold_checks);
+        end else begin
+            $display("result PASS statistics.fold_bound: %0d folds", fold_checks);
         end
 
         if (failures == 0)

@@ -6,7 +6,7 @@
 
 namespace {
 
-struct slot_query {
+struct key_query {
     unsigned table_bits = 20;
     hash_secret secret;
     datagram_key key;
@@ -14,9 +14,9 @@ struct slot_query {
     unsigned count = 4;
 };
 
-slot_query read_query(const std::vector<std::string> &arguments, bool collide)
+key_query read_query(const std::vector<std::string> &arguments, bool collide)
 {
-    slot_query query;
+    key_query query;
     for (size_t i = 0; i < arguments.size(); i++) {
         const std::string &option = arguments[i];
         size_t values = option == "--hash-key" ? 4 : 1;
@@ -109,16 +109,16 @@ std::string format_field(const std::string &field, uint64_t value)
 
 }
 
-int run_slot(const std::vector<std::string> &arguments)
+int run_set(const std::vector<std::string> &arguments)
 {
     try {
-        slot_query query = read_query(arguments, false);
+        key_query query = read_query(arguments, false);
         table_position position = locate(query.key, query.secret, query.table_bits);
-        std::printf("hash %s\nchannel %u\nslot %u\n", format_hex(position.hash, 16).c_str(),
-                    position.channel, position.slot);
+        std::printf("hash %s\nchannel %u\nset %u\nfingerprint %u\n", format_hex(position.hash, 16).c_str(),
+                    position.channel, position.set, position.fingerprint);
         return 0;
     } catch (const parse_error &problem) {
-        std::fprintf(stderr, "refmodel slot: %s\n", problem.what());
+        std::fprintf(stderr, "refmodel set: %s\n", problem.what());
         return 2;
     }
 }
@@ -126,12 +126,12 @@ int run_slot(const std::vector<std::string> &arguments)
 int run_collide(const std::vector<std::string> &arguments)
 {
     try {
-        slot_query query = read_query(arguments, true);
+        key_query query = read_query(arguments, true);
         if (query.vary.empty())
             throw parse_error("--vary FIELD is required");
         uint64_t limit = field_limit(query.vary);
         table_position base = locate(query.key, query.secret, query.table_bits);
-        std::printf("base channel %u slot %u\n", base.channel, base.slot);
+        std::printf("base channel %u set %u fingerprint %u\n", base.channel, base.set, base.fingerprint);
 
         uint64_t start = get_field(query.key, query.vary);
         datagram_key candidate = query.key;
@@ -140,8 +140,9 @@ int run_collide(const std::vector<std::string> &arguments)
             uint64_t value = (start + step) & limit;
             set_field(candidate, query.vary, value);
             table_position position = locate(candidate, query.secret, query.table_bits);
-            if (position.channel == base.channel && position.slot == base.slot) {
-                std::printf("%s %s\n", query.vary.c_str(), format_field(query.vary, value).c_str());
+            if (position.channel == base.channel && position.set == base.set) {
+                std::printf("%s %s fingerprint %u\n", query.vary.c_str(),
+                            format_field(query.vary, value).c_str(), position.fingerprint);
                 found++;
             }
         }

@@ -1,0 +1,160 @@
+#!/usr/bin/env python3
+"""Judge the steady state of a long top-level run from its per-window figures."""
+import argparse
+import sys
+
+SDRAM_MHZ = 133.333
+ALLOWANCE_MB = 373.0
+
+# derived demand per channel: accesses a second, MB a second and channel busy share
+DERIVED = {
+    "evict": (4.78e6, 188.6, 0.46),
+    "drop": (4.12e6, 156.9, 0.39),
+    "worst": (5.74e6, 255.1, 0.62),
+}
+
+# figures whose growth over the steady windows may not exceed max(share of the mean, floor)
+CHANNEL_TRENDS = [("backlog_mean", 0.10, 0.05), ("misses_mean", 0.10, 0.05), ("waiters_mean", 0.10, 0.05),
+                  ("queue_max", 0.25, 1.0), ("busy_share", 0.05, 0.01), ("refusal_share", 0.25, 0.002)]
+PORT_TRENDS = [("held_mean", 0.10, 0.25), ("latency_max_ns", 0.10, 500.0)]
+
+
+def read_windows(path):
+    channels, ports = {}, {}
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] != "window" or len(words) < 3:
+                raise ValueError(f"{path}:{number}: not a window line")
+            fields = {"index": int(words[1])}
+            for word in words[2:]:
+                name, _, value = word.partition("=")
+                if not value:
+                    raise ValueError(f"{path}:{number}: field '{word}' has no value")
+                fields[name] = float(value)
+            if "channel" in fields:
+                cycles = fields["sdram_cycles"]
+                fields["busy_share"] = fields["busy_cycles"] / cycles if cycles else 0.0
+                fields["refusal_share"] = fields["refusals"] / fields["operations"] if fields["operations"] else 0.0
+                channels.setdefault(int(fields["channel"]), []).append(fields)
+            elif "port" in fields:
+                ports.setdefault(int(fields["port"]), []).append(fields)
+            else:
+                raise ValueError(f"{path}:{number}: window line of neither a channel nor a port")
+    if sorted(channels) != [0, 1, 2, 3] or sorted(ports) != [0, 1, 2, 3]:
+        raise ValueError(f"{path}: windows of every channel and port are needed")
+    return channels, ports
+
+
+def slope(values):
+    count = len(values)
+    middle = (count - 1) / 2
+    spread = sum((index - middle) ** 2 for index in range(count))
+    return sum((index - middle) * value for index, value in enumerate(values)) / spread
+
+
+def growth_check(label, values, share, floor):
+    """Growth fitted over the steady windows, against a share of the mean or a floor."""
+    mean = sum(values) / len(values)
+    growth = slope(values) * (len(values) - 1)
+    limit = max(share * abs(mean), floor)
+    ok = growth <= limit
+    return ok, f"{label}: mean {mean:.4g}, fitted growth {growth:+.4g} (limit {limit:.4g})"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("windows")
+    parser.add_argument("--budget", choices=sorted(DERIVED), help="compare each channel with this derived load")
+    parser.add_argument("--warmup-us", type=float, default=2000.0,
+                        help="windows ending before this are left out of the steady state")
+    parser.add_argument("--after-short-gap", action="store_true",
+                        help="the steady state starts 5 windows after the gap first shortens on a port")
+    parser.add_argument("--min-windows", type=int, default=8)
+    arguments = parser.parse_args()
+
+    try:
+        channels, ports = read_windows(arguments.windows)
+    except (OSError, ValueError) as problem:
+        print(f"FAIL {problem}")
+        return 1
+
+    failures = []
+    lines = []
+    window_us = channels[0][0]["end_us"]
+    full = [window["index"] for window in channels[0] if window["sending"] == 1]
+    start_us = arguments.warmup_us
+    if arguments.after_short_gap:
+        shortened = [window["end_us"] for port in ports.values() for window in port
+                     if window["short_gap_cycles"] > 0 and window["sending"] == 1]
+        if not shortened:
+            failures.append("the gap never shortened, so the low mark was not reached")
+            start_us = float("inf")
+        else:
+            start_us = min(shortened) + 5 * window_us
+            lines.append(f"the gap first shortened in the window ending at {min(shortened):.0f} us")
+    steady = [index for index in full if channels[0][index]["end_us"] > start_us]
+    lines.append(f"{len(full)} windows of {window_us:.0f} us with traffic, {len(steady)} steady from "
+                 f"{start_us:.0f} us")
+    if len(steady) < arguments.min_windows:
+        failures.append(f"{len(steady)} steady windows, at least {arguments.min_windows} are needed")
+
+    for channel, windows in sorted(channels.items()):
+        chosen = [windows[index] for index in steady]
+        if not chosen:
+            break
+        seconds = sum(window["sdram_cycles"] for window in chosen) / (SDRAM_MHZ * 1e6)
+        accesses = sum(window["activates"] for window in chosen) / seconds
+        megabytes = 4 * sum(window["read_words"] + window["write_words"] for window in chosen) / seconds / 1e6
+        busy = sum(window["busy_cycles"] for window in chosen) / sum(window["sdram_cycles"] for window in chosen)
+        refresh_rate = min(window["refreshes"] for window in chosen) / window_us
+        cycles = sum(window["sdram_cycles"] for window in chosen)
+        refreshes = sum(window["refreshes"] for window in chosen)
+        text = (f"channel {channel}: {accesses / 1e6:.2f} M accesses/s, {megabytes:.1f} MB/s, busy {100 * busy:.1f} %, "
+                f"{refreshes:.0f} refreshes (at least {1000 * refresh_rate:.0f} a ms), misses at most "
+                f"{max(window['misses_max'] for window in chosen):.0f}, waiters at most "
+                f"{max(window['waiters_max'] for window in chosen):.0f}, "
+                f"{sum(window['refusals'] for window in chosen):.0f} refusals, backlog at most "
+                f"{max(window['backlog_max'] for window in chosen):.0f} commands")
+        if arguments.budget:
+            derived_accesses, derived_megabytes, derived_busy = DERIVED[arguments.budget]
+            text += (f"; derived {derived_accesses / 1e6:.2f} M, {derived_megabytes:.1f} MB/s, "
+                     f"busy {100 * derived_busy:.0f} %")
+        lines.append(text)
+        if megabytes > ALLOWANCE_MB:
+            failures.append(f"channel {channel} moves {megabytes:.1f} MB/s, above the allowance of {ALLOWANCE_MB} MB/s")
+        if refreshes < cycles // 1041 - 1:
+            failures.append(f"channel {channel} made {refreshes:.0f} refreshes in {cycles:.0f} cycles, "
+                            f"fewer than one per 1,041")
+        for name, share, floor in CHANNEL_TRENDS:
+            ok, text = growth_check(f"  channel {channel} {name}", [window[name] for window in chosen], share, floor)
+            lines.append(text + ("" if ok else "  RISING"))
+            if not ok:
+                failures.append(text.strip())
+
+    for port, windows in sorted(ports.items()):
+        chosen = [windows[index] for index in steady]
+        if not chosen:
+            break
+        lines.append(f"port {port}: held at most {max(window['held_max'] for window in chosen):.0f} frames, "
+                     f"latency at most {max(window['latency_max_ns'] for window in windows):.0f} ns, "
+                     f"verdict delay at most {max(window['verdict_delay_max_ns'] for window in windows):.0f} ns, "
+                     f"short gap in {sum(window['short_gap_cycles'] for window in chosen):.0f} cycles")
+        for name, share, floor in PORT_TRENDS:
+            ok, text = growth_check(f"  port {port} {name}", [window[name] for window in chosen], share, floor)
+            lines.append(text + ("" if ok else "  RISING"))
+            if not ok:
+                failures.append(text.strip())
+
+    for line in lines:
+        print(line)
+    for failure in failures:
+        print(f"FAIL {failure}")
+    print("steady state " + ("shown" if not failures else "not shown"))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
