@@ -1154,6 +1154,14 @@ take effect, so one cache set index starts at most one operation every 15
 cycles (6.25 M a second, above the 5.95 M fragments a second of all four
 ports). No grant follows a grant.
 
+The head entry and the tag words are not carried down the pipeline. Only
+the four ways' states travel from stage 5 to the writes; the head store
+and both tag RAMs are read a second time near the end, and the entry and
+words for the writes are built from that read. The interlock keeps every
+other operation off the cache set in between, and because grants never
+come in consecutive cycles the second read always finds its read port free
+in stage 11 or 12.
+
 .. list-table:: Bank pipeline
    :header-rows: 1
    :widths: 10 90
@@ -1185,14 +1193,17 @@ ports). No grant follows a grant.
      - line read; decision and claims (miss status entry, commands, write
        buffer); head template; waiter position
    * - 9
-     - record into the rules; victim into the write buffer; waiter row 0
+     - record into the rules; a dirty line victim into the write buffer;
+       waiter row 0
    * - 10
      - waiter row 1; candidate key compare
    * - 11 to 13
-     - rules
+     - rules; second read of the head entry and the tag words (stage 11,
+       or 12 when a grant or the operation in stage 3 uses the read port)
    * - 14
-     - line, head, tag, entry and command writes; verdict, pop, trace and
-       events
+     - line, head, tag, entry and command writes, registered once more
+       before they reach the memories; a dirty head victim into the write
+       buffer; verdict, pop, trace and events
 
 The arbiter serves a fill return first, then a replay (round robin over the
 replaying entries with nothing in the pipeline), then the four ports and the

@@ -128,37 +128,38 @@ module cache_bank (
     localparam M_HEAD_FOUND   = 67;
     localparam M_HEAD_VALID   = 68;
     localparam M_HEAD_DIRTY   = 69;
-    localparam M_HEAD_TAG     = 70;
-    localparam M_LINE_HITS    = 81;
-    localparam M_LINE_WAYS    = 85;
-    localparam M_VICTIM       = 93;
-    localparam M_VICTIM_FOUND = 95;
-    localparam M_VICTIM_VALID = 96;
-    localparam M_VICTIM_DIRTY = 97;
-    localparam M_VICTIM_TAG   = 98;
-    localparam M_TICK         = 111;
-    localparam M_TIMEOUT      = 130;
-    localparam M_EVICT        = 146;
-    localparam M_TARGET       = 147;
-    localparam M_WAY          = 150;
-    localparam M_EFFECTIVE    = 152;
-    localparam M_STORED       = 155;
-    localparam M_CHANGE       = 158;
-    localparam M_EXPIRIES     = 159;
-    localparam M_EVICTION     = 162;
-    localparam M_TAKEOVER     = 163;
-    localparam M_LINE_HIT     = 164;
-    localparam M_LINE_AT      = 165;
-    localparam M_PAST         = 167;
-    localparam M_DOUBLE       = 171;
-    localparam M_DECISION     = 175;
-    localparam M_SAME         = 178;
-    localparam M_WANT         = 179;
-    localparam M_NEED_ENTRY   = 182;
-    localparam M_NEED_ONE     = 183;
-    localparam M_NEED_TWO     = 184;
-    localparam M_NEED_BUFFER  = 185;
-    localparam META           = 186;
+    localparam M_LINE_HITS    = 70;
+    localparam M_LINE_WAYS    = 74;
+    localparam M_VICTIM       = 82;
+    localparam M_VICTIM_FOUND = 84;
+    localparam M_VICTIM_VALID = 85;
+    localparam M_VICTIM_DIRTY = 86;
+    localparam M_VICTIM_RECORD = 87;
+    localparam M_TICK         = 89;
+    localparam M_TIMEOUT      = 108;
+    localparam M_EVICT        = 124;
+    localparam M_TARGET       = 125;
+    localparam M_WAY          = 128;
+    localparam M_EFFECTIVE    = 130;
+    localparam M_STORED       = 133;
+    localparam M_CHANGE       = 136;
+    localparam M_EXPIRIES     = 137;
+    localparam M_EVICTION     = 140;
+    localparam M_TAKEOVER     = 141;
+    localparam M_LINE_HIT     = 142;
+    localparam M_LINE_AT      = 143;
+    localparam M_PAST         = 145;
+    localparam M_DOUBLE       = 149;
+    localparam M_DECISION     = 153;
+    localparam M_SAME         = 156;
+    localparam M_WANT         = 157;
+    localparam M_NEED_ENTRY   = 160;
+    localparam M_NEED_ONE     = 161;
+    localparam M_NEED_TWO     = 162;
+    localparam M_NEED_BUFFER  = 163;
+    localparam M_HEAD_EARLY   = 164;
+    localparam M_TAGS_EARLY   = 165;
+    localparam META           = 166;
 
     // a request without its set, as the crossbar keeps it
     localparam PAYLOAD = 177;
@@ -180,18 +181,25 @@ module cache_bank (
         end
     endfunction
 
-    function [2:0] way_state;
+    function [11:0] states_of;
         // verilator lint_off UNUSEDSIGNAL
         input [HEAD-1:0] entry;
         // verilator lint_on UNUSEDSIGNAL
-        input [1:0]      way;
         begin
-            case (way)
-                2'd0:    way_state = entry[2:0];
-                2'd1:    way_state = entry[DIRECTORY + 15 +: 3];
-                2'd2:    way_state = entry[DIRECTORY + 52 +: 3];
-                default: way_state = entry[DIRECTORY + 89 +: 3];
-            endcase
+            states_of = {entry[DIRECTORY + 89 +: 3], entry[DIRECTORY + 52 +: 3], entry[DIRECTORY + 15 +: 3],
+                         entry[2:0]};
+        end
+    endfunction
+
+    function [HEAD-1:0] with_states;
+        input [HEAD-1:0] entry;
+        input [11:0]     states;
+        begin
+            with_states = entry;
+            with_states[2:0]                 = states[2:0];
+            with_states[DIRECTORY + 15 +: 3] = states[5:3];
+            with_states[DIRECTORY + 52 +: 3] = states[8:6];
+            with_states[DIRECTORY + 89 +: 3] = states[11:9];
         end
     endfunction
 
@@ -377,9 +385,13 @@ module cache_bank (
     // pipeline registers, stage k at offset k - 1
     reg  [META*STAGES-1:0]          meta;
     reg  [PAYLOAD*8-1:0]            payload;
-    reg  [HEAD*10-1:0]              heads;
-    reg  [HEAD_TAGS*(STAGES-1)-1:0] head_tag_words;
-    reg  [LINE_TAGS*(STAGES-1)-1:0] line_tag_words;
+    reg  [HEAD-1:0]                 head_5;
+    reg  [11:0]                     states_6;
+    reg  [11:0]                     states_7;
+    reg  [11:0]                     states_8;
+    reg  [12*6-1:0]                 template_states;
+    reg  [HEAD_TAGS-1:0]            head_tags_2;
+    reg  [LINE_TAGS-1:0]            line_tags_2;
 
     wire [META-1:0] meta_1  = meta[0 +: META];
     wire [META-1:0] meta_2  = meta[META*1 +: META];
@@ -388,25 +400,17 @@ module cache_bank (
     wire [META-1:0] meta_8  = meta[META*7 +: META];
     wire [META-1:0] meta_9  = meta[META*8 +: META];
     wire [META-1:0] meta_10 = meta[META*9 +: META];
+    wire [META-1:0] meta_11 = meta[META*10 +: META];
+    wire [META-1:0] meta_12 = meta[META*11 +: META];
     wire [META-1:0] meta_13 = meta[META*12 +: META];
     wire [META-1:0] meta_w  = meta[META*(STAGES-1) +: META];
 
     wire [101:0]       key_5      = payload[PAYLOAD*2 +: 102];
-    wire [101:0]       key_8      = payload[PAYLOAD*5 +: 102];
-    wire [31:0]        tick_8     = payload[PAYLOAD*5 + 137 +: 32];
     wire [168:0]       payload_9  = payload[PAYLOAD*6 +: 169];
     wire [101:0]       key_10     = payload[PAYLOAD*7 +: 102];
     wire [68:0]        upper_10   = payload[PAYLOAD*7 + 108 +: 69];
 
-    wire [HEAD-1:0] head_5 = heads[0 +: HEAD];
-    wire [HEAD-1:0] head_7 = heads[HEAD*2 +: HEAD];
-    wire [HEAD-1:0] head_8 = heads[HEAD*3 +: HEAD];
-    wire [HEAD-1:0] head_w = heads[HEAD*9 +: HEAD];
-
-    wire [HEAD_TAGS-1:0] head_tags_2 = head_tag_words[0 +: HEAD_TAGS];
-    wire [HEAD_TAGS-1:0] head_tags_w = head_tag_words[HEAD_TAGS*(STAGES-2) +: HEAD_TAGS];
-    wire [LINE_TAGS-1:0] line_tags_2 = line_tag_words[0 +: LINE_TAGS];
-    wire [LINE_TAGS-1:0] line_tags_w = line_tag_words[LINE_TAGS*(STAGES-2) +: LINE_TAGS];
+    wire [11:0] template_states_w = template_states[12*5 +: 12];
 
     // set interlock on the set index, against stages 1 to 14
     function set_busy;
@@ -652,6 +656,14 @@ module cache_bank (
         if (replay_1)
             waiter_low <= waiter_read_data;
 
+    // The tags are read again for the write stage, in stage 11 when no
+    // grant takes the read port, else in stage 12, which never follows a
+    // grant. The interlock keeps every other write off the set meanwhile.
+    wire tags_reread_11 = meta_11[M_VALID] && !grant_meta[M_VALID];
+    wire tags_reread_12 = meta_12[M_VALID] && !meta_12[M_TAGS_EARLY];
+    wire [6:0] tag_read_address = tags_reread_11 ? meta_11[M_SET +: 7]
+                                : tags_reread_12 ? meta_12[M_SET +: 7] : grant_meta[M_SET +: 7];
+
     // tag RAMs
     wire [HEAD_TAGS-1:0] head_tag_read;
     reg                  head_tag_write;
@@ -684,7 +696,7 @@ module cache_bank (
         .write_enable  (head_tag_write_late),
         .write_address (head_tag_address_late),
         .write_data    (head_tag_data_late),
-        .read_address  (grant_meta[M_SET +: 7]),
+        .read_address  (tag_read_address),
         .read_data     (head_tag_read)
     );
 
@@ -693,7 +705,7 @@ module cache_bank (
         .write_enable  (line_tag_write_late),
         .write_address (line_tag_address_late),
         .write_data    (line_tag_data_late),
-        .read_address  (grant_meta[M_SET +: 7]),
+        .read_address  (tag_read_address),
         .read_data     (line_tag_read)
     );
 
@@ -793,18 +805,14 @@ module cache_bank (
     wire       line_found  = !(&line_valid_ways) || !(&line_pins);
     wire       line_full   = &line_valid_ways;
 
-    reg [10:0] head_victim_tag;
-    reg [12:0] line_victim_tag;
+    reg [1:0] line_victim_record;
 
-    always @(*) begin : victim_tags
+    always @(*) begin : victim_record
         integer k;
 
-        head_victim_tag = 11'd0;
-        line_victim_tag = 13'd0;
-        for (k = 0; k < 4; k = k + 1) begin
-            head_victim_tag = head_victim_tag | (head_choice[k] ? head_tags_2[13*k +: 11] : 11'd0);
-            line_victim_tag = line_victim_tag | (line_choice[k] ? line_tags_2[15*k +: 13] : 13'd0);
-        end
+        line_victim_record = 2'd0;
+        for (k = 0; k < 4; k = k + 1)
+            line_victim_record = line_victim_record | (line_choice[k] ? line_tags_2[15*k +: 2] : 2'd0);
     end
 
     // the payload, from the crossbar, the waiter or the visit
@@ -835,14 +843,13 @@ module cache_bank (
         compared_meta[M_HEAD_FOUND]        = head_found;
         compared_meta[M_HEAD_VALID]        = head_full;
         compared_meta[M_HEAD_DIRTY]        = head_full && |(head_choice & head_dirty_ways);
-        compared_meta[M_HEAD_TAG +: 11]    = head_victim_tag;
         compared_meta[M_LINE_HITS +: 4]    = line_hits;
         compared_meta[M_LINE_WAYS +: 8]    = line_ways;
         compared_meta[M_VICTIM +: 2]       = line_victim;
         compared_meta[M_VICTIM_FOUND]      = line_found;
         compared_meta[M_VICTIM_VALID]      = line_full;
         compared_meta[M_VICTIM_DIRTY]      = line_full && |(line_choice & line_dirty_ways);
-        compared_meta[M_VICTIM_TAG +: 13]  = line_victim_tag;
+        compared_meta[M_VICTIM_RECORD +: 2] = line_victim_record;
         compared_meta[M_VISIT]             = chosen_visit;
         compared_meta[M_PRINT +: 15]       = chosen_print;
         if (replay_2) begin
@@ -863,6 +870,7 @@ module cache_bank (
 
     // stage 3: head store read; stage 4: its data, registered
     wire [HEAD-1:0] head_read_data;
+    reg  [8:0]      head_read_address;
     reg             head_write;
     reg  [8:0]      head_write_address;
     reg  [HEAD-1:0] head_write_data;
@@ -883,9 +891,43 @@ module cache_bank (
         .write_enable  (head_write_late),
         .write_address (head_write_address_late),
         .write_data    (head_write_data_late),
-        .read_address  ({meta[META*2 + M_HEAD_WAY +: 2], meta[META*2 + M_SET +: 7]}),
+        .read_address  (head_read_address),
         .read_data     (head_read_data)
     );
+
+    // the head entry is read again for the write stage, in stage 11 when
+    // stage 3 is empty, else in stage 12
+    wire head_reread_11 = meta_11[M_VALID] && !meta[META*2 + M_VALID];
+    wire head_reread_12 = meta_12[M_VALID] && !meta_12[M_HEAD_EARLY];
+
+    always @(*)
+        if (head_reread_11)
+            head_read_address = {meta_11[M_HEAD_WAY +: 2], meta_11[M_SET +: 7]};
+        else if (head_reread_12)
+            head_read_address = {meta_12[M_HEAD_WAY +: 2], meta_12[M_SET +: 7]};
+        else
+            head_read_address = {meta[META*2 + M_HEAD_WAY +: 2], meta[META*2 + M_SET +: 7]};
+
+    reg [META-1:0] early_meta;
+
+    always @(*) begin
+        early_meta = meta_11;
+        early_meta[M_HEAD_EARLY] = !meta[META*2 + M_VALID];
+        early_meta[M_TAGS_EARLY] = !grant_meta[M_VALID];
+    end
+
+    reg [HEAD-1:0]      head_again;
+    reg [HEAD_TAGS-1:0] head_tags_again;
+    reg [LINE_TAGS-1:0] line_tags_again;
+
+    always @(posedge clock) begin
+        if ((meta_12[M_VALID] && meta_12[M_HEAD_EARLY]) || (meta_13[M_VALID] && !meta_13[M_HEAD_EARLY]))
+            head_again <= head_read_data;
+        if ((meta_12[M_VALID] && meta_12[M_TAGS_EARLY]) || (meta_13[M_VALID] && !meta_13[M_TAGS_EARLY])) begin
+            head_tags_again <= head_tag_read;
+            line_tags_again <= line_tag_read;
+        end
+    end
 
     // stage 5: ages, the key of way 0 and the fingerprints of ways 1-3
     reg  [75:0] difference_6;
@@ -981,7 +1023,7 @@ module cache_bank (
         reg [2:0] state;
 
         for (w = 0; w < 4; w = w + 1) begin
-            stored_7[3*w +: 3] = way_state(head_7, w[1:0]);
+            stored_7[3*w +: 3] = states_7[3*w +: 3];
             state = stored_7[3*w +: 3];
             if (state == STATE_OPEN && past_7[w])
                 state = STATE_EXPIRED;
@@ -1160,53 +1202,31 @@ module cache_bank (
             decided_meta[M_ENTRY +: 4] = free_entry;
     end
 
-    // the head entry as it will be written, less the state of an applied way
-    reg [HEAD-1:0] visited;
-    reg [HEAD-1:0] template;
+    // the states as they will be written, less the state of an applied way
+    reg [11:0] template_8;
 
-    always @(*) begin : visit_template
+    always @(*) begin : head_template
         integer w;
         reg [2:0] state;
+        reg [11:0] visited;
 
-        visited = head_8;
         for (w = 0; w < 4; w = w + 1) begin
-            state = way_state(head_8, w[1:0]);
+            state = states_8[3*w +: 3];
             if (state == STATE_OPEN && meta_8[M_PAST + w])
                 state = STATE_EXPIRED;
             if (state != STATE_FREE && meta_8[M_DOUBLE + w])
                 state = STATE_FREE;
-            visited = with_state(visited, w[1:0], state);
+            visited[3*w +: 3] = state;
         end
-    end
 
-    always @(*) begin : head_template
-        template = head_8;
+        template_8 = states_8;
         if (meta_8[M_HEAD_HIT])
             case (target_8)
                 TARGET_VISIT:
-                    template = visited;
+                    template_8 = visited;
                 TARGET_MATCH, TARGET_CANDIDATE:
                     if (meta_8[M_EFFECTIVE +: 3] == STATE_EXPIRED)
-                        template = with_state(template, way_8, STATE_EXPIRED);
-                TARGET_NEW:
-                    case (way_8)
-                        2'd0: begin
-                            template[104:3]   = key_8;
-                            template[136:105] = tick_8;
-                        end
-                        2'd1: begin
-                            template[print_at(1) +: 15]      = meta_8[M_PRINT +: 15];
-                            template[print_at(1) + 18 +: 19] = tick_8[18:0];
-                        end
-                        2'd2: begin
-                            template[print_at(2) +: 15]      = meta_8[M_PRINT +: 15];
-                            template[print_at(2) + 18 +: 19] = tick_8[18:0];
-                        end
-                        default: begin
-                            template[print_at(3) +: 15]      = meta_8[M_PRINT +: 15];
-                            template[print_at(3) + 18 +: 19] = tick_8[18:0];
-                        end
-                    endcase
+                        template_8[3*way_8 +: 3] = STATE_EXPIRED;
                 default: ;
             endcase
     end
@@ -1296,15 +1316,15 @@ module cache_bank (
     reg [3:0]   buffer_word;
     reg [3:0]   buffer_last;
 
-    // a head victim is the raw entry, which stage 8 passes on unchanged
-    wire load_buffer      = meta_9[M_VALID] && !trigger && meta_9[M_NEED_BUFFER]
-                         && meta_9[M_DECISION +: 3] != DECIDE_REFUSE;
-    wire load_head_buffer = load_buffer && !meta_9[M_HEAD_HIT];
-    wire load_line_buffer = load_buffer && meta_9[M_HEAD_HIT];
+    // a line victim is loaded here, a head victim from the entry read again
+    // for the last stage
+    wire load_line_buffer = meta_9[M_VALID] && !trigger && meta_9[M_NEED_BUFFER]
+                         && meta_9[M_DECISION +: 3] != DECIDE_REFUSE && meta_9[M_HEAD_HIT];
+    wire load_head_buffer;
 
     always @(posedge clock) begin
         if (load_head_buffer)
-            buffer_data[511:256] <= upper_half(heads[HEAD*4 +: HEAD]);
+            buffer_data[511:256] <= upper_half(head_again);
         else if (load_line_buffer)
             buffer_data <= record_read;
     end
@@ -1321,7 +1341,10 @@ module cache_bank (
     wire [1:0]  way_w      = meta_w[M_WAY +: 2];
     wire [1:0]  head_way_w = meta_w[M_HEAD_WAY +: 2];
     wire [1:0]  line_at_w  = meta_w[M_LINE_AT +: 2];
-    wire [12:0] victim_w   = meta_w[M_VICTIM_TAG +: 13];
+
+    // victim tags from the tags read again for this stage
+    wire [10:0] head_victim_w = head_tags_again[13*head_way_w +: 11];
+    wire [12:0] victim_w      = line_tags_again[15*line_at_w +: 13];
 
     wire offer_w     = valid_w && kind_w == KIND_OFFER;
     wire replay_w    = valid_w && kind_w == KIND_REPLAY;
@@ -1342,7 +1365,34 @@ module cache_bank (
     wire line_write_w = (matched_w && rule_changed) || new_w;
     wire head_write_w = new_w || (head_only_w && meta_w[M_CHANGE])
                      || (matched_w && rule_record[258:256] != meta_w[M_STORED +: 3]);
-    wire [HEAD-1:0] head_written = (new_w || matched_w) ? with_state(head_w, way_w, rule_record[258:256]) : head_w;
+    // the entry as decided; a new datagram's fields come from the rules' record
+    reg [HEAD-1:0] template_w;
+
+    always @(*) begin
+        template_w = with_states(head_again, template_states_w);
+        if (meta_w[M_HEAD_HIT] && target_w == TARGET_NEW)
+            case (way_w)
+                2'd0: begin
+                    template_w[104:3]   = rule_record[365:264];
+                    template_w[136:105] = rule_record[397:366];
+                end
+                2'd1: begin
+                    template_w[print_at(1) +: 15]      = meta_w[M_PRINT +: 15];
+                    template_w[print_at(1) + 18 +: 19] = rule_record[384:366];
+                end
+                2'd2: begin
+                    template_w[print_at(2) +: 15]      = meta_w[M_PRINT +: 15];
+                    template_w[print_at(2) + 18 +: 19] = rule_record[384:366];
+                end
+                default: begin
+                    template_w[print_at(3) +: 15]      = meta_w[M_PRINT +: 15];
+                    template_w[print_at(3) + 18 +: 19] = rule_record[384:366];
+                end
+            endcase
+    end
+
+    wire [HEAD-1:0] head_written = (new_w || matched_w) ? with_state(template_w, way_w, rule_record[258:256])
+                                                        : template_w;
 
     // a fill word waits while the last stage may write, judged a stage early
     reg may_write;
@@ -1474,6 +1524,8 @@ module cache_bank (
     wire writeback_w = (head_fill_w && meta_w[M_HEAD_DIRTY])
                     || ((line_fill_w || (new_w && !meta_w[M_LINE_HIT])) && meta_w[M_VICTIM_DIRTY]);
     wire queue_fill_w = head_fill_w || line_fill_w;
+
+    assign load_head_buffer = head_fill_w && meta_w[M_HEAD_DIRTY];
     wire [2:0] queue_added = {2'b00, writeback_w} + {2'b00, queue_fill_w};
 
     reg [23:0] writeback_command;
@@ -1481,7 +1533,7 @@ module cache_bank (
 
     always @(*) begin
         if (head_fill_w) begin
-            writeback_command = {HALF_HEAD, OP_WRITE, meta_w[M_HEAD_TAG +: 11], set_w[6:0], 2'b00};
+            writeback_command = {HALF_HEAD, OP_WRITE, head_victim_w, set_w[6:0], 2'b00};
             fill_command      = {HALF_HEAD, OP_READ, set_w, 2'b00};
         end else begin
             writeback_command = {halves_of(victim_w[1:0]), OP_WRITE, victim_w[12:2], set_w[6:0], victim_w[1:0]};
@@ -1530,13 +1582,13 @@ module cache_bank (
             end else if (claim_buffer)
                 buffer_state <= BUFFER_CLAIMED;
             else if (load_head_buffer) begin
-                buffer_state <= BUFFER_LOADED;
+                buffer_state <= BUFFER_PUSHING;
                 buffer_word  <= 4'd8;
                 buffer_last  <= 4'd15;
             end else if (load_line_buffer) begin
                 buffer_state <= BUFFER_LOADED;
                 buffer_word  <= 4'd0;
-                buffer_last  <= (meta_9[M_VICTIM_TAG +: 2] == 2'd0) ? 4'd7 : 4'd15;
+                buffer_last  <= (meta_9[M_VICTIM_RECORD +: 2] == 2'd0) ? 4'd7 : 4'd15;
             end else if (writeback_w)
                 buffer_state <= BUFFER_PUSHING;
             if (push_done)
@@ -1617,6 +1669,7 @@ module cache_bank (
         meta[META*7 +: META] <= selected_meta;
         meta[META*8 +: META] <= decided_meta;
         meta[META*10 +: META] <= keyed_meta;
+        meta[META*11 +: META] <= early_meta;
         if (reset || trigger)
             for (k = 0; k < STAGES; k = k + 1)
                 meta[META*k + M_VALID] <= 1'b0;
@@ -1625,17 +1678,16 @@ module cache_bank (
         for (k = 1; k < 8; k = k + 1)
             payload[PAYLOAD*k +: PAYLOAD] <= payload[PAYLOAD*(k-1) +: PAYLOAD];
 
-        heads[0 +: HEAD] <= head_read_data;
-        for (k = 1; k < 10; k = k + 1)
-            heads[HEAD*k +: HEAD] <= heads[HEAD*(k-1) +: HEAD];
-        heads[HEAD*4 +: HEAD] <= template;
+        head_5   <= head_read_data;
+        states_6 <= states_of(head_5);
+        states_7 <= states_6;
+        states_8 <= states_7;
+        template_states[0 +: 12] <= template_8;
+        for (k = 1; k < 6; k = k + 1)
+            template_states[12*k +: 12] <= template_states[12*(k-1) +: 12];
 
-        head_tag_words[0 +: HEAD_TAGS] <= head_tag_read;
-        line_tag_words[0 +: LINE_TAGS] <= line_tag_read;
-        for (k = 1; k < STAGES - 1; k = k + 1) begin
-            head_tag_words[HEAD_TAGS*k +: HEAD_TAGS] <= head_tag_words[HEAD_TAGS*(k-1) +: HEAD_TAGS];
-            line_tag_words[LINE_TAGS*k +: LINE_TAGS] <= line_tag_words[LINE_TAGS*(k-1) +: LINE_TAGS];
-        end
+        head_tags_2 <= head_tag_read;
+        line_tags_2 <= line_tag_read;
     end
 
     // line writes are registered once, because the fill address comes
@@ -1698,10 +1750,10 @@ module cache_bank (
 
         head_tag_write   = 1'b0;
         head_tag_address = set_w[6:0];
-        head_tag_data    = head_tags_w;
+        head_tag_data    = head_tags_again;
         line_tag_write   = 1'b0;
         line_tag_address = set_w[6:0];
-        line_tag_data    = line_tags_w;
+        line_tag_data    = line_tags_again;
         if (sweeping) begin
             head_tag_write   = 1'b1;
             head_tag_address = sweep_address;

@@ -254,44 +254,6 @@ module context_update (
     wire        join_right = two_joins_right;
     wire [3:0]  count_next = two_count + 4'd1 - {3'd0, join_left} - {3'd0, join_right};
 
-    reg  [12:0]  joined_start;
-    reg  [12:0]  joined_end;
-    reg  [207:0] merged;
-    reg  [25:0]  shifted;
-
-    wire [259:0] padded      = {26'd0, two_ranges, 26'd0};
-    wire [7:0]   below_prior = {two_below[6:0], 1'b1};
-
-    always @(*) begin
-        joined_start = two_start;
-        joined_end   = two_end_units;
-        for (i = 0; i < 8; i = i + 1) begin
-            if (two_join_left[i])
-                joined_start = two_ranges[26*i +: 13];
-            if (two_join_right[i])
-                joined_end = two_ranges[26*i+13 +: 13];
-        end
-
-        // entries above the new range move by the number of joins less one
-        for (i = 0; i < 8; i = i + 1) begin
-            if (join_left && join_right)
-                shifted = padded[26*(i+2) +: 26];
-            else if (join_left || join_right)
-                shifted = padded[26*(i+1) +: 26];
-            else
-                shifted = padded[26*i +: 26];
-
-            if (two_below[i])
-                merged[26*i +: 26] = two_ranges[26*i +: 26];
-            else if (below_prior[i])
-                merged[26*i +: 26] = {joined_end, joined_start};
-            else if (i < count_next)
-                merged[26*i +: 26] = shifted;
-            else
-                merged[26*i +: 26] = 26'd0;
-        end
-    end
-
     // rules 1 to 6
     reg [3:0] apply_reason;
 
@@ -313,90 +275,94 @@ module context_update (
     wire complete_next = count_next == 4'd1 && two_joined_start_zero
                       && {1'b0, two_joined_end} == two_last_units && (two_seen || two_last);
 
-    reg  [3:0]   three_apply_reason;
-    reg          three_complete;
-    reg  [3:0]   three_count_next;
-    reg  [207:0] three_merged;
+    // the record is settled here: an applied fragment takes the merged
+    // fields, anything else keeps the stored ones
+    wire pass = two_state == STATE_OPEN && apply_reason == PASS_FRAGMENT;
+
+    reg  [12:0]  joined_start;
+    reg  [12:0]  joined_end;
+    reg  [207:0] merged;
+    reg  [25:0]  shifted;
+
+    // a fragment that is not applied keeps every range where it is
+    wire [7:0]   below       = pass ? two_below : 8'hff;
+    wire [259:0] padded      = {26'd0, two_ranges, 26'd0};
+    wire [7:0]   below_prior = {below[6:0], 1'b1};
+
+    always @(*) begin
+        joined_start = two_start;
+        joined_end   = two_end_units;
+        for (i = 0; i < 8; i = i + 1) begin
+            if (two_join_left[i])
+                joined_start = two_ranges[26*i +: 13];
+            if (two_join_right[i])
+                joined_end = two_ranges[26*i+13 +: 13];
+        end
+
+        // entries above the new range move by the number of joins less one
+        for (i = 0; i < 8; i = i + 1) begin
+            if (join_left && join_right)
+                shifted = padded[26*(i+2) +: 26];
+            else if (join_left || join_right)
+                shifted = padded[26*(i+1) +: 26];
+            else
+                shifted = padded[26*i +: 26];
+
+            if (below[i])
+                merged[26*i +: 26] = two_ranges[26*i +: 26];
+            else if (below_prior[i])
+                merged[26*i +: 26] = {joined_end, joined_start};
+            else if (i < count_next)
+                merged[26*i +: 26] = shifted;
+            else
+                merged[26*i +: 26] = 26'd0;
+        end
+    end
+
     reg  [2:0]   three_state;
+    reg  [3:0]   three_reason;
+    reg          three_changed;
     reg          three_seen;
-    reg          three_stored_seen;
     reg  [3:0]   three_count;
     reg  [101:0] three_key;
     reg  [31:0]  three_created;
     reg  [16:0]  three_last_end;
-    reg  [16:0]  three_stored_last_end;
     reg  [3:0]   three_first_ihl;
-    reg  [3:0]   three_stored_first_ihl;
     reg  [7:0]   three_fragments;
-    reg  [7:0]   three_fragments_next;
     reg  [207:0] three_ranges;
 
     always @(posedge clock) begin
-        three_apply_reason     <= apply_reason;
-        three_complete         <= complete_next;
-        three_count_next       <= count_next;
-        three_merged           <= merged;
-        three_state            <= two_state;
-        three_seen             <= two_seen || two_last;
-        three_stored_seen      <= two_seen;
-        three_count            <= two_count;
-        three_key              <= two_key;
-        three_created          <= two_created;
-        three_last_end         <= two_last_end;
-        three_stored_last_end  <= two_stored_last_end;
-        three_first_ihl        <= (two_start == 13'd0) ? two_ihl : two_first_ihl;
-        three_stored_first_ihl <= two_first_ihl;
-        three_fragments        <= two_fragments;
-        three_fragments_next   <= two_fragments_next;
-        three_ranges           <= two_ranges;
+        if (pass)
+            three_state <= complete_next ? STATE_COMPLETE : STATE_OPEN;
+        else if (two_state == STATE_OPEN && apply_reason != DUPLICATE)
+            three_state <= STATE_DROPPED;
+        else
+            three_state <= two_state;
+
+        if (two_state == STATE_OPEN)
+            three_reason <= apply_reason;
+        else if (two_state == STATE_EXPIRED)
+            three_reason <= EXPIRED;
+        else
+            three_reason <= DATAGRAM_DROPPED;
+        three_changed <= two_state == STATE_OPEN && apply_reason != DUPLICATE;
+
+        three_key       <= two_key;
+        three_created   <= two_created;
+        three_seen      <= pass ? two_seen || two_last : two_seen;
+        three_count     <= pass ? count_next : two_count;
+        three_last_end  <= pass ? two_last_end : two_stored_last_end;
+        three_first_ihl <= (pass && two_start == 13'd0) ? two_ihl : two_first_ihl;
+        three_fragments <= pass ? two_fragments_next : two_fragments;
+        three_ranges    <= merged;
     end
 
     // stage 4: the written record and reason
-    function [511:0] pack;
-        input [2:0]   state_value;
-        input         seen;
-        input [3:0]   count;
-        input [101:0] key_value;
-        input [31:0]  created;
-        input [16:0]  last_end;
-        input [3:0]   first_ihl;
-        input [7:0]   fragments;
-        input [207:0] ranges;
-        begin
-            pack = {114'd0, created, key_value, 5'd0, state_value, ranges, 14'd0, fragments, first_ihl,
-                    last_end, count, seen};
-        end
-    endfunction
-
-    wire [511:0] stored_as = pack(three_state, three_stored_seen, three_count, three_key, three_created,
-                                  three_stored_last_end, three_stored_first_ihl, three_fragments,
-                                  three_ranges);
-
-    reg [511:0] record_next;
-    reg [3:0]   reason_next;
-    reg         changed_next;
-
-    always @(*) begin
-        record_next  = stored_as;
-        reason_next  = DATAGRAM_DROPPED;
-        changed_next = 1'b0;
-        if (three_state == STATE_OPEN) begin
-            reason_next  = three_apply_reason;
-            changed_next = three_apply_reason != DUPLICATE;
-            if (three_apply_reason == PASS_FRAGMENT)
-                record_next = pack(three_complete ? STATE_COMPLETE : STATE_OPEN, three_seen,
-                                   three_count_next, three_key, three_created, three_last_end,
-                                   three_first_ihl, three_fragments_next, three_merged);
-            else if (three_apply_reason != DUPLICATE)
-                record_next[258:256] = STATE_DROPPED;
-        end else if (three_state == STATE_EXPIRED)
-            reason_next = EXPIRED;
-    end
-
     always @(posedge clock) begin
-        result  <= record_next;
-        reason  <= reason_next;
-        changed <= changed_next;
+        result  <= {114'd0, three_created, three_key, 5'd0, three_state, three_ranges, 14'd0, three_fragments,
+                    three_first_ihl, three_last_end, three_count, three_seen};
+        reason  <= three_reason;
+        changed <= three_changed;
     end
 
 endmodule
