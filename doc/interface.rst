@@ -680,8 +680,12 @@ Heartbeat
 The ``heartbeat`` output toggles every 1 ms while the core makes progress or
 has no work pending. The millisecond comes from a divider of 25,000
 reference cycles that starts at board reset, independent of
-``TICK_PERIOD``. The core reports progress by toggling ``core_progress`` and
-pending work on the level ``core_pending``.
+``TICK_PERIOD``. The core reports progress by toggling ``core_progress``
+whenever a frame leaves a hold buffer by its verdict (a frame dropped with
+``HOLD_OVERFLOW`` is not progress), and pending work on the level
+``core_pending``, which is high while a receive status waits for a parser,
+a request waits at the head of a crossbar queue or any hold buffer holds a
+frame.
 
 A stall begins when work is pending and no progress toggle arrives. The
 output then toggles once more at the eleventh millisecond boundary after the

@@ -289,6 +289,8 @@ module embothrium_top (
     wire [31:0]    merged_verdict_slot_flat;
     wire [15:0]    merged_verdict_reason_flat;
     wire [3:0]     release_valid;
+    wire [3:0]     hold_holding;
+    wire [3:0]     hold_released;
     wire [15:0]    release_reason_flat;
     wire [43:0]    release_length_flat;
     wire [3:0]     rx_event_valid;
@@ -438,6 +440,7 @@ module embothrium_top (
             end
 
             assign release_valid[p]              = hold_release_valid || overflow_pending;
+            assign hold_released[p]              = hold_release_valid;
             assign release_reason_flat[4*p +: 4] = hold_release_valid ? hold_release_reason : 4'd12;
             assign release_length_flat[11*p +: 11] = hold_release_valid ? hold_release_length : 11'd0;
 
@@ -473,7 +476,8 @@ module embothrium_top (
                 .release_sequence    (release_sequence),
                 .gap_bytes           (config_gap_bytes),
                 .gap_age             (config_gap_age),
-                .short_gap           (tx_short_gap[p ^ 1])
+                .short_gap           (tx_short_gap[p ^ 1]),
+                .holding             (hold_holding[p])
             );
         end
     endgenerate
@@ -762,15 +766,17 @@ module embothrium_top (
         .counter_read_data    (counter_read_data)
     );
 
-    // heartbeat: progress is any frame leaving a hold buffer
+    // heartbeat: progress is a frame leaving a hold buffer by its verdict;
+    // HOLD_OVERFLOW drops are left out, because a port that drops every
+    // frame while its transmit path is stuck is not forwarding
     always @(posedge clock_core) begin
         if (reset_shared)
             core_progress <= 1'b0;
-        else if (|release_valid)
+        else if (|hold_released)
             core_progress <= !core_progress;
     end
 
-    assign core_pending = |rx_status_waiting || |head_valid;
+    assign core_pending = |rx_status_waiting || |head_valid || |hold_holding;
 
 endmodule
 

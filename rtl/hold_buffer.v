@@ -40,7 +40,8 @@ module hold_buffer #(
 
     input  wire [15:0] gap_bytes,
     input  wire [15:0] gap_age,
-    output reg         short_gap
+    output reg         short_gap,
+    output reg         holding
 );
 
     localparam [2:0] STATE_SWEEP  = 3'd0;
@@ -73,6 +74,10 @@ module hold_buffer #(
     wire        ring_full     = frames_held == 9'd256;
     wire        fits          = ({4'd0, hold_frame_length} <= {free_words, 3'b000}) && !ring_full;
     wire        allocate      = hold_frame_valid && hold_frame_ready && fits;
+
+    // any frame held counts as pending work for the heartbeat
+    always @(posedge clock)
+        holding <= !reset && frames_held != 9'd0;
 
     assign hold_frame_ready  = open_for_input;
     assign hold_frame_accept = fits;
