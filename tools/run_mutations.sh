@@ -65,18 +65,35 @@ while IFS=$'\t' read -r id file line operator suite original faulty; do
     ids+=("$id")
 done < "$table"
 
+# faults shown to be equivalent stay in the table and are listed here with
+# their reason; such a fault must survive, and one that is caught means the
+# listing is wrong
+equivalent_file=tests/mutations/equivalent.tsv
+equivalent=0
 for index in "${!pids[@]}"; do
-    if wait "${pids[$index]}"; then
+    id=${ids[$index]}
+    reason=$(awk -F'\t' -v id="$id" '$1 == id { print $2 }' "$equivalent_file" 2>/dev/null)
+    wait "${pids[$index]}"
+    status=$?
+    cat "$work/$id.out"
+    if [ -n "$reason" ]; then
+        if [ $status -eq 1 ] && grep -q "SURVIVED" "$work/$id.out"; then
+            echo "mutant $id: equivalent, listed: $reason"
+            equivalent=$((equivalent + 1))
+        else
+            echo "mutant $id: listed as equivalent but not a survivor"
+            failed=$((failed + 1))
+        fi
+    elif [ $status -eq 0 ]; then
         passed=$((passed + 1))
     else
         failed=$((failed + 1))
     fi
-    cat "$work/${ids[$index]}.out"
 done
 
 if [ $((passed + failed)) -lt 3 ]; then
     echo "fewer than three planted faults"
     failed=$((failed + 1))
 fi
-echo "mutations: $passed passed, $failed failed"
+echo "mutations: $passed passed, $failed failed, $equivalent equivalent"
 [ "$failed" -eq 0 ]
