@@ -36,6 +36,16 @@ rtl_before=$(sha256sum rtl/*.v)
 
 export COVERAGE=$out/data
 
+# the unit tests are listed before the run, so a test added during it is not expected
+expected=()
+for file in tb/unit/*/test_*.sv; do
+    expected+=("unit_$(basename "${file%.sv}")")
+done
+for name in fragment_parser request_crossbar verdict_merge statistics; do
+    expected+=("core_$name")
+done
+expected+=(bank_rules bank_bench)
+
 # benches
 suite() {
     local name=$1
@@ -56,15 +66,7 @@ suite core tb/unit/run_core.sh
 BANK_OUT=$out/bank suite bank tb/unit/cache_bank/dev_run.sh rules bank
 TOPTB_OUT=$out/toptb suite toptb tb/top/run.sh
 
-# one coverage file from every Verilator run
-expected=()
-for file in tb/unit/*/test_*.sv; do
-    expected+=("unit_$(basename "${file%.sv}")")
-done
-for name in fragment_parser request_crossbar verdict_merge statistics; do
-    expected+=("core_$name")
-done
-expected+=(bank_rules bank_bench)
+# one coverage file from every Verilator run; top-level cases are added as they ran
 top_cases=0
 for log in "$out"/toptb/*/sim.log; do
     [ -e "$log" ] || continue

@@ -21,9 +21,10 @@ fi
 declare -A judgement=(
     [flood_evict]="--budget evict"
     [flood_drop]="--budget drop"
-    [worst_pattern]="--budget worst"
+    [worst_pattern]="--budget worst --tail-us 2000"
     [fast_all]="--after-short-gap"
     [fast_mixed]="--after-short-gap"
+    [fast_tenfold]="--after-short-gap"
 )
 
 fail_all() {

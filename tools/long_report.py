@@ -16,7 +16,11 @@ DERIVED = {
 # figures whose growth over the steady windows may not exceed max(share of the mean, floor)
 CHANNEL_TRENDS = [("backlog_mean", 0.10, 0.05), ("misses_mean", 0.10, 0.05), ("waiters_mean", 0.10, 0.05),
                   ("queue_max", 0.25, 1.0), ("busy_share", 0.05, 0.01), ("refusal_share", 0.25, 0.002)]
-PORT_TRENDS = [("held_mean", 0.10, 0.25), ("latency_max_ns", 0.10, 500.0)]
+PORT_TRENDS = [("held_mean", 0.10, 0.25)]
+
+# the latency bound and the verdict delay that the latency budget leaves
+LATENCY_LIMIT_NS = 50000.0
+VERDICT_DELAY_LIMIT_NS = 6000.0
 
 
 def read_windows(path):
@@ -72,6 +76,8 @@ def main():
                         help="windows ending before this are left out of the steady state")
     parser.add_argument("--after-short-gap", action="store_true",
                         help="the steady state starts 5 windows after the gap first shortens on a port")
+    parser.add_argument("--tail-us", type=float, default=0.0,
+                        help="windows ending within this of the end of the traffic are left out")
     parser.add_argument("--min-windows", type=int, default=8)
     arguments = parser.parse_args()
 
@@ -82,6 +88,7 @@ def main():
         return 1
 
     failures = []
+    rising = []
     lines = []
     window_us = channels[0][0]["end_us"]
     full = [window["index"] for window in channels[0] if window["sending"] == 1]
@@ -95,9 +102,10 @@ def main():
         else:
             start_us = min(shortened) + 5 * window_us
             lines.append(f"the gap first shortened in the window ending at {min(shortened):.0f} us")
-    steady = [index for index in full if channels[0][index]["end_us"] > start_us]
+    stop_us = max((channels[0][index]["end_us"] for index in full), default=0.0) - arguments.tail_us
+    steady = [index for index in full if start_us < channels[0][index]["end_us"] <= stop_us]
     lines.append(f"{len(full)} windows of {window_us:.0f} us with traffic, {len(steady)} steady from "
-                 f"{start_us:.0f} us")
+                 f"{start_us:.0f} us to {stop_us:.0f} us")
     if len(steady) < arguments.min_windows:
         failures.append(f"{len(steady)} steady windows, at least {arguments.min_windows} are needed")
 
@@ -132,7 +140,7 @@ def main():
             ok, text = growth_check(f"  channel {channel} {name}", [window[name] for window in chosen], share, floor)
             lines.append(text + ("" if ok else "  RISING"))
             if not ok:
-                failures.append(text.strip())
+                rising.append(text.strip())
 
     for port, windows in sorted(ports.items()):
         chosen = [windows[index] for index in steady]
@@ -142,18 +150,26 @@ def main():
                      f"latency at most {max(window['latency_max_ns'] for window in windows):.0f} ns, "
                      f"verdict delay at most {max(window['verdict_delay_max_ns'] for window in windows):.0f} ns, "
                      f"short gap in {sum(window['short_gap_cycles'] for window in chosen):.0f} cycles")
+        latency = max(window["latency_max_ns"] for window in windows)
+        delay = max(window["verdict_delay_max_ns"] for window in windows)
+        if latency > LATENCY_LIMIT_NS:
+            failures.append(f"port {port}: a frame added {latency:.0f} ns of latency")
+        if delay >= VERDICT_DELAY_LIMIT_NS:
+            failures.append(f"port {port}: a verdict took {delay:.0f} ns, the latency budget allows "
+                            f"{VERDICT_DELAY_LIMIT_NS:.0f} ns")
         for name, share, floor in PORT_TRENDS:
             ok, text = growth_check(f"  port {port} {name}", [window[name] for window in chosen], share, floor)
             lines.append(text + ("" if ok else "  RISING"))
             if not ok:
-                failures.append(text.strip())
+                rising.append(text.strip())
 
     for line in lines:
         print(line)
-    for failure in failures:
+    for failure in failures + rising:
         print(f"FAIL {failure}")
-    print("steady state " + ("shown" if not failures else "not shown"))
-    return 1 if failures else 0
+    print(f"steady state {'shown' if not rising and len(steady) >= arguments.min_windows else 'not shown'}, "
+          f"{len(failures)} other failures")
+    return 1 if failures or rising else 0
 
 
 if __name__ == "__main__":

@@ -11,6 +11,7 @@ first build and its final one.
 | `9a514ce` (direct-mapped) | 43,659 | 4,442 | 464 | 45,122 | 174 | 57,516 (68 %) | 45,122 (53 %) |
 | work tree, bank mid-change | 50,381 | 5,031 | 512 | 66,428 | 202 | 66,930 (80 %) | 65,968 (78 %) |
 | `d9c5095` | 50,964 | 5,032 | 512 | 67,032 | 202 | not packed | |
+| `a458a6d` | 50,500 | 5,042 | 512 | 52,584 | 202 | 67,109 (80 %) | 52,124 (62 %) |
 
 ```
 Info: ⌁   group COMB pre-spacer utilisation 80.02% (target 70.00%)
@@ -34,3 +35,28 @@ head and line tag words (116 bits) through thirteen and the 177-bit payload
 through eight. Together with the 202 EBRs, flip-flops at 79 % leave the
 placer too little room. The fix is to carry less through the bank's
 pipeline, not to change placer settings.
+
+## After the bank's second reads
+
+`a458a6d` reads the head entry and tag words again near the bank's write
+stage instead of carrying them, which brings each bank from 12,034 to 8,422
+flip-flops. Its netlist was placed on seeds 1 to 4 side by side with
+`--placer static` and the same floorplan. Logic stays at 80 %, flip-flops
+fall to 62 %, and strict legalisation now finishes:
+
+```
+Info: ⌁   group COMB pre-spacer utilisation 80.24% (target 70.00%)
+Info: ⌁   group FF pre-spacer utilisation 62.32% (target 70.00%)
+Info: Strict legalising 85002 cells...
+Info: HPWL after legalise: 705512.000000 (delta: 104093.250000)
+Info:   at iteration #30: temp = 0.000000, timing cost = 2057, wirelen = 639932
+```
+
+The four placements were in the annealing refinement (iteration 30,
+wirelength 639,932 to 646,679 across the seeds, still falling slowly) about
+35 minutes after the start when the runs were stopped at the end of the
+session, with the machine shared by two full-length simulations and a CI
+run. No seed was routed, so no timing exists for the set-associative
+design. The next step is routing these seeds on an unloaded machine, and
+cutting logic cells: the rules engine is about 2,300 LUT4 per bank and the
+177-bit payload still travels through eight stages.
