@@ -54,9 +54,9 @@ Info:   at iteration #30: temp = 0.000000, timing cost = 2057, wirelen = 639932
 
 The four placements were in the annealing refinement (iteration 30,
 wirelength 639,932 to 646,679 across the seeds, still falling slowly) about
-35 minutes after the start when the runs were stopped at the end of the
-session, with the machine shared by two full-length simulations and a CI
-run. No seed was routed, so no timing exists for the set-associative
+35 minutes after the start when the runs were stopped to free the machine
+for the last CI check; until then they had shared it with two full-length
+simulations and a CI run. No seed was routed, so no timing exists for the set-associative
 design. The next step is routing these seeds on an unloaded machine, and
 cutting logic cells: the rules engine is about 2,300 LUT4 per bank and the
 177-bit payload still travels through eight stages.
