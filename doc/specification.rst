@@ -951,8 +951,8 @@ The head store and the record lines are each four-way set-associative over
      - 2
    * - record lines
      - 512 lines as 128 sets of 4 ways
-     - 576 bits, record word *j* in bits 31:0 of EBR *j* and one even
-       parity bit per byte in bits 35:32
+     - 512 bits, record word *j* in EBR *j*; the line carries no parity,
+       like the SDRAM record it copies
      - 16
    * - line tags
      - 128 entries
@@ -1682,8 +1682,14 @@ frame and no verdict until the sweep ends.
 
 The buffer releases frames strictly in arrival order. The head frame is
 released once its verdict is in its descriptor: a passed frame is copied to
-the transmit FIFO of the paired port when the FIFO has room for all of it,
-and a dropped frame is discarded. The verdict of a later frame can arrive
+the transmit FIFO of the paired port once that FIFO holds at most 40 of its
+511 words, and a dropped frame is discarded. The 40 words leave room for a
+frame of any length and take at least 2.56 us on the wire, longer than the
+2.1 us copy of a 1,526-byte frame, so the transmitter never waits for a
+copy while frames are held. The limit keeps a backlog in the hold buffer,
+where ``GAP_AGE`` sees it: were the FIFO filled whenever it had room, its
+511 words would hold 63 frames of 64 bytes, 42 us on the wire, before the
+head frame of the hold buffer began to age. The verdict of a later frame can arrive
 first, because different banks answer at different speeds, and it waits in
 its descriptor.
 
@@ -1709,15 +1715,15 @@ to its first bit at the transmit pins. Its bound is the sum of:
      - 2.1 us
    * - wait behind older frames until the gap shortens (``GAP_AGE``)
      - 15.0 us
-   * - one 1,526-byte frame ahead on the wire when the gap shortens
-     - 12.4 us
-   * - copy into the transmit FIFO
-     - 2.1 us
+   * - the transmit FIFO's content when the gap shortens: one 1,526-byte
+       frame and the 40 words ahead of it (five 64-byte frames), which the
+       copy of the head frame overlaps
+     - 15.7 us
    * - total before verdict delay
-     - 43.9 us
+     - 45.1 us
 
 A verdict that takes longer than the frames ahead of it adds to the wait,
-so the verdict delay must stay below 6 us. Its worst case at the worst rate
+so the verdict delay must stay below 4.9 us. Its worst case at the worst rate
 is measured by the full-length run. The reset values are ``GAP_AGE`` = 1,406
 core cycles (15 us) and ``GAP_BYTES`` = 2,048, which is 32 frames of 64
 bytes or 21.5 us on the wire. A buffer of 16 KB holds 50 us at line rate

@@ -1259,15 +1259,8 @@ module cache_bank (
     end
 
     // stage 9: the record into the rules, a dirty victim into the write buffer
-    wire [575:0] line_read_data;
-    reg  [511:0] record_read;
-
-    always @(*) begin : record_words
-        integer k;
-
-        for (k = 0; k < 16; k = k + 1)
-            record_read[32*k +: 32] = line_read_data[36*k +: 32];
-    end
+    wire [511:0] line_read_data;
+    wire [511:0] record_read = line_read_data;
 
     wire [511:0] rule_record;
     wire [3:0]   rule_reason;
@@ -1434,14 +1427,6 @@ module cache_bank (
     end
 
     assign visit_accepted = accepted_w && source_w == SOURCE_SCANNER;
-
-    // even parity per byte
-    function [35:0] with_parity;
-        input [31:0] data;
-        begin
-            with_parity = {^data[31:24], ^data[23:16], ^data[15:8], ^data[7:0], data};
-        end
-    endfunction
 
     // command queue, where a write waits until its data has been pushed
     reg  [23:0] queue_memory [0:QUEUE_DEPTH-1];
@@ -1699,11 +1684,11 @@ module cache_bank (
     reg          line_write;
     reg  [15:0]  line_word_write;
     reg  [8:0]   line_write_address;
-    reg  [575:0] line_write_data;
+    reg  [511:0] line_write_data;
     reg          line_write_late;
     reg  [15:0]  line_word_write_late;
     reg  [8:0]   line_write_address_late;
-    reg  [575:0] line_write_data_late;
+    reg  [511:0] line_write_data_late;
 
     always @(posedge clock) begin
         line_write_late         <= line_write;
@@ -1714,13 +1699,13 @@ module cache_bank (
 
     generate
         for (j = 0; j < 16; j = j + 1) begin : line
-            bank_ram #(.WIDTH(36), .ADDRESS_BITS(9)) word (
+            bank_ram #(.WIDTH(32), .ADDRESS_BITS(9)) word (
                 .clock         (clock),
                 .write_enable  (line_write_late || line_word_write_late[j]),
                 .write_address (line_write_address_late),
-                .write_data    (line_write_data_late[36*j +: 36]),
+                .write_data    (line_write_data_late[32*j +: 32]),
                 .read_address  ({meta_8[M_LINE_AT +: 2], meta_8[M_SET +: 7]}),
-                .read_data     (line_read_data[36*j +: 36])
+                .read_data     (line_read_data[32*j +: 32])
             );
         end
     endgenerate
@@ -1731,11 +1716,10 @@ module cache_bank (
         line_write         = line_write_w;
         line_word_write    = 16'd0;
         line_write_address = {line_at_w, set_w[6:0]};
-        for (k = 0; k < 16; k = k + 1)
-            line_write_data[36*k +: 36] = with_parity(rule_record[32*k +: 32]);
+        line_write_data    = rule_record;
         if (!line_write_w) begin
             line_write_address = {fill_line_way, fill_set[6:0]};
-            line_write_data    = {16{with_parity(read_data)}};
+            line_write_data    = {16{read_data}};
             for (k = 0; k < 16; k = k + 1)
                 line_word_write[k] = word_taken && !discarding && !fill_head && fill_word == k[3:0];
         end

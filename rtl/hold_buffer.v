@@ -2,7 +2,11 @@
 
 /* verilator lint_off UNUSEDPARAM */
 module hold_buffer #(
-    parameter PORT = 0
+    parameter PORT = 0,
+    // the paired transmit FIFO's capacity, and the words it may still hold
+    // when a frame is copied in (specification, "Hold buffer and transmit")
+    parameter TX_FIFO_WORDS  = 511,
+    parameter TX_AHEAD_WORDS = 40
 ) (
 /* verilator lint_on UNUSEDPARAM */
     input  wire        clock,
@@ -50,6 +54,11 @@ module hold_buffer #(
     localparam [2:0] STATE_CHECK  = 3'd3;
     localparam [2:0] STATE_READ   = 3'd4;
     localparam [2:0] STATE_RETIRE = 3'd5;
+
+    // A passed frame is copied only while the transmit FIFO holds at most
+    // TX_AHEAD_WORDS, so the backlog waits here, where GAP_AGE sees it. The
+    // free words left then exceed the 191 words of the longest frame.
+    localparam [9:0] TX_COPY_FREE = TX_FIFO_WORDS - TX_AHEAD_WORDS;
 
     reg  [2:0]  state;
     reg  [7:0]  sweep_index;
@@ -306,7 +315,7 @@ module hold_buffer #(
                     read_total <= head_passes ? frame_words : 9'd4;
                     issued     <= 9'd0;
                     returned   <= 9'd0;
-                    if (head_decided && (!head_passes || {1'b0, tx_fifo_free} >= {2'b0, frame_words}))
+                    if (head_decided && (!head_passes || tx_fifo_free >= TX_COPY_FREE))
                         state <= STATE_READ;
                 end
 

@@ -1,8 +1,6 @@
 #!/bin/bash
 # usage: tools/coverage.sh [folder], build/coverage by default
-# Line coverage of rtl/ by every Verilator bench: the unit tests, the core
-# benches, the cache bank's benches and the top-level testbench. TOPTB_SLOW=1
-# adds the top-level testbench's slow cases.
+# TOPTB_SLOW=1 adds the top-level testbench's slow cases
 set -u
 cd "$(dirname "$0")/.."
 root=$(pwd)
@@ -20,7 +18,7 @@ fi
 
 out=$(realpath -m "${1:-build/coverage}")
 mkdir -p "$out"
-rm -rf "$out/data" "$out/rtl" "$out/annotated" "$out"/*.log "$out/merged.dat" "$out/report.md"
+rm -rf "$out/data" "$out/rtl" "$out/annotated" "$out"/*.log "$out/merged.dat" "$out/report.md" "$out/table.tsv"
 mkdir -p "$out/data"
 problems=()
 
@@ -84,7 +82,8 @@ for file in "$out"/data/*.dat; do
 done
 
 # a run that straddles an edit of the RTL mixes two designs
-[ "$(sha256sum rtl/*.v)" = "$rtl_before" ] || problems+=("rtl/ changed during the run")
+changed=$(diff <(echo "$rtl_before") <(sha256sum rtl/*.v) | sed -n 's/^[<>] [0-9a-f]*  rtl\///p' | sort -u | tr '\n' ' ' | sed 's/ $//')
+[ -z "$changed" ] || problems+=("rtl/ changed during the run: $changed")
 
 # merge and report
 files=("$out"/data/*.dat)

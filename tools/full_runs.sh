@@ -2,14 +2,14 @@
 # usage: tools/full_runs.sh [CASE...]
 # Runs the long top-level cases, tests/cases/long by default, FULLRUN_JOBS at
 # a time (4) in FULLRUN_OUT (build/fullrun), each limited to FULLRUN_LIMIT
-# seconds of wall time (8 hours).
+# seconds of wall time (12 hours).
 set -u
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 
 out=${FULLRUN_OUT:-build/fullrun}
 jobs=${FULLRUN_JOBS:-4}
-limit=${FULLRUN_LIMIT:-28800}
+limit=${FULLRUN_LIMIT:-43200}
 mkdir -p $out
 
 cases=("$@")

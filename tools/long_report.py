@@ -20,7 +20,7 @@ PORT_TRENDS = [("held_mean", 0.10, 0.25)]
 
 # the latency bound and the verdict delay that the latency budget leaves
 LATENCY_LIMIT_NS = 50000.0
-VERDICT_DELAY_LIMIT_NS = 6000.0
+VERDICT_DELAY_LIMIT_NS = 4900.0
 
 
 def read_windows(path):
@@ -110,7 +110,7 @@ def main():
         failures.append(f"{len(steady)} steady windows, at least {arguments.min_windows} are needed")
 
     for channel, windows in sorted(channels.items()):
-        chosen = [windows[index] for index in steady]
+        chosen = [windows[index] for index in (steady or full)]
         if not chosen:
             break
         seconds = sum(window["sdram_cycles"] for window in chosen) / (SDRAM_MHZ * 1e6)
@@ -136,6 +136,8 @@ def main():
         if refreshes < cycles // 1041 - 1:
             failures.append(f"channel {channel} made {refreshes:.0f} refreshes in {cycles:.0f} cycles, "
                             f"fewer than one per 1,041")
+        if not steady:
+            continue
         for name, share, floor in CHANNEL_TRENDS:
             ok, text = growth_check(f"  channel {channel} {name}", [window[name] for window in chosen], share, floor)
             lines.append(text + ("" if ok else "  RISING"))
@@ -143,20 +145,19 @@ def main():
                 rising.append(text.strip())
 
     for port, windows in sorted(ports.items()):
-        chosen = [windows[index] for index in steady]
-        if not chosen:
-            break
-        lines.append(f"port {port}: held at most {max(window['held_max'] for window in chosen):.0f} frames, "
-                     f"latency at most {max(window['latency_max_ns'] for window in windows):.0f} ns, "
-                     f"verdict delay at most {max(window['verdict_delay_max_ns'] for window in windows):.0f} ns, "
-                     f"short gap in {sum(window['short_gap_cycles'] for window in chosen):.0f} cycles")
+        chosen = [windows[index] for index in steady] or windows
         latency = max(window["latency_max_ns"] for window in windows)
         delay = max(window["verdict_delay_max_ns"] for window in windows)
+        lines.append(f"port {port}: held at most {max(window['held_max'] for window in chosen):.0f} frames, "
+                     f"latency at most {latency:.0f} ns, verdict delay at most {delay:.0f} ns, "
+                     f"short gap in {sum(window['short_gap_cycles'] for window in windows):.0f} cycles")
         if latency > LATENCY_LIMIT_NS:
             failures.append(f"port {port}: a frame added {latency:.0f} ns of latency")
         if delay >= VERDICT_DELAY_LIMIT_NS:
             failures.append(f"port {port}: a verdict took {delay:.0f} ns, the latency budget allows "
                             f"{VERDICT_DELAY_LIMIT_NS:.0f} ns")
+        if not steady:
+            continue
         for name, share, floor in PORT_TRENDS:
             ok, text = growth_check(f"  port {port} {name}", [window[name] for window in chosen], share, floor)
             lines.append(text + ("" if ok else "  RISING"))
