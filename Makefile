@@ -1,4 +1,4 @@
-# test is what CI runs; model, fullrun and release run outside it
+# test is what CI runs; model, coverage, fullrun, pnr and release run outside it
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
@@ -8,7 +8,7 @@ REF_SOURCES := $(wildcard model/ref/*.cpp) $(wildcard model/ref/*.h)
 
 SUITES := pins ref hash lint unit core bank synth design toptb mutations
 
-.PHONY: test model fullrun release clean $(addprefix suite-,$(SUITES))
+.PHONY: test model fullrun pnr release clean $(addprefix suite-,$(SUITES))
 
 # the model is built once here, because the suites that use it run side by side
 test: $(REFMODEL)
@@ -75,6 +75,15 @@ coverage:
 # long top-level runs at the full table size and the worst rate, outside CI
 fullrun: $(REFMODEL)
 	tools/full_runs.sh
+
+# place and route of seeds 1 to 4 side by side, after one synthesis
+pnr:
+	flow/synthesize.sh
+	for seed in 1 2 3 4; do flow/place_route.sh $$seed & done; \
+	status=0; for job in 1 2 3 4; do wait -n || status=1; done; exit $$status
+
+# every result outside CI, from a clean checkout
+release: test model coverage fullrun pnr
 
 clean:
 	rm -rf $(BUILD)/*

@@ -11,6 +11,17 @@ module test_hold_buffer;
     localparam ROOM_SLACK = 2;
     localparam GLITCH     = 3;
 
+    // transmit fifo of the paired port, as the specification sizes it
+    localparam TX_FIFO_WORDS  = 511;
+    localparam TX_AHEAD_WORDS = 40;
+    localparam LONGEST_WORDS  = 191;
+    localparam TX_FREE_LAG    = 4;
+    // A passed head frame can be seen at the limit for TX_FREE_LAG cycles
+    // before the free count shows the drained words, and for three more while
+    // the check, the read and the transmit queue pass its first word. The
+    // slack allows one cycle beyond that.
+    localparam COPY_SLACK     = TX_FREE_LAG + 4;
+
     reg         clock = 1'b0;
     reg         reset = 1'b1;
     reg         reset_ending = 1'b0;
@@ -94,7 +105,6 @@ module test_hold_buffer;
     reg  [6:0]  bank_rate;
     reg  [6:0]  parser_rate;
     reg         verdicts_enabled;
-    reg  [9:0]  tx_capacity;
     reg  [6:0]  drain_rate;
     reg  [6:0]  tx_stall;
 
@@ -106,6 +116,7 @@ module test_hold_buffer;
     reg  [31:0] frame_completed [0:FRAMES-1];
     reg         frame_complete [0:FRAMES-1];
     reg         frame_decided  [0:FRAMES-1];
+    reg         frame_delivered [0:FRAMES-1];
     reg  [3:0]  frame_reason   [0:FRAMES-1];
 
     function [63:0] frame_word(input [31:0] frame, input [31:0] index);
@@ -189,6 +200,7 @@ module test_hold_buffer;
             frame_length[next_frame]   <= length;
             frame_complete[next_frame] <= 1'b0;
             frame_decided[next_frame]  <= 1'b0;
+            frame_delivered[next_frame] <= 1'b0;
             hold_frame_valid  <= 1'b1;
             hold_frame_length <= length;
             writer_frame      <= next_frame;
@@ -273,6 +285,7 @@ module test_hold_buffer;
     reg  [31:0] parser_sent;
     reg  [31:0] bank_sent;
     reg  [31:0] both_sent;
+    reg  [31:0] parser_frame;
 
     function [3:0] random_reason(input integer draw);
         reg [3:0] drop;
@@ -304,6 +317,10 @@ module test_hold_buffer;
             if (verdict_valid && hold_verdict_valid && hold_verdict_ready)
                 both_sent <= both_sent + 1;
 
+            // the buffer has a verdict once its port takes it
+            if (hold_verdict_valid && hold_verdict_ready)
+                frame_delivered[parser_frame] <= 1'b1;
+
             verdict_valid <= 1'b0;
             if (verdicts_enabled && pending_count > 0 && $urandom % 100 < bank_rate) begin
                 pick = $urandom % pending_count;
@@ -313,6 +330,7 @@ module test_hold_buffer;
                 reason = random_reason($urandom);
                 frame_reason[chosen]  <= reason;
                 frame_decided[chosen] <= 1'b1;
+                frame_delivered[chosen] <= 1'b1;
                 verdict_valid  <= 1'b1;
                 verdict_slot   <= frame_slot[chosen];
                 verdict_reason <= reason;
@@ -331,6 +349,7 @@ module test_hold_buffer;
                     frame_decided[chosen] <= 1'b1;
                     hold_verdict_valid  <= 1'b1;
                     hold_verdict_slot   <= frame_slot[chosen];
+                    parser_frame        <= chosen;
                     hold_verdict_reason <= reason;
                     parser_sent <= parser_sent + 1;
                 end
@@ -339,16 +358,30 @@ module test_hold_buffer;
     end
 
     // transmit fifo of the paired port
-    reg  [10:0] tx_occupancy;
-    reg  [10:0] occupancy_next;
+    // A drained word reaches the free count TX_FREE_LAG cycles late, as the
+    // read pointer does through its synchronizer, so the count can be below
+    // the true free space but never above it. tx_ready follows the count for
+    // the same reason.
+    reg  [9:0]  tx_held;
+    reg  [9:0]  tx_counted;
+    reg  [9:0]  held_next;
+    reg  [9:0]  counted_next;
+    reg  [9:0]  tx_held_most;
+    reg         drained_now;
+    reg  [TX_FREE_LAG-1:0] drained_late;
 
     always @(posedge clock) begin
-        occupancy_next = tx_occupancy + (tx_valid && tx_ready);
-        if (occupancy_next != 0 && $urandom % 100 < drain_rate)
-            occupancy_next = occupancy_next - 1;
-        tx_occupancy <= occupancy_next;
-        tx_fifo_free <= tx_capacity - occupancy_next;
-        tx_ready     <= (occupancy_next < tx_capacity) && ($urandom % 100 >= tx_stall);
+        held_next = tx_held + (tx_valid && tx_ready);
+        drained_now = held_next != 0 && $urandom % 100 < drain_rate;
+        held_next = held_next - drained_now;
+        counted_next = tx_counted + (tx_valid && tx_ready) - drained_late[TX_FREE_LAG-1];
+        tx_held      <= held_next;
+        tx_counted   <= counted_next;
+        drained_late <= {drained_late, drained_now};
+        tx_fifo_free <= TX_FIFO_WORDS - counted_next;
+        tx_ready     <= (counted_next < TX_FIFO_WORDS) && ($urandom % 100 >= tx_stall);
+        if (held_next > tx_held_most)
+            tx_held_most <= held_next;
     end
 
     // scoreboard of held frames in arrival order
@@ -362,6 +395,10 @@ module test_hold_buffer;
     reg  [31:0] tx_frame;
     reg  [31:0] tx_word;
     reg         tx_busy;
+    reg         tx_offered;
+    reg         copy_due;
+    reg  [31:0] copy_wait;
+    reg  [31:0] longest_copy_wait = 0;
     reg  [31:0] head;
     reg  [31:0] released_pass;
     reg  [31:0] released_drop;
@@ -387,6 +424,8 @@ module test_hold_buffer;
             held_words = 0;
             held_bytes = 0;
             tx_busy    = 1'b0;
+            tx_offered = 1'b0;
+            copy_wait  = 0;
             for (index = 0; index <= ROOM_SLACK; index = index + 1) begin
                 lag_words[index]  <= 0;
                 lag_frames[index] <= 0;
@@ -395,6 +434,13 @@ module test_hold_buffer;
             may_clear_since <= cycle;
         end else begin
             head = held[held_read];
+
+            // The first word is checked against the free count with no slack.
+            // Only the buffer writes the fifo, so the count can only rise
+            // between the buffer's own check and the first word.
+            if (tx_valid && !tx_busy && !tx_offered && TX_FIFO_WORDS - tx_fifo_free > TX_AHEAD_WORDS)
+                report("transmit fifo words held at the first word", TX_AHEAD_WORDS, TX_FIFO_WORDS - tx_fifo_free);
+            tx_offered = tx_valid && !tx_busy && !tx_ready;
 
             // copy to the transmit fifo
             if (tx_valid && tx_ready) begin
@@ -504,6 +550,16 @@ module test_hold_buffer;
                 report("no short gap with backlog bytes and head age", {held_bytes, cycle - frame_allocated[head]}, 1);
             if (short_gap)
                 short_gap_cycles <= short_gap_cycles + 1;
+
+            // a passed head frame must not wait long once the fifo is at the limit
+            copy_due = held_read != held_write && frame_complete[head] && frame_delivered[head]
+                    && passes(frame_reason[head]) && tx_frame != head && !tx_valid
+                    && tx_held <= TX_AHEAD_WORDS;
+            copy_wait = copy_due ? copy_wait + 1 : 0;
+            if (copy_wait > longest_copy_wait)
+                longest_copy_wait = copy_wait;
+            if (copy_wait == COPY_SLACK + 1)
+                report("passed head frame cycles at the fifo limit", COPY_SLACK, copy_wait);
         end
     end
 
@@ -538,6 +594,7 @@ module test_hold_buffer;
             both_sent        = 0;
             short_gap_cycles = 0;
             phase_cycles     = 0;
+            tx_held_most     = tx_held;
         end
     endtask
 
@@ -570,9 +627,9 @@ module test_hold_buffer;
 
     task finish_phase(input string name, input reg drained, input integer extra_failures);
         begin
-            $display("info hold_buffer %0s: %0d accepted, %0d refused, %0d passed, %0d dropped, verdicts %0d parser %0d bank (%0d cycles with both), short gap %0d cycles",
+            $display("info hold_buffer %0s: %0d accepted, %0d refused, %0d passed, %0d dropped, verdicts %0d parser %0d bank (%0d cycles with both), short gap %0d cycles, transmit fifo at most %0d words",
                      name, accepted_count, refused_count, released_pass, released_drop, parser_sent,
-                     bank_sent, both_sent, short_gap_cycles);
+                     bank_sent, both_sent, short_gap_cycles, tx_held_most);
             if (!drained) begin
                 $display("FAIL hold_buffer.%0s: traffic did not drain, %0d frames held, %0d without a verdict",
                          name, held_write - held_read, pending_count);
@@ -613,8 +670,12 @@ module test_hold_buffer;
         sequence_base      = 0;
         held_read          = 0;
         held_write         = 0;
-        tx_occupancy       = 0;
+        tx_held            = 0;
+        tx_counted         = 0;
+        drained_late       = 0;
+        tx_held_most       = 0;
         tx_fifo_free       = 0;
+        tx_frame           = 32'hffffffff;
         tx_ready           = 1'b0;
         tx_busy            = 1'b0;
         first_cycle_frames = 0;
@@ -626,7 +687,6 @@ module test_hold_buffer;
         bank_rate          = 10;
         parser_rate        = 10;
         verdicts_enabled   = 1'b1;
-        tx_capacity        = 400;
         drain_rate         = 90;
         tx_stall           = 10;
         gap_bytes          = 2048;
@@ -663,10 +723,12 @@ module test_hold_buffer;
         finish_phase("arrival_order", drained, both_sent == 0);
 
         // a transmit fifo that drains slowly and stops for long spells
+        // With no backlog mark the short gap comes from the head frame's age
+        // alone, while the backlog waits here and the fifo stays near its limit.
         start_phase("transmit_room");
         frames_wanted = 600;
         offer_stall   = 95;
-        tx_capacity   = 200;
+        gap_bytes     = 16'hffff;
         drain_rate    = 0;
         fork
             begin
@@ -683,8 +745,9 @@ module test_hold_buffer;
             end
         join
         drain_rate = 90;
-        finish_phase("transmit_room", drained, 0);
-        tx_capacity = 400;
+        finish_phase("transmit_room", drained,
+                     (short_gap_cycles == 0) + (tx_held_most > TX_AHEAD_WORDS + LONGEST_WORDS));
+        gap_bytes   = 2048;
         offer_stall = 20;
 
         // both limits at once with minimum frames
@@ -790,6 +853,8 @@ module test_hold_buffer;
 
         $display("info hold_buffer: longest short gap mismatch after the slack, %0d cycles low and %0d cycles high",
                  glitches_low, glitches_high);
+        $display("info hold_buffer: a passed head frame waited at most %0d cycles at the transmit fifo limit",
+                 longest_copy_wait);
         if (failures == 0)
             $display("test passed");
         else

@@ -13,3 +13,13 @@ unless the named suite reports a failed check.
 | 2 | `--seed 2 --file rtl/sdram_controller.v --suite unit-sdram --operators equal_to_unequal,and_to_or,constant_plus_one,less_to_less_equal` |
 | 3 | `--seed 3 --file rtl/qspi_slave.v --suite unit-host --operators equal_to_unequal,and_to_or,constant_plus_one,drop_negation` |
 | 4 | `--seed 4 --file constraints/embothrium.lpf --suite pins --operators frequency_down,io_type_swap` |
+| 5 | `--seed 5 --file rtl/cache_bank.v --suite bank --operators equal_to_unequal,and_to_or,constant_plus_one,drop_negation` |
+| 6 | `--seed 6 --file rtl/fragment_parser.v --suite core --operators equal_to_unequal,and_to_or,constant_plus_one,drop_negation` |
+| 7 | `--seed 7 --file rtl/request_crossbar.v --suite core --operators equal_to_unequal,and_to_or,constant_plus_one,drop_negation` |
+| 8 | `--seed 8 --file rtl/verdict_merge.v --suite core --operators equal_to_unequal,and_to_or,constant_plus_one,drop_negation` |
+| 9 | `--seed 9 --file rtl/scanner.v --suite bank --operators equal_to_unequal,and_to_or,constant_plus_one,drop_negation` |
+| 10 | `--seed 10 --file constraints/embothrium.lpf --suite pins --operators frequency_down` |
+| 11 | `--seed 11 --file rtl/verdict_merge.v --suite core --operators equal_to_unequal,and_to_or,constant_plus_one,drop_negation` |
+
+Rows 5 to 11 were drawn on the tree of `d9c5095`, and drawing them again there
+with the arguments above gives the same rows.
