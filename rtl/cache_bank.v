@@ -244,6 +244,19 @@ module cache_bank (
         end
     endfunction
 
+    // lowest set bit of sixteen, 0 for none, through the carry chain
+    // rather than a chain of sixteen priority muxes
+    function [3:0] first_index;
+        input [15:0] bits;
+        reg   [15:0] one_hot;
+        begin
+            one_hot     = bits & (~bits + 16'd1);
+            first_index = {|one_hot[15:8], |{one_hot[15:12], one_hot[7:4]},
+                           |{one_hot[15:14], one_hot[11:10], one_hot[7:6], one_hot[3:2]},
+                           |(one_hot & 16'haaaa)};
+        end
+    endfunction
+
     function [3:0] lowest;
         input [3:0] members;
         begin
@@ -518,31 +531,19 @@ module cache_bank (
     reg         pick_found;
 
     always @(*) begin : replay_choice
-        integer e;
-
         pick_ready = entry_replaying & ~entry_in_pipe;
         pick_later = pick_ready & replay_turn;
         pick_pool  = (pick_later != 16'd0) ? pick_later : pick_ready;
         pick_found = pick_pool != 16'd0;
-        pick_next  = 4'd0;
-        for (e = 15; e >= 0; e = e - 1)
-            if (pick_pool[e])
-                pick_next = e[3:0];
+        pick_next  = first_index(pick_pool);
     end
 
     reg  [17:0] pick_set;
     reg  [1:0]  pick_head;
 
     always @(*) begin : picked_fields
-        integer e;
-
-        pick_set  = 18'd0;
-        pick_head = 2'd0;
-        for (e = 0; e < 16; e = e + 1)
-            if (replay_pick == e[3:0]) begin
-                pick_set  = entry_set[18*e +: 18];
-                pick_head = entry_head[2*e +: 2];
-            end
+        pick_set  = entry_set[18*replay_pick +: 18];
+        pick_head = entry_head[2*replay_pick +: 2];
     end
 
     // eligibility is judged a cycle ahead against stages 1 to 14, which are
@@ -994,12 +995,7 @@ module cache_bank (
     reg  [2:0]  differ_7;
 
     always @(*) begin : own_differ
-        integer e;
-
-        differ_7 = 3'd0;
-        for (e = 0; e < 16; e = e + 1)
-            if (meta_7[M_ENTRY +: 4] == e[3:0])
-                differ_7 = entry_differ[3*e +: 3];
+        differ_7 = entry_differ[3*meta_7[M_ENTRY +: 4] +: 3];
         if (kind_7 != KIND_REPLAY)
             differ_7 = 3'd0;
     end
@@ -1067,13 +1063,35 @@ module cache_bank (
             target = TARGET_FULL;
     end
 
+    // chosen is one-hot, so the way's fields are and-or selected from it
+    // rather than through its encoding
     wire [1:0] way_7       = encode(chosen);
-    wire [2:0] effective_x = effective_7[3*way_7 +: 3];
-    wire [2:0] stored_x    = stored_7[3*way_7 +: 3];
     wire [3:0] line_hits_7 = meta_7[M_LINE_HITS +: 4];
     wire [7:0] line_ways_7 = meta_7[M_LINE_WAYS +: 8];
-    wire       line_hit_7  = line_hits_7[way_7];
-    wire [1:0] line_way_7  = line_ways_7[{way_7, 1'b0} +: 2];
+    wire       line_hit_7  = |(line_hits_7 & chosen);
+
+    reg  [2:0] effective_x;
+    reg  [2:0] stored_x;
+    reg  [1:0] line_way_7;
+
+`ifndef SYNTHESIS
+    always @(posedge clock)
+        if (reset === 1'b0 && meta_7[M_VALID] && (chosen == 4'd0 || (chosen & (chosen - 4'd1)) != 4'd0))
+            $fatal(1, "cache_bank: way choice %b is not one-hot", chosen);
+`endif
+
+    always @(*) begin : chosen_fields
+        integer w;
+
+        effective_x = 3'd0;
+        stored_x    = 3'd0;
+        line_way_7  = 2'd0;
+        for (w = 0; w < 4; w = w + 1) begin
+            effective_x = effective_x | (effective_7[3*w +: 3] & {3{chosen[w]}});
+            stored_x    = stored_x | (stored_7[3*w +: 3] & {3{chosen[w]}});
+            line_way_7  = line_way_7 | (line_ways_7[2*w +: 2] & {2{chosen[w]}});
+        end
+    end
 
     // the decision as far as it does not depend on the shared tables
     wire offer_7      = kind_7 == KIND_OFFER;
@@ -1150,7 +1168,7 @@ module cache_bank (
             end
             TARGET_NEW: begin
                 selected_meta[M_CHANGE]       = 1'b1;
-                selected_meta[M_EXPIRIES +: 3] = {2'b00, expiring[way_7]};
+                selected_meta[M_EXPIRIES +: 3] = {2'b00, |(expiring & chosen)};
             end
             default: begin
                 selected_meta[M_CHANGE]       = 1'b0;
@@ -1235,12 +1253,7 @@ module cache_bank (
     reg [1:0] waiter_tail;
 
     always @(*) begin : waiter_position
-        integer e;
-
-        waiter_tail = 2'd0;
-        for (e = 0; e < 16; e = e + 1)
-            if (meta_8[M_ENTRY +: 4] == e[3:0])
-                waiter_tail = entry_head[2*e +: 2] + entry_count[3*e +: 2];
+        waiter_tail = entry_head[2*meta_8[M_ENTRY +: 4] +: 2] + entry_count[3*meta_8[M_ENTRY +: 4] +: 2];
         if (decision != DECIDE_APPEND)
             waiter_tail = 2'd0;
     end
@@ -1413,17 +1426,9 @@ module cache_bank (
     reg [2:0] differ_w;
 
     always @(*) begin : last_stage_entry
-        integer e;
-
-        waiters_w    = 3'd0;
-        queue_head_w = 2'd0;
-        differ_w     = 3'd0;
-        for (e = 0; e < 16; e = e + 1)
-            if (entry_w == e[3:0]) begin
-                waiters_w    = entry_count[3*e +: 3];
-                queue_head_w = entry_head[2*e +: 2];
-                differ_w     = entry_differ[3*e +: 3];
-            end
+        waiters_w    = entry_count[3*entry_w +: 3];
+        queue_head_w = entry_head[2*entry_w +: 2];
+        differ_w     = entry_differ[3*entry_w +: 3];
     end
 
     assign visit_accepted = accepted_w && source_w == SOURCE_SCANNER;
@@ -1457,12 +1462,7 @@ module cache_bank (
     reg [31:0] buffer_selected;
 
     always @(*) begin : buffer_output
-        integer k;
-
-        buffer_selected = 32'd0;
-        for (k = 0; k < 16; k = k + 1)
-            if (buffer_word == k[3:0])
-                buffer_selected = buffer_data[32*k +: 32];
+        buffer_selected = buffer_data[32*buffer_word +: 32];
     end
 
     assign write_data = buffer_selected;
@@ -1488,16 +1488,11 @@ module cache_bank (
     wire [3:0]  fill_next   = fill_order[fill_order_head];
 
     always @(posedge clock) begin : fill_target
-        integer e;
-
-        fill_entry <= fill_next;
-        for (e = 0; e < 16; e = e + 1)
-            if (fill_next == e[3:0]) begin
-                fill_set      <= entry_set[18*e +: 18];
-                fill_head_way <= entry_head_way[2*e +: 2];
-                fill_line_way <= entry_line_way[2*e +: 2];
-                fill_head     <= entry_state[3*e +: 3] == ENTRY_HEAD_FILLING;
-            end
+        fill_entry    <= fill_next;
+        fill_set      <= entry_set[18*fill_next +: 18];
+        fill_head_way <= entry_head_way[2*fill_next +: 2];
+        fill_line_way <= entry_line_way[2*fill_next +: 2];
+        fill_head     <= entry_state[3*fill_next +: 3] == ENTRY_HEAD_FILLING;
     end
 
     reg [223:0] fill_words;
@@ -1612,17 +1607,9 @@ module cache_bank (
     reg [15:0] free_first_next;
 
     always @(*) begin : free_choice
-        integer e;
-
-        free_found_next = 1'b0;
-        free_entry_next = 4'd0;
-        free_first_next = 16'd0;
-        for (e = 15; e >= 0; e = e - 1)
-            if (!entry_busy[e]) begin
-                free_found_next = 1'b1;
-                free_entry_next = e[3:0];
-                free_first_next = 16'd1 << e;
-            end
+        free_found_next = entry_busy != 16'hffff;
+        free_first_next = ~entry_busy & (entry_busy + 16'd1);
+        free_entry_next = first_index(~entry_busy);
     end
 
     // commands held or claimed next cycle, before this cycle's claim. A
@@ -1791,22 +1778,10 @@ module cache_bank (
 
     // the flush works on the busy entry picked in the previous cycle
     always @(*) begin : flush_choice
-        integer e;
-
-        flush_found = 1'b0;
-        flush_next  = 4'd0;
-        for (e = 15; e >= 0; e = e - 1)
-            if (entry_busy[e]) begin
-                flush_found = 1'b1;
-                flush_next  = e[3:0];
-            end
-        flush_waiters = 3'd0;
-        flush_head    = 2'd0;
-        for (e = 0; e < 16; e = e + 1)
-            if (flush_entry == e[3:0]) begin
-                flush_waiters = entry_count[3*e +: 3];
-                flush_head    = entry_head[2*e +: 2];
-            end
+        flush_found   = entry_busy != 16'd0;
+        flush_next    = first_index(entry_busy);
+        flush_waiters = entry_count[3*flush_entry +: 3];
+        flush_head    = entry_head[2*flush_entry +: 2];
     end
 
     // a replay reads row 1 of its waiter in the cycle after its grant

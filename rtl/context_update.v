@@ -178,13 +178,11 @@ module context_update (
     reg  [7:0]   two_duplicate;
     reg  [7:0]   two_overlap;
     reg  [7:0]   two_below;
-    reg  [7:0]   two_join_left;
-    reg  [7:0]   two_join_right;
     reg          two_joins_left;
     reg          two_joins_right;
     reg          two_joined_start_zero;
+    reg  [12:0]  two_joined_start;
     reg  [12:0]  two_joined_end;
-    reg  [12:0]  two_end_units;
     reg  [13:0]  two_last_units;
     reg  [16:0]  two_last_end;
     reg  [7:0]   two_fragments_next;
@@ -204,14 +202,18 @@ module context_update (
     // joins are settled here so the merge only shifts and compares
     wire [7:0]  join_right_next = one_range_valid & start_at_end;
     reg  [7:0]  range_start_zero;
+    reg  [12:0] join_left_start;
     reg  [12:0] join_right_end;
 
+    // ranges are disjoint, so at most one joins on each side
     always @(*) begin : joins
         integer r;
 
-        join_right_end = 13'd0;
+        join_left_start = 13'd0;
+        join_right_end  = 13'd0;
         for (r = 0; r < 8; r = r + 1) begin
             range_start_zero[r] = one_ranges[26*r +: 13] == 13'd0;
+            join_left_start     = join_left_start | (one_end_at_start[r] ? one_ranges[26*r +: 13] : 13'd0);
             join_right_end      = join_right_end | (join_right_next[r] ? one_ranges[26*r+13 +: 13] : 13'd0);
         end
     end
@@ -220,6 +222,7 @@ module context_update (
         two_joins_left        <= |one_end_at_start;
         two_joins_right       <= |join_right_next;
         two_joined_start_zero <= (|one_end_at_start) ? |(one_end_at_start & range_start_zero) : one_start == 13'd0;
+        two_joined_start      <= (|one_end_at_start) ? join_left_start : one_start;
         two_joined_end        <= (|join_right_next) ? join_right_end : one_end_units[12:0];
     end
 
@@ -229,9 +232,6 @@ module context_update (
         two_duplicate       <= one_contains_start & end_covered;
         two_overlap         <= one_start_inside & start_before_end;
         two_below           <= one_below;
-        two_join_left       <= one_end_at_start;
-        two_join_right      <= join_right_next;
-        two_end_units       <= one_end_units[12:0];
         two_last_units      <= last_units_next;
         two_last_end        <= last_end_next;
         two_fragments_next  <= fragments_next;
@@ -277,10 +277,11 @@ module context_update (
 
     // the record is settled here: an applied fragment takes the merged
     // fields, anything else keeps the stored ones
-    wire pass = two_state == STATE_OPEN && apply_reason == PASS_FRAGMENT;
+    wire pass = two_state == STATE_OPEN && !two_too_long && !two_end_contradicts && !(|two_duplicate)
+             && !(|two_overlap) && count_next <= 4'd8;
 
-    reg  [12:0]  joined_start;
-    reg  [12:0]  joined_end;
+    wire [12:0]  joined_start = two_joined_start;
+    wire [12:0]  joined_end   = two_joined_end;
     reg  [207:0] merged;
     reg  [25:0]  shifted;
 
@@ -290,15 +291,6 @@ module context_update (
     wire [7:0]   below_prior = {below[6:0], 1'b1};
 
     always @(*) begin
-        joined_start = two_start;
-        joined_end   = two_end_units;
-        for (i = 0; i < 8; i = i + 1) begin
-            if (two_join_left[i])
-                joined_start = two_ranges[26*i +: 13];
-            if (two_join_right[i])
-                joined_end = two_ranges[26*i+13 +: 13];
-        end
-
         // entries above the new range move by the number of joins less one
         for (i = 0; i < 8; i = i + 1) begin
             if (join_left && join_right)
