@@ -33,10 +33,10 @@ test that does not exist yet.
        8 KB before the gap shortens, so a 64-byte frame waits 86 us.
      - high
      - The gap shortens above ``GAP_BYTES`` (2 KB) or when the head frame
-       is older than ``GAP_AGE`` (15 us), derived in the latency budget. A
-       frame is copied into the transmit FIFO only while it holds at most
-       40 words, because a FIFO filled whenever it had room took 63 frames
-       of 64 bytes (42 us) of the backlog before the head frame aged.
+       is older than ``GAP_AGE`` (15 us), derived in the latency budget. The
+       head frame's age includes 8 core cycles for every word in the
+       transmit FIFO, because a rule on its age alone let the FIFO take 63
+       frames of 64 bytes (42 us) of the backlog before the gap shortened.
      - full-length runs ``long/fast_all.case``, ``long/fast_mixed.case``
        and ``long/fast_tenfold.case``; the hold buffer's unit test; the
        short top-level case ``top/drift.case`` runs at +-100 ppm

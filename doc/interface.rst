@@ -293,7 +293,8 @@ writes. Unused addresses read as 0 and ignore writes.
      - ``GAP_AGE``
      - RW
      - 1406
-     - [15:0] head frame age in core cycles above which the transmit gap is
+     - [15:0] expected wait of the head frame in core cycles, its age plus 8
+       cycles a word in the transmit FIFO, above which the transmit gap is
        shortened (15 us)
    * - 0x000E
      - ``RESET``

@@ -1682,20 +1682,21 @@ frame and no verdict until the sweep ends.
 
 The buffer releases frames strictly in arrival order. The head frame is
 released once its verdict is in its descriptor: a passed frame is copied to
-the transmit FIFO of the paired port once that FIFO holds at most 40 of its
-511 words, and a dropped frame is discarded. The 40 words leave room for a
-frame of any length and take at least 2.56 us on the wire, longer than the
-2.1 us copy of a 1,526-byte frame, so the transmitter never waits for a
-copy while frames are held. The limit keeps a backlog in the hold buffer,
-where ``GAP_AGE`` sees it: were the FIFO filled whenever it had room, its
-511 words would hold 63 frames of 64 bytes, 42 us on the wire, before the
-head frame of the hold buffer began to age. The verdict of a later frame can arrive
+the transmit FIFO of the paired port when the FIFO has room for all of it,
+and a dropped frame is discarded. The verdict of a later frame can arrive
 first, because different banks answer at different speeds, and it waits in
 its descriptor.
 
 The transmit MAC uses a 12-byte inter-frame gap and shortens it to 8 bytes
 while the backlog of the hold buffer that feeds it exceeds ``GAP_BYTES`` or
-its head frame has waited longer than ``GAP_AGE`` core cycles. The shorter
+its head frame's expected wait exceeds ``GAP_AGE`` core cycles. The expected
+wait is the time since the head frame's stamp, or zero with no frame held,
+plus 8 core cycles for every word in the transmit FIFO (0.68 us for a
+64-byte frame, whose 672 ns on the wire it covers, and more than the wire
+time of longer frames). A backlog
+held in the FIFO therefore ages like one held in the buffer: the FIFO's 511
+words take 63 frames of 64 bytes, 42 us on the wire, and a rule on the head
+frame's age alone let them fill before the gap shortened. The shorter
 gap gives the transmitter 4.8 % more capacity for 64-byte frames and 0.26 %
 for 1,518-byte frames, both well above the 200 ppm by which a sender's clock
 may exceed the local transmit clock, so the backlog never grows past the
@@ -1713,17 +1714,18 @@ to its first bit at the transmit pins. Its bound is the sum of:
      - 12.3 us
    * - parser and hold buffer write
      - 2.1 us
-   * - wait behind older frames until the gap shortens (``GAP_AGE``)
+   * - wait behind older frames, in the buffer and the transmit FIFO, until
+       the gap shortens (``GAP_AGE``)
      - 15.0 us
-   * - the transmit FIFO's content when the gap shortens: one 1,526-byte
-       frame and the 40 words ahead of it (five 64-byte frames), which the
-       copy of the head frame overlaps
-     - 15.7 us
+   * - one 1,526-byte frame ahead on the wire when the gap shortens
+     - 12.4 us
+   * - copy into the transmit FIFO
+     - 2.1 us
    * - total before verdict delay
-     - 45.1 us
+     - 43.9 us
 
 A verdict that takes longer than the frames ahead of it adds to the wait,
-so the verdict delay must stay below 4.9 us. Its worst case at the worst rate
+so the verdict delay must stay below 6 us. Its worst case at the worst rate
 is measured by the full-length run. The reset values are ``GAP_AGE`` = 1,406
 core cycles (15 us) and ``GAP_BYTES`` = 2,048, which is 32 frames of 64
 bytes or 21.5 us on the wire. A buffer of 16 KB holds 50 us at line rate

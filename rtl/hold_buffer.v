@@ -3,10 +3,7 @@
 /* verilator lint_off UNUSEDPARAM */
 module hold_buffer #(
     parameter PORT = 0,
-    // the paired transmit FIFO's capacity, and the words it may still hold
-    // when a frame is copied in (specification, "Hold buffer and transmit")
-    parameter TX_FIFO_WORDS  = 511,
-    parameter TX_AHEAD_WORDS = 40
+    parameter TX_FIFO_WORDS = 511
 ) (
 /* verilator lint_on UNUSEDPARAM */
     input  wire        clock,
@@ -54,11 +51,6 @@ module hold_buffer #(
     localparam [2:0] STATE_CHECK  = 3'd3;
     localparam [2:0] STATE_READ   = 3'd4;
     localparam [2:0] STATE_RETIRE = 3'd5;
-
-    // A passed frame is copied only while the transmit FIFO holds at most
-    // TX_AHEAD_WORDS, so the backlog waits here, where GAP_AGE sees it. The
-    // free words left then exceed the 191 words of the longest frame.
-    localparam [9:0] TX_COPY_FREE = TX_FIFO_WORDS - TX_AHEAD_WORDS;
 
     reg  [2:0]  state;
     reg  [7:0]  sweep_index;
@@ -214,6 +206,14 @@ module hold_buffer #(
     reg         age_over;
     wire [24:0] head_age = cycle_count - frame_stamp;
 
+    // The head frame also waits for the words already in the transmit FIFO,
+    // counted at 8 core cycles a word, so a backlog held there ages too.
+    localparam [9:0] FIFO_WORDS = TX_FIFO_WORDS;
+
+    reg  [16:0] head_wait;
+    wire [9:0]  tx_fifo_used  = FIFO_WORDS - tx_fifo_free;
+    wire [17:0] expected_wait = {1'b0, head_wait} + {5'd0, tx_fifo_used, 3'b000};
+
     assign release_valid = release_pulse && !reset;
 
     always @(posedge clock) begin
@@ -240,6 +240,7 @@ module hold_buffer #(
             head_current     <= 1'b0;
             frame_loaded     <= 1'b0;
             age_over         <= 1'b0;
+            head_wait        <= 17'd0;
             short_gap        <= 1'b0;
         end else begin
             cycle_count <= cycle_count + 25'd1;
@@ -315,7 +316,7 @@ module hold_buffer #(
                     read_total <= head_passes ? frame_words : 9'd4;
                     issued     <= 9'd0;
                     returned   <= 9'd0;
-                    if (head_decided && (!head_passes || tx_fifo_free >= TX_COPY_FREE))
+                    if (head_decided && (!head_passes || {1'b0, tx_fifo_free} >= {2'b0, frame_words}))
                         state <= STATE_READ;
                 end
 
@@ -341,9 +342,10 @@ module hold_buffer #(
             // A head frame still being written is taken as young.
             head_current <= (state != STATE_RETIRE);
             if (head == committed)
-                age_over <= 1'b0;
+                head_wait <= 17'd0;
             else if (frame_loaded)
-                age_over <= (head_age[24:16] != 9'd0) || (head_age[15:0] > gap_age);
+                head_wait <= (head_age[24:16] != 9'd0) ? 17'h1ffff : {1'b0, head_age[15:0]};
+            age_over  <= expected_wait > {2'b00, gap_age};
             short_gap <= ({1'b0, backlog_bytes} > gap_bytes) || age_over;
         end
     end

@@ -147,6 +147,15 @@ make_case_stimulus() {
     if grep -q '^preload' "$case_file"; then
         preload_options=(--preload $out/preload/$(preload_of "$case_file"))
     fi
+    # a stimulus is kept by the content of what makes it, comments left out
+    local key=$( (grep -v '^#' "$case_file"; echo "${preload_options[*]}";
+                  cat tools/make_stimulus.py model/ref/*.cpp model/ref/*.h) | sha256sum | cut -c1-16)
+    mkdir -p $out/stimuli
+    if [ -s $out/stimuli/$key ]; then
+        ln -f $out/stimuli/$key "$dir/stimulus"
+        echo "stimulus of $(grep -c '^frame' $dir/stimulus) frames kept from an earlier run ($key)" >>$summary
+        return 0
+    fi
     local start=$(date +%s)
     if ! python3 tools/make_stimulus.py "$case_file" -o "$dir/stimulus" "${preload_options[@]}" \
             2>"$dir/stimulus.log"; then
@@ -154,7 +163,8 @@ make_case_stimulus() {
         rm -f "$dir/stimulus"
         return 1
     fi
-    echo "stimulus of $(grep -c '^frame' $dir/stimulus) frames in $(( $(date +%s) - start )) s" >>$summary
+    ln -f "$dir/stimulus" $out/stimuli/$key
+    echo "stimulus of $(grep -c '^frame' $dir/stimulus) frames in $(( $(date +%s) - start )) s ($key)" >>$summary
 }
 
 simulate_case() {

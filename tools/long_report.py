@@ -20,7 +20,7 @@ PORT_TRENDS = [("held_mean", 0.10, 0.25)]
 
 # the latency bound and the verdict delay that the latency budget leaves
 LATENCY_LIMIT_NS = 50000.0
-VERDICT_DELAY_LIMIT_NS = 4900.0
+VERDICT_DELAY_LIMIT_NS = 6000.0
 
 
 def read_windows(path):

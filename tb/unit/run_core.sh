@@ -173,7 +173,8 @@ fragment_parser@fragment_parser.v@s/hash\[34:20\]/hash[35:21]/@fingerprint taken
 fragment_parser@fragment_parser.v@s/bit_index + 2 < table_bits/bit_index + 1 < table_bits/@set one bit wider than the table
 hold_buffer@hold_buffer.v@s/ || (head_reason == 4'd10);/;/@BYPASS_PASS frames discarded
 hold_buffer@hold_buffer.v@s/({4'd0, hold_frame_length} <= {free_words, 3'b000})/({4'd0, hold_frame_length} < {free_words, 3'b000})/@last word of the store never used
-hold_buffer@hold_buffer.v@s/tx_fifo_free >= TX_COPY_FREE/1'b1/@transmit FIFO limit ignored
+hold_buffer@hold_buffer.v@s/{1'b0, tx_fifo_free} >= {2'b0, frame_words}/1'b1/@transmit room ignored
+hold_buffer@hold_buffer.v@s/{5'd0, tx_fifo_used, 3'b000}/18'd0/@transmit FIFO left out of the head frame's wait
 hold_buffer@hold_buffer.v@s/({1'b0, backlog_bytes} > gap_bytes)/({1'b0, backlog_bytes} > gap_bytes + 16'd64)/@backlog mark 64 bytes high
 request_crossbar@request_crossbar.v@s/full  <= !reset \&\& (write_next\[1:0\] == read_next\[1:0\])/full  <= !reset \&\& (write_next[1:0] + 2'd1 == read_next[1:0]) || (write_next[1:0] == read_next[1:0])/@queue full at three
 request_crossbar@request_crossbar.v@s/else if (taken\[port\])/else if (turn == port)/@staging register cleared without a write

@@ -47,3 +47,39 @@ on the core side on seed 2 and the SDRAM side on seed 1, start at a FIFO
 block RAM's unregistered output (4.26 ns clock to output) and do not touch
 the changed controller logic. Seeds 2 to 4 of the `a458a6d` bank were not
 run for lack of time.
+
+## The bank at the whole design's synthesis settings
+
+The figures above came from a synthesis without `-nowidelut` and the
+default placer. `tools/unit_timing.sh` now runs every unit with the whole
+design's settings (`synth_ecp5 -nowidelut`, `--placer static`, aims as
+clocks through `--pre-pack`) on seeds 1 to 4 side by side, and fails a
+missed aim; set to an aim of 200 MHz for the verdict merge it printed
+`MISSES` and exited 1. At these settings the bank of `a458a6d` reached
+90.5 MHz on seed 2, and that of `4299de1` 86.6 to 88.9 MHz, below the core
+clock.
+
+The worst paths of `4299de1` were priority chains that yosys builds from a
+`for` loop whose body assigns under `if (index == e)`: sixteen muxes in a
+row for the fill target, the replay pick, the free and flush entries and the
+waiter position, about fourteen LUT levels before the fill set register.
+`c0e026d` replaces them with indexed selects, takes the lowest free or busy
+entry from the carry chain (`bits & (~bits + 1)`), selects the chosen way's
+fields by and-or from its one-hot vector, which a simulation assertion
+checks (seen to fail with the free way taken as the whole free class), takes
+the merge's joined range from the rules' stage 2, and forms the pass
+condition without the reason's priority mux.
+
+| bank netlist (`-nowidelut`) | seed 1 | seed 2 | seed 3 | seed 4 | LUT4 | FF |
+|---|---|---|---|---|---|---|
+| `4299de1` | 88.89 | 88.72 | 87.50 | 86.59 | not kept | not kept |
+| indexed selects and carry-chain choice | 99.43 | 96.31 | 101.36 | 92.62 | 8,568 | 8,369 |
+| and one-hot way fields | 95.96 | 93.76 | 98.64 | 94.89 | 8,674 | 8,369 |
+| `c0e026d`, and the merge a stage early | 102.01 | 105.56 | 101.29 | 102.81 | 8,542 | 8,353 |
+| `c0e026d` without `-nowidelut` | 110.40 | 111.88 | 111.40 | 104.80 | 8,792 and 1,467 PFUMX | 8,353 |
+
+After the first step the worst paths of every seed ran from the rules'
+duplicate and contradiction flags through the reason to the merged ranges,
+and on seed 1 through the stage 7 way choice. The one-hot selection did not
+change the figures beyond the spread of the seeds. The bank still misses
+its 125 MHz aim by 16 to 19 %, and without `-nowidelut` by 10 to 16 %.
