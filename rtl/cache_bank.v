@@ -1700,6 +1700,10 @@ module cache_bank (
     always @(*) begin : memory_writes
         integer k;
 
+        // every loop below is conditional, so the index is set first to keep
+        // synthesis from holding it in a latch
+        k = 0;
+
         line_write         = line_write_w;
         line_word_write    = 16'd0;
         line_write_address = {line_at_w, set_w[6:0]};
