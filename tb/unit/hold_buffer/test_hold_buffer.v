@@ -13,14 +13,20 @@ module test_hold_buffer;
 
     // transmit fifo of the paired port, as the specification sizes it
     localparam TX_FIFO_WORDS  = 511;
-    localparam TX_AHEAD_WORDS = 40;
     localparam LONGEST_WORDS  = 191;
     localparam TX_FREE_LAG    = 4;
-    // A passed head frame can be seen at the limit for TX_FREE_LAG cycles
-    // before the free count shows the drained words, and for three more while
-    // the check, the read and the transmit queue pass its first word. The
-    // slack allows one cycle beyond that.
+    localparam WORD_CYCLES    = 8;
+    // A passed head frame can have room for TX_FREE_LAG cycles before the
+    // free count shows the drained words, and for three more while the check,
+    // the read and the transmit queue pass its first word. The slack allows
+    // one cycle beyond that.
     localparam COPY_SLACK     = TX_FREE_LAG + 4;
+    // The short gap seen here was computed from a free count two cycles old
+    // and a head age three cycles old, and the count moves by at most a word
+    // a cycle. The required wait therefore takes the lowest count of the
+    // last WAIT_WINDOW cycles and an age WAIT_WINDOW cycles short, and the
+    // allowed wait the highest count.
+    localparam WAIT_WINDOW    = 4;
 
     reg         clock = 1'b0;
     reg         reset = 1'b1;
@@ -105,6 +111,7 @@ module test_hold_buffer;
     reg  [6:0]  bank_rate;
     reg  [6:0]  parser_rate;
     reg         verdicts_enabled;
+    reg         pass_only;
     reg  [6:0]  drain_rate;
     reg  [6:0]  tx_stall;
 
@@ -290,7 +297,7 @@ module test_hold_buffer;
     function [3:0] random_reason(input integer draw);
         reg [3:0] drop;
         begin
-            if (draw % 2 == 0) begin
+            if (pass_only || draw % 2 == 0) begin
                 case ($urandom % 3)
                     0: random_reason = 4'd0;
                     1: random_reason = 4'd1;
@@ -404,6 +411,15 @@ module test_hold_buffer;
     reg  [31:0] released_drop;
     reg         gap_must;
     reg         gap_may;
+    reg  [9:0]  fifo_words [0:WAIT_WINDOW-1];
+    reg  [9:0]  words_low;
+    reg  [9:0]  words_high;
+    reg  [31:0] age_low;
+    reg  [31:0] age_high;
+    reg  [31:0] wait_low;
+    reg  [31:0] wait_high;
+    reg  [31:0] fifo_alone_cycles;
+    reg  [31:0] wait_sum_cycles;
     reg  [31:0] must_since;
     reg  [31:0] may_clear_since;
     reg  [31:0] short_gap_cycles;
@@ -414,6 +430,14 @@ module test_hold_buffer;
     integer     index;
 
     wire [31:0] held_frames = held_write - held_read;
+
+    integer     past;
+
+    always @(posedge clock) begin
+        for (past = WAIT_WINDOW - 1; past > 0; past = past - 1)
+            fifo_words[past] <= fifo_words[past - 1];
+        fifo_words[0] <= TX_FIFO_WORDS - tx_fifo_free;
+    end
 
     always @(posedge clock) begin
         if (reset) begin
@@ -438,8 +462,10 @@ module test_hold_buffer;
             // The first word is checked against the free count with no slack.
             // Only the buffer writes the fifo, so the count can only rise
             // between the buffer's own check and the first word.
-            if (tx_valid && !tx_busy && !tx_offered && TX_FIFO_WORDS - tx_fifo_free > TX_AHEAD_WORDS)
-                report("transmit fifo words held at the first word", TX_AHEAD_WORDS, TX_FIFO_WORDS - tx_fifo_free);
+            if (tx_valid && !tx_busy && !tx_offered && held_read != held_write
+                    && tx_fifo_free < words_of(frame_length[head]))
+                report("transmit fifo free words at the first offer", words_of(frame_length[head]),
+                       tx_fifo_free);
             tx_offered = tx_valid && !tx_busy && !tx_ready;
 
             // copy to the transmit fifo
@@ -521,12 +547,34 @@ module test_hold_buffer;
             lag_words[0]  <= held_words;
             lag_frames[0] <= held_frames;
 
+            // fifo words by the free count, over the last cycles
+            words_low  = TX_FIFO_WORDS - tx_fifo_free;
+            words_high = words_low;
+            for (index = 0; index < WAIT_WINDOW; index = index + 1) begin
+                if (fifo_words[index] < words_low)
+                    words_low = fifo_words[index];
+                if (fifo_words[index] > words_high)
+                    words_high = fifo_words[index];
+            end
+
             // short gap, where the head's age counts from its allocation or from its last word
             head = held[held_read];
-            gap_must = held_bytes > gap_bytes
-                    || (held_read != held_write && frame_complete[head] && cycle - frame_completed[head] > gap_age);
-            gap_may  = held_bytes > gap_bytes
-                    || (held_read != held_write && cycle - frame_allocated[head] > gap_age);
+            age_low = 0;
+            if (held_read != held_write && frame_complete[head] && cycle - frame_completed[head] > WAIT_WINDOW)
+                age_low = cycle - frame_completed[head] - WAIT_WINDOW;
+            age_high  = (held_read != held_write) ? cycle - frame_allocated[head] : 0;
+            wait_low  = age_low + WORD_CYCLES * words_low;
+            wait_high = age_high + WORD_CYCLES * words_high;
+            gap_must  = held_bytes > gap_bytes || wait_low > gap_age;
+            gap_may   = held_bytes > gap_bytes || wait_high > gap_age;
+
+            // short gaps owed to the fifo's words alone, and to neither part alone
+            if (short_gap && held_bytes <= gap_bytes && age_high <= gap_age) begin
+                if (WORD_CYCLES * words_low > gap_age)
+                    fifo_alone_cycles <= fifo_alone_cycles + 1;
+                else if (WORD_CYCLES * words_high <= gap_age && wait_low > gap_age)
+                    wait_sum_cycles <= wait_sum_cycles + 1;
+            end
             if (!gap_must)
                 must_since <= cycle + 1;
             if (gap_may)
@@ -545,21 +593,21 @@ module test_hold_buffer;
             if (high_run > glitches_high)
                 glitches_high = high_run;
             if (low_run == GLITCH)
-                report("short gap with backlog bytes and head age", {held_bytes, cycle - frame_allocated[head]}, 0);
+                report("short gap for backlog bytes and expected wait", {held_bytes, wait_low}, 0);
             if (high_run == GLITCH)
-                report("no short gap with backlog bytes and head age", {held_bytes, cycle - frame_allocated[head]}, 1);
+                report("no short gap for backlog bytes and expected wait", {held_bytes, wait_high}, 1);
             if (short_gap)
                 short_gap_cycles <= short_gap_cycles + 1;
 
-            // a passed head frame must not wait long once the fifo is at the limit
+            // a passed head frame must not wait long once the fifo has room for it
             copy_due = held_read != held_write && frame_complete[head] && frame_delivered[head]
                     && passes(frame_reason[head]) && tx_frame != head && !tx_valid
-                    && tx_held <= TX_AHEAD_WORDS;
+                    && tx_held + words_of(frame_length[head]) <= TX_FIFO_WORDS;
             copy_wait = copy_due ? copy_wait + 1 : 0;
             if (copy_wait > longest_copy_wait)
                 longest_copy_wait = copy_wait;
             if (copy_wait == COPY_SLACK + 1)
-                report("passed head frame cycles at the fifo limit", COPY_SLACK, copy_wait);
+                report("passed head frame cycles with room in the fifo", COPY_SLACK, copy_wait);
         end
     end
 
@@ -568,6 +616,7 @@ module test_hold_buffer;
     integer seed;
     reg [31:0] errors_before;
     reg [31:0] phase_cycles;
+    reg [31:0] phase_start;
 
     task pulse_reset(input integer length);
         begin
@@ -593,7 +642,10 @@ module test_hold_buffer;
             bank_sent        = 0;
             both_sent        = 0;
             short_gap_cycles = 0;
+            fifo_alone_cycles = 0;
+            wait_sum_cycles  = 0;
             phase_cycles     = 0;
+            phase_start      = cycle;
             tx_held_most     = tx_held;
         end
     endtask
@@ -625,11 +677,29 @@ module test_hold_buffer;
         end
     endtask
 
+    // waits for the transmit fifo and its free count to empty
+    task wait_fifo_empty(input integer timeout, inout integer bad);
+        integer waited;
+        begin
+            waited = 0;
+            while ((tx_held != 0 || tx_fifo_free != TX_FIFO_WORDS) && waited < timeout) begin
+                @(posedge clock);
+                waited = waited + 1;
+            end
+            if (waited >= timeout) begin
+                $display("FAIL hold_buffer.%0s: transmit fifo still holds %0d words", phase, tx_held);
+                bad = bad + 1;
+            end
+        end
+    endtask
+
     task finish_phase(input string name, input reg drained, input integer extra_failures);
         begin
             $display("info hold_buffer %0s: %0d accepted, %0d refused, %0d passed, %0d dropped, verdicts %0d parser %0d bank (%0d cycles with both), short gap %0d cycles, transmit fifo at most %0d words",
                      name, accepted_count, refused_count, released_pass, released_drop, parser_sent,
                      bank_sent, both_sent, short_gap_cycles, tx_held_most);
+            $display("info hold_buffer %0s: short gap %0d cycles by the fifo's words alone, %0d cycles by their sum with the head age",
+                     name, fifo_alone_cycles, wait_sum_cycles);
             if (!drained) begin
                 $display("FAIL hold_buffer.%0s: traffic did not drain, %0d frames held, %0d without a verdict",
                          name, held_write - held_read, pending_count);
@@ -656,6 +726,8 @@ module test_hold_buffer;
     reg     drained;
     integer bad;
     integer resets;
+    integer round;
+    reg [31:0] fifo_target;
 
     initial begin
         if ($value$plusargs("seed=%d", seed))
@@ -687,6 +759,7 @@ module test_hold_buffer;
         bank_rate          = 10;
         parser_rate        = 10;
         verdicts_enabled   = 1'b1;
+        pass_only          = 1'b0;
         drain_rate         = 90;
         tx_stall           = 10;
         gap_bytes          = 2048;
@@ -723,8 +796,8 @@ module test_hold_buffer;
         finish_phase("arrival_order", drained, both_sent == 0);
 
         // a transmit fifo that drains slowly and stops for long spells
-        // With no backlog mark the short gap comes from the head frame's age
-        // alone, while the backlog waits here and the fifo stays near its limit.
+        // With no backlog mark the short gap comes from the expected wait
+        // alone, and the fifo must fill until a longest frame no longer fits.
         start_phase("transmit_room");
         frames_wanted = 600;
         offer_stall   = 95;
@@ -746,7 +819,7 @@ module test_hold_buffer;
         join
         drain_rate = 90;
         finish_phase("transmit_room", drained,
-                     (short_gap_cycles == 0) + (tx_held_most > TX_AHEAD_WORDS + LONGEST_WORDS));
+                     (short_gap_cycles == 0) + (tx_held_most <= TX_FIFO_WORDS - LONGEST_WORDS));
         gap_bytes   = 2048;
         offer_stall = 20;
 
@@ -830,6 +903,73 @@ module test_hold_buffer;
         bank_rate   = 10;
         parser_rate = 10;
 
+        // a full fifo draining slowly behind an empty or young hold buffer
+        start_phase("fifo_wait");
+        bad = 0;
+        gap_bytes     = 16'hffff;
+        offer_stall   = 0;
+        bank_rate     = 90;
+        parser_rate   = 90;
+        pass_only     = 1'b1;
+        frames_wanted = 0;
+        for (round = 0; round < 6; round = round + 1) begin
+            drain_rate = 90;
+            wait_fifo_empty(20000, bad);
+            drain_rate    = 0;
+            gap_age       = 400 + $urandom % 1600;
+            fixed_length  = 400 + $urandom % 1123;
+            frames_wanted = frames_wanted + TX_FIFO_WORDS / words_of(fixed_length);
+            wait_drained(100000, drained);
+            bad = bad + !drained;
+            drain_rate = 3 + $urandom % 10;
+
+            verdicts_enabled = 1'b0;
+            fixed_length  = 64;
+            frames_wanted = frames_wanted + 1;
+            repeat (gap_age / 2) @(posedge clock);
+            verdicts_enabled = 1'b1;
+            wait_fifo_empty(200000, bad);
+        end
+        phase_cycles = cycle - phase_start;
+        finish_phase("fifo_wait", drained, bad + (fifo_alone_cycles < 1000));
+
+        // a head frame held without a verdict, which reaches the mark only
+        // with the words of one frame already in the fifo
+        start_phase("fifo_and_age");
+        bad = 0;
+        frames_wanted = 0;
+        for (round = 0; round < 8; round = round + 1) begin
+            drain_rate = 90;
+            wait_fifo_empty(20000, bad);
+            drain_rate    = 0;
+            gap_age       = 600 + $urandom % 1000;
+            fifo_target   = gap_age / 32 + $urandom % (gap_age / 16);
+            fixed_length  = 8 * fifo_target;
+            frames_wanted = frames_wanted + 1;
+            wait_drained(100000, drained);
+            bad = bad + !drained;
+
+            verdicts_enabled = 1'b0;
+            fixed_length  = 64;
+            frames_wanted = frames_wanted + 1;
+            // the verdict comes when the age alone is still half the fifo's wait short of the mark
+            repeat (gap_age - WORD_CYCLES * fifo_target / 2) @(posedge clock);
+            verdicts_enabled = 1'b1;
+            wait_drained(100000, drained);
+            bad = bad + !drained;
+        end
+        drain_rate = 90;
+        wait_fifo_empty(20000, bad);
+        phase_cycles = cycle - phase_start;
+        finish_phase("fifo_and_age", drained, bad + (wait_sum_cycles < 100));
+        pass_only    = 1'b0;
+        fixed_length = 0;
+        gap_bytes    = 2048;
+        gap_age      = 1406;
+        offer_stall  = 20;
+        bank_rate    = 10;
+        parser_rate  = 10;
+
         // resets in mid-traffic, each followed by a frame offered in its first cycle
         start_phase("reset_in_traffic");
         frames_wanted = 2000;
@@ -853,7 +993,7 @@ module test_hold_buffer;
 
         $display("info hold_buffer: longest short gap mismatch after the slack, %0d cycles low and %0d cycles high",
                  glitches_low, glitches_high);
-        $display("info hold_buffer: a passed head frame waited at most %0d cycles at the transmit fifo limit",
+        $display("info hold_buffer: a passed head frame waited at most %0d cycles with room in the transmit fifo",
                  longest_copy_wait);
         if (failures == 0)
             $display("test passed");
