@@ -25,11 +25,17 @@ problems=()
 # the RTL as measured
 cp -r rtl "$out/rtl"
 rtl_before=$(sha256sum rtl/*.v)
+bench_files() {
+    git ls-files --cached --others --exclude-standard tb tests tools model | sort -u | xargs -r sha256sum 2>&1
+}
+benches_before=$(bench_files)
 {
     echo "commit $(git rev-parse HEAD)"
     echo "verilator $(verilator --version)"
     echo "changed in rtl/ against the commit:"
     git status --porcelain rtl | sed 's/^/    /'
+    echo "changed in the benches, models and tools against the commit:"
+    git status --porcelain tb tests tools model | sed 's/^/    /'
 } >"$out/tree.txt"
 
 export COVERAGE=$out/data
@@ -84,6 +90,12 @@ done
 # a run that straddles an edit of the RTL mixes two designs
 changed=$(diff <(echo "$rtl_before") <(sha256sum rtl/*.v) | sed -n 's/^[<>] [0-9a-f]*  rtl\///p' | sort -u | tr '\n' ' ' | sed 's/ $//')
 [ -z "$changed" ] || problems+=("rtl/ changed during the run: $changed")
+
+# a bench edited during the run is noted but does not fail it, since every bench still saw the same RTL
+bench_changed=$(diff <(echo "$benches_before") <(bench_files) | sed -n 's/^[<>] [0-9a-f]*  //p' | sort -u | tr '\n' ' ' | sed 's/ $//')
+if [ -n "$bench_changed" ]; then
+    echo "benches changed during the run: $bench_changed" | tee -a "$out/tree.txt"
+fi
 
 # merge and report
 files=("$out"/data/*.dat)

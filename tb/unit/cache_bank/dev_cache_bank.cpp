@@ -1583,6 +1583,9 @@ int main(int argc, char **argv)
     std::printf("%llu cycles, %u errors\n", (unsigned long long)cycle, errors);
     std::printf(errors ? "test failed\n" : "test passed\n");
     dut->final();
+#if VM_COVERAGE
+    Verilated::threadContextp()->coveragep()->write();
+#endif
     delete dut;
     return errors ? 1 : 0;
 }

@@ -624,6 +624,9 @@ int main(int argc, char **argv)
     }
     std::printf("%u checks, %u failures, %llu cycles\n", checks, failures, (unsigned long long)cycles);
     std::printf(failures ? "test failed\n" : "test passed\n");
+#if VM_COVERAGE
+    Verilated::threadContextp()->coveragep()->write();
+#endif
     delete dut;
     return failures ? 1 : 0;
 }
