@@ -1437,7 +1437,8 @@ module cache_bank (
     reg  [23:0] queue_memory [0:QUEUE_DEPTH-1];
     reg  [1:0]  queue_head;
     reg  [1:0]  queue_tail;
-    reg  [1:0]  lines_pushed;
+    // every write of the queue can have its line pushed, so this counts to four
+    reg  [2:0]  lines_pushed;
     reg  [3:0]  fill_order [0:15];
     reg  [3:0]  fill_order_head;
     reg  [3:0]  fill_order_tail;
@@ -1446,7 +1447,7 @@ module cache_bank (
 
     wire [23:0] queue_first = queue_memory[queue_head];
     wire        queue_issue = queue_count != 3'd0
-                           && (queue_first[21:20] != OP_WRITE || lines_pushed != 2'd0);
+                           && (queue_first[21:20] != OP_WRITE || lines_pushed != 3'd0);
     wire        zero_issue  = queue_count == 3'd0 && zero_valid;
 
     assign command_valid  = channel_up && (queue_issue || zero_issue);
@@ -1535,7 +1536,7 @@ module cache_bank (
             queue_head       <= 2'd0;
             queue_tail       <= 2'd0;
             queue_count      <= 3'd0;
-            lines_pushed     <= 2'd0;
+            lines_pushed     <= 3'd0;
             buffer_state     <= BUFFER_IDLE;
             buffer_word      <= 4'd0;
             fill_order_head  <= 4'd0;
@@ -1550,8 +1551,8 @@ module cache_bank (
             if (queue_pop)
                 queue_head <= queue_head + 2'd1;
 
-            lines_pushed <= lines_pushed + {1'b0, push_done}
-                          - {1'b0, queue_pop && queue_first[21:20] == OP_WRITE};
+            lines_pushed <= lines_pushed + {2'd0, push_done}
+                          - {2'd0, queue_pop && queue_first[21:20] == OP_WRITE};
 
             // write buffer
             if (word_pushed)

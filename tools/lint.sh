@@ -2,6 +2,7 @@
 # verilator lint of every unit top against the whole rtl folder
 set -u
 cd "$(dirname "$0")/.."
+mkdir -p build/logs
 
 tops=(embothrium_top rgmii_port sdram_channel host_registers fragment_parser hold_buffer request_crossbar verdict_merge statistics cache_bank)
 sources=(rtl/*.v)
