@@ -568,3 +568,4 @@
                  latency_top_seq, latency_top_sent);
         $display("long verdict delay: worst %0.0f ns, port %0d seq %0d", delay_top, delay_top_port, delay_top_seq);
     endtask
+`include "verdict_probe.svh"
