@@ -23,7 +23,7 @@ def site(row, position):
     return f"X{columns[position]}/Y{row}/EBR{position % 4}"
 
 
-# a bank's memories in the order they fill its stretch, the lines in the middle
+# a bank's memories in the order they fill its stretch
 bank_parts = [
     ("head tags", r"head_tags\."),
     ("head store", r"head_store\."),
@@ -76,7 +76,15 @@ def bank_order(group, members):
         raise RuntimeError(f"floorplan: EBRs of {group} outside every bank part: {', '.join(stray)}")
     if len(ordered) != len(set(ordered)):
         raise RuntimeError(f"floorplan: an EBR of {group} matches two bank parts")
-    return ordered
+
+    # The stage 7 way choice joins the head store's key match with the line
+    # tags' hits, so the tags, head store and waiters sit together in the
+    # middle of the stretch and the line memories, which only carry data,
+    # take both ends.
+    lines = [name for name in ordered if re.search(bank_parts[2][1], name)]
+    lookup = [name for name in ordered if name not in lines]
+    half = len(lines) // 2
+    return lines[:half] + lookup + lines[half:]
 
 
 # the cell map's iterator works in a plain loop only

@@ -3,6 +3,7 @@
 # Runs the long top-level cases, tests/cases/long by default, FULLRUN_JOBS at
 # a time (4) in FULLRUN_OUT (build/fullrun), each limited to FULLRUN_LIMIT
 # seconds of wall time (12 hours).
+# FULLRUN_PLUSARGS adds testbench plusargs to every run (+ops traces requests).
 set -u
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
@@ -176,7 +177,7 @@ simulate_case() {
 
     local start=$(date +%s)
     timeout $limit $out/obj/toptb +stimulus="$dir/stimulus" +out="$dir" +window_us=1000 \
-        +verilator+error+limit+100000 >"$dir/sim.log" 2>&1
+        +verilator+error+limit+100000 ${FULLRUN_PLUSARGS:-} >"$dir/sim.log" 2>&1
     local status=$?
     local wall=$(( $(date +%s) - start ))
     local simulated=$(grep -o '^simulated [0-9]* us' "$dir/sim.log" | cut -d' ' -f2)
