@@ -1299,7 +1299,9 @@ the clear has finished.
 
 A clear starts on ``clear_start`` or while ``channel_ready`` is low. The
 bank registers ``channel_ready`` once, because it comes from the channel's
-crossing at the chip edge. The channel closes its handshakes in the cycle it
+crossing at the chip edge. The clear pulse and the registered ready are
+kept in four equal copies, one for each group of their consumers, to keep
+each group's logic local. The channel closes its handshakes in the cycle it
 drops ready, so nothing is transferred in the cycle between. The operations
 in flight are cancelled, waiters get the bypass verdict (visit waiters are
 dropped), port heads get it while the channel does not track, and the head
@@ -2184,8 +2186,9 @@ Clock crossings
        levels
    * - core
      - reference
-     - progress for the heartbeat
-     - toggle synchronizer
+     - progress and pending work for the heartbeat
+     - toggle synchronizer for progress, a registered level through two
+       flops for pending work
    * - reference
      - every domain
      - resets

@@ -15,7 +15,7 @@ module cache_bank (
     input  wire         bypass_drop,
     input  wire [4:0]   table_bits,
     input  wire [15:0]  scan_interval,
-    input  wire         clear_start,
+    input  wire [3:0]   clear_start,
     input  wire [31:0]  tick,
 
     output wire         verdict_valid,
@@ -305,16 +305,39 @@ module cache_bank (
     endfunction
 
     // clear and tracking
-    // The channel's ready is registered once here, since it comes from the
-    // SDRAM controller's crossing at the chip edge. The channel closes its
-    // own handshakes in the cycle it drops ready, so the bank reacts a cycle
-    // later without any transfer in between.
-    reg  channel_up;
+    // The channel's ready is registered here, since it comes from the SDRAM
+    // controller's crossing at the chip edge. The channel closes its own
+    // handshakes in the cycle it drops ready, so the bank reacts a cycle
+    // later without any transfer in between. The clear pulse and the
+    // registered ready come in four copies, one for each group of their
+    // consumers (pipeline valid bits, decision and write stages, command
+    // queue, clear and grant), because a single pair spread over the whole
+    // bank set the core clock.
+    localparam GROUP_STAGES = 0, GROUP_DECIDE = 1, GROUP_QUEUE = 2, GROUP_CLEAR = 3;
 
+    reg  [3:0] channel_up;
+    genvar group;
+
+    generate
+        for (group = 0; group < 4; group = group + 1) begin : up_copy
+            (* keep *) always @(posedge clock)
+                channel_up[group] <= channel_ready && !reset;
+        end
+    endgenerate
+
+    wire [3:0] trigger_copy  = clear_start | ~channel_up;
+    wire       trigger       = trigger_copy[GROUP_CLEAR];
+    wire       trigger_stage = trigger_copy[GROUP_STAGES];
+    wire       trigger_w     = trigger_copy[GROUP_DECIDE];
+    wire       trigger_queue = trigger_copy[GROUP_QUEUE];
+    wire       queue_up      = channel_up[GROUP_QUEUE];
+
+`ifndef SYNTHESIS
     always @(posedge clock)
-        channel_up <= channel_ready && !reset;
-
-    wire trigger = clear_start || !channel_up;
+        if (reset === 1'b0 && ((clear_start != 4'd0 && clear_start != 4'hf)
+                               || (channel_up != 4'd0 && channel_up != 4'hf)))
+            $fatal(1, "cache_bank: copies of the clear pulse or channel ready differ");
+`endif
 
     reg        cleared;
     reg        flushing;
@@ -335,7 +358,7 @@ module cache_bank (
 
 `ifndef SYNTHESIS
     always @(posedge clock)
-        if (reset === 1'b0 && tracking_flag != (cleared && channel_up))
+        if (reset === 1'b0 && tracking_flag != (cleared && channel_up[GROUP_CLEAR]))
             $fatal(1, "cache_bank: tracking flag differs from cleared and channel_up");
 `endif
 
@@ -1192,7 +1215,7 @@ module cache_bank (
     reg        room_for_one;
     reg        room_for_two;
 
-    wire        valid_8      = meta_8[M_VALID] && !trigger;
+    wire        valid_8      = meta_8[M_VALID] && !trigger_w;
     wire [2:0]  target_8     = meta_8[M_TARGET +: 3];
     wire [1:0]  way_8        = meta_8[M_WAY +: 2];
     wire [2:0]  want_8       = meta_8[M_WANT +: 3];
@@ -1266,7 +1289,7 @@ module cache_bank (
 
     always @(posedge clock) begin
         waiter_row_0 <= waiting_8 && !reset;
-        waiter_row_1 <= waiter_row_0 && !trigger && !reset;
+        waiter_row_1 <= waiter_row_0 && !trigger_w && !reset;
         if (waiting_8)
             waiter_place <= {decided_meta[M_ENTRY +: 4], waiter_tail};
     end
@@ -1310,7 +1333,7 @@ module cache_bank (
 
     // waiter rows, written in stages 9 and 10
     always @(*) begin
-        waiter_write         = (waiter_row_0 && !trigger) || waiter_row_1;
+        waiter_write         = (waiter_row_0 && !trigger_w) || waiter_row_1;
         waiter_write_address = {waiter_place, waiter_row_1};
         if (waiter_row_1)
             waiter_write_data = {19'd0, meta_10[M_PRINT +: 15], meta_10[M_VISIT], upper_10, key_10[1:0]};
@@ -1324,7 +1347,7 @@ module cache_bank (
 
     // a line victim is loaded here, a head victim from the entry read again
     // for the last stage
-    wire load_line_buffer = meta_9[M_VALID] && !trigger && meta_9[M_NEED_BUFFER]
+    wire load_line_buffer = meta_9[M_VALID] && !trigger_w && meta_9[M_NEED_BUFFER]
                          && meta_9[M_DECISION +: 3] != DECIDE_REFUSE && meta_9[M_HEAD_HIT];
     wire load_head_buffer;
 
@@ -1336,7 +1359,7 @@ module cache_bank (
     end
 
     // last stage: write back and answer
-    wire        valid_w    = meta_w[M_VALID] && !trigger;
+    wire        valid_w    = meta_w[M_VALID] && !trigger_w;
     wire [1:0]  kind_w     = meta_w[M_KIND +: 2];
     wire [2:0]  source_w   = meta_w[M_SOURCE +: 3];
     wire        visit_w    = meta_w[M_VISIT];
@@ -1404,7 +1427,7 @@ module cache_bank (
     reg may_write;
 
     always @(posedge clock)
-        may_write <= meta_13[M_VALID] && !reset && !trigger
+        may_write <= meta_13[M_VALID] && !reset && !trigger_w
                   && (meta_13[M_DECISION +: 3] == DECIDE_APPLY || meta_13[M_DECISION +: 3] == DECIDE_NEW
                       || meta_13[M_DECISION +: 3] == DECIDE_HEAD);
 
@@ -1450,7 +1473,7 @@ module cache_bank (
                            && (queue_first[21:20] != OP_WRITE || lines_pushed != 3'd0);
     wire        zero_issue  = queue_count == 3'd0 && zero_valid;
 
-    assign command_valid  = channel_up && (queue_issue || zero_issue);
+    assign command_valid  = queue_up && (queue_issue || zero_issue);
     assign command_op     = queue_count != 3'd0 ? queue_first[21:20] : OP_ZERO;
     assign command_halves = queue_count != 3'd0 ? queue_first[23:22] : HALF_HEAD;
     assign command_slot   = queue_count != 3'd0 ? queue_first[19:0] : {zero_set, 2'b00};
@@ -1459,7 +1482,7 @@ module cache_bank (
     wire   queue_pop     = command_taken && queue_count != 3'd0;
     assign zero_accepted = command_taken && queue_count == 3'd0;
 
-    assign write_data_valid = channel_up && buffer_state == BUFFER_PUSHING;
+    assign write_data_valid = queue_up && buffer_state == BUFFER_PUSHING;
     reg [31:0] buffer_selected;
 
     always @(*) begin : buffer_output
@@ -1481,7 +1504,7 @@ module cache_bank (
     reg  [1:0]  fill_line_way;
     reg         fill_head;
 
-    assign read_data_ready = channel_up && fill_order_count != 5'd0
+    assign read_data_ready = queue_up && fill_order_count != 5'd0
                           && (discarding || (!arrived_valid && !may_write));
     wire       word_taken  = read_data_valid && read_data_ready;
     wire       fill_done   = word_taken && read_data_last;
@@ -1532,7 +1555,7 @@ module cache_bank (
         if (queue_fill_w)
             fill_order[fill_order_tail] <= entry_w;
 
-        if (reset || !channel_up) begin
+        if (reset || !queue_up) begin
             queue_head       <= 2'd0;
             queue_tail       <= 2'd0;
             queue_count      <= 3'd0;
@@ -1557,7 +1580,7 @@ module cache_bank (
             // write buffer
             if (word_pushed)
                 buffer_word <= buffer_word + 4'd1;
-            if (trigger) begin
+            if (trigger_queue) begin
                 if (buffer_state != BUFFER_PUSHING)
                     buffer_state <= BUFFER_IDLE;
             end else if (claim_buffer)
@@ -1576,7 +1599,7 @@ module cache_bank (
                 buffer_state <= BUFFER_IDLE;
 
             // command slots are claimed at the decision and released as they are queued
-            if (trigger)
+            if (trigger_queue)
                 commands_claimed <= 3'd0;
             else
                 commands_claimed <= commands_claimed + commands_claim - queue_added;
@@ -1595,7 +1618,7 @@ module cache_bank (
                 2'b01:   fill_order_count <= fill_order_count - 5'd1;
                 default: fill_order_count <= fill_order_count;
             endcase
-            if (trigger)
+            if (trigger_queue)
                 discard_count <= fill_order_count - {4'd0, fill_done};
             else if (fill_done && discarding)
                 discard_count <= discard_count - 5'd1;
@@ -1615,16 +1638,16 @@ module cache_bank (
 
     // commands held or claimed next cycle, before this cycle's claim. A
     // trigger clears the claims and stops the write stage from queueing.
-    wire [2:0] commands_held = trigger ? queue_count : queue_count + commands_claimed;
-    wire       claim         = claim_entry && !trigger;
+    wire [2:0] commands_held = trigger_queue ? queue_count : queue_count + commands_claimed;
+    wire       claim         = claim_entry && !trigger_queue;
 
     always @(posedge clock) begin
         free_found   <= free_found_next && !claim;
         free_entry   <= free_entry_next;
         free_first   <= free_first_next;
-        room_for_one <= reset || !channel_up
+        room_for_one <= reset || !queue_up
                      || (queue_pop ? commands_held <= 3'd4 : commands_held <= 3'd3);
-        room_for_two <= reset || !channel_up
+        room_for_two <= reset || !queue_up
                      || (queue_pop ? commands_held <= 3'd3 : commands_held <= 3'd2);
     end
 
@@ -1643,7 +1666,7 @@ module cache_bank (
         meta[META*8 +: META] <= decided_meta;
         meta[META*10 +: META] <= keyed_meta;
         meta[META*11 +: META] <= early_meta;
-        if (reset || trigger)
+        if (reset || trigger_stage)
             for (k = 0; k < STAGES; k = k + 1)
                 meta[META*k + M_VALID] <= 1'b0;
 

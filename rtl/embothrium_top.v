@@ -240,7 +240,7 @@ module embothrium_top (
     reg [127:0]  tracking_hash_key;
     reg  [19:0]  parser_table_bits;
     reg  [19:0]  bank_table_bits;
-    reg  [3:0]   clear_start;
+    reg  [15:0]  clear_start;
     wire [3:0]   bank_tracking;
     wire [3:0]   bank_clearing;
     wire [3:0]   channel_tracking = bank_tracking & {4{enable_previous}};
@@ -257,13 +257,16 @@ module embothrium_top (
         end
     end
 
-    // one copy of the clear pulse per bank and of the table size per bank
-    // and parser, placed beside each, so no logic is shared across units
+    // four copies of the clear pulse per bank, one per group of its
+    // consumers, and one of the table size per bank and parser, placed
+    // beside each, so no logic is shared across units
     generate
-        for (copy = 0; copy < 4; copy = copy + 1) begin : clear_copy
+        for (copy = 0; copy < 16; copy = copy + 1) begin : clear_copy
             (* keep *) always @(posedge clock_core)
                 clear_start[copy] <= !reset_shared && config_enable && !enable_previous;
+        end
 
+        for (copy = 0; copy < 4; copy = copy + 1) begin : size_copy
             (* keep *) always @(posedge clock_core)
                 if (reset_shared)
                     parser_table_bits[5*copy +: 5] <= 5'd20;
@@ -561,7 +564,7 @@ module embothrium_top (
                 .bypass_drop      (config_bypass_drop),
                 .table_bits       (bank_table_bits[5*c +: 5]),
                 .scan_interval    (config_scan_interval),
-                .clear_start      (clear_start[c]),
+                .clear_start      (clear_start[4*c +: 4]),
                 .tick             (core_tick),
                 .verdict_valid    (bank_verdict_valid[c]),
                 .verdict_ready    (bank_verdict_ready[c]),
@@ -776,7 +779,13 @@ module embothrium_top (
             core_progress <= !core_progress;
     end
 
-    assign core_pending = |rx_status_waiting || |head_valid || |hold_holding;
+    // registered before its synchronizer, so no glitch of the or crosses
+    reg core_pending_level;
+
+    always @(posedge clock_core)
+        core_pending_level <= |rx_status_waiting || |head_valid || |hold_holding;
+
+    assign core_pending = core_pending_level;
 
 endmodule
 

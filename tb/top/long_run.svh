@@ -185,7 +185,7 @@
             if (preload_path[c] == "")
                 continue;
             case (preload_step[c])
-                0: if (dut.clear_start[c])
+                0: if (dut.clear_start[4*c])
                     preload_step[c] = 1;
                 1: if (clearing[c] && !probe_trigger[c]) begin
                     if (shorten_clear && register_setting("TABLE_BITS", 20) > 8) begin

@@ -719,7 +719,7 @@ void drive()
     dut->bypass_drop = now.bypass_drop;
     dut->table_bits = now.table_bits;
     dut->scan_interval = now.scan_interval;
-    dut->clear_start = clear_pulse;
+    dut->clear_start = clear_pulse ? 0xf : 0;
     dut->tick = now.tick;
     dut->verdict_ready = verdict_ready_register;
     dut->command_ready = command_ready_register;
