@@ -149,12 +149,14 @@ module sdram_controller #(
     reg [1:0]            init_state;
     reg [INIT_WIDTH-1:0] init_timer;
     reg [3:0]            init_refresh_left;
-    reg                  warm;
+    reg                  warm = 1'b0;
 
     wire init_step = ~initialized & (init_timer == {INIT_WIDTH{1'b0}});
 
     // only configuration (GSR) clears warm, so a later reset, which can leave a row open, closes
-    // it after write recovery instead of after the power-up wait and stays within the tRAS limit
+    // it after write recovery instead of after the power-up wait and stays within the tRAS limit.
+    // The initial value must be written out, because a flop that is only ever set and has no
+    // known start is folded to a constant 1 by synthesis.
     always @(posedge clock)
         if (initialized)
             warm <= 1'b1;
