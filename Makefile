@@ -1,4 +1,4 @@
-# test is what CI runs; model, coverage, fullrun, pnr and release run outside it
+# test is what CI runs; model, coverage, fullrun, netlist, pnr and release run outside it
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
@@ -76,6 +76,11 @@ coverage:
 fullrun: $(REFMODEL)
 	tools/full_runs.sh
 
+# the top-level testbench on the synthesized netlist, outside CI
+.PHONY: netlist
+netlist: $(REFMODEL)
+	tools/netlist_smoke.sh
+
 # place and route of seeds 1 to 4 side by side, after one synthesis
 pnr:
 	flow/synthesize.sh
@@ -83,7 +88,7 @@ pnr:
 	status=0; for job in 1 2 3 4; do wait -n || status=1; done; exit $$status
 
 # every result outside CI, from a clean checkout
-release: test model coverage fullrun pnr
+release: test model coverage fullrun pnr netlist
 
 clean:
 	rm -rf $(BUILD)/*

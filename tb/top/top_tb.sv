@@ -130,6 +130,9 @@ module top_tb;
     wire [31:0]  memory0_dq, memory1_dq, memory2_dq, memory3_dq;
 
     genvar c, g;
+`ifdef NETLIST
+    `include "netlist_pads.svh"
+`else
     generate
         for (c = 0; c < 4; c = c + 1) begin : data_probe
             assign fpga_drives[c] = !dut.channel[c].io.memory.io.dq_pin[0].tristate;
@@ -138,6 +141,7 @@ module top_tb;
             end
         end
     endgenerate
+`endif
 
     sdram_board board0 (
         .fpga_clock(sdram0_clock), .fpga_address(sdram0_address), .fpga_bank(sdram0_bank),
@@ -399,11 +403,13 @@ module top_tb;
                     reset.length_ns = off_ns;
                     resets.push_back(reset);
                 end
+`ifndef NETLIST
                 "unlock", "board_reset", "align":
                     read_domain_reset(line);
                 "millisecond", "heartbeat", "freeze_core", "stall_reader", "mdio", "phy_reset", "phy_interrupt",
                 "interrupt_enable", "hold_overflows", "fifo_overflows":
                     read_management(line);
+`endif
 `ifdef LONG_RUN
                 "preload":
                     read_preload_line(line);
@@ -587,6 +593,9 @@ module top_tb;
     real     latency_worst = 0.0;
     int      latency_port = -1;
 
+`ifdef NETLIST
+    `include "netlist_smoke.svh"
+`else
     `include "table_hooks.svh"
     `include "resets.svh"
     `include "management.svh"
@@ -600,6 +609,7 @@ module top_tb;
         else
             fail($sformatf("port %0d: a transmit start at %0.0f ns without a frame", port, at));
     endtask
+`endif
 
     // per-port processes: the PHY, its sender, the transmit check and probes
     genvar p;
@@ -619,6 +629,7 @@ module top_tb;
                 .tx_data    (tx_data[4*p +: 4])
             );
 
+`ifndef NETLIST
             // errors of the transmit check, apart from frames cut on the wire by a core reset
             int errors_counted = 0;
 
@@ -631,6 +642,7 @@ module top_tb;
                         phy_errors_other++;
                 end
             end
+`endif
 
             // the transmit MAC may shorten the gap to 8 bytes under backlog
             initial begin
@@ -639,6 +651,7 @@ module top_tb;
                 phy.minimum_gap = 8;
             end
 
+`ifndef NETLIST
             // sender
             initial begin : sender
                 frame_entry frame;
@@ -687,6 +700,7 @@ module top_tb;
                 phy.wait_idle();
                 senders_done++;
             end
+`endif
 
             // first transmitted nibble of every frame
             reg tx_enable_previous = 1'b0;
@@ -697,6 +711,9 @@ module top_tb;
                 tx_enable_previous <= tx_control[p];
             end
 
+`ifdef NETLIST
+            `include "netlist_port.svh"
+`else
             // every transmitted frame must be the next passed frame of the paired port
             initial begin : transmit_check
                 byte unsigned received [];
@@ -898,9 +915,11 @@ module top_tb;
                     end
                 end
             end
+`endif
         end
     endgenerate
 
+`ifndef NETLIST
     // commits in bank order within a cycle, and the table clears
     wire [3:0]  commit_valid = {dut.channel[3].commit_valid, dut.channel[2].commit_valid,
                                 dut.channel[1].commit_valid, dut.channel[0].commit_valid};
@@ -1059,6 +1078,7 @@ module top_tb;
             allow_refresh_lapse(channels, 1'b0);
         end
     end
+`endif
 
     // memory and host model errors
     function automatic int memory_errors();
@@ -1113,6 +1133,7 @@ module top_tb;
             end
     end
 
+`ifndef NETLIST
     // main sequence
     initial begin : main
         bit [31:0] value;
@@ -1269,6 +1290,7 @@ module top_tb;
         $display("toptb: %0d passed, %0d failed", checks_passed, checks_failed);
         $finish;
     end
+`endif
 
 `ifdef LONG_RUN
     `include "long_run.svh"
