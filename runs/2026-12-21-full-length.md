@@ -10,22 +10,30 @@ scanner revolutions (`preload seed=11 revolutions=4`, 1,048,576 records a
 channel), which the model is given too. TABLE_BITS is 20, the timeout 1 s
 and the policy evict unless noted.
 
-The first five runs were made on a work tree whose RTL differs from
-`d9c5095` in one comment line of the cache bank (testbench build
-`22f4d957923119ee`, sources hash `965726223312a638`), three at a time,
-in 2 h 27 min of wall time including the build, the preloads and 73 minutes
-of stimuli. `fast_tenfold` was made on `d7f8c23` (build `d9cc2aba368f8293`,
-sources hash `1a0712aa354f63e7`) in 47 minutes including its build and
-preload.
+The floods, the worst pattern and the 2,000 ppm run were made on `4554ac6`
+(testbench build `6618a068915a8388`, sources hash `9c5e77d45375438c`), four
+at a time, with stimuli kept from the earlier runs of the same cases. The
+two 200 ppm runs were made on `091a134` (testbench build
+`55fa7c75fd353261`, sources hash `edc75f53405d8a5e`), two at a time beside
+place and route runs, with stimuli made anew (1,367 s each). The RTL of
+`091a134` differs from `4554ac6` in the bank's loop index for synthesis and
+the width of its pushed-line count, which no run reaches, and later commits
+change only registers that every simulation starts or copies alike. The verdict delay fails its limit in every run but the drop
+flood (see "Verdict delay" and `runs/2026-12-21-verdict-delay.md`); apart
+from that every run passes.
 
 | run | frames | simulated | wall | testbench checks | model checks | steady state | worst added latency | worst verdict delay |
 |---|---|---|---|---|---|---|---|---|
-| flood, evict | 119,048 | 21.3 ms | 867 s | 238,121, 0 failed | 119,151, 0 failed | shown | 9,974 ns (port 0, seq 14,943) | 8,811 ns (same frame) |
-| flood, drop | 119,048 | 21.3 ms | 793 s | 135,621, 0 failed | 119,151, 0 failed | shown | 5,590 ns (port 0, seq 23,883) | 4,427 ns |
-| worst pattern | 119,048 | 21.3 ms | 1,063 s | 238,121, 0 failed | 119,151, 0 failed | shown, 2 to 18 ms | 15,822 ns (port 1, seq 12,909) | 14,656 ns (same frame) |
-| 200 ppm fast, 100 ms | 595,360 | 101.3 ms | 4,484 s | 1,190,745, 0 failed | 595,463, 0 failed | low mark not reached | 28,569 ns (port 1, seq 148,839) | 10,144 ns |
-| two fast, two slow, 100 ms | 595,360 | 101.4 ms | 4,348 s | 1,190,745, 0 failed | 595,463, 0 failed | low mark not reached | 29,659 ns (port 0, seq 148,839) | 10,624 ns |
-| 2,000 ppm fast | 298,224 | 51.4 ms | 1,792 s | 432,072, 164,401 failed | 298,327, 0 failed | shown from 31 ms | 58,162 ns (port 0, seq 74,555) | 10,336 ns |
+| flood, evict | 119,048 | 21.3 ms | 1,017 s | 238,121, 0 failed | 119,151, 0 failed | shown | 9,974 ns (port 0, seq 14,943) | 8,811 ns (same frame) |
+| flood, drop | 119,048 | 21.3 ms | 968 s | 135,621, 0 failed | 119,151, 0 failed | shown | 5,590 ns (port 0, seq 23,883) | 4,427 ns |
+| worst pattern | 119,048 | 21.3 ms | 1,163 s | 238,121, 0 failed | 119,151, 0 failed | shown, 2 to 18 ms | 15,822 ns (port 1, seq 12,909) | 14,656 ns (same frame) |
+| 200 ppm fast | 892,928 | 151.3 ms | 7,331 s | 1,785,881, 0 failed | 893,031, 0 failed | shown, 38 to 149 ms | 15,150 ns (port 3, seq 146,226) | 11,403 ns (port 1) |
+| two fast, two slow | 892,928 | 151.4 ms | 7,307 s | 1,785,881, 0 failed | 893,031, 0 failed | shown, 32 to 150 ms | 15,149 ns (port 2, seq 111,674) | 11,861 ns (port 2) |
+| 2,000 ppm fast | 298,224 | 51.3 ms | 2,429 s | 596,473, 0 failed | 298,327, 0 failed | shown | 15,334 ns (port 3, seq 24,235) | 10,336 ns |
+
+The floods and the worst pattern gave the same verdicts, counters and
+figures as on `d9c5095`, whose runs the earlier version of this record
+showed, since the transmit gap never shortens at exactly line rate.
 
 Every run agrees with the reference model on every verdict and counter,
 `EXPIRED_COUNT` included, which the model follows through the traced
@@ -64,39 +72,61 @@ operations (about 1,760), and the command queue reaches its four entries in
 The verdict delay, from a request's stamp to its verdict at the hold buffer,
 exceeds the 6 us that the latency budget leaves it (specification, "Hold
 buffer and transmit") in every run but the drop flood: 8.8 us under the
-evict flood, 14.7 us under the worst pattern and 10.1 to 10.6 us in the
-fast-sender runs. No frame of the flood and worst-pattern runs exceeded
-50 us, but a 1,526-byte frame arriving behind a worst-case wait could. The cause was not analysed.
-The windows do not tell which of the specification's reasons refused an
-offer (no unpinned way, no miss status entry, a full waiter queue, no
-command room or a busy write buffer).
+evict flood, 14.7 us under the worst pattern and 11.4 to 11.9 us in the
+fast-sender runs. No frame of any run on `4554ac6` exceeded 50 us, but a
+1,526-byte frame arriving behind a worst-case wait could.
+`runs/2026-12-21-verdict-delay.md` traces the cause to refusals for the
+bank's one-line write buffer and phase-locked retries.
 
 ## Fast senders
 
-A sender 200 ppm fast adds 298 frames a second to the backlog of its paired
-transmitter, and the backlog fills the transmit FIFO first: the hold buffer
-passes its head frame on whenever the FIFO has room, and the FIFO's 511
-words hold 63 frames of 64 bytes, 42 us on the wire. In both 100 ms runs the
-hold buffers stayed at about 3.3 frames while the largest latency grew by
-0.2 us a millisecond, from 5.5 us to 28.6 us, and the gap never shortened.
-At 200 ppm the low mark is reached only after about 285 ms, so the cases now
-run for 320 ms.
-
-`fast_tenfold` reaches the same backlog ten times sooner. The FIFO was full
-at 20 ms, the hold buffers filled at 3 frames a millisecond, and the gap
-first shortened at 26 ms. From then on the hold buffers stayed at 22 to 23
-frames, so the low mark bounds the backlog, but the added latency settled at
-58.2 us and 164,401 frames exceeded 50 us, the first at 22.0 ms:
+A sender faster than the local transmit clock adds to the backlog of its
+paired transmitter. On `d9c5095` and `d7f8c23` the hold buffer passed its
+head frame on whenever the transmit FIFO had room, and only the head
+frame's age counted toward `GAP_AGE`, so the backlog first filled the FIFO's
+511 words, 63 frames of 64 bytes or 42 us on the wire, unseen. In the
+100 ms runs at 200 ppm the largest latency grew by 0.2 us a millisecond,
+from 5.5 to 28.6 us, and the gap never shortened. At 2,000 ppm the gap first
+shortened at 26 ms, the hold buffers then stayed at 22 to 23 frames, but the
+added latency settled at 58.2 us and 164,401 frames exceeded 50 us:
 
 ```
 FAIL 22956138 ns: port 2 seq 32658 added 50026 ns of latency
 port 0: held at most 23 frames, latency at most 58162 ns, verdict delay at most 7659 ns, short gap in 28045 cycles
 ```
 
-The latency budget counts one frame ahead in the transmit FIFO, while 42 us
-of minimum-size frames fit in it ahead of the 15 us of `GAP_AGE`. The low
-mark therefore cannot hold a 64-byte frame under 50 us. The 320 ms runs at
-200 ppm are expected to reach the same plateau after about 285 ms.
+`4299de1` copied a frame into the FIFO only while it held at most 40 words.
+Its evict flood showed the cost: a verdict slower than the five frames left
+in the FIFO idled the wire, which at exactly line rate is never made up, and
+the frames held rose by 3.5 over the steady windows where they had been flat
+at 3.3 (`held_mean`, limit 0.75). `4554ac6` therefore lets the FIFO fill
+again and counts 8 core cycles for every word in it in the head frame's
+expected wait. At 2,000 ppm the gap now shortens for about 4,000 cycles of
+every millisecond, the hold buffers stay at 3.3 frames on average, and the
+largest added latency is 15.3 us:
+
+```
+port 3: held at most 13 frames, latency at most 15334 ns, verdict delay at most 8619 ns, short gap in 191078 cycles
+  port 3 held_mean: mean 3.333, fitted growth +0.05225 (limit 0.3333)
+```
+
+At 200 ppm, the rate of the specification, the 150 ms runs on `091a134`
+show the same. With every receive clock fast the gap first shortened in the
+window ending at 33 ms, for 322,594 to 334,951 cycles of the run per port,
+and the hold buffers stayed at 3.32 to 3.38 frames on average with no
+upward trend. With ports 0 and 2 fast and ports 1 and 3 slow the gap
+shortened from 27 ms for the two fast senders' frames only. No frame of
+either run was held past 15.2 us:
+
+```
+long latency: worst 15150 ns, port 3 seq 146226 sent at 99247384 ns
+port 1: held at most 18 frames, latency at most 15146 ns, verdict delay at most 11403 ns, short gap in 322594 cycles
+  port 1 held_mean: mean 3.338, fitted growth -0.02393 (limit 0.3338)
+```
+
+The SDRAM channels were 58.1 to 58.6 % busy in both runs, with at most 13
+misses and 13 waiters per bank and no trend in backlog, misses, waiters or
+refusals. Both runs fail only on the verdict delay.
 
 ## Judgement changes
 
@@ -128,9 +158,7 @@ rising backlog or latencies above the limits.
 
 ## Not checked
 
-The 320 ms runs at 200 ppm and the two-fast-two-slow run had not finished
-when this record was written. The output of the 100 ms run with every clock
-fast was overwritten when the 320 ms run started, and its figures above come
-from its summary as printed. Each window's latency maximum is attributed to
-the frame's ingress port when the frame leaves. The SDRAM busy share has no
-back-to-back counterpart to compare with the derivation.
+Each window's latency maximum is attributed to the frame's ingress port when
+the frame leaves. The SDRAM busy share has no back-to-back counterpart to
+compare with the derivation. The hold buffer's rule was not run at 200 ppm
+with mixed frame lengths.

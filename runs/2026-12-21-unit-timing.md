@@ -77,9 +77,13 @@ condition without the reason's priority mux.
 | and one-hot way fields | 95.96 | 93.76 | 98.64 | 94.89 | 8,674 | 8,369 |
 | `c0e026d`, and the merge a stage early | 102.01 | 105.56 | 101.29 | 102.81 | 8,542 | 8,353 |
 | `c0e026d` without `-nowidelut` | 110.40 | 111.88 | 111.40 | 104.80 | 8,792 and 1,467 PFUMX | 8,353 |
+| `3a74cd5`, with copied clear and ready registers | 105.71 | 102.86 | 100.92 | 101.34 | 8,475 | 8,357 |
 
 After the first step the worst paths of every seed ran from the rules'
 duplicate and contradiction flags through the reason to the merged ranges,
 and on seed 1 through the stage 7 way choice. The one-hot selection did not
 change the figures beyond the spread of the seeds. The bank still misses
 its 125 MHz aim by 16 to 19 %, and without `-nowidelut` by 10 to 16 %.
+
+The bank of `3a74cd5`, whose clear pulse and channel ready arrive in four
+copies, gave 100.9 to 105.7 MHz, within the spread of `c0e026d`.
