@@ -6,8 +6,8 @@
 # middle of the row at Y = 46, and its crossing FIFOs stay in the top row
 # near its pins. Banks 2 and 3 take the rows at Y = 70 and 82 toward the
 # right side, and the crossing FIFOs of channel 2 sit at the right end of
-# the row at Y = 46, beside its command pins. Each crossbar payload RAM sits
-# in its bank's row or the next one. The port FIFOs take the left ends of
+# the row at Y = 46, beside its command pins. Each bank's request payload
+# RAM sits in its bank's row or the next one. The port FIFOs take the left ends of
 # the rows at Y = 46 and 70, level with the RGMII pins, and the hold buffers
 # the left ends of the top and bottom rows. The statistics store is left to
 # the placer, which has six free sites.
@@ -42,13 +42,13 @@ groups = [
     (r"lane\[0\]\.port\.", 46, 0, 4),
     (r"lane\[1\]\.port\.", 46, 4, 4),
     (r"channel\[0\]\.bank\.", 46, 8, 30),
-    (r"crossbar\.bank_side\[0\]\.", 46, 38, 5),
-    (r"crossbar\.bank_side\[1\]\.", 46, 43, 5),
+    (r"channel\[0\]\.queues\.", 46, 38, 5),
+    (r"channel\[1\]\.queues\.", 46, 43, 5),
     (r"channel\[2\]\.io\.", 46, 48, 2),
     (r"lane\[2\]\.port\.", 70, 0, 4),
     (r"lane\[3\]\.port\.", 70, 4, 4),
-    (r"crossbar\.bank_side\[2\]\.", 70, 8, 5),
-    (r"crossbar\.bank_side\[3\]\.", 70, 13, 5),
+    (r"channel\[2\]\.queues\.", 70, 8, 5),
+    (r"channel\[3\]\.queues\.", 70, 13, 5),
     (r"channel\[2\]\.bank\.", 70, 18, 30),
     (r"channel\[3\]\.io\.", 70, 48, 2),
     (r"lane\[2\]\.hold\.", 82, 0, 9),
@@ -120,3 +120,38 @@ for pattern, row, first, size in groups:
 
 left = [name for name in memories if name not in placed]
 print(f"floorplan: {len(placed)} EBRs placed, {len(left)} left to the placer: {', '.join(left)}")
+
+# Each bank's logic, with its request queues and its side of the links, is
+# held in a rectangle over its EBR stretch. The static placer keeps every
+# constrained cell inside, and fails to spread a bank into a rectangle much
+# below twice its own area, so the rectangles of banks 2 and 3 overlap.
+# FLOORPLAN_REGIONS=0 leaves the logic to the placer.
+import os
+
+regions = [
+    # bank, x0, y0, x1, y1
+    (0, 14, 34, 97, 58),
+    (1, 50, 8, 125, 34),
+    (2, 36, 56, 119, 82),
+    (3, 50, 68, 125, 93),
+]
+bank_cells = [r"channel\[{}\]\.bank\.", r"channel\[{}\]\.queues\.", r"channel\[{}\]\.verdict_link\.",
+              r"channel\[{}\]\.command_sender\.", r"channel\[{}\]\.write_sender\.",
+              r"channel\[{}\]\.read_receiver\."]
+logic_types = {"LUT4", "TRELLIS_FF", "CCU2C", "TRELLIS_DPR16X4", "PFUMX", "L6MUX21"}
+
+if os.environ.get("FLOORPLAN_REGIONS", "1") != "0":
+    names = []
+    for item in ctx.cells:
+        if item.second.type in logic_types:
+            names.append(item.first)
+    for bank, x0, y0, x1, y1 in regions:
+        region = f"bank{bank}"
+        ctx.createRectangularRegion(region, x0, y0, x1, y1)
+        patterns = [re.compile(pattern.format(bank)) for pattern in bank_cells]
+        members = [name for name in names if any(pattern.match(name) for pattern in patterns)]
+        if len(members) < 1000:
+            raise RuntimeError(f"floorplan: only {len(members)} logic cells of bank {bank} found for its region")
+        for name in members:
+            ctx.constrainCellToRegion(name, region)
+        print(f"floorplan: {len(members)} logic cells of bank {bank} held in X {x0}-{x1}, Y {y0}-{y1}")

@@ -106,7 +106,8 @@ module cache_bank (
     localparam VERDICT_DEPTH = 16;
 
     // stages after the grant: 1 tag read, 2 compare, 3 head read, 5 ages,
-    // 7 way choice, 8 decision and line read, 9 into the rules, 14 write back
+    // 7 way choice, 8 the chosen way's fields and line read, 9 decision and
+    // into the rules, 14 write back
     localparam STAGES = 14;
 
     // fields of an operation, carried through every stage
@@ -159,7 +160,12 @@ module cache_bank (
     localparam M_NEED_BUFFER  = 163;
     localparam M_HEAD_EARLY   = 164;
     localparam M_TAGS_EARLY   = 165;
-    localparam META           = 166;
+    localparam M_SLOT         = 166;
+    localparam M_CHOSEN       = 170;
+    localparam M_STATES       = 174;
+    localparam M_EXPIRING     = 186;
+    localparam M_CHANGING     = 190;
+    localparam META           = 194;
 
     // a request without its set, as the crossbar keeps it
     localparam PAYLOAD = 177;
@@ -313,19 +319,28 @@ module cache_bank (
     // consumers (pipeline valid bits, decision and write stages, command
     // queue, clear and grant), because a single pair spread over the whole
     // bank set the core clock.
+    //
+    // The clear pulse is registered here too, so a clear acts a cycle after
+    // it arrives, and the last stage learns a cycle ahead whether a trigger
+    // will cancel it: its cases are decoded in stage 13 from the pulse and
+    // the channel's ready as they arrive.
     localparam GROUP_STAGES = 0, GROUP_DECIDE = 1, GROUP_QUEUE = 2, GROUP_CLEAR = 3;
 
     reg  [3:0] channel_up;
+    reg  [3:0] clear_seen;
     genvar group;
 
     generate
         for (group = 0; group < 4; group = group + 1) begin : up_copy
             (* keep *) always @(posedge clock)
                 channel_up[group] <= channel_ready && !reset;
+            (* keep *) always @(posedge clock)
+                clear_seen[group] <= clear_start[group] && !reset;
         end
     endgenerate
 
-    wire [3:0] trigger_copy  = clear_start | ~channel_up;
+    wire       trigger_ahead = clear_start[GROUP_DECIDE] || !channel_ready || reset;
+    wire [3:0] trigger_copy  = clear_seen | ~channel_up;
     wire       trigger       = trigger_copy[GROUP_CLEAR];
     wire       trigger_stage = trigger_copy[GROUP_STAGES];
     wire       trigger_w     = trigger_copy[GROUP_DECIDE];
@@ -334,7 +349,7 @@ module cache_bank (
 
 `ifndef SYNTHESIS
     always @(posedge clock)
-        if (reset === 1'b0 && ((clear_start != 4'd0 && clear_start != 4'hf)
+        if (reset === 1'b0 && ((clear_seen != 4'd0 && clear_seen != 4'hf)
                                || (channel_up != 4'd0 && channel_up != 4'hf)))
             $fatal(1, "cache_bank: copies of the clear pulse or channel ready differ");
 `endif
@@ -369,8 +384,10 @@ module cache_bank (
     reg  [47:0]  entry_state;
     reg  [287:0] entry_set;
     reg  [31:0]  entry_head_way;
+    reg  [63:0]  entry_head_mask;
     reg  [15:0]  entry_line_pinned;
     reg  [31:0]  entry_line_way;
+    reg  [63:0]  entry_line_mask;
     reg  [47:0]  entry_differ;
     reg  [31:0]  entry_head;
     reg  [47:0]  entry_count;
@@ -420,11 +437,11 @@ module cache_bank (
 
     // pipeline registers, stage k at offset k - 1
     reg  [META*STAGES-1:0]          meta;
-    reg  [PAYLOAD*8-1:0]            payload;
     reg  [HEAD-1:0]                 head_5;
     reg  [11:0]                     states_6;
     reg  [11:0]                     states_7;
     reg  [11:0]                     states_8;
+    reg  [11:0]                     states_9;
     reg  [12*6-1:0]                 template_states;
     reg  [HEAD_TAGS-1:0]            head_tags_2;
     reg  [LINE_TAGS-1:0]            line_tags_2;
@@ -441,23 +458,35 @@ module cache_bank (
     wire [META-1:0] meta_13 = meta[META*12 +: META];
     wire [META-1:0] meta_w  = meta[META*(STAGES-1) +: META];
 
-    wire [101:0]       key_5      = payload[PAYLOAD*2 +: 102];
-    wire [168:0]       payload_9  = payload[PAYLOAD*6 +: 169];
-    wire [101:0]       key_10     = payload[PAYLOAD*7 +: 102];
-    wire [68:0]        upper_10   = payload[PAYLOAD*7 + 108 +: 69];
+    // The payload is parked in distributed RAM at the slot its grant took,
+    // and each stage that needs part of it reads its own copy, so no
+    // payload bus runs along the pipeline. Grants are at least two cycles
+    // apart and an operation lives fourteen stages, so a slot is written
+    // again only after its operation has left.
+    reg  [3:0]   park_slot;
+    reg  [18:0]  tick_3;
 
-    wire [11:0] template_states_w = template_states[12*5 +: 12];
+    (* ram_style = "distributed" *) reg [101:0] park_key [0:15];
+    (* ram_style = "distributed" *) reg [168:0] park_rules [0:15];
+    (* ram_style = "distributed" *) reg [70:0]  park_upper [0:15];
 
-    // set interlock on the set index, against stages 1 to 14
-    function set_busy;
+    wire [101:0]       key_5      = park_key[meta_5[M_SLOT +: 4]];
+    wire [168:0]       payload_9  = park_rules[meta_9[M_SLOT +: 4]];
+    wire [70:0]        upper_11   = park_upper[meta_11[M_SLOT +: 4]];
+
+    wire [11:0] template_states_w = template_states[12*4 +: 12];
+
+    // set interlock on the set index, against stages 1 to 13, which are
+    // stages 2 to 14 of the next cycle
+    function set_busy_early;
         input [6:0]             index;
         input [META*STAGES-1:0] stages;
         integer s;
         begin
-            set_busy = 1'b0;
-            for (s = 0; s < STAGES; s = s + 1)
+            set_busy_early = 1'b0;
+            for (s = 0; s < STAGES - 1; s = s + 1)
                 if (stages[META*s + M_VALID] && stages[META*s + M_SET +: 7] == index)
-                    set_busy = 1'b1;
+                    set_busy_early = 1'b1;
         end
     endfunction
 
@@ -479,8 +508,21 @@ module cache_bank (
     wire [4:0] verdicts_held = verdict_count + {4'd0, verdict_stored};
     wire verdict_space = verdicts_held < VERDICT_DEPTH;
 
-    // room for every operation in flight and the one granted next
-    wire verdict_room = verdicts_held + verdicts_in_flight + 5'd1 < VERDICT_DEPTH;
+    // Room for every operation in flight and the one granted next, judged a
+    // cycle early with one entry more. While tracking only a grant raises
+    // the sum of held and flying verdicts, by one, and no grant follows a
+    // grant, so the registered judgement implies the exact one.
+    reg  verdict_room;
+    wire [5:0] verdicts_owed = {1'b0, verdicts_held} + {1'b0, verdicts_in_flight};
+
+    always @(posedge clock)
+        verdict_room <= !reset && verdicts_owed + 6'd2 < VERDICT_DEPTH;
+
+`ifndef SYNTHESIS
+    always @(posedge clock)
+        if (reset === 1'b0 && verdict_room && verdicts_owed + 6'd1 >= VERDICT_DEPTH)
+            $fatal(1, "cache_bank: verdict room judged early does not hold");
+`endif
 
     // pushes are registered once before they enter the queue
     always @(posedge clock) begin
@@ -537,6 +579,10 @@ module cache_bank (
     reg  [17:0] arrived_set;
     reg         replay_pick_valid;
     reg  [3:0]  replay_pick;
+    reg         replay_held_valid;
+    reg  [3:0]  replay_held;
+    reg  [17:0] replay_held_set;
+    reg  [1:0]  replay_held_head;
     reg         replay_early_valid;
     reg  [3:0]  replay_early;
     reg  [17:0] replay_early_set;
@@ -546,19 +592,23 @@ module cache_bank (
     reg  [1:0]  replay_head;
     reg         granted_last;
 
-    // a replaying entry is picked in round robin, after the last one granted
+    // A replaying entry is picked in round robin, after the last one
+    // granted, from flags registered a cycle earlier, and its fields are
+    // registered before the interlock judges it. A stale pick costs
+    // nothing, because the candidate is checked again before its grant.
     reg  [15:0] pick_ready;
     reg  [15:0] pick_later;
-    reg  [15:0] pick_pool;
     reg  [3:0]  pick_next;
     reg         pick_found;
 
+    always @(posedge clock) begin
+        pick_ready <= entry_replaying & ~entry_in_pipe;
+        pick_later <= entry_replaying & ~entry_in_pipe & replay_turn;
+    end
+
     always @(*) begin : replay_choice
-        pick_ready = entry_replaying & ~entry_in_pipe;
-        pick_later = pick_ready & replay_turn;
-        pick_pool  = (pick_later != 16'd0) ? pick_later : pick_ready;
-        pick_found = pick_pool != 16'd0;
-        pick_next  = first_index(pick_pool);
+        pick_found = pick_ready != 16'd0;
+        pick_next  = (pick_later != 16'd0) ? first_index(pick_later) : first_index(pick_ready);
     end
 
     reg  [17:0] pick_set;
@@ -569,26 +619,83 @@ module cache_bank (
         pick_head = entry_head[2*replay_pick +: 2];
     end
 
-    // eligibility is judged a cycle ahead against stages 1 to 14, which are
+    // Eligibility is judged a cycle ahead against stages 1 to 14, which are
     // stages 2 to 14 and the cycle of the late tag write at the grant. A
     // grant is allowed only after a cycle without one, so stage 1 is empty
     // whenever the judgement is used.
+    //
+    // The judgement takes two cycles. Each source's set is compared with
+    // stages 1 to 13 and the result registered, and the next cycle adds
+    // stage 1. A source whose set may have changed in between waits a
+    // cycle: a head that has just appeared or whose source has just left
+    // the pipeline, a fill that has just arrived. A source stays held
+    // through its last stage, so its head or visit has moved on before it
+    // is judged again. The bypass pops heads only while not tracking, and
+    // no source is judged eligible then.
     reg [6:0] eligible_next;
+    reg [6:0] busy_early;
+    reg [3:0] head_seen;
+    reg [4:0] held_seen;
+    reg       arrived_seen;
 
-    wire [4:0] leaving = (meta_w[M_VALID] && meta_w[M_KIND +: 2] == KIND_OFFER)
-                       ? (5'b00001 << meta_w[M_SOURCE +: 3]) : 5'b00000;
-    wire [4:0] held    = in_pipe & ~leaving;
+    always @(posedge clock) begin : interlock_early
+        integer k;
+
+        for (k = 0; k < 4; k = k + 1)
+            busy_early[k] <= set_busy_early(head_fields[43*k +: 7], meta);
+        busy_early[4] <= set_busy_early(visit_set[6:0], meta);
+        busy_early[5] <= set_busy_early(arrived_set[6:0], meta);
+        busy_early[6] <= set_busy_early(replay_held_set[6:0], meta);
+        head_seen     <= head_valid;
+        held_seen     <= in_pipe;
+        arrived_seen  <= arrived_valid;
+    end
+
+    function in_stage_1;
+        input [6:0] index;
+        begin
+            in_stage_1 = meta_1[M_VALID] && meta_1[M_SET +: 7] == index;
+        end
+    endfunction
 
     always @(*) begin : eligibility
         integer k;
 
         for (k = 0; k < 4; k = k + 1)
-            eligible_next[k] = head_valid[k] && !head_pop[k] && !held[k]
-                            && !set_busy(head_fields[43*k +: 7], meta);
-        eligible_next[4] = visit_valid && !visit_accepted && !held[4] && !set_busy(visit_set[6:0], meta);
-        eligible_next[5] = arrived_valid && !set_busy(arrived_set[6:0], meta);
-        eligible_next[6] = replay_early_valid && !set_busy(replay_early_set[6:0], meta);
+            eligible_next[k] = tracking && head_valid[k] && head_seen[k] && !in_pipe[k] && !held_seen[k]
+                            && !busy_early[k] && !in_stage_1(head_fields[43*k +: 7]);
+        eligible_next[4] = tracking && visit_valid && !in_pipe[4] && !held_seen[4]
+                        && !busy_early[4] && !in_stage_1(visit_set[6:0]);
+        eligible_next[5] = arrived_valid && arrived_seen && !busy_early[5] && !in_stage_1(arrived_set[6:0]);
+        eligible_next[6] = replay_early_valid && !busy_early[6] && !in_stage_1(replay_early_set[6:0]);
     end
+
+`ifndef SYNTHESIS
+    // the two-step judgement against the one-step form it replaces
+    function set_busy;
+        input [6:0]             index;
+        input [META*STAGES-1:0] stages;
+        integer s;
+        begin
+            set_busy = 1'b0;
+            for (s = 0; s < STAGES; s = s + 1)
+                if (stages[META*s + M_VALID] && stages[META*s + M_SET +: 7] == index)
+                    set_busy = 1'b1;
+        end
+    endfunction
+
+    always @(posedge clock) begin : interlock_check
+        integer k;
+
+        for (k = 0; k < 4; k = k + 1)
+            if (reset === 1'b0 && eligible_next[k] && set_busy(head_fields[43*k +: 7], meta))
+                $fatal(1, "cache_bank: port %0d judged eligible on a busy set", k);
+        if (reset === 1'b0 && ((eligible_next[4] && set_busy(visit_set[6:0], meta))
+                               || (eligible_next[5] && set_busy(arrived_set[6:0], meta))
+                               || (eligible_next[6] && set_busy(replay_early_set[6:0], meta))))
+            $fatal(1, "cache_bank: a visit, fill or replay judged eligible on a busy set");
+    end
+`endif
 
     // The source is chosen a cycle ahead, from the same eligibility and the
     // next values of the replay check and the verdict room. Only a grant
@@ -662,8 +769,17 @@ module cache_bank (
         for (k = 0; k < 7; k = k + 1)
             if (grant_select[k])
                 grant_meta = grant_meta | source_meta[k];
-        grant_meta[M_VALID] = grant_enable && grant_select != 7'd0;
+        grant_meta[M_VALID]     = grant_enable && grant_select != 7'd0;
+        grant_meta[M_SLOT +: 4] = park_slot;
     end
+
+`ifndef SYNTHESIS
+    // the tag and waiter read ports serve a grant and, in the next cycle,
+    // the second reads, so two grants must never come in consecutive cycles
+    always @(posedge clock)
+        if (reset === 1'b0 && grant_meta[M_VALID] && meta_1[M_VALID])
+            $fatal(1, "cache_bank: grants in consecutive cycles");
+`endif
 
     // heads and the pending visit stay put until the operation leaves the
     // last stage. The crossbar reads the payload of the port named in stage
@@ -758,9 +874,9 @@ module cache_bank (
             if (set_match[e])
                 found_1 = found_1 | e[3:0];
             if (index_match[e])
-                head_pins_1 = head_pins_1 | (4'b0001 << entry_head_way[2*e +: 2]);
+                head_pins_1 = head_pins_1 | entry_head_mask[4*e +: 4];
             if (index_match[e] && entry_line_pinned[e] && !(replay_1 && own_1 == e[3:0]))
-                line_pins_1 = line_pins_1 | (4'b0001 << entry_line_way[2*e +: 2]);
+                line_pins_1 = line_pins_1 | entry_line_mask[4*e +: 4];
         end
         busy_1 = |set_match;
     end
@@ -777,17 +893,15 @@ module cache_bank (
             looked_meta[M_ENTRY +: 4] = found_1;
     end
 
-    // stage 2: tag compares and victims
+    // stage 2: tag compares
     wire [10:0] tag_2      = meta_2[M_SET + 7 +: 11];
     wire [1:0]  kind_2     = meta_2[M_KIND +: 2];
     wire [2:0]  source_2   = meta_2[M_SOURCE +: 3];
     wire        replay_2   = meta_2[M_VALID] && kind_2 == KIND_REPLAY;
 
     reg  [3:0]  head_valid_ways;
-    reg  [3:0]  head_dirty_ways;
     reg  [3:0]  head_hits;
     reg  [3:0]  line_valid_ways;
-    reg  [3:0]  line_dirty_ways;
     reg  [3:0]  line_upper_hits;
     reg  [3:0]  line_hits;
     reg  [7:0]  line_ways;
@@ -799,10 +913,8 @@ module cache_bank (
 
         for (k = 0; k < 4; k = k + 1) begin
             head_valid_ways[k] = head_tags_2[13*k + 12];
-            head_dirty_ways[k] = head_tags_2[13*k + 11];
             head_hits[k]       = head_valid_ways[k] && head_tags_2[13*k +: 11] == tag_2;
             line_valid_ways[k] = line_tags_2[15*k + 14];
-            line_dirty_ways[k] = line_tags_2[15*k + 13];
             line_upper_hits[k] = line_valid_ways[k] && line_tags_2[15*k + 2 +: 11] == tag_2;
         end
         for (x = 0; x < 4; x = x + 1) begin
@@ -811,32 +923,6 @@ module cache_bank (
             line_hits[x]       = |owners;
             line_ways[2*x +: 2] = encode(owners);
         end
-    end
-
-    // first invalid way, else the unpinned way after the pointer; a pinned
-    // way is always valid
-    wire [3:0] head_pins   = meta_2[M_HEAD_PINS +: 4];
-    wire [3:0] head_choice = !(&head_valid_ways) ? lowest(~head_valid_ways)
-                           : after_pointer(head_pins, head_tags_2[53:52]);
-    wire [1:0] head_victim = encode(head_choice);
-    wire       head_found  = !(&head_valid_ways) || !(&head_pins);
-    wire       head_full   = &head_valid_ways;
-
-    wire [3:0] line_pins   = meta_2[M_LINE_PINS +: 4];
-    wire [3:0] line_choice = !(&line_valid_ways) ? lowest(~line_valid_ways)
-                           : after_pointer(line_pins, line_tags_2[61:60]);
-    wire [1:0] line_victim = encode(line_choice);
-    wire       line_found  = !(&line_valid_ways) || !(&line_pins);
-    wire       line_full   = &line_valid_ways;
-
-    reg [1:0] line_victim_record;
-
-    always @(*) begin : victim_record
-        integer k;
-
-        line_victim_record = 2'd0;
-        for (k = 0; k < 4; k = k + 1)
-            line_victim_record = line_victim_record | (line_choice[k] ? line_tags_2[15*k +: 2] : 2'd0);
     end
 
     // the payload, from the crossbar, the waiter or the visit
@@ -863,17 +949,9 @@ module cache_bank (
     always @(*) begin
         compared_meta = meta_2;
         compared_meta[M_HEAD_HIT]          = |head_hits;
-        compared_meta[M_HEAD_WAY +: 2]     = (|head_hits) ? encode(head_hits) : head_victim;
-        compared_meta[M_HEAD_FOUND]        = head_found;
-        compared_meta[M_HEAD_VALID]        = head_full;
-        compared_meta[M_HEAD_DIRTY]        = head_full && |(head_choice & head_dirty_ways);
+        compared_meta[M_HEAD_WAY +: 2]     = encode(head_hits);
         compared_meta[M_LINE_HITS +: 4]    = line_hits;
         compared_meta[M_LINE_WAYS +: 8]    = line_ways;
-        compared_meta[M_VICTIM +: 2]       = line_victim;
-        compared_meta[M_VICTIM_FOUND]      = line_found;
-        compared_meta[M_VICTIM_VALID]      = line_full;
-        compared_meta[M_VICTIM_DIRTY]      = line_full && |(line_choice & line_dirty_ways);
-        compared_meta[M_VICTIM_RECORD +: 2] = line_victim_record;
         compared_meta[M_VISIT]             = chosen_visit;
         compared_meta[M_PRINT +: 15]       = chosen_print;
         if (replay_2) begin
@@ -882,14 +960,77 @@ module cache_bank (
         end
     end
 
-    // stage 3: frames are judged at their arrival tick, visits a tick before their own
-    wire [18:0] tick_3 = payload[137 +: 19];
+    // the payload is parked as the operation enters stage 3
+    always @(posedge clock) begin
+        tick_3 <= chosen_payload[137 +: 19];
+        if (meta_2[M_VALID]) begin
+            park_key[meta_2[M_SLOT +: 4]]   <= chosen_payload[101:0];
+            park_rules[meta_2[M_SLOT +: 4]] <= chosen_payload[168:0];
+            park_upper[meta_2[M_SLOT +: 4]] <= {chosen_payload[176:108], chosen_payload[1:0]};
+        end
+    end
 
+    // stage 3: victims, the first invalid way, else the unpinned way after
+    // the pointer; a pinned way is always valid. A head miss reads the head
+    // store in this stage at way 0, which nothing uses.
+    reg  [HEAD_TAGS-1:0] head_tags_3;
+    reg  [LINE_TAGS-1:0] line_tags_3;
+    reg  [3:0]           head_valid_3;
+    reg  [3:0]           head_dirty_3;
+    reg  [3:0]           line_valid_3;
+    reg  [3:0]           line_dirty_3;
+
+    always @(*) begin : ways_3
+        integer k;
+
+        for (k = 0; k < 4; k = k + 1) begin
+            head_valid_3[k] = head_tags_3[13*k + 12];
+            head_dirty_3[k] = head_tags_3[13*k + 11];
+            line_valid_3[k] = line_tags_3[15*k + 14];
+            line_dirty_3[k] = line_tags_3[15*k + 13];
+        end
+    end
+
+    wire [3:0] head_pins   = meta[META*2 + M_HEAD_PINS +: 4];
+    wire [3:0] head_choice = !(&head_valid_3) ? lowest(~head_valid_3)
+                           : after_pointer(head_pins, head_tags_3[53:52]);
+    wire [1:0] head_victim = encode(head_choice);
+    wire       head_found  = !(&head_valid_3) || !(&head_pins);
+    wire       head_full   = &head_valid_3;
+
+    wire [3:0] line_pins   = meta[META*2 + M_LINE_PINS +: 4];
+    wire [3:0] line_choice = !(&line_valid_3) ? lowest(~line_valid_3)
+                           : after_pointer(line_pins, line_tags_3[61:60]);
+    wire [1:0] line_victim = encode(line_choice);
+    wire       line_found  = !(&line_valid_3) || !(&line_pins);
+    wire       line_full   = &line_valid_3;
+
+    reg [1:0] line_victim_record;
+
+    always @(*) begin : victim_record
+        integer k;
+
+        line_victim_record = 2'd0;
+        for (k = 0; k < 4; k = k + 1)
+            line_victim_record = line_victim_record | (line_choice[k] ? line_tags_3[15*k +: 2] : 2'd0);
+    end
+
+    // stage 3: frames are judged at their arrival tick, visits a tick before their own
     reg [META-1:0] ticked_meta;
 
     always @(*) begin
         ticked_meta = meta[META*2 +: META];
         ticked_meta[M_TICK +: 19] = tick_3 - {18'd0, meta[META*2 + M_VISIT]};
+        if (!meta[META*2 + M_HEAD_HIT])
+            ticked_meta[M_HEAD_WAY +: 2] = head_victim;
+        ticked_meta[M_HEAD_FOUND]         = head_found;
+        ticked_meta[M_HEAD_VALID]         = head_full;
+        ticked_meta[M_HEAD_DIRTY]         = head_full && |(head_choice & head_dirty_3);
+        ticked_meta[M_VICTIM +: 2]        = line_victim;
+        ticked_meta[M_VICTIM_FOUND]       = line_found;
+        ticked_meta[M_VICTIM_VALID]       = line_full;
+        ticked_meta[M_VICTIM_DIRTY]       = line_full && |(line_choice & line_dirty_3);
+        ticked_meta[M_VICTIM_RECORD +: 2] = line_victim_record;
     end
 
     // stage 3: head store read; stage 4: its data, registered
@@ -1012,18 +1153,16 @@ module cache_bank (
         print_same_7 <= print_same_6;
     end
 
+    // a replay's mask of candidates already tried, read a stage early; only
+    // the replay's own last stage changes it, and the entry stays out of
+    // the pipeline meanwhile
+    reg [2:0] differ_7;
+
+    always @(posedge clock)
+        differ_7 <= (meta[META*5 + M_KIND +: 2] == KIND_REPLAY) ? entry_differ[3*meta[META*5 + M_ENTRY +: 4] +: 3]
+                                                                : 3'd0;
+
     // stage 7: effective states, the match and the way a new datagram takes
-    wire [1:0] kind_7 = meta_7[M_KIND +: 2];
-
-    reg  [2:0]  differ_7;
-
-    always @(*) begin : own_differ
-        differ_7 = entry_differ[3*meta_7[M_ENTRY +: 4] +: 3];
-        if (kind_7 != KIND_REPLAY)
-            differ_7 = 3'd0;
-    end
-
-    reg  [11:0] stored_7;
     reg  [11:0] effective_7;
     reg  [3:0]  matchable;
     reg  [3:0]  free_class;
@@ -1039,11 +1178,12 @@ module cache_bank (
 
     always @(*) begin : selection
         integer w;
+        reg [2:0] stored;
         reg [2:0] state;
 
         for (w = 0; w < 4; w = w + 1) begin
-            stored_7[3*w +: 3] = states_7[3*w +: 3];
-            state = stored_7[3*w +: 3];
+            stored = states_7[3*w +: 3];
+            state  = stored;
             if (state == STATE_OPEN && past_7[w])
                 state = STATE_EXPIRED;
             if (state != STATE_FREE && double_7[w])
@@ -1053,8 +1193,8 @@ module cache_bank (
             free_class[w]     = state == STATE_FREE;
             expired_class[w]  = state == STATE_EXPIRED || (state == STATE_DROPPED && past_7[w]);
             complete_class[w] = state == STATE_COMPLETE;
-            expiring[w]       = stored_7[3*w +: 3] == STATE_OPEN && past_7[w];
-            changing[w]       = expiring[w] || (stored_7[3*w +: 3] != STATE_FREE && double_7[w]);
+            expiring[w]       = stored == STATE_OPEN && past_7[w];
+            changing[w]       = expiring[w] || (stored != STATE_FREE && double_7[w]);
         end
         candidates = {matchable[3:1] & print_same_7 & ~differ_7, 1'b0};
 
@@ -1086,39 +1226,57 @@ module cache_bank (
             target = TARGET_FULL;
     end
 
-    // chosen is one-hot, so the way's fields are and-or selected from it
-    // rather than through its encoding
-    wire [1:0] way_7       = encode(chosen);
-    wire [3:0] line_hits_7 = meta_7[M_LINE_HITS +: 4];
-    wire [7:0] line_ways_7 = meta_7[M_LINE_WAYS +: 8];
-    wire       line_hit_7  = |(line_hits_7 & chosen);
-
-    reg  [2:0] effective_x;
-    reg  [2:0] stored_x;
-    reg  [1:0] line_way_7;
-
 `ifndef SYNTHESIS
     always @(posedge clock)
         if (reset === 1'b0 && meta_7[M_VALID] && (chosen == 4'd0 || (chosen & (chosen - 4'd1)) != 4'd0))
             $fatal(1, "cache_bank: way choice %b is not one-hot", chosen);
 `endif
 
+    reg [META-1:0] chosen_meta;
+
+    always @(*) begin
+        chosen_meta = meta_7;
+        chosen_meta[M_TARGET +: 3]    = target;
+        chosen_meta[M_WAY +: 2]       = encode(chosen);
+        chosen_meta[M_CHOSEN +: 4]    = chosen;
+        chosen_meta[M_STATES +: 12]   = effective_7;
+        chosen_meta[M_EXPIRING +: 4]  = expiring;
+        chosen_meta[M_CHANGING +: 4]  = changing;
+        chosen_meta[M_EVICTION]       = eviction;
+        chosen_meta[M_TAKEOVER]       = takeover;
+        chosen_meta[M_PAST +: 4]      = past_7;
+        chosen_meta[M_DOUBLE +: 4]    = double_7;
+    end
+
+    // stage 8: the chosen way's fields, and the decision as far as it does
+    // not depend on the shared tables. chosen is one-hot, so the fields are
+    // and-or selected from it rather than through its encoding.
+    wire [1:0] kind_8      = meta_8[M_KIND +: 2];
+    wire [2:0] target_8    = meta_8[M_TARGET +: 3];
+    wire [3:0] chosen_8    = meta_8[M_CHOSEN +: 4];
+    wire [3:0] line_hits_8 = meta_8[M_LINE_HITS +: 4];
+    wire [7:0] line_ways_8 = meta_8[M_LINE_WAYS +: 8];
+    wire       line_hit_8  = |(line_hits_8 & chosen_8);
+
+    reg  [2:0] effective_x;
+    reg  [2:0] stored_x;
+    reg  [1:0] line_way_8;
+
     always @(*) begin : chosen_fields
         integer w;
 
         effective_x = 3'd0;
         stored_x    = 3'd0;
-        line_way_7  = 2'd0;
+        line_way_8  = 2'd0;
         for (w = 0; w < 4; w = w + 1) begin
-            effective_x = effective_x | (effective_7[3*w +: 3] & {3{chosen[w]}});
-            stored_x    = stored_x | (stored_7[3*w +: 3] & {3{chosen[w]}});
-            line_way_7  = line_way_7 | (line_ways_7[2*w +: 2] & {2{chosen[w]}});
+            effective_x = effective_x | (meta_8[M_STATES + 3*w +: 3] & {3{chosen_8[w]}});
+            stored_x    = stored_x | (states_8[3*w +: 3] & {3{chosen_8[w]}});
+            line_way_8  = line_way_8 | (line_ways_8[2*w +: 2] & {2{chosen_8[w]}});
         end
     end
 
-    // the decision as far as it does not depend on the shared tables
-    wire offer_7      = kind_7 == KIND_OFFER;
-    wire needs_line_7 = target == TARGET_CANDIDATE || (target == TARGET_MATCH && effective_x == STATE_OPEN);
+    wire offer_8      = kind_8 == KIND_OFFER;
+    wire needs_line_8 = target_8 == TARGET_CANDIDATE || (target_8 == TARGET_MATCH && effective_x == STATE_OPEN);
 
     reg [2:0] want;
     reg       need_entry;
@@ -1131,59 +1289,55 @@ module cache_bank (
         need_one    = 1'b0;
         need_two    = 1'b0;
         need_buffer = 1'b0;
-        if (kind_7 == KIND_FILL)
+        if (kind_8 == KIND_FILL)
             want = DECIDE_PASS;
-        else if (offer_7 && meta_7[M_BUSY])
-            want = meta_7[M_QUEUE_FULL] ? DECIDE_REFUSE : DECIDE_APPEND;
-        else if (!meta_7[M_HEAD_HIT]) begin
-            want        = (offer_7 && meta_7[M_HEAD_FOUND]) ? DECIDE_HEAD_FILL : DECIDE_REFUSE;
+        else if (offer_8 && meta_8[M_BUSY])
+            want = meta_8[M_QUEUE_FULL] ? DECIDE_REFUSE : DECIDE_APPEND;
+        else if (!meta_8[M_HEAD_HIT]) begin
+            want        = (offer_8 && meta_8[M_HEAD_FOUND]) ? DECIDE_HEAD_FILL : DECIDE_REFUSE;
             need_entry  = 1'b1;
             need_one    = 1'b1;
-            need_two    = meta_7[M_HEAD_DIRTY];
-            need_buffer = meta_7[M_HEAD_DIRTY];
-        end else if (needs_line_7 && !line_hit_7) begin
-            want        = meta_7[M_VICTIM_FOUND] ? DECIDE_LINE_FILL : DECIDE_REFUSE;
-            need_entry  = offer_7;
+            need_two    = meta_8[M_HEAD_DIRTY];
+            need_buffer = meta_8[M_HEAD_DIRTY];
+        end else if (needs_line_8 && !line_hit_8) begin
+            want        = meta_8[M_VICTIM_FOUND] ? DECIDE_LINE_FILL : DECIDE_REFUSE;
+            need_entry  = offer_8;
             need_one    = 1'b1;
-            need_two    = meta_7[M_VICTIM_DIRTY];
-            need_buffer = meta_7[M_VICTIM_DIRTY];
-        end else if (target == TARGET_CANDIDATE) begin
+            need_two    = meta_8[M_VICTIM_DIRTY];
+            need_buffer = meta_8[M_VICTIM_DIRTY];
+        end else if (target_8 == TARGET_CANDIDATE) begin
             want       = DECIDE_APPLY;
-            need_entry = offer_7;
-        end else if (needs_line_7)
+            need_entry = offer_8;
+        end else if (needs_line_8)
             want = DECIDE_APPLY;
-        else if (target == TARGET_NEW) begin
-            want        = (line_hit_7 || meta_7[M_VICTIM_FOUND]) ? DECIDE_NEW : DECIDE_REFUSE;
-            need_one    = !line_hit_7 && meta_7[M_VICTIM_DIRTY];
-            need_buffer = !line_hit_7 && meta_7[M_VICTIM_DIRTY];
+        else if (target_8 == TARGET_NEW) begin
+            want        = (line_hit_8 || meta_8[M_VICTIM_FOUND]) ? DECIDE_NEW : DECIDE_REFUSE;
+            need_one    = !line_hit_8 && meta_8[M_VICTIM_DIRTY];
+            need_buffer = !line_hit_8 && meta_8[M_VICTIM_DIRTY];
         end else
             want = DECIDE_HEAD;
     end
 
+    wire [3:0] expiring_8 = meta_8[M_EXPIRING +: 4];
+
     reg [META-1:0] selected_meta;
 
     always @(*) begin
-        selected_meta = meta_7;
+        selected_meta = meta_8;
         selected_meta[M_WANT +: 3]     = want;
         selected_meta[M_NEED_ENTRY]    = need_entry;
         selected_meta[M_NEED_ONE]      = need_one;
         selected_meta[M_NEED_TWO]      = need_two;
         selected_meta[M_NEED_BUFFER]   = need_buffer;
-        selected_meta[M_TARGET +: 3]    = target;
-        selected_meta[M_WAY +: 2]       = way_7;
         selected_meta[M_EFFECTIVE +: 3] = effective_x;
         selected_meta[M_STORED +: 3]    = stored_x;
-        selected_meta[M_EVICTION]       = eviction;
-        selected_meta[M_TAKEOVER]       = takeover;
-        selected_meta[M_LINE_HIT]       = line_hit_7;
-        selected_meta[M_LINE_AT +: 2]   = line_hit_7 ? line_way_7 : meta_7[M_VICTIM +: 2];
-        selected_meta[M_PAST +: 4]      = past_7;
-        selected_meta[M_DOUBLE +: 4]    = double_7;
-        case (target)
+        selected_meta[M_LINE_HIT]       = line_hit_8;
+        selected_meta[M_LINE_AT +: 2]   = line_hit_8 ? line_way_8 : meta_8[M_VICTIM +: 2];
+        case (target_8)
             TARGET_VISIT: begin
-                selected_meta[M_CHANGE]       = |changing;
-                selected_meta[M_EXPIRIES +: 3] = {2'b00, expiring[0]} + {2'b00, expiring[1]}
-                                               + {2'b00, expiring[2]} + {2'b00, expiring[3]};
+                selected_meta[M_CHANGE]       = |meta_8[M_CHANGING +: 4];
+                selected_meta[M_EXPIRIES +: 3] = {2'b00, expiring_8[0]} + {2'b00, expiring_8[1]}
+                                               + {2'b00, expiring_8[2]} + {2'b00, expiring_8[3]};
             end
             TARGET_MATCH, TARGET_CANDIDATE: begin
                 selected_meta[M_CHANGE]       = effective_x == STATE_EXPIRED && stored_x == STATE_OPEN;
@@ -1191,7 +1345,7 @@ module cache_bank (
             end
             TARGET_NEW: begin
                 selected_meta[M_CHANGE]       = 1'b1;
-                selected_meta[M_EXPIRIES +: 3] = {2'b00, |(expiring & chosen)};
+                selected_meta[M_EXPIRIES +: 3] = {2'b00, |(expiring_8 & chosen_8)};
             end
             default: begin
                 selected_meta[M_CHANGE]       = 1'b0;
@@ -1200,7 +1354,7 @@ module cache_bank (
         endcase
     end
 
-    // stage 8: decision, claiming the shared tables in the same cycle
+    // stage 9: decision, claiming the shared tables in the same cycle
     reg [2:0] queue_count;
     reg [2:0] commands_claimed;
     reg [1:0] buffer_state;
@@ -1215,36 +1369,36 @@ module cache_bank (
     reg        room_for_one;
     reg        room_for_two;
 
-    wire        valid_8      = meta_8[M_VALID] && !trigger_w;
-    wire [2:0]  target_8     = meta_8[M_TARGET +: 3];
-    wire [1:0]  way_8        = meta_8[M_WAY +: 2];
-    wire [2:0]  want_8       = meta_8[M_WANT +: 3];
+    wire        valid_9      = meta_9[M_VALID] && !trigger_w;
+    wire [2:0]  target_9     = meta_9[M_TARGET +: 3];
+    wire [1:0]  way_9        = meta_9[M_WAY +: 2];
+    wire [2:0]  want_9       = meta_9[M_WANT +: 3];
 
-    wire resources = (!meta_8[M_NEED_ENTRY] || free_found)
-                  && (!meta_8[M_NEED_ONE] || room_for_one)
-                  && (!meta_8[M_NEED_TWO] || room_for_two)
-                  && (!meta_8[M_NEED_BUFFER] || buffer_state == BUFFER_IDLE);
-    wire [2:0] decision = resources ? want_8 : DECIDE_REFUSE;
-    wire       granted_8 = valid_8 && resources && want_8 != DECIDE_REFUSE;
+    wire resources = (!meta_9[M_NEED_ENTRY] || free_found)
+                  && (!meta_9[M_NEED_ONE] || room_for_one)
+                  && (!meta_9[M_NEED_TWO] || room_for_two)
+                  && (!meta_9[M_NEED_BUFFER] || buffer_state == BUFFER_IDLE);
+    wire [2:0] decision = resources ? want_9 : DECIDE_REFUSE;
+    wire       granted_9 = valid_9 && resources && want_9 != DECIDE_REFUSE;
 
     // an offer that may wait takes an entry: a fill, or a candidate whose
     // key may differ from the request's
-    wire claim_entry  = granted_8 && meta_8[M_NEED_ENTRY];
-    wire claim_buffer = granted_8 && meta_8[M_NEED_BUFFER];
-    wire [2:0] commands_claim = !granted_8 ? 3'd0
-                              : meta_8[M_NEED_TWO] ? 3'd2 : {2'b00, meta_8[M_NEED_ONE]};
+    wire claim_entry  = granted_9 && meta_9[M_NEED_ENTRY];
+    wire claim_buffer = granted_9 && meta_9[M_NEED_BUFFER];
+    wire [2:0] commands_claim = !granted_9 ? 3'd0
+                              : meta_9[M_NEED_TWO] ? 3'd2 : {2'b00, meta_9[M_NEED_ONE]};
 
     reg [META-1:0] decided_meta;
 
     always @(*) begin
-        decided_meta = meta_8;
+        decided_meta = meta_9;
         decided_meta[M_DECISION +: 3] = decision;
         if (claim_entry)
             decided_meta[M_ENTRY +: 4] = free_entry;
     end
 
     // the states as they will be written, less the state of an applied way
-    reg [11:0] template_8;
+    reg [11:0] template_9;
 
     always @(*) begin : head_template
         integer w;
@@ -1252,22 +1406,22 @@ module cache_bank (
         reg [11:0] visited;
 
         for (w = 0; w < 4; w = w + 1) begin
-            state = states_8[3*w +: 3];
-            if (state == STATE_OPEN && meta_8[M_PAST + w])
+            state = states_9[3*w +: 3];
+            if (state == STATE_OPEN && meta_9[M_PAST + w])
                 state = STATE_EXPIRED;
-            if (state != STATE_FREE && meta_8[M_DOUBLE + w])
+            if (state != STATE_FREE && meta_9[M_DOUBLE + w])
                 state = STATE_FREE;
             visited[3*w +: 3] = state;
         end
 
-        template_8 = states_8;
-        if (meta_8[M_HEAD_HIT])
-            case (target_8)
+        template_9 = states_9;
+        if (meta_9[M_HEAD_HIT])
+            case (target_9)
                 TARGET_VISIT:
-                    template_8 = visited;
+                    template_9 = visited;
                 TARGET_MATCH, TARGET_CANDIDATE:
-                    if (meta_8[M_EFFECTIVE +: 3] == STATE_EXPIRED)
-                        template_8[3*way_8 +: 3] = STATE_EXPIRED;
+                    if (meta_9[M_EFFECTIVE +: 3] == STATE_EXPIRED)
+                        template_9[3*way_9 +: 3] = STATE_EXPIRED;
                 default: ;
             endcase
     end
@@ -1276,28 +1430,32 @@ module cache_bank (
     reg [1:0] waiter_tail;
 
     always @(*) begin : waiter_position
-        waiter_tail = entry_head[2*meta_8[M_ENTRY +: 4] +: 2] + entry_count[3*meta_8[M_ENTRY +: 4] +: 2];
+        waiter_tail = entry_head[2*meta_9[M_ENTRY +: 4] +: 2] + entry_count[3*meta_9[M_ENTRY +: 4] +: 2];
         if (decision != DECIDE_APPEND)
             waiter_tail = 2'd0;
     end
 
-    wire waiting_8 = (valid_8 && decision == DECIDE_APPEND) || claim_entry;
+    wire waiting_9 = (valid_9 && decision == DECIDE_APPEND) || claim_entry;
 
     reg       waiter_row_0;
     reg       waiter_row_1;
     reg [5:0] waiter_place;
 
     always @(posedge clock) begin
-        waiter_row_0 <= waiting_8 && !reset;
+        waiter_row_0 <= waiting_9 && !reset;
         waiter_row_1 <= waiter_row_0 && !trigger_w && !reset;
-        if (waiting_8)
+        if (waiting_9)
             waiter_place <= {decided_meta[M_ENTRY +: 4], waiter_tail};
     end
 
-    // stage 9: the record into the rules, a dirty victim into the write buffer
+    // stage 9: the record into the rules, a dirty line victim into the write buffer
     wire [511:0] line_read_data;
     wire [511:0] record_read = line_read_data;
 
+    wire [101:0] held_key;
+    // verilator lint_off UNUSEDSIGNAL
+    wire [12:0]  held_start;
+    // verilator lint_on UNUSEDSIGNAL
     wire [511:0] rule_record;
     wire [3:0]   rule_reason;
     wire         rule_changed;
@@ -1313,12 +1471,15 @@ module cache_bank (
         .ihl       (payload_9[135:132]),
         .last      (payload_9[136]),
         .tick      (payload_9[168:137]),
+        .held_key  (held_key),
+        .held_start (held_start),
         .result    (rule_record),
         .reason    (rule_reason),
         .changed   (rule_changed)
     );
 
-    // a candidate's key is compared in stage 10
+    // a candidate's key is compared in stage 10, with the request's key as
+    // the rules hold it
     reg  [101:0] record_key_10;
 
     always @(posedge clock)
@@ -1328,27 +1489,29 @@ module cache_bank (
 
     always @(*) begin
         keyed_meta = meta_10;
-        keyed_meta[M_SAME] = record_key_10 == key_10;
+        keyed_meta[M_SAME] = record_key_10 == held_key;
     end
 
-    // waiter rows, written in stages 9 and 10
+    // waiter rows, written in stages 10 and 11; row 0 comes from the rules'
+    // input registers
     always @(*) begin
         waiter_write         = (waiter_row_0 && !trigger_w) || waiter_row_1;
         waiter_write_address = {waiter_place, waiter_row_1};
         if (waiter_row_1)
-            waiter_write_data = {19'd0, meta_10[M_PRINT +: 15], meta_10[M_VISIT], upper_10, key_10[1:0]};
+            waiter_write_data = {19'd0, meta_11[M_PRINT +: 15], meta_11[M_VISIT], upper_11};
         else
-            waiter_write_data = payload_9[107:2];
+            waiter_write_data = {held_start[5:0], held_key[101:2]};
     end
 
     reg [511:0] buffer_data;
     reg [3:0]   buffer_word;
     reg [3:0]   buffer_last;
 
-    // a line victim is loaded here, a head victim from the entry read again
-    // for the last stage
-    wire load_line_buffer = meta_9[M_VALID] && !trigger_w && meta_9[M_NEED_BUFFER]
-                         && meta_9[M_DECISION +: 3] != DECIDE_REFUSE && meta_9[M_HEAD_HIT];
+    // A line victim is loaded while the buffer is free, whether or not the
+    // decision claims it, so the load enable comes from registers. A head
+    // victim is loaded from the entry read again for the last stage.
+    wire load_line_buffer = meta_9[M_VALID] && meta_9[M_NEED_BUFFER] && meta_9[M_HEAD_HIT]
+                         && buffer_state == BUFFER_IDLE;
     wire load_head_buffer;
 
     always @(posedge clock) begin
@@ -1375,18 +1538,67 @@ module cache_bank (
     wire [10:0] head_victim_w = head_tags_again[13*head_way_w +: 11];
     wire [12:0] victim_w      = line_tags_again[15*line_at_w +: 13];
 
-    wire offer_w     = valid_w && kind_w == KIND_OFFER;
-    wire replay_w    = valid_w && kind_w == KIND_REPLAY;
-    wire fill_w      = valid_w && kind_w == KIND_FILL;
-    wire apply_w     = valid_w && decision_w == DECIDE_APPLY;
-    wire matched_w   = apply_w && (target_w != TARGET_CANDIDATE || meta_w[M_SAME]);
-    wire vain_w      = apply_w && !matched_w;
-    wire new_w       = valid_w && decision_w == DECIDE_NEW;
-    wire head_only_w = valid_w && decision_w == DECIDE_HEAD;
+    // the last stage's cases are decoded a stage early, cleared like the
+    // valid bits and by a trigger that will come in the last stage
+    reg        early_offer;
+    reg        early_replay;
+    reg        early_fill;
+    reg        early_matched;
+    reg        early_vain;
+    reg        early_new;
+    reg        early_head_only;
+    reg        early_head_fill;
+    reg        early_line_fill;
+    reg        early_append;
+    reg [15:0] entry_hot_w;
+
+    wire [2:0] decision_13 = meta_13[M_DECISION +: 3];
+    wire       live_13     = meta_13[M_VALID] && !reset && !trigger_stage && !trigger_ahead;
+    wire       apply_13    = live_13 && decision_13 == DECIDE_APPLY;
+    wire       matched_13  = apply_13 && (meta_13[M_TARGET +: 3] != TARGET_CANDIDATE || meta_13[M_SAME]);
+
+    always @(posedge clock) begin
+        early_offer     <= live_13 && meta_13[M_KIND +: 2] == KIND_OFFER;
+        early_replay    <= live_13 && meta_13[M_KIND +: 2] == KIND_REPLAY;
+        early_fill      <= live_13 && meta_13[M_KIND +: 2] == KIND_FILL;
+        early_matched   <= matched_13;
+        early_vain      <= apply_13 && !matched_13;
+        early_new       <= live_13 && decision_13 == DECIDE_NEW;
+        early_head_only <= live_13 && decision_13 == DECIDE_HEAD;
+        early_head_fill <= live_13 && decision_13 == DECIDE_HEAD_FILL;
+        early_line_fill <= live_13 && decision_13 == DECIDE_LINE_FILL;
+        early_append    <= live_13 && decision_13 == DECIDE_APPEND;
+        entry_hot_w     <= 16'd1 << meta_13[M_ENTRY +: 4];
+    end
+
+    wire offer_w     = early_offer;
+    wire replay_w    = early_replay;
+    wire fill_w      = early_fill;
+    wire apply_w     = (early_matched || early_vain);
+    wire matched_w   = early_matched;
+    wire vain_w      = early_vain;
+    wire new_w       = early_new;
+    wire head_only_w = early_head_only;
     wire complete_w  = matched_w || new_w || head_only_w;
-    wire head_fill_w = valid_w && decision_w == DECIDE_HEAD_FILL;
-    wire line_fill_w = valid_w && decision_w == DECIDE_LINE_FILL;
-    wire append_w    = valid_w && decision_w == DECIDE_APPEND;
+    wire head_fill_w = early_head_fill;
+    wire line_fill_w = early_line_fill;
+    wire append_w    = early_append;
+
+`ifndef SYNTHESIS
+    always @(posedge clock)
+        if (reset === 1'b0 && ({offer_w, replay_w, fill_w, apply_w, matched_w, new_w, head_only_w, head_fill_w,
+                                line_fill_w, append_w}
+                               != {valid_w && kind_w == KIND_OFFER, valid_w && kind_w == KIND_REPLAY,
+                                   valid_w && kind_w == KIND_FILL, valid_w && decision_w == DECIDE_APPLY,
+                                   valid_w && decision_w == DECIDE_APPLY
+                                       && (target_w != TARGET_CANDIDATE || meta_w[M_SAME]),
+                                   valid_w && decision_w == DECIDE_NEW, valid_w && decision_w == DECIDE_HEAD,
+                                   valid_w && decision_w == DECIDE_HEAD_FILL,
+                                   valid_w && decision_w == DECIDE_LINE_FILL,
+                                   valid_w && decision_w == DECIDE_APPEND}
+                               || (valid_w && entry_hot_w != 16'd1 << entry_w)))
+            $fatal(1, "cache_bank: last stage cases decoded early differ from the stage's own");
+`endif
     wire waiting_w   = offer_w && (append_w || head_fill_w || line_fill_w || vain_w);
     wire accepted_w  = offer_w && (complete_w || waiting_w);
     wire answer_w    = complete_w && !visit_w;
@@ -1448,11 +1660,21 @@ module cache_bank (
     reg [1:0] queue_head_w;
     reg [2:0] differ_w;
 
-    always @(*) begin : last_stage_entry
-        waiters_w    = entry_count[3*entry_w +: 3];
-        queue_head_w = entry_head[2*entry_w +: 2];
-        differ_w     = entry_differ[3*entry_w +: 3];
+    // read a stage early for an append or a replay, whose entry only this
+    // operation's own last stage changes
+    always @(posedge clock) begin : last_stage_entry
+        waiters_w    <= entry_count[3*meta_13[M_ENTRY +: 4] +: 3];
+        queue_head_w <= entry_head[2*meta_13[M_ENTRY +: 4] +: 2];
+        differ_w     <= entry_differ[3*meta_13[M_ENTRY +: 4] +: 3];
     end
+
+`ifndef SYNTHESIS
+    always @(posedge clock)
+        if (reset === 1'b0 && (append_w || replay_w) && {waiters_w, queue_head_w, differ_w}
+                                         != {entry_count[3*entry_w +: 3], entry_head[2*entry_w +: 2],
+                                             entry_differ[3*entry_w +: 3]})
+            $fatal(1, "cache_bank: entry read a stage early differs in the last stage");
+`endif
 
     assign visit_accepted = accepted_w && source_w == SOURCE_SCANNER;
 
@@ -1583,16 +1805,16 @@ module cache_bank (
             if (trigger_queue) begin
                 if (buffer_state != BUFFER_PUSHING)
                     buffer_state <= BUFFER_IDLE;
+            end else if (claim_buffer && meta_9[M_HEAD_HIT]) begin
+                buffer_state <= BUFFER_LOADED;
+                buffer_word  <= 4'd0;
+                buffer_last  <= (meta_9[M_VICTIM_RECORD +: 2] == 2'd0) ? 4'd7 : 4'd15;
             end else if (claim_buffer)
                 buffer_state <= BUFFER_CLAIMED;
             else if (load_head_buffer) begin
                 buffer_state <= BUFFER_PUSHING;
                 buffer_word  <= 4'd8;
                 buffer_last  <= 4'd15;
-            end else if (load_line_buffer) begin
-                buffer_state <= BUFFER_LOADED;
-                buffer_word  <= 4'd0;
-                buffer_last  <= (meta_9[M_VICTIM_RECORD +: 2] == 2'd0) ? 4'd7 : 4'd15;
             end else if (writeback_w)
                 buffer_state <= BUFFER_PUSHING;
             if (push_done)
@@ -1630,16 +1852,34 @@ module cache_bank (
     reg [3:0]  free_entry_next;
     reg [15:0] free_first_next;
 
+    // The claim is written into the entry a cycle after the decision, so
+    // the decision drives three registers rather than every entry. Meanwhile
+    // the entry is kept out of the next free choice, and nothing else reads
+    // it: the claiming operation holds its set, and a clear's flush finds it
+    // busy from the next cycle.
+    wire       claim = claim_entry && !trigger_queue;
+
+    reg        claim_landing;
+    reg [15:0] claim_hot;
+    reg [17:0] claim_set;
+
+    always @(posedge clock) begin
+        claim_landing <= claim && !reset;
+        claim_hot     <= free_first;
+        claim_set     <= meta_9[M_SET +: 18];
+    end
+
+    wire [15:0] entries_taken = entry_busy | (claim_landing ? claim_hot : 16'd0);
+
     always @(*) begin : free_choice
-        free_found_next = entry_busy != 16'hffff;
-        free_first_next = ~entry_busy & (entry_busy + 16'd1);
-        free_entry_next = first_index(~entry_busy);
+        free_found_next = entries_taken != 16'hffff;
+        free_first_next = ~entries_taken & (entries_taken + 16'd1);
+        free_entry_next = first_index(~entries_taken);
     end
 
     // commands held or claimed next cycle, before this cycle's claim. A
     // trigger clears the claims and stops the write stage from queueing.
     wire [2:0] commands_held = trigger_queue ? queue_count : queue_count + commands_claimed;
-    wire       claim         = claim_entry && !trigger_queue;
 
     always @(posedge clock) begin
         free_found   <= free_found_next && !claim;
@@ -1662,34 +1902,39 @@ module cache_bank (
         meta[META*2 +: META] <= compared_meta;
         meta[META*3 +: META] <= ticked_meta;
         meta[META*5 +: META] <= sampled_meta;
-        meta[META*7 +: META] <= selected_meta;
-        meta[META*8 +: META] <= decided_meta;
+        meta[META*7 +: META] <= chosen_meta;
+        meta[META*8 +: META] <= selected_meta;
+        meta[META*9 +: META] <= decided_meta;
         meta[META*10 +: META] <= keyed_meta;
         meta[META*11 +: META] <= early_meta;
         if (reset || trigger_stage)
             for (k = 0; k < STAGES; k = k + 1)
                 meta[META*k + M_VALID] <= 1'b0;
 
-        payload[0 +: PAYLOAD] <= chosen_payload;
-        for (k = 1; k < 8; k = k + 1)
-            payload[PAYLOAD*k +: PAYLOAD] <= payload[PAYLOAD*(k-1) +: PAYLOAD];
+        if (reset)
+            park_slot <= 4'd0;
+        else if (grant_meta[M_VALID])
+            park_slot <= park_slot + 4'd1;
 
         head_5   <= head_read_data;
         states_6 <= states_of(head_5);
         states_7 <= states_6;
         states_8 <= states_7;
-        template_states[0 +: 12] <= template_8;
+        states_9 <= states_8;
+        template_states[0 +: 12] <= template_9;
         for (k = 1; k < 6; k = k + 1)
             template_states[12*k +: 12] <= template_states[12*(k-1) +: 12];
 
         head_tags_2 <= head_tag_read;
         line_tags_2 <= line_tag_read;
+        head_tags_3 <= head_tags_2;
+        line_tags_3 <= line_tags_2;
     end
 
     // line writes are registered once, because the fill address comes
     // through the fill order and the entry table and fans out to sixteen
     // EBRs. The later write is safe: the next operation on the index reads
-    // its line in stage 8, ten cycles after the write stage at the
+    // its line in stage 8, nine cycles after the write stage at the
     // earliest, and a filling line is pinned, so only operations that do
     // not use its data read it.
     reg          line_write;
@@ -1715,7 +1960,7 @@ module cache_bank (
                 .write_enable  (line_write_late || line_word_write_late[j]),
                 .write_address (line_write_address_late),
                 .write_data    (line_write_data_late[32*j +: 32]),
-                .read_address  ({meta_8[M_LINE_AT +: 2], meta_8[M_SET +: 7]}),
+                .read_address  ({selected_meta[M_LINE_AT +: 2], meta_8[M_SET +: 7]}),
                 .read_data     (line_read_data[32*j +: 32])
             );
         end
@@ -1923,10 +2168,14 @@ module cache_bank (
 
         replay_pick_valid  <= pick_found;
         replay_pick        <= pick_next;
-        replay_early_valid <= replay_pick_valid;
-        replay_early       <= replay_pick;
-        replay_early_set   <= pick_set;
-        replay_early_head  <= pick_head;
+        replay_held_valid  <= replay_pick_valid;
+        replay_held        <= replay_pick;
+        replay_held_set    <= pick_set;
+        replay_held_head   <= pick_head;
+        replay_early_valid <= replay_held_valid;
+        replay_early       <= replay_held;
+        replay_early_set   <= replay_held_set;
+        replay_early_head  <= replay_held_head;
         replay_candidate   <= replay_early;
         replay_set         <= replay_early_set;
         replay_head        <= replay_early_head;
@@ -1949,22 +2198,23 @@ module cache_bank (
         end
 
         for (e = 0; e < 16; e = e + 1) begin
-            // claim at the decision
-            if (claim && free_first[e]) begin
+            // claim, a cycle after the decision
+            if (claim_landing && claim_hot[e]) begin
                 entry_state[3*e +: 3]  <= ENTRY_CLAIMED;
-                entry_set[18*e +: 18]  <= meta_8[M_SET +: 18];
+                entry_set[18*e +: 18]  <= claim_set;
                 entry_head[2*e +: 2]   <= 2'd0;
                 entry_count[3*e +: 3]  <= 3'd0;
             end
 
             // last stage
-            if (entry_w == e[3:0]) begin
+            if (entry_hot_w[e]) begin
                 if (offer_w) begin
                     if (append_w)
                         entry_count[3*e +: 3] <= waiters_w + 3'd1;
                     if (head_fill_w || line_fill_w || vain_w) begin
                         entry_count[3*e +: 3]    <= 3'd1;
                         entry_head_way[2*e +: 2] <= head_way_w;
+                        entry_head_mask[4*e +: 4] <= 4'b0001 << head_way_w;
                         entry_differ[3*e +: 3]   <= 3'd0;
                         entry_line_pinned[e]     <= 1'b0;
                     end
@@ -1996,6 +2246,7 @@ module cache_bank (
                 if (line_fill_w) begin
                     entry_line_pinned[e]     <= 1'b1;
                     entry_line_way[2*e +: 2] <= line_at_w;
+                    entry_line_mask[4*e +: 4] <= 4'b0001 << line_at_w;
                 end
                 if (fill_w)
                     entry_state[3*e +: 3] <= ENTRY_REPLAYING;
@@ -2041,6 +2292,7 @@ module cache_bank (
             verdicts_in_flight <= 5'd0;
             arrived_valid      <= 1'b0;
             replay_pick_valid  <= 1'b0;
+            replay_held_valid  <= 1'b0;
             replay_early_valid <= 1'b0;
             grant_select       <= 7'd0;
         end
@@ -2055,6 +2307,7 @@ module cache_bank (
             verdicts_in_flight <= 5'd0;
             arrived_valid      <= 1'b0;
             replay_pick_valid  <= 1'b0;
+            replay_held_valid  <= 1'b0;
             replay_early_valid <= 1'b0;
             grant_select       <= 7'd0;
             granted_last       <= 1'b0;

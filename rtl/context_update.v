@@ -16,6 +16,10 @@ module context_update (
     input  wire         last,
     input  wire [31:0]  tick,
 
+    // the key and start as registered, a cycle after the inputs
+    output wire [101:0] held_key,
+    output wire [12:0]  held_start,
+
     // five cycles after the inputs; result holds a record only when changed is set
     output reg  [511:0] result,
     output reg  [3:0]   reason,
@@ -49,6 +53,7 @@ module context_update (
     reg  [101:0] in_key;
     reg  [12:0]  in_start;
     reg  [16:0]  in_end;
+    reg  [13:0]  in_end_units;
     reg  [3:0]   in_ihl;
     reg          in_last;
 
@@ -64,12 +69,16 @@ module context_update (
         in_key       <= key;
         in_start     <= start;
         in_end       <= end_bytes;
+        in_end_units <= end_bytes[16:3] + {13'd0, |end_bytes[2:0]};
         in_ihl       <= ihl;
         in_last      <= last;
     end
 
-    // stage 1: byte tests and the start comparisons
-    wire [13:0] end_units      = in_end[16:3] + {13'd0, |in_end[2:0]};
+    assign held_key   = in_key;
+    assign held_start = in_start;
+
+    // stage 1: byte tests, and the start and end comparisons
+    wire [13:0] end_units      = in_end_units;
     wire [17:0] header_end     = {1'b0, in_end} + {12'd0, in_ihl, 2'b00};
 
     reg  [7:0] range_valid;
@@ -78,9 +87,15 @@ module context_update (
     reg  [7:0] end_at_start;
     reg  [7:0] end_below_start;
     reg  [7:0] end_past_bytes;
+    reg  [7:0] end_covered;
+    reg  [7:0] start_before_end;
+    reg  [7:0] start_at_end;
 
     always @(*) begin
         for (i = 0; i < 8; i = i + 1) begin
+            end_covered[i]       = {1'b0, in_ranges[26*i+13 +: 13]} >= end_units;
+            start_before_end[i]  = {1'b0, in_ranges[26*i +: 13]} < end_units;
+            start_at_end[i]      = {1'b0, in_ranges[26*i +: 13]} == end_units;
             range_valid[i]       = i < in_count;
             start_below_start[i] = in_ranges[26*i +: 13] <= in_start;
             start_inside_end[i]  = in_start < in_ranges[26*i+13 +: 13];
@@ -90,7 +105,7 @@ module context_update (
         end
     end
 
-    reg  [13:0]  one_end_units;
+    reg  [12:0]  one_end_units;
     reg          one_too_long;
     reg          one_end_past_last;
     reg          one_end_differs;
@@ -100,6 +115,9 @@ module context_update (
     reg  [7:0]   one_end_at_start;
     reg  [7:0]   one_below;
     reg  [7:0]   one_end_past_bytes;
+    reg  [7:0]   one_end_covered;
+    reg  [7:0]   one_start_before_end;
+    reg  [7:0]   one_start_at_end;
     reg  [2:0]   one_state;
     reg          one_seen;
     reg  [3:0]   one_count;
@@ -115,7 +133,7 @@ module context_update (
     reg          one_last;
 
     always @(posedge clock) begin
-        one_end_units      <= end_units;
+        one_end_units      <= end_units[12:0];
         one_too_long       <= header_end > 18'd65535;
         one_end_past_last  <= in_end > in_last_end;
         one_end_differs    <= in_end != in_last_end;
@@ -125,6 +143,9 @@ module context_update (
         one_end_at_start   <= range_valid & end_at_start;
         one_below          <= range_valid & end_below_start;
         one_end_past_bytes <= end_past_bytes;
+        one_end_covered    <= end_covered;
+        one_start_before_end <= start_before_end;
+        one_start_at_end   <= start_at_end;
         one_state          <= in_state;
         one_seen           <= in_seen;
         one_count          <= in_count;
@@ -140,19 +161,11 @@ module context_update (
         one_last           <= in_last;
     end
 
-    // stage 2: end comparisons, rule 2
+    // stage 2: rule 2 and the joins
 
-    reg  [7:0] end_covered;
-    reg  [7:0] start_before_end;
-    reg  [7:0] start_at_end;
     reg        highest_past_bytes;
 
     always @(*) begin
-        for (i = 0; i < 8; i = i + 1) begin
-            end_covered[i]      = {1'b0, one_ranges[26*i+13 +: 13]} >= one_end_units;
-            start_before_end[i] = {1'b0, one_ranges[26*i +: 13]} < one_end_units;
-            start_at_end[i]     = {1'b0, one_ranges[26*i +: 13]} == one_end_units;
-        end
         case (one_count)
             4'd1:    highest_past_bytes = one_end_past_bytes[0];
             4'd2:    highest_past_bytes = one_end_past_bytes[1];
@@ -169,14 +182,22 @@ module context_update (
     wire        end_contradicts = (one_seen && one_end_past_last)
                                || (one_seen && one_last && one_end_differs)
                                || (!one_seen && one_last && highest_past_bytes);
+    // the flags that decide whether the fragment is applied are reduced
+    // here, so the merge's selects are a few gates from registers
+    wire [7:0] duplicate_next = one_contains_start & one_end_covered;
+    wire [7:0] overlap_next   = one_start_inside & one_start_before_end;
+
     wire [16:0] last_end_next   = one_last ? one_end : one_last_end;
     wire [13:0] last_units_next = last_end_next[16:3] + {13'd0, |last_end_next[2:0]};
     wire [7:0]  fragments_next  = (one_fragments == 8'd255) ? 8'd255 : one_fragments + 8'd1;
 
     reg          two_too_long;
     reg          two_end_contradicts;
-    reg  [7:0]   two_duplicate;
-    reg  [7:0]   two_overlap;
+    reg          two_duplicate;
+    reg          two_overlap;
+    reg          two_open;
+    reg          two_fits;
+    reg  [3:0]   two_count_next;
     reg  [7:0]   two_below;
     reg          two_joins_left;
     reg          two_joins_right;
@@ -200,7 +221,8 @@ module context_update (
     reg          two_last;
 
     // joins are settled here so the merge only shifts and compares
-    wire [7:0]  join_right_next = one_range_valid & start_at_end;
+    wire [7:0]  join_right_next = one_range_valid & one_start_at_end;
+    wire [3:0]  joined_count    = one_count + 4'd1 - {3'd0, |one_end_at_start} - {3'd0, |join_right_next};
     reg  [7:0]  range_start_zero;
     reg  [12:0] join_left_start;
     reg  [12:0] join_right_end;
@@ -229,8 +251,11 @@ module context_update (
     always @(posedge clock) begin
         two_too_long        <= one_too_long;
         two_end_contradicts <= end_contradicts;
-        two_duplicate       <= one_contains_start & end_covered;
-        two_overlap         <= one_start_inside & start_before_end;
+        two_duplicate       <= |duplicate_next;
+        two_overlap         <= |overlap_next;
+        two_open            <= one_state == STATE_OPEN && !one_too_long;
+        two_fits            <= joined_count <= 4'd8;
+        two_count_next      <= joined_count;
         two_below           <= one_below;
         two_last_units      <= last_units_next;
         two_last_end        <= last_end_next;
@@ -252,7 +277,7 @@ module context_update (
     // stage 3: merge
     wire        join_left  = two_joins_left;
     wire        join_right = two_joins_right;
-    wire [3:0]  count_next = two_count + 4'd1 - {3'd0, join_left} - {3'd0, join_right};
+    wire [3:0]  count_next = two_count_next;
 
     // rules 1 to 6
     reg [3:0] apply_reason;
@@ -262,9 +287,9 @@ module context_update (
             apply_reason = TOO_LONG;
         else if (two_end_contradicts)
             apply_reason = OVERLAP;
-        else if (|two_duplicate)
+        else if (two_duplicate)
             apply_reason = DUPLICATE;
-        else if (|two_overlap)
+        else if (two_overlap)
             apply_reason = OVERLAP;
         else if (count_next > 4'd8)
             apply_reason = TOO_MANY_RANGES;
@@ -277,8 +302,26 @@ module context_update (
 
     // the record is settled here: an applied fragment takes the merged
     // fields, anything else keeps the stored ones
-    wire pass = two_state == STATE_OPEN && !two_too_long && !two_end_contradicts && !(|two_duplicate)
-             && !(|two_overlap) && count_next <= 4'd8;
+    wire pass = two_open && two_fits && !two_end_contradicts && !two_duplicate && !two_overlap;
+
+`ifndef SYNTHESIS
+    // the registers hold a datagram's fields from the third edge on
+    integer edges;
+
+    initial edges = 0;
+
+    always @(posedge clock)
+        if (edges < 3)
+            edges <= edges + 1;
+
+    always @(posedge clock) if (edges >= 3) begin
+        if (pass != (two_state == STATE_OPEN && !two_too_long && !two_end_contradicts
+                     && !two_duplicate && !two_overlap && count_next <= 4'd8))
+            $fatal(1, "context_update: pass flag differs from its terms");
+        if (count_next != two_count + 4'd1 - {3'd0, join_left} - {3'd0, join_right})
+            $fatal(1, "context_update: range count registered early differs");
+    end
+`endif
 
     wire [12:0]  joined_start = two_joined_start;
     wire [12:0]  joined_end   = two_joined_end;

@@ -243,7 +243,14 @@ module embothrium_top (
     reg  [15:0]  clear_start;
     wire [3:0]   bank_tracking;
     wire [3:0]   bank_clearing;
-    wire [3:0]   channel_tracking = bank_tracking & {4{enable_previous}};
+    reg  [3:0]   bank_tracking_seen;
+    reg  [3:0]   bank_clearing_seen;
+    wire [3:0]   channel_tracking = bank_tracking_seen & {4{enable_previous}};
+
+    always @(posedge clock_core) begin
+        bank_tracking_seen <= bank_tracking;
+        bank_clearing_seen <= bank_clearing;
+    end
 
     always @(posedge clock_core) begin
         if (reset_shared) begin
@@ -282,7 +289,7 @@ module embothrium_top (
     endgenerate
 
     assign status_tracking = &channel_tracking;
-    assign status_clearing = |bank_clearing;
+    assign status_clearing = |bank_clearing_seen;
 
     // per-port lanes
     wire [3:0]     parser_request_valid;
@@ -485,30 +492,32 @@ module embothrium_top (
         end
     endgenerate
 
-    // requests to banks
-    wire [15:0]       head_valid;
-    wire [16*43-1:0]  head_fields_flat;
-    wire [15:0]       head_pop;
-    wire [4*2-1:0]    payload_port_flat;
-    wire [4*177-1:0]  head_payload_flat;
+    // requests to banks, each bank's queues beside the bank with credits
+    // returned to the crossbar
+    wire [3:0]   bank_write;
+    wire [1:0]   bank_write_port;
+    wire [42:0]  bank_write_fields;
+    wire [176:0] bank_write_payload;
+    wire [15:0]  request_credit;
+    wire [15:0]  head_valid;
 
     request_crossbar crossbar (
-        .clock             (clock_core),
-        .reset             (reset_crossbar),
-        .request_valid     (parser_request_valid),
-        .request_ready     (parser_request_ready),
-        .request_flat      (parser_request_flat),
-        .head_valid        (head_valid),
-        .head_fields_flat  (head_fields_flat),
-        .head_pop          (head_pop),
-        .payload_port_flat (payload_port_flat),
-        .head_payload_flat (head_payload_flat)
+        .clock              (clock_core),
+        .reset              (reset_crossbar),
+        .request_valid      (parser_request_valid),
+        .request_ready      (parser_request_ready),
+        .request_flat       (parser_request_flat),
+        .bank_write         (bank_write),
+        .bank_write_port    (bank_write_port),
+        .bank_write_fields  (bank_write_fields),
+        .bank_write_payload (bank_write_payload),
+        .credit_return      (request_credit)
     );
 
     // per-channel bank and controller
     wire [3:0]  bank_verdict_valid;
-    wire [3:0]  bank_verdict_ready;
     wire [55:0] bank_verdict_flat;
+    wire [15:0] verdict_credit;
     wire [11:0] event_expired;
     wire [3:0]  event_evicted;
     wire [3:0]  event_takeover;
@@ -534,6 +543,7 @@ module embothrium_top (
     genvar c;
     generate
         for (c = 0; c < 4; c = c + 1) begin : channel
+            // channel side of the links
             wire        command_valid;
             wire        command_ready;
             wire [1:0]  command_op;
@@ -546,28 +556,104 @@ module embothrium_top (
             wire        read_data_ready;
             wire [31:0] read_data;
             wire        read_data_last;
-            wire [13:0] verdict;
-            wire        commit_valid;
-            wire [1:0]  commit_port;
-            wire [7:0]  commit_hold_slot;
+
+            // bank side
+            wire        bank_command_valid;
+            wire        bank_command_ready;
+            wire [1:0]  bank_command_op;
+            wire [1:0]  bank_command_halves;
+            wire [19:0] bank_command_slot;
+            wire        bank_write_valid;
+            wire        bank_write_ready;
+            wire [31:0] bank_write_data;
+            wire        bank_read_valid;
+            wire        bank_read_ready;
+            wire [31:0] bank_read_data;
+            wire        bank_read_last;
+
+            // between the two sides, each from a register to a register
+            wire        link_command_valid;
+            wire [23:0] link_command;
+            wire        link_command_credit;
+            wire        link_write_valid;
+            wire [31:0] link_write;
+            wire        link_write_credit;
+            wire        link_read_valid;
+            wire [32:0] link_read;
+            wire        link_read_credit;
+
+            wire [3:0]   queue_valid;
+            wire [171:0] queue_fields;
+            wire [3:0]   queue_pop;
+            wire [1:0]   queue_payload_port;
+            wire [176:0] queue_payload;
+            wire         verdict_valid;
+            wire         verdict_ready;
+            wire [13:0]  verdict;
+            wire         commit_valid;
+            wire [1:0]   commit_port;
+            wire [7:0]   commit_hold_slot;
+
+            assign head_valid[4*c +: 4] = queue_valid;
+
+            request_queues queues (
+                .clock         (clock_core),
+                .reset         (reset_bank[c]),
+                .write         (bank_write[c]),
+                .write_port    (bank_write_port),
+                .write_fields  (bank_write_fields),
+                .write_payload (bank_write_payload),
+                .head_valid    (queue_valid),
+                .head_fields   (queue_fields),
+                .head_pop      (queue_pop),
+                .payload_port  (queue_payload_port),
+                .head_payload  (queue_payload),
+                .credit_return (request_credit[4*c +: 4])
+            );
+
+            // configuration lands beside the bank
+            reg  [15:0] bank_timeout;
+            reg         bank_policy_evict;
+            reg         bank_bypass_drop;
+            reg  [15:0] bank_scan_interval;
+            reg  [31:0] bank_tick;
+
+            always @(posedge clock_core) begin
+                bank_timeout       <= config_timeout;
+                bank_policy_evict  <= config_policy_evict;
+                bank_bypass_drop   <= config_bypass_drop;
+                bank_scan_interval <= config_scan_interval;
+                bank_tick          <= core_tick;
+            end
+
+            // channel ready leaves a register at the channel and lands in one at the bank
+            reg channel_ready_sent;
+            reg channel_ready_seen;
+
+            always @(posedge clock_core) begin
+                channel_ready_sent <= channel_ready[c];
+                channel_ready_seen <= channel_ready_sent;
+            end
+
+            wire bank_link_reset = reset_bank[c] || !channel_ready_seen;
 
             cache_bank bank (
                 .clock            (clock_core),
                 .reset            (reset_bank[c]),
-                .head_valid       (head_valid[4*c +: 4]),
-                .head_fields      (head_fields_flat[4*43*c +: 4*43]),
-                .head_pop         (head_pop[4*c +: 4]),
-                .payload_port     (payload_port_flat[2*c +: 2]),
-                .head_payload     (head_payload_flat[177*c +: 177]),
-                .timeout          (config_timeout),
-                .policy_evict     (config_policy_evict),
-                .bypass_drop      (config_bypass_drop),
+                .head_valid       (queue_valid),
+                .head_fields      (queue_fields),
+                .head_pop         (queue_pop),
+                .payload_port     (queue_payload_port),
+                .head_payload     (queue_payload),
+                .timeout          (bank_timeout),
+                .policy_evict     (bank_policy_evict),
+                .bypass_drop      (bank_bypass_drop),
                 .table_bits       (bank_table_bits[5*c +: 5]),
-                .scan_interval    (config_scan_interval),
+                .scan_interval    (bank_scan_interval),
                 .clear_start      (clear_start[4*c +: 4]),
-                .tick             (core_tick),
-                .verdict_valid    (bank_verdict_valid[c]),
-                .verdict_ready    (bank_verdict_ready[c]),
+                .tick             (bank_tick),
+                .verdict_valid    (verdict_valid),
+                .verdict_ready    (verdict_ready),
                 .verdict          (verdict),
                 .event_expired    (event_expired[3*c +: 3]),
                 .event_evicted    (event_evicted[c]),
@@ -575,24 +661,101 @@ module embothrium_top (
                 .commit_valid     (commit_valid),
                 .commit_port      (commit_port),
                 .commit_hold_slot (commit_hold_slot),
-                .command_valid    (command_valid),
-                .command_ready    (command_ready),
-                .command_op       (command_op),
-                .command_halves   (command_halves),
-                .command_slot     (command_slot),
-                .write_data_valid (write_data_valid),
-                .write_data_ready (write_data_ready),
-                .write_data       (write_data),
-                .read_data_valid  (read_data_valid),
-                .read_data_ready  (read_data_ready),
-                .read_data        (read_data),
-                .read_data_last   (read_data_last),
-                .channel_ready    (channel_ready[c]),
+                .command_valid    (bank_command_valid),
+                .command_ready    (bank_command_ready),
+                .command_op       (bank_command_op),
+                .command_halves   (bank_command_halves),
+                .command_slot     (bank_command_slot),
+                .write_data_valid (bank_write_valid),
+                .write_data_ready (bank_write_ready),
+                .write_data       (bank_write_data),
+                .read_data_valid  (bank_read_valid),
+                .read_data_ready  (bank_read_ready),
+                .read_data        (bank_read_data),
+                .read_data_last   (bank_read_last),
+                .channel_ready    (channel_ready_seen),
                 .tracking         (bank_tracking[c]),
                 .clearing         (bank_clearing[c])
             );
 
-            assign bank_verdict_flat[14*c +: 14] = verdict;
+            verdict_sender #(.CREDITS(16)) verdict_link (
+                .clock        (clock_core),
+                .reset        (reset_bank[c]),
+                .valid        (verdict_valid),
+                .ready        (verdict_ready),
+                .verdict      (verdict),
+                .link_valid   (bank_verdict_valid[c]),
+                .link_verdict (bank_verdict_flat[14*c +: 14]),
+                .link_credit  (verdict_credit[4*c +: 4])
+            );
+
+            link_sender #(.WIDTH(24), .CREDITS(4)) command_sender (
+                .clock       (clock_core),
+                .reset       (bank_link_reset),
+                .valid       (bank_command_valid),
+                .ready       (bank_command_ready),
+                .data        ({bank_command_halves, bank_command_op, bank_command_slot}),
+                .link_valid  (link_command_valid),
+                .link_data   (link_command),
+                .link_credit (link_command_credit)
+            );
+
+            link_sender #(.WIDTH(32), .CREDITS(16)) write_sender (
+                .clock       (clock_core),
+                .reset       (bank_link_reset),
+                .valid       (bank_write_valid),
+                .ready       (bank_write_ready),
+                .data        (bank_write_data),
+                .link_valid  (link_write_valid),
+                .link_data   (link_write),
+                .link_credit (link_write_credit)
+            );
+
+            link_receiver #(.WIDTH(33), .DEPTH(16)) read_receiver (
+                .clock       (clock_core),
+                .reset       (bank_link_reset),
+                .link_valid  (link_read_valid),
+                .link_data   (link_read),
+                .link_credit (link_read_credit),
+                .valid       (bank_read_valid),
+                .ready       (bank_read_ready),
+                .data        ({bank_read_last, bank_read_data})
+            );
+
+            wire channel_link_reset = reset_channel[c] | reset_sdram_core[c];
+
+            link_receiver #(.WIDTH(24), .DEPTH(4)) command_receiver (
+                .clock       (clock_core),
+                .reset       (channel_link_reset),
+                .link_valid  (link_command_valid),
+                .link_data   (link_command),
+                .link_credit (link_command_credit),
+                .valid       (command_valid),
+                .ready       (command_ready),
+                .data        ({command_halves, command_op, command_slot})
+            );
+
+            link_receiver #(.WIDTH(32), .DEPTH(16)) write_receiver (
+                .clock       (clock_core),
+                .reset       (channel_link_reset),
+                .link_valid  (link_write_valid),
+                .link_data   (link_write),
+                .link_credit (link_write_credit),
+                .valid       (write_data_valid),
+                .ready       (write_data_ready),
+                .data        (write_data)
+            );
+
+            link_sender #(.WIDTH(33), .CREDITS(16)) read_sender (
+                .clock       (clock_core),
+                .reset       (channel_link_reset),
+                .valid       (read_data_valid),
+                .ready       (read_data_ready),
+                .data        ({read_data_last, read_data}),
+                .link_valid  (link_read_valid),
+                .link_data   (link_read),
+                .link_credit (link_read_credit)
+            );
 
             // inout pins cannot be sliced from a vector, so each channel names its own
             case (c)
@@ -740,8 +903,8 @@ module embothrium_top (
         .clock                      (clock_core),
         .reset                      (reset_merge),
         .bank_verdict_valid         (bank_verdict_valid),
-        .bank_verdict_ready         (bank_verdict_ready),
         .bank_verdict_flat          (bank_verdict_flat),
+        .credit_return              (verdict_credit),
         .parser_verdict_valid       (4'd0),
         .parser_verdict_slot_flat   (32'd0),
         .parser_verdict_reason_flat (16'd0),
@@ -750,15 +913,26 @@ module embothrium_top (
         .verdict_reason_flat        (merged_verdict_reason_flat)
     );
 
+    // bank events land in registers beside the statistics unit
+    reg [11:0] event_expired_seen;
+    reg [3:0]  event_evicted_seen;
+    reg [3:0]  event_takeover_seen;
+
+    always @(posedge clock_core) begin
+        event_expired_seen  <= reset_statistics ? 12'd0 : event_expired;
+        event_evicted_seen  <= reset_statistics ? 4'd0 : event_evicted;
+        event_takeover_seen <= reset_statistics ? 4'd0 : event_takeover;
+    end
+
     statistics statistics (
         .clock                (clock_core),
         .reset                (reset_statistics),
         .release_valid        (release_valid),
         .release_reason_flat  (release_reason_flat),
         .release_length_flat  (release_length_flat),
-        .event_expired        (event_expired),
-        .event_evicted        (event_evicted),
-        .event_takeover       (event_takeover),
+        .event_expired        (event_expired_seen),
+        .event_evicted        (event_evicted_seen),
+        .event_takeover       (event_takeover_seen),
         .rx_event_valid       (rx_event_valid),
         .rx_event_code_flat   (rx_event_code_flat),
         .rx_event_length_flat (rx_event_length_flat),

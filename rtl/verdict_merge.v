@@ -5,8 +5,8 @@ module verdict_merge (
     input  wire        reset,
 
     input  wire [3:0]  bank_verdict_valid,
-    output wire [3:0]  bank_verdict_ready,
     input  wire [55:0] bank_verdict_flat,
+    output reg  [15:0] credit_return,
 
     input  wire [3:0]  parser_verdict_valid,
     input  wire [31:0] parser_verdict_slot_flat,
@@ -24,18 +24,26 @@ module verdict_merge (
     assign verdict_valid = reset ? 4'd0 : verdict_shown;
 
     // queue (bank, port) is numbered 4 * bank + port
-    wire [15:0]      queue_full;
     wire [15:0]      queue_valid;
     wire [15:0]      queue_pop;
     wire [16*12-1:0] queue_head_flat;
 
+    // landing registers, with nothing in front of them
+    reg  [3:0]  landed;
+    reg  [55:0] landed_flat;
+
+    always @(posedge clock) begin
+        landed      <= reset ? 4'd0 : bank_verdict_valid;
+        landed_flat <= bank_verdict_flat;
+    end
+
+    always @(posedge clock)
+        credit_return <= reset ? 16'd0 : queue_pop;
+
     generate
         for (bank = 0; bank < 4; bank = bank + 1) begin : bank_side
-            wire [13:0] verdict = bank_verdict_flat[14*bank +: 14];
+            wire [13:0] verdict = landed_flat[14*bank +: 14];
             wire [1:0]  target  = verdict[1:0];
-            wire [3:0]  full    = queue_full[4*bank +: 4];
-
-            assign bank_verdict_ready[bank] = !reset && !full[target];
 
             for (port = 0; port < 4; port = port + 1) begin : queue
                 localparam INDEX = 4 * bank + port;
@@ -45,10 +53,9 @@ module verdict_merge (
                 reg  [3:0]  write_pointer;
                 reg  [3:0]  read_pointer;
                 reg  [4:0]  count;
-                reg         filled;
                 reg         held;
 
-                wire       push       = bank_verdict_valid[bank] && bank_verdict_ready[bank] && (target == port);
+                wire       push       = landed[bank] && target == port;
                 wire       pop        = queue_pop[INDEX];
                 wire [4:0] count_next = count + {4'd0, push} - {4'd0, pop};
 
@@ -57,27 +64,31 @@ module verdict_merge (
                         storage[write_pointer] <= verdict[13:2];
                 end
 
-                // the flags are registered so that the arbiter works from
-                // flops alone
+                // The flag is registered so that the arbiter works from
+                // flops alone. It is formed without the count's adder, which
+                // would otherwise follow the arbiter's pop.
                 always @(posedge clock) begin
                     if (reset) begin
                         write_pointer <= 4'd0;
                         read_pointer  <= 4'd0;
                         count         <= 5'd0;
-                        filled        <= 1'b0;
                         held          <= 1'b0;
                     end else begin
                         if (push)
                             write_pointer <= write_pointer + 4'd1;
                         if (pop)
                             read_pointer <= read_pointer + 4'd1;
-                        count  <= count_next;
-                        filled <= count_next == 5'd16;
-                        held   <= count_next != 5'd0;
+                        count <= count_next;
+                        held  <= push || count[4:1] != 4'd0 || (count[0] && !pop);
                     end
                 end
 
-                assign queue_full[INDEX]  = filled;
+`ifndef SYNTHESIS
+                always @(posedge clock)
+                    if (!reset && push && count == 5'd16)
+                        $fatal(1, "verdict_merge: verdict pushed into the full queue of bank %0d port %0d", bank, port);
+`endif
+
                 assign queue_valid[INDEX] = held;
                 assign queue_head_flat[12*INDEX +: 12] = storage[read_pointer];
             end

@@ -13,12 +13,15 @@ seeds=("$@")
 
 # aims in MHz per clock port
 case $unit in
-    cache_bank|fragment_parser|request_crossbar|verdict_merge|statistics|hold_buffer)
+    cache_bank|fragment_parser|request_crossbar|request_queues|verdict_merge|statistics|hold_buffer)
         clocks=("clock 125") ;;
     sdram_channel)
         clocks=("core_clock 125" "sdram_clock 178" "sdram_phase_clock 178") ;;
     rgmii_port)
         clocks=("clock_core 125" "clock_tx 166.7" "clock_tx90 166.7" "rgmii_rx_clock 166.7") ;;
+    # both sides at the faster of its uses, receive writes and transmit reads at 125 MHz
+    frame_fifo)
+        clocks=("write_clock 166.7" "read_clock 166.7") ;;
     *)
         echo "unit timing $unit: no aims for this unit"
         exit 1 ;;
