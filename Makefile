@@ -6,7 +6,7 @@ BUILD := build
 REFMODEL := $(BUILD)/ref/refmodel
 REF_SOURCES := $(wildcard model/ref/*.cpp) $(wildcard model/ref/*.h)
 
-SUITES := pins ref hash lint unit core bank synth design toptb mutations
+SUITES := pins ref hash lint unit core bank synth design toptb mutations hold crossings
 
 .PHONY: test model fullrun pnr release clean $(addprefix suite-,$(SUITES))
 
@@ -21,6 +21,14 @@ $(REFMODEL): $(REF_SOURCES)
 
 suite-pins:
 	tests/pins/run_negative.sh
+
+# the flow's timing check on two small routed designs, one with a hold violation
+suite-hold:
+	tests/hold/run.sh
+
+# the crossing and I/O checks on a small routed design and on broken inputs
+suite-crossings:
+	tests/cases/crossings/run.sh
 
 suite-ref: $(REFMODEL)
 	tests/ref/run.sh

@@ -121,11 +121,14 @@ for pattern, row, first, size in groups:
 left = [name for name in memories if name not in placed]
 print(f"floorplan: {len(placed)} EBRs placed, {len(left)} left to the placer: {', '.join(left)}")
 
-# Each bank's logic, with its request queues and its side of the links, is
-# held in a rectangle over its EBR stretch. The static placer keeps every
-# constrained cell inside, and fails to spread a bank into a rectangle much
-# below twice its own area, so the rectangles of banks 2 and 3 overlap.
-# FLOORPLAN_REGIONS=0 leaves the logic to the placer.
+# With FLOORPLAN_REGIONS=1 each bank's logic, with its request queues and
+# its side of the links, is held in a rectangle over its EBR stretch. The
+# static placer keeps every constrained cell inside, and fails to spread a
+# bank into a rectangle much below twice its own area, so the rectangles of
+# banks 2 and 3 overlap. The flow leaves the logic to the placer, because
+# the regions lengthened the wiring and its detailed placement, and cells
+# are chosen by name, which synthesis sometimes takes from the far side of
+# a port.
 import os
 
 regions = [
@@ -138,9 +141,9 @@ regions = [
 bank_cells = [r"channel\[{}\]\.bank\.", r"channel\[{}\]\.queues\.", r"channel\[{}\]\.verdict_link\.",
               r"channel\[{}\]\.command_sender\.", r"channel\[{}\]\.write_sender\.",
               r"channel\[{}\]\.read_receiver\."]
-logic_types = {"LUT4", "TRELLIS_FF", "CCU2C", "TRELLIS_DPR16X4", "PFUMX", "L6MUX21"}
+logic_types = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "LUT4", "CCU2C", "TRELLIS_DPR16X4"}
 
-if os.environ.get("FLOORPLAN_REGIONS", "1") != "0":
+if os.environ.get("FLOORPLAN_REGIONS", "0") != "0":
     names = []
     for item in ctx.cells:
         if item.second.type in logic_types:

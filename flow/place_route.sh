@@ -18,9 +18,21 @@ mkdir -p "$out"
 flow/synthesize.sh
 
 stamp=$( (cat build/synth/stamp; cat flow/place_route.sh flow/floorplan.py constraints/embothrium.lpf; echo "$seed ${options[*]}") | sha256sum | cut -c1-16)
+# timing with hold, clock crossings and I/O figures of the routed design
+checks() {
+    local failed=0
+    python3 tools/timing_check.py "$out/report.json" "$out/pnr.log" || failed=1
+    python3 tools/check_crossings.py check "$out/routed.json" --report "$out/report.json" \
+        >"$out/crossings.txt" 2>&1 || failed=1
+    tail -n 3 "$out/crossings.txt"
+    python3 tools/io_budget.py "$out/routed.json" >"$out/io_budget.txt" 2>&1 || failed=1
+    tail -n 1 "$out/io_budget.txt"
+    return $failed
+}
+
 if [ -f "$out/report.json" ] && [ "$(cat "$out/stamp" 2>/dev/null)" = "$stamp" ]; then
     echo "place and route seed $seed: up to date ($stamp)"
-    python3 tools/timing_check.py "$out/report.json"
+    checks
     exit
 fi
 rm -f "$out/stamp"
@@ -30,7 +42,7 @@ nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --lpf constraints/embothrium.lpf \
     --pre-place flow/floorplan.py \
     --seed "$seed" \
-    --report "$out/report.json" \
+    --report "$out/report.json" --detailed-timing-report \
     --placed-svg "$out/placed.svg" \
     --write "$out/routed.json" \
     --textcfg "$out/embothrium_top.config" \
@@ -45,4 +57,4 @@ fi
 ecppack --compress "$out/embothrium_top.config" "$out/embothrium_top.bit" >"$out/ecppack.log" 2>&1 \
     || { echo "place and route seed $seed: ecppack failed, see $out/ecppack.log"; exit 1; }
 echo "$stamp" > "$out/stamp"
-python3 tools/timing_check.py "$out/report.json"
+checks

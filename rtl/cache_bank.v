@@ -368,17 +368,22 @@ module cache_bank (
     wire cleared_next = !reset && !trigger
                      && (cleared || (!flushing && !sweeping && zeroed && !discarding));
 
-    always @(posedge clock)
+    // clearing leaves from a flip-flop too
+    reg  clearing_flag;
+
+    always @(posedge clock) begin
         tracking_flag <= cleared_next && channel_ready && !reset;
+        clearing_flag <= !cleared_next;
+    end
 
 `ifndef SYNTHESIS
     always @(posedge clock)
-        if (reset === 1'b0 && tracking_flag != (cleared && channel_up[GROUP_CLEAR]))
-            $fatal(1, "cache_bank: tracking flag differs from cleared and channel_up");
+        if (reset === 1'b0 && (tracking_flag != (cleared && channel_up[GROUP_CLEAR]) || clearing_flag != !cleared))
+            $fatal(1, "cache_bank: tracking or clearing flag differs from cleared and channel_up");
 `endif
 
     assign tracking = tracking_flag;
-    assign clearing = !cleared;
+    assign clearing = clearing_flag;
 
     // miss status table, one entry per busy table set
     reg  [47:0]  entry_state;

@@ -264,27 +264,33 @@ module embothrium_top (
         end
     end
 
-    // four copies of the clear pulse per bank, one per group of its
-    // consumers, and one of the table size per bank and parser, placed
-    // beside each, so no logic is shared across units
+    // The clear pulse and the table size are formed once, then copied:
+    // four copies of the pulse per bank, one per group of its consumers,
+    // and one of the size per bank and parser, placed beside each, so no
+    // logic is shared across units and none sits in front of a copy.
+    reg       clear_pulse;
+    reg [4:0] table_bits_held;
+
+    always @(posedge clock_core) begin
+        clear_pulse <= !reset_shared && config_enable && !enable_previous;
+        if (reset_shared)
+            table_bits_held <= 5'd20;
+        else if (config_enable && !enable_previous)
+            table_bits_held <= config_table_bits;
+    end
+
     generate
         for (copy = 0; copy < 16; copy = copy + 1) begin : clear_copy
             (* keep *) always @(posedge clock_core)
-                clear_start[copy] <= !reset_shared && config_enable && !enable_previous;
+                clear_start[copy] <= clear_pulse;
         end
 
         for (copy = 0; copy < 4; copy = copy + 1) begin : size_copy
             (* keep *) always @(posedge clock_core)
-                if (reset_shared)
-                    parser_table_bits[5*copy +: 5] <= 5'd20;
-                else if (config_enable && !enable_previous)
-                    parser_table_bits[5*copy +: 5] <= config_table_bits;
+                parser_table_bits[5*copy +: 5] <= table_bits_held;
 
             (* keep *) always @(posedge clock_core)
-                if (reset_shared)
-                    bank_table_bits[5*copy +: 5] <= 5'd20;
-                else if (config_enable && !enable_previous)
-                    bank_table_bits[5*copy +: 5] <= config_table_bits;
+                bank_table_bits[5*copy +: 5] <= table_bits_held;
         end
     endgenerate
 
@@ -500,6 +506,7 @@ module embothrium_top (
     wire [176:0] bank_write_payload;
     wire [15:0]  request_credit;
     wire [15:0]  head_valid;
+    reg  [3:0]   queue_pending;
 
     request_crossbar crossbar (
         .clock              (clock_core),
@@ -596,6 +603,9 @@ module embothrium_top (
 
             assign head_valid[4*c +: 4] = queue_valid;
 
+            always @(posedge clock_core)
+                queue_pending[c] <= |queue_valid;
+
             request_queues queues (
                 .clock         (clock_core),
                 .reset         (reset_bank[c]),
@@ -611,12 +621,12 @@ module embothrium_top (
                 .credit_return (request_credit[4*c +: 4])
             );
 
-            // configuration lands beside the bank
-            reg  [15:0] bank_timeout;
-            reg         bank_policy_evict;
-            reg         bank_bypass_drop;
-            reg  [15:0] bank_scan_interval;
-            reg  [31:0] bank_tick;
+            // configuration lands beside the bank, one kept copy per bank
+            (* keep *) reg  [15:0] bank_timeout;
+            (* keep *) reg         bank_policy_evict;
+            (* keep *) reg         bank_bypass_drop;
+            (* keep *) reg  [15:0] bank_scan_interval;
+            (* keep *) reg  [31:0] bank_tick;
 
             always @(posedge clock_core) begin
                 bank_timeout       <= config_timeout;
@@ -953,11 +963,16 @@ module embothrium_top (
             core_progress <= !core_progress;
     end
 
-    // registered before its synchronizer, so no glitch of the or crosses
-    reg core_pending_level;
+    // registered before its synchronizer, so no glitch of the or crosses;
+    // each bank's queued requests are flagged beside the bank and land here
+    // first
+    reg [3:0] queue_pending_seen;
+    reg       core_pending_level;
 
-    always @(posedge clock_core)
-        core_pending_level <= |rx_status_waiting || |head_valid || |hold_holding;
+    always @(posedge clock_core) begin
+        queue_pending_seen <= queue_pending;
+        core_pending_level <= |rx_status_waiting || |queue_pending_seen || |hold_holding;
+    end
 
     assign core_pending = core_pending_level;
 

@@ -21,9 +21,13 @@ module link_receiver #(
     reg             landed_valid;
     reg [WIDTH-1:0] landed_data;
 
+    // the reset takes the flop's own reset input, so nothing sits in front of it
     always @(posedge clock) begin
-        landed_valid <= link_valid && !reset;
-        landed_data  <= link_data;
+        if (reset)
+            landed_valid <= 1'b0;
+        else
+            landed_valid <= link_valid;
+        landed_data <= link_data;
     end
 
     (* ram_style = "distributed" *)

@@ -28,7 +28,10 @@ module link_sender #(
     assign ready = available;
 
     always @(posedge clock) begin
-        credit_landed <= link_credit && !reset;
+        if (reset)
+            credit_landed <= 1'b0;
+        else
+            credit_landed <= link_credit;
         link_valid    <= send && !reset;
         if (send)
             link_data <= data;

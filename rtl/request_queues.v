@@ -21,11 +21,12 @@ module request_queues (
 
     genvar port;
 
-    // landing registers, with nothing in front of them
+    // Landing registers, with nothing in front of them. They are kept, or
+    // synthesis would merge the four banks' copies, which share their input.
     reg          landed;
-    reg  [1:0]   landed_port;
-    reg  [42:0]  landed_fields;
-    reg  [176:0] landed_payload;
+    (* keep *) reg  [1:0]   landed_port;
+    (* keep *) reg  [42:0]  landed_fields;
+    (* keep *) reg  [176:0] landed_payload;
 
     always @(posedge clock) begin
         landed         <= reset ? 1'b0 : write;

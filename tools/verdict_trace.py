@@ -38,7 +38,7 @@ class Request:
         self.queued = None
         self.bank = None
         self.ahead_left = None    # the previous request of the same port and bank left the queue
-        self.offers = []          # (time at stage 8, reason or None)
+        self.offers = []          # (time at the decision, stage 9, reason or None)
         self.accepted = None      # (time at stage 14, decision)
         self.entry = None
         self.fill = None          # times of the fill the request waited for

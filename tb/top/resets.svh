@@ -375,16 +375,23 @@
                 end
             end
 
-            // after a reset of the channel the bank commits nothing until its new clear ends
+            // After a reset of the channel the bank commits nothing until its new
+            // clear ends. The channel's ready flag reaches the bank through three
+            // registers, so an operation already in its last stage may still
+            // complete in the first four cycles.
+            int cycles_since_reset = 0;
+
             always @(posedge dut.clock_core) begin
                 if (traffic_started && reset_now && !reset_previous) begin
                     awaiting_clear = 1'b1;
                     clear_started = 1'b0;
-                end
+                    cycles_since_reset = 0;
+                end else if (cycles_since_reset < 1000)
+                    cycles_since_reset++;
                 if (reset_previous && !reset_now)
                     reset_end = $realtime;
                 if (awaiting_clear) begin
-                    if (dut.channel[r].commit_valid && !dut.reset_core)
+                    if (dut.channel[r].commit_valid && !dut.reset_core && cycles_since_reset > 4)
                         fail($sformatf("channel %0d committed a request before the clear that follows its reset", r));
                     if (dut.bank_clearing[r])
                         clear_started = 1'b1;

@@ -1,7 +1,7 @@
     // request trace for the verdict delay, written to <out>/ops with +ops
     //   S ns port slot                        request taken from the parser
-    //   X ns bank port slot                   request written into its crossbar queue
-    //   D ns bank kind source entry port slot want needs have   stage 8
+    //   X ns bank port slot                   request sent to its bank's queues
+    //   D ns bank kind source entry port slot want needs have   stage 9
     //   W ns bank kind source entry port slot decision accepted answer   stage 14
     //   C ns bank op halves slot              command taken by the channel
     //   R ns bank entry first|last            fill word taken
@@ -35,30 +35,30 @@
         for (ops_channel = 0; ops_channel < 4; ops_channel = ops_channel + 1) begin : ops_bank
             always @(posedge dut.clock_core) begin : ops_events
                 if (ops_file != 0 && traffic_started && !dut.reset_core) begin
-                    if (dut.crossbar.bank_writes[ops_channel])
-                        $fdisplay(ops_file, "X %0.0f %0d %0d %0d", $realtime, ops_channel, dut.crossbar.write_turn,
-                                  dut.crossbar.write_payload[176:169]);
-                    if (dut.channel[ops_channel].bank.meta_8[0])
+                    if (dut.crossbar.bank_write[ops_channel])
+                        $fdisplay(ops_file, "X %0.0f %0d %0d %0d", $realtime, ops_channel, dut.crossbar.bank_write_port,
+                                  dut.crossbar.bank_write_payload[176:169]);
+                    if (dut.channel[ops_channel].bank.meta_9[0])
                         $fdisplay(ops_file, "D %0.0f %0d %0d %0d %0d %0d %0d %0d %b %b%b%b%0d %0d %0d %0d %b",
                                   $realtime, ops_channel,
-                                  dut.channel[ops_channel].bank.meta_8[2:1],
-                                  dut.channel[ops_channel].bank.meta_8[5:3],
-                                  dut.channel[ops_channel].bank.meta_8[28:25],
-                                  dut.channel[ops_channel].bank.meta_8[38:37],
-                                  dut.channel[ops_channel].bank.meta_8[36:29],
-                                  dut.channel[ops_channel].bank.want_8,
-                                  dut.channel[ops_channel].bank.meta_8[163:160],
+                                  dut.channel[ops_channel].bank.meta_9[2:1],
+                                  dut.channel[ops_channel].bank.meta_9[5:3],
+                                  dut.channel[ops_channel].bank.meta_9[28:25],
+                                  dut.channel[ops_channel].bank.meta_9[38:37],
+                                  dut.channel[ops_channel].bank.meta_9[36:29],
+                                  dut.channel[ops_channel].bank.meta_9[159:157],
+                                  dut.channel[ops_channel].bank.meta_9[163:160],
                                   dut.channel[ops_channel].bank.free_found,
                                   dut.channel[ops_channel].bank.room_for_one,
                                   dut.channel[ops_channel].bank.room_for_two,
                                   dut.channel[ops_channel].bank.buffer_state,
                                   dut.channel[ops_channel].bank.queue_count,
                                   dut.channel[ops_channel].bank.commands_claimed,
-                                  dut.channel[ops_channel].bank.meta_8[127:125],
-                                  {dut.channel[ops_channel].bank.meta_8[64],
-                                   dut.channel[ops_channel].bank.meta_8[69],
-                                   dut.channel[ops_channel].bank.meta_8[142],
-                                   dut.channel[ops_channel].bank.meta_8[86]});
+                                  dut.channel[ops_channel].bank.meta_9[127:125],
+                                  {dut.channel[ops_channel].bank.meta_9[64],
+                                   dut.channel[ops_channel].bank.meta_9[69],
+                                   dut.channel[ops_channel].bank.meta_9[142],
+                                   dut.channel[ops_channel].bank.meta_9[86]});
                     if (dut.channel[ops_channel].bank.valid_w)
                         $fdisplay(ops_file, "W %0.0f %0d %0d %0d %0d %0d %0d %0d %0d %0d",
                                   $realtime, ops_channel,

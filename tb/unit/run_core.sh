@@ -13,15 +13,16 @@ if [ "${1:-}" = --planted ]; then
 fi
 seed=${1:-${SEED:-1}}
 
-benches="fragment_parser hold_buffer request_crossbar verdict_merge statistics"
+benches="fragment_parser hold_buffer request_crossbar verdict_merge statistics links"
 
 # sources of each bench, the bench file first
 sources() {
     case $1 in
         fragment_parser) echo "tb/unit/fragment_parser/test_fragment_parser.v rtl/fragment_parser.v rtl/siphash.v" ;;
         hold_buffer) echo "tb/unit/hold_buffer/test_hold_buffer.v rtl/hold_buffer.v" ;;
-        request_crossbar) echo "tb/unit/request_crossbar/test_request_crossbar.v rtl/request_crossbar.v" ;;
-        verdict_merge) echo "tb/unit/verdict_merge/test_verdict_merge.v rtl/verdict_merge.v" ;;
+        request_crossbar) echo "tb/unit/request_crossbar/test_request_crossbar.v rtl/request_crossbar.v rtl/request_queues.v" ;;
+        verdict_merge) echo "tb/unit/verdict_merge/test_verdict_merge.v rtl/verdict_merge.v rtl/verdict_sender.v" ;;
+        links) echo "tb/unit/links/test_links.v rtl/link_sender.v rtl/link_receiver.v" ;;
         statistics) echo "tb/unit/statistics/test_statistics.v rtl/statistics.v" ;;
     esac
 }
@@ -176,13 +177,24 @@ hold_buffer@hold_buffer.v@s/({4'd0, hold_frame_length} <= {free_words, 3'b000})/
 hold_buffer@hold_buffer.v@s/{1'b0, tx_fifo_free} >= {2'b0, frame_words}/1'b1/@transmit room ignored
 hold_buffer@hold_buffer.v@s/{5'd0, tx_fifo_used, 3'b000}/18'd0/@transmit FIFO left out of the head frame's wait
 hold_buffer@hold_buffer.v@s/({1'b0, backlog_bytes} > gap_bytes)/({1'b0, backlog_bytes} > gap_bytes + 16'd64)/@backlog mark 64 bytes high
-request_crossbar@request_crossbar.v@s/full  <= !reset \&\& (write_next\[1:0\] == read_next\[1:0\])/full  <= !reset \&\& (write_next[1:0] + 2'd1 == read_next[1:0]) || (write_next[1:0] == read_next[1:0])/@queue full at three
-request_crossbar@request_crossbar.v@s/else if (taken\[port\])/else if (turn == port)/@staging register cleared without a write
-request_crossbar@request_crossbar.v@s/head_slot = read_slots/head_slot = write_slots/@payload read at the tail
-request_crossbar@request_crossbar.v@s/write_payload\[1:0\], write_set}/write_turn, write_set}/@field word carries the crossbar port, not the key port
-request_crossbar@request_crossbar.v@s/write_fingerprint <= bus\[211:197\];/write_fingerprint <= bus[210:196];/@fingerprint taken one bit low
-verdict_merge@verdict_merge.v@s/filled <= count_next == 5'd16;/filled <= 1'b0;/@queue never refuses
+links@link_sender.v@s/available <= credits_next != {BITS{1'b0}};/available <= credits != {BITS{1'b0}};/@ready from the count before the edge
+links@link_receiver.v@s/link_credit <= pop \&\& !reset;/link_credit <= held \&\& !reset;/@credit for every cycle with a word held
+links@link_receiver.v@s/held          <= write_next != read_next;/held          <= write_pointer != read_pointer;/@valid a cycle behind the pointers
+request_crossbar@request_crossbar.v@s/credits <= 3'd4;/credits <= 3'd3;/@three credits per queue after reset
+request_crossbar@request_crossbar.v@s/wire       returned = credit_landed\[INDEX\];/wire       returned = credit_return[INDEX];/@credit counted without its landing register
+request_crossbar@request_crossbar.v@s/turn <= 2'd0;/turn <= 2'd1;/@first turn after reset given to port 1
+request_crossbar@request_crossbar.v@s/bus\[21:20\], bus\[17:0\]}/bus[19:18], bus[17:0]}/@channel in place of the key port
+request_crossbar@request_queues.v@s/2'd0:    head_slot = read_slots\[1:0\];/2'd0:    head_slot = write_slots[1:0];/@port 0 payload read at the tail
+request_crossbar@request_queues.v@s/valid <= !reset \&\& write_next != read_next;/valid <= !reset \&\& write_pointer != read_pointer;/@head_valid a cycle behind the pointers
+verdict_merge@verdict_merge.v@s/for (step = 1; step <= 4; step = step + 1)/for (step = 0; step <= 3; step = step + 1)/@round robin starts at the bank served last
 verdict_merge@verdict_merge.v@s/wire        bank_taken   = found \&\& !parser_first;/wire        bank_taken   = found;/@parser verdict displaces a bank verdict
+verdict_merge@verdict_merge.v@s/credit_return <= reset ? 16'd0 : queue_pop;/credit_return <= queue_pop;/@credit_return not cleared by the reset
+verdict_merge@verdict_merge.v@s/held  <= push || count\[4:1\]/held  <= count[4:1]/@a push into an empty queue shows a cycle late
+verdict_merge@verdict_sender.v@s/credits\[BITS\*p +: BITS\] <= CREDITS\[BITS-1:0\];/credits[BITS*p +: BITS] <= CREDITS[BITS-1:0] - 1'b1;/@fifteen credits per port after reset
+links@link_sender.v@s/credits   <= CREDITS\[BITS-1:0\];/credits   <= CREDITS[BITS-1:0] - 1'b1;/@one credit short after reset
+verdict_merge@verdict_sender.v@s/assign ready = available\[port\];/assign ready = available[0];/@ready from the pool of port 0
+request_crossbar@request_crossbar.v@s/else if (taken\[port\])/else if (turn == port)/@staging register cleared without a write
+request_crossbar@request_crossbar.v@s/bank_write_fields  <= {bus\[211:197\]/bank_write_fields  <= {bus[210:196]/@fingerprint taken one bit low
 statistics@statistics.v@s/wire \[11:0\] tx_bytes  = {1'b0, tx_length} + 12'd4;/wire [11:0] tx_bytes  = {1'b0, tx_length};/@transmit bytes without the FCS
 statistics@statistics.v@s/host_spacing == 3'd7 \&\& !host_hazard;/host_spacing == 3'd7;/@read meets a fold of its counter
 statistics@statistics.v@s/write_data    <= {advance_tally, advance_count + {{32-BYTE_WIDTH{1'b0}}, advance}};/write_data    <= {advance_tally, 1'b0, advance_count[30:0] + {{31-BYTE_WIDTH{1'b0}}, advance}};/@counts wrap at 2^31

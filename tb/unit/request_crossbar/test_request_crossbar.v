@@ -5,15 +5,7 @@ module test_request_crossbar;
 
     localparam DEPTH = 4;
     localparam LIMIT = 12;
-
-    // check classes
-    localparam CHECK_READY   = 0;
-    localparam CHECK_INPUTS  = 1;
-    localparam CHECK_HEAD    = 2;
-    localparam CHECK_FIELDS  = 3;
-    localparam CHECK_PAYLOAD = 4;
-    localparam CHECK_WINDOW  = 5;
-    localparam CHECKS        = 6;
+    localparam ROOM  = 8;
 
     reg         clock = 1'b0;
     reg         reset = 1'b1;
@@ -24,63 +16,116 @@ module test_request_crossbar;
     always @(posedge clock)
         cycle <= cycle + 1;
 
+    // parsers
     reg  [3:0]       request_valid = 4'd0;
     reg  [4*212-1:0] request_flat = 0;
-    reg  [15:0]      pop_wish = 16'd0;
-    reg  [4*2-1:0]   payload_port_flat = 8'd0;
     wire [3:0]       request_ready;
+
+    // write registers toward the banks
+    wire [3:0]       bank_write;
+    wire [1:0]       bank_write_port;
+    wire [42:0]      bank_write_fields;
+    wire [176:0]     bank_write_payload;
+
+    // banks
+    reg  [15:0]      pop_wish = 16'd0;
+    reg  [7:0]       payload_port_flat = 8'd0;
     wire [15:0]      head_valid;
-    wire [16*43-1:0] head_fields_flat;
+    wire [4*172-1:0] head_fields_flat;
     wire [4*177-1:0] head_payload_flat;
+    wire [15:0]      head_pop;
+    wire [15:0]      queue_credit;
+    wire [15:0]      crossbar_credit;
+
+    // planted violations
+    reg              inject_write = 1'b0;
+    reg  [15:0]      inject_pop = 16'd0;
+    reg  [15:0]      inject_credit = 16'd0;
 
     // disturbed in the middle of a cycle, never at an edge
     reg  [3:0]       disturb_valid = 4'd0;
     reg  [4*212-1:0] disturb_request = 0;
+    reg  [15:0]      disturb_credit = 16'd0;
     reg  [15:0]      disturb_pop = 16'd0;
-    reg  [4*2-1:0]   disturb_port = 8'd0;
+    reg  [7:0]       disturb_port = 8'd0;
 
-    wire [15:0] head_pop = (pop_wish & head_valid & {16{!reset}}) ^ disturb_pop;
+    // credit path, straight or through a random delay
+    reg  [6:0]       credit_rate = 7'd0;
+    reg  [7:0]       credit_pending [0:15];
+    reg  [15:0]      credit_released = 16'd0;
+
+    assign crossbar_credit = (credit_rate == 7'd0 ? queue_credit : credit_released) | inject_credit | disturb_credit;
+    assign head_pop = (pop_wish & head_valid) | inject_pop | disturb_pop;
 
     request_crossbar dut (
-        .clock             (clock),
-        .reset             (reset),
-        .request_valid     (request_valid ^ disturb_valid),
-        .request_ready     (request_ready),
-        .request_flat      (request_flat ^ disturb_request),
-        .head_valid        (head_valid),
-        .head_fields_flat  (head_fields_flat),
-        .head_pop          (head_pop),
-        .payload_port_flat (payload_port_flat ^ disturb_port),
-        .head_payload_flat (head_payload_flat)
+        .clock              (clock),
+        .reset              (reset),
+        .request_valid      (request_valid ^ disturb_valid),
+        .request_ready      (request_ready),
+        .request_flat       (request_flat ^ disturb_request),
+        .bank_write         (bank_write),
+        .bank_write_port    (bank_write_port),
+        .bank_write_fields  (bank_write_fields),
+        .bank_write_payload (bank_write_payload),
+        .credit_return      (crossbar_credit)
     );
 
+    genvar b;
+    generate
+        for (b = 0; b < 4; b = b + 1) begin : side
+            request_queues queues (
+                .clock         (clock),
+                .reset         (reset),
+                .write         (bank_write[b] | (b == 0 && inject_write)),
+                .write_port    (inject_write ? 2'd0 : bank_write_port),
+                .write_fields  (bank_write_fields),
+                .write_payload (bank_write_payload),
+                .head_valid    (head_valid[4*b +: 4]),
+                .head_fields   (head_fields_flat[172*b +: 172]),
+                .head_pop      (head_pop[4*b +: 4]),
+                .payload_port  (payload_port_flat[2*b +: 2] ^ disturb_port[2*b +: 2]),
+                .head_payload  (head_payload_flat[177*b +: 177]),
+                .credit_return (queue_credit[4*b +: 4])
+            );
+        end
+    endgenerate
+
     // knobs
-    reg  [6:0]  offer_rate = 70;
-    reg  [6:0]  pop_rate = 40;
+    reg         sources_on = 1'b0;
+    reg  [6:0]  offer_rate = 7'd70;
+    reg  [6:0]  pop_rate = 7'd40;
     reg  [3:0]  bank_stuck = 4'd0;
     reg  [3:0]  allowed_banks [0:3];
     reg  [1:0]  payload_mode = 2'd0;
-    reg         sources_on = 1'b0;
+    reg         single_pop = 1'b0;
 
     // error reporting
-    integer errors [0:CHECKS-1];
-    integer checks [0:CHECKS-1];
+    integer errors = 0;
     integer printed = 0;
     string  phase = "start";
 
-    task report(input integer check, input integer port, input integer bank, input string what,
-                input [211:0] expected, input [211:0] seen);
+    task report(input string what, input integer queue, input [211:0] expected, input [211:0] seen);
         begin
             if (printed < LIMIT) begin
-                if (bank < 0)
-                    $display("FAIL request_crossbar.%0s at cycle %0d, port %0d: %0s expected %0h seen %0h",
-                             phase, cycle, port, what, expected, seen);
+                if (queue < 0)
+                    $display("FAIL request_crossbar.%0s at cycle %0d: %0s expected %0h seen %0h",
+                             phase, cycle, what, expected, seen);
                 else
-                    $display("FAIL request_crossbar.%0s at cycle %0d, port %0d bank %0d: %0s expected %0h seen %0h",
-                             phase, cycle, port, bank, what, expected, seen);
+                    $display("FAIL request_crossbar.%0s at cycle %0d, bank %0d port %0d: %0s expected %0h seen %0h",
+                             phase, cycle, queue / 4, queue % 4, what, expected, seen);
             end
             printed = printed + 1;
-            errors[check] = errors[check] + 1;
+            errors = errors + 1;
+        end
+    endtask
+
+    task report_count(input string what, input integer queue, input integer expected, input integer seen);
+        begin
+            if (printed < LIMIT)
+                $display("FAIL request_crossbar.%0s at cycle %0d, bank %0d port %0d: %0s expected %0d seen %0d",
+                         phase, cycle, queue / 4, queue % 4, what, expected, seen);
+            printed = printed + 1;
+            errors = errors + 1;
         end
     endtask
 
@@ -92,119 +137,6 @@ module test_request_crossbar;
         end
     endfunction
 
-    // ready must not follow any input but the reset
-    reg [3:0] ready_before;
-
-    always @(negedge clock) begin
-        ready_before    = request_ready;
-        disturb_valid   = $urandom;
-        disturb_request = random_wide(0);
-        disturb_pop     = $urandom;
-        disturb_port    = $urandom;
-        #1;
-        checks[CHECK_INPUTS] = checks[CHECK_INPUTS] + 1;
-        if (request_ready !== ready_before)
-            report(CHECK_INPUTS, 0, -1, "request_ready moved with the inputs", ready_before, request_ready);
-        disturb_valid   = 4'd0;
-        disturb_request = 0;
-        disturb_pop     = 16'd0;
-        disturb_port    = 8'd0;
-    end
-
-    // sources
-    reg  [31:0] serial [0:3];
-
-    function [211:0] make_request(input integer port, input [31:0] number, input [1:0] bank);
-        reg [211:0] value;
-        begin
-            value = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
-            value[19:18] = bank;
-            value[57:24] = {port[1:0], number};
-            make_request = value;
-        end
-    endfunction
-
-    // a source keeps its request through a reset, so one waits in the first cycle after it
-    always @(posedge clock) begin : sources
-        integer     port;
-        reg [1:0]   bank;
-        reg [211:0] fresh;
-        for (port = 0; port < 4; port = port + 1) begin
-            if (!request_valid[port] || (request_ready[port] && !reset)) begin
-                if (sources_on && allowed_banks[port] != 4'd0 && $urandom % 100 < offer_rate) begin
-                    bank = $urandom;
-                    while (!allowed_banks[port][bank])
-                        bank = $urandom;
-                    fresh = make_request(port, serial[port], bank);
-                    serial[port] = serial[port] + 1;
-                    request_flat[212*port +: 212] <= fresh;
-                    request_valid[port] <= 1'b1;
-                end else begin
-                    request_valid[port] <= 1'b0;
-                end
-            end
-        end
-    end
-
-    // banks
-    always @(posedge clock) begin : banks
-        integer   bank, port;
-        reg [1:0] name;
-        reg [3:0] present;
-        for (bank = 0; bank < 4; bank = bank + 1) begin
-            name = payload_port_flat[2*bank +: 2];
-            case (payload_mode)
-                2'd0: name = $urandom;
-                2'd1: name = name + 1 + $urandom % 3;
-                2'd2: begin
-                    present = head_valid[4*bank +: 4];
-                    name = $urandom;
-                    if (present != 4'd0)
-                        while (!present[name])
-                            name = $urandom;
-                end
-                default: if ($urandom % 10 == 0) name = $urandom;
-            endcase
-            payload_port_flat[2*bank +: 2] <= name;
-
-            // in mode 2 a bank pops only the head it names, as a granting bank does
-            for (port = 0; port < 4; port = port + 1) begin
-                if (bank_stuck[bank])
-                    pop_wish[4*bank + port] <= 1'b0;
-                else if (payload_mode == 2'd2)
-                    pop_wish[4*bank + port] <= port == name && $urandom % 100 < pop_rate;
-                else
-                    pop_wish[4*bank + port] <= $urandom % 100 < pop_rate;
-            end
-        end
-    end
-
-    // reference model
-    reg  [211:0] model_entry [0:16*DEPTH-1];
-    integer      model_read [0:15];
-    integer      model_count [0:15];
-    integer      count_before [0:15];
-    reg  [3:0]   staged = 4'd0;
-    reg  [211:0] staged_request [0:3];
-    reg  [1:0]   turn = 2'd0;
-    reg          writing = 1'b0;
-    integer      write_queue;
-    reg  [211:0] write_entry;
-
-    reg  [3:0]   payload_pending = 4'd0;
-    reg  [176:0] payload_expected [0:3];
-    reg  [1:0]   payload_named [0:3];
-    integer      reads_by_mode [0:3];
-
-    reg  [15:0]  window_waiting = 16'd0;
-    reg  [31:0]  window_take [0:15];
-    integer      latency_seen [0:31];
-
-    integer      taken [0:3];
-    integer      pops = 0;
-    integer      discarded = 0;
-    integer      writes_discarded = 0;
-
     // fingerprint, hold buffer slot, key port and set
     function [42:0] fields_of(input [211:0] request);
         fields_of = {request[211:197], request[196:189], request[21:20], request[17:0]};
@@ -215,175 +147,372 @@ module test_request_crossbar;
         payload_of = request[196:20];
     endfunction
 
-    always @(posedge clock) begin : model
-        integer     queue, port, bank, position, latency;
-        reg [211:0] head;
-        reg [1:0]   name;
-        reg [211:0] request;
+    // ready depends on no input, and the heads and credits move only at an edge
+    reg [3:0]   ready_before;
+    reg [15:0]  valid_before;
+    reg [687:0] fields_before;
+    reg [707:0] payload_before;
+    reg [15:0]  credit_before;
 
-        // payload named in the previous cycle
-        for (bank = 0; bank < 4; bank = bank + 1) begin
-            if (payload_pending[bank]) begin
-                checks[CHECK_PAYLOAD] = checks[CHECK_PAYLOAD] + 1;
-                if (head_payload_flat[177*bank +: 177] !== payload_expected[bank])
-                    report(CHECK_PAYLOAD, payload_named[bank], bank, "head_payload",
-                           payload_expected[bank], head_payload_flat[177*bank +: 177]);
+    always @(negedge clock) begin
+        ready_before    = request_ready;
+        valid_before    = head_valid;
+        fields_before   = head_fields_flat;
+        payload_before  = head_payload_flat;
+        credit_before   = queue_credit;
+        disturb_valid   = $urandom;
+        disturb_request = random_wide(0);
+        disturb_credit  = $urandom;
+        disturb_pop     = $urandom;
+        disturb_port    = $urandom;
+        #1;
+        if (request_ready !== ready_before)
+            report("request_ready moved with an input", -1, ready_before, request_ready);
+        if (head_valid !== valid_before || head_fields_flat !== fields_before)
+            report("head_valid or head_fields moved with an input", -1, valid_before, head_valid);
+        if (head_payload_flat !== payload_before || queue_credit !== credit_before)
+            report("head_payload or credit_return moved with an input", -1, credit_before, queue_credit);
+        disturb_valid   = 4'd0;
+        disturb_request = 0;
+        disturb_credit  = 16'd0;
+        disturb_pop     = 16'd0;
+        disturb_port    = 8'd0;
+    end
+
+    // crossbar model
+    reg  [3:0]   staged = 4'd0;
+    reg  [211:0] staged_request [0:3];
+    reg  [1:0]   turn = 2'd0;
+    integer      credits [0:15];
+    reg  [15:0]  credit_landed = 16'd0;
+    reg  [3:0]   expect_write = 4'd0;
+    reg  [1:0]   expect_port;
+    reg  [211:0] expect_request;
+    integer      handshake_cycle [0:3];
+
+    // request queue model
+    reg  [3:0]   landed = 4'd0;
+    reg  [1:0]   landed_port [0:3];
+    reg  [42:0]  landed_fields [0:3];
+    reg  [176:0] landed_payload [0:3];
+    reg  [42:0]  entry_fields [0:16*DEPTH-1];
+    reg  [176:0] entry_payload [0:16*DEPTH-1];
+    integer      entry_read [0:15];
+    integer      entry_count [0:15];
+    reg  [15:0]  expect_credit = 16'd0;
+    reg  [3:0]   payload_pending = 4'd0;
+    reg  [176:0] payload_expected [0:3];
+
+    // requests taken from each port for each bank, in order
+    reg  [211:0] flight [0:16*ROOM-1];
+    integer      flight_read [0:15];
+    integer      flight_count [0:15];
+
+    // tallies
+    integer      taken [0:3];
+    integer      popped = 0;
+    integer      lost = 0;
+    integer      lost_in_transit = 0;
+    integer      payload_reads = 0;
+    integer      credit_faults = 0;
+    integer      outstanding [0:15];
+    integer      writes = 0;
+    integer      arrival [0:15];
+    integer      write_idle = 0;
+    reg          started = 1'b0;
+
+    reg  [31:0]  serial [0:3];
+
+    function [211:0] make_request(input integer port, input [31:0] number, input [1:0] target);
+        reg [211:0] value;
+        begin
+            value = random_wide(0);
+            value[19:18] = target;
+            value[57:24] = {port[1:0], number};
+            make_request = value;
+        end
+    endfunction
+
+    always @(posedge clock) begin : model
+        integer     queue, port, bank, position, next;
+        reg [3:0]   take;
+        reg [1:0]   target;
+        reg [211:0] request;
+        reg [1:0]   name;
+        reg         chance;
+        reg [15:0]  released;
+        reg [3:0]   offer;
+        reg [847:0] offer_flat;
+        reg [15:0]  wish;
+        reg [7:0]   names;
+
+        // outputs against the model
+        if (started) begin
+            for (port = 0; port < 4; port = port + 1)
+                if (request_ready[port] !== (!reset && !staged[port]))
+                    report($sformatf("request_ready of port %0d while its staging register is empty", port), -1,
+                           !reset && !staged[port], request_ready[port]);
+            if (bank_write !== expect_write) begin
+                report("bank_write", -1, expect_write, bank_write);
+            end else if (bank_write != 4'd0) begin
+                if (bank_write_port !== expect_port)
+                    report("bank_write_port", -1, expect_port, bank_write_port);
+                if (bank_write_fields !== fields_of(expect_request))
+                    report("bank_write_fields", -1, fields_of(expect_request), bank_write_fields);
+                if (bank_write_payload !== payload_of(expect_request))
+                    report("bank_write_payload", -1, payload_of(expect_request), bank_write_payload);
+            end
+            if (queue_credit !== expect_credit)
+                report("credit_return one cycle after each pop", -1, expect_credit, queue_credit);
+            for (queue = 0; queue < 16; queue = queue + 1) begin
+                if (head_valid[queue] !== (entry_count[queue] != 0))
+                    report("head_valid with requests queued", queue, entry_count[queue], head_valid[queue]);
+                else if (head_valid[queue]
+                         && head_fields_flat[43*queue +: 43] !== entry_fields[DEPTH*queue + entry_read[queue]])
+                    report("head_fields", queue, entry_fields[DEPTH*queue + entry_read[queue]],
+                           head_fields_flat[43*queue +: 43]);
+            end
+            for (bank = 0; bank < 4; bank = bank + 1) begin
+                if (payload_pending[bank]) begin
+                    payload_reads = payload_reads + 1;
+                    if (head_payload_flat[177*bank +: 177] !== payload_expected[bank])
+                        report("head_payload a cycle after payload_port", 4*bank + payload_port_flat[2*bank +: 2],
+                               payload_expected[bank], head_payload_flat[177*bank +: 177]);
+                end
             end
         end
-        payload_pending = 4'd0;
+        started = started || reset;
+
+        // payload named in this cycle, read in the next
+        for (bank = 0; bank < 4; bank = bank + 1) begin
+            queue = 4*bank + payload_port_flat[2*bank +: 2];
+            payload_pending[bank]  = !reset && entry_count[queue] != 0;
+            payload_expected[bank] = entry_payload[DEPTH*queue + entry_read[queue]];
+        end
 
         if (reset) begin
-            checks[CHECK_READY] = checks[CHECK_READY] + 1;
-            if (request_ready !== 4'd0)
-                report(CHECK_READY, 0, -1, "request_ready in reset", 0, request_ready);
-            for (port = 0; port < 4; port = port + 1)
-                if (staged[port])
-                    discarded = discarded + 1;
-            if (writing) begin
-                discarded = discarded + 1;
-                writes_discarded = writes_discarded + 1;
-            end
+            if (expect_write != 4'd0 || landed != 4'd0)
+                lost_in_transit = lost_in_transit + 1;
             for (queue = 0; queue < 16; queue = queue + 1) begin
-                discarded = discarded + model_count[queue];
-                model_count[queue] = 0;
-                model_read[queue]  = 0;
+                lost = lost + flight_count[queue];
+                flight_count[queue] = 0;
+                entry_count[queue]  = 0;
+                credits[queue]      = DEPTH;
+                outstanding[queue]  = 0;
             end
-            staged         = 4'd0;
-            writing        = 1'b0;
-            turn           = 2'd0;
-            window_waiting = 16'd0;
+            staged        = 4'd0;
+            turn          = 2'd0;
+            credit_landed = 16'd0;
+            expect_write  = 4'd0;
+            landed        = 4'd0;
+            expect_credit = 16'd0;
         end else begin
-            // ready rule
-            for (port = 0; port < 4; port = port + 1) begin
-                checks[CHECK_READY] = checks[CHECK_READY] + 1;
-                if (request_ready[port] !== !staged[port])
-                    report(CHECK_READY, port, -1, "request_ready", !staged[port], request_ready[port]);
-            end
-
-            // arrival window
-            for (queue = 0; queue < 16; queue = queue + 1) begin
-                if (window_waiting[queue]) begin
-                    latency = cycle - window_take[queue];
-                    if (head_valid[queue] === 1'b1 || latency >= 6) begin
-                        checks[CHECK_WINDOW] = checks[CHECK_WINDOW] + 1;
-                        window_waiting[queue] = 1'b0;
-                        if (head_valid[queue] !== 1'b1)
-                            report(CHECK_WINDOW, queue % 4, queue / 4, "no head six cycles after the take", 1, 0);
-                        else if (latency < 3)
-                            report(CHECK_WINDOW, queue % 4, queue / 4, "cycles from take to head at least", 3, latency);
-                        else
-                            latency_seen[8*(queue % 4) + latency] = latency_seen[8*(queue % 4) + latency] + 1;
+            // writes against the credits returned so far, from the crossbar's ports alone
+            for (queue = 0; queue < 16; queue = queue + 1)
+                outstanding[queue] = outstanding[queue] - crossbar_credit[queue];
+            for (bank = 0; bank < 4; bank = bank + 1) begin
+                if (bank_write[bank] === 1'b1) begin
+                    queue = 4*bank + bank_write_port;
+                    outstanding[queue] = outstanding[queue] + 1;
+                    writes = writes + 1;
+                    if (outstanding[queue] > DEPTH) begin
+                        report_count("a request sent with no credit for its queue, outstanding", queue, DEPTH,
+                               outstanding[queue]);
+                        credit_faults = credit_faults + 1;
                     end
                 end
             end
 
-            // heads and their field words
+            // pops, then the write landed in the cycle before
             for (queue = 0; queue < 16; queue = queue + 1) begin
-                checks[CHECK_HEAD] = checks[CHECK_HEAD] + 1;
-                if (head_valid[queue] !== (model_count[queue] != 0)) begin
-                    report(CHECK_HEAD, queue % 4, queue / 4, "head_valid with entries queued", model_count[queue],
-                           head_valid[queue]);
-                end else if (model_count[queue] != 0) begin
-                    head = model_entry[DEPTH*queue + model_read[queue]];
-                    checks[CHECK_FIELDS] = checks[CHECK_FIELDS] + 1;
-                    if (head_fields_flat[43*queue +: 43] !== fields_of(head))
-                        report(CHECK_FIELDS, queue % 4, queue / 4, "head_fields", fields_of(head),
-                               head_fields_flat[43*queue +: 43]);
+                expect_credit[queue] = head_pop[queue];
+                if (head_pop[queue]) begin
+                    if (entry_count[queue] == 0) begin
+                        report_count("pop of an empty queue", queue, 0, 1);
+                    end else begin
+                        if (flight_count[queue] == 0) begin
+                            report("a head popped that no port sent", queue, 0, head_fields_flat[43*queue +: 43]);
+                        end else begin
+                            request = flight[ROOM*queue + flight_read[queue]];
+                            if (head_fields_flat[43*queue +: 43] !== fields_of(request))
+                                report("popped head out of order or changed", queue, fields_of(request),
+                                       head_fields_flat[43*queue +: 43]);
+                            flight_read[queue]  = (flight_read[queue] + 1) % ROOM;
+                            flight_count[queue] = flight_count[queue] - 1;
+                        end
+                        entry_read[queue]  = (entry_read[queue] + 1) % DEPTH;
+                        entry_count[queue] = entry_count[queue] - 1;
+                        popped = popped + 1;
+                    end
                 end
-                count_before[queue] = model_count[queue];
             end
-
-            // payload named in this cycle
             for (bank = 0; bank < 4; bank = bank + 1) begin
-                name  = payload_port_flat[2*bank +: 2];
-                queue = 4*bank + name;
-                payload_named[bank] = name;
-                if (model_count[queue] != 0) begin
-                    payload_pending[bank]  = 1'b1;
-                    payload_expected[bank] = payload_of(model_entry[DEPTH*queue + model_read[queue]]);
-                    reads_by_mode[payload_mode] = reads_by_mode[payload_mode] + 1;
+                if (landed[bank]) begin
+                    queue = 4*bank + landed_port[bank];
+                    if (entry_count[queue] == DEPTH) begin
+                        report_count("write into a full queue", queue, DEPTH, DEPTH + 1);
+                    end else begin
+                        position = DEPTH*queue + (entry_read[queue] + entry_count[queue]) % DEPTH;
+                        entry_fields[position]  = landed_fields[bank];
+                        entry_payload[position] = landed_payload[bank];
+                        entry_count[queue] = entry_count[queue] + 1;
+                    end
                 end
             end
 
-            // write taken in the previous turn
-            if (writing) begin
-                position = (model_read[write_queue] + model_count[write_queue]) % DEPTH;
-                model_entry[DEPTH*write_queue + position] = write_entry;
-                model_count[write_queue] = model_count[write_queue] + 1;
-                writing = 1'b0;
-            end
-
-            // turn of one staging register
+            // turn of one staging register, against the counts alone
+            take = 4'd0;
             if (staged[turn]) begin
-                request = staged_request[turn];
-                queue = 4*request[19:18] + turn;
-                if (model_count[queue] < DEPTH) begin
-                    writing      = 1'b1;
-                    write_queue  = queue;
-                    write_entry  = request;
-                    staged[turn] = 1'b0;
+                target = staged_request[turn][19:18];
+                queue  = 4*target + turn;
+                if (credits[queue] > 0) begin
+                    take[turn] = 1'b1;
+                    credits[queue] = credits[queue] - 1;
+                    // a request alone in flight to its queue shows as the head two edges after the take
+                    if (flight_count[queue] == 1) begin
+                        position = cycle - handshake_cycle[turn] + 2;
+                        arrival[position > 15 ? 15 : position] = arrival[position > 15 ? 15 : position] + 1;
+                    end
                 end
             end
-
-            // pops
+            expect_write   = take != 4'd0 ? 4'd1 << staged_request[turn][19:18] : 4'd0;
+            expect_port    = turn;
+            expect_request = staged_request[turn];
+            if (expect_write == 4'd0)
+                write_idle = write_idle + 1;
             for (queue = 0; queue < 16; queue = queue + 1) begin
-                if (head_pop[queue] && count_before[queue] != 0) begin
-                    model_read[queue]  = (model_read[queue] + 1) % DEPTH;
-                    model_count[queue] = model_count[queue] - 1;
-                    pops = pops + 1;
+                if (credit_landed[queue]) begin
+                    credits[queue] = credits[queue] + 1;
+                    if (credits[queue] > DEPTH)
+                        report_count("credit count above four", queue, DEPTH, credits[queue]);
                 end
             end
+            credit_landed = crossbar_credit;
 
-            // takes
+            // handshakes
             for (port = 0; port < 4; port = port + 1) begin
-                if (request_valid[port] && request_ready[port]) begin
+                if (take[port]) begin
+                    staged[port] = 1'b0;
+                end else if (request_valid[port] && !staged[port]) begin
                     request = request_flat[212*port +: 212];
                     staged[port] = 1'b1;
                     staged_request[port] = request;
+                    handshake_cycle[port] = cycle;
                     taken[port] = taken[port] + 1;
                     queue = 4*request[19:18] + port;
-                    if (model_count[queue] == 0) begin
-                        window_waiting[queue] = 1'b1;
-                        window_take[queue]    = cycle;
+                    if (flight_count[queue] == ROOM) begin
+                        report_count("requests in flight beyond the bench's room", queue, ROOM, ROOM + 1);
+                    end else begin
+                        flight[ROOM*queue + (flight_read[queue] + flight_count[queue]) % ROOM] = request;
+                        flight_count[queue] = flight_count[queue] + 1;
                     end
                 end
             end
+            turn = turn + 2'd1;
 
-            turn = turn + 1;
+            // queue landing registers
+            for (bank = 0; bank < 4; bank = bank + 1) begin
+                landed[bank]         = bank_write[bank] | (bank == 0 && inject_write);
+                landed_port[bank]    = inject_write ? 2'd0 : bank_write_port;
+                landed_fields[bank]  = bank_write_fields;
+                landed_payload[bank] = bank_write_payload;
+            end
         end
+
+        // Random outcomes are drawn into a variable ahead of each branch. Verilator
+        // can split a branch per written variable and would then draw again in each.
+
+        // credit delay line, emptied by the reset like the registers it stands for
+        released = 16'd0;
+        for (queue = 0; queue < 16; queue = queue + 1) begin
+            if (reset || credit_rate == 7'd0) begin
+                credit_pending[queue] = 8'd0;
+            end else begin
+                next = credit_pending[queue] + queue_credit[queue];
+                chance = $urandom % 100 < credit_rate;
+                if (next != 0 && chance) begin
+                    released[queue] = 1'b1;
+                    next = next - 1;
+                end
+                credit_pending[queue] = next;
+            end
+        end
+        credit_released <= released;
+
+        // parsers hold a request until it is taken
+        offer = request_valid;
+        offer_flat = request_flat;
+        for (port = 0; port < 4; port = port + 1) begin
+            chance = $urandom % 100 < offer_rate;
+            if (!request_valid[port] || (request_ready[port] && !reset)) begin
+                offer[port] = 1'b0;
+                if (sources_on && allowed_banks[port] != 4'd0 && chance) begin
+                    target = $urandom;
+                    while (!allowed_banks[port][target])
+                        target = $urandom;
+                    offer_flat[212*port +: 212] = make_request(port, serial[port], target);
+                    offer[port] = 1'b1;
+                    serial[port] = serial[port] + 1;
+                end
+            end
+        end
+        request_valid <= offer;
+        request_flat  <= offer_flat;
+
+        // banks pop at random, one head a cycle when single_pop is set, and name a port for the payload
+        wish  = 16'd0;
+        names = payload_port_flat;
+        for (bank = 0; bank < 4; bank = bank + 1) begin
+            name = names[2*bank +: 2];
+            case (payload_mode)
+                2'd0:    name = $urandom;
+                2'd1:    name = name + 2'd1;
+                2'd2:    name = name;
+                default: if ($urandom % 8 == 0) name = $urandom;
+            endcase
+            chance = $urandom % 100 < pop_rate;
+            if (single_pop) begin
+                if (!bank_stuck[bank] && chance)
+                    wish[4*bank + name] = 1'b1;
+            end else begin
+                for (port = 0; port < 4; port = port + 1)
+                    wish[4*bank + port] = !bank_stuck[bank] && $urandom % 100 < pop_rate;
+            end
+            names[2*bank +: 2] = name;
+        end
+        pop_wish          <= wish;
+        payload_port_flat <= names;
     end
 
     // phase control
     integer failures = 0;
+    integer bad = 0;
     integer seed;
     integer errors_before;
-    integer taken_before [0:3];
-    integer taken_mark [0:3];
-    integer pops_before;
-    integer discarded_before;
-    integer bad;
-
-    function integer error_total(input integer dummy);
-        integer check;
-        begin
-            error_total = 0;
-            for (check = 0; check < CHECKS; check = check + 1)
-                error_total = error_total + errors[check];
-        end
-    endfunction
-
-    function integer queued(input integer dummy);
-        integer queue;
-        begin
-            queued = writing;
-            for (queue = 0; queue < 16; queue = queue + 1)
-                queued = queued + model_count[queue];
-        end
-    endfunction
+    integer taken_before;
+    integer popped_before;
+    integer lost_before;
+    integer mark [0:3];
 
     function integer taken_total(input integer dummy);
+        taken_total = taken[0] + taken[1] + taken[2] + taken[3];
+    endfunction
+
+    function integer in_flight(input integer dummy);
+        integer queue;
         begin
-            taken_total = taken[0] + taken[1] + taken[2] + taken[3];
+            in_flight = 0;
+            for (queue = 0; queue < 16; queue = queue + 1)
+                in_flight = in_flight + flight_count[queue];
+        end
+    endfunction
+
+    function integer credits_out(input integer dummy);
+        integer queue;
+        begin
+            credits_out = 0;
+            for (queue = 0; queue < 16; queue = queue + 1)
+                credits_out = credits_out + credit_pending[queue];
         end
     endfunction
 
@@ -395,11 +524,20 @@ module test_request_crossbar;
         end
     endtask
 
-    task pulse_reset(input integer length);
+    task fail(input string what);
         begin
-            reset = 1'b1;
-            step(length);
-            reset = 1'b0;
+            $display("FAIL request_crossbar.%0s at cycle %0d: %0s", phase, cycle, what);
+            bad = bad + 1;
+        end
+    endtask
+
+    // nothing that follows a stuck drain can pass, so the run ends here
+    task stop(input string what);
+        begin
+            $display("FAIL request_crossbar.%0s at cycle %0d: %0s", phase, cycle, what);
+            $display("result FAIL request_crossbar.%0s: stopped", phase);
+            $display("test failed: %0d", failures + 1);
+            $finish;
         end
     endtask
 
@@ -416,298 +554,280 @@ module test_request_crossbar;
         integer port;
         begin
             for (port = 0; port < 4; port = port + 1)
-                taken_mark[port] = taken[port];
+                mark[port] = taken[port];
         end
     endtask
 
-    // stops the sources and lets every bank pop until all queues are empty
-    task drain(output reg empty);
+    // stops the parsers and lets every bank pop until all queues and credits are home
+    task drain;
         integer spent;
         begin
             sources_on = 1'b0;
             bank_stuck = 4'd0;
-            pop_rate   = 60;
+            single_pop = 1'b0;
+            pop_rate   = 7'd60;
             spent = 0;
-            while ((queued(0) != 0 || staged != 4'd0 || request_valid != 4'd0 || head_valid != 16'd0)
-                   && spent < 10000) begin
+            while ((in_flight(0) != 0 || request_valid != 4'd0 || credits_out(0) != 0 || credit_released != 16'd0
+                    || queue_credit != 16'd0 || credit_landed != 16'd0) && spent < 10000) begin
                 step(1);
                 spent = spent + 1;
             end
-            step(8);
-            empty = queued(0) == 0 && staged == 4'd0 && request_valid == 4'd0 && head_valid == 16'd0;
+            step(4);
+            if (in_flight(0) != 0 || request_valid != 4'd0 || head_valid != 16'd0 || credits_out(0) != 0)
+                stop($sformatf("%0d requests and %0d credits did not come home", in_flight(0), credits_out(0)));
         end
     endtask
 
     task start_phase(input string name);
-        integer port;
         begin
             phase = name;
-            errors_before = error_total(0);
-            for (port = 0; port < 4; port = port + 1)
-                taken_before[port] = taken[port];
-            pops_before      = pops;
-            discarded_before = discarded;
             bad = 0;
+            errors_before = errors;
+            taken_before  = taken_total(0);
+            popped_before = popped;
+            lost_before   = lost;
         end
     endtask
 
-    task finish_phase(input reg empty);
+    task finish_phase;
         integer requests;
         begin
-            requests = taken_total(0) - taken_before[0] - taken_before[1] - taken_before[2] - taken_before[3];
-            if (!empty) begin
-                $display("FAIL request_crossbar.%0s: %0d requests never reached a bank", phase,
-                         queued(0) + (staged[0] + staged[1] + staged[2] + staged[3]));
-                bad = bad + 1;
-            end else if (pops - pops_before + discarded - discarded_before != requests) begin
-                $display("FAIL request_crossbar.%0s: %0d requests taken, %0d popped and %0d discarded by reset",
-                         phase, requests, pops - pops_before, discarded - discarded_before);
-                bad = bad + 1;
-            end
-            if (error_total(0) != errors_before || bad != 0) begin
+            requests = taken_total(0) - taken_before;
+            if (popped - popped_before + lost - lost_before != requests)
+                fail($sformatf("%0d requests taken, %0d popped and %0d lost in resets", requests,
+                               popped - popped_before, lost - lost_before));
+            if (errors != errors_before || bad != 0) begin
                 failures = failures + 1;
-                $display("result FAIL request_crossbar.%0s: %0d errors", phase, error_total(0) - errors_before + bad);
+                $display("result FAIL request_crossbar.%0s: %0d errors", phase, errors - errors_before + bad);
             end else begin
-                $display("result PASS request_crossbar.%0s: %0d requests, %0d popped, %0d discarded by reset",
-                         phase, requests, pops - pops_before, discarded - discarded_before);
+                $display("result PASS request_crossbar.%0s: %0d requests, %0d popped, %0d lost in resets", phase,
+                         requests, popped - popped_before, lost - lost_before);
             end
         end
     endtask
 
-    task finish_check(input string name, input integer check, input integer minimum, input string unit);
+    // with every bank stopped, each port's queue at each bank takes exactly four requests
+    // and its staging register a fifth
+    task check_credits_home;
+        integer target, port;
         begin
-            if (errors[check] != 0 || checks[check] < minimum) begin
-                failures = failures + 1;
-                $display("result FAIL request_crossbar.%0s: %0d errors in %0d %0s, of which at least %0d must run",
-                         name, errors[check], checks[check], unit, minimum);
-            end else begin
-                $display("result PASS request_crossbar.%0s: %0d %0s", name, checks[check], unit);
+            for (target = 0; target < 4; target = target + 1) begin
+                drain;
+                bank_stuck = 4'hf;
+                set_allowed(4'd1 << target, 4'd1 << target, 4'd1 << target, 4'd1 << target);
+                offer_rate = 7'd100;
+                sources_on = 1'b1;
+                mark_taken;
+                step(80);
+                for (port = 0; port < 4; port = port + 1)
+                    if (taken[port] - mark[port] != DEPTH + 1 || request_ready[port] !== 1'b0
+                        || head_valid[4*target + port] !== 1'b1)
+                        fail($sformatf("port %0d took %0d requests for stopped bank %0d and ready is %b, expected %0d and 0",
+                                       port, taken[port] - mark[port], target, request_ready[port], DEPTH + 1));
             end
+            set_allowed(4'hf, 4'hf, 4'hf, 4'hf);
+            drain;
         end
     endtask
 
-    reg     empty;
-    integer round, segment, port, latency, stuck, mode;
-    integer reads_before [0:3];
-    integer writes_before;
+    integer round, segment, port, queue, spent, stuck;
+    integer window;
+    string  violation;
 
     initial begin
         if ($value$plusargs("seed=%d", seed))
             seed = $urandom(seed);
+        if (!$value$plusargs("violation=%s", violation))
+            violation = "";
         for (port = 0; port < 4; port = port + 1) begin
             serial[port] = 0;
             taken[port]  = 0;
-            reads_by_mode[port] = 0;
         end
-        for (round = 0; round < CHECKS; round = round + 1) begin
-            errors[round] = 0;
-            checks[round] = 0;
+        for (queue = 0; queue < 16; queue = queue + 1) begin
+            credits[queue]        = DEPTH;
+            entry_read[queue]     = 0;
+            entry_count[queue]    = 0;
+            flight_read[queue]    = 0;
+            flight_count[queue]   = 0;
+            credit_pending[queue] = 8'd0;
+            outstanding[queue]    = 0;
+            arrival[queue]        = 0;
         end
-        for (round = 0; round < 16; round = round + 1) begin
-            model_read[round]  = 0;
-            model_count[round] = 0;
-        end
-        for (round = 0; round < 32; round = round + 1)
-            latency_seen[round] = 0;
         set_allowed(4'hf, 4'hf, 4'hf, 4'hf);
         step(4);
         reset = 1'b0;
-        step(1);
+        step(2);
 
-        // order, loss and repeats under random offers and pops
-        start_phase("fifo_order");
+        // planted violations, each of which the RTL must stop with an error
+        if (violation != "") begin
+            phase = violation;
+            if (violation == "credit_count") begin
+                inject_credit = 16'h0020;
+                step(1);
+                inject_credit = 16'd0;
+            end else if (violation == "queue_full") begin
+                bank_stuck   = 4'hf;
+                inject_write = 1'b1;
+                step(DEPTH + 1);
+                inject_write = 1'b0;
+            end else if (violation == "empty_pop") begin
+                inject_pop = 16'h0100;
+                step(1);
+                inject_pop = 16'd0;
+            end else begin
+                $display("FAIL request_crossbar: unknown violation %0s", violation);
+            end
+            step(20);
+            $display("test failed: the violation %0s did not stop the run", violation);
+            $finish;
+        end
+
+        // order, loss and repeats under random offers, pops, payload names and credit delays
+        start_phase("random_traffic");
         sources_on = 1'b1;
-        for (segment = 0; segment < 48; segment = segment + 1) begin
+        for (segment = 0; segment < 36; segment = segment + 1) begin
             payload_mode = segment % 4;
+            single_pop   = segment % 5 >= 3;
+            offer_rate   = (segment % 4 == 0) ? 20 : 80;
             pop_rate     = (segment % 3 == 0) ? 15 : (segment % 3 == 1) ? 40 : 90;
-            step(500);
+            credit_rate  = (segment % 2 == 0) ? 0 : (segment % 6 == 1) ? 10 : 40;
+            sources_on   = 1'b1;
+            step(600);
+            drain;
         end
-        pop_rate = 40;
-        drain(empty);
-        finish_phase(empty);
+        credit_rate = 7'd0;
+        finish_phase;
 
-        // a lone request reaches its head three to six cycles after the take
+        // every count is back at four once the links are idle
+        start_phase("credits_home");
+        check_credits_home;
+        credit_rate = 7'd30;
+        offer_rate  = 7'd90;
+        pop_rate    = 7'd25;
+        sources_on  = 1'b1;
+        step(4000);
+        drain;
+        credit_rate = 7'd0;
+        check_credits_home;
+        finish_phase;
+
+        // a lone request reaches its head three to six edges after the handshake
         start_phase("arrival_window");
-        for (round = 0; round < 32; round = round + 1)
-            latency_seen[round] = 0;
-        offer_rate   = 10;
-        pop_rate     = 90;
-        payload_mode = 2'd0;
-        sources_on   = 1'b1;
-        step(8000);
-        offer_rate = 70;
-        drain(empty);
-        for (port = 0; port < 4; port = port + 1) begin
-            for (latency = 3; latency <= 6; latency = latency + 1) begin
-                if (latency_seen[8*port + latency] == 0) begin
-                    $display("FAIL request_crossbar.arrival_window: port %0d never reached its head %0d cycles after the take",
-                             port, latency);
-                    bad = bad + 1;
-                end
-            end
-            $display("info request_crossbar arrival_window: port %0d heads after 3, 4, 5, 6 cycles: %0d %0d %0d %0d",
-                     port, latency_seen[8*port + 3], latency_seen[8*port + 4], latency_seen[8*port + 5],
-                     latency_seen[8*port + 6]);
-        end
-        finish_phase(empty);
+        for (round = 0; round < 16; round = round + 1)
+            arrival[round] = 0;
+        offer_rate = 7'd8;
+        pop_rate   = 7'd100;
+        sources_on = 1'b1;
+        step(6000);
+        drain;
+        $display("info request_crossbar arrival_window: lone requests at their head 3, 4, 5 and 6 edges after the handshake: %0d %0d %0d %0d",
+                 arrival[3], arrival[4], arrival[5], arrival[6]);
+        for (round = 0; round < 16; round = round + 1)
+            if ((round >= 3 && round <= 6) ? arrival[round] < 20 : arrival[round] != 0)
+                fail($sformatf("%0d lone requests at their head %0d edges after the handshake", arrival[round], round));
+        finish_phase;
 
-        // every queue holds exactly four requests and its staging register one more
-        start_phase("depth_four");
-        for (round = 0; round < 4; round = round + 1) begin
-            bank_stuck = 4'hf;
-            set_allowed(4'd1 << round, 4'd1 << round, 4'd1 << round, 4'd1 << round);
-            offer_rate = 100;
+        // banks that pop every head as it arrives let every port take a request in every turn
+        start_phase("full_rate");
+        for (round = 0; round < 5; round = round + 1) begin
+            offer_rate = 7'd100;
+            pop_rate   = 7'd100;
+            if (round < 4)
+                set_allowed(4'd1 << round, 4'd1 << round, 4'd1 << round, 4'd1 << round);
+            else
+                set_allowed(4'hf, 4'hf, 4'hf, 4'hf);
             sources_on = 1'b1;
+            step(40);
             mark_taken;
-            step(200);
-            for (port = 0; port < 4; port = port + 1) begin
-                if (taken[port] - taken_mark[port] != DEPTH + 1 || request_ready[port] !== 1'b0
-                    || !request_valid[port] || head_valid[4*round + port] !== 1'b1) begin
-                    $display("FAIL request_crossbar.depth_four: port %0d bank %0d expected %0d taken and ready low, seen %0d taken and ready %b",
-                             port, round, DEPTH + 1, taken[port] - taken_mark[port], request_ready[port]);
-                    bad = bad + 1;
-                end
-            end
-            drain(empty);
-            if (!empty)
-                bad = bad + 1;
+            window = write_idle;
+            step(400);
+            for (port = 0; port < 4; port = port + 1)
+                if (taken[port] - mark[port] < 99)
+                    fail($sformatf("port %0d took %0d requests in 400 cycles, expected 100", port, taken[port] - mark[port]));
+            if (write_idle != window)
+                fail($sformatf("the write registers stood empty in %0d of 400 cycles, banks allowed %h %h %h %h",
+                               write_idle - window, allowed_banks[0], allowed_banks[1], allowed_banks[2],
+                               allowed_banks[3]));
+            drain;
         end
         set_allowed(4'hf, 4'hf, 4'hf, 4'hf);
-        offer_rate = 70;
-        finish_phase(1'b1);
+        finish_phase;
 
-        // a full queue keeps its port's staged request while the other ports flow
-        start_phase("full_queue_holds");
+        // a stopped bank holds only the ports whose staged request waits for it
+        start_phase("stuck_bank");
         for (round = 0; round < 4; round = round + 1) begin
             stuck = (round + 1) % 4;
             bank_stuck = 4'd1 << stuck;
             set_allowed(4'hf & ~bank_stuck, 4'hf & ~bank_stuck, 4'hf & ~bank_stuck, 4'hf & ~bank_stuck);
             allowed_banks[round] = bank_stuck;
-            offer_rate   = 100;
-            pop_rate     = 50;
-            payload_mode = round;
-            sources_on   = 1'b1;
+            offer_rate = 7'd100;
+            pop_rate   = 7'd50;
+            sources_on = 1'b1;
             step(100);
             mark_taken;
-            step(300);
+            step(400);
             for (port = 0; port < 4; port = port + 1) begin
                 if (port == round) begin
-                    if (taken[port] != taken_mark[port] || request_ready[port] !== 1'b0 || !staged[port]
-                        || model_count[4*stuck + port] != DEPTH) begin
-                        $display("FAIL request_crossbar.full_queue_holds: port %0d expected to wait for bank %0d, seen %0d taken and ready %b",
-                                 port, stuck, taken[port] - taken_mark[port], request_ready[port]);
-                        bad = bad + 1;
-                    end
-                end else if (taken[port] - taken_mark[port] < 40) begin
-                    $display("FAIL request_crossbar.full_queue_holds: port %0d expected at least 40 requests taken while port %0d waited, seen %0d",
-                             port, round, taken[port] - taken_mark[port]);
-                    bad = bad + 1;
+                    if (taken[port] != mark[port] || request_ready[port] !== 1'b0 || entry_count[4*stuck + port] != DEPTH)
+                        fail($sformatf("port %0d took %0d requests with bank %0d stopped, expected none and a full queue",
+                                       port, taken[port] - mark[port], stuck));
+                end else if (taken[port] - mark[port] < 40) begin
+                    fail($sformatf("port %0d took %0d requests while port %0d waited, expected at least 40",
+                                   port, taken[port] - mark[port], round));
                 end
             end
-
-            // the bank wakes, so the waiting request moves on at the port's next turn
             bank_stuck = 4'd0;
             mark_taken;
-            step(100);
-            if (taken[round] == taken_mark[round]) begin
-                $display("FAIL request_crossbar.full_queue_holds: port %0d took nothing after bank %0d popped again",
-                         round, stuck);
-                bad = bad + 1;
-            end
-            drain(empty);
-            if (!empty)
-                bad = bad + 1;
+            step(40);
+            if (taken[round] == mark[round])
+                fail($sformatf("port %0d took nothing after bank %0d popped again", round, stuck));
+            drain;
         end
         set_allowed(4'hf, 4'hf, 4'hf, 4'hf);
-        offer_rate = 70;
-        pop_rate   = 40;
-        finish_phase(1'b1);
+        finish_phase;
 
-        // a bank that never pops blocks only the ports that wait for it
-        start_phase("stuck_bank");
-        bank_stuck = 4'b0001;
-        set_allowed(4'hf, 4'hf, 4'he, 4'he);
-        payload_mode = 2'd0;
-        sources_on   = 1'b1;
-        step(3000);
-        mark_taken;
-        step(3000);
-        for (port = 2; port < 4; port = port + 1) begin
-            if (taken[port] - taken_mark[port] < 500) begin
-                $display("FAIL request_crossbar.stuck_bank: port %0d expected at least 500 requests taken, seen %0d",
-                         port, taken[port] - taken_mark[port]);
-                bad = bad + 1;
-            end
-        end
-        for (port = 0; port < 2; port = port + 1) begin
-            if (request_ready[port] !== 1'b0 || model_count[port] != DEPTH || !staged[port]
-                || staged_request[port][19:18] != 2'd0) begin
-                $display("FAIL request_crossbar.stuck_bank: port %0d expected to wait for bank 0 with %0d queued, seen %0d queued",
-                         port, DEPTH, model_count[port]);
-                bad = bad + 1;
-            end
-        end
-        $display("info request_crossbar stuck_bank: ports 2 and 3 took %0d and %0d requests while ports 0 and 1 waited",
-                 taken[2] - taken_mark[2], taken[3] - taken_mark[3]);
-        set_allowed(4'hf, 4'hf, 4'hf, 4'hf);
-        drain(empty);
-        finish_phase(empty);
-
-        // payload reads under each way of naming ports
-        start_phase("payload_port_sequences");
-        sources_on = 1'b1;
-        for (mode = 0; mode < 4; mode = mode + 1) begin
-            payload_mode = mode;
-            reads_before[mode] = reads_by_mode[mode];
-            for (segment = 0; segment < 6; segment = segment + 1) begin
-                pop_rate = (segment % 3 == 0) ? 15 : (segment % 3 == 1) ? 40 : 90;
-                step(500);
-            end
-            if (reads_by_mode[mode] - reads_before[mode] < 1000) begin
-                $display("FAIL request_crossbar.payload_port_sequences: mode %0d checked %0d reads, at least 1000 needed",
-                         mode, reads_by_mode[mode] - reads_before[mode]);
-                bad = bad + 1;
-            end
-        end
-        $display("info request_crossbar payload_port_sequences: reads checked with random, changing, granted and held names: %0d %0d %0d %0d",
-                 reads_by_mode[0] - reads_before[0], reads_by_mode[1] - reads_before[1],
-                 reads_by_mode[2] - reads_before[2], reads_by_mode[3] - reads_before[3]);
-        pop_rate = 40;
-        drain(empty);
-        finish_phase(empty);
-
-        // resets in mid-traffic, most of them while a taken request is on its way to its queue
+        // core resets in mid-traffic, many of them with a request on its way to a queue
         start_phase("reset_in_traffic");
-        writes_before = writes_discarded;
+        offer_rate = 7'd80;
+        pop_rate   = 7'd30;
         sources_on = 1'b1;
-        pop_rate   = 30;
+        spent = lost_in_transit;
         for (round = 0; round < 40; round = round + 1) begin
             payload_mode = round % 4;
-            step(50 + $urandom % 500);
-            pulse_reset(1 + $urandom % 4);
-            #1;
-            if (request_ready !== 4'hf || head_valid !== 16'd0) begin
-                $display("FAIL request_crossbar.reset_in_traffic: after reset expected ready f and no head, seen ready %h heads %h",
-                         request_ready, head_valid);
-                bad = bad + 1;
-            end
-        end
-        if (writes_discarded - writes_before < 10) begin
-            $display("FAIL request_crossbar.reset_in_traffic: %0d resets met a write on its way to a queue, at least 10 needed",
-                     writes_discarded - writes_before);
-            bad = bad + 1;
-        end
-        $display("info request_crossbar reset_in_traffic: %0d of 40 resets met a write on its way to a queue",
-                 writes_discarded - writes_before);
-        drain(empty);
-        finish_phase(empty);
+            step(40 + $urandom % 400);
+            reset = 1'b1;
+            step(1 + $urandom % 3);
+            reset = 1'b0;
 
-        finish_check("ready_rule", CHECK_READY, 1000, "port cycles");
-        finish_check("ready_independent_of_inputs", CHECK_INPUTS, 1000, "disturbed cycles");
-        finish_check("head_valid", CHECK_HEAD, 1000, "queue cycles");
-        finish_check("head_fields", CHECK_FIELDS, 1000, "heads");
-        finish_check("head_payload", CHECK_PAYLOAD, 1000, "reads");
-        finish_check("arrival_window_every_phase", CHECK_WINDOW, 100, "lone requests");
+            // the reset emptied the delay line, so its rate can change now
+            credit_rate = (round % 3 == 0) ? 0 : 30;
+            #1;
+            if (request_ready !== 4'hf || head_valid !== 16'd0 || bank_write !== 4'd0 || queue_credit !== 16'd0)
+                fail($sformatf("after the reset ready %h heads %h writes %h credits %h, expected f, 0, 0 and 0",
+                               request_ready, head_valid, bank_write, queue_credit));
+        end
+        credit_rate = 7'd0;
+        drain;
+        check_credits_home;
+        $display("info request_crossbar reset_in_traffic: %0d requests lost in 40 resets, %0d resets met a request between the crossbar and a queue",
+                 lost - lost_before, lost_in_transit - spent);
+        if (lost_in_transit - spent < 5)
+            fail("fewer than five resets met a request between the crossbar and a queue");
+        finish_phase;
+
+        if (credit_faults != 0) begin
+            failures = failures + 1;
+            $display("result FAIL request_crossbar.never_without_credit: %0d of %0d requests sent with no credit",
+                     credit_faults, writes);
+        end else begin
+            $display("result PASS request_crossbar.never_without_credit: %0d requests", writes);
+        end
+        if (payload_reads < 10000) begin
+            failures = failures + 1;
+            $display("result FAIL request_crossbar.payload_reads: %0d checked, at least 10000 needed", payload_reads);
+        end else begin
+            $display("result PASS request_crossbar.payload_reads: %0d checked", payload_reads);
+        end
 
         if (failures == 0)
             $display("test passed");
@@ -717,3 +837,5 @@ module test_request_crossbar;
     end
 
 endmodule
+
+`default_nettype wire
