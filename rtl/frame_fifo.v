@@ -71,7 +71,8 @@ module frame_fifo #(
     reg  [DATA_WIDTH-1:0] slot_first;
     reg  [DATA_WIDTH-1:0] slot_second;
     reg  [DATA_WIDTH-1:0] slot_third;
-    reg  [1:0]            slot_count;
+    reg  [DATA_WIDTH-1:0] slot_fourth;
+    reg  [2:0]            slot_count;
     wire [ADDR_WIDTH:0]   commit_gray_synced;
 
     wire                write_accept = write_enable && room;
@@ -126,14 +127,19 @@ module frame_fifo #(
     );
 
     // the block ram output goes straight into a stage register because its
-    // clock-to-output delay leaves no room for logic, and three output slots
-    // then keep up one word per cycle
-    wire       pop = read_ready && (slot_count != 2'd0);
-    wire [2:0] occupancy = {1'b0, slot_count} + {2'b0, memory_valid} + {2'b0, stage_valid} - {2'b0, pop};
-    wire       fetch = (fetch_pointer != visible_pointer) && (occupancy <= 3'd2);
-    wire [1:0] arrival_slot = slot_count - {1'b0, pop};
+    // clock-to-output delay leaves no room for logic, and the fetch that
+    // drives its clock enable leaves out the reader's pop, so four output
+    // slots keep up one word per cycle
+    wire       pop = read_ready && (slot_count != 3'd0);
+    wire [2:0] occupancy = slot_count + {2'b0, memory_valid} + {2'b0, stage_valid};
+    wire       fetch = (fetch_pointer != visible_pointer) && (occupancy <= 3'd3);
 
-    assign read_valid = slot_count != 2'd0;
+    // arrival slot for either outcome of pop, which then only selects
+    wire [3:0] arrival_kept    = {4{stage_valid}} & {slot_count == 3'd3, slot_count == 3'd2,
+                                                     slot_count == 3'd1, slot_count == 3'd0};
+    wire [2:0] arrival_shifted = {3{stage_valid}} & {slot_count == 3'd3, slot_count == 3'd2, slot_count == 3'd1};
+
+    assign read_valid = slot_count != 3'd0;
     assign read_data  = slot_first;
     // the level lags the visible pointer by one cycle, so every word it counts
     // has reached the output slots by the time a reader can ask for it
@@ -155,7 +161,7 @@ module frame_fifo #(
             taken_pointer      <= {(ADDR_WIDTH + 1){1'b0}};
             memory_valid       <= 1'b0;
             stage_valid        <= 1'b0;
-            slot_count         <= 2'd0;
+            slot_count         <= 3'd0;
             slot_first         <= {DATA_WIDTH{1'b0}};
         end else begin
             if (!read_freeze)
@@ -173,22 +179,31 @@ module frame_fifo #(
             if (pop)
                 taken_pointer <= taken_pointer + 1'b1;
 
-            slot_count <= arrival_slot + {1'b0, stage_valid};
+            slot_count <= slot_count - {2'b0, pop} + {2'b0, stage_valid};
 
-            if (stage_valid && arrival_slot == 2'd0)
-                slot_first <= stage_data;
-            else if (pop)
-                slot_first <= slot_second;
-
-            if (stage_valid && arrival_slot == 2'd1)
-                slot_second <= stage_data;
-            else if (pop)
-                slot_second <= slot_third;
-
-            if (stage_valid && arrival_slot == 2'd2)
-                slot_third <= stage_data;
+            // no word arrives while all four slots are full, so the last slot fills only without a pop
+            if (pop) begin
+                slot_first  <= arrival_shifted[0] ? stage_data : slot_second;
+                slot_second <= arrival_shifted[1] ? stage_data : slot_third;
+                slot_third  <= arrival_shifted[2] ? stage_data : slot_fourth;
+            end else begin
+                if (arrival_kept[0])
+                    slot_first <= stage_data;
+                if (arrival_kept[1])
+                    slot_second <= stage_data;
+                if (arrival_kept[2])
+                    slot_third <= stage_data;
+                if (arrival_kept[3])
+                    slot_fourth <= stage_data;
+            end
         end
     end
+
+`ifndef SYNTHESIS
+    always @(posedge read_clock)
+        if (read_reset === 1'b0 && stage_valid && slot_count == 3'd4 && !pop)
+            $fatal(1, "frame_fifo: a word arrived with every output slot full");
+`endif
 
     synchronizer #(.WIDTH(ADDR_WIDTH + 1)) commit_crossing (
         .clk      (read_clock),

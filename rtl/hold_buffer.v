@@ -85,13 +85,19 @@ module hold_buffer #(
     assign hold_frame_slot   = tail[7:0];
 
     // descriptors
+    // the head's descriptor passes one more register after the block ram, whose clock-to-output
+    // delay leaves no time for the word count. The copy is current at a load, which comes at least
+    // two cycles after the head moves and three after the frame's allocation, because no word is
+    // written in an allocation cycle.
     reg  [35:0] descriptor_memory [0:255];
+    reg  [35:0] descriptor_read;
     reg  [35:0] descriptor;
 
     always @(posedge clock) begin
         if (allocate)
             descriptor_memory[tail[7:0]] <= {cycle_count, hold_frame_length};
-        descriptor <= descriptor_memory[head[7:0]];
+        descriptor_read <= descriptor_memory[head[7:0]];
+        descriptor      <= descriptor_read;
     end
 
     // frame store
@@ -106,6 +112,12 @@ module hold_buffer #(
     wire [7:0]  sequence_byte = write_offset[2] ? 8'd0 : write_sequence[8*write_offset[1:0] +: 8];
 
     assign hold_write_ready = open_for_input;
+
+`ifndef SYNTHESIS
+    always @(posedge clock)
+        if (reset === 1'b0 && allocate && write_accept)
+            $fatal(1, "hold_buffer: a word was written in a frame allocation cycle");
+`endif
 
     always @(posedge clock) begin
         if (write_accept)

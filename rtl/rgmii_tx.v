@@ -7,7 +7,7 @@ module rgmii_tx (
     input  wire        short_gap,
 
     input  wire        fifo_valid,
-    output wire        fifo_ready,
+    output reg         fifo_ready,
     input  wire [67:0] fifo_data,
 
     output reg         frame_done,
@@ -42,12 +42,20 @@ module rgmii_tx (
 
     // word layout: data in 63:0, last in 64, byte count of the last word in 67:65
     // a word leaves the fifo as it is loaded into the shift register
-    wire       load_first = (state == STATE_PREAMBLE) && (step == 4'd7);
-    wire       word_done  = (state == STATE_DATA) && (lane == word_last_lane);
-    wire       load_next  = word_done && !word_last;
+    wire       word_done      = (state == STATE_DATA) && (lane == word_last_lane);
     wire [2:0] load_last_lane = fifo_data[64] ? fifo_data[67:65] - 3'd1 : 3'd7;
 
-    assign fifo_ready = load_first || load_next;
+    // ready is decoded a cycle ahead so that the fifo's pop starts at a register. A word being
+    // loaded never needs the next load at once, because only a frame's last word can end on lane 0.
+    wire load_ahead = ((state == STATE_PREAMBLE) && (step == 4'd6))
+                   || ((state == STATE_DATA) && (lane + 3'd1 == word_last_lane) && !word_last);
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (reset === 1'b0
+            && fifo_ready !== (((state == STATE_PREAMBLE) && (step == 4'd7)) || (word_done && !word_last)))
+            $fatal(1, "rgmii_tx: early fifo ready differs from the word loads");
+`endif
 
     always @(*) begin
         case (state)
@@ -71,12 +79,14 @@ module rgmii_tx (
         if (reset) begin
             state       <= STATE_IDLE;
             step        <= 4'd0;
+            fifo_ready  <= 1'b0;
             frame_done  <= 1'b0;
             line_byte   <= 8'h00;
             line_enable <= 1'b0;
         end else begin
             line_byte   <= next_byte;
             line_enable <= next_enable;
+            fifo_ready  <= load_ahead;
             frame_done  <= 1'b0;
 
             if (fifo_ready) begin

@@ -270,13 +270,13 @@ module sdram_controller #(
     reg [TIMER_WIDTH-1:0] rfc_timer;
     reg                   rfc_done;
     reg [TIMER_WIDTH-1:0] rcd_timer;
-    reg                   rcd_done;
     reg [TIMER_WIDTH-1:0] column_timer;
-    reg                   column_done;
     reg [TIMER_WIDTH-1:0] read_timer;
-    reg                   read_done;
     reg [TIMER_WIDTH-1:0] write_timer;
-    reg                   write_done;
+
+    // column commands
+    reg                   first_issue;
+    reg                   second_issue;
 
     function [TIMER_WIDTH-1:0] count_down;
         input [TIMER_WIDTH-1:0] value;
@@ -297,8 +297,11 @@ module sdram_controller #(
     wire head_write_available = head_line ? write_line_available : write_half_available;
     wire head_buffer_ready = head_read ? head_read_room : head_op == OP_ZERO || head_write_available;
 
-    wire second_issue = column_active & column_done;
-    wire first_issue = initialized & act_valid & ~column_active & rcd_done & (act_read ? read_done : write_done);
+    // the column commands are decoded a cycle ahead from the timers about to reach zero, so that
+    // the bank state they close starts at a register. This needs tRCD of two cycles or more.
+    wire first_ahead = initialized & act_valid & ~column_active & ~first_issue & expiring(rcd_timer)
+                     & (act_read ? expiring(read_timer) : expiring(write_timer));
+    wire second_ahead = column_active & ~second_issue & expiring(column_timer);
 
     // the command's last burst carries the auto-precharge and closes the bank
     wire half_issue = first_issue & ~act_line;
@@ -353,26 +356,25 @@ module sdram_controller #(
             rfc_timer     <= {TIMER_WIDTH{1'b0}};
             rfc_done      <= 1'b1;
             rcd_timer     <= {TIMER_WIDTH{1'b0}};
-            rcd_done      <= 1'b1;
             column_timer  <= {TIMER_WIDTH{1'b0}};
-            column_done   <= 1'b1;
             read_timer    <= {TIMER_WIDTH{1'b0}};
-            read_done     <= 1'b1;
             write_timer   <= {TIMER_WIDTH{1'b0}};
-            write_done    <= 1'b1;
             act_valid     <= 1'b0;
             column_active <= 1'b0;
+            first_issue   <= 1'b0;
+            second_issue  <= 1'b0;
         end else begin
+            first_issue  <= first_ahead;
+            second_issue <= second_ahead;
+
             if (activate_issue) begin
                 rrd_timer <= RRD_LOAD;
                 rrd_done  <= RRD_LOAD == {TIMER_WIDTH{1'b0}};
                 rcd_timer <= RCD_LOAD;
-                rcd_done  <= RCD_LOAD == {TIMER_WIDTH{1'b0}};
             end else begin
                 rrd_timer <= count_down(rrd_timer);
                 rrd_done  <= expiring(rrd_timer);
                 rcd_timer <= count_down(rcd_timer);
-                rcd_done  <= expiring(rcd_timer);
             end
 
             if (refresh_issue) begin
@@ -383,29 +385,20 @@ module sdram_controller #(
                 rfc_done  <= expiring(rfc_timer);
             end
 
-            if (first_issue & act_line) begin
+            if (first_issue & act_line)
                 column_timer <= BURST_LOAD;
-                column_done  <= 1'b0;
-            end else begin
+            else
                 column_timer <= count_down(column_timer);
-                column_done  <= expiring(column_timer);
-            end
 
             if (column_read_issue) begin
                 read_timer  <= BURST_LOAD;
-                read_done   <= 1'b0;
                 write_timer <= READ_TO_WRITE_LOAD;
-                write_done  <= 1'b0;
             end else if (column_write_issue) begin
                 read_timer  <= BURST_LOAD;
-                read_done   <= 1'b0;
                 write_timer <= BURST_LOAD;
-                write_done  <= 1'b0;
             end else begin
                 read_timer  <= count_down(read_timer);
-                read_done   <= expiring(read_timer);
                 write_timer <= count_down(write_timer);
-                write_done  <= expiring(write_timer);
             end
 
             if (activate_issue)
@@ -419,6 +412,17 @@ module sdram_controller #(
                 column_active <= 1'b0;
         end
     end
+
+`ifndef SYNTHESIS
+    wire timers_first = rcd_timer == {TIMER_WIDTH{1'b0}}
+                      && (act_read ? read_timer == {TIMER_WIDTH{1'b0}} : write_timer == {TIMER_WIDTH{1'b0}});
+
+    always @(posedge clock)
+        if (reset === 1'b0
+            && (first_issue !== (initialized & act_valid & ~column_active & timers_first)
+                || second_issue !== (column_active & column_timer == {TIMER_WIDTH{1'b0}})))
+            $fatal(1, "sdram_controller: early column decode differs from the timers");
+`endif
 
     always @(posedge clock) begin
         if (activate_issue) begin

@@ -63,6 +63,13 @@ nextpnr-ecp5's pre-place script accepts `ctx.createRectangularRegion` and
 `ctx.constrainCellToRegion`. On the bank netlist with `--placer static`,
 every one of 18,022 constrained logic cells stayed inside a 61 x 40 tile
 rectangle; a 41 x 31 rectangle, about 1.2 times the bank's own area, did
-not converge (overlap still 58 % after 3,850 iterations, stopped). The
-floorplan therefore gives each bank a rectangle of about twice its area
-over its EBR stretch, and those of banks 2 and 3 overlap.
+not converge (overlap still 58 % after 3,850 iterations, stopped).
+`flow/floorplan.py` can give each bank a rectangle of about twice its area
+over its EBR stretch (`FLOORPLAN_REGIONS=1`), with the rectangles of banks
+2 and 3 overlapping. On the whole design of the working tree at 19:57
+(synthesis stamp `29023058dbcc7961`) four seeds with regions started
+detailed placement at 823k to 826k of wire against 668k to 675k for two
+seeds without, and still held 647k to 660k after 35 iterations, where the
+seeds without regions had finished theirs at about 595k to 600k; the runs
+were stopped there for the netlist fix of `af06b22`. The flow leaves the
+regions off.
