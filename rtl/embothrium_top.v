@@ -621,14 +621,16 @@ module embothrium_top (
                 .credit_return (request_credit[4*c +: 4])
             );
 
-            // configuration lands beside the bank, one kept copy per bank
-            (* keep *) reg  [15:0] bank_timeout;
-            (* keep *) reg         bank_policy_evict;
-            (* keep *) reg         bank_bypass_drop;
-            (* keep *) reg  [15:0] bank_scan_interval;
-            (* keep *) reg  [31:0] bank_tick;
+            // Configuration lands beside the bank. The process is kept, so
+            // synthesis does not merge the four banks' copies, which share
+            // their inputs.
+            reg  [15:0] bank_timeout;
+            reg         bank_policy_evict;
+            reg         bank_bypass_drop;
+            reg  [15:0] bank_scan_interval;
+            reg  [31:0] bank_tick;
 
-            always @(posedge clock_core) begin
+            (* keep *) always @(posedge clock_core) begin
                 bank_timeout       <= config_timeout;
                 bank_policy_evict  <= config_policy_evict;
                 bank_bypass_drop   <= config_bypass_drop;

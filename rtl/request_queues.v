@@ -21,15 +21,18 @@ module request_queues (
 
     genvar port;
 
-    // Landing registers, with nothing in front of them. They are kept, or
-    // synthesis would merge the four banks' copies, which share their input.
+    // Landing registers, with nothing in front of them. The process is
+    // kept, or synthesis would merge the four banks' copies, which share
+    // their input.
     reg          landed;
-    (* keep *) reg  [1:0]   landed_port;
-    (* keep *) reg  [42:0]  landed_fields;
-    (* keep *) reg  [176:0] landed_payload;
+    reg  [1:0]   landed_port;
+    reg  [42:0]  landed_fields;
+    reg  [176:0] landed_payload;
 
-    always @(posedge clock) begin
-        landed         <= reset ? 1'b0 : write;
+    always @(posedge clock)
+        landed <= reset ? 1'b0 : write;
+
+    (* keep *) always @(posedge clock) begin
         landed_port    <= write_port;
         landed_fields  <= write_fields;
         landed_payload <= write_payload;

@@ -52,6 +52,9 @@ CENTRAL_UNITS = [
     "event_evicted_seen",
     "event_takeover_seen",
     "core_pending_level",
+    "queue_pending_seen",
+    "clear_pulse",
+    "table_bits_held",
 ]
 
 # Top-level vectors with a slice per channel, as name, bits per channel and
@@ -61,6 +64,7 @@ CHANNEL_VECTORS = [
     ("reset_bank", 1, "bank"),
     ("clear_start", 4, "bank"),
     ("bank_table_bits", 5, "bank"),
+    ("queue_pending", 1, "bank"),
     ("reset_channel", 1, "central"),
 ]
 
