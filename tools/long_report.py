@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Judge the steady state of a long top-level run from its per-window figures."""
 import argparse
+import os
 import sys
 
 SDRAM_MHZ = 133.333
@@ -17,6 +18,14 @@ DERIVED = {
 CHANNEL_TRENDS = [("backlog_mean", 0.10, 0.05), ("misses_mean", 0.10, 0.05), ("waiters_mean", 0.10, 0.05),
                   ("queue_max", 0.25, 1.0), ("busy_share", 0.05, 0.01), ("refusal_share", 0.25, 0.002)]
 PORT_TRENDS = [("held_mean", 0.10, 0.25)]
+
+# Like-for-like SDRAM load from the sdram_load file beside the windows: every access charged its
+# back-to-back spacing by the access cost table, against the 70 % allowance, with the derived cycles an access.
+LOAD_LIMIT = 0.70
+DERIVED_CYCLES = {"evict": 12.8, "drop": 12.6, "worst": 14.3}
+LOAD_FIELDS = ["sdram_cycles", "read_bus_cycles", "write_bus_cycles", "activates", "reads", "writes", "precharges",
+               "refreshes", "other_commands", "accesses", "access_cycles", "data_cycles", "turnaround_idle",
+               "bank_idle", "refresh_idle", "same_bank", "read_to_write", "write_to_read", "back_to_back", "closer"]
 
 # the latency bound and the verdict delay that the latency budget leaves
 LATENCY_LIMIT_NS = 50000.0
@@ -52,6 +61,74 @@ def read_windows(path):
     return channels, ports
 
 
+def read_load(path, channels):
+    """Per-window SDRAM load of every channel, window for window with the windows file."""
+    load = {}
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] != "window" or len(words) < 3:
+                raise ValueError(f"{path}:{number}: not a window line")
+            fields = {"index": int(words[1])}
+            for word in words[2:]:
+                name, _, value = word.partition("=")
+                if not value:
+                    raise ValueError(f"{path}:{number}: field '{word}' has no value")
+                fields[name] = float(value)
+            missing = [name for name in LOAD_FIELDS + ["channel", "end_us"] if name not in fields]
+            if missing:
+                raise ValueError(f"{path}:{number}: no {', '.join(missing)}")
+            load.setdefault(int(fields["channel"]), []).append(fields)
+    if sorted(load) != sorted(channels):
+        raise ValueError(f"{path}: load windows of every channel are needed")
+    for channel, windows in channels.items():
+        if [(w["index"], w["end_us"]) for w in load[channel]] != [(w["index"], w["end_us"]) for w in windows]:
+            raise ValueError(f"{path}: the windows of channel {channel} differ from those of the windows file")
+    return load
+
+
+def load_lines(load, steady, full, budget, failures):
+    lines = []
+    for channel, windows in sorted(load.items()):
+        chosen = [windows[index] for index in (steady or full)]
+        if not chosen:
+            break
+        total = {name: sum(window[name] for window in chosen) for name in LOAD_FIELDS}
+        cycles = total["sdram_cycles"]
+        if not cycles or not total["accesses"]:
+            failures.append(f"channel {channel} load: no SDRAM cycles or no accesses in the chosen windows")
+            continue
+        bus = total["read_bus_cycles"] + total["write_bus_cycles"]
+        words = 8 * (total["reads"] + total["writes"])
+        slots = sum(total[name] for name in ["activates", "reads", "writes", "precharges", "refreshes",
+                                             "other_commands"])
+        cost = total["access_cycles"] / cycles
+        text = (f"channel {channel} load: data bus {100 * bus / cycles:.1f} %, command slots "
+                f"{100 * slots / cycles:.1f} %, access cost {100 * cost:.1f} % (data "
+                f"{100 * total['data_cycles'] / cycles:.1f}, read-to-write turnaround "
+                f"{100 * total['turnaround_idle'] / cycles:.1f}, same bank {100 * total['bank_idle'] / cycles:.1f}, "
+                f"refresh {100 * total['refresh_idle'] / cycles:.1f}), "
+                f"{total['access_cycles'] / total['accesses']:.2f} cycles an access, "
+                f"{100 * total['same_bank'] / total['accesses']:.1f} % same bank")
+        if budget:
+            text += f"; derived {100 * DERIVED[budget][2]:.0f} %, {DERIVED_CYCLES[budget]} cycles an access"
+        lines.append(text)
+
+        # a burst cut by a window edge is counted by its command in one window and by the bus in two
+        if abs(bus - words) > 16 * len(chosen):
+            failures.append(f"channel {channel}: {bus:.0f} data bus cycles against {words:.0f} words of the "
+                            f"column commands")
+        closer = sum(window["closer"] for window in windows)
+        if closer:
+            failures.append(f"channel {channel}: {closer:.0f} accesses closer than the access costs")
+        if cost > LOAD_LIMIT:
+            failures.append(f"channel {channel}: access cost {100 * cost:.1f} % of the cycles, above the "
+                            f"{100 * LOAD_LIMIT:.0f} % allowance")
+    return lines
+
+
 def slope(values):
     count = len(values)
     middle = (count - 1) / 2
@@ -79,6 +156,9 @@ def main():
     parser.add_argument("--tail-us", type=float, default=0.0,
                         help="windows ending within this of the end of the traffic are left out")
     parser.add_argument("--min-windows", type=int, default=8)
+    parser.add_argument("--load", help="SDRAM load file, sdram_load beside the windows by default")
+    parser.add_argument("--require-load", action="store_true",
+                        help="fail when the SDRAM load file is missing instead of leaving the load unjudged")
     arguments = parser.parse_args()
 
     try:
@@ -163,6 +243,17 @@ def main():
             lines.append(text + ("" if ok else "  RISING"))
             if not ok:
                 rising.append(text.strip())
+
+    load_path = arguments.load or os.path.join(os.path.dirname(arguments.windows), "sdram_load")
+    if os.path.exists(load_path) or arguments.load or arguments.require_load:
+        try:
+            load = read_load(load_path, channels)
+        except (OSError, ValueError) as problem:
+            failures.append(f"SDRAM load: {problem}")
+        else:
+            lines.extend(load_lines(load, steady, full, arguments.budget, failures))
+    else:
+        lines.append(f"no SDRAM load file {load_path}, the like-for-like load is not judged")
 
     for line in lines:
         print(line)

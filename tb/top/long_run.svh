@@ -56,14 +56,14 @@
             assign probe_command_op[long_channel]     = dut.channel[long_channel].command_op;
             assign probe_trigger[long_channel]        = dut.channel[long_channel].bank.trigger;
             assign probe_crossbar[long_channel] =
-                  {2'd0, dut.crossbar.bank_side[long_channel].queue[0].write_pointer
-                       - dut.crossbar.bank_side[long_channel].queue[0].read_pointer}
-                + {2'd0, dut.crossbar.bank_side[long_channel].queue[1].write_pointer
-                       - dut.crossbar.bank_side[long_channel].queue[1].read_pointer}
-                + {2'd0, dut.crossbar.bank_side[long_channel].queue[2].write_pointer
-                       - dut.crossbar.bank_side[long_channel].queue[2].read_pointer}
-                + {2'd0, dut.crossbar.bank_side[long_channel].queue[3].write_pointer
-                       - dut.crossbar.bank_side[long_channel].queue[3].read_pointer};
+                  {2'd0, dut.channel[long_channel].queues.queue[0].write_pointer
+                       - dut.channel[long_channel].queues.queue[0].read_pointer}
+                + {2'd0, dut.channel[long_channel].queues.queue[1].write_pointer
+                       - dut.channel[long_channel].queues.queue[1].read_pointer}
+                + {2'd0, dut.channel[long_channel].queues.queue[2].write_pointer
+                       - dut.channel[long_channel].queues.queue[2].read_pointer}
+                + {2'd0, dut.channel[long_channel].queues.queue[3].write_pointer
+                       - dut.channel[long_channel].queues.queue[3].read_pointer};
         end
         for (long_port = 0; long_port < 4; long_port = long_port + 1) begin : long_lane
             assign probe_held[long_port]         = dut.lane[long_port].hold.frames_held;
@@ -371,6 +371,104 @@
         endcase
     endfunction
 
+    // Channel load from the memory pins, as the derivation counts it. Each access is charged the least
+    // spacing from its first column command to that of the next access, as if the stream were queued
+    // back to back, and an AUTO REFRESH between two accesses charges the first one its same-bank spacing
+    // plus tRFC. The board counts the memory clock edges that carry a word on the data lines.
+    localparam int RFC_CYCLES = 9;
+    localparam int LOAD_FIELDS = 20;
+    localparam int LOAD_CYCLES = 0;
+    localparam int LOAD_READ_BUS = 1;
+    localparam int LOAD_WRITE_BUS = 2;
+    localparam int LOAD_ACTIVATES = 3;
+    localparam int LOAD_READS = 4;
+    localparam int LOAD_WRITES = 5;
+    localparam int LOAD_PRECHARGES = 6;
+    localparam int LOAD_REFRESHES = 7;
+    localparam int LOAD_OTHER = 8;
+    localparam int LOAD_ACCESSES = 9;
+    localparam int LOAD_COST = 10;
+    localparam int LOAD_DATA = 11;
+    localparam int LOAD_TURNAROUND = 12;
+    localparam int LOAD_BANK = 13;
+    localparam int LOAD_REFRESH = 14;
+    localparam int LOAD_SAME_BANK = 15;
+    localparam int LOAD_READ_TO_WRITE = 16;
+    localparam int LOAD_WRITE_TO_READ = 17;
+    localparam int LOAD_BACK_TO_BACK = 18;
+    localparam int LOAD_CLOSER = 19;
+
+    string   load_names [LOAD_FIELDS] = '{"sdram_cycles", "read_bus_cycles", "write_bus_cycles", "activates", "reads",
+                                          "writes", "precharges", "refreshes", "other_commands", "accesses",
+                                          "access_cycles", "data_cycles", "turnaround_idle", "bank_idle",
+                                          "refresh_idle", "same_bank", "read_to_write", "write_to_read",
+                                          "back_to_back", "closer"};
+    longint  load_window [4][LOAD_FIELDS];
+    longint  load_total [4][LOAD_FIELDS];
+    longint  load_last_read_bus [4];
+    longint  load_last_write_bus [4];
+    int      load_file = 0;
+
+    longint  load_cycle = 0;
+    bit      load_previous [4] = '{0, 0, 0, 0};
+    bit      load_second [4] = '{0, 0, 0, 0};
+    bit      load_write [4];
+    bit      load_line [4];
+    bit      load_refreshed [4] = '{0, 0, 0, 0};
+    bit [1:0] load_bank [4];
+    longint  load_first_column [4];
+
+    function automatic longint board_count(input int channel, input bit write);
+        case (channel)
+            0: return write ? board0.write_cycles : board0.read_cycles;
+            1: return write ? board1.write_cycles : board1.read_cycles;
+            2: return write ? board2.write_cycles : board2.read_cycles;
+            default: return write ? board3.write_cycles : board3.read_cycles;
+        endcase
+    endfunction
+
+    function automatic int access_spacing(input bit write, input bit line, input bit same_bank, input bit next_write);
+        int data = line ? 16 : 8;
+        if (same_bank)
+            return data + (write ? 7 : 6);
+        return !write && next_write ? data + 4 : data;
+    endfunction
+
+    function automatic void load_add(input int channel, input int field, input longint amount);
+        load_window[channel][field] += amount;
+        load_total[channel][field] += amount;
+    endfunction
+
+    function automatic void open_load_window();
+        for (int c = 0; c < 4; c++) begin
+            for (int f = 0; f < LOAD_FIELDS; f++)
+                load_window[c][f] = 0;
+            load_last_read_bus[c] = board_count(c, 1'b0);
+            load_last_write_bus[c] = board_count(c, 1'b1);
+        end
+    endfunction
+
+    function automatic void close_load_window(input real end_us, input int sending);
+        for (int c = 0; c < 4; c++) begin
+            load_window[c][LOAD_READ_BUS] = board_count(c, 1'b0) - load_last_read_bus[c];
+            load_window[c][LOAD_WRITE_BUS] = board_count(c, 1'b1) - load_last_write_bus[c];
+            load_total[c][LOAD_READ_BUS] += load_window[c][LOAD_READ_BUS];
+            load_total[c][LOAD_WRITE_BUS] += load_window[c][LOAD_WRITE_BUS];
+            $fwrite(load_file, "window %0d end_us=%0.1f sending=%0d channel=%0d", window_index, end_us, sending, c);
+            for (int f = 0; f < LOAD_FIELDS; f++)
+                $fwrite(load_file, " %s=%0d", load_names[f], load_window[c][f]);
+            $fwrite(load_file, "\n");
+        end
+        $fflush(load_file);
+    endfunction
+
+    initial begin : load_output
+        wait (stimulus_loaded);
+        load_file = $fopen($sformatf("%s/sdram_load", output_path), "w");
+        if (load_file == 0)
+            $fatal(1, "cannot write %s/sdram_load", output_path);
+    end
+
     function automatic void open_window();
         window_core_cycles = 0;
         window_sdram_cycles = 0;
@@ -402,6 +500,7 @@
             window_port_latency[c] = 0.0;
             window_port_delay[c] = 0.0;
         end
+        open_load_window();
     endfunction
 
     function automatic real mean(input longint sum, input longint count);
@@ -436,6 +535,7 @@
                     window_port_delay[p]);
         end
         $fflush(window_file);
+        close_load_window(end_us, sending);
         window_index++;
     endfunction
 
@@ -491,6 +591,74 @@
                 window_backlog_sum[c] += backlog;
                 if (backlog > window_backlog_max[c])
                     window_backlog_max[c] = backlog;
+            end
+        end
+    end
+
+    always @(posedge memory_clock[0]) begin : sdram_load_count
+        bit counting;
+        load_cycle++;
+        counting = traffic_started && !visits_closed;
+        for (int c = 0; c < 4; c++) begin
+            bit [2:0] command;
+            command = {memory_ras_n[c], memory_cas_n[c], memory_we_n[c]};
+            if (counting) begin
+                load_add(c, LOAD_CYCLES, 1);
+                case (command)
+                    3'b011: load_add(c, LOAD_ACTIVATES, 1);
+                    3'b101: load_add(c, LOAD_READS, 1);
+                    3'b100: load_add(c, LOAD_WRITES, 1);
+                    3'b010: load_add(c, LOAD_PRECHARGES, 1);
+                    3'b001: load_add(c, LOAD_REFRESHES, 1);
+                    3'b111: ;
+                    default: load_add(c, LOAD_OTHER, 1);
+                endcase
+            end
+            if (command == 3'b001)
+                load_refreshed[c] = 1'b1;
+
+            // A10 low marks the first burst of a line, whose second burst follows with A10 high
+            if (command == 3'b101 || command == 3'b100) begin
+                bit write;
+                write = command == 3'b100;
+                if (load_second[c])
+                    load_second[c] = 1'b0;
+                else begin
+                    if (load_previous[c] && counting) begin
+                        int  data;
+                        int  spacing;
+                        int  rule;
+                        bit  same_bank;
+                        same_bank = memory_bank[c] == load_bank[c];
+                        data = load_line[c] ? 16 : 8;
+                        spacing = access_spacing(load_write[c], load_line[c], same_bank, write);
+                        rule = load_refreshed[c] ? access_spacing(load_write[c], load_line[c], 1'b1, write) + RFC_CYCLES
+                                                 : spacing;
+                        load_add(c, LOAD_COST, rule);
+                        load_add(c, LOAD_DATA, data);
+                        load_add(c, same_bank ? LOAD_BANK : LOAD_TURNAROUND, spacing - data);
+                        load_add(c, LOAD_REFRESH, rule - spacing);
+                        load_add(c, LOAD_SAME_BANK, same_bank);
+                        load_add(c, LOAD_READ_TO_WRITE, !load_write[c] && write);
+                        load_add(c, LOAD_WRITE_TO_READ, load_write[c] && !write);
+                        load_add(c, LOAD_BACK_TO_BACK, load_cycle - load_first_column[c] == rule);
+                        if (load_cycle - load_first_column[c] < rule) begin
+                            if (load_total[c][LOAD_CLOSER] < 5)
+                                $display("note %0.0f ns: channel %0d access %0d cycles after the previous, the access costs give %0d",
+                                         $realtime, c, load_cycle - load_first_column[c], rule);
+                            load_add(c, LOAD_CLOSER, 1);
+                        end
+                    end
+                    if (counting)
+                        load_add(c, LOAD_ACCESSES, 1);
+                    load_previous[c] = 1'b1;
+                    load_write[c] = write;
+                    load_line[c] = !memory_address[c][10];
+                    load_second[c] = !memory_address[c][10];
+                    load_bank[c] = memory_bank[c];
+                    load_first_column[c] = load_cycle;
+                    load_refreshed[c] = 1'b0;
+                end
             end
         end
     end
@@ -564,6 +732,14 @@
             $display("long channel %0d: busy %0.1f %%, %0d refreshes, misses at most %0d, waiters at most %0d, %0d refusals",
                      c, 100.0 * mean(busy_total[c], sdram_cycles_total), sdram_count(c, 2) - first_refreshes[c],
                      misses_top[c], waiters_top[c], refusals_total[c]);
+        for (int c = 0; c < 4; c++)
+            $display("long channel %0d load: data bus %0.1f %%, command slots %0.1f %%, access cost %0.1f %% over %0d accesses, %0d closer than the access costs",
+                     c, 100.0 * mean(load_total[c][LOAD_READ_BUS] + load_total[c][LOAD_WRITE_BUS], load_total[c][LOAD_CYCLES]),
+                     100.0 * mean(load_total[c][LOAD_ACTIVATES] + load_total[c][LOAD_READS] + load_total[c][LOAD_WRITES]
+                                  + load_total[c][LOAD_PRECHARGES] + load_total[c][LOAD_REFRESHES]
+                                  + load_total[c][LOAD_OTHER], load_total[c][LOAD_CYCLES]),
+                     100.0 * mean(load_total[c][LOAD_COST], load_total[c][LOAD_CYCLES]), load_total[c][LOAD_ACCESSES],
+                     load_total[c][LOAD_CLOSER]);
         $display("long latency: worst %0.0f ns, port %0d seq %0d sent at %0.0f ns", latency_top, latency_top_port,
                  latency_top_seq, latency_top_sent);
         $display("long verdict delay: worst %0.0f ns, port %0d seq %0d", delay_top, delay_top_port, delay_top_seq);

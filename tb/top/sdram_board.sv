@@ -78,6 +78,17 @@ module sdram_board #(
         if (fpga_drives_at_memory && memory_drives)
             contention_count++;
 
+    // data bus occupancy at the memory, one count per rising clock edge with a word on the lines
+    longint read_cycles = 0;
+    longint write_cycles = 0;
+
+    always @(posedge memory_clock) begin
+        if (memory_drives)
+            read_cycles++;
+        if (fpga_drives_at_memory)
+            write_cycles++;
+    end
+
 endmodule
 
 `default_nettype wire
