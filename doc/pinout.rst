@@ -248,8 +248,10 @@ Timing constraints
      - net
      - 133.333
 
-The net constraints apply to the PLL output nets, so the top level must name
-those nets exactly as listed. For a net that does not exist nextpnr-ecp5
+The net constraints apply to the clock nets of the top level, which are the
+PLL outputs and, for ``clock_tx90`` and ``clock_sdram_phase``, the outputs of
+the DCCAs that the clock generation places after the PLL. The top level must
+name those nets exactly as listed. For a net that does not exist nextpnr-ecp5
 only prints a warning and leaves the clock unconstrained. nextpnr truncates
 a period to whole picoseconds, so 133.333 MHz becomes 7,500 ps, exactly the
 period of the 25 x 16 / 3 MHz clock.
@@ -637,9 +639,22 @@ netlist with the plan.
    * - 2
      - the check could not run, for example because ``iodb.json`` is missing
 
+``tools/check_pinout_doc.py`` compares the tables of this plan with the pin
+file and the plan file. It fails when a port of the port table is placed on
+another ball or has another standard in the pin file, when a port placed or
+given an IO_TYPE in the pin file has no row or a row names a port that the
+pin file does not place, when a bank or direction differs from the plan,
+when the RGMII placement, clock input or frequency constraint tables differ
+from the pin file, when a spare ball carries a port, when a used or spare
+count of the bank table does not add up, and when a row of any of these
+tables cannot be parsed. It exits with 2 when a file or a table is missing.
+The I/O settings other than IO_TYPE and the balls named in the text are not
+compared.
+
 The Trellis database is found through ``TRELLIS_DB`` or at
 ``/usr/local/share/trellis/database``, and ``--iodb`` names the file
 directly. ``tests/pins/run_negative.sh`` runs the check on the pin file and
-on each deliberately broken copy in ``tests/cases/pins``, and passes only
-when the pin file is accepted and every copy is rejected with its expected
+on each deliberately broken copy in ``tests/cases/pins``, runs
+``tools/check_pinout_doc.py`` on this plan, and passes only when the pin file
+and the tables are accepted and every copy is rejected with its expected
 message.

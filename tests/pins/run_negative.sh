@@ -48,6 +48,13 @@ else
     fail "constraints/embothrium.lpf or doc/pinout.rst rejected"
 fi
 
+# every table of the pin and bank plan against the pin file
+if python3 "$root/tools/check_pinout_doc.py" --doc "$doc" --lpf "$lpf" --plan "$plan" >"$output" 2>&1; then
+    pass "doc/pinout.rst tables match constraints/embothrium.lpf"
+else
+    fail "doc/pinout.rst tables differ from constraints/embothrium.lpf"
+fi
+
 # broken copies, each rejected with exit 1 and its own message
 listed=()
 for entry in "${expected[@]}"; do
