@@ -369,7 +369,7 @@ def domain_reset(kind, fields):
 
 
 MANAGEMENT_KINDS = ("freeze_core", "stall_reader", "mdio", "phy_reset", "phy_interrupt", "interrupt_enable",
-                    "hold_overflows", "fifo_overflows")
+                    "hold_overflows", "fifo_overflows", "write")
 
 
 def management_line(kind, fields):
@@ -392,6 +392,11 @@ def management_line(kind, fields):
             raise CaseError("mdio needs op=read or op=write")
         line = f"mdio {{time}} {op} {value('phy', limit=32)} {value('reg', limit=32)} {value('data', '0', 1 << 16)}"
         attached = True
+    elif kind == "write":
+        name = fields.pop("register", "")
+        if name not in ("TIMEOUT", "CONTROL", "SCAN_INTERVAL"):
+            raise CaseError("write needs register=TIMEOUT, CONTROL or SCAN_INTERVAL")
+        line, attached = f"write {{time}} {name} {value('value')}", True
     elif kind in ("phy_interrupt", "stall_reader"):
         line, attached = f"{kind} {{time}} {value('port', limit=4)} {value('length_ns')}", True
     else:
@@ -503,8 +508,8 @@ def schedule(config, items, builder):
     if pending_stops or pending_resets or pending_domains or pending_reads:
         raise CaseError("a stop_clock, reset, unlock, board_reset or sdram_reads line has no frame after it")
     if pending_management:
-        raise CaseError("a freeze_core, stall_reader, mdio, phy_reset, phy_interrupt or interrupt_enable line has no "
-                        "frame after it")
+        raise CaseError("a freeze_core, stall_reader, mdio, phy_reset, phy_interrupt, interrupt_enable or write line "
+                        "has no frame after it")
     return lines
 
 

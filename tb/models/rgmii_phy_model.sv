@@ -12,13 +12,23 @@ module rgmii_phy_model #(
     output reg [3:0] rx_data,
     input wire tx_clock,
     input wire tx_control,
-    input wire [3:0] tx_data
+    input wire [3:0] tx_data,
+    input tri1 reset_n
 );
 
     // in-band status while idle: link up, 1000 Mb/s, full duplex
     localparam [3:0] IDLE_STATUS = 4'hd;
 
     int error_count = 0;
+
+    // PHY reset
+    // The pin is followed only once a testbench sets follow_reset, so a bench
+    // whose PHY reset outlasts its traffic keeps the model running. While held
+    // the PHY sends idle with the link down, drops what is queued and ignores
+    // the transmit pins. RXC keeps running, because a stopped clock would be
+    // seen as a clock loss.
+    bit follow_reset = 1'b0;
+    wire held = follow_reset && reset_n !== 1'b1;
 
     // receive side towards the MAC
     real ppm = 0.0;
@@ -138,7 +148,9 @@ module rgmii_phy_model #(
                 launch = $realtime;
             end
             period = PERIOD_NS / (1.0 + ppm * 1.0e-6);
-            symbol = symbols.size() != 0 ? symbols.pop_front() : {2'b00, IDLE_STATUS, IDLE_STATUS};
+            if (held)
+                symbols.delete();
+            symbol = symbols.size() != 0 ? symbols.pop_front() : held ? 10'h000 : {2'b00, IDLE_STATUS, IDLE_STATUS};
 
             rx_data = symbol[3:0];
             rx_control = symbol[8];
@@ -168,7 +180,11 @@ module rgmii_phy_model #(
         bit error;
         enable = rise_control;
         error = rise_control ^ tx_control;
-        if (enable) begin
+        if (held) begin
+            in_frame = 1'b0;
+            seen_frame = 1'b0;
+            gap_cycles = 0;
+        end else if (enable) begin
             if (!in_frame) begin
                 in_frame = 1'b1;
                 frame_start_time = $realtime;

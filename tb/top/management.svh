@@ -3,6 +3,7 @@
         string  kind;
         longint at_ns;
         int     values [4];
+        string  name;
     endclass
 
     management_action management_plan [$];
@@ -56,6 +57,13 @@
                 if ($sscanf(line, "%s %d %d %d", kind, action.at_ns, action.values[0], action.values[1]) != 4 ||
                     action.values[0] < 0 || action.values[0] > 3)
                     $fatal(1, "bad stimulus line: %s", line);
+            "write": begin
+                if ($sscanf(line, "%s %d %s %s", kind, action.at_ns, action.name, word) != 4 ||
+                    !(action.name inside {"TIMEOUT", "CONTROL", "SCAN_INTERVAL"}))
+                    $fatal(1, "bad stimulus line, a write under traffic takes TIMEOUT, CONTROL or SCAN_INTERVAL: %s",
+                           line);
+                action.values[0] = text_number(word);
+            end
             default:
                 $fatal(1, "unknown stimulus line: %s", line);
         endcase
@@ -262,6 +270,8 @@
     always @(negedge dut.registers.reset_reference)
         reference_release = $realtime;
 
+    bit [3:0] phy_reset_rose = 4'h0;
+
     genvar n;
     generate
         for (n = 0; n < 4; n = n + 1) begin : phy_reset_timing
@@ -270,11 +280,49 @@
             always @(posedge phy_reset_n[n]) begin
                 if (first && dut.registers.phy_reset_register[n] == 1'b0) begin
                     first = 1'b0;
+                    phy_reset_rose[n] = 1'b1;
                     check($realtime - reference_release == 40.0 * (10 * millisecond_cycles + 2),
                           $sformatf("phy_reset_n[%0d] rises %0.0f reference cycles after the board reset, %0d expected",
                                     n, ($realtime - reference_release) / 40.0, 10 * millisecond_cycles + 2));
                 end
             end
+        end
+    endgenerate
+
+    // The PHY models follow phy_reset_n when the PHY reset is due to have
+    // ended by the time traffic starts, which takes a shortened millisecond.
+    // At the real millisecond it outlasts every case, so the models ignore
+    // the pin and only its timing is judged. The choice rests on the expected
+    // end, never on the pin, so a pin stuck at either level fails here.
+    bit phy_reset_followed = 1'b0;
+
+    initial begin : phy_reset_follower
+        realtime due;
+
+        wait (traffic_started);
+        due = reference_release + 40.0 * (10 * millisecond_cycles + 2);
+        if ($realtime < due) begin
+            $display("note %0.0f ns: the PHY reset ends at %0.0f ns, after traffic starts, so the PHY models ignore phy_reset_n",
+                     $realtime, due);
+        end else begin
+            phy_reset_followed = 1'b1;
+            port_side[0].phy.follow_reset = 1'b1;
+            port_side[1].phy.follow_reset = 1'b1;
+            port_side[2].phy.follow_reset = 1'b1;
+            port_side[3].phy.follow_reset = 1'b1;
+            check(phy_reset_rose == 4'hf,
+                  $sformatf("phy_reset_n rose once on every port before traffic, rises seen 0x%h", phy_reset_rose));
+            check(phy_reset_n == 4'hf, $sformatf("phy_reset_n 0x%h when traffic starts, the PHY reset ended at %0.0f ns",
+                                                 phy_reset_n, due));
+        end
+    end
+
+    generate
+        for (n = 0; n < 4; n = n + 1) begin : phy_reset_note
+            always @(phy_reset_n[n])
+                if (phy_reset_followed)
+                    $display("note %0.0f ns: PHY %0d %0s", $realtime, n,
+                             phy_reset_n[n] ? "leaves reset" : "held in reset, its port sends and takes nothing");
         end
     endgenerate
 
@@ -303,6 +351,109 @@
             $display("note %0.0f ns: phy_reset_n 0x%h, %0.0f ns after the write of PHY_RESET", $realtime, phy_reset_n,
                      phy_reset_changed - phy_reset_written);
         end
+    endtask
+
+    // Configuration written under traffic. The core loads a new value in one
+    // cycle for every bank, and a request applied after that cycle meets it,
+    // while a request already in flight may meet either value. The record
+    // gets the write at the time the value reached the core, so the model
+    // applies it to the frames sent from then on, and a case must leave the
+    // frames in flight at that time without a verdict that depends on it.
+    realtime   qspi_last_rise = 0.0;
+    realtime   timeout_loaded = 0.0;
+    realtime   control_loaded = 0.0;
+    realtime   scan_loaded = 0.0;
+    bit [15:0] timeout_seen = 16'd0;
+    bit [1:0]  control_seen = 2'd0;
+    bit [15:0] scan_seen = 16'd0;
+    int        requests_open = 0;
+    int        timeout_open = 0;
+    int        control_open = 0;
+    int        scan_open = 0;
+
+    always @(posedge qspi_clock)
+        qspi_last_rise = $realtime;
+
+    // requests taken from the parsers and not yet given a verdict by their bank
+    always @(posedge dut.clock_core) begin
+        if (dut.reset_core)
+            requests_open = 0;
+        else
+            requests_open += $countones(dut.parser_request_valid & dut.parser_request_ready) -
+                             $countones(dut.merged_verdict_valid);
+        if (dut.config_timeout != timeout_seen) begin
+            timeout_loaded = $realtime;
+            timeout_open = requests_open;
+        end
+        if ({dut.config_bypass_drop, dut.config_policy_evict} != control_seen) begin
+            control_loaded = $realtime;
+            control_open = requests_open;
+        end
+        if (dut.config_scan_interval != scan_seen) begin
+            scan_loaded = $realtime;
+            scan_open = requests_open;
+        end
+        timeout_seen = dut.config_timeout;
+        control_seen = {dut.config_bypass_drop, dut.config_policy_evict};
+        scan_seen = dut.config_scan_interval;
+    end
+
+    function automatic bit config_holds(input string name, input bit [31:0] value);
+        case (name)
+            "TIMEOUT":       return timeout_seen == (value[15:0] == 16'd0 ? 16'd1 : value[15:0]);
+            "CONTROL":       return control_seen == value[2:1];
+            default:         return scan_seen == (value[15:0] < 16'd16 ? 16'd16 : value[15:0]);
+        endcase
+    endfunction
+
+    task automatic config_write(input management_action action);
+        bit [31:0] value = action.values[0];
+        bit [31:0] control;
+        realtime   written;
+        realtime   arrived;
+        realtime   deadline;
+        int        in_flight;
+        int        waiting;
+
+        if (action.name == "CONTROL") begin
+            read_register("CONTROL", control);
+            check(control[0] == value[0], $sformatf("a write of CONTROL 0x%08h under traffic leaves the enable of 0x%08h",
+                                                    value, control));
+        end
+        check(!config_holds(action.name, value), $sformatf("%s 0x%08h changes the configuration of the core",
+                                                           action.name, value));
+        write_register(action.name, value);
+        written = qspi_last_rise;
+        deadline = $realtime + 5000.0;
+        while (!config_holds(action.name, value) && $realtime < deadline)
+            @(posedge dut.clock_core);
+        @(posedge dut.clock_core);
+        arrived = action.name == "TIMEOUT" ? timeout_loaded : action.name == "CONTROL" ? control_loaded : scan_loaded;
+        in_flight = action.name == "TIMEOUT" ? timeout_open : action.name == "CONTROL" ? control_open : scan_open;
+        if (!config_holds(action.name, value)) begin
+            fail($sformatf("%s 0x%08h has not reached the core 5 us after the write", action.name, value));
+            arrived = $realtime;
+        end else begin
+            check(arrived > written && arrived - written <= 1000.0,
+                  $sformatf("%s 0x%08h reaches the core %0.0f ns after the last clock edge of the word", action.name,
+                            value, arrived - written));
+        end
+
+        // frames sent before the value arrived and still without a verdict
+        waiting = 0;
+        for (int q = 0; q < 4; q++)
+            foreach (plan[q][k])
+                if (plan[q][k].queued && plan[q][k].start_time < arrived && !plan[q][k].cut && !plan[q][k].vanished &&
+                    (plan[q][k].core == null ? !plan[q][k].matched : !plan[q][k].core.released))
+                    waiting++;
+        check(waiting > 0, $sformatf("frames in flight when %s reaches the core", action.name));
+        $display("note %0.0f ns: %s 0x%08h reached the core at %0.0f ns, %0d frames sent before it without a verdict, %0d requests in the banks",
+                 $realtime, action.name, value, arrived, waiting, in_flight);
+
+        register_names.push_back(action.name);
+        register_values.push_back(value);
+        register_times.push_back(longint'(arrived));
+        $fdisplay(record_file, "register %0d %s 0x%08h", longint'(arrived), action.name, value);
     endtask
 
     // the heartbeat pin and the stalls that should stop it
@@ -661,6 +812,7 @@
                 "mdio":             mdio_transaction(action);
                 "phy_reset":        set_phy_reset(action.values[0]);
                 "interrupt_enable": host.write_register(16'h0014, action.values[0]);
+                "write":            config_write(action);
                 default:            fail($sformatf("no driver for the management action %s", action.kind));
             endcase
         end

@@ -407,7 +407,7 @@ module top_tb;
                 "unlock", "board_reset", "align":
                     read_domain_reset(line);
                 "millisecond", "heartbeat", "freeze_core", "stall_reader", "mdio", "phy_reset", "phy_interrupt",
-                "interrupt_enable", "hold_overflows", "fifo_overflows":
+                "interrupt_enable", "hold_overflows", "fifo_overflows", "write":
                     read_management(line);
 `endif
 `ifdef LONG_RUN
@@ -626,7 +626,8 @@ module top_tb;
                 .rx_data    (rx_data[4*p +: 4]),
                 .tx_clock   (tx_clock[p]),
                 .tx_control (tx_control[p]),
-                .tx_data    (tx_data[4*p +: 4])
+                .tx_data    (tx_data[4*p +: 4]),
+                .reset_n    (phy_reset_n[p])
             );
 
 `ifndef NETLIST
@@ -948,7 +949,7 @@ module top_tb;
                                 dut.lane[0].rx_status_valid && dut.lane[0].rx_status_ready};
     // the commit pulse is a probe of the bank, not an interface, so it is left out
     wire [6:0] core_moving   = {|status_taken, |(dut.parser_request_valid & dut.parser_request_ready),
-                                |dut.head_pop, |dut.merged_verdict_valid, |dut.release_valid,
+                                |dut.request_credit, |dut.merged_verdict_valid, |dut.release_valid,
                                 |dut.bank_verdict_valid, dut.counter_read_valid};
     wire       core_moves    = |core_moving;
     localparam string CORE_INTERFACES [7] = '{

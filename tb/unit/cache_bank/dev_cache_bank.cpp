@@ -91,6 +91,7 @@ struct frame_entry {
     bool committed = false;
     uint64_t commit_number = 0;
     bool answered = false;
+    bool lost = false;
     unsigned reason = 0;
     unsigned way = none;
 };
@@ -105,6 +106,7 @@ uint64_t next_sequence[4];
 std::map<std::pair<unsigned, uint32_t>, std::set<uint64_t>> outstanding;
 uint64_t frames_sent;
 uint64_t frames_answered;
+uint64_t frames_lost;
 uint64_t bypass_verdicts;
 uint64_t longest_wait;
 uint64_t late_frames;
@@ -177,7 +179,17 @@ uint32_t zero_next;
 bool stall_reads;
 bool random_stalls;
 bool verdict_stalls;
+bool hold_commands;
+bool hold_verdicts;
 unsigned command_capacity = 48;
+uint64_t words_pushed;
+uint64_t words_claimed;
+
+// writes accepted while a window of pushed words is watched
+uint64_t window_first = ~0ull;
+uint64_t window_last;
+unsigned window_writes;
+uint64_t window_words;
 
 bool command_ready_register;
 bool write_ready_register;
@@ -384,6 +396,11 @@ void accept_command(unsigned op, unsigned halves, uint32_t slot)
         } else {
             check_writeback({op, halves, slot, epoch}, claimed_words);
             claimed_words += needed;
+            if (words_claimed >= window_first && words_claimed + needed <= window_last) {
+                window_writes++;
+                window_words += needed;
+            }
+            words_claimed += needed;
         }
     }
     if (op == 2) {
@@ -456,6 +473,7 @@ void execute_commands()
 
 void lose_channel()
 {
+    words_claimed += write_words.size() - claimed_words;
     commands.clear();
     write_words.clear();
     read_words.clear();
@@ -547,8 +565,11 @@ void verdict(unsigned value)
     frames_answered++;
 }
 
+bool cleared_since_reset;
+
 void clear_started()
 {
+    cleared_since_reset = true;
     table.clear_channel(0, now.table_bits);
     remember_all_heads();
     flushes_since_clear = 0;
@@ -604,8 +625,10 @@ void sample()
 
     if (dut->command_valid && command_ready_register)
         accept_command(dut->command_op, dut->command_halves, dut->command_slot);
-    if (dut->write_data_valid && write_ready_register)
+    if (dut->write_data_valid && write_ready_register) {
         write_words.push_back({dut->write_data, cycle});
+        words_pushed++;
+    }
     if (read_valid_register && dut->read_data_ready)
         read_words.pop_front();
 
@@ -676,7 +699,7 @@ void update()
     for (unsigned port = 0; port < 4; port++)
         if (((pops_seen >> port) & 1) && !crossbar[port].empty())
             crossbar[port].pop_front();
-    for (unsigned port = 0; port < 4; port++) {
+    for (unsigned port = 0; port < 4 && !reset_active; port++) {
         if (crossbar[port].size() >= 4 || backlog[port].empty())
             continue;
         unsigned hold = next_hold[port];
@@ -700,10 +723,10 @@ void update()
     else
         execute_commands();
     bool stall = random_stalls && pick(4) == 0;
-    command_ready_register = now.channel_ready && commands.size() < command_capacity && !stall;
+    command_ready_register = now.channel_ready && commands.size() < command_capacity && !stall && !hold_commands;
     write_ready_register = now.channel_ready && !(random_stalls && pick(4) == 0);
     read_valid_register = now.channel_ready && !read_words.empty() && !(random_stalls && pick(4) == 0);
-    verdict_ready_register = !(verdict_stalls && pick(5) == 0);
+    verdict_ready_register = !(verdict_stalls && pick(5) == 0) && !hold_verdicts;
 
     if (tick_period && cycle % tick_period == 0)
         now.tick++;
@@ -771,7 +794,7 @@ void step()
     update();
     pops_seen = 0;
     clear_pulse = false;
-    if (frames_answered != answered_before || frames_answered == frames_sent)
+    if (frames_answered != answered_before || frames_answered + frames_lost == frames_sent)
         last_progress = cycle;
     if (!stuck && cycle - last_progress > 40000) {
         error("no verdict for 40000 cycles, " + std::to_string(frames_answered) + " of " +
@@ -790,7 +813,7 @@ void run(unsigned count)
 // a busy scanner keeps the controller going, so only its idle state waits for the commands
 bool idle()
 {
-    if (frames_answered != frames_sent || dut->verdict_valid)
+    if (frames_answered + frames_lost != frames_sent || dut->verdict_valid)
         return false;
     for (unsigned port = 0; port < 4; port++)
         if (!backlog[port].empty() || !crossbar[port].empty())
@@ -1299,6 +1322,72 @@ void replay_order()
     }
 }
 
+// The channel takes no command for a while. Four new datagrams each evict a
+// dirty line without a fill, so four writebacks wait in the bank's command
+// queue while its one-line write buffer pushes their lines one after another,
+// and a fifth is refused for want of command room.
+void writes_behind_full_channel()
+{
+    scenario stage("writes behind a full channel");
+    const unsigned index = 120;
+    const uint32_t first = set_of(13, index);
+    const uint32_t second = set_of(14, index);
+    const uint32_t third = set_of(15, index);
+
+    // the first set's four datagrams take every line of the cache set, then
+    // the other two bring their heads in with way 0, so four dirty lines remain
+    for (unsigned way = 0; way < ways; way++)
+        send(way, datagram_number++, first, 600 + way, 0, 8, false);
+    drain(stage.name);
+    send(0, datagram_number++, second, 610, 0, 8, false);
+    send(1, datagram_number++, third, 611, 0, 8, false);
+    drain(stage.name);
+
+    hold_commands = true;
+    uint64_t first_word = words_pushed;
+    window_first = first_word;
+    window_last = ~0ull;
+    window_writes = 0;
+    window_words = 0;
+    std::vector<unsigned> ids;
+    ids.push_back(send(0, datagram_number++, second, 620, 0, 8, false));
+    ids.push_back(send(1, datagram_number++, second, 621, 0, 8, false));
+    ids.push_back(send(2, datagram_number++, third, 622, 0, 8, false));
+    ids.push_back(send(3, datagram_number++, third, 623, 0, 8, false));
+    run(400);
+    unsigned refused = send(0, datagram_number++, third, 624, 0, 8, false);
+    run(2000);
+
+    unsigned answered = 0;
+    for (unsigned id : ids)
+        answered += frames[id].answered;
+    if (answered != ids.size())
+        error(stage.name + ": " + std::to_string(answered) + " of " + std::to_string(ids.size()) +
+              " new datagrams answered while the channel took no command");
+    if (frames[refused].popped)
+        error(stage.name + ": a fifth writeback was taken with four commands queued");
+    if (!dut->command_valid)
+        error(stage.name + ": no command offered while the channel took none");
+    uint64_t held_words = words_pushed - first_word;
+    window_last = words_pushed;
+    hold_commands = false;
+    drain(stage.name);
+    window_first = ~0ull;
+
+    if (window_writes != 4 || window_words != held_words)
+        error(stage.name + ": " + std::to_string(held_words) + " words pushed while the channel took no command, " +
+              "claimed by " + std::to_string(window_writes) + " writes with " + std::to_string(window_words) +
+              " words, expected four writes with all of them");
+    std::printf("  %llu words of %u writebacks pushed while the channel took no command\n",
+                (unsigned long long)held_words, window_writes);
+    for (unsigned id : ids)
+        expect_reason(stage.name, id, pass_fragment);
+    expect_reason(stage.name, refused, pass_fragment);
+    expect_count(stage, body_fill, 0);
+    expect_count(stage, record_fill, 0);
+    stage.finish();
+}
+
 std::vector<unsigned> waiters()
 {
     std::vector<unsigned> found;
@@ -1399,6 +1488,116 @@ void clear_table()
     expect_count(busy, zero_write, table_sets());
     next.bypass_drop = false;
     change(next);
+}
+
+// A reset of the bank, with its crossbar queues and the core side of its
+// channel, loses every request in the core and every queued command. No
+// handshake may move from the second reset cycle on, one cycle being left
+// for a registered copy of the reset. The channel is ready again about 0.7 us
+// (66 cycles) after the reset ends, and the bank then clears its table.
+void reset_bank(const std::string &name, unsigned cycles)
+{
+    unsigned lost = 0;
+    for (unsigned id = 0; id < frames.size(); id++) {
+        frame_entry &frame = frames[id];
+        if (frame.hold == none || frame.answered || frame.lost)
+            continue;
+        frame.lost = true;
+        outstanding[{frame.port, frame.request.set}].erase(frame.sequence);
+        frames_lost++;
+        lost++;
+    }
+    for (unsigned port = 0; port < 4; port++) {
+        crossbar[port].clear();
+        next_hold[port] = 0;
+        for (unsigned &owner : hold_owner[port])
+            owner = none;
+    }
+    std::printf("  reset with %u requests in the core, %zu commands and %zu write words in the channel\n", lost,
+                commands.size(), write_words.size());
+    if (lost == 0 || commands.empty())
+        error(name + ": nothing in flight at the reset");
+
+    reset_active = true;
+    now.channel_ready = false;
+    for (unsigned i = 0; i < cycles; i++) {
+        step();
+        if (i > 0 && (dut->head_pop || dut->commit_valid || dut->verdict_valid || dut->command_valid ||
+                      dut->write_data_valid || dut->tracking))
+            error(name + ": reset cycle " + std::to_string(i + 1) + ": pop " + std::to_string(dut->head_pop) +
+                  ", commit " + std::to_string(dut->commit_valid) + ", verdict " +
+                  std::to_string(dut->verdict_valid) + ", command " + std::to_string(dut->command_valid) +
+                  ", write data " + std::to_string(dut->write_data_valid) + ", tracking " +
+                  std::to_string(dut->tracking));
+    }
+    reset_active = false;
+    was_clearing = false;
+    was_tracking = false;
+    cleared_since_reset = false;
+    run(66);
+    now.channel_ready = true;
+}
+
+void reset_in_traffic()
+{
+    scenario stage("reset in traffic");
+    random_stalls = true;
+    verdict_stalls = true;
+    std::vector<uint32_t> sets;
+    for (unsigned tag = 0; tag < 4; tag++)
+        sets.push_back(set_of(tag, 50));
+    sets.push_back(set_of(0, 51));
+    sets.push_back(set_of(1, 51));
+    sets.push_back(set_of(2, 52));
+    std::map<unsigned, unsigned> next_offset;
+
+    auto traffic = [&](unsigned count) {
+        for (unsigned n = 0; n < count && !stuck; n++) {
+            unsigned port = pick(4);
+            while (backlog[port].size() >= 4 && !stuck)
+                step();
+            uint32_t set = sets[pick(unsigned(sets.size()))];
+            unsigned datagram = 20000 + set * 8 + port + 4 * pick(2);
+            unsigned &offset = next_offset[datagram];
+            bool last = pick(10) == 0;
+            send(port, datagram, set, datagram % 5, offset, 16, last);
+            offset = last ? 0 : (offset + 2) % 30;
+            if (pick(3) == 0)
+                run(1 + pick(30));
+        }
+    };
+
+    // fills and verdicts held back at the reset, so waiters, commands and
+    // verdicts are in flight
+    traffic(700);
+    stall_reads = true;
+    hold_verdicts = true;
+    for (unsigned port = 0; port < 4; port++) {
+        send(port, 30000 + port, set_of(3, 53 + port), 7, 0, 16, false);
+        for (unsigned n = 0; n < 3; n++)
+            send(port, 30100 + 4 * n + port, sets[(port + n) % sets.size()], 3, 0, 16, false);
+    }
+    run(150);
+    if (!dut->verdict_valid)
+        error(stage.name + ": no verdict waits at the reset");
+    reset_bank(stage.name, 12);
+    stall_reads = false;
+    hold_verdicts = false;
+
+    scenario restart("  clear after the reset");
+    wait_tracking(restart.name);
+    if (!cleared_since_reset)
+        error(restart.name + ": no table clear began after the reset");
+    expect_count(restart, zero_write, table_sets());
+    report(restart.name, restart.kinds, restart.reads);
+
+    // the datagrams open before the reset are new to the cleared table
+    traffic(700);
+    drain(stage.name);
+    random_stalls = false;
+    verdict_stalls = false;
+    checkpoint("after the reset");
+    stage.finish();
 }
 
 // phase two: a small table, a short timeout and the scanner
@@ -1558,8 +1757,9 @@ int main(int argc, char **argv)
     next_flush_tag = flush_tag_base;
 
     void (*const scenarios[])() = {
-        startup,     resident_datagrams, every_way,      fingerprint_in_vain, refusals,       replay_order,
-        checkpoint_one, channel_drop,    checkpoint_two, clear_table,         visits,         random_traffic,
+        startup,        resident_datagrams, every_way,      fingerprint_in_vain, refusals,
+        replay_order,   writes_behind_full_channel,         checkpoint_one,      channel_drop,
+        checkpoint_two, clear_table,        visits,         random_traffic,      reset_in_traffic,
     };
     for (auto scenario_function : scenarios)
         if (!stuck)

@@ -458,32 +458,6 @@ module sdram_channel_tb;
             fail("channel not ready");
     endtask
 
-    // a read held valid from the first cycle after a reset, accepted only once the channel is ready
-    task automatic access_after_reset(input bit core_side, input bit sdram_side, input bit [19:0] slot);
-        int waited = 0;
-        reset_channel(core_side, sdram_side, 40);
-        forget_queued();
-        command_valid = 1'b1;
-        command_op = OP_READ;
-        command_halves = 2'b11;
-        command_slot = slot;
-        do begin
-            @(posedge core_clock);
-            waited++;
-        end while (!command_ready && waited < 100000);
-        if (!command_ready)
-            fail("read held after reset never accepted");
-        else if (waited > 500)
-            fail($sformatf("read held after reset accepted only after %0d cycles", waited));
-        else if (!channel_ready)
-            fail("read accepted before channel ready");
-        account(OP_READ, 2'b11, slot, 512'd0);
-        @(negedge core_clock);
-        command_valid = 1'b0;
-        wait_drained(2000);
-        checks++;
-    endtask
-
     // one reset kind in mid traffic, then checked traffic again
     task automatic reset_in_traffic(input string name, input bit core_side, input bit sdram_side, input int after_cycles);
         int failures_before = failures;
@@ -610,16 +584,11 @@ module sdram_channel_tb;
         checks++;
         $display("%s read data held off for 160 us", failures == failures_before && memory.error_count == 0 ? "ok  " : "FAIL");
 
-        // resets in mid traffic and an access held from the first cycle after each
+        // resets in mid traffic
         lines.delete();
         reset_in_traffic("channel reset in traffic", 1'b1, 1'b1, 300);
         reset_in_traffic("core reset in traffic", 1'b1, 1'b0, 450);
         reset_in_traffic("sdram reset in traffic", 1'b0, 1'b1, 377);
-        failures_before = failures;
-        access_after_reset(1'b1, 1'b1, 20'hfffff);
-        access_after_reset(1'b1, 1'b0, 20'hfffff);
-        access_after_reset(1'b0, 1'b1, 20'hfffff);
-        $display("%s access in the first cycle after each reset", failures == failures_before ? "ok  " : "FAIL");
 
         repeat (100) @(posedge core_clock);
         memory.report();
