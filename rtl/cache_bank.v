@@ -656,10 +656,13 @@ module cache_bank (
         arrived_seen  <= arrived_valid;
     end
 
+    // the stage is an argument, so that the always block below is
+    // sensitive to it in simulation
     function in_stage_1;
-        input [6:0] index;
+        input [6:0]      index;
+        input [META-1:0] stage;
         begin
-            in_stage_1 = meta_1[M_VALID] && meta_1[M_SET +: 7] == index;
+            in_stage_1 = stage[M_VALID] && stage[M_SET +: 7] == index;
         end
     endfunction
 
@@ -668,11 +671,11 @@ module cache_bank (
 
         for (k = 0; k < 4; k = k + 1)
             eligible_next[k] = tracking && head_valid[k] && head_seen[k] && !in_pipe[k] && !held_seen[k]
-                            && !busy_early[k] && !in_stage_1(head_fields[43*k +: 7]);
+                            && !busy_early[k] && !in_stage_1(head_fields[43*k +: 7], meta_1);
         eligible_next[4] = tracking && visit_valid && !in_pipe[4] && !held_seen[4]
-                        && !busy_early[4] && !in_stage_1(visit_set[6:0]);
-        eligible_next[5] = arrived_valid && arrived_seen && !busy_early[5] && !in_stage_1(arrived_set[6:0]);
-        eligible_next[6] = replay_early_valid && !busy_early[6] && !in_stage_1(replay_early_set[6:0]);
+                        && !busy_early[4] && !in_stage_1(visit_set[6:0], meta_1);
+        eligible_next[5] = arrived_valid && arrived_seen && !busy_early[5] && !in_stage_1(arrived_set[6:0], meta_1);
+        eligible_next[6] = replay_early_valid && !busy_early[6] && !in_stage_1(replay_early_set[6:0], meta_1);
     end
 
 `ifndef SYNTHESIS
