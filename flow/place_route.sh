@@ -22,6 +22,8 @@ stamp=$( (cat build/synth/stamp; cat flow/place_route.sh flow/floorplan.py const
 checks() {
     local failed=0
     python3 tools/timing_check.py "$out/report.json" "$out/pnr.log" || failed=1
+    python3 tools/check_clock_routing.py "$out/routed.json" >"$out/clock_routing.txt" 2>&1 || failed=1
+    tail -n 1 "$out/clock_routing.txt"
     python3 tools/check_crossings.py check "$out/routed.json" --report "$out/report.json" \
         >"$out/crossings.txt" 2>&1 || failed=1
     tail -n 3 "$out/crossings.txt"

@@ -18,6 +18,9 @@ module clock_generation #(
     output wire pll_sdram_locked
 );
 
+    wire clock_tx90_pll;
+    wire clock_sdram_phase_pll;
+
     // pll 0: vco 750 MHz, feedback from the 125 MHz output
     (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "125", FREQUENCY_PIN_CLKOS = "125", FREQUENCY_PIN_CLKOS2 = "93.75",
        ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
@@ -50,7 +53,7 @@ module clock_generation #(
         .STDBY        (1'b0),
         .CLKI         (clock_reference),
         .CLKOP        (clock_tx),
-        .CLKOS        (clock_tx90),
+        .CLKOS        (clock_tx90_pll),
         .CLKOS2       (clock_core),
         .CLKOS3       (),
         .CLKFB        (clock_tx),
@@ -98,7 +101,7 @@ module clock_generation #(
         .STDBY        (1'b0),
         .CLKI         (clock_reference),
         .CLKOP        (clock_sdram),
-        .CLKOS        (clock_sdram_phase),
+        .CLKOS        (clock_sdram_phase_pll),
         .CLKOS2       (),
         .CLKOS3       (),
         .CLKFB        (clock_sdram),
@@ -117,6 +120,27 @@ module clock_generation #(
         .INTLOCK      (),
         .REFCLK       ()
     );
+
+    // global buffers of the output-only clocks
+    // nextpnr 0.11.1 hands out global networks lowest first and drops a clock that
+    // needs one of networks 0 to 7 once those are gone. It routes these buffers
+    // after its own, so the two clocks that feed only DDR outputs take 8 and 9.
+    // CE is left open, as on the buffers nextpnr inserts, so it is never gated.
+`ifdef SYNTHESIS
+    DCCA tx90_buffer (
+        .CLKI (clock_tx90_pll),
+        .CLKO (clock_tx90)
+    );
+
+    DCCA sdram_phase_buffer (
+        .CLKI (clock_sdram_phase_pll),
+        .CLKO (clock_sdram_phase)
+    );
+`else
+    // no DCCA model in simulation
+    assign clock_tx90        = clock_tx90_pll;
+    assign clock_sdram_phase = clock_sdram_phase_pll;
+`endif
 
 endmodule
 
