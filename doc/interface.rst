@@ -603,8 +603,9 @@ domain clocked by a PLL stays in reset until the lock has been high for 256
 consecutive reference cycles (10.24 us), because the lock output can chatter
 while the loop settles. A ``RESET`` bit asserts its reset within two
 reference cycles of the write. ``port_rx_reset_request`` is a level in the reference
-domain, and each port synchronizes it into its own receive clock, which may
-be stopped.
+domain. Each port synchronizes it into the core clock, and the port's clock
+monitor holds the receive side in reset from there, because the receive
+clock may be stopped.
 
 A ``RESET`` bit holds its own domain only. Logic that spans two domains,
 such as a crossing FIFO, must combine the resets of both sides itself.
@@ -823,6 +824,23 @@ order of requests from one port is fixed.
      - the new request joins the back of the set's queue
    * - a fill and the writeback of the same record half in one channel
      - executed in queue order, so the fill reads the written data
+   * - a refused request and requests of other ports or the scanner for
+       the same bank
+     - while it waits, the bank grants only fill returns, replays and
+       requests that were refused; refused sources take turns in the order
+       ports 0 to 3, scanner, miss status entries, and the holder of the
+       turn keeps the write buffer line, command slots or miss status entry
+       it lacked, so it is accepted within the bound of the specification's
+       "Verdict delay"; which refused source is served first is otherwise
+       free, and the testbench takes it from the design
+   * - two operations of one bank with dirty victims
+     - each takes one of the two write buffer lines in decision order, and
+       the victims' words reach the channel in that order, each ahead of
+       its writeback command
+   * - a writeback queued before tracking is enabled again, and the table
+       clear that follows
+     - the writeback is executed first and the zero head write of its set
+       after it, so the cleared head half is the last write
    * - verdicts of several banks for one port in one cycle
      - queued, order free; the hold buffer releases frames in arrival
        order whatever the order of their verdicts

@@ -10,9 +10,14 @@ const
   request_limit: 2;
   visit_limit: 1;
   reset_limit: 0;
+  -- tracking enabled again without a channel reset, which keeps the queue
+  restart_limit: 0;
   timeout: 1;
   last_tick: 1;
   evict_policy: false;
+  -- the refusal order of marks and the turn; without it requests are taken
+  -- in any order, which allows every order the rules allow
+  ordered: true;
 
   -- a visit judges age with its own tick less this lag
   scan_lag: 1;
@@ -121,6 +126,7 @@ type
     differs: array [upper_way] of boolean;
     waiter: array [waiter_index] of operation;
     waiters: waiter_count;
+    marked: boolean;
   end;
 
   command_kind: enum { fill, writeback };
@@ -133,24 +139,41 @@ type
   end;
 
   service: enum { served, waiting, refused };
+  turn_kind: enum { no_turn, port_turn, scanner_turn, replay_turn };
 
 var
   tick: tick_value;
   tracking: boolean;
   resets: 0..reset_limit;
+  restarts: 0..restart_limit;
+  restarting: boolean;
+  zeroing: array [set_id] of boolean;
 
   ports: array [port_id] of record
     issued: request_count;
     offered: boolean;
     request: operation;
     given: array [sequence] of boolean;
+    marked: boolean;
   end;
 
   scanner: record
     issued: 0..visit_limit;
     offered: boolean;
     visit: operation;
+    marked: boolean;
   end;
+
+  -- the turn among refused sources, with what its holder lacked; kept and
+  -- the shortages are set and cleared within one decision
+  turn: turn_kind;
+  turn_port: port_id;
+  turn_set: set_id;
+  lack_commands: boolean;
+  lack_entry: boolean;
+  kept: boolean;
+  short_commands: boolean;
+  short_entry: boolean;
 
   heads: array [head_id] of head_entry;
   head_pointer: head_id;
@@ -173,7 +196,7 @@ var
   -- reference state, not hardware: a plain table that no visit touches
   shadow: array [set_id] of array [way_id] of context;
   surplus: surplus_count;
-  hidden: 0..set_count * way_count * reset_limit;
+  hidden: 0..set_count * way_count * (reset_limit + restart_limit);
   next_sequence: array [port_id] of array [set_id] of request_count;
 
 -- rules
@@ -524,13 +547,13 @@ end;
 
 function fill_room(): boolean;
 begin
-  return queued < 2 & !returned.valid
+  return queued < 2 & !returned.valid & !(kept & lack_commands)
     & !exists i: queue_index do i < queued & queue[i].kind = fill endexists;
 end;
 
 function writeback_room(): boolean;
 begin
-  return queued < 2
+  return queued < 2 & !(kept & lack_commands)
     & !exists i: queue_index do i < queued & queue[i].kind = writeback endexists;
 end;
 
@@ -598,6 +621,18 @@ begin
   return true;
 end;
 
+-- a line that can be taken but not with its commands is short of commands
+procedure note_line_shortage(fills: boolean);
+var l: line_search;
+begin
+  l := line_victim();
+  if l >= 0 then
+    if (fills & !fill_room()) | (lines[l].valid & lines[l].dirty & !writeback_room()) then
+      short_commands := true;
+    endif;
+  endif;
+end;
+
 -- takes a line for way w of set s, writing back a dirty victim
 procedure take_line(s: set_id; w: way_id; var l: line_search);
 begin
@@ -631,6 +666,7 @@ begin
   undefine entries[s].waiter;
   entries[s].waiter[0] := r;
   entries[s].waiters := 1;
+  entries[s].marked := false;
 end;
 
 function entries_in_use(): 0..set_count;
@@ -643,6 +679,15 @@ begin
     endif;
   endfor;
   return n;
+end;
+
+-- a new miss status entry, counting one kept for the turn holder
+function entry_free(): boolean;
+begin
+  if kept & lack_entry then
+    return entries_in_use() + 1 < entry_count;
+  endif;
+  return entries_in_use() < entry_count;
 end;
 
 -- verdicts
@@ -801,8 +846,10 @@ begin
   endif;
 
   if check >= 0 then
-    if !line_room(true) | (!replay & entries_in_use() = entry_count) then
+    if !line_room(true) | (!replay & !entry_free()) then
       result := refused;
+      note_line_shortage(true);
+      short_entry := !replay & !entry_free();
     else
       result := waiting;
       cover "a waiter waits for a second fill" replay;
@@ -864,6 +911,7 @@ begin
       l := line_of(s, m);
       if l < 0 & !line_room(false) then
         result := refused;
+        note_line_shortage(false);
         if replay then
           entries[s].differs := differs;
         endif;
@@ -932,11 +980,13 @@ begin
 
   -- head miss
   h := head_victim();
-  if h < 0 | !fill_room() | entries_in_use() = entry_count then
+  if h < 0 then
     accepted := false;
     return;
   endif;
-  if heads[h].valid & heads[h].dirty & !writeback_room() then
+  short_commands := !fill_room() | (heads[h].valid & heads[h].dirty & !writeback_room());
+  short_entry := !entry_free();
+  if short_commands | short_entry then
     accepted := false;
     return;
   endif;
@@ -973,10 +1023,28 @@ begin
     undefine entries[s];
     entries[s].phase := unused;
     entries[s].waiters := 0;
+    entries[s].marked := false;
   endif;
 end;
 
-procedure clear_cache();
+procedure clear_order();
+begin
+  for p: port_id do
+    ports[p].marked := false;
+  endfor;
+  scanner.marked := false;
+  turn := no_turn;
+  undefine turn_port;
+  undefine turn_set;
+  lack_commands := false;
+  lack_entry := false;
+  kept := false;
+  short_commands := false;
+  short_entry := false;
+end;
+
+-- heads, lines and miss status entries, without writeback
+procedure drop_copies();
 begin
   for h: head_id do
     undefine heads[h];
@@ -990,7 +1058,14 @@ begin
     undefine entries[s];
     entries[s].phase := unused;
     entries[s].waiters := 0;
+    entries[s].marked := false;
   endfor;
+  clear_order();
+end;
+
+procedure clear_cache();
+begin
+  drop_copies();
   undefine queue;
   queued := 0;
   returned.valid := false;
@@ -1024,6 +1099,11 @@ begin
   tick := 0;
   tracking := true;
   resets := 0;
+  restarts := 0;
+  restarting := false;
+  for s: set_id do
+    zeroing[s] := false;
+  endfor;
   for p: port_id do
     ports[p].issued := 0;
     ports[p].offered := false;
@@ -1034,6 +1114,7 @@ begin
     for s: set_id do
       next_sequence[p][s] := 0;
     endfor;
+    ports[p].marked := false;
   endfor;
   scanner.issued := 0;
   scanner.offered := false;
@@ -1081,17 +1162,108 @@ ruleset p: port_id; s: set_id; k: key_id; o: outcome do
   endrule;
 endruleset;
 
--- a refusal leaves the request at the head of its queue, so it is a
--- transition back to the same state and a deadlock shows up as a state
--- in which every enabled rule is a refusal
+-- refusal order: a refused source is marked until it is accepted, and while
+-- any source is marked no unmarked request is taken. The turn passes to one
+-- marked source at a time, and every other decision counts what the holder
+-- lacked as taken.
+
+function any_marked(): boolean;
+begin
+  return scanner.marked
+    | (exists p: port_id do ports[p].marked endexists)
+    | exists s: set_id do entries[s].phase != unused & entries[s].marked endexists;
+end;
+
+-- the turn passes before the next decision
+function decision_allowed(marked: boolean): boolean;
+begin
+  if !ordered then
+    return true;
+  endif;
+  if turn = no_turn & any_marked() then
+    return false;
+  endif;
+  return marked | !any_marked();
+end;
+
+procedure begin_decision(holder: boolean);
+begin
+  kept := turn != no_turn & !holder;
+  short_commands := false;
+  short_entry := false;
+end;
+
+procedure end_decision(holder: boolean; refused: boolean);
+begin
+  if holder then
+    if refused then
+      lack_commands := short_commands;
+      lack_entry := short_entry;
+    else
+      turn := no_turn;
+      undefine turn_port;
+      undefine turn_set;
+      lack_commands := false;
+      lack_entry := false;
+    endif;
+  endif;
+  kept := false;
+  short_commands := false;
+  short_entry := false;
+end;
+
+ruleset p: port_id do
+  rule "turn passes to a port"
+    turn = no_turn & ports[p].marked
+  ==>
+  begin
+    turn := port_turn;
+    turn_port := p;
+  endrule;
+endruleset;
+
+rule "turn passes to the scanner"
+  turn = no_turn & scanner.marked
+==>
+begin
+  turn := scanner_turn;
+endrule;
+
+ruleset s: set_id do
+  rule "turn passes to a replay"
+    turn = no_turn & entries[s].phase != unused & entries[s].marked
+  ==>
+  begin
+    turn := replay_turn;
+    turn_set := s;
+  endrule;
+endruleset;
+
+-- a refusal leaves the request at the head of its queue, so once the source
+-- is marked it is a transition back to the same state, and a deadlock shows
+-- up as a state in which every enabled rule is a refusal
 ruleset p: port_id do
   rule "bank takes frame request"
-    ports[p].offered
+    ports[p].offered & decision_allowed(ports[p].marked)
   ==>
-  var accepted: boolean;
+  var
+    accepted: boolean;
+    holder: boolean;
   begin
     if tracking then
+      holder := false;
+      if turn = port_turn then
+        holder := turn_port = p;
+      endif;
+      begin_decision(holder);
       offer(ports[p].request, accepted);
+      ports[p].marked := ordered & !accepted;
+      if ports[p].marked & turn = no_turn then
+        turn := port_turn;
+        turn_port := p;
+        holder := true;
+      endif;
+      end_decision(holder, !accepted);
     else
       give_verdict(p, ports[p].request.sequence);
       accepted := true;
@@ -1123,14 +1295,24 @@ ruleset s: set_id do
 endruleset;
 
 rule "bank takes scanner visit"
-  scanner.offered
+  scanner.offered & decision_allowed(scanner.marked)
 ==>
-var accepted: boolean;
+var
+  accepted: boolean;
+  holder: boolean;
 begin
   if !tracking then
     error "visit offered during the table clear";
   endif;
+  holder := turn = scanner_turn;
+  begin_decision(holder);
   offer(scanner.visit, accepted);
+  scanner.marked := ordered & !accepted;
+  if scanner.marked & turn = no_turn then
+    turn := scanner_turn;
+    holder := true;
+  endif;
+  end_decision(holder, !accepted);
   if accepted then
     scanner.offered := false;
     undefine scanner.visit;
@@ -1181,13 +1363,20 @@ endrule;
 
 ruleset s: set_id do
   rule "bank replays waiter"
-    entries[s].phase = replaying
+    entries[s].phase = replaying & !(turn = no_turn & any_marked())
   ==>
-  var result: service;
+  var
+    result: service;
+    holder: boolean;
   begin
     if entries[s].waiters = 0 then
       error "replaying set without waiters";
     endif;
+    holder := false;
+    if turn = replay_turn then
+      holder := turn_set = s;
+    endif;
+    begin_decision(holder);
     -- the pinned line is used by this replay, or not at all
     entries[s].pinned := false;
     undefine entries[s].line;
@@ -1196,6 +1385,16 @@ ruleset s: set_id do
     if result = served then
       pop(s);
     endif;
+    if entries[s].phase != unused then
+      entries[s].marked := ordered & result = refused;
+      if entries[s].marked & turn = no_turn then
+        cover "the turn held by a replay" true;
+        turn := replay_turn;
+        turn_set := s;
+        holder := true;
+      endif;
+    endif;
+    end_decision(holder, result = refused);
   endrule;
 endruleset;
 
@@ -1282,10 +1481,94 @@ begin
 endrule;
 
 rule "table clear"
-  !tracking
+  !tracking & !restarting
 ==>
 begin
   clear_table();
+  tracking := true;
+endrule;
+
+-- tracking enabled again: the bank drops its copies and waiters as on a
+-- channel reset and discards the fills still to return, but the writebacks
+-- already queued stay and run before the zero head writes
+rule "tracking enabled"
+  tracking & restarts < restart_limit
+==>
+var
+  v: way_view;
+  n: queue_count;
+begin
+  for s: set_id do
+    for i: waiter_index do
+      if i < entries[s].waiters & entries[s].waiter[i].source = port_source then
+        give_verdict(entries[s].waiter[i].port, entries[s].waiter[i].sequence);
+      endif;
+    endfor;
+  endfor;
+  drop_copies();
+  scanner.offered := false;
+  undefine scanner.visit;
+  returned.valid := false;
+  undefine returned.command;
+  n := 0;
+  for i: queue_index do
+    if i < queued then
+      if queue[i].kind = writeback then
+        queue[n] := queue[i];
+        n := n + 1;
+      endif;
+    endif;
+  endfor;
+  for i: queue_index do
+    if i >= n then
+      undefine queue[i];
+    endif;
+  endfor;
+  queued := n;
+  cover "a writeback queued before a clear" queued > 0;
+  cover "a head writeback queued before a clear" queued > 0 & queue[0].halves[1] & queue[0].way = 0;
+
+  for s: set_id do
+    for w: way_id do
+      view_way(v, shadow[s][w].state, shadow[s][w].created, tick - 1);
+      if v.stored = open & v.age >= timeout then
+        hidden := hidden + 1;
+      endif;
+    endfor;
+  endfor;
+
+  -- the zero write of each set becomes its head half's last write
+  clear_table();
+  for s: set_id do
+    memory[s][0][1] := false;
+    zeroing[s] := true;
+  endfor;
+  for i: queue_index do
+    if i < queued & queue[i].way = 0 & queue[i].halves[1] then
+      queue[i].data[1] := false;
+    endif;
+  endfor;
+
+  tracking := false;
+  restarting := true;
+  restarts := restarts + 1;
+endrule;
+
+ruleset s: set_id do
+  rule "zero head write"
+    restarting & queued = 0 & zeroing[s]
+  ==>
+  begin
+    memory[s][0][1] := true;
+    zeroing[s] := false;
+  endrule;
+endruleset;
+
+rule "clear ends"
+  restarting & queued = 0 & forall s: set_id do !zeroing[s] endforall
+==>
+begin
+  restarting := false;
   tracking := true;
 endrule;
 

@@ -12,6 +12,15 @@ const
   visit_limit: 1;
   stage_count: 6;
   scanner: 2;
+  queue_depth: 3;
+  buffer_lines: 2;
+  half_words: 1;
+  kept_commands: 2;
+  channel_limit: 1;
+  retry_limit: 2;
+  -- start with each cache set's head cached clean and its line holding a
+  -- dirty record of way 1, for runs with one table set per cache set
+  warm_start: false;
 
   grant_stage: 0;
   tag_read_stage: 1;
@@ -38,9 +47,17 @@ type
   request_count: 0..first_port_limit;
   waiter_index: 0..waiter_depth - 1;
   waiter_count: 0..waiter_depth;
-  queue_index: 0..1;
-  queue_count: 0..2;
-  claim_count: 0..2;
+  queue_index: 0..queue_depth - 1;
+  queue_count: 0..queue_depth;
+  claim_count: 0..queue_depth;
+  buffer_id: 0..buffer_lines - 1;
+  word_count: 0..2 * half_words;
+  free_count: 0..write_stage - decide_stage + 4 * half_words;
+
+  -- refused sources: the two ports, the scanner and the replays of each entry
+  mark_id: 0..scanner + entry_count;
+  mark_search: -1..scanner + entry_count;
+  refusal_count: 0..retry_limit + 1;
 
   -- what the head decides for a request: nothing beyond the head, apply
   -- to a way, meet the key of way 1 in vain and then open a new record,
@@ -94,6 +111,8 @@ type
     way: way_id;
     entry: entry_id;
     data: array [half_id] of boolean;
+    line: buffer_id;
+    unpushed: word_count;
   end;
 
   operation: record
@@ -105,9 +124,9 @@ type
     decision: decision;
     head: head_id;
     line: line_id;
-    fills: boolean;
     victim: command;
     victim_dirty: boolean;
+    words: word_count;
     head_data: boolean;
     line_data: array [half_id] of boolean;
     fill: command;
@@ -131,7 +150,23 @@ var
     valid: boolean;
     command: command;
   end;
+  front_wait: 0..channel_limit;
   memory: array [set_id] of array [way_id] of array [half_id] of boolean;
+
+  -- write buffer: words held per line, and cycles until each line may be loaded
+  buffer_words: array [buffer_id] of word_count;
+  free_in: array [buffer_id] of free_count;
+  last_line: buffer_id;
+
+  -- refusal order
+  replay_pointer: entry_id;
+  marked: array [mark_id] of boolean;
+  holder: mark_search;
+  last_holder: mark_id;
+  lack_buffer: boolean;
+  lack_commands: boolean;
+  lack_entry: boolean;
+  refusals: array [mark_id] of refusal_count;
 
   sources: array [source_id] of record
     issued: request_count;
@@ -300,7 +335,7 @@ begin
   return -1;
 end;
 
--- one fill and one writeback in flight, and decisions count the claims
+-- one fill in flight, and decisions count the claims
 
 function fill_room_unclaimed(): boolean;
 begin
@@ -308,25 +343,84 @@ begin
     & !exists i: queue_index do i < queued & queue[i].kind = fill endexists;
 end;
 
-function writeback_room_unclaimed(): boolean;
-begin
-  return !exists i: queue_index do i < queued & queue[i].kind = writeback endexists;
-end;
-
 function fill_room(): boolean;
 begin
   return claimed_fills = 0 & fill_room_unclaimed();
 end;
 
-function writeback_room(): boolean;
+-- the turn holder's lacking resources are kept from every other decision
+
+function mark_of(op: operation): mark_id;
 begin
-  return claimed_writebacks = 0 & writeback_room_unclaimed();
+  if op.kind = replay_operation then
+    return scanner + 1 + op.entry;
+  endif;
+  return op.request.source;
+end;
+
+function kept_from(op: operation): boolean;
+begin
+  return holder >= 0 & holder != mark_of(op);
+end;
+
+function command_room(op: operation; needed: claim_count): boolean;
+var reserve: claim_count;
+begin
+  reserve := 0;
+  if kept_from(op) & lack_commands then
+    reserve := kept_commands;
+  endif;
+  return queued + claimed_fills + claimed_writebacks + needed + reserve <= queue_depth;
+end;
+
+function fill_allowed(op: operation): boolean;
+begin
+  return fill_room() & !(kept_from(op) & lack_commands);
+end;
+
+function entry_for(op: operation): entry_search;
+var
+  e: entry_search;
+  free: 0..entry_count;
+begin
+  e := free_entry();
+  free := 0;
+  for f: entry_id do
+    if entries[f].state = unused then
+      free := free + 1;
+    endif;
+  endfor;
+  if kept_from(op) & lack_entry & free < 2 then
+    return -1;
+  endif;
+  return e;
+end;
+
+-- the next claim takes the line after the last one taken, which must have
+-- pushed its last word by the cycle the victim is loaded
+
+function next_line(): buffer_id;
+begin
+  return (last_line + 1) % buffer_lines;
+end;
+
+function buffer_room(op: operation; load: free_count): boolean;
+begin
+  return !(kept_from(op) & lack_buffer) & free_in[next_line()] <= load;
+end;
+
+function victim_words(w: way_id): word_count;
+begin
+  if w = 0 then
+    return half_words;
+  endif;
+  return 2 * half_words;
 end;
 
 -- copies
 
 function backing_current(s: set_id; w: way_id; h: half_id): boolean;
-var latest: -1..1;
+var latest: -1..queue_depth - 1;
 begin
   latest := -1;
   for i: queue_index do
@@ -466,6 +560,52 @@ end;
 
 -- stages
 
+-- marks and the turn: a refused source is marked until an operation of it
+-- is accepted, and the turn passes to the next marked source in fixed order
+
+procedure pass_turn();
+var m: mark_id;
+begin
+  if holder >= 0 then
+    if marked[holder] then
+      return;
+    endif;
+  endif;
+  holder := -1;
+  lack_buffer := false;
+  lack_commands := false;
+  lack_entry := false;
+  for step := 1 to scanner + entry_count + 1 do
+    m := (last_holder + step) % (scanner + entry_count + 1);
+    if holder < 0 & marked[m] then
+      holder := m;
+      last_holder := m;
+    endif;
+  endfor;
+end;
+
+procedure settle(op: operation; refused: boolean; buffer: boolean; commands: boolean;
+                 entry: boolean);
+var m: mark_id;
+begin
+  m := mark_of(op);
+  if refused then
+    marked[m] := true;
+    if refusals[m] <= retry_limit then
+      refusals[m] := refusals[m] + 1;
+    endif;
+  else
+    marked[m] := false;
+    refusals[m] := 0;
+  endif;
+  pass_turn();
+  if refused & holder = m then
+    lack_buffer := buffer;
+    lack_commands := commands;
+    lack_entry := entry;
+  endif;
+end;
+
 procedure decide(var op: operation);
 var
   s: set_id;
@@ -477,6 +617,12 @@ var
   differs: boolean;
   fills: 0..1;
   writebacks: 0..1;
+  load: free_count;
+  needs_entry: boolean;
+  refused: boolean;
+  short_entry: boolean;
+  short_commands: boolean;
+  short_buffer: boolean;
 begin
   if op.kind = fill_operation then
     return;
@@ -485,7 +631,13 @@ begin
   c := cache_set_of(s);
   fills := 0;
   writebacks := 0;
-  op.fills := false;
+  load := 0;
+  needs_entry := false;
+  refused := false;
+  short_entry := false;
+  short_commands := false;
+  short_buffer := false;
+  op.words := 0;
 
   -- a busy set queues every new request
   if op.kind = offer_operation then
@@ -497,8 +649,10 @@ begin
       if entries[e].waiters < waiter_depth then
         op.decision := append;
         op.entry := e;
+        settle(op, false, false, false, false);
       else
         op.decision := refuse;
+        settle(op, true, false, false, false);
       endif;
       return;
     endif;
@@ -513,23 +667,23 @@ begin
       error "replay without its head";
     endif;
     h := head_victim(c);
-    e := free_entry();
-    if h < 0 | e < 0 | !fill_room() then
-      op.decision := refuse;
-      return;
-    endif;
-    if heads[c][h].valid & heads[c][h].dirty then
-      if !writeback_room() then
-        op.decision := refuse;
-        return;
+    if h < 0 then
+      refused := true;
+    else
+      op.decision := head_miss;
+      op.head := h;
+      needs_entry := true;
+      fills := 1;
+      if heads[c][h].valid & heads[c][h].dirty then
+        writebacks := 1;
+        load := write_stage - decide_stage;
+        op.words := half_words;
+        op.victim.kind := writeback;
+        op.victim.target := head_target;
+        op.victim.set := heads[c][h].set;
+        op.victim.way := 0;
       endif;
-      writebacks := 1;
     endif;
-    op.decision := head_miss;
-    op.head := h;
-    op.entry := e;
-    fills := 1;
-    op.fills := true;
   else
     op.head := h;
     l := -1;
@@ -545,7 +699,6 @@ begin
       else
         op.decision := line_miss;
         fills := 1;
-        op.fills := true;
       endif;
     elsif writes_new(op.request, differs) then
       op.decision := new_line;
@@ -561,54 +714,89 @@ begin
     -- a line without a fill, or with one
     if l < 0 & (op.decision = line_miss | op.decision = new_line) then
       l := line_victim(c);
-      if l < 0 | (op.fills & !fill_room()) then
-        op.decision := refuse;
-        return;
-      endif;
-      if lines[c][l].valid & lines[c][l].dirty then
-        if !writeback_room() then
-          op.decision := refuse;
-          return;
+      if l < 0 then
+        refused := true;
+      else
+        op.line := l;
+        if lines[c][l].valid & lines[c][l].dirty then
+          writebacks := 1;
+          load := data_read_stage - decide_stage;
+          op.words := victim_words(lines[c][l].way);
+          op.victim.kind := writeback;
+          op.victim.target := line_target;
+          op.victim.set := lines[c][l].set;
+          op.victim.way := lines[c][l].way;
         endif;
-        writebacks := 1;
-      endif;
-      op.line := l;
-      if writebacks = 1 then
-        op.victim.kind := writeback;
-        op.victim.target := line_target;
-        op.victim.set := lines[c][l].set;
-        op.victim.way := lines[c][l].way;
       endif;
     endif;
 
     -- a new request that waits or stays first needs an entry
-    if op.kind = offer_operation & (op.decision = line_miss | op.decision = key_differs) then
-      e := free_entry();
-      if e < 0 then
-        op.decision := refuse;
-        return;
-      endif;
-      op.entry := e;
-    endif;
+    needs_entry := op.kind = offer_operation
+                   & (op.decision = line_miss | op.decision = key_differs);
   endif;
+
+  -- the tables that all sets share
+  if !refused then
+    if needs_entry then
+      e := entry_for(op);
+      short_entry := e < 0;
+    endif;
+    short_commands := (fills = 1 & !fill_allowed(op)) | !command_room(op, fills + writebacks);
+    short_buffer := writebacks = 1 & !buffer_room(op, load);
+    refused := short_entry | short_commands | short_buffer;
+  endif;
+  if refused then
+    cover "a decision refused for what the turn holder lacked" kept_from(op) & ((short_buffer & lack_buffer) | (short_commands & lack_commands) | (short_entry & lack_entry));
+    op.decision := refuse;
+    settle(op, true, short_buffer, short_commands, short_entry);
+    return;
+  endif;
+  settle(op, false, false, false, false);
 
   op.victim_dirty := writebacks = 1;
-  if op.decision = head_miss & writebacks = 1 then
-    op.victim.kind := writeback;
-    op.victim.target := head_target;
-    op.victim.set := heads[c][h].set;
-    op.victim.way := 0;
-  endif;
-  undefine op.fills;
-
-  -- claims for the tables that all sets share
-  if op.kind = offer_operation & (op.decision = head_miss | op.decision = line_miss
-                                  | op.decision = key_differs) then
+  if needs_entry then
+    op.entry := e;
     entries[op.entry].state := claimed;
     entries[op.entry].set := s;
   endif;
+  if writebacks = 1 then
+    op.victim.line := next_line();
+    op.victim.unpushed := op.words;
+    if free_in[last_line] > write_stage - decide_stage then
+      free_in[next_line()] := free_in[last_line] + op.words;
+    else
+      free_in[next_line()] := write_stage - decide_stage + op.words;
+    endif;
+    last_line := next_line();
+  endif;
   claimed_fills := claimed_fills + fills;
   claimed_writebacks := claimed_writebacks + writebacks;
+end;
+
+-- a line victim is loaded in the stage after the decision, a head victim in
+-- the write stage, and its words leave one a cycle once it is queued
+procedure load_buffer(op: operation);
+begin
+  assert buffer_words[op.victim.line] = 0 "write buffer line loaded before its last word left";
+  buffer_words[op.victim.line] := op.words;
+end;
+
+procedure push_word();
+var done: boolean;
+begin
+  for b: buffer_id do
+    if free_in[b] > 0 then
+      free_in[b] := free_in[b] - 1;
+    endif;
+  endfor;
+  done := false;
+  for i: queue_index do
+    if !done & i < queued & queue[i].kind = writeback & queue[i].unpushed > 0 then
+      queue[i].unpushed := queue[i].unpushed - 1;
+      buffer_words[queue[i].line] := buffer_words[queue[i].line] - 1;
+      done := true;
+    endif;
+  endfor;
 end;
 
 procedure read_data(var op: operation);
@@ -629,6 +817,7 @@ begin
       op.victim.data[1] := heads[c][op.head].data;
     else
       op.victim.data := lines[c][op.line].data;
+      load_buffer(op);
     endif;
   endif;
 end;
@@ -656,8 +845,8 @@ begin
   if c.kind = fill & !fill_room_unclaimed() then
     error "more than one fill in flight";
   endif;
-  if c.kind = writeback & !writeback_room_unclaimed() then
-    error "more than one writeback in flight";
+  if queued = queue_depth then
+    error "command queue overflow";
   endif;
   queue[queued] := c;
   queued := queued + 1;
@@ -727,6 +916,7 @@ begin
   f.way := w;
   f.entry := op.entry;
   undefine f.data;
+  f.unpushed := 0;
   push(f);
 end;
 
@@ -803,6 +993,7 @@ begin
     if heads[c][op.head].valid then
       if op.victim_dirty then
         cover "a dirty head written back" true;
+        load_buffer(op);
         push(op.victim);
       endif;
       head_pointer[c] := op.head;
@@ -864,14 +1055,33 @@ begin
   endif;
 end;
 
--- arbiter priority is fill return, waiter replay, then round robin, and no
--- operation is granted while its cache set has one in the pipeline
+-- arbiter priority is fill return, then waiter replay in round robin, then
+-- the ports and scanner in round robin. While any source is marked only
+-- marked sources are offered, the turn holder first, and no operation is
+-- granted while its cache set has one in the pipeline
+
+function any_marked(): boolean;
+begin
+  return exists m: mark_id do marked[m] endexists;
+end;
+
+function offer_ready(c: source_id): boolean;
+begin
+  if !sources[c].offered | in_pipe(c) then
+    return false;
+  endif;
+  if busy(sources[c].request.set) then
+    return false;
+  endif;
+  return !any_marked() | marked[c];
+end;
 
 procedure grant(var op: operation);
 var
   chosen: boolean;
   candidate: source_id;
   e: entry_id;
+  f: entry_id;
 begin
   op.valid := false;
 
@@ -888,8 +1098,10 @@ begin
     endif;
   endif;
 
-  for f: entry_id do
+  for step := 1 to entry_count do
+    f := (replay_pointer + step) % entry_count;
     if !op.valid & entries[f].state = replaying & !busy(entries[f].set) then
+      replay_pointer := f;
       op.valid := true;
       op.kind := replay_operation;
       op.entry := f;
@@ -899,10 +1111,18 @@ begin
   endfor;
 
   chosen := false;
+  if holder >= 0 & holder <= scanner then
+    if !op.valid & offer_ready(holder) then
+      chosen := true;
+      op.valid := true;
+      op.kind := offer_operation;
+      op.request := sources[holder].request;
+      op.set := op.request.set;
+    endif;
+  endif;
   for step := 1 to 3 do
     candidate := (arbiter_pointer + step) % 3;
-    if !op.valid & !chosen & sources[candidate].offered & !in_pipe(candidate)
-       & !busy(sources[candidate].request.set) then
+    if !op.valid & !chosen & offer_ready(candidate) then
       chosen := true;
       arbiter_pointer := candidate;
       op.valid := true;
@@ -925,8 +1145,27 @@ begin
      endexists then
     return true;
   endif;
-  return exists c: source_id do
-    sources[c].offered & !in_pipe(c) & !busy(sources[c].request.set)
+  return exists c: source_id do offer_ready(c) endexists;
+end;
+
+-- the controller takes a write once its words have been pushed, and takes
+-- the front command within channel_limit cycles of it being ready
+
+function front_ready(): boolean;
+begin
+  if queued = 0 then
+    return false;
+  endif;
+  if queue[0].kind = writeback then
+    return queue[0].unpushed = 0;
+  endif;
+  return !returned.valid;
+end;
+
+function pushing(): boolean;
+begin
+  return exists i: queue_index do
+    i < queued & queue[i].kind = writeback & queue[i].unpushed > 0
   endexists;
 end;
 
@@ -938,9 +1177,13 @@ end;
 -- one core cycle, later stages first, so a read sees a write of the same cycle
 
 rule "clock"
-  !pipe_empty() | grantable()
+  (!pipe_empty() | grantable() | pushing()) & !(front_ready() & front_wait = channel_limit)
 ==>
 begin
+  push_word();
+  if front_ready() then
+    front_wait := front_wait + 1;
+  endif;
   if pipe[write_stage].valid then
     write(pipe[write_stage]);
   endif;
@@ -999,14 +1242,19 @@ endruleset;
 -- controller, in order on its own clock
 
 rule "controller executes command"
-  queued > 0
+  front_ready()
 ==>
 var c: command;
 begin
   c := queue[0];
-  queue[0] := queue[1];
-  undefine queue[1];
+  for i: queue_index do
+    if i < queue_depth - 1 then
+      queue[i] := queue[i + 1];
+    endif;
+  endfor;
+  undefine queue[queue_depth - 1];
   queued := queued - 1;
+  front_wait := 0;
 
   switch c.kind
   case writeback:
@@ -1070,6 +1318,22 @@ begin
   claimed_writebacks := 0;
   returned.valid := false;
   undefine returned.command;
+  front_wait := 0;
+  for b: buffer_id do
+    buffer_words[b] := 0;
+    free_in[b] := 0;
+  endfor;
+  last_line := buffer_lines - 1;
+  replay_pointer := entry_count - 1;
+  for m: mark_id do
+    marked[m] := false;
+    refusals[m] := 0;
+  endfor;
+  holder := -1;
+  last_holder := scanner + entry_count;
+  lack_buffer := false;
+  lack_commands := false;
+  lack_entry := false;
   for s: set_id do
     for w: way_id do
       for h: half_id do
@@ -1077,6 +1341,22 @@ begin
       endfor;
     endfor;
   endfor;
+  if warm_start then
+    for s: set_id do
+      heads[cache_set_of(s)][0].valid := true;
+      heads[cache_set_of(s)][0].dirty := false;
+      heads[cache_set_of(s)][0].set := s;
+      heads[cache_set_of(s)][0].data := true;
+      lines[cache_set_of(s)][0].valid := true;
+      lines[cache_set_of(s)][0].dirty := true;
+      lines[cache_set_of(s)][0].set := s;
+      lines[cache_set_of(s)][0].way := 1;
+      for h: half_id do
+        lines[cache_set_of(s)][0].data[h] := true;
+        memory[s][1][h] := false;
+      endfor;
+    endfor;
+  endif;
   for c: source_id do
     sources[c].issued := 0;
     sources[c].offered := false;
@@ -1189,7 +1469,18 @@ invariant "a pinned head and line belong to their set"
                  & lines[cache_set_of(entries[e].set)][entries[e].line].set = entries[e].set)
   endforall;
 
+invariant "a refused source is served within the retry bound"
+  forall m: mark_id do
+    refusals[m] <= retry_limit
+  endforall;
+
+invariant "the turn is held while a source is marked"
+  (holder >= 0) = any_marked();
+
 cover "two operations in the pipeline" overlapping();
+cover "a refusal for the write buffer" lack_buffer;
+cover "a refusal for command room" lack_commands;
+cover "the turn held by a replay" holder > scanner;
 
 liveness "every run can end"
   finished();

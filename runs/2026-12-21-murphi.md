@@ -186,3 +186,55 @@ decision stage compares the head and line tags and claims what the
 operation needs, where the RTL reads the head store before it knows which
 line it needs. It has six stages, no write buffer and no verdict queue, and
 a read sees a write of the same cycle.
+
+## Write buffer, refusal order and restart
+
+Both models were brought to the refusal rules of the record "Bounded
+verdict delay: write buffer and refusal order", which gives every run with
+its states and times. The command was the same, `model/murphi/run.sh all`,
+now with four threads; it runs sixteen configurations and twenty planted
+faults, and all passed or were caught.
+
+The pipeline model gained a command queue of three entries with its claims,
+a write buffer of two lines with the count of cycles until each line is
+free, victims whose words leave one a cycle after their write stage, a
+controller that must take a ready command within a set number of cycles,
+and the marks, turn and kept resources of the refusal order. A refusal
+counter per source, cleared on acceptance, is checked against the retry
+bound of each configuration, and an assertion checks that no buffer line
+is loaded before its last word has left. Two new runs exercise the buffer:
+`pipeline_buffer` starts with a dirty record in each cache set's line so
+that two victims are claimed close together, and `pipeline_one_line` runs
+the same with one line, which is the only run that reaches a decision
+refused for what the turn holder lacked.
+
+The message model gained the same marks, turn and kept resources at its
+level, and a restart: tracking is enabled again without a channel reset,
+the copies and waiters are dropped, queued fills are discarded, and the
+queued writebacks run before the zero head writes. The refusal order is
+off in the large runs, which then take requests in any order as before and
+reproduce the earlier state counts exactly; it is on in
+`messages_two_heads`, `messages_restart_order` and `messages_liveness`.
+
+| configuration missing before | run | states | time | cut |
+|---|---|---|---|---|
+| two table sets with ticks past 1 | messages_two_sets_ticks | 3,351,660 | 58 s | one key and one visit; with two keys it passed 16.7 million states at 300 s, and two visits took 260 s with three threads |
+| a writeback queued before a table clear | messages_restart | 1,979,379 | 33 s | one key, ticks 0 and 1 |
+| the same with the refusal order | messages_restart_order | 2,595,047 | 50 s | tick 0 |
+
+    cover "a head writeback queued before a clear" hit 96097 times   (messages_restart)
+    cover "a visit counts an expiry" hit 11142 times                (messages_two_sets_ticks)
+
+The new faults, their runs and the checks that caught them are listed in
+that record. Two findings came from them: refused sources must not go
+ahead of replays, or a request refused for a full waiter queue is granted
+in every slot while the replay that would empty the queue waits, and the
+turn must keep only what its holder lacked, or a holder refused for a
+pinned head way keeps command room that the replay releasing the way
+needs. The zero head writes of a restart must follow the queued writebacks,
+or a stale head half is written over the cleared one.
+
+Removing the kept resources is not caught at these sizes, and neither is a
+line count that ignores the other line's pending words. With two table sets
+at ticks past 1 no candidate differs and no takeover happens, and the
+message model's queue still holds at most one fill and one writeback.
