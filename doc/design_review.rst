@@ -213,3 +213,180 @@ test that does not exist yet.
        112 bits. A write of way 0's body leaves the directory alone.
      - the record layout of the specification; SDRAM channel unit test
        ``test_sdram_load`` of the flood and of two-fragment datagrams
+   * - 19
+     - A port holds the turn after a refusal for a write buffer line. Ten
+       miss status entries of ten other cache sets are replaying, and each
+       replay needs a line fill with a dirty victim. Every replay is
+       refused because the line is kept for the holder, is eligible again
+       16 to 17 cycles after its grant and is granted ahead of the marked
+       ports. With grants two cycles apart a replay fills every grant slot,
+       so the holder is never offered, its mark never clears and the line
+       stays kept. Worked by hand from "Operations" and "Pipeline", not
+       yet run. The models have two entries and cannot fill the slots.
+     - high
+     - Open. A holder whose cache set is free is granted ahead of replays
+       at least once every *R* cycles, or a replay refused only for what
+       the holder lacked loses its priority until the holder is accepted.
+     - *not built yet*: cache bank development test, ten replays of
+       distinct cache sets that each need a dirty line victim while a port
+       holds the turn for a buffer line, failing when the port is not
+       accepted within 2 *R* after its last refused retry
+   * - 20
+     - A port's line miss needs a writeback, a fill and a buffer line. It
+       takes the turn refused for command room, while a buffer line is
+       free. Between its retries another marked port takes the buffer
+       line, which is not kept, so the retry is refused for the line
+       alone and the bank now keeps only the line. At the next retry the
+       command room is gone again. The lack is recorded at each refusal
+       and overwritten, so the turn can alternate without end, and the
+       turn lengths of 2 *R*, 3 *R* and 5 *R* under "Verdict delay" hold
+       only for a single lack. The pipeline model overwrites the lacks in
+       the same way and does not reach this at its sizes. Worked by hand,
+       not yet run.
+     - high
+     - Open. The lacks accumulate over a turn and are cleared when the
+       turn passes. The deadlock argument must then be checked again for a
+       holder that lacked command room once and a pinned way later.
+     - *not built yet*: cache bank development test, a holder alternately
+       short of command room and of a buffer line, failing past 5 *R*; a
+       Murphi pipeline run at the sizes of ``pipeline_one_line`` with
+       three ports, asserting the retry bound with accumulated lacks
+   * - 21
+     - Port 1 is refused for a buffer line while port 0 holds the turn, so
+       its lack is not recorded. When the turn passes to port 1, the rule
+       "what the holder lacked at its last refusal" reads either as that
+       earlier refusal or as a refusal in its own turn. The pipeline model
+       and the cost estimate (three lack flags) take the second, so the
+       first retry of every turn keeps nothing and each turn is one *R*
+       longer than the turn table says: 21 turns of 96 cycles (2,016)
+       instead of 21 x 80 = 1,680. Worked by hand, not yet run.
+     - medium
+     - Open. Either each source keeps its own three lack flags (63
+       flip-flops a bank) and the turn starts with them, or the turn table
+       adds one *R* to every turn.
+     - *not built yet*: cache bank development test, ports 0 and 1 refused
+       for the same buffer line in consecutive decisions, counting port
+       1's refusals after the turn passes
+   * - 22
+     - A refused source is offered again after *R* = 16 cycles only when no
+       fill return or replay is eligible, because both are granted ahead
+       of it. The arbitration term *R* + 10, the turn lengths and the 2 x 16
+       cycles of a replay grant leave out fill returns and up to 16
+       replaying entries granted ahead of each offer, two cycles each, so
+       the derived bounds are not bounds while replays are pending. Worked
+       by hand from "Verdict delay", not yet run.
+     - medium
+     - Open. Each offer and each retry is charged the fill returns and
+       replays that can be granted ahead of it, or the arbiter limits them
+       per *R*.
+     - *not built yet*: cache bank development test, a marked port behind
+       16 replaying entries, measuring the spacing of its retries; the
+       full-length flood runs with the request trace (``+ops``), comparing
+       each part with its term
+   * - 23
+     - A miss status entry holds the turn after a refused replay, and a
+       table clear starts. The clear drops the entry, so no operation of
+       that source is ever accepted, its mark never clears, and while any
+       source is marked no unmarked port or scanner request is granted. The
+       bank grants nothing after the clear. A scanner marked at the clear
+       blocks the ports until its first visit after tracking resumes,
+       at least 352 cycles. "Table clear" says nothing of the marks, the
+       turn, the lack flags, the write buffer counts or the claims of
+       cancelled operations, while the message model clears the order at
+       a clear. Worked by hand, not yet run.
+     - high
+     - Open. A clear, and the cancellation in stage 14, clear every mark,
+       the turn, the lack flags and the claims, and the write buffer
+       counts follow the words that are actually dropped.
+     - *not built yet*: cache bank development test, ``clear_start`` while
+       a refused replay holds the turn and while the refused scanner holds
+       it, failing when a port request after the end of the clear waits
+       longer than the bound of a request that is not refused; Murphi
+       message run
+       ``messages_restart_order`` for the message level
+   * - 24
+     - Four waiters of one busy set are fragments of datagrams in ways 0
+       to 3. After the head fill, each waiter in turn misses its line and
+       needs its own line fill, so the entry lives 5 *F* + 13 *R* (2,603
+       cycles at *b* = 22) where the turn table gives "at most 2 *F* + 7 *R*"
+       (1,070). A place freed in a full queue, and an unpinned way, are not
+       kept, so each other marked source of the same set can take one once
+       in the holder's turn. A holder waiting for a place in its own set
+       waits for its own set's replays, not "another set's". Worked by
+       hand, not yet run.
+     - medium
+     - Open. The entry's life is bounded by its waiters' fills, (1 + 4)
+       *F* and their passes, or the bound states that it assumes waiters
+       that share the first waiter's line, and the turn table counts one
+       overtaking per marked source of the same set.
+     - *not built yet*: cache bank development test, four waiters in ways
+       0 to 3 of one set behind a head fill and a fifth port refused for
+       the full queue, counting its refusals and the entry's life
+   * - 25
+     - With five accesses ahead of both fills the verdict delay is 571
+       cycles, 6.09 us, and 43.9 us + 6.09 us = 49.99 us, one core cycle
+       inside the 50 us limit. The fill term leaves out the write data
+       link and the write FIFO's pointer crossing before the channel can
+       activate the writeback, and the command and read data links around
+       the 35 cycles of an idle read, which are counted from the command
+       accepted at the channel. The request trace of the record "Verdict
+       delay under the evict flood" measured 36.4 cycles on average and
+       40.2 for the slow requests from command to last word. "Hold buffer
+       and transmit" asks for a verdict delay below 6 us, "Verdict delay"
+       for 6.1 us or less.
+     - medium
+     - Open. The link and crossing latencies are itemized in *F*, and one
+       limit is stated for the verdict delay.
+     - *not built yet*: SDRAM channel unit test of an idle two-half read
+       timed from the bank side of the command link to the bank side of
+       the read data link; full-length flood runs with ``+ops``, failing
+       when a fill exceeds its term
+   * - 26
+     - The models do not keep command room the way the bank does. The
+       message model gives no other decision any room while command room
+       is kept, and the pipeline model keeps two of three places and
+       admits no other fill. The bank keeps two of four, so another
+       decision can still queue a writeback and a fill into an empty queue,
+       and the queue empties without help. The deadlock of
+       ``fault_kept_commands``, the reason "Refusal order" gives for
+       keeping only what the holder lacked, therefore comes from the
+       models' sizes and is not shown at the bank's. The pipeline runs'
+       retry limits were found by lowering them until a run failed, so they
+       are not the derived bound.
+     - low
+     - Open. The reason is stated without the deadlock, or it is shown
+       with the bank's proportions. The retry limit of each run is
+       computed from the turn lengths.
+     - *not built yet*: Murphi pipeline run ``pipeline_queue_four`` with a
+       command queue of four and two kept places, and
+       ``fault_kept_commands`` repeated at that size
+   * - 27
+     - Line victims of 16 words are claimed at decisions *t* and *t* + 2.
+       The second line's count is 19 + 16 = 35, so it is busy for 35
+       cycles, not "about the time its words take to leave". The text
+       gives the count but not the grant test, which must be a count at
+       most 0 for a line victim and at most 5 for a head victim, with a
+       load allowed in the cycle of the last word. The pipeline model
+       loads a line victim one stage after its decision, where "Pipeline"
+       loads it in stage 9. The word counts (23 x 16 = 368 of 511) and
+       *b* <= 22 hold only if the bank's four-entry command queue is the
+       command link's four places and not in addition to them (27 writes,
+       432 words, *b* <= 26).
+     - low
+     - Open. The grant test and the load stage are stated, the busy time
+       is given for both lines, and the command queue is tied to the
+       command link.
+     - *not built yet*: cache bank development test, line victims of 16
+       words at decisions *t* and *t* + 2, then a head victim refused at
+       *t* + 14 and accepted at *t* + 16, and in a second run a line victim
+       refused at *t* + 20 and accepted at *t* + 22
+   * - 28
+     - The row "the offer and both replays refused for command room, own
+       turns only, *b* = 1" gives 618 cycles, which the terms do not give:
+       441 + 3 x 48 = 585, 441 + 80 + 2 x 48 = 617 and 441 + 3 x 80 = 681.
+       The figure decides whether a refused request stays near the 50 us
+       limit.
+     - low
+     - Open. The sum is written out in "Verdict delay".
+     - "Verdict delay" derivation, checked by the full-length flood runs
+       with ``+ops`` once the rules are in the RTL
