@@ -775,7 +775,7 @@ FIFOs
      - capacity
    * - receive frames
      - two EBRs as 512 x 72, 65 bits used
-     - 511 words in the EBRs and 3 in the output slots, so 514 words of
+     - 511 words in the EBRs and 4 in the output slots, so 515 words of
        committed frames while the reader is stalled
    * - receive status
      - LUT RAM, 32 x 14
@@ -783,7 +783,7 @@ FIFOs
        statuses while the reader is stalled
    * - transmit frames
      - two EBRs as 512 x 72, 68 bits used
-     - 511 words in the EBRs and 3 in the output slots
+     - 511 words in the EBRs and 4 in the output slots
 
 Room in the receive FIFO is judged word by word, from the read pointer as
 seen through its synchronizer and one cycle late, so the judgement is
@@ -793,6 +793,64 @@ writer's side only when the frame ends good (receive) or its last word is
 accepted (transmit). Only the committed pointer crosses to the reader, so a
 reader never sees part of a frame. A receive frame that ends bad rewinds the
 write pointer to the last commit.
+
+A commit moves the committed pointer by a whole frame, so the pointer
+crosses by a handshake rather than as a Gray code. The writer copies it
+into a holding register (``commit_held``) and toggles a request. The
+request reaches the reader through a two-flop synchronizer, and two reader
+edges after the first flop samples the change the reader loads the holding
+register into its view and toggles an acknowledge, which returns through
+two flops of the writing clock. The holding register changes only while no
+transfer is in flight, so it has settled when the reader loads it. A commit
+that finds the handshake idle is sent at its own writing edge. A commit
+made while a transfer is in flight waits, and the next transfer, sent when
+the acknowledge returns, carries the latest committed pointer. No commit is
+therefore lost, and the reader's view only moves forward, to committed
+values. While the view is frozen the reader takes no transfer. A simulation
+assertion stops when the view moves backward or past the pointer that was
+committed when its request was sent.
+
+A commit that finds the handshake idle reaches the reader's view within
+three reader cycles plus the time the first flop takes to sample the
+request, which is below one reader period plus the request's path delay. A
+transfer and its acknowledge take at most three cycles of each clock plus
+both sampling times, under 75 ns in either FIFO, and a commit made just
+after a request waits that long before its own request leaves. The delays
+below take each path delay at its bound of one destination period (see
+"Clock crossings").
+
+.. list-table:: Committed pointer delay, commit to the reader's view
+   :header-rows: 1
+   :widths: 18 32 25 25
+
+   * - FIFO
+     - writing and reading clocks
+     - handshake idle
+     - transfer in flight
+   * - receive frames
+     - RXC 125 MHz, ``clock_core`` 93.75 MHz
+     - below 42.7 ns
+     - below 109.3 ns
+   * - transmit frames
+     - ``clock_core`` 93.75 MHz, ``clock_tx`` 125 MHz
+     - below 32.0 ns
+     - below 96.0 ns
+
+A transfer ends within 9 RXC cycles in the receive FIFO and within 6 core
+cycles in the transmit FIFO. Good receive frames end at least 65 RXC cycles
+apart, and a transmit frame of 60 bytes or more takes at least 8 core
+cycles to write, so every commit of such frames finds the handshake idle,
+also when minimum-size frames come back to back. Only transmit frames of 40 bytes or
+less can be committed during a transfer. The reader's side of a frame FIFO
+must be in reset by the time the writer's side clears the holding register,
+so a reader never loads a cleared one, and the port's resets meet this.
+
+On the reader's side a frame FIFO moves each word from its EBRs through a
+stage register into one of four output slots. A word is fetched while the
+EBR output, the stage register and the slots hold at most three words
+between them. The reader's ready is left out of this decision, so it never
+reaches the EBR clock enable, and a reader that holds ready high still
+takes one word per cycle.
 
 Receive clock loss
 ~~~~~~~~~~~~~~~~~~
@@ -805,9 +863,15 @@ edge. A clock slower than about 6 MHz, such as the 2.5 MHz of 10 Mb/s
 operation, is therefore never present.
 
 From that cycle the core side freezes its view of both receive FIFOs. The
-reader receives exactly the frames committed before the loss. The frame in
-progress is never committed and has no status, and frames that arrive later,
-for instance after the clock returns during the drain, are lost without a
+reader receives exactly the frames committed before the loss. Every receive
+commit finds the handshake of the committed pointer idle (see "FIFOs"), so
+its request leaves at the commit's own RXC edge, and the core side takes it
+within four core cycles without another RXC edge, long before the view
+freezes. A commit made during a transfer would wait for the acknowledge,
+which only RXC edges can sample, so a stopped clock would hold it back, but
+good frames are too far apart for this to occur. The frame in progress is
+never committed and has no status, and frames that arrive later, for
+instance after the clock returns during the drain, are lost without a
 status. A good status whose words had not reached the core side when the
 view froze is discarded unseen. This happens only with a slow clock, not a
 stopped one.
@@ -819,8 +883,9 @@ RXC is stopped. The hold ends once the clock has run for 16,384 consecutive
 core cycles of the hold without a 64-cycle gap, and any gap restarts the
 count. ``rx_clock_present`` then rises and both sides leave reset together,
 the receive side two RXC edges later. While held, ``rx_status_valid`` and
-``rx_data_valid`` are low. Neither Gray pointer changes under a running
-reader, and no signal is shared with the other ports.
+``rx_data_valid`` are low. Neither the status FIFO's Gray pointer nor the
+frame FIFO's request and holding register changes under a running reader,
+and no signal is shared with the other ports.
 
 Resets
 ~~~~~~
@@ -865,8 +930,16 @@ Crossings
      - method
    * - receive
      - core
-     - receive FIFO committed write pointer (10 bits), status FIFO write
-       pointer (6 bits)
+     - receive FIFO committed write pointer (10 bits)
+     - held register, request toggle through a two-flop synchronizer,
+       frozen on clock loss
+   * - core
+     - receive
+     - acknowledge of the committed pointer
+     - toggle, two-flop synchronizer
+   * - receive
+     - core
+     - status FIFO write pointer (6 bits)
      - Gray code, two-flop synchronizer, frozen on clock loss
    * - core
      - receive
@@ -887,7 +960,11 @@ Crossings
    * - core
      - transmit
      - transmit FIFO committed write pointer
-     - Gray code, two-flop synchronizer
+     - held register, request toggle through a two-flop synchronizer
+   * - transmit
+     - core
+     - acknowledge of the committed pointer
+     - toggle, two-flop synchronizer
    * - transmit
      - core
      - transmit FIFO read pointer
@@ -1054,12 +1131,28 @@ handled as follows, with the first matching case deciding.
 
 A request is refused when it finds no unpinned way, no free miss status
 entry, a full waiter queue or no room for its commands, or when it has a
-dirty victim while the write buffer is busy. The bank keeps a four-entry
-command queue and a write buffer of one line, and a miss is refused when
-queued plus claimed commands plus those it needs exceed four. A refused
-request has not been applied, and nothing behind it from the same source
-has been granted, because the arbiter keeps at most one request of each
-port and of the scanner in the pipeline.
+dirty victim and the write buffer line it would take still holds words. The
+bank keeps a four-entry command queue and a write buffer of two lines, and
+a miss is refused when queued plus claimed commands plus those it needs
+exceed four. A refused request has not been applied, and nothing behind it
+from the same source has been granted, because the arbiter keeps at most
+one request of each port and of the scanner in the pipeline.
+
+The write buffer holds the victims on their way to the controller's write
+port, one per line. A victim's words leave one a cycle, in the order the
+victims were claimed, from the cycle after its operation's write stage or
+the cycle after the other line's last word, whichever is later. The write
+port never waits, because the channel's write FIFO holds 511 words and the
+writes queued in the bank and the channel carry at most 23 x 16 = 368. The
+words still to leave are therefore known at every decision. A claim takes
+the line that the previous claim did not take and is granted when that
+line's last word will have left by the cycle in which the victim is loaded
+(the decision stage for a line victim, the write stage for a head victim).
+Each line keeps a count of the cycles until it is free, set by its claim
+to the larger of the decision-to-write-stage distance and the other line's
+count, plus the victim's words (8 or 16), and counted down every cycle. A
+line is thus busy for about the time its words take to leave, rather than
+from the claim to its last word.
 
 A replayed waiter leaves its queue only when its operation completes. When
 it needs another fill, or it met a candidate with another key, it stays
@@ -1083,7 +1176,44 @@ one. An operation owns its table set from its grant to its last write, and
 the first waiter of a busy set owns it until the queue is empty.
 
 The arbiter serves, in order of priority: a fill return, a waiter replay,
-then the four ports and the scanner in round robin.
+then the four ports and the scanner in round robin. Refused sources come
+first among the ports and the scanner, by the refusal order below.
+
+.. list-table:: Refusal order
+   :header-rows: 1
+   :widths: 24 76
+
+   * - rule
+     - action
+   * - mark
+     - A source whose operation is refused is marked: a port, the scanner,
+       or a miss status entry for its replay. The mark is cleared when an
+       operation of that source is accepted (applied, queued as a waiter or
+       allocated).
+   * - marked first
+     - While any source is marked, the arbiter grants fill returns, then
+       replays, then marked ports and the scanner, and no unmarked port or
+       scanner request.
+   * - turn
+     - One marked source holds the turn. When the holder's mark clears, the
+       turn passes to the next marked source in the fixed order ports 0 to
+       3, scanner, miss status entries 0 to 15, after the last holder. A
+       source refused while no one holds the turn takes it at once. The
+       holder is granted first among the ports and the scanner.
+   * - kept resources
+     - The bank records what the holder lacked at its last refusal: a write
+       buffer line, command room or a miss status entry. While it holds the
+       turn, no other decision claims a write buffer line if it lacked one,
+       every other decision counts two command slots as claimed if it
+       lacked command room, and one miss status entry if it lacked one.
+
+A refused source is therefore served within a bound, derived under
+"Verdict delay": it waits for the turns of the sources marked before it in
+the order, and in its own turn nothing it lacked can be taken from it. The
+turn keeps only what the holder lacked. Keeping command room for a holder
+that was refused because every head way of its cache set was pinned
+deadlocks the bank, because the replay that would release the pinned way
+can need a command.
 
 The miss status table and the command queue are shared by all sets, so the
 interlock does not protect them. The decision claims the miss status entry,
@@ -1100,8 +1230,7 @@ clear and the new tag. A fill leaves the dirty bit clear, and an operation
 that changes an entry or line sets it. A set's round-robin pointer moves to
 the way it chose as victim and does not move when an invalid way is
 allocated. Fill returns are granted in the order the controller delivers
-them, and when several sets are replaying the lowest-numbered miss status
-entry is served first.
+them, and replaying entries are served in round robin.
 
 Waiter order is kept by two measures. The arbiter grants a replay ahead of
 any new request, and the interlock keeps new requests for a cache set out of
@@ -1119,12 +1248,15 @@ Requests that meet on one table set have these outcomes:
 * a fragment and a scanner visit are applied in a free order, with the same
   verdicts and final counts either way, given the one-tick bound;
 * a new request and the waiters of a busy set are applied in arrival order,
-  because the new request joins the back of the queue.
+  because the new request joins the back of the queue;
+* while a refused request waits, no request of a port or the scanner that
+  was not refused is granted, and refused sources are served in the order
+  of the turn.
 
 Deadlock freedom
 ~~~~~~~~~~~~~~~~
 
-The bank is free of deadlock by construction, not by timing. Four rules make
+The bank is free of deadlock by construction, not by timing. Five rules make
 it so:
 
 * an operation acquires its head before any line and never waits for a head
@@ -1134,8 +1266,10 @@ it so:
 * a pinned line belongs to an operation whose fill is in flight or whose
   replay needs nothing more, and pinned heads and lines are never victims;
 * a request that finds no unpinned way, no free miss status entry, a full
-  waiter queue or no command room is refused and offered again, and holds
-  nothing while it waits.
+  waiter queue, no command room or no free write buffer line is refused and
+  offered again, and holds nothing while it waits;
+* the turn keeps for its holder only what the holder lacked, and fill
+  returns and replays are granted while any source is marked.
 
 An operation can then wait only for a fill, which the controller completes
 in queue order, or for a way pinned by other operations. A pinned line is
@@ -1144,6 +1278,14 @@ needs another resource. A pinned head belongs to an operation that waits
 only for fills and for lines, which are released as above. Miss status
 entries, waiter places and command slots are freed as these operations
 complete, so no cycle of operations can wait on one another.
+
+What the turn keeps is freed without the help of any waiting operation: a
+write buffer line empties as its words leave, the controller takes queued
+commands on its own, and a miss status entry is freed by the replays of its
+waiters, which never claim a new entry. Marking blocks only requests that
+were not refused, and those hold nothing. A holder that waits for a waiter
+place or an unpinned way keeps nothing, and the replays that free them go
+ahead of it.
 
 Pipeline
 ~~~~~~~~
@@ -1160,7 +1302,8 @@ and both tag RAMs are read a second time near the end, and the entry and
 words for the writes are built from that read. The interlock keeps every
 other operation off the cache set in between, and because grants never
 come in consecutive cycles the second read always finds its read port free
-in stage 11 or 12.
+in stage 11 or 12. A simulation assertion stops at a grant in the cycle after
+a grant.
 
 .. list-table:: Bank pipeline
    :header-rows: 1
@@ -1174,11 +1317,12 @@ in stage 11 or 12.
      - tag words; the set's miss status entry (busy, queue full); head ways
        and lines pinned in the cache set
    * - 2
-     - head tag compare and victim; line compare per way and line victim;
-       the payload from the crossbar, the waiter's two rows or the visit
+     - head tag compare; line compare per way; the payload from the
+       request queue, the waiter's two rows or the visit
    * - 3
-     - judged tick (a frame's arrival tick, a visit's issue tick less one);
-       head store read address
+     - head and line victims; judged tick (a frame's arrival tick, a
+       visit's issue tick less one); head store read address; the payload
+       parked
    * - 4
      - head entry registered
    * - 5
@@ -1187,19 +1331,23 @@ in stage 11 or 12.
    * - 6
      - ages against *T* and 2 *T*; age order
    * - 7
-     - effective states, match, candidate, classes, way taken, events; the
-       decision short of the shared tables; the line of the chosen way
+     - effective states, match, candidate, classes, way taken (one-hot),
+       events
    * - 8
-     - line read; decision and claims (miss status entry, commands, write
-       buffer); head template; waiter position
+     - the chosen way's state and line; the decision short of the shared
+       tables; line read
    * - 9
-     - record into the rules; a dirty line victim into the write buffer;
-       waiter row 0
+     - decision and claims (miss status entry, commands, write buffer); head
+       template; waiter position; record into the rules; a dirty line
+       victim into the write buffer
    * - 10
-     - waiter row 1; candidate key compare
+     - the claimed miss status entry written; waiter row 0; candidate key
+       compare
    * - 11 to 13
-     - rules; second read of the head entry and the tag words (stage 11,
-       or 12 when a grant or the operation in stage 3 uses the read port)
+     - rules; waiter row 1 (stage 11); second read of the head entry and
+       the tag words (stage 11, or 12 when a grant or the operation in
+       stage 3 uses the read port); the last stage's cases decoded and its
+       miss status entry read (stage 13)
    * - 14
      - line, head, tag, entry and command writes, registered once more
        before they reach the memories; a dirty head victim into the write
@@ -1211,18 +1359,46 @@ scanner in round robin, and chooses its source a cycle ahead. Replaying
 entries are served in round robin rather than lowest first, because a
 replay can now be refused and a fixed order could starve an entry. A port
 request or replay is granted only when the bank's 16-entry verdict queue
-has room for every operation in flight plus one. A request leaves its
-crossbar queue in stage 14, so an operation cancelled by a clear leaves its
-request at the head to receive the bypass verdict.
+has room for every operation in flight plus two, judged a cycle ahead. A
+request leaves its bank's request queue in stage 14, so an operation
+cancelled by a clear leaves its request at the head to receive the bypass
+verdict.
+
+The set interlock is judged in two cycles: each source's set is compared
+with stages 1 to 13 and the result registered, and the next cycle adds
+stage 1. A port or the scanner is held from its grant through its last
+stage and for the cycle after, and a head that has just appeared or a fill
+that has just arrived waits a cycle, so the set compared is the set
+granted. Replaying entries are picked from flags registered a cycle
+earlier, and the candidate is checked again before its grant. A clear acts
+a cycle after its pulse arrives, so the last stage's cases are decoded in
+stage 13 together with the cancellation a clear or a channel stop will
+cause in stage 14.
+
+The payload is not carried down the pipeline. It is parked in distributed
+RAM at a slot that each grant takes in turn, and the stages that need it
+read their own copies: the key in stage 5, the rules' fields in stage 9 and
+the waiter's row 1 in stage 11; row 0 comes from the rules' input
+registers. Grants are at least two cycles apart and an operation lives 14
+stages, so a slot is written again only after its operation has left.
 
 A request is refused, changing nothing, and offered again when it meets a
 busy set whose queue is full; a head miss with no unpinned head way, no free
-miss status entry, no room for one or two commands, or a dirty victim while
-the write buffer is busy; a needed line that misses with no unpinned line
-way, no free entry, no command room or a dirty victim while the buffer is
-busy; a cached candidate of ways 1 to 3 with no free entry; or a new
-datagram whose line misses with no unpinned way, or with a dirty victim and
-no room for its command or a busy buffer.
+miss status entry, no room for one or two commands, or a dirty victim whose
+buffer line is not free by the write stage; a needed line that misses with
+no unpinned line way, no free entry, no command room or a dirty victim whose
+buffer line is not free in stage 9; a cached candidate of ways 1 to 3 with
+no free entry; or a new datagram whose line misses with no unpinned way, or
+with a dirty victim and no room for its command or no free buffer line. A
+resource kept for the turn holder counts as taken for every other
+operation.
+
+The decision in stage 9 marks or unmarks its source, passes the turn and
+records what the holder lacked in the cycle it is made. The arbiter chooses
+a cycle ahead from registered marks, so one grant after a refusal can still
+go to a request that was not refused; the derivation counts it with the
+operations already in flight. A victim's words leave for the write port
+from the cycle after stage 14 at the earliest, one a cycle.
 
 A candidate whose key differs is handled through a miss status entry: an
 offer that reads a candidate claims an entry at the decision, releases it in
@@ -1253,30 +1429,41 @@ its created tick matches the stored one; the state fields of the records of
 ways 1 to 3 are never read and are not compared. Verdicts and events must
 equal those of a plain table that no visit touches, the expiry count must
 lie in its range, and the bank must be free of deadlock. Further runs use
-two head ways, one table set at ticks 0 to 3, three keys with either policy,
-distinct fingerprints and a channel reset.
+two head ways, two table sets at ticks 0 to 2 with one key, one table set at
+ticks 0 to 3, three keys with either policy, distinct fingerprints, a
+channel reset, and tracking enabled again while writebacks are queued, which
+the zero head writes must follow. The refusal order with its marks and turn
+is checked for deadlock at tick 0 and with the restart. The larger runs take
+requests in any order, which includes every order the refusal rules allow,
+so their data and order checks hold under those rules too.
 
 The pipeline model runs the same data and order checks cycle by cycle
 through six stages. It has the head and line tags, the head store, the
-lines, the miss status entries with their pins and waiter queues, and the
-fill and writeback claims. It also checks the interlock on the cache set
-index, that no new request overtakes a waiter, that no second fill or
-writeback is put in flight, and that every run can finish.
+lines, the miss status entries with their pins and waiter queues, a command
+queue of three entries with its claims, a write buffer of two lines whose
+words leave one a cycle, a controller that takes a ready command within a
+set number of cycles, and the refusal order. It also checks the interlock
+on the cache set index, that no new request overtakes a waiter, that no
+second fill is put in flight, that no buffer line is loaded before its last
+word has left, that every run can finish, and that no source is refused
+more often than the bound the rules give at the model's sizes.
 
-The models leave out parts to finish within five minutes. No run has two
-table sets and ticks past 1, so scanner timing, the expiry count and the
-table clear are checked with one table set. A set has two ways, data
-versions are one bit per copy, ages are small integers without the 19-bit
-difference, and the table clear is one step. Liveness is proved only at tick
-0 in the message model and with one frame per port in the pipeline model.
+The models leave out parts to finish within five minutes. Two table sets at
+ticks past 1 are run with one key, and the table clear after a channel
+reset with one table set. A set has two ways, data versions are one bit per
+copy, ages are small integers without the 19-bit difference, and the zero
+head writes are one step per set. Liveness is proved only at tick 0 in the
+message model and with one frame per port in the pipeline model.
 The pipeline model has no ticks, verdict rules or reset; each request
 carries what its head would decide, and one decision stage compares the
 head and line tags and claims what the operation needs, where the RTL reads
 the head before it knows which line it needs.
 
-Four rules were settled in the models. A replay releases its pinned line
+Five rules were settled in the models. A replay releases its pinned line
 when it starts, so an operation never asks for a line while it holds one;
-keeping the pin deadlocks the model. A new request that meets a key in vain
+keeping the pin deadlocks the model. The turn keeps only what its holder
+lacked; keeping command room for a holder refused for a pinned head way
+deadlocks the model. A new request that meets a key in vain
 takes a miss status entry and replays as the first waiter with that way in
 its mask, and the mask is cleared when that waiter completes. A fill counts
 as in flight until the bank takes its return, and a fill return passes the
@@ -1325,6 +1512,59 @@ same tick and does not advance until the visit is granted, and it restarts
 at set 0 after each clear. At the reset value of 352 cycles a revolution of
 2^18 sets takes 2^18 x 352 / 93.75 MHz = 0.984 s, which is below the
 smallest timeout of 1 s.
+
+Links
+~~~~~
+
+Every signal between a bank and the units that are not placed beside it
+leaves a register and enters a register, with no logic between them. Flow
+control over such a distance uses credits kept by the sender and returned by
+one-cycle pulses from a register of the receiver. A link sender keeps as many
+credits as its receiver has places, sends one word a cycle from a register
+while it holds a credit, and its ``ready`` is a register. A link receiver
+registers each word on arrival, queues it in distributed RAM, and returns a
+credit in the cycle after the word leaves its queue.
+
+.. list-table:: Bank links
+   :header-rows: 1
+   :widths: 28 22 12 38
+
+   * - link
+     - direction
+     - places
+     - content
+   * - requests
+     - crossbar to bank
+     - 4 a port
+     - field word and payload (see "Request crossbar")
+   * - verdicts
+     - bank to merge
+     - 16 a port
+     - verdict (see "Verdict merge")
+   * - commands
+     - bank to channel
+     - 4
+     - halves, operation and slot, 24 bits
+   * - write data
+     - bank to channel
+     - 16
+     - 32-bit words
+   * - read data
+     - channel to bank
+     - 16
+     - 32-bit words and the last-word flag
+
+The configuration the bank reads (timeout, policy, bypass flag, scan
+interval and tick), the channel's ready flag and the bank's tracking and
+clearing flags land in registers beside their consumers, and the bank's
+events land in registers beside the statistics unit. The channel's ready
+flag is registered at the channel and again at the bank. The bank's side of
+the channel links resets with the bank and whenever that registered ready
+flag is low, and the channel's side with the channel's core side, so both
+sides are idle and every credit is home before the channel reports ready
+again. Because the ready flag reaches the bank through three registers, an
+operation that is in its last stage in the first three cycles of a channel
+reset still completes and answers from the state it read.
 
 SDRAM channel
 -------------
@@ -1511,66 +1751,153 @@ every read data register sits in the I/O cell of its pin and runs on
 eighth of the 1.5 ns VCO period of PLL 1), so the memory clock rises 3.375
 ns after the edge that launched each command. Read data is captured on the
 fourth ``clock_sdram`` edge after the edge that launched the READ. No
-transfer between clocks of different phase occurs in the fabric. Every
-figure in the table is assumed.
+transfer between clocks of different phase occurs in the fabric.
 
-.. list-table:: Assumed figures
+The memory and board figures are assumed.
+
+.. list-table:: Assumed SDRAM and board figures
    :header-rows: 1
+   :widths: 50 16 14 20
 
    * - figure
+     - symbol
      - value
      - of
-   * - tAC at CAS latency 3, maximum
+   * - access time from the clock at CAS latency 3, maximum
+     - tAC
      - 5.4 ns
      - SDRAM (assumed)
-   * - tOH, minimum
+   * - output hold, minimum
+     - tOH
      - 2.5 ns
      - SDRAM (assumed)
-   * - tIS and tIH
-     - 1.5 ns and 0.8 ns
+   * - input setup
+     - tIS
+     - 1.5 ns
      - SDRAM (assumed)
-   * - tHZ, maximum
+   * - input hold
+     - tIH
+     - 0.8 ns
+     - SDRAM (assumed)
+   * - data out to high impedance, maximum
+     - tHZ
      - 5.4 ns
      - SDRAM (assumed)
-   * - I/O register to pad, LVCMOS33, 8 mA, fast slew
-     - 2.0 to 4.0 ns
-     - FPGA (assumed)
-   * - skew between outputs of one channel
-     - 0.4 ns
-     - FPGA (assumed)
-   * - input register setup and hold at the pad
-     - 0.8 ns each
-     - FPGA (assumed)
    * - phase error between CLKOS and CLKOP
+     - phase error
      - 0.1 ns
      - FPGA (assumed)
-   * - trace delay each way, matched within 0.1 ns
+   * - trace delay each way
+     - trace
      - 0.5 ns
      - board (assumed)
+   * - mismatch between the traces of one channel
+     - trace skew
+     - 0.1 ns
+     - board (assumed)
 
-At the memory, a command, address or write data line settles 3.375 ns
-before the clock edge that samples it, less the output skew, trace skew and
-phase error. That leaves a setup margin of 3.375 - 0.4 - 0.1 - 0.1 - 1.5 =
-1.28 ns and a hold margin of 7.5 - 3.375 - 0.4 - 0.1 - 0.1 - 0.8 = 2.73 ns.
+The FPGA figures are those of the Trellis timing data for speed grade 8,
+applied by ``tools/io_budget.py`` to the I/O types, I/O logic modes and pins
+of the routed design, with the 50 ps that nextpnr counts for each fixed pip
+of the link between an I/O logic cell and its pad buffer. Seeds 3 and 4 of
+``3a74cd5`` give the same figures on all four channels. They hold at the
+load of Lattice's timing model, not at the memory's input load, and they
+leave out the primary clock network, which neither nextpnr nor the Trellis
+data times. Both clocks reach the I/O cells of a channel over global
+networks from PLL 1, and their insertion delays are taken as equal.
 
-For reads, let R be the round trip of 3.375 ns plus the clock pin's
+.. list-table:: FPGA figures of the SDRAM pins (LVCMOS33, 8 mA, fast slew)
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - path
+     - cells
+     - delay
+   * - memory clock, clock to pad
+     - ODDRX1F, link, output buffer
+     - 2.66 to 3.04 ns
+   * - address, bank, command, DQM and DQ, clock to pad
+     - output register, link, output buffer
+     - 2.94 to 3.31 ns
+   * - DQ output enable, clock to pad
+     - tristate register, link, tristate buffer
+     - 2.93 to 3.36 ns
+   * - DQ, pad to the capture register
+     - input buffer, link
+     - 0.97 to 1.02 ns
+   * - DQ setup and hold at the pad
+     - input register, 0.317 ns setup and 0.258 ns hold at its input
+     - 1.34 ns and -0.71 ns
+
+At the memory, a command, address or write data line must be stable tIS
+before and tIH after the memory clock edge that samples it. The line leaves
+its pin 2.94 to 3.31 ns after the launching edge and the memory clock 3.375
++ 2.66 to 3.375 + 3.04 ns after it, and the phase error and the trace
+mismatch count against both margins.
+
+.. list-table:: Command and write data at the memory, phase 3.375 ns
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - margin
+     - value
+     - derivation
+   * - setup
+     - 1.02 ns
+     - 3.375 + 2.66 - 0.1 - 3.31 - 0.1 - 1.5
+   * - hold
+     - 3.03 ns
+     - 7.5 + 2.94 - 3.375 - 3.04 - 0.1 - 0.1 - 0.8
+
+For reads, let R be the round trip of 3.375 ns plus the memory clock's
 clock-to-pad time plus both traces. Word *k* of a READ launched at time *L*
 is valid at the FPGA pads from *L* + R + (2 + *k*) T + tAC to *L* + R +
 (3 + *k*) T + tOH, and it is captured at *L* + (4 + *k*) T. Setup needs
-R <= 2T - tAC - 0.8 = 8.8 ns and hold needs R >= T + 0.8 - tOH = 5.8 ns. R
-lies between 6.375 and 8.375 ns, which leaves 0.33 ns of setup margin and
-0.48 ns of hold margin after the phase error. This is the tightest part of
-the budget. When the board and device figures are known, the phase can be
-moved in 0.1875 ns steps to centre R in its window.
+R <= 2T - tAC - 1.34 = 8.26 ns and hold needs R >= T - 0.71 - tOH = 4.29
+ns. R lies between 7.03 and 7.41 ns.
+
+.. list-table:: Read capture at the FPGA, phase 3.375 ns
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - margin
+     - value
+     - derivation
+   * - setup
+     - 0.75 ns
+     - 8.26 - 7.41 - 0.1
+   * - hold
+     - 2.65 ns
+     - 7.03 - 4.29 - 0.1
+
+The window for R is 3.98 ns wide: the clock period less the memory's
+invalid time (tAC - tOH) and the setup and hold at the pad. The memory
+clock's clock-to-pad range takes 0.38 ns of it and the phase error 0.2 ns,
+which leaves 3.40 ns of margin, 0.75 ns of it on the setup side. With the
+register-to-pad time assumed earlier instead (2.0 to 4.0 ns, and 0.8 ns
+setup and hold at the pad), the window was 3.0 ns wide and the 2.0 ns range
+of the memory clock left 0.8 ns, split 0.33 ns for setup and 0.48 ns for
+hold. That range set the margin, and the phase could not widen it.
+
+The phase moves R in steps of 0.1875 ns. On its own the read window would
+be centred at about 2.43 ns, but a later memory clock gains the command
+setup at the memory exactly what it costs the read setup at the FPGA: the
+two add up to 1.77 ns at every phase. The setting with the largest smallest
+margin is 3.1875 ns, one step earlier than the present one, with 0.83 ns of
+command setup and 0.94 ns of read setup against 1.02 ns and 0.75 ns now. A
+pin load above that of Lattice's model slows the memory clock and the
+command lines alike, so it leaves the command setup unchanged and takes its
+whole amount from the read setup. The phase must therefore be chosen from
+the clock-to-pad times measured on the board.
 
 The memory releases the data lines tHZ after the edge that follows its last
-read word, and the FPGA starts to drive about 3.8 ns before the memory edge
-of its WRITE. A WRITE 12 cycles after the READ leaves 15 - 5.4 - 3.8 = 5.8
-ns, whereas 11 cycles would overlap by 1.7 ns. Testbenches must model the
-I/O and board delays, because the capture edge depends on them. Capture
-works when every FPGA output reaches the memory 1.25 to 5.5 ns late with
-0.5 ns back, against a predicted 1.125 to 5.725 ns; the unit tests use 3.0
-ns out and 0.5 ns back.
+read word, and the FPGA starts to drive 3.48 ns before the memory edge of
+its WRITE (3.375 + 3.04 - 2.93). A WRITE 12 cycles after the READ leaves
+15 - 5.4 - 3.48 = 6.12 ns, whereas 11 cycles would overlap by 1.38 ns.
+Testbenches must model the I/O and board delays, because the capture edge
+depends on them. Capture works when every FPGA output reaches the memory
+1.25 to 5.5 ns late with 0.5 ns back, against 3.16 to 3.81 ns on the
+figures above; the unit tests use 3.0 ns out and 0.5 ns back.
 
 Crossbar, verdict merge and statistics
 --------------------------------------
@@ -1578,11 +1905,16 @@ Crossbar, verdict merge and statistics
 Request crossbar
 ~~~~~~~~~~~~~~~~
 
-The crossbar holds one queue of four requests for every port and bank, so
-a bank that does not pop blocks no other bank. Queue (*b*, *p*) is numbered
-4 *b* + *p*, which is the bit order of ``head_valid`` and ``head_pop``. A
-head is the request without its channel field, kept as a field word and a
-payload.
+Requests pass from the parsers to the banks in two parts. The crossbar, at
+the centre of the die, takes requests from the four ports. A set of request
+queues beside each bank holds one queue of four requests for every port, so
+a bank that does not pop blocks no other bank. Queue (*b*, *p*) is the
+queue of port *p* beside bank *b*, and it owns bit 4 *b* + *p* of
+``credit_return`` and bit *p* of the bank's ``head_valid`` and
+``head_pop``. Every signal between the crossbar and a set of request queues
+leaves a register and enters a register with no logic between them. The
+crossbar learns that a queue has room through credits, so nothing from a
+bank enters a decision of the crossbar in the cycle it is made.
 
 Each port has a staging register for one request. ``request_ready`` of a
 port is high exactly while its staging register is empty and the core is
@@ -1590,54 +1922,175 @@ out of reset, so it depends on no input, and the parser holds the request
 stable while it is valid. The staging registers take turns on one shared
 bus, port *t* in the cycles where a two-bit counter, cleared by the core
 reset and advanced every cycle, equals *t*. In its turn a staged request is
-taken unless its queue is full, and the staging register empties at the
-edge that ends the turn; a staged request whose queue is full waits for a
-later turn. A taken request is registered once more and written into its
-queue at the next edge, so the bus never reaches the banks in the cycle of
-its decision. A request taken from the parser at a clock edge is therefore
-at the head of its queue between three and six cycles later, when the
-queue has room. The full flag that a turn reads is a register set from the
-queue's next pointers, which is exact because a port's turn comes round
-three cycles after the write of its previous turn.
+taken when the crossbar holds a credit for its queue, which is the queue of
+port *t* beside the bank named by the request's channel field (bits 19:18).
+The staging register empties at the edge that ends the turn. A staged
+request without a credit waits for a later turn.
 
-Each bank's queues keep two parts. The set, the key's port field (request
-bits 21:20), the hold buffer slot and the fingerprint form a 43-bit field
-word per request in distributed RAM, with the set in bits 17:0, the key's
-port in bits 19:18, the hold buffer slot in bits 27:20 and the fingerprint
-in bits 42:28. The bank sees the four field words of its heads
+The crossbar keeps a three-bit credit count for each of the 16 queues. The
+core reset sets every count to 4, the depth of a queue. A count drops by
+one at the edge where a request for its queue is taken. ``credit_return``
+first enters a landing register in the crossbar, and a pulse held there
+adds one to its count at the next edge. A take and a landed pulse in the
+same cycle leave the count unchanged. The take reads the count registers
+only. A credit therefore stands for one free entry of a queue, and the
+requests in flight to a queue, in the queue and represented by pulses on
+their way back never exceed four, so a write never finds its queue full.
+
+A taken request leaves in the write registers at the edge that ends its
+turn. The four sets of request queues share these registers, and each set
+is written only when its own bit of ``bank_write`` is set.
+
+.. list-table:: Request link signals
+   :header-rows: 1
+   :widths: 24 8 68
+
+   * - signal
+     - bits
+     - content
+   * - ``bank_write``
+     - 4
+     - bit *b* set for one request to bank *b*, never more than one bit set
+   * - ``bank_write_port``
+     - 2
+     - the port whose turn took the request
+   * - ``bank_write_fields``
+     - 43
+     - field word, with the set in bits 17:0, the key's port (request bits
+       21:20) in bits 19:18, the hold buffer slot in bits 27:20 and the
+       fingerprint in bits 42:28
+   * - ``bank_write_payload``
+     - 177
+     - request bits 196:20, from the key to the hold buffer slot
+   * - ``credit_return``
+     - 16
+     - bit 4 *b* + *p* high for one cycle for every head popped from queue
+       (*b*, *p*)
+
+The request queues register the four write signals in landing registers and
+write the queue from them at the next edge. Each queue keeps its field words
+in distributed RAM, and the bank sees the field words of its four heads
 (``head_fields``, 172 bits, port *p* at bits 43 *p* + 42 : 43 *p*) in the
-cycle it grants. The 177-bit payload, request bits 196:20 from the key to
-the hold buffer slot, is held in one block RAM per bank of 16 words
-addressed by {port, position}. The bank
-names a port on ``payload_port`` in each cycle, and the payload of that
-port's head is on ``head_payload`` in the next cycle. A write goes to the
-tail of a queue that is not full, which is never the head of a non-empty
-queue, so a read of the position being written in the same cycle is a read
-of an empty queue and is never used; the block RAM returns an undefined
-word for it, and in simulation the word is returned inverted so that a use
-shows as a mismatch.
+cycle it grants. The payloads of the four queues are held in one block RAM
+of 16 words of 177 bits, addressed by {port, position}. The bank names a
+port on ``payload_port`` in each cycle, and the payload of that port's head
+is on ``head_payload`` in the next cycle. A write goes to the tail of a
+queue that is not full, which is never the head of a non-empty queue, so a
+read of the word being written in the same cycle is a read of an empty
+queue and is never used. The block RAM returns an undefined word for it,
+and in simulation the word is returned inverted so that a use shows as a
+mismatch.
+
+``head_valid`` of a queue is a register set from the queue's next pointers,
+so it equals the pointers' own state in every cycle out of reset. A head
+stays in place until it is popped. ``head_pop`` pops a valid head at the
+next edge, and the next head, or a low ``head_valid``, shows from that edge
+on. The pop also sets the queue's bit of ``credit_return``, a register, at
+the same edge for one cycle.
+
+.. list-table:: Request timing, in edges after the handshake with the parser
+   :header-rows: 1
+   :widths: 80 20
+
+   * - event
+     - edge
+   * - the turn ends and the request is in the write registers
+     - 1 to 4
+   * - the request is in the landing registers beside the bank
+     - 2 to 5
+   * - ``head_valid`` is high, for a request to an empty queue
+     - 3 to 6
+
+The table holds when the crossbar has a credit for the queue in the port's
+turn. A head popped at edge *n* sends its pulse after edge *n*, the pulse is
+in the landing register after edge *n* + 1 and in the count after edge *n* +
+2, so a take at edge *n* + 3 can use the credit. One credit thus carries at
+most one request every six cycles, from a take at edge *t* through a pop at
+*t* + 3 at the earliest to the next take at *t* + 6. A port's turn comes
+every four cycles, so four credits keep a port at its full rate toward a
+bank that pops each head as it arrives.
 
 A bank pops a head only in the cycle it accepts it. A bank reset or channel
 stop needs nothing from the crossbar, because the bank drains its own
-queues and answers each request with the bypass verdict. Only the core
-reset empties the staging registers, the write register and the queues,
-and a request in any of them is lost. During the core reset only
-``request_ready`` is defined; ``head_valid`` is low from the first cycle
-after it.
+queues, answers each request with the bypass verdict and returns a credit
+for every pop. Only the core reset empties the staging registers, the write
+registers, the landing registers and the queues, and a request in any of
+them is lost. It also clears the crossbar's credit landing register and the
+``credit_return`` registers and sets every count to 4. The crossbar and all
+four sets of request queues must enter and leave reset in the same cycle,
+because a count is exact only against a queue that was emptied at the same
+edge. During the core reset only ``request_ready`` is defined.
+``head_valid``, ``bank_write`` and ``credit_return`` are low from the first
+edge of the reset. In simulation a count outside 0 to 4, a write into a
+full queue and a pop of an empty queue stop the run with an error.
 
 Verdict merge
 ~~~~~~~~~~~~~
 
-Each port's output carries one verdict a cycle, taken from the next
-non-empty bank queue in round robin. Each bank has a queue of 16 verdicts
-for every port. ``bank_verdict_ready`` of a bank is low only while the queue
-for the offered verdict's port is full, and such a queue is served within
-four output cycles, so a bank is refused for at most four cycles in a row.
-When all four banks stream verdicts for one port at once each queue grows
-by three quarters of an entry a cycle, and 16 entries absorb a burst of 21
-verdicts from every bank, which is more than the 64 waiters a bank can
-hold for one port at once. Parser verdicts go to the hold buffer directly
-on its own port.
+Each bank sends its verdicts over a link to the merge at the centre of the
+die, and the merge hands them to the hold buffers. Every signal of the link
+leaves a register and enters a register with no logic between them. The
+merge keeps a queue of 16 verdicts for every bank and port. Queue (*b*,
+*p*) holds the verdicts of bank *b* for port *p* and owns bit 4 *b* + *p*
+of ``credit_return``.
+
+.. list-table:: Verdict link signals
+   :header-rows: 1
+   :widths: 24 8 68
+
+   * - signal
+     - bits
+     - content
+   * - ``bank_verdict_valid``
+     - 4
+     - bit *b* high for one cycle for every verdict of bank *b*
+   * - ``bank_verdict_flat``
+     - 56
+     - the verdict of bank *b* in bits 14 *b* + 13 : 14 *b*, with the port
+       in bits 1:0, the hold buffer slot in bits 9:2 and the reason in bits
+       13:10
+   * - ``credit_return``
+     - 16
+     - bit 4 *b* + *p* high for one cycle for every verdict that leaves
+       queue (*b*, *p*)
+
+There is no ready signal. Every cycle in which a bank's bit of
+``bank_verdict_valid`` is high carries one verdict. The merge registers the
+valid bits and the verdicts in landing registers and pushes each verdict
+into the queue of its bank and port at the next edge. The bank side holds
+a credit count for each port, which the core reset sets to 16. It sends a
+verdict only while the count for the verdict's port is not zero, and the
+count drops by one at the edge where the verdict enters the bank's output
+register. A pop of queue (*b*, *p*) sets bit 4 *b* + *p* of
+``credit_return``, a register, at the pop edge for one cycle. The bank side
+registers the pulse and adds one to its count at the next edge. A push is
+therefore never refused, and no more than 16 verdicts of one bank for one
+port are on their way to the hold buffer at a time. In simulation a push
+into a full queue stops the run with an error.
+
+Each port's output carries one verdict a cycle. A parser verdict goes to
+the hold buffer directly on its own port and takes the output cycle ahead
+of the bank queues, and it is on the output in the cycle after the one in
+which it is offered. Otherwise
+the output takes the head of the next non-empty queue for that port in
+round robin over the banks, starting after the bank served last.
+
+A verdict that enters a bank's output register at edge 0 is in the landing
+register after edge 1 and in its queue after edge 2, and it leaves on the
+output at edge 3 at the earliest. Its credit is on ``credit_return`` after
+edge 3, in the bank's landing register after edge 4 and in the count after
+edge 5, so it can carry the verdict that enters the output register at
+edge 6. A bank that sends to a port served for it alone keeps sending every
+cycle with six credits, and 16 leave ten to spare. When all four banks send
+to one port in every cycle from idle, each queue is served every fourth
+cycle, so each bank sends 19 or 20 verdicts before its first wait,
+depending on its place in the round robin, and one in every four cycles
+after that.
+
+The core reset empties the landing registers and the queues, clears
+``credit_return`` and the round robin, and holds ``verdict_valid`` low. The
+bank sides of the links must set their counts to 16 in the same cycle, and
+the verdicts on the links are lost.
 
 Statistics
 ~~~~~~~~~~
@@ -1676,11 +2129,12 @@ receive status. A frame that does not fit is read from the receive FIFO and
 discarded with ``HOLD_OVERFLOW``, and it sends no table request.
 
 A frame is accepted when its length is at most eight times the free words
-and fewer than 256 frames are held. Verdicts are kept apart from the
-descriptors in a 256 x 5 distributed RAM of a lap bit and the reason, so a
-bank verdict and a parser verdict can be written in the same cycle. After a
-reset the hold buffer clears this store in 256 cycles, and it accepts no
-frame and no verdict until the sweep ends.
+and fewer than 256 frames are held, and its first word is written in the
+next cycle at the earliest. Verdicts are kept apart from the descriptors in
+a 256 x 5 distributed RAM of a lap bit and the reason, so a bank verdict
+and a parser verdict can be written in the same cycle. After a reset the
+hold buffer clears this store in 256 cycles, and it accepts no frame and no
+verdict until the sweep ends.
 
 The buffer releases frames strictly in arrival order. The head frame is
 released once its verdict is in its descriptor: a passed frame is copied to
@@ -1727,8 +2181,8 @@ to its first bit at the transmit pins. Its bound is the sum of:
      - 43.9 us
 
 A verdict that takes longer than the frames ahead of it adds to the wait,
-so the verdict delay must stay below 6 us. Its worst case at the worst rate
-is measured by the full-length run. The reset values are ``GAP_AGE`` = 1,406
+so the verdict delay must stay below 6 us. Its bound is derived under
+"Verdict delay", and the full-length run measures it. The reset values are ``GAP_AGE`` = 1,406
 core cycles (15 us) and ``GAP_BYTES`` = 2,048, which is 32 frames of 64
 bytes or 21.5 us on the wire. A buffer of 16 KB holds 50 us at line rate
 (6.25 KB) plus a frame of 1,522 bytes with a margin of more than two.
@@ -1788,10 +2242,9 @@ auto-precharge on the second.
 Channel load
 ~~~~~~~~~~~~
 
-Every figure in this section is derived from the rules, the assumed SDRAM
-timing and the access costs under "Command execution". None has been
-measured yet. The SDRAM channel's unit test and the full-length run measure
-them.
+The demand below is derived from the rules, the assumed SDRAM timing and
+the access costs under "Command execution". The end of this section compares
+it with counts taken at the memory pins.
 
 Every operation starts with its set's head. A bank holds 512 of the 2^18
 heads of its channel, so a random key finds its head cached one time in 512,
@@ -1889,8 +2342,148 @@ every access and as many turns between reads and writes as the mix allows.
      - 14.3
      - 62 %
 
-Every case stays inside the allowance of 373 MB/s, 70 % of the channel's
-raw 533 MB/s, and leaves at least 38 % of the channel's cycles free.
+On the derived figures every case stays inside the allowance of 373 MB/s,
+70 % of the channel's raw 533 MB/s, and leaves at least 38 % of the
+channel's cycles free.
+
+The channel busy share charges each access the cycles from its first column
+command to that of the next access when the two follow each other without a
+gap. These are the eight data cycles of each half, four idle cycles when a
+read is followed by a write to another bank, and six idle cycles after a
+read or seven after a write when the next access goes to the same bank,
+which must wait for the auto-precharge and tRCD. Refresh adds about 1.6 %.
+The ACTIVATE of an access is issued while the previous access transfers its
+data, the precharge is automatic and about one cycle in ten carries a
+command, so activates, precharges and command slots add no cycles of their
+own. The load tests hold both this share and the data rate to the allowance
+of 70 %.
+
+The SDRAM channel's unit load test and the long-run probes of the top-level
+testbench count the same quantities at the memory pins. The data bus share
+is the fraction of memory clock edges with a word on the data lines, and the
+command slot share the fraction with a command other than NOP. The access
+cost charges each access the spacing of the table under "Command execution"
+to the next access, whatever gap the traffic left, and an AUTO REFRESH
+between two accesses charges the first one its same-bank spacing plus tRFC.
+It is therefore the share of cycles that the same access stream would take
+back to back, which is what the derived busy share estimates. In the unit
+test's back-to-back runs these charges account for 99.9 to 100.0 % of the
+cycles, and in no run did an access follow the previous one sooner than its
+charge.
+
+.. list-table:: Channel load per channel, like for like
+   :header-rows: 1
+
+   * - traffic
+     - figures from
+     - accesses per second
+     - data bus
+     - command slots
+     - same bank
+     - cycles per access
+     - access cost
+   * - random-key flood, evict policy, 1 s
+     - derivation
+     - 4.78 M
+     - 35 %
+     - 
+     - 25 %
+     - 12.8
+     - 46 %
+   * - 
+     - unit test, random victims
+     - 4.68 M
+     - 34.7 %
+     - 7.9 %
+     - 26.1 %
+     - 12.91
+     - 45.8 %
+   * - 
+     - unit test, victims of the fill's cache set
+     - 4.67 M
+     - 34.5 %
+     - 7.9 %
+     - 48.6 %
+     - 14.45
+     - 51.3 %
+   * - 
+     - top level, 4 ms run, 1 to 4 ms
+     - 4.71 to 4.84 M
+     - 34.8 to 35.9 %
+     - 8.0 to 8.2 %
+     - 49.3 to 49.8 %
+     - 14.56 to 14.58
+     - 51.4 to 52.9 %
+   * - two-fragment datagrams in ways 1 to 3
+     - derivation
+     - 5.74 M
+     - 48 %
+     - 
+     - 25 %
+     - 14.3
+     - 62 %
+   * - 
+     - unit test, random victims
+     - 5.66 M
+     - 47.2 %
+     - 10.2 %
+     - 35.2 %
+     - 14.54
+     - 62.7 %
+   * - 
+     - unit test, victims of the fill's cache set
+     - 5.62 M
+     - 46.8 %
+     - 10.2 %
+     - 63.6 %
+     - 15.90
+     - 68.6 %
+   * - 
+     - top level, 20 ms run, 2 to 18 ms
+     - 5.47 to 5.57 M
+     - 46.1 to 46.9 %
+     - 10.0 to 10.1 %
+     - 56.4 to 56.7 %
+     - 16.57 to 16.58
+     - 67.9 to 69.3 %
+
+Same bank is the share of consecutive accesses that go to one bank. The
+unit test's figures come from 1 ms of random arrivals each, with the access
+cost scaled to the mean rate of one fragment per 63 core cycles. The
+top-level figures are the range over the four channels of the steady
+windows. The measurements were run on the SDRAM channel RTL of
+``2054bf6``, the top level on a work tree of ``122834c`` (testbench build
+``f184c72eed899d9e``).
+
+The derivation takes a random bank for every access. A fill, however,
+evicts a head or line of its own cache set *S*\ [6:0], which contains the
+SDRAM bank *S*\ [1:0], and the bank writes the victim back soon after the
+fill. About half of all consecutive accesses therefore go to the same bank
+instead of a quarter, and an access costs about 1.8 cycles more under the
+evict flood and 2.3 more under the worst pattern. The unit test shows the
+same when its victims share the cache set of their fill and are written
+back after the next fill, and reproduces the derived figures with random
+victims.
+
+Like for like, the evict flood takes 51 to 53 % of a channel's cycles
+against the derived 46 %, and the worst pattern 67.9 to 69.3 % against the
+derived 62 %. The worst pattern therefore stays within the allowance of
+70 % at the rate that the design produced, but by 0.7 to 2.1 points instead
+of 8. Fifteen of its 64 steady channel windows of 1 ms exceed 70 %, the
+highest at 71.9 %, and at the derived 5.74 M accesses a second its measured
+16.6 cycles per access would take 71.4 %. The allowance stands, so the
+worst pattern's SDRAM traffic must cost less before the derived demand fits
+inside it. Its data rate, 46 to 47 % of the raw rate, and its command
+slots, about 10 %, are far from any limit.
+
+The full-length runs also report a busy share, 70.6 to 71.8 % for the worst
+pattern in the run above. It counts a cycle busy from an ACTIVATE until the
+bank has precharged, and for tRFC after a refresh, so an access that does
+not directly follow another is charged its tRCD and auto-precharge as well.
+It measures how long the banks are occupied, lies above the access cost and
+is not the derived quantity. The unit test's busy share counts only the
+cycles with a command or a data word on the pins, leaves out the idle
+cycles that timing forces and lies below the access cost.
 
 Bank capacity
 ~~~~~~~~~~~~~
@@ -1926,6 +2519,136 @@ times over. A busy set waits for its fill with at most one or two later
 fragments of the same datagram, which arrive every 672 ns on one port, so
 four waiters per entry leave room for colliding keys from other ports. A
 full queue refuses, and loses nothing.
+
+Verdict delay
+~~~~~~~~~~~~~
+
+The verdict delay of a request runs from its handshake into the crossbar to
+its verdict in the hold buffer. Its bound follows from the bank's rules. The
+terms below are in core cycles of 10.67 ns, with *P* = 15 stages from the
+grant to the write stage, the decision in stage *D* = 9, and *R* = *P* + 1 =
+16 cycles between two grants of one cache set, which is also the period at
+which a refused source is offered again. An access of the channel starts at
+most 23 SDRAM cycles (16.2 core cycles) after the access before it (same
+bank, two halves, write before read), and *b* is the number of accesses
+that a fill finds ahead of it in the bank's command queue and the channel:
+at most 3 in the bank's queue, its own writeback included, and 19 in the
+channel (16 in the command FIFO, one waiting to be activated, one activated
+and one transferring), so *b* <= 22.
+
+.. list-table:: Terms of the verdict delay (derived)
+   :header-rows: 1
+   :widths: 56 26 18
+
+   * - term
+     - bound
+     - cycles
+   * - crossbar entry, staging register to the head of the queue
+     -
+     - 6
+   * - arbitration: one operation of the same cache set in the pipeline,
+       then the round robin of four ports and the scanner, grants two
+       cycles apart
+     - *R* + 10
+     - 26
+   * - grant to decision
+     - *D*
+     - 9
+   * - fill *F*: the victim's words (the write stage, then 32 words of two
+       victims), *b* accesses ahead, one refresh (49 SDRAM cycles), a read
+       into an idle channel, and the grant of the fill pass
+     - 37 + 16.2 *b* + 34.5 + 35 + *R*
+     - 122.5 + 16.2 *b*
+   * - fill pass until the set replays, and a last pass until the verdict
+     - *P* - 1
+     - 14 each
+   * - grant of a replay, round robin over 16 entries
+     - 2 x 16
+     - 32
+   * - bank verdict queue, merge and hold buffer write
+     -
+     - 8
+
+The worst pattern's second fragment waits for a head fill, its first
+replay, a line fill and a second replay:
+
+*V* = 6 + 26 + *D* + *F* + 14 + 32 + *D* + *F* + 14 + 32 + 14 + 8 = 164 + 2 *F*
+
+which is 441 cycles (4.7 us) when each fill finds only its own writeback
+ahead (*b* = 1), and 1,122 cycles (12.0 us) when both find a full command
+FIFO (*b* = 22). Reads in vain, and a waiter queue holding requests of
+another key ahead, add a fill and a replay each; a sender who does not know
+the hash secret cannot aim them, and they are left out as under "Channel
+load".
+
+A refused source waits for the turns of the sources marked before it in the
+order, at most 20, and then for its own turn. A turn ends at the holder's
+first retry that finds what it lacked, since nothing it lacked is taken from
+it meanwhile.
+
+.. list-table:: Length of a turn (derived)
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - refused for
+     - what frees it
+     - turn
+   * - a write buffer line
+     - the next line is free within 5 + 16 cycles of the last claim, so the
+       holder is accepted at its second retry
+     - 2 *R* = 32
+   * - command room
+     - queued writes leave once their words have (37 cycles), or, behind a
+       full command FIFO, the channel takes two commands (two accesses and
+       a refresh, 67 cycles)
+     - 3 *R* = 48, or 5 *R* = 80
+   * - a miss status entry, a waiter place or an unpinned way
+     - another set's fills and replays; an entry lives at most 2 *F* + 7 *R*
+       (head fill, line fill, their passes and four replays)
+     - 2 *F* + 7 *R*
+
+A refused source is refused at most twice in its own turn for a write
+buffer line and three or five times for command room, plus once for each
+retry during the turns before it. A request is accepted within *A* = 26 +
+its turns. While *A* is at most 63 cycles, the spacing of one port's
+64-byte fragments, no earlier request of the same port waits in the same
+queue. Beyond that up to three do, and the last is accepted 4 *A* - 189
+cycles after it reaches the queue. A refused replay adds its turns to the
+passes above. The rules bound every case, but the extremes are long: with
+all 20 other sources marked ahead, each refused for command room behind a
+full command FIFO, a request waits 21 x 80 = 1,680 cycles (17.9 us) for its
+acceptance, and a turn spent waiting for a miss status entry lasts up to
+2 *F* + 7 *R* = 1,070 cycles at *b* = 22.
+
+.. list-table:: Worst verdict delay of the second fragment (derived)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - case
+     - cycles
+     - us
+   * - no refusal, *b* = 1 at both fills
+     - 441
+     - 4.7
+   * - no refusal, *b* = 5 at both fills
+     - 571
+     - 6.1
+   * - the offer and both replays refused for command room, own turns only,
+       *b* = 1
+     - 618
+     - 6.6
+   * - no refusal, *b* = 22 at both fills
+     - 1,122
+     - 12.0
+
+Added to the 43.9 us that the latency budget leaves before the verdict
+delay (see "Hold buffer and transmit"), the worst added latency of a frame
+is 43.9 us + *V*, with a 1,526-byte frame behind the longest wait. The
+50 us limit therefore holds for every frame while *V* stays at or below
+6.1 us, which the rules give for a request that is not refused and whose
+fills find at most five accesses ahead. A full command FIFO ahead of both
+fills gives 55.9 us, and refusals add their turns. These bounds are derived
+and have not been measured; the full-length runs measure the delay itself.
 
 Memory budget
 ~~~~~~~~~~~~~
@@ -1974,46 +2697,122 @@ their specified depths, never rounded up.
 RGMII timing budget
 ~~~~~~~~~~~~~~~~~~~
 
-Both directions run DDR at 125 MHz, so each bit has a 4 ns window. The
-figures marked assumed are those of the RGMII specification and of the
-board, and must be checked against the chosen PHY.
+Both directions run DDR at 125 MHz, so each bit has a 4 ns window. The PHY
+and board figures are those of the RGMII specification and of the board,
+and must be checked against the chosen PHY.
 
-.. list-table:: Assumed RGMII figures
+.. list-table:: Assumed RGMII and board figures
    :header-rows: 1
+   :widths: 50 16 14 20
 
    * - figure
+     - symbol
      - value
      - of
-   * - data valid around RXC with the PHY's receive delay on (TsetupT,
-       TholdT)
-     - 1.2 ns, 1.2 ns
+   * - data valid before RXC with the PHY's receive delay on
+     - TsetupT
+     - 1.2 ns
      - PHY (assumed)
-   * - setup and hold required at the PHY's transmit inputs (TsetupR,
-       TholdR)
-     - 1.0 ns, 1.0 ns
+   * - data valid after RXC with the PHY's receive delay on
+     - TholdT
+     - 1.2 ns
+     - PHY (assumed)
+   * - setup required at the PHY's transmit inputs
+     - TsetupR
+     - 1.0 ns
+     - PHY (assumed)
+   * - hold required at the PHY's transmit inputs
+     - TholdR
+     - 1.0 ns
+     - PHY (assumed)
+   * - delay of RXC against the data when the receive delay is on
+     - receive delay
+     - 2.0 ns
      - PHY (assumed)
    * - skew between the clock and data traces of one port
+     - board skew
      - 0.1 ns
      - board (assumed)
-   * - skew between the DDR outputs of one port, TXC included
-     - 0.3 ns
-     - FPGA (assumed)
+
+The FPGA figures are those of the Trellis timing data for speed grade 8,
+applied by ``tools/io_budget.py`` to the LVCMOS25 pins and the IDDRX1F and
+ODDRX1F cells of the routed design, with nextpnr's 50 ps for each fixed pip
+of the link between an I/O logic cell and its pad buffer. Seeds 3 and 4 of
+``3a74cd5`` give the same figures on all four ports.
+
+.. list-table:: FPGA figures of the RGMII pins (LVCMOS25)
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - path
+     - cells
+     - delay
+   * - RXD and RX_CTL, pad to the IDDRX1F
+     - input buffer, link
+     - 0.88 to 0.93 ns
+   * - IDDRX1F setup and hold at its input
+     - IDDRX1F
+     - 0.305 ns and 0.197 ns
+   * - RXC, pad to the primary clock network
+     - input buffer
+     - 0.83 to 0.88 ns
+   * - RXC, primary clock network to the IDDRX1F
+     - PCLK pin, global buffer, spine and branch
+     - not timed
+   * - TXD, TX_CTL and TXC, clock to pad
+     - ODDRX1F, link, output buffer
+     - 2.58 to 2.61 ns
 
 On transmit, TXD and TX_CTL leave ODDRX1F cells on ``clock_tx`` and TXC
-leaves an ODDRX1F on ``clock_tx90``, 2 ns later. At the PHY each edge of TXC
-sits 2 ns into a 4 ns data window, less 0.3 ns of output skew and 0.1 ns of
-board skew on each side, which leaves 1.6 ns against the 1.0 ns required,
-a margin of 0.6 ns for setup and for hold.
+leaves an ODDRX1F on ``clock_tx90``, 2 ns later. All three have the same
+clock-to-pad range, so at the PHY each edge of TXC sits 2 ns into its 4 ns
+data window, less the 0.03 ns spread of that range and the board skew on
+each side. This takes the insertion delays of ``clock_tx`` and
+``clock_tx90`` at the I/O cells as equal, which the timing data cannot
+confirm.
+
+.. list-table:: Transmit at the PHY
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - margin
+     - value
+     - derivation
+   * - setup
+     - 0.87 ns
+     - 2.0 - 0.03 - 0.1 - 1.0
+   * - hold
+     - 0.87 ns
+     - 2.0 - 0.03 - 0.1 - 1.0
 
 On receive, the PHY delays RXC so that its edges sit in the middle of the
 data window, and the IDDRX1F cells sample RXD and RX_CTL with RXC taken
-through its PCLK pin and the primary clock network. The sampling point
-moves later by the difference between the clock's insertion delay to the
-input cells and the data's delay from pad to cell. With the 1.2 ns windows
-above, that difference must lie between -1.1 and +1.1 ns after the board
-skew. It is read from the routed design, and the PHY's receive delay, which
-is set over MDIO, can be turned off to move the sampling point by about 2
-ns when the insertion delay alone centres it.
+through its PCLK pin and the primary clock network. Let C be the insertion
+delay of RXC from its pad to the clock input of the IDDRX1F cells. Setup
+needs C >= 0.305 + 0.93 - (1.2 - 0.1) = 0.13 ns and hold needs C <=
+(1.2 - 0.1) - 0.197 + 0.88 = 1.78 ns. With the receive delay off the data
+window moves 2 ns against the clock, and both bounds move with it.
+
+.. list-table:: Insertion delay C of RXC that the capture needs
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - PHY's receive delay
+     - C
+     - primary clock network
+   * - on
+     - 0.13 to 1.78 ns
+     - at most 0.90 ns
+   * - off
+     - 2.13 to 3.78 ns
+     - 1.31 to 2.90 ns
+
+The input buffer takes 0.83 to 0.88 ns of C, and the rest is the primary
+clock network, to which neither nextpnr nor the Trellis data gives a delay.
+The routed design therefore cannot choose between the two settings. The
+network's delay must be taken from Lattice's data for the device or
+measured on the board, and the PHY's receive delay is set over MDIO to
+match.
 
 Clocks
 ------
@@ -2051,6 +2850,44 @@ runs at 666.7 MHz with CLKI_DIV 3, CLKFB_DIV 16 and CLKOP_DIV 5, so its
 phase detector sees 8.33 MHz and its VCO stays clear of the 800 MHz limit
 with any oscillator tolerance. No clock is divided in fabric. MDC and the
 host bus sampling use clock enables in the reference domain.
+
+Every register clock reaches its loads on one of the 16 primary clock
+networks, each driven by its own DCCA. nextpnr 0.11.1 puts a clock that
+also drives a block RAM clock or a PLL input on one of networks 0 to 7,
+and eight clocks need one of them: the core, SDRAM, transmit and reference
+clocks and the four receive clocks. ``clock_tx90`` and
+``clock_sdram_phase`` drive only the ODDRX1F cells of the RGMII transmit
+clocks and the SDRAM clocks, and the clock generation instantiates their
+DCCAs itself. nextpnr gives the lowest free network to each buffer in turn
+and leaves a clock unrouted, without a message, once networks 0 to 7 are
+taken. It routes the buffers of the netlist after those it inserts, so
+these two take networks 8 and 9 (seed 3 of the work tree after
+``3e58dda``, in the record "Clock routing on the global networks"). The
+PLL feedback is taken from CLKOP over fabric routing and uses no network.
+
+The clock routing check reads the routed netlist and fails when a
+register clock pin (flip-flop, LUT RAM write clock, block RAM or I/O
+register) is on a net not driven by a DCCA, when the routing of that net
+does not reach the pin, when a global net or a DCCA input carries no
+routing, or when a clock that reaches a block RAM or PLL input is on
+network 8 or above.
+
+Hold is checked on the routed design. nextpnr analyses the minimum delay of
+every path into a register input, from the minimum clock-to-output delay,
+the routed delay and the hold time of speed grade 8, and the flow's timing
+check fails when the log of the routed run counts a path with a hold slack
+of 0 ns or less, or does not show that analysis. The analysis covers paths
+within one clock and paths between two clocks that reach one common net
+through fabric logic. It takes the primary clock network, which carries
+every clock of the design, as free of delay and skew, and it does not
+check paths between PLL outputs (the phase of ``clock_tx90`` and
+``clock_sdram_phase`` included), between the two edges of one clock, or
+from and to pins. The DDR cells are modelled on their fabric side only,
+with a hold time of 0 ns. These paths are covered by the methods of the
+clock crossings and by the RGMII and SDRAM timing budgets. No clock may be
+gated in fabric either, because nextpnr 0.11.1 applies the logic delay
+between two such clocks with the wrong sign, so a capture clock made late
+by that logic can pass unreported.
 
 Resets
 ------
@@ -2126,8 +2963,9 @@ not changed for 64 core cycles the clock is lost: the partial frame is never
 committed, the core keeps reading up to the last committed frame, which
 stays fixed while the clock is stopped, and then both sides of the receive
 FIFOs are held in reset together. They are released together after the
-clock has toggled for 16,384 core cycles without a gap. Neither Gray pointer
-can move under a running reader, and the other ports are unaffected.
+clock has toggled for 16,384 core cycles without a gap. Neither crossing
+pointer of the receive FIFOs can move under a running reader, and the other
+ports are unaffected.
 
 Heartbeat
 ~~~~~~~~~
@@ -2139,64 +2977,354 @@ progress it stops, which lets the board's bypass relays close.
 Clock crossings
 ---------------
 
-.. list-table:: Crossings
+A path from a register of one clock to a register of another passes one of
+the synchronizers below, and the table lists every such path of the design
+with the bound its routed delay must meet. A row with *p* holds for each of
+the four ports, and a row of an SDRAM channel for each of the four
+channels. ``clock_tx90`` and ``clock_sdram_phase`` clock only the ODDRX1F
+cells of TXC and of the SDRAM clock pins, whose data inputs are constant,
+so no path reaches or leaves them.
+
+.. list-table:: Synchronizers
    :header-rows: 1
-   :widths: 14 14 36 36
+   :widths: 26 74
+
+   * - synchronizer
+     - operation and bound
+   * - two-flop
+     - A level or a toggle is sampled by two registers of the destination
+       clock. The path delay stays below one destination period, so it adds
+       at most one cycle of latency.
+   * - two-flop, fed through logic
+     - As two-flop, but LUTs between the source registers and the first
+       stage can glitch when two of their inputs change together, and the
+       glitch can be sampled as a one-cycle level. This is allowed only for
+       the status levels, which the host reads, and for the channel's core
+       reset, an OR of two reset copies whose glitch can only be a short
+       release within a reset.
+   * - Gray-coded pointer, two-flop
+     - A pointer that moves by at most one step per source cycle crosses in
+       Gray code, each bit through two registers. The arrivals of its bits
+       at the first stage, from the earliest to the latest, span less than
+       one source period, so every sample holds the old or the new value.
+   * - handshake, data held
+     - The source holds the data from its request until the acknowledge
+       returns, and the destination loads it two destination edges after
+       its first stage samples the request. The data path delay plus setup
+       stays below two destination periods, so the data has settled by then
+       whatever the request path's delay.
+   * - RAM read behind the synchronized pointer
+     - An entry is written before the pointer that covers it changes, and
+       it is read at least two destination edges after the new pointer is
+       first sampled. The bound is that of held data. The EBR FIFOs keep
+       this crossing inside the block RAM, with no fabric path.
+   * - reset synchronizer
+     - The reset asserts the destination's registers asynchronously and is
+       released through two registers of the destination clock. The
+       assertion path has no bound, and the release is timed within the
+       destination clock.
+
+.. list-table:: Clock crossings
+   :header-rows: 1
+   :widths: 13 13 34 20 20
 
    * - from
      - to
-     - signals
-     - method
+     - signal
+     - synchronizer
+     - bound
    * - receive *p*
-     - core
-     - frames and receive status
-     - dual-clock FIFOs with Gray pointers, frames committed whole
+     - ``clock_core``
+     - receive frame FIFO commit request
+     - two-flop
+     - delay below one destination period
    * - receive *p*
-     - core
-     - clock presence
-     - toggle, two-flop synchronizer, timeout counter
-   * - core
-     - transmit
-     - frames
-     - dual-clock EBR FIFO with Gray pointers
-   * - core
-     - transmit
-     - short gap
-     - two-flop synchronizer on a level
-   * - core
-     - SDRAM
-     - commands and write data
-     - dual-clock FIFOs with Gray pointers
-   * - SDRAM
-     - core
-     - read data, channel ready
-     - dual-clock FIFO with Gray pointers, two-flop synchronizer on a level
-   * - reference
-     - core
-     - tick
-     - Gray-coded counter, two-flop synchronizer
-   * - reference
-     - core
-     - configuration
-     - request and acknowledge with held data
-   * - core
-     - reference
-     - counter reads, status
-     - request and acknowledge with held data, two-flop synchronizers on
-       levels
-   * - core
-     - reference
-     - progress and pending work for the heartbeat
-     - toggle synchronizer for progress, a registered level through two
-       flops for pending work
-   * - reference
-     - every domain
-     - resets
-     - asynchronous assert, synchronized release
+     - ``clock_core``
+     - receive frame FIFO committed write pointer, held (10 bits)
+     - handshake, data held
+     - settled within two destination periods
+   * - ``clock_core``
+     - receive *p*
+     - receive frame FIFO commit acknowledge
+     - two-flop
+     - delay below one destination period
+   * - ``clock_core``
+     - receive *p*
+     - receive frame FIFO read pointer (10 bits)
+     - Gray-coded pointer, two-flop
+     - skew between bits below one source period
+   * - receive *p*
+     - ``clock_core``
+     - receive frame words, through the EBR
+     - RAM read behind the synchronized pointer
+     - settled within two destination periods
+   * - receive *p*
+     - ``clock_core``
+     - receive status FIFO write pointer (6 bits)
+     - Gray-coded pointer, two-flop
+     - skew between bits below one source period
+   * - ``clock_core``
+     - receive *p*
+     - receive status FIFO read pointer (6 bits)
+     - Gray-coded pointer, two-flop
+     - skew between bits below one source period
+   * - receive *p*
+     - ``clock_core``
+     - receive status entries, from LUT RAM
+     - RAM read behind the synchronized pointer
+     - settled within two destination periods
+   * - receive *p*
+     - ``clock_core``
+     - receive clock activity, toggled every fourth edge
+     - two-flop
+     - delay below one destination period
+   * - ``clock_core``
+     - receive *p*
+     - port core reset, to the activity toggle
+     - reset synchronizer
+     - none, asynchronous assertion
+   * - ``clock_core``
+     - receive *p*
+     - receive hold, to the receive MAC and the write sides of both receive FIFOs
+     - reset synchronizer
+     - none, asynchronous assertion
+   * - ``clock_reference``
+     - ``clock_core``
+     - receive reset request of the RESET register
+     - two-flop
+     - delay below one destination period
+   * - ``clock_core``
+     - ``clock_tx``
+     - transmit FIFO commit request
+     - two-flop
+     - delay below one destination period
+   * - ``clock_core``
+     - ``clock_tx``
+     - transmit FIFO committed write pointer, held (10 bits)
+     - handshake, data held
+     - settled within two destination periods
+   * - ``clock_tx``
+     - ``clock_core``
+     - transmit FIFO commit acknowledge
+     - two-flop
+     - delay below one destination period
+   * - ``clock_tx``
+     - ``clock_core``
+     - transmit FIFO read pointer (10 bits)
+     - Gray-coded pointer, two-flop
+     - skew between bits below one source period
+   * - ``clock_core``
+     - ``clock_tx``
+     - transmit frame words, through the EBR
+     - RAM read behind the synchronized pointer
+     - settled within two destination periods
+   * - ``clock_core``
+     - ``clock_tx``
+     - short gap select of the paired hold buffer
+     - two-flop
+     - delay below one destination period
+   * - ``clock_tx``
+     - ``clock_core``
+     - frame sent toggle, removed by synthesis because the port output is unused
+     - two-flop
+     - delay below one destination period
+   * - ``clock_core``
+     - ``clock_tx``
+     - port core reset, to the transmit side of the transmit FIFO
+     - reset synchronizer
+     - none, asynchronous assertion
+   * - ``clock_tx``
+     - ``clock_core``
+     - transmit reset, to the core side of the transmit FIFO
+     - reset synchronizer
+     - none, asynchronous assertion
+   * - ``clock_core``
+     - ``clock_tx``
+     - port core reset, to the frame sent toggle, removed with it
+     - reset synchronizer
+     - none, asynchronous assertion
+   * - ``clock_core``
+     - ``clock_sdram``
+     - command FIFO write pointer (5 bits)
+     - Gray-coded pointer, two-flop
+     - skew between bits below one source period
+   * - ``clock_sdram``
+     - ``clock_core``
+     - command FIFO read pointer (5 bits)
+     - Gray-coded pointer, two-flop
+     - skew between bits below one source period
+   * - ``clock_core``
+     - ``clock_sdram``
+     - commands, from LUT RAM
+     - RAM read behind the synchronized pointer
+     - settled within two destination periods
+   * - ``clock_core``
+     - ``clock_sdram``
+     - write FIFO write pointer (10 bits)
+     - Gray-coded pointer, two-flop
+     - skew between bits below one source period
+   * - ``clock_sdram``
+     - ``clock_core``
+     - write FIFO read pointer (10 bits)
+     - Gray-coded pointer, two-flop
+     - skew between bits below one source period
+   * - ``clock_core``
+     - ``clock_sdram``
+     - write data, through the EBR
+     - RAM read behind the synchronized pointer
+     - settled within two destination periods
+   * - ``clock_sdram``
+     - ``clock_core``
+     - read FIFO write pointer (10 bits)
+     - Gray-coded pointer, two-flop
+     - skew between bits below one source period
+   * - ``clock_core``
+     - ``clock_sdram``
+     - read FIFO read pointer (10 bits)
+     - Gray-coded pointer, two-flop
+     - skew between bits below one source period
+   * - ``clock_sdram``
+     - ``clock_core``
+     - read data, through the EBR
+     - RAM read behind the synchronized pointer
+     - settled within two destination periods
+   * - ``clock_sdram``
+     - ``clock_core``
+     - initialization done, for channel ready
+     - two-flop
+     - delay below one destination period
+   * - ``clock_sdram``
+     - ``clock_core``
+     - SDRAM reset, into the channel's core-side reset
+     - two-flop
+     - delay below one destination period
+   * - ``clock_core``
+     - ``clock_sdram``
+     - channel core reset, into the channel's SDRAM-side reset
+     - two-flop, fed through logic
+     - delay below one destination period
+   * - ``clock_sdram``
+     - ``clock_core``
+     - SDRAM reset, to the channel's core-side reset synchronizer
+     - reset synchronizer
+     - none, asynchronous assertion
+   * - ``clock_reference``
+     - ``clock_core``
+     - configuration request
+     - two-flop
+     - delay below one destination period
+   * - ``clock_core``
+     - ``clock_reference``
+     - configuration acknowledge
+     - two-flop
+     - delay below one destination period
+   * - ``clock_reference``
+     - ``clock_core``
+     - configuration registers (200 bits)
+     - handshake, data held
+     - settled within two destination periods
+   * - ``clock_reference``
+     - ``clock_core``
+     - tick (32 bits)
+     - Gray-coded pointer, two-flop
+     - skew between bits below one source period
+   * - ``clock_reference``
+     - ``clock_core``
+     - counter read request
+     - two-flop
+     - delay below one destination period
+   * - ``clock_reference``
+     - ``clock_core``
+     - counter read offset (8 bits)
+     - handshake, data held
+     - settled within two destination periods
+   * - ``clock_core``
+     - ``clock_reference``
+     - counter read acknowledge
+     - two-flop
+     - delay below one destination period
+   * - ``clock_core``
+     - ``clock_reference``
+     - counter read data (32 bits)
+     - handshake, data held
+     - settled within two destination periods
+   * - ``clock_core``
+     - ``clock_reference``
+     - receive clock loss flags (4 bits)
+     - two-flop
+     - delay below one destination period
+   * - ``clock_reference``
+     - ``clock_core``
+     - receive clock loss acknowledge (4 bits)
+     - two-flop
+     - delay below one destination period
+   * - ``clock_core``
+     - ``clock_reference``
+     - status levels: tracking, clearing, channel ready, receive clock present
+     - two-flop, fed through logic
+     - delay below one destination period
+   * - ``clock_core``
+     - ``clock_reference``
+     - heartbeat progress toggle
+     - two-flop
+     - delay below one destination period
+   * - ``clock_core``
+     - ``clock_reference``
+     - heartbeat pending work
+     - two-flop
+     - delay below one destination period
+   * - ``clock_reference``
+     - ``clock_core``
+     - core reset request
+     - reset synchronizer
+     - none, asynchronous assertion
+   * - ``clock_reference``
+     - ``clock_tx``
+     - transmit reset request
+     - reset synchronizer
+     - none, asynchronous assertion
+   * - ``clock_reference``
+     - ``clock_sdram``
+     - SDRAM reset request
+     - reset synchronizer
+     - none, asynchronous assertion
 
-Each synchronizer's first flop carries the ``async_reg`` attribute. The
-routed delay of each crossing path is checked against the period of the
-faster clock by the timing flow.
+A frame FIFO's committed write pointer moves by all the words of a frame
+at a commit, so it crosses by a handshake rather than as a Gray code (see
+"FIFOs" under "RGMII port"). Its request and acknowledge are two-flop
+crossings, and the holding register is held data, loaded by the reader two
+edges after the first stage samples the request.
+
+The first stages of ``synchronizer``, ``async_fifo`` and the channel's
+three level synchronizers carry ``async_reg``, and the other synchronizers
+do not. The placement does not keep the two stages of a synchronizer
+together, and the routed path between them is timed as a path of the
+destination clock.
+
+``tools/check_crossings.py`` reads a routed netlist and finds every path
+from a register, LUT RAM or block RAM output of one clock, through any
+LUTs, to a register input of another clock, each clock pin traced through
+the global buffers to its PLL output or pin. It fails on a path that no row
+names, on a row without a path unless the row expects none, on a bound not
+met, on logic before a synchronizer that does not allow it, on a row whose
+pointer is marked as moving by more than one step, and on a clock net left
+without routing. The
+table above is generated from ``constraints/crossings.csv``, which adds to
+each row the cell names that identify its paths, and
+``tools/check_crossings.py table --spec`` compares the two. nextpnr's own
+cross-domain report names only the worst path of each clock pair, and its
+``set_false_path`` has no effect, so the check walks the netlist itself.
+
+Delays are the arrival times of nextpnr's detailed timing report where it
+gives them. Otherwise they are computed from the pips of the routed nets
+with the interconnect classes and cell delays of the Trellis timing data
+for speed grade 8, which is the model nextpnr times with. On the two-clock
+test design of the check, built from the FIFO and handshake RTL of
+``3a74cd5``, the computed latest arrivals agree with nextpnr's within 5 ps,
+and nextpnr's earliest arrivals are up to 0.1 ns later than the computed
+ones, so the computed skews are the larger. Neither source gives the
+primary clock network a delay, so no figure includes a difference in clock
+insertion.
 
 Trace formats
 -------------

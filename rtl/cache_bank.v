@@ -377,9 +377,18 @@ module cache_bank (
     end
 
 `ifndef SYNTHESIS
-    always @(posedge clock)
-        if (reset === 1'b0 && (tracking_flag != (cleared && channel_up[GROUP_CLEAR]) || clearing_flag != !cleared))
+    // both flags follow cleared from the first reset on
+    reg reset_seen;
+
+    initial reset_seen = 1'b0;
+
+    always @(posedge clock) begin
+        if (reset === 1'b1)
+            reset_seen <= 1'b1;
+        if (reset === 1'b0 && reset_seen
+            && (tracking_flag != (cleared && channel_up[GROUP_CLEAR]) || clearing_flag != !cleared))
             $fatal(1, "cache_bank: tracking or clearing flag differs from cleared and channel_up");
+    end
 `endif
 
     assign tracking = tracking_flag;

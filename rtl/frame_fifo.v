@@ -51,7 +51,10 @@ module frame_fifo #(
     reg  [ADDR_WIDTH:0] write_pointer_plus;
     reg  [ADDR_WIDTH:0] commit_pointer;
     reg  [ADDR_WIDTH:0] commit_pointer_plus;
-    reg  [ADDR_WIDTH:0] commit_gray;
+    reg  [ADDR_WIDTH:0] commit_held;
+    reg                 commit_request;
+    reg                 commit_waiting;
+    wire                commit_acknowledge_synced;
     reg  [ADDR_WIDTH:0] fetch_seen;
     reg  [ADDR_WIDTH:0] free_words;
     reg                 room;
@@ -73,7 +76,8 @@ module frame_fifo #(
     reg  [DATA_WIDTH-1:0] slot_third;
     reg  [DATA_WIDTH-1:0] slot_fourth;
     reg  [2:0]            slot_count;
-    wire [ADDR_WIDTH:0]   commit_gray_synced;
+    reg                   commit_acknowledge;
+    wire                  commit_request_synced;
 
     wire                write_accept = write_enable && room;
     wire [ADDR_WIDTH:0] write_pointer_plus_two = write_pointer_plus + 1'b1;
@@ -95,7 +99,6 @@ module frame_fifo #(
             write_pointer_plus  <= {{ADDR_WIDTH{1'b0}}, 1'b1};
             commit_pointer      <= {(ADDR_WIDTH + 1){1'b0}};
             commit_pointer_plus <= {{ADDR_WIDTH{1'b0}}, 1'b1};
-            commit_gray         <= {(ADDR_WIDTH + 1){1'b0}};
             fetch_seen          <= {(ADDR_WIDTH + 1){1'b0}};
             free_words          <= {(ADDR_WIDTH + 1){1'b0}};
             room                <= 1'b0;
@@ -109,7 +112,6 @@ module frame_fifo #(
                 write_pointer_plus  <= write_pointer_after_plus;
                 commit_pointer      <= write_pointer_after;
                 commit_pointer_plus <= write_pointer_after_plus;
-                commit_gray         <= to_gray(write_pointer_after);
             end else if (write_discard) begin
                 write_pointer      <= commit_pointer;
                 write_pointer_plus <= commit_pointer_plus;
@@ -119,6 +121,43 @@ module frame_fifo #(
             end
         end
     end
+
+    // committed pointer handshake
+    // commit_held changes only while no transfer is in flight, so the reader
+    // loads it without a synchronizer. a commit during a transfer waits for
+    // the acknowledge and goes with the next one. the read side must already
+    // be in reset when write_reset clears commit_held, or it may load the
+    // cleared value
+    wire commit_idle = commit_request == commit_acknowledge_synced;
+    wire commit_send = commit_idle && (write_commit || commit_waiting);
+
+    always @(posedge write_clock) begin
+        if (write_reset) begin
+            commit_held    <= {(ADDR_WIDTH + 1){1'b0}};
+            commit_request <= 1'b0;
+            commit_waiting <= 1'b0;
+        end else begin
+            if (commit_send) begin
+                commit_held    <= write_commit ? write_pointer_after : commit_pointer;
+                commit_request <= !commit_request;
+            end
+            commit_waiting <= !commit_idle && (write_commit || commit_waiting);
+        end
+    end
+
+    synchronizer request_crossing (
+        .clk      (read_clock),
+        .data_in  (commit_request),
+        .data_out (commit_request_synced)
+    );
+
+    synchronizer acknowledge_crossing (
+        .clk      (write_clock),
+        .data_in  (commit_acknowledge),
+        .data_out (commit_acknowledge_synced)
+    );
+
+    wire commit_take = (commit_request_synced != commit_acknowledge) && !read_freeze;
 
     synchronizer #(.WIDTH(ADDR_WIDTH + 1)) fetch_crossing (
         .clk      (write_clock),
@@ -154,6 +193,7 @@ module frame_fifo #(
     always @(posedge read_clock) begin
         if (read_reset) begin
             visible_pointer    <= {(ADDR_WIDTH + 1){1'b0}};
+            commit_acknowledge <= 1'b0;
             counted_pointer    <= {(ADDR_WIDTH + 1){1'b0}};
             fetch_pointer      <= {(ADDR_WIDTH + 1){1'b0}};
             fetch_pointer_plus <= {{ADDR_WIDTH{1'b0}}, 1'b1};
@@ -164,8 +204,10 @@ module frame_fifo #(
             slot_count         <= 3'd0;
             slot_first         <= {DATA_WIDTH{1'b0}};
         end else begin
-            if (!read_freeze)
-                visible_pointer <= from_gray(commit_gray_synced);
+            if (commit_take) begin
+                visible_pointer    <= commit_held;
+                commit_acknowledge <= !commit_acknowledge;
+            end
             counted_pointer <= visible_pointer;
 
             memory_valid <= fetch;
@@ -203,13 +245,30 @@ module frame_fifo #(
     always @(posedge read_clock)
         if (read_reset === 1'b0 && stage_valid && slot_count == 3'd4 && !pop)
             $fatal(1, "frame_fifo: a word arrived with every output slot full");
-`endif
 
-    synchronizer #(.WIDTH(ADDR_WIDTH + 1)) commit_crossing (
-        .clk      (read_clock),
-        .data_in  (commit_gray),
-        .data_out (commit_gray_synced)
-    );
+    // reader's view against the commit at each request
+    // the bound is the committed pointer's next value, written out apart from
+    // the path into commit_held, so a wrong load there is caught
+    reg  [ADDR_WIDTH:0] commit_requested;
+    wire [ADDR_WIDTH:0] view_step  = commit_held - visible_pointer;
+    wire [ADDR_WIDTH:0] view_limit = commit_requested - visible_pointer;
+
+    always @(posedge write_clock) begin
+        if (write_reset)
+            commit_requested <= {(ADDR_WIDTH + 1){1'b0}};
+        else if (commit_send)
+            commit_requested <= write_commit ? (write_accept ? write_pointer_plus : write_pointer) : commit_pointer;
+    end
+
+    always @(posedge read_clock) begin
+        if (read_reset === 1'b0 && commit_take === 1'b1) begin
+            if (view_step > DEPTH)
+                $fatal(1, "frame_fifo: the reader's committed pointer moved backward");
+            if (view_step > view_limit)
+                $fatal(1, "frame_fifo: the reader's committed pointer moved past the commit of its request");
+        end
+    end
+`endif
 
 endmodule
 

@@ -57,6 +57,13 @@ seen to fire while the restructuring was wrong (a stage-13 entry read that
 was not exact for offers without an entry, an unguarded check at the first
 edge).
 
+The bank relies on no grant in the cycle after a grant, because the tag
+and waiter read ports serve a grant and then the second reads. An
+assertion in the bank (simulation only, so it runs in the bank's bench and
+in the top-level testbench) stops at a grant while stage 1 holds one. With
+`grant_enable` planted without `!granted_last` in a copy of the RTL, the
+bank's bench stopped with "cache_bank: grants in consecutive cycles".
+
 ## Placement regions
 
 nextpnr-ecp5's pre-place script accepts `ctx.createRectangularRegion` and

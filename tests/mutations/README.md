@@ -20,6 +20,11 @@ unless the named suite reports a failed check.
 | 9 | `--seed 9 --file rtl/scanner.v --suite bank --operators equal_to_unequal,and_to_or,constant_plus_one,drop_negation` |
 | 10 | `--seed 10 --file constraints/embothrium.lpf --suite pins --operators frequency_down` |
 | 11 | `--seed 11 --file rtl/verdict_merge.v --suite core --operators equal_to_unequal,and_to_or,constant_plus_one,drop_negation` |
+| 12 | `--seed 12 --file rtl/request_crossbar.v --suite core --operators equal_to_unequal,and_to_or,constant_plus_one,drop_negation` |
+| 13 | `--seed 13 --file rtl/link_receiver.v --suite core --operators equal_to_unequal,and_to_or,constant_plus_one,drop_negation` |
 
 Rows 5 to 11 were drawn on the tree of `d9c5095`, and drawing them again there
-with the arguments above gives the same rows.
+with the arguments above gives the same rows. Row 7, in the crossbar's old
+bank-side queues, left the table when the queues moved beside the banks,
+and rows 12 and 13 were drawn on the tree of `3e6c5ac` with the draw's row
+number corrected to follow row 11.
