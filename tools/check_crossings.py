@@ -178,6 +178,22 @@ class Netlist:
     def name(self, bit):
         return self.names[bit][0] if bit in self.names else f"bit {bit}"
 
+    def top_name(self, bit):
+        if bit not in self.names:
+            return None
+        name, net = self.names[bit]
+        if net.get("hide_name", 0) or "." in name or name.startswith("$"):
+            return None
+        return name
+
+    def clock_names(self, bit):
+        """Top-level names a clock output goes by: its own net's and those of the global buffers it feeds."""
+        names = [self.top_name(bit)]
+        for cell, port in self.users.get(bit, ()):
+            if self.cells[cell]["type"] == "DCCA" and port == "CLKI":
+                names.append(self.top_name(self.bit(cell, "CLKO")))
+        return {name for name in names if name is not None}
+
     def bit(self, cell, port):
         bits = self.cells[cell]["connections"].get(port, [])
         return bits[0] if bits and isinstance(bits[0], int) else None
@@ -304,31 +320,37 @@ class Clocks:
     def trace(self, bit):
         netlist = self.netlist
         chain = []
+        # the clock is named after the output net of a DCCA of the design, as nextpnr names it. The
+        # buffers nextpnr inserts drive hidden $glbnet$ nets and are passed through.
+        buffered = None
         while True:
             chain.append(bit)
             if bit not in netlist.driver:
                 port = netlist.port_of_bit.get(bit)
                 if port is None:
                     fail(f"clock net {netlist.name(bit)} has no driver")
-                return self.finish(port, chain)
+                return self.finish(buffered or port, chain)
             cell, port = netlist.driver[bit]
             kind = netlist.cells[cell]["type"]
             if kind == "DCCA":
+                if buffered is None:
+                    buffered = netlist.top_name(bit)
                 bit = netlist.bit(cell, "CLKI")
                 if bit is None:
                     fail(f"global buffer {cell} has no input")
                 continue
             if kind == "EHXPLLL":
-                name, _ = netlist.names[bit]
-                if "." in name or name.startswith("$"):
-                    fail(f"output {port} of PLL {cell} carries no top-level name, only {name}")
+                name = buffered or netlist.top_name(bit)
+                if name is None:
+                    fail(f"output {port} of PLL {cell} carries no top-level name, only {netlist.name(bit)}, "
+                         f"and reaches the clock pin through no global buffer with one")
                 return self.finish(name, chain)
             if kind == "TRELLIS_IO" and port == "O":
                 pad = netlist.bit(cell, "B")
                 name = netlist.port_of_bit.get(pad)
                 if name is None:
                     fail(f"clock input buffer {cell} reaches no top-level port")
-                return self.finish(name, chain)
+                return self.finish(buffered or name, chain)
             fail(f"clock net {netlist.name(bit)} is driven by {kind} {cell}, not by a PLL, a pin or a global buffer")
 
     def finish(self, name, chain):

@@ -53,9 +53,10 @@ def pll_clocks(netlist, main, shifted):
     for name, cell in netlist.cells.items():
         if cell["type"] != "EHXPLLL":
             continue
-        outputs = {port: netlist.name(netlist.bit(name, port)) for port in ("CLKOP", "CLKOS")
+        # an output may reach its clock net through a DCCA of the design
+        outputs = {port: netlist.clock_names(netlist.bit(name, port)) for port in ("CLKOP", "CLKOS")
                    if netlist.bit(name, port) is not None}
-        if outputs.get("CLKOP") != main or outputs.get("CLKOS") != shifted:
+        if main not in outputs.get("CLKOP", ()) or shifted not in outputs.get("CLKOS", ()):
             continue
         parameters = cell.get("parameters", {})
         attributes = cell.get("attributes", {})
@@ -76,7 +77,9 @@ def pll_clocks(netlist, main, shifted):
             fail(f"PLL {name} divides CLKOP and CLKOS differently")
         steps = 8 * (number("CLKOS_CPHASE") - number("CLKOP_CPHASE")) + number("CLKOS_FPHASE") - number("CLKOP_FPHASE")
         step = 1000.0 / vco / 8
-        return 1000.0 / vco * number("CLKOP_DIV"), steps * step, step
+        period = 1000.0 / vco * number("CLKOP_DIV")
+        print(f"PLL {name}: {main} on CLKOP, {period:.3f} ns, {shifted} on CLKOS, {steps * step:.4f} ns later")
+        return period, steps * step, step
     fail(f"no PLL drives {main} on CLKOP and {shifted} on CLKOS")
 
 
@@ -344,8 +347,10 @@ def main():
     pins = Pins(netlist, trellis, routes)
 
     print(f"netlist: {arguments.routed}")
-    failures = rgmii(pins, rgmii_assumed, pll_clocks(netlist, "clock_tx", "clock_tx90"))
-    failures += sdram(pins, sdram_assumed, pll_clocks(netlist, "clock_sdram", "clock_sdram_phase"))
+    transmit_pll = pll_clocks(netlist, "clock_tx", "clock_tx90")
+    sdram_pll = pll_clocks(netlist, "clock_sdram", "clock_sdram_phase")
+    failures = rgmii(pins, rgmii_assumed, transmit_pll)
+    failures += sdram(pins, sdram_assumed, sdram_pll)
     for failure in failures:
         print(f"FAIL: {failure}")
     print(f"I/O budget: {'FAIL' if failures else 'pass'}, {len(failures)} failure(s)")

@@ -4,7 +4,7 @@ set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 cases=$root/tests/cases/crossings
 checker=$root/tools/check_crossings.py
-out=$root/build/crossings/test
+out=${CROSSINGS_BUILD:-$root/build/crossings/test}
 threads=${THREADS:-2}
 export TMPDIR=/tmp
 mkdir -p "$out"
@@ -38,25 +38,31 @@ expect() {
     fi
 }
 
+# build NAME TOP DEFINE SOURCES...: synthesis, placement and routing with the LPF of TOP
 build() {
-    local name=$1 define=$2
+    local name=$1 top=$2 define=$3
+    shift 3
     local folder=$out/$name
     mkdir -p "$folder"
     (cd "$root" && timeout 600 yosys -q -l "$folder/synth.log" \
-        -p "read_verilog -DSYNTHESIS $define tests/cases/crossings/crossing_pair.v rtl/async_fifo.v rtl/config_crossing.v" \
-        -p "synth_ecp5 -top crossing_pair -nowidelut -json $folder/synth.json") || return 1
+        -p "read_verilog -DSYNTHESIS $define $*" \
+        -p "synth_ecp5 -top $top -nowidelut -json $folder/synth.json") || return 1
     timeout 900 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --seed 1 --threads "$threads" \
-        --json "$folder/synth.json" --lpf "$cases/crossing_pair.lpf" --lpf-allow-unconstrained \
+        --json "$folder/synth.json" --lpf "$cases/$top.lpf" --lpf-allow-unconstrained \
         --report "$folder/report.json" --detailed-timing-report --write "$folder/routed.json" \
         >"$folder/pnr.log" 2>&1 || return 1
     grep -q "^Info: Routing complete" "$folder/pnr.log"
 }
 
-for design in clean:"" planted:"-DPLANT_UNSYNCHRONIZED"; do
-    if ! build "${design%%:*}" "${design#*:}"; then
-        echo "build of ${design%%:*} failed, see $out/${design%%:*}" >"$output"
-        fail "build ${design%%:*}"
-        echo "crossing tests: $passed passed, $failed failed"
+pair="tests/cases/crossings/crossing_pair.v rtl/async_fifo.v rtl/config_crossing.v"
+buffered="tests/cases/crossings/buffered_clock.v rtl/clock_generation.v rtl/synchronizer.v"
+for design in "clean crossing_pair" "planted crossing_pair -DPLANT_UNSYNCHRONIZED" "buffered buffered_clock"; do
+    set -- $design
+    if [ "$2" = crossing_pair ]; then sources=$pair; else sources=$buffered; fi
+    if ! build "$1" "$2" "${3:-}" $sources; then
+        echo "build of $1 failed, see $out/$1" >"$output"
+        fail "build $1"
+        echo "crossings: $passed passed, $failed failed"
         exit 1
     fi
 done
@@ -116,9 +122,37 @@ sed 's/^     - 5.4 ns$/     - 5.4 nanoseconds/' "$root/doc/specification.rst" >"
 expect "I/O budget with an unreadable figure" 1 "is not a time in ns" \
     timeout 600 python3 "$root/tools/io_budget.py" "$out/clean/routed.json" --spec "$out/bad_spec.rst"
 
+# PLL outputs behind a DCCA of the design, which names the clock net
+check_buffered() {
+    timeout 600 python3 "$checker" --table "$cases/buffered_clock.csv" check --lpf "$cases/buffered_clock.lpf" "$@"
+}
+expect "PLL clocks through a DCCA, crossing check" 0 "crossings: pass" \
+    check_buffered "$out/buffered/routed.json" --report "$out/buffered/report.json"
+expect "PLL clocks through a DCCA, I/O budget" 1 "PLL clocks.pll_sdram: clock_sdram on CLKOP" \
+    timeout 600 python3 "$root/tools/io_budget.py" "$out/buffered/routed.json" --spec "$root/doc/specification.rst"
+
+# the buffer output renamed, inside the hierarchy and to a net without a FREQUENCY
+rename() {
+    rm -f "$1"
+    python3 - "$out/buffered/routed.json" "$1" "$2" <<'EOF'
+import json, sys
+source, target, name = sys.argv[1:]
+design = json.load(open(source))
+netnames = design["modules"]["top"]["netnames"]
+netnames[name] = netnames.pop("clock_tx90")
+json.dump(design, open(target, "w"))
+EOF
+}
+rename "$out/hidden_buffer.json" clocks.clock_tx90
+expect "DCCA output without a top-level name" 1 "carries no top-level name, only clocks.clock_tx90_pll" \
+    check_buffered "$out/hidden_buffer.json" --delays trellis
+rename "$out/renamed_buffer.json" clock_tx90_copy
+expect "DCCA output without a FREQUENCY" 1 "clock clock_tx90_copy has no FREQUENCY" \
+    check_buffered "$out/renamed_buffer.json" --delays trellis
+
 # the specification table is the one the crossing table generates
 expect "specification table up to date" 0 "matches" \
-    timeout 600 python3 "$checker" table --spec "$root/doc/specification.rst"
+    timeout 600 python3 "$checker" --table "$root/constraints/crossings.csv" table --spec "$root/doc/specification.rst"
 
 echo "crossings: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -162,3 +162,58 @@ network, which no data here times.
   are outside the table.
 - The port crossing table in the RGMII port section of the specification
   still describes the committed pointer as a plain Gray crossing.
+
+## Clocks through a DCCA of the design
+
+The clock generation now buffers `clock_tx90` and `clock_sdram_phase` in
+DCCAs of its own (the clock routing record of 2026-12-21, section "Fix").
+The PLL's CLKOS then drives only the net into the buffer, which has a
+hierarchical name (`clocks.clock_tx90_pll`), and the name the constraints
+use is on the buffer output. The crossing check stopped on every netlist
+with these buffers, and the I/O budget found no PLL for either clock:
+
+```
+crossing check cannot run: output CLKOS of PLL clocks.pll_core carries no top-level name, only clocks.clock_tx90_pll
+I/O budget cannot run: no PLL drives clock_tx on CLKOP and clock_tx90 on CLKOS
+```
+
+Walking back from a clock pin, the crossing check now names the clock
+after the output net of the first DCCA that carries a top-level name,
+which is the name nextpnr gives the clock in its timing report. The DCCAs
+that nextpnr inserts drive hidden `$glbnet$` nets and are passed as
+before. Without such a buffer the name comes from the PLL output or the
+clock pin, as it did. The I/O budget accepts a PLL output under its own
+net name or under the output name of a DCCA it feeds, and prints the two
+PLLs it uses before the budgets.
+
+The test design `buffered_clock` holds the clock generation of the design,
+a two-flop synchronizer from `clock_tx` into `clock_tx90` and from
+`clock_sdram` into `clock_sdram_phase`, and an ODDRX1F on each shifted
+clock. nextpnr puts all four clocks on global networks (the two buffered
+ones on 2 and 3). Four cases were added to the crossing tests:
+
+| case | tools of `1f99cc0` | tools of this work tree |
+|---|---|---|
+| crossing check on the routed design | stops, no top-level name | pass, 0.70 to 0.77 ns against one destination period |
+| I/O budget finds both PLLs | stops, no PLL drives `clock_tx` | finds both, then stops as expected on the missing RGMII pins |
+| buffer output renamed to `clocks.clock_tx90` | rejected | rejected, no top-level name |
+| buffer output renamed to `clock_tx90_copy` | stops, no top-level name | rejected, no FREQUENCY for `clock_tx90_copy` |
+
+The computed arrivals of the two synchronizers agree with nextpnr's worst
+path of each clock pair within 2 ps. The case comparing the specification
+table now gives the table's path, so the suite no longer depends on the
+folder it is started from. With the tools of this work tree all sixteen
+cases pass:
+
+```
+crossings: 16 passed, 0 failed
+```
+
+On the routed netlists of seeds 3 and 4 of `3a74cd5`, which have no DCCA
+of their own, both tools give the same output as before with the crossing
+table of `1f99cc0`, apart from the two added PLL lines:
+
+```
+PLL clocks.pll_core: clock_tx on CLKOP, 8.000 ns, clock_tx90 on CLKOS, 2.0000 ns later
+PLL clocks.pll_sdram: clock_sdram on CLKOP, 7.500 ns, clock_sdram_phase on CLKOS, 3.3750 ns later
+```
