@@ -54,8 +54,8 @@ The context table is four-way set-associative (specification, "Context
 record" and "Verdict rules"). Every signal between a cache bank and the
 central units or its SDRAM channel's edge logic now leaves a register and
 enters a register, with credits for flow control (specification, "Links").
-The CI figures are from a clean checkout of `a9291f4`: 1,348 passed and 0
-failed in 21.3 minutes, on a machine shared with four place and route runs.
+The CI figures are from a clean checkout of `6459469`: 1,352 passed and 0
+failed in 22.7 minutes, on a machine shared with four place and route runs.
 Synthesis and place and route figures are from the netlist of `e91b6bf`
 with the clock buffers of `1f99cc0` (synthesis stamp `f41ea02e85215d73`).
 Unit timing of the bank is from `122834c`, full-length figures from the
@@ -72,7 +72,7 @@ coverage is from `d71d9be` and was not measured again.
 | RTL | every unit written and integrated at full size; the cache line carries no parity |
 | unit tests | edge-unit and core-unit tests pass, among them the rewritten crossbar and merge benches and the link bench (34 of 34 planted faults caught by the core runner), the transmit word in the first cycle after a reset and the SDRAM channel's first-cycle test; the bank bench passes, with four write lines behind a full channel and a reset in mid-traffic |
 | SDRAM channel load, as the derivation counts it | evict flood 51.4 to 52.9 % of each channel's cycles at the top level against 46 % derived; worst pattern 67.9 to 69.3 % against 62 % derived and the 70 % allowance, 71.4 % at the derived demand (`runs/2026-12-21-sdram-load.md`) |
-| top-level testbench | 36 short cases, the PLL bench and the four-state run pass against the reference model on a clean checkout of `a9291f4`, among them a configuration write under traffic (one 10 ms heartbeat case runs outside CI) |
+| top-level testbench | 36 short cases, the PLL bench and the four-state run pass against the reference model on a clean checkout of `6459469`, among them a configuration write under traffic (one 10 ms heartbeat case runs outside CI) |
 | boundaries | every signal between a bank and the central units runs from a register to a register in that netlist; the check fails on `3a74cd5` with 186 problems (`runs/2026-12-21-boundaries.md`) |
 | synthesis | 50,348 LUT4, 5,336 CCU2C, 952 DPR16X4, 52,081 flip-flops, 202 of 208 EBRs, no latch or logic loop; 84 % of the logic cells after packing |
 | unit timing out of context | the cache bank of `122834c` meets its 125 MHz aim on four seeds, 129.15 to 137.59 MHz (was 100.9 to 105.7 on `3a74cd5`); the crossbar, request queues and merge 159 to 269 MHz; the hold buffer 133.6 to 138.2 MHz and the frame FIFO 187.5 to 190.8 MHz against their aims (`runs/2026-12-21-bank-links.md`, `runs/2026-12-21-edge-timing.md`, `runs/2026-12-21-commit-pointer.md`) |
