@@ -166,7 +166,7 @@ network, which no data here times.
 ## Clocks through a DCCA of the design
 
 The clock generation now buffers `clock_tx90` and `clock_sdram_phase` in
-DCCAs of its own (the clock routing record of 2026-12-21, section "Fix").
+DCCAs of its own ("Clock routing on the global networks", section "Fix").
 The PLL's CLKOS then drives only the net into the buffer, which has a
 hierarchical name (`clocks.clock_tx90_pll`), and the name the constraints
 use is on the buffer output. The crossing check stopped on every netlist
@@ -217,3 +217,11 @@ table of `1f99cc0`, apart from the two added PLL lines:
 PLL clocks.pll_core: clock_tx on CLKOP, 8.000 ns, clock_tx90 on CLKOS, 2.0000 ns later
 PLL clocks.pll_sdram: clock_sdram on CLKOP, 7.500 ns, clock_sdram_phase on CLKOS, 3.3750 ns later
 ```
+
+No whole-design netlist with the buffers was checked. Seeds 1 to 4 of
+`2054bf6` with the buffered clock generation and other uncommitted RTL
+were still in router1 at 23:37, after about 7,800 s, with 33,801 to 38,925
+arcs left, so neither tool was run on them. Their logs give `clock_tx90`
+global 8 and `clock_sdram_phase` global 9 on every seed. A DCCA of the
+design on a clock pin is handled by the same rule, but no test design has
+one, and a FREQUENCY PORT on such a pin would then not be found.
