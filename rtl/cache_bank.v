@@ -2299,9 +2299,15 @@ module cache_bank (
         if (!flushing && !sweeping && zeroed && !discarding && !trigger)
             cleared <= 1'b1;
 
+        // A trigger starts the flush, which ends once no entry is busy even
+        // while the trigger lasts, so that the bypass pops the port heads
+        // while the channel is down. No entry is claimed while the trigger
+        // lasts; only a claim of the cycle before it lands in its first cycle.
+        if (trigger && (flush_found || claim_landing))
+            flushing <= 1'b1;
+
         if (trigger) begin
             cleared            <= 1'b0;
-            flushing           <= 1'b1;
             sweeping           <= 1'b1;
             sweep_address      <= 7'd0;
             in_pipe            <= 5'd0;
