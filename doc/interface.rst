@@ -83,7 +83,9 @@ before that falling edge. A transaction with any other instruction is
 ignored until ``qspi_select_n`` rises, and the device does not drive the
 data lines during it. After a board reset the slave decodes a transaction
 only once it has seen ``qspi_select_n`` high, so a transaction already under
-way when the reset ends is ignored in the same way.
+way when the reset ends is ignored in the same way. Select high during the
+reset counts, so a transaction may start in the first reference cycle after
+the reset ends.
 
 To keep the data lines busy the device fetches each word while the previous
 one is being shifted out, so a read burst fetches up to two words beyond
@@ -254,7 +256,8 @@ writes. Unused addresses read as 0 and ignore writes.
      - ``STATUS``
      - RO
      -
-     - [0] tracking, [1] clearing, [7:4] channel ready, [11:8] receive
+     - [0] tracking (every channel tracks), [1] clearing (any bank
+       clears), [7:4] channel ready, [11:8] receive
        clock present, [12] core PLL locked, [13] SDRAM PLL locked
    * - 0x0004
      - ``TIMEOUT``
@@ -438,7 +441,9 @@ one by one and in order.
      - The new value applies to every request that a bank applies after the
        value has reached the core. Frames already in flight may be judged
        with either value, so a test that changes these fields under traffic
-       gets no fixed order between the change and its frames.
+       gets no fixed order between the change and its frames. A raise of
+       ``TIMEOUT`` leaves a way that a visit has already written as expired
+       or free, so the order of a raise and the visits is free.
    * - ``SCAN_INTERVAL``
      - Applies to the scanners' visits from the cycle it reaches the core.
    * - ``GAP_BYTES``, ``GAP_AGE``
@@ -605,7 +610,9 @@ while the loop settles. A ``RESET`` bit asserts its reset within two
 reference cycles of the write. ``port_rx_reset_request`` is a level in the reference
 domain. Each port synchronizes it into the core clock, and the port's clock
 monitor holds the receive side in reset from there, because the receive
-clock may be stopped.
+clock may be stopped. A receive reset is not a clock loss, so it is not
+counted in ``PORT_COUNT`` counter 8, sets no interrupt and shows ``STATUS``
+[8 + *p*] low while the port is held.
 
 A ``RESET`` bit holds its own domain only. Logic that spans two domains,
 such as a crossing FIFO, must combine the resets of both sides itself.
@@ -613,8 +620,9 @@ such as a crossing FIFO, must combine the resets of both sides itself.
 A reset of the core domain has these effects at the registers.
 
 * The configuration outputs return to their reset values, with enable
-  clear. The current register values are sent again once the reset ends,
-  so a set enable rises again in the core and starts a table clear.
+  clear. The configuration in force is sent again once the reset ends,
+  with the hash key and table size of the last rising enable, so a set
+  enable rises again in the core and starts a table clear.
 * Counters are cleared and read as 0 while the reset lasts.
 * The heartbeat counts the reset as pending work without progress.
 

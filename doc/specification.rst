@@ -194,8 +194,8 @@ secret cannot aim at one channel or one set.
 The table size is 2^n slots per channel with *n* from ``TABLE_BITS``
 (8 to 20). The slots form 2^(n-2) table sets of four ways, and way *w* of set
 *S* is slot {*S*, *w*}, a 20-bit number at full size. The hash key and the
-table size are captured when tracking is enabled and stay fixed until it is
-enabled again.
+table size are those of the registers at the host's last rising enable, and
+a core reset keeps them.
 
 Requests and verdicts
 ~~~~~~~~~~~~~~~~~~~~~
@@ -529,9 +529,10 @@ that a frame queued behind it still sees as live.
 Every request reaches its bank no later than one tick after its stamp,
 which the testbench asserts. A frame applied after a scanner visit has
 therefore been stamped no earlier than *v* - 1, and it sees the way at least
-as old as the visit did. Verdicts and final counts do not depend on when the
-scanner visits, provided that every set is visited at least once every *T*
-ticks, so that no open context reaches 2 *T* uncounted.
+as old as the visit did. While ``TIMEOUT`` does not rise, verdicts and final
+counts do not depend on when the scanner visits, provided that every set is
+visited at least once every *T* ticks, so that no open context reaches 2 *T*
+uncounted.
 
 Set collisions
 ~~~~~~~~~~~~~~
@@ -2179,6 +2180,9 @@ to its first bit at the transmit pins. Its bound is the sum of:
      - 2.1 us
    * - total before verdict delay
      - 43.9 us
+
+The budget holds for ``GAP_AGE`` at most 1,406 and ``GAP_BYTES`` at most
+2,048.
 
 A verdict that takes longer than the frames ahead of it adds to the wait,
 so the verdict delay must stay below 6 us. Its bound is derived under
