@@ -108,6 +108,7 @@ def flood_frames(fields):
     ports = [number(p) for p in fields.pop("ports", "0,1,2,3").split(",")]
     length = number(fields.pop("len", "16"))
     offset = fields.pop("offset", "0")
+    more = fields.pop("mf", "1")
     tick = fields.pop("tick", "0")
     if fields:
         raise CaseError(f"unknown flood field(s) {', '.join(sorted(fields))}")
@@ -118,7 +119,7 @@ def flood_frames(fields):
         destination = ".".join(str(x) for x in [192, 168] + [generator.randrange(256) for _ in range(2)])
         frames.append({
             "port": str(ports[index % len(ports)]), "tick": tick, "src": source, "dst": destination,
-            "proto": "17", "id": str(generator.randrange(65536)), "offset": offset, "mf": "1",
+            "proto": "17", "id": str(generator.randrange(65536)), "offset": offset, "mf": more,
             "len": str(length),
         })
     return frames
@@ -265,8 +266,12 @@ def read_case(path):
                 elif kind == "frame":
                     items.append(("frame", fields_of(words[1:]), where))
                 elif kind == "flood":
-                    for fields in flood_frames(fields_of(words[1:])):
-                        items.append(("frame", fields, where))
+                    fields = fields_of(words[1:])
+                    spacing = fields.pop("spacing_ns", None)
+                    for index, frame in enumerate(flood_frames(fields)):
+                        if spacing is not None and index:
+                            items.append(("pause", {"ns": spacing}, where))
+                        items.append(("frame", frame, where))
                 elif kind == "alternate":
                     for fields in alternate_frames(fields_of(words[1:])):
                         items.append(("frame", fields, where))
@@ -416,7 +421,11 @@ def management_settings(config):
 
 
 def wire_ns(frame_hex):
-    return (PREAMBLE_BYTES + len(frame_hex) // 2 + FCS_BYTES + GAP_BYTES) * BYTE_NS
+    return receive_ns(frame_hex) + GAP_BYTES * BYTE_NS
+
+
+def receive_ns(frame_hex):
+    return (PREAMBLE_BYTES + len(frame_hex) // 2 + FCS_BYTES) * BYTE_NS
 
 
 def schedule(config, items, builder):
@@ -448,7 +457,11 @@ def schedule(config, items, builder):
                 pending_stops[port] = (number(fields.get("at_ns", "200")), number(fields.get("off_ns", "2000")))
                 continue
             if kind == "reset":
-                pending_resets.append((number(fields.get("value", "0")), number(fields.get("length_ns", "2000"))))
+                unknown = set(fields) - {"value", "length_ns", "end_ns"}
+                if unknown:
+                    raise CaseError(f"unknown reset field(s) {', '.join(sorted(unknown))}")
+                end = number(fields["end_ns"]) if "end_ns" in fields else None
+                pending_resets.append((number(fields.get("value", "0")), number(fields.get("length_ns", "2000")), end))
                 continue
             if kind in ("unlock", "board_reset"):
                 pending_domains.append(domain_reset(kind, dict(fields)))
@@ -483,8 +496,14 @@ def schedule(config, items, builder):
                 port_free[port] = time + wire_ns(frame_hex)
             last_time = max(last_time, time)
 
-            for value, length in pending_resets:
-                lines.append(f"reset {time} {value} {length}")
+            for value, length, end in pending_resets:
+                if end is None:
+                    lines.append(f"reset {time} {value} {length}")
+                    continue
+                effect = time + receive_ns(frame_hex) + end
+                if effect <= 0:
+                    raise CaseError("a timed reset must take effect after traffic starts")
+                lines.append(f"reset {time} {value} {length} {effect}")
             pending_resets = []
             lines += [line.format(time=time) for line in pending_domains]
             pending_domains = []

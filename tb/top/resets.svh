@@ -340,6 +340,15 @@
         end
     endgenerate
 
+    // frames that end near a timed RESET write, by their distance from it
+    function automatic void note_frames_around(input realtime effect);
+        for (int q = 0; q < 4; q++)
+            foreach (plan[q][k])
+                if (plan[q][k].queued && wire_end(plan[q][k]) > effect - 2000.0 && wire_end(plan[q][k]) < effect + 2000.0)
+                    $display("note %0.0f ns: port %0d frame %0d seq %0d ends %0.0f ns from the RESET write", $realtime,
+                             q, k, plan[q][k].core != null ? plan[q][k].core.seq : -1, wire_end(plan[q][k]) - effect);
+    endfunction
+
     // SDRAM pins and table clears
     int idle_pin_failures = 0;
 

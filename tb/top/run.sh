@@ -1,7 +1,8 @@
 #!/bin/bash
 # usage: tb/top/run.sh [CASE...]
-# TOPTB_RTL names another RTL folder, such as a copy with a planted bug, and
-# TOPTB_OUT another build folder.
+# TOPTB_RTL names another RTL folder, such as a copy with a planted bug,
+# TOPTB_OUT another build folder, and BUILD the reference model's build folder
+# as in the Makefile.
 set -u
 cd "$(dirname "$0")/../.."
 export TMPDIR=/tmp
@@ -40,8 +41,8 @@ finish() {
 }
 
 # reference model
-refmodel=build/ref/refmodel
-if ! make --no-print-directory -s $refmodel >$out/refmodel-build.log 2>&1 || [ ! -x $refmodel ]; then
+refmodel=${BUILD:-build}/ref/refmodel
+if ! make --no-print-directory -s BUILD=${BUILD:-build} $refmodel >$out/refmodel-build.log 2>&1 || [ ! -x $refmodel ]; then
     echo "FAIL the reference model does not build"
     tail -n 20 $out/refmodel-build.log
     failed=$((failed + ${#cases[@]}))
@@ -110,7 +111,7 @@ run_case() {
     rm -rf "$dir"
     mkdir -p "$dir"
 
-    if ! python3 tools/make_stimulus.py "$case_file" -o "$dir/stimulus" 2>"$dir/stimulus.log"; then
+    if ! python3 tools/make_stimulus.py "$case_file" -o "$dir/stimulus" --refmodel $refmodel 2>"$dir/stimulus.log"; then
         echo "FAIL $name: no stimulus"
         sed 's/^/     /' "$dir/stimulus.log"
         return 1

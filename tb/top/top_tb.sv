@@ -299,6 +299,7 @@ module top_tb;
         longint at_ns;
         int     value;
         longint length_ns;
+        longint effect_ns;
     endclass
 
     reset_event resets [$];
@@ -337,6 +338,7 @@ module top_tb;
         longint      off_ns;
         int          index;
         real         offset;
+        longint      effect_ns;
         frame_entry  frame;
         reset_event  reset;
         int          count [4] = '{0, 0, 0, 0};
@@ -397,10 +399,14 @@ module top_tb;
                 end
                 "reset": begin
                     reset = new();
-                    void'($sscanf(line, "%s %d %s %d", kind, at_ns, value, off_ns));
+                    if ($sscanf(line, "%s %d %s %d", kind, at_ns, value, off_ns) != 4)
+                        $fatal(1, "bad stimulus line: %s", line);
                     reset.at_ns = at_ns;
                     reset.value = text_number(value);
                     reset.length_ns = off_ns;
+                    reset.effect_ns = -1;
+                    if ($sscanf(line, "%s %d %s %d %d", kind, at_ns, value, off_ns, effect_ns) == 5)
+                        reset.effect_ns = effect_ns;
                     resets.push_back(reset);
                 end
 `ifndef NETLIST
@@ -1056,6 +1062,7 @@ module top_tb;
     initial begin : reset_writer
         reset_event event_entry;
         realtime    target;
+        realtime    effect;
         realtime    deadline;
         bit [3:0]   channels;
 
@@ -1063,13 +1070,27 @@ module top_tb;
         foreach (resets[i]) begin
             event_entry = resets[i];
             target = traffic_start + event_entry.at_ns;
+            effect = traffic_start + event_entry.effect_ns;
+            // a timed write starts early, so that the rising edge of its
+            // fourteenth and last nibble comes at the planned time
+            if (event_entry.effect_ns >= 0)
+                target = effect - host.SELECT_SETUP_NS - 13 * (host.low_ns + host.high_ns);
             if ($realtime < target)
                 #(target - $realtime);
             channels = event_entry.value[0] ? 4'hf : event_entry.value[4:1];
             allow_refresh_lapse(channels, 1'b1);
             write_register("RESET", event_entry.value);
+            if (event_entry.effect_ns >= 0) begin
+                check(qspi_last_rise > effect - 0.5 && qspi_last_rise < effect + 0.5,
+                      $sformatf("RESET 0x%03h took effect at %0.1f ns, planned for %0.1f ns", event_entry.value,
+                                qspi_last_rise, effect));
+                $display("note %0.0f ns: RESET 0x%03h takes effect", qspi_last_rise, event_entry.value);
+                effect = qspi_last_rise;
+            end
             #(event_entry.length_ns);
             write_register("RESET", 0);
+            if (event_entry.effect_ns >= 0)
+                note_frames_around(effect);
             reset_writes_done++;
             deadline = $realtime + 1.0e6;
             while ((dut.channel_ready & channels) != channels && $realtime < deadline)
