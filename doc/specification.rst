@@ -1491,9 +1491,10 @@ crossing at the chip edge. The clear pulse and the registered ready are
 kept in four equal copies, one for each group of their consumers, to keep
 each group's logic local. The channel closes its handshakes in the cycle it
 drops ready, so nothing is transferred in the cycle between. The operations
-in flight are cancelled, waiters get the bypass verdict (visit waiters are
-dropped), port heads get it while the channel does not track, and the head
-and line tags are swept in 128 cycles. The zero writes run over sets 0 to
+in flight are cancelled, and waiters get the bypass verdict (visit waiters
+are dropped). Once no miss status entry is busy, port heads get it for as
+long as the channel does not track, also while ``channel_ready`` stays low.
+The head and line tags are swept in 128 cycles. The zero writes run over sets 0 to
 2^(n-2) - 1 and restart on every trigger. Fill returns outstanding at the
 trigger are discarded, and tracking waits for them.
 
