@@ -86,11 +86,14 @@ struct frame_entry {
     uint64_t sequence = 0;
     uint32_t pushed_tick = 0;
     uint64_t pushed_cycle = 0;
+    uint64_t sent_cycle = 0;
     bool popped = false;
+    uint64_t popped_cycle = 0;
     bool may_bypass = false;
     bool committed = false;
     uint64_t commit_number = 0;
     bool answered = false;
+    uint64_t answered_cycle = 0;
     bool lost = false;
     unsigned reason = 0;
     unsigned way = none;
@@ -127,6 +130,7 @@ unsigned send(unsigned port, unsigned datagram, uint32_t set, unsigned fingerpri
 {
     frame_entry frame;
     frame.port = port;
+    frame.sent_cycle = cycle;
     frame.sequence = next_sequence[port]++;
     frame.request.key = make_key(port, datagram);
     frame.request.channel = 0;
@@ -561,6 +565,7 @@ void verdict(unsigned value)
         bypass_verdicts++;
     }
     frame.answered = true;
+    frame.answered_cycle = cycle;
     hold_owner[port][hold] = none;
     frames_answered++;
 }
@@ -595,6 +600,7 @@ void sample()
         }
         frame_entry &frame = frames[crossbar[port].front()];
         frame.popped = true;
+        frame.popped_cycle = cycle;
         frame.may_bypass = frame.may_bypass || !dut->tracking;
         pops_per_set[frame.request.set]++;
         longest_wait = std::max(longest_wait, cycle - frame.pushed_cycle);
@@ -1600,6 +1606,236 @@ void reset_in_traffic()
     stage.finish();
 }
 
+// Port heads that reach the bank while its channel is down get the bypass
+// verdict from the bank, without waiting for the channel. The flush answers
+// at most 16 entries of four waiters, one waiter every four cycles (256
+// cycles), after which the bypass pops a head a cycle, at most four from
+// each port's queue. With the ready register, the trigger and the verdict
+// queue's output this stays below 300 cycles from the later of the frame's
+// send and the fall of ready.
+const unsigned down_verdict_bound = 300;
+
+unsigned expect_prompt_bypass(const std::string &name, unsigned first, uint64_t fall, uint64_t rise)
+{
+    unsigned longest = 0;
+    for (unsigned id = first; id < frames.size(); id++) {
+        const frame_entry &frame = frames[id];
+        std::string which = name + ": port " + std::to_string(frame.port) + " hold " + std::to_string(frame.hold) +
+                            " sent at cycle " + std::to_string(frame.sent_cycle);
+        if (!frame.answered) {
+            error(which + " has no verdict");
+            continue;
+        }
+        if (frame.committed)
+            continue;
+        unsigned waited = unsigned(frame.answered_cycle - std::max(frame.sent_cycle, fall));
+        longest = std::max(longest, waited);
+        if (frame.answered_cycle >= rise)
+            error(which + " got its bypass verdict only after the channel came back, " + std::to_string(waited) +
+                  " cycles after it was sent or ready fell");
+        else if (waited > down_verdict_bound)
+            error(which + " got its bypass verdict " + std::to_string(waited) + " cycles after it was sent or "
+                  "ready fell, more than " + std::to_string(down_verdict_bound));
+    }
+    return longest;
+}
+
+void heads_while_down()
+{
+    scenario stage("heads while down");
+    settings next = now;
+    next.table_bits = 9;
+    change(next);
+    clear_pulse = true;
+    run(3);
+    wait_tracking(stage.name);
+
+    // waiters at the fall, then new heads every 250 cycles of a 3,000-cycle outage
+    unsigned first = unsigned(frames.size());
+    stall_reads = true;
+    for (unsigned i = 0; i < 24; i++)
+        send(i % 4, 40000 + i % 6, set_of(0, 20 + i % 6), 13, i / 6, 8, false);
+    run(200);
+    std::vector<unsigned> waiting;
+    for (unsigned id : waiters())
+        if (id >= first)
+            waiting.push_back(id);
+    uint64_t fall = cycle;
+    now.channel_ready = false;
+    run(1);
+    stall_reads = false;
+    for (unsigned round = 0; round < 11; round++) {
+        for (unsigned port = 0; port < 4; port++)
+            send(port, 40100 + 4 * round + port, set_of(0, 30 + round), 13, 0, 8, false);
+        run(250 + round);
+    }
+    run(unsigned(fall + 3000 - cycle));
+    uint64_t rise = cycle;
+    now.channel_ready = true;
+    wait_tracking(stage.name);
+    drain(stage.name);
+    expect_bypassed(stage.name, waiting);
+    unsigned longest = expect_prompt_bypass(stage.name, first, fall, rise);
+    std::printf("  %zu waiters at the fall, %u frames in all, longest wait for a bypass verdict %u cycles\n",
+                waiting.size(), unsigned(frames.size() - first), longest);
+
+    // One head on each cycle from 24 before the fall to 16 after it. One of
+    // them is claimed in the cycle ready falls, and its claim lands in the
+    // trigger's first cycle. Once the channel tracks again, sixteen misses
+    // with their fills held back must each take a miss status entry, so none
+    // is left over from the outage.
+    longest = 0;
+    std::string waits;
+    for (int offset = -24; offset <= 16 && !stuck; offset++) {
+        unsigned index = unsigned(offset + 24);
+        unsigned port = index % 4;
+        uint32_t set = set_of(0, 60 + index);
+        first = unsigned(frames.size());
+        if (offset < 0) {
+            send(port, 40200 + index, set, 13, 0, 8, false);
+            run(unsigned(-offset));
+        }
+        fall = cycle;
+        now.channel_ready = false;
+        if (offset >= 0) {
+            run(unsigned(offset));
+            send(port, 40200 + index, set, 13, 0, 8, false);
+        }
+        run(unsigned(fall + 1000 - cycle));
+        rise = cycle;
+        now.channel_ready = true;
+        wait_tracking(stage.name);
+        drain(stage.name);
+        unsigned waited = expect_prompt_bypass(stage.name, first, fall, rise);
+        longest = std::max(longest, waited);
+        waits += " " + std::to_string(offset) + ":" + (frames[first].committed ? "commit" : std::to_string(waited));
+
+        std::vector<unsigned> misses;
+        uint64_t fills_before = kind_total[head_fill];
+        stall_reads = true;
+        for (unsigned i = 0; i < 16; i++)
+            misses.push_back(send(i % 4, 40300 + i, i == 0 ? set : set_of(0, 101 + i), 13, 0, 8, false));
+        run(300);
+        uint64_t fills = kind_total[head_fill] - fills_before;
+        if (fills != 16)
+            error(stage.name + ": " + std::to_string(fills) + " of 16 misses took a miss status entry after the "
+                  "outage with the head arriving " + std::to_string(offset) + " cycles after the fall");
+        stall_reads = false;
+        drain(stage.name);
+        for (unsigned id : misses)
+            expect_reason(stage.name, id, pass_fragment);
+    }
+    std::printf("  heads from 24 cycles before the fall to 16 after, longest wait for a bypass verdict %u cycles\n"
+                "  waits by arrival:%s\n", longest, waits.c_str());
+    stage.finish();
+}
+
+// One head on each cycle from 24 before a one-cycle clear pulse to 8 after
+// it. The head decided in the pulse's cycle has its miss status entry written
+// in the trigger's only cycle, before the entry shows as busy, and the flush
+// must still free it. After each clear, sixteen misses with their fills held
+// back must each take an entry.
+const int first_head_offset = -24;
+const int last_head_offset = 8;
+const unsigned decision_to_pop = 5;
+
+void heads_around_clear_pulse()
+{
+    scenario stage("heads around a clear pulse");
+    settings next = now;
+    next.table_bits = 9;
+    change(next);
+    clear_pulse = true;
+    run(3);
+    wait_tracking(stage.name);
+
+    std::vector<unsigned> heads;
+    std::vector<uint64_t> pulses;
+    std::string verdicts;
+    unsigned longest = 0;
+    for (int offset = first_head_offset; offset <= last_head_offset && !stuck; offset++) {
+        unsigned index = unsigned(offset - first_head_offset);
+        uint32_t set = set_of(0, 60 + index);
+        unsigned head = none;
+        uint64_t pulse = 0;
+        for (int moment = std::min(offset, 0); moment <= std::max(offset, 0); moment++) {
+            if (moment == offset)
+                head = send(index % 4, 40400 + index, set, 13, 0, 8, false);
+            if (moment == 0) {
+                pulse = cycle;
+                clear_pulse = true;
+            }
+            run(1);
+        }
+        run(3);
+        if (!dut->clearing && !stuck)
+            error(stage.name + ": no clear began after the pulse");
+        wait_tracking(stage.name);
+        uint64_t rise = cycle;
+        drain(stage.name);
+        heads.push_back(head);
+        pulses.push_back(pulse);
+
+        // bypass during the clear
+        const frame_entry &frame = frames[head];
+        std::string which = stage.name + ": head sent " + std::to_string(offset) + " cycles from the pulse";
+        if (!frame.answered) {
+            error(which + " has no verdict");
+        } else if (frame.committed) {
+            verdicts += " " + std::to_string(offset) + ":commit";
+        } else {
+            unsigned waited = unsigned(frame.answered_cycle - std::max(frame.sent_cycle, pulse));
+            longest = std::max(longest, waited);
+            verdicts += " " + std::to_string(offset) + ":" + std::to_string(waited);
+            if (frame.answered_cycle >= rise)
+                error(which + " got its bypass verdict only after the clear, " + std::to_string(waited) + " cycles "
+                      "after it was sent or pulsed");
+            else if (waited > down_verdict_bound)
+                error(which + " got its bypass verdict " + std::to_string(waited) + " cycles after it was sent or "
+                      "pulsed, more than " + std::to_string(down_verdict_bound));
+        }
+
+        // every miss status entry free again
+        std::vector<unsigned> misses;
+        uint64_t fills_before = kind_total[head_fill];
+        stall_reads = true;
+        for (unsigned i = 0; i < 16; i++)
+            misses.push_back(send(i % 4, 40500 + i, set_of(0, 101 + i), 13, 0, 8, false));
+        run(300);
+        uint64_t fills = kind_total[head_fill] - fills_before;
+        if (fills != 16)
+            error(stage.name + ": " + std::to_string(fills) + " of 16 misses took a miss status entry after the "
+                  "clear, with the head sent " + std::to_string(offset) + " cycles from the pulse");
+        stall_reads = false;
+        drain(stage.name);
+        for (unsigned id : misses)
+            expect_reason(stage.name, id, pass_fragment);
+    }
+
+    // The sweep must contain the head decided in the pulse's cycle. Its
+    // offset follows from the shortest send-to-pop time of a head that left
+    // its queue before the pulse, the pop being in the last stage.
+    unsigned latency = none;
+    for (size_t i = 0; i < heads.size(); i++) {
+        const frame_entry &frame = frames[heads[i]];
+        if (frame.popped && frame.popped_cycle < pulses[i])
+            latency = std::min(latency, unsigned(frame.popped_cycle - frame.sent_cycle));
+    }
+    if (latency == none && !stuck)
+        error(stage.name + ": no head left its queue before the pulse");
+    if (latency != none) {
+        int decided = int(decision_to_pop) - int(latency);
+        if (decided < first_head_offset || decided > last_head_offset)
+            error(stage.name + ": no head was decided in the pulse's cycle, that head is sent " +
+                  std::to_string(decided) + " cycles from the pulse");
+        else
+            std::printf("  the head sent %d cycles from the pulse is decided in its cycle\n", decided);
+    }
+    std::printf("  heads from %d cycles before the pulse to %d after, longest wait for a bypass verdict %u cycles\n"
+                "  waits by arrival:%s\n", -first_head_offset, last_head_offset, longest, verdicts.c_str());
+    stage.finish();
+}
+
 // phase two: a small table, a short timeout and the scanner
 
 void visits()
@@ -1760,6 +1996,7 @@ int main(int argc, char **argv)
         startup,        resident_datagrams, every_way,      fingerprint_in_vain, refusals,
         replay_order,   writes_behind_full_channel,         checkpoint_one,      channel_drop,
         checkpoint_two, clear_table,        visits,         random_traffic,      reset_in_traffic,
+        heads_while_down, heads_around_clear_pulse,
     };
     for (auto scenario_function : scenarios)
         if (!stuck)
