@@ -54,13 +54,20 @@ The context table is four-way set-associative (specification, "Context
 record" and "Verdict rules"). Every signal between a cache bank and the
 central units or its SDRAM channel's edge logic now leaves a register and
 enters a register, with credits for flow control (specification, "Links").
-The CI figures are from a clean checkout of `6459469`: 1,352 passed and 0
-failed in 22.7 minutes, on a machine shared with four place and route runs.
-Synthesis and place and route figures are from the netlist of `e91b6bf`
-with the clock buffers of `1f99cc0` (synthesis stamp `f41ea02e85215d73`).
-Unit timing of the bank is from `122834c`, full-length figures from the
-working tree of `122834c` and, for the 200 ppm runs, from `091a134`. Line
-coverage is from `d71d9be` and was not measured again.
+A port head that reaches its bank while the channel is down gets the
+bypass verdict at once rather than when the channel returns (`7eb493b`).
+The netlist of `7eb493b` meets every clock on all four seeds after
+routing, the core clock at 96.82 to 98.77 MHz against 93.75 MHz, and
+passes every check of the routed design.
+The CI figures are from a clean checkout of `7b25712`: 1,353 passed and 0
+failed in 9.7 minutes, on a machine shared with four place and route runs.
+Synthesis, place and route, unit timing of the bank and the netlist smoke
+test are from `7eb493b` (synthesis stamp `23d536783610c96b`), whose RTL,
+flow and constraints are those of this commit but for the crossing table,
+which `1cde168` brought to the netlist's register names. Full-length
+figures are from the working tree of `122834c` and, for the 200 ppm runs,
+from `091a134`. Line coverage is from `d71d9be` and was not measured
+again.
 
 | item | state |
 |---|---|
@@ -70,38 +77,29 @@ coverage is from `d71d9be` and was not measured again.
 | Murphi models | sixteen configurations of the changed rules pass, each within five minutes, among them two table sets with ticks past 1 and a writeback queued before a table clear; twenty planted faults are caught (`runs/2026-12-21-murphi.md`, `runs/2026-12-21-verdict-rules.md`) |
 | reference model | every hand-worked case file passes, with the model's self-test |
 | RTL | every unit written and integrated at full size; the cache line carries no parity |
-| unit tests | edge-unit and core-unit tests pass, among them the rewritten crossbar and merge benches and the link bench (34 of 34 planted faults caught by the core runner), the transmit word in the first cycle after a reset and the SDRAM channel's first-cycle test; the bank bench passes, with four write lines behind a full channel and a reset in mid-traffic |
+| unit tests | edge-unit and core-unit tests pass, among them the rewritten crossbar and merge benches and the link bench (34 of 34 planted faults caught by the core runner), the transmit word in the first cycle after a reset and the SDRAM channel's first-cycle test; the bank bench passes, with four write lines behind a full channel, a reset in mid-traffic, heads that arrive while the channel is down (bypass within 7 to 123 cycles) and a head at each cycle around a clear pulse (`runs/2026-12-22-channel-reset-bypass.md`) |
 | SDRAM channel load, as the derivation counts it | evict flood 51.4 to 52.9 % of each channel's cycles at the top level against 46 % derived; worst pattern 67.9 to 69.3 % against 62 % derived and the 70 % allowance, 71.4 % at the derived demand (`runs/2026-12-21-sdram-load.md`) |
-| top-level testbench | 36 short cases, the PLL bench and the four-state run pass against the reference model on a clean checkout of `6459469`, among them a configuration write under traffic (one 10 ms heartbeat case runs outside CI) |
-| boundaries | every signal between a bank and the central units runs from a register to a register in that netlist; the check fails on `3a74cd5` with 186 problems (`runs/2026-12-21-boundaries.md`) |
-| synthesis | 50,348 LUT4, 5,336 CCU2C, 952 DPR16X4, 52,081 flip-flops, 202 of 208 EBRs, no latch or logic loop; 84 % of the logic cells after packing |
-| unit timing out of context | the cache bank of `122834c` meets its 125 MHz aim on four seeds, 129.15 to 137.59 MHz (was 100.9 to 105.7 on `3a74cd5`); the crossbar, request queues and merge 159 to 269 MHz; the hold buffer 133.6 to 138.2 MHz and the frame FIFO 187.5 to 190.8 MHz against their aims (`runs/2026-12-21-bank-links.md`, `runs/2026-12-21-edge-timing.md`, `runs/2026-12-21-commit-pointer.md`) |
-| place and route | seeds 1 to 4 of that netlist placed with every clock on a global network, at 84 % of the logic cells; the placer estimates the core clock at 69.28 to 73.99 MHz against 93.75 MHz, the SDRAM clock at 132.22 to 146.28 MHz, the transmit clock at 153.44 to 160.08 MHz and the receive clocks at 97.87 MHz or more; router1 had not finished on any seed at this commit (`runs/2026-12-21-place-route-links.md`). The last routed seeds, of `a72d128` and `3a74cd5`, missed the core clock at 69.57 to 76.34 MHz (`runs/2026-12-21-place-route.md`) |
-| hold | the flow fails a hold violation, a missing timing section or an unparsed line of nextpnr's log, seen to fail on a design with a gated capture clock; the four routed seeds of `a72d128` and `3a74cd5` have no hold violation (`runs/2026-12-21-hold-check.md`) |
-| clock crossings and I/O | every register path between clocks of the routed seeds of `3a74cd5` is in the crossing table, Gray pointer skew at most 1.19 ns; I/O figures from the Trellis data (`runs/2026-12-21-crossings-io.md`) |
+| top-level testbench | 37 short cases, the PLL bench and the four-state run pass against the reference model on a clean checkout of `7b25712`, among them a configuration write under traffic and a sweep of fragments across the moment a channel reset takes effect, with every channel held 55 us and every frame within 50 us (worst 2.4 us; 61.6 us on `47479e4`); the 10 ms heartbeat case and a finer 5 ns sweep run outside CI |
+| boundaries | every signal between a bank and the central units runs from a register to a register in that netlist (1,704 bits); the check fails on `3a74cd5` with 186 problems (`runs/2026-12-21-boundaries.md`) |
+| synthesis | 50,292 LUT4, 5,341 CCU2C, 952 DPR16X4, 52,021 flip-flops, 202 of 208 EBRs, no latch or logic loop; 84 % of the logic cells after packing |
+| unit timing out of context | the cache bank of `7eb493b` meets its 125 MHz aim on seeds 1 to 3 (130.91 to 138.64 MHz) and misses it on seed 4 (123.92 MHz); that of `122834c` met it on all four (129.15 to 137.59 MHz, was 100.9 to 105.7 on `3a74cd5`) (`runs/2026-12-22-channel-reset-bypass.md`); the crossbar, request queues and merge 159 to 269 MHz; the hold buffer 133.6 to 138.2 MHz and the frame FIFO 187.5 to 190.8 MHz against their aims (`runs/2026-12-21-bank-links.md`, `runs/2026-12-21-edge-timing.md`, `runs/2026-12-21-commit-pointer.md`) |
+| place and route | seeds 1 to 4 of that netlist routed with router1 (99 to 139 minutes each) and packed into bitstreams, at 84 % of the logic cells; every clock met on every seed: core 96.82 to 98.77 MHz against 93.75, SDRAM 143.35 to 153.68 against 133.33, transmit 171.64 to 184.84 and receive 150.81 or more against 125, reference 124.92 or more against 25; the worst core path is the parser's frame length into the hold buffer's backlog count on three seeds and a request queue's pointer into bank 3's set interlock on one (`runs/2026-12-22-place-route-bypass.md`) |
+| hold | the flow fails a hold violation, a missing timing section or an unparsed line of nextpnr's log, seen to fail on a design with a gated capture clock (`runs/2026-12-21-hold-check.md`); the four routed seeds of `7eb493b` have no hold violation (`runs/2026-12-22-place-route-bypass.md`) |
+| clock crossings and I/O | all ten clocks on global networks on every routed seed of `7eb493b`; every one of the 1,075 register paths between clocks is in the crossing table, skew of the skew-bounded crossings at most 1.36 ns, and the I/O budget passes (`runs/2026-12-22-place-route-bypass.md`); I/O figures from the Trellis data (`runs/2026-12-21-crossings-io.md`) |
 | full-length runs | the evict and drop floods and the worst pattern agree with the model on every verdict and counter and show the steady state; worst added latency 10.3, 6.1 and 14.4 us; the verdict delay misses its 6 us in the evict flood (9.15 us) and the worst pattern (13.2 us) (`runs/2026-12-21-full-length-links.md`); the 150 ms runs with 200 ppm senders, on `091a134`, gave 15.2 us and 11.4 to 11.9 us (`runs/2026-12-21-full-length.md`) |
-| netlist smoke test | passes on the netlist of `3a74cd5`: 46 testbench and 119 model checks (`runs/2026-12-21-netlist-smoke.md`); not run on the current netlist |
+| netlist smoke test | passes on the netlist of `7eb493b`: 46 testbench and 119 model checks, 1,426 us in 169 s (`runs/2026-12-22-channel-reset-bypass.md`), as on `3a74cd5` (`runs/2026-12-21-netlist-smoke.md`) |
 
 ## Known issues
 
-1. The core clock is not met. The netlist of `e91b6bf`, with every signal
-   between a bank and the central units registered and the bank at 129 to
-   138 MHz out of context, placed at 69.28 to 73.99 MHz against 93.75 MHz
-   on seeds 1 to 4, and router1 had not finished any seed when this state
-   was landed (`runs/2026-12-21-place-route-links.md`). The best routed
-   figure is 76.34 MHz (seed 2 of `a72d128`); the seeds of `3a74cd5` also
-   missed the SDRAM clock on two seeds, which the controller's decode ahead
-   (`2054bf6`) addresses but no routed seed has shown, and had the core and
-   SDRAM clocks unrouted (`1f99cc0` buffers the output-only clocks). Four
-   attempts, each against the paths then measured, have not closed it:
-   indexed selects in the bank (`c0e026d`), the lookup memories in the
-   middle of each EBR stretch (`9387366`), copied clear and ready registers
-   (`a72d128`), and the registered links with the bank's shortened paths
-   (`122834c` to `e91b6bf`). What limits it now is not known until a seed
-   of this netlist routes; logic cells are at 84 %, router2 does not
-   converge on these placements, and router1 takes over two hours a seed on
-   a shared machine. No seed meets every clock, so no hold figure, crossing
-   check or I/O figure of a routed netlist with the links exists.
+1. The core clock is met on every seed of `7eb493b` with 3 to 5 % to
+   spare (96.82 to 98.77 MHz against 93.75 MHz), a thin margin for a
+   device at 84 % of its logic cells, where a small change of the netlist
+   moves the placement. The worst path crosses the die between the parser
+   of port 0 and its hold buffer (3.07 and 2.28 ns of two nets). The
+   placer's estimate of the core clock was 29 to 36 % below the routed
+   figure, so placement alone no longer tells whether a netlist will meet
+   it, and router1 takes 99 to 139 minutes a seed; router2 does not
+   converge on these placements (`runs/2026-12-22-place-route-bypass.md`).
 2. The verdict delay misses the 6 us that the latency budget leaves it: 9.15
    us under the evict flood and 13.2 us under the worst pattern on the
    working tree of `122834c` (`runs/2026-12-21-full-length-links.md`), 11.4
@@ -132,8 +130,6 @@ coverage is from `d71d9be` and was not measured again.
    to 63 ns from a commit to TX_CTL, while the port's bench measures up to
    97.7 ns and 71.8 ns; the shortfall predates the committed pointer's
    handshake, which keeps the old delays (`runs/2026-12-21-commit-pointer.md`).
-   The handshake's crossing rows have not yet met a routed netlist of the
-   whole design.
 5. The design is larger than the estimate: 50,348 LUT4, 5,336 CCU2C, 952
    DPR16X4 and 52,081 flip-flops against 50,200 LUTs, 84 % of the logic
    cells after packing, and 202 EBRs against 154 plus about 28 for the head
@@ -155,9 +151,9 @@ coverage is from `d71d9be` and was not measured again.
    0 needs its `BEL` to take the dedicated reference input; in one routed
    run the reference clock reached both PLLs over the global network.
 9. The netlist smoke test runs one short case of 16 frames with no reset,
-   outside CI, and was not run on the current netlist; the second case with
-   a core reset in mid-traffic is not built. No bitstream has been loaded
-   into a device.
+   outside CI; the second case with a core reset in mid-traffic is not
+   built, and the timed channel resets of the sweep are not part of the
+   testbench's netlist build. No bitstream has been loaded into a device.
 10. Line coverage was not measured on the current RTL.
 11. The full-length runs send at exactly line rate, so transmit time lost to
     a verdict spike is made up only once the gap shortens, and a window's
@@ -218,3 +214,21 @@ coverage is from `d71d9be` and was not measured again.
 22. The statistics and parser benches draw random numbers inside `if`
     conditions, which Verilator may split; the merge bench showed the
     effect and now draws first, the others were not checked.
+23. The cache bank of `7eb493b` misses its 125 MHz aim out of context on
+    seed 4 (123.92 MHz, 138.64, 130.91 and 136.65 on seeds 1 to 3), through
+    eight LUT levels from the miss status entries' state through the replay
+    pick and the replay candidate's eligibility into the grant select's
+    reset input, logic that the bypass change did not touch
+    (`runs/2026-12-22-channel-reset-bypass.md`).
+24. The SDRAM model reports the tRAS maximum of 100 us violated when a row
+    is open as the channel's reset begins and the reset lasts longer, and
+    the testbench excuses the refresh lapse of a channel reset but not
+    this, so channel resets are simulated up to 85 us. The sweep across the
+    moment a reset takes effect uses `RESET` writes with the pass action
+    only; a PLL 1 lock loss at that moment has no timed form in the
+    testbench.
+25. `make release` has not been run as one command from a clean checkout.
+    Its parts were run one by one: the CI suites, place and route and the
+    netlist smoke test on this RTL, the Murphi models on `f79b607`, the
+    full-length runs on `122834c` and `091a134` and line coverage on
+    `d71d9be`.
