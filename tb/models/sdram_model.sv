@@ -225,7 +225,8 @@ module sdram_model #(
             record[32 * word +: 32] = load_word(slot[3:2], slot[19:7], {slot[6:4], slot[1:0], word[3:0]});
     endtask
 
-    // a test that resets the controller on purpose may accept a refresh lapse, the contents are then lost
+    // a test that resets the controller on purpose may accept a refresh lapse
+    // or a row held open past tRAS maximum, and the contents are then lost
     task automatic allow_refresh_lapse(input bit allowed);
         refresh_lapse_allowed = allowed;
     endtask
@@ -472,7 +473,11 @@ module sdram_model #(
         for (int b = 0; b < 4; b++)
             if ((bank_open[b] || bank_auto_precharge[b]) && !ras_max_reported[b]
                     && $realtime - activate_time[b] > T_RAS_MAX_NS) begin
-                fail($sformatf("tRAS maximum violated: bank %0d open for more than %0.1f ns", b, T_RAS_MAX_NS));
+                // a row left open by a reset the test accepts only loses the contents
+                if (refresh_lapse_allowed)
+                    lose_contents();
+                else
+                    fail($sformatf("tRAS maximum violated: bank %0d open for more than %0.1f ns", b, T_RAS_MAX_NS));
                 ras_max_reported[b] = 1'b1;
             end
 

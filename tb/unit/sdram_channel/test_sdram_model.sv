@@ -316,6 +316,18 @@ module test_sdram_model;
         end
         expect_errors("accepted refresh lapse", 0);
 
+        // a row held open past tRAS maximum while a lapse is accepted
+        idle(10);
+        issue(ACTIVATE, 3, 13'd9);
+        memory.allow_refresh_lapse(1'b1);
+        idle(int'(101000.0 / 7.5));
+        memory.allow_refresh_lapse(1'b0);
+        issue(PRECHARGE, 3, 0);
+        idle(3);
+        issue(REFRESH, 0, 0);
+        idle(10);
+        expect_errors("row open past tRAS maximum in an accepted lapse", 0);
+
         // power-up wait, order, refresh interval and tRAS maximum
         if (early_memory.error_count != 4) begin
             $display("FAIL second memory: %0d errors, expected 4", early_memory.error_count);

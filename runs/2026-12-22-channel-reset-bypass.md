@@ -41,7 +41,8 @@ entries of four waiters at four cycles each, then one pop a cycle).
 | test | `47479e4` | `7eb493b` |
 |---|---|---|
 | `channel_reset_sweep` (CI) | 6 of 216 points fail (-260 to -160 ns), 18 frames, up to 61.6 us of added latency | 695 checks pass, worst added latency 2.4 us, 46 to 57 s |
-| `channel_reset_sweep_long` (5 ns, 36 resets of 85 us, outside CI) | 13 of 432 points fail (-225 to -150 ns), 91.6 us | 1,379 checks pass, 109 s |
+| `channel_reset_sweep_long` as first written (5 ns, 36 resets of 85 us, outside CI) | 13 of 432 points fail (-225 to -150 ns), 91.6 us | 1,379 checks pass, 109 s |
+| the same with resets of 200 us, as committed | 42 checks fail, up to 206.6 us of added latency | 1,379 checks pass, worst added latency 2.5 us |
 | bank bench, outage with waiters | longest wait 3,006 cycles, 60 errors | 123 cycles, 0 errors |
 | bank bench, head at each cycle around the fall | 1,003 cycles (heads 1 to 16 cycles after the fall) | 7 cycles |
 | bank bench, head at each cycle around a clear pulse, then 16 misses | not run | 9 cycles, 16 of 16 entries taken after each clear |
@@ -92,6 +93,17 @@ The netlist smoke test (`tools/netlist_smoke.sh`) passes on the synthesis
 of `7eb493b` (stamp `23d536783610c96b`): 46 testbench and 119 model checks,
 1,426 us simulated in 169 s after a 757 s build.
 
+## Long resets in the SDRAM model
+
+The SDRAM model first reported the tRAS maximum violated for a row left
+open when a channel reset of more than 100 us began, although the
+specification lets a channel reset lose the memory's contents. It now
+treats such a row as it treats a refresh lapse that the testbench accepts:
+the contents are lost and no error is raised. The model's own test holds a
+row open for 101 us under an accepted lapse and fails on the old model
+(18 errors where 17 are expected). The slow case then holds its resets for
+200 us, as in the table above.
+
 ## Not checked
 
 - A lock loss of PLL 1 at the same moment: the `unlock` line has no timed
@@ -99,7 +111,3 @@ of `7eb493b` (stamp `23d536783610c96b`): 46 testbench and 119 model checks,
 - The drop action for bypassed frames in the sweep, and the sweep on the
   synthesized netlist, since the timed reset is not part of the netlist
   build of the testbench.
-- A reset longer than about 100 us: the SDRAM model then reports the tRAS
-  maximum violated for a row left open when the channel's reset began,
-  although the specification lets a channel reset lose the memory's
-  contents. The slow case therefore holds 85 us.
