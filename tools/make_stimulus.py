@@ -359,18 +359,22 @@ def registers(config):
 
 
 def domain_reset(kind, fields):
-    """The stimulus line of a lock loss or board reset, with its time left to fill in."""
+    """The stimulus line of a lock loss or board reset, with its time left to fill in, and the end_ns of a timed
+    lock loss."""
     length = number(fields.pop("length_ns", "20000"))
+    end = None
     if kind == "unlock":
         pll = number(fields.pop("pll", "-1"))
         if pll not in (0, 1):
             raise CaseError("unlock needs pll=0 or pll=1")
+        if "end_ns" in fields:
+            end = number(fields.pop("end_ns"))
         line = f"unlock {{time}} {pll} {length}"
     else:
         line = f"board_reset {{time}} {length} {number(fields.pop('program_ns', '0'))}"
     if fields:
         raise CaseError(f"unknown {kind} field(s) {', '.join(sorted(fields))}")
-    return line
+    return line, end
 
 
 MANAGEMENT_KINDS = ("freeze_core", "stall_reader", "mdio", "phy_reset", "phy_interrupt", "interrupt_enable",
@@ -505,7 +509,14 @@ def schedule(config, items, builder):
                     raise CaseError("a timed reset must take effect after traffic starts")
                 lines.append(f"reset {time} {value} {length} {effect}")
             pending_resets = []
-            lines += [line.format(time=time) for line in pending_domains]
+            for line, end in pending_domains:
+                if end is None:
+                    lines.append(line.format(time=time))
+                    continue
+                effect = time + receive_ns(frame_hex) + end
+                if effect <= 0:
+                    raise CaseError("a timed lock loss must happen after traffic starts")
+                lines.append(f"{line.format(time=time)} {effect}")
             pending_domains = []
             lines += [line.format(time=time) for line in pending_management]
             pending_management = []

@@ -5,6 +5,7 @@
         int     pll;
         longint length_ns;
         longint program_ns;
+        longint effect_ns = -1;
     endclass
 
     domain_reset domain_resets [$];
@@ -16,15 +17,19 @@
         domain_reset entry;
         int          port;
         int          index;
+        longint      effect_ns;
 
         void'($sscanf(line, "%s", kind));
         entry = new();
         entry.kind = kind;
         case (kind)
-            "unlock":
+            "unlock": begin
                 if ($sscanf(line, "%s %d %d %d", kind, entry.at_ns, entry.pll, entry.length_ns) != 4 ||
                     entry.pll < 0 || entry.pll > 1)
                     $fatal(1, "bad stimulus line: %s", line);
+                if ($sscanf(line, "%s %d %d %d %d", kind, entry.at_ns, entry.pll, entry.length_ns, effect_ns) == 5)
+                    entry.effect_ns = effect_ns;
+            end
             "board_reset":
                 if ($sscanf(line, "%s %d %d %d", kind, entry.at_ns, entry.length_ns, entry.program_ns) != 4)
                     $fatal(1, "bad stimulus line: %s", line);
@@ -340,13 +345,14 @@
         end
     endgenerate
 
-    // frames that end near a timed RESET write, by their distance from it
-    function automatic void note_frames_around(input realtime effect);
+    // frames that end near a timed RESET write or lock loss, by their distance from it
+    function automatic void note_frames_around(input realtime effect, input string cause = "the RESET write");
         for (int q = 0; q < 4; q++)
             foreach (plan[q][k])
                 if (plan[q][k].queued && wire_end(plan[q][k]) > effect - 2000.0 && wire_end(plan[q][k]) < effect + 2000.0)
-                    $display("note %0.0f ns: port %0d frame %0d seq %0d ends %0.0f ns from the RESET write", $realtime,
-                             q, k, plan[q][k].core != null ? plan[q][k].core.seq : -1, wire_end(plan[q][k]) - effect);
+                    $display("note %0.0f ns: port %0d frame %0d seq %0d ends %0.0f ns from %s", $realtime,
+                             q, k, plan[q][k].core != null ? plan[q][k].core.seq : -1, wire_end(plan[q][k]) - effect,
+                             cause);
     endfunction
 
     // SDRAM pins and table clears
@@ -460,6 +466,10 @@
             dut.clocks.pll_sdram.LOCK = 1'b0;
         lost_at = $realtime;
         $display("note %0.0f ns: PLL %0d loses its lock for %0d ns", $realtime, entry.pll, entry.length_ns);
+        if (entry.effect_ns >= 0)
+            check(lost_at > traffic_start + entry.effect_ns - 0.5 && lost_at < traffic_start + entry.effect_ns + 0.5,
+                  $sformatf("PLL %0d lost its lock at %0.1f ns, planned for %0.1f ns", entry.pll, lost_at,
+                            traffic_start + entry.effect_ns));
         #1;
         check(pll_domains_held(entry.pll), $sformatf("PLL %0d: its domains enter reset at once when the lock is lost",
                                                      entry.pll));
@@ -473,6 +483,8 @@
         else
             dut.clocks.pll_sdram.LOCK = 1'b1;
         locked_at = $realtime;
+        if (entry.effect_ns >= 0)
+            note_frames_around(lost_at, $sformatf("the lock loss of PLL %0d", entry.pll));
 
         // The lock synchronizer, the request register and the release edges
         // add at most five reference and two core cycles to the 256 cycles of
@@ -615,6 +627,8 @@
         wait (traffic_started);
         foreach (domain_resets[i]) begin
             target = traffic_start + domain_resets[i].at_ns;
+            if (domain_resets[i].effect_ns >= 0)
+                target = traffic_start + domain_resets[i].effect_ns;
             if ($realtime < target)
                 #(target - $realtime);
             if (domain_resets[i].kind == "unlock")
