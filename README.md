@@ -79,7 +79,7 @@ again.
 | RTL | every unit written and integrated at full size; the cache line carries no parity |
 | unit tests | edge-unit and core-unit tests pass, among them the rewritten crossbar and merge benches and the link bench (34 of 34 planted faults caught by the core runner), the transmit word in the first cycle after a reset and the SDRAM channel's first-cycle test; the bank bench passes, with four write lines behind a full channel, a reset in mid-traffic, heads that arrive while the channel is down (bypass within 7 to 123 cycles) and a head at each cycle around a clear pulse (`runs/2026-12-22-channel-reset-bypass.md`) |
 | SDRAM channel load, as the derivation counts it | evict flood 51.4 to 52.9 % of each channel's cycles at the top level against 46 % derived; worst pattern 67.9 to 69.3 % against 62 % derived and the 70 % allowance, 71.4 % at the derived demand (`runs/2026-12-21-sdram-load.md`) |
-| top-level testbench | 37 short cases, the PLL bench and the four-state run pass against the reference model on a clean checkout of `7aa5173`, among them a configuration write under traffic and a sweep of fragments across the moment a channel reset takes effect, with every channel held 55 us and every frame within 50 us (worst 2.4 us; 61.6 us on `47479e4`); the 10 ms heartbeat case and a finer 5 ns sweep with resets of 200 us run outside CI |
+| top-level testbench | 37 short cases, the PLL bench and the four-state run pass against the reference model on a clean checkout of `7aa5173`, among them a configuration write under traffic and a sweep of fragments across the moment a channel reset takes effect, with every channel held 55 us and every frame within 50 us (worst 2.4 us; 61.6 us on `47479e4`); the 10 ms heartbeat case, a finer 5 ns sweep with resets of 200 us, the sweep under the drop action and a sweep across a PLL 1 lock loss of 60 us run outside CI and pass (`runs/2026-12-22-channel-reset-bypass.md`) |
 | boundaries | every signal between a bank and the central units runs from a register to a register in that netlist (1,704 bits); the check fails on `3a74cd5` with 186 problems (`runs/2026-12-21-boundaries.md`) |
 | synthesis | 50,292 LUT4, 5,341 CCU2C, 952 DPR16X4, 52,021 flip-flops, 202 of 208 EBRs, no latch or logic loop; 84 % of the logic cells after packing |
 | unit timing out of context | the cache bank of `7eb493b` meets its 125 MHz aim on seeds 1 to 3 (130.91 to 138.64 MHz) and misses it on seed 4 (123.92 MHz); that of `122834c` met it on all four (129.15 to 137.59 MHz, was 100.9 to 105.7 on `3a74cd5`) (`runs/2026-12-22-channel-reset-bypass.md`); the crossbar, request queues and merge 159 to 269 MHz; the hold buffer 133.6 to 138.2 MHz and the frame FIFO 187.5 to 190.8 MHz against their aims (`runs/2026-12-21-bank-links.md`, `runs/2026-12-21-edge-timing.md`, `runs/2026-12-21-commit-pointer.md`) |
@@ -220,10 +220,7 @@ again.
     pick and the replay candidate's eligibility into the grant select's
     reset input, logic that the bypass change did not touch
     (`runs/2026-12-22-channel-reset-bypass.md`).
-24. The sweep across the moment a channel reset takes effect uses `RESET`
-    writes with the pass action only; a PLL 1 lock loss at that moment has
-    no timed form in the testbench.
-25. `make release` has not been run as one command from a clean checkout.
+24. `make release` has not been run as one command from a clean checkout.
     Its parts were run one by one: the CI suites, place and route and the
     netlist smoke test on this RTL, the Murphi models on `f79b607`, the
     full-length runs on `122834c` and `091a134` and line coverage on

@@ -43,6 +43,8 @@ entries of four waiters at four cycles each, then one pop a cycle).
 | `channel_reset_sweep` (CI) | 6 of 216 points fail (-260 to -160 ns), 18 frames, up to 61.6 us of added latency | 695 checks pass, worst added latency 2.4 us, 46 to 57 s |
 | `channel_reset_sweep_long` as first written (5 ns, 36 resets of 85 us, outside CI) | 13 of 432 points fail (-225 to -150 ns), 91.6 us | 1,379 checks pass, 109 s |
 | the same with resets of 200 us, as committed | 42 checks fail, up to 206.6 us of added latency | 1,379 checks pass, worst added latency 2.5 us |
+| `channel_reset_sweep_drop` (the CI sweep under the drop action, outside CI) | 6 checks fail, 60.5 us | 367 checks pass, worst 2.3 us, 49 s |
+| `pll_loss_sweep` (PLL 1 lock lost for 60 us, 36 times, 5 ns steps from 2 us before to 0.875 us after the fall, outside CI) | 45 checks fail, 72.4 us, fragments ending 330 to 410 ns before the fall | 1,847 checks pass, worst 1.6 us, 113 s |
 | bank bench, outage with waiters | longest wait 3,006 cycles, 60 errors | 123 cycles, 0 errors |
 | bank bench, head at each cycle around the fall | 1,003 cycles (heads 1 to 16 cycles after the fall) | 7 cycles |
 | bank bench, head at each cycle around a clear pulse, then 16 misses | not run | 9 cycles, 16 of 16 entries taken after each clear |
@@ -65,13 +67,15 @@ FAIL 842698 ns: port 2 seq 25 added 61618 ns of latency
 heads while down: port 0 hold 180 sent at cycle 1415104 got its bypass verdict only after the channel came back, 3004 cycles after it was sent or ready fell
 ```
 
-Within the swept span some points passed on `47479e4` as well (-215 and
--200 ns), because the span moves with the phases of the clocks from one
-reset to the next; the 10 ns comb lands six points in it in one run. The
-testbench fails a timed write that lands more than 0.5 ns off its planned
-time, seen on a case whose write would have had to start before traffic.
-All 39 top-level cases pass on `7eb493b` (the two slow cases left out), and
-the whole bank bench passes (1,523,859 cycles, 0 errors).
+The top-level figures of `47479e4` were taken with `TOPTB_RTL` naming a
+copy of `rtl/` that holds the bank of `47479e4`, the only RTL file that
+differs. Within the swept span some points passed on `47479e4` as well
+(-215 and -200 ns), because the span moves with the phases of the clocks
+from one reset to the next; the 10 ns comb lands six points in it in one
+run. The testbench fails a timed write that lands more than 0.5 ns off its
+planned time, seen on a case whose write would have had to start before
+traffic. All 39 top-level cases pass on `7eb493b` (the two slow cases left
+out), and the whole bank bench passes (1,523,859 cycles, 0 errors).
 
 ## Unit timing and the netlist
 
@@ -104,10 +108,14 @@ row open for 101 us under an accepted lapse and fails on the old model
 (18 errors where 17 are expected). The slow case then holds its resets for
 200 us, as in the table above.
 
+A lock loss of PLL 1 asserts the SDRAM domains' resets directly, so the
+same span lies earlier against the lock's fall than against a `RESET`
+write. The `unlock` line got a timed form (`end_ns`) for it. Under the
+drop action the caught fragment is dropped and only the frames behind it
+on its port show the delay; one caught fragment there ended 370 ns before
+the write, so the span against a write is about 150 to 370 ns.
+
 ## Not checked
 
-- A lock loss of PLL 1 at the same moment: the `unlock` line has no timed
-  form, and `reset_pll` passes.
-- The drop action for bypassed frames in the sweep, and the sweep on the
-  synthesized netlist, since the timed reset is not part of the netlist
-  build of the testbench.
+- The sweeps on the synthesized netlist, since the timed reset and lock
+  loss are not part of the netlist build of the testbench.
