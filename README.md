@@ -59,8 +59,8 @@ bypass verdict at once rather than when the channel returns (`7eb493b`).
 The netlist of `7eb493b` meets every clock on all four seeds after
 routing, the core clock at 96.82 to 98.77 MHz against 93.75 MHz, and
 passes every check of the routed design.
-The CI figures are from a clean checkout of `7aa5173`: 1,353 passed and 0
-failed in 9.9 minutes.
+The CI figures are from a clean checkout of `01dab0f`: 1,353 passed and 0
+failed in 9.4 minutes.
 Synthesis, place and route, unit timing of the bank and the netlist smoke
 test are from `7eb493b` (synthesis stamp `23d536783610c96b`), whose RTL,
 flow and constraints are those of this commit but for the crossing table,
@@ -79,7 +79,7 @@ again.
 | RTL | every unit written and integrated at full size; the cache line carries no parity |
 | unit tests | edge-unit and core-unit tests pass, among them the rewritten crossbar and merge benches and the link bench (34 of 34 planted faults caught by the core runner), the transmit word in the first cycle after a reset and the SDRAM channel's first-cycle test; the bank bench passes, with four write lines behind a full channel, a reset in mid-traffic, heads that arrive while the channel is down (bypass within 7 to 123 cycles) and a head at each cycle around a clear pulse (`runs/2026-12-22-channel-reset-bypass.md`) |
 | SDRAM channel load, as the derivation counts it | evict flood 51.4 to 52.9 % of each channel's cycles at the top level against 46 % derived; worst pattern 67.9 to 69.3 % against 62 % derived and the 70 % allowance, 71.4 % at the derived demand (`runs/2026-12-21-sdram-load.md`) |
-| top-level testbench | 37 short cases, the PLL bench and the four-state run pass against the reference model on a clean checkout of `7aa5173`, among them a configuration write under traffic and a sweep of fragments across the moment a channel reset takes effect, with every channel held 55 us and every frame within 50 us (worst 2.4 us; 61.6 us on `47479e4`); the 10 ms heartbeat case, a finer 5 ns sweep with resets of 200 us, the sweep under the drop action and a sweep across a PLL 1 lock loss of 60 us run outside CI and pass (`runs/2026-12-22-channel-reset-bypass.md`) |
+| top-level testbench | 37 short cases, the PLL bench and the four-state run pass against the reference model on a clean checkout of `01dab0f`, among them a configuration write under traffic and a sweep of fragments across the moment a channel reset takes effect, with every channel held 55 us and every frame within 50 us (worst 2.4 us; 61.6 us on `47479e4`); the 10 ms heartbeat case, a finer 5 ns sweep with resets of 200 us, the sweep under the drop action and a sweep across a PLL 1 lock loss of 60 us run outside CI and pass (`runs/2026-12-22-channel-reset-bypass.md`) |
 | boundaries | every signal between a bank and the central units runs from a register to a register in that netlist (1,704 bits); the check fails on `3a74cd5` with 186 problems (`runs/2026-12-21-boundaries.md`) |
 | synthesis | 50,292 LUT4, 5,341 CCU2C, 952 DPR16X4, 52,021 flip-flops, 202 of 208 EBRs, no latch or logic loop; 84 % of the logic cells after packing |
 | unit timing out of context | the cache bank of `7eb493b` meets its 125 MHz aim on seeds 1 to 3 (130.91 to 138.64 MHz) and misses it on seed 4 (123.92 MHz); that of `122834c` met it on all four (129.15 to 137.59 MHz, was 100.9 to 105.7 on `3a74cd5`) (`runs/2026-12-22-channel-reset-bypass.md`); the crossbar, request queues and merge 159 to 269 MHz; the hold buffer 133.6 to 138.2 MHz and the frame FIFO 187.5 to 190.8 MHz against their aims (`runs/2026-12-21-bank-links.md`, `runs/2026-12-21-edge-timing.md`, `runs/2026-12-21-commit-pointer.md`) |
