@@ -130,10 +130,11 @@ again.
    to 63 ns from a commit to TX_CTL, while the port's bench measures up to
    97.7 ns and 71.8 ns; the shortfall predates the committed pointer's
    handshake, which keeps the old delays (`runs/2026-12-21-commit-pointer.md`).
-5. The design is larger than the estimate: 50,348 LUT4, 5,336 CCU2C, 952
-   DPR16X4 and 52,081 flip-flops against 50,200 LUTs, 84 % of the logic
-   cells after packing, and 202 EBRs against 154 plus about 28 for the head
-   stores. The parked payloads and the link FIFOs add about 440 DPR16X4.
+5. The design is larger than the estimate of 50,200 LUTs and 154 EBRs plus
+   about 28 for the head stores: the synthesis row of the table above gives
+   its LUT4, CCU2C, DPR16X4, flip-flop and EBR counts and the 84 % of the
+   logic cells after packing. The parked payloads and the link FIFOs add
+   about 440 DPR16X4.
 6. nextpnr's hold analysis takes every global clock net as zero delay and
    leaves out paths between PLL outputs, between the two edges of a clock,
    through the pins and on the pad side of the DDR cells, and it applies
