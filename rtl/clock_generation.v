@@ -21,8 +21,9 @@ module clock_generation #(
     wire clock_tx90_pll;
     wire clock_sdram_phase_pll;
 
-    // pll 0: vco 750 MHz, feedback from the 125 MHz output
-    (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "125", FREQUENCY_PIN_CLKOS = "125", FREQUENCY_PIN_CLKOS2 = "93.75",
+    // pll 0: vco 750 MHz, feedback from the 125 MHz output. Only the lower right site has the
+    // dedicated path from the reference pin (LRC_GPLL0T_IN), so pll 0 is bound to it.
+    (* BEL = "X124/Y94/EHXPLL_LR", FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "125", FREQUENCY_PIN_CLKOS = "125", FREQUENCY_PIN_CLKOS2 = "93.75",
        ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
     EHXPLLL #(
         .PLLRST_ENA       ("DISABLED"),

@@ -18,6 +18,7 @@ NEXTPNR_CLOCK_PINS = {("TRELLIS_FF", "CLK"), ("TRELLIS_COMB", "WCK"), ("IOLOGIC"
 REGISTER_CLOCK_PINS = {("TRELLIS_FF", "CLK"), ("TRELLIS_COMB", "WCK"), ("IOLOGIC", "CLK"), ("SIOLOGIC", "CLK"),
                        ("DP16KD", "CLKA"), ("DP16KD", "CLKB")}
 PLL_INPUT_PINS = {("EHXPLLL", "CLKI"), ("EHXPLLL", "CLKFB")}
+PLL_SITES = {"clocks.pll_core": "X124/Y94/EHXPLL_LR"}
 LOAD_LABELS = {"TRELLIS_FF": "FF", "TRELLIS_COMB": "LUT RAM", "DP16KD": "EBR", "IOLOGIC": "I/O", "SIOLOGIC": "I/O",
                "EHXPLLL": "PLL"}
 
@@ -273,6 +274,14 @@ def check(path):
 
     if not rows:
         failures.append("no clock is routed on a global network")
+
+    # PLL 0 takes the reference over the dedicated path, which only the lower right site has
+    for cell, site in PLL_SITES.items():
+        if cell not in netlist.cells:
+            failures.append(f"PLL {cell} is not in the netlist")
+        elif netlist.bel(cell) != site:
+            failures.append(f"PLL {cell} is placed at {netlist.bel(cell)}, not at {site}, "
+                            "the only site with the dedicated path from the reference pin")
 
     print(f"{'global':>6}  {'clock':<20} {'buffer':<16} loads")
     for index, clock, bel, loads in sorted(rows):
