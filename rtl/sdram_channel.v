@@ -123,11 +123,16 @@ module sdram_channel #(
     assign command_ready = channel_ready & ~command_full;
     assign write_data_ready = channel_ready & ~write_full;
 
+    // The SDRAM bank S[1:0] ^ S[8:7] of set S = slot[19:2] replaces slot[3:2] before the crossing, to keep
+    // the xor off the activate decode. A victim shares the cache set S[6:0] of the fill that evicts it but
+    // not its bank, and consecutive sets still rotate over the banks.
+    wire [19:0] command_address = {command_slot[19:4], command_slot[3:2] ^ command_slot[10:9], command_slot[1:0]};
+
     async_fifo #(.WIDTH(24), .ADDRESS_WIDTH(4)) command_fifo (
         .write_clock(core_clock),
         .write_reset(core_side_reset),
         .write_enable(command_valid & command_ready),
-        .write_data({command_halves, command_op, command_slot}),
+        .write_data({command_halves, command_op, command_address}),
         .write_full(command_full),
         .write_level(command_write_level),
         .read_clock(sdram_clock),

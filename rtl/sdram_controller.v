@@ -223,9 +223,8 @@ module sdram_controller #(
     wire [1:0]  head_halves = command_data[23:22];
     wire [1:0]  head_op = command_data[21:20];
     wire [19:0] head_slot = command_data[19:0];
-    // SDRAM bank S[1:0] ^ S[8:7] of set S = slot[19:2]: consecutive sets rotate over the banks, and a
-    // victim, which shares the cache set S[6:0] of the fill that evicts it, lands in any bank
-    wire [1:0]  head_bank = head_slot[3:2] ^ head_slot[10:9];
+    // the channel puts the SDRAM bank in place of slot[3:2]
+    wire [1:0]  head_bank = head_slot[3:2];
 
     // no half selected is taken as both
     wire head_line = head_halves[0] == head_halves[1];
