@@ -1669,14 +1669,14 @@ them.
      - bank
      - address
    * - ACTIVATE
-     - slot[3:2]
+     - slot[3:2] ^ slot[10:9]
      - slot[19:7]
    * - READ or WRITE of half 0
-     - slot[3:2]
+     - slot[3:2] ^ slot[10:9]
      - A10 = 1 when half 1 is not selected and 0 when it is, A[8:0] =
        {slot[6:4], slot[1:0], 0000}
    * - READ or WRITE of half 1
-     - slot[3:2]
+     - slot[3:2] ^ slot[10:9]
      - A10 = 1, A[8:0] = {slot[6:4], slot[1:0], 1000}
    * - PRECHARGE ALL
      - 0
@@ -1685,9 +1685,13 @@ them.
      - 0
      - 0x033 (burst length 8, sequential, CAS latency 3, burst writes)
 
-The SDRAM bank is *S*\ [1:0], the row *S*\ [17:5] and the column
-{*S*\ [4:2], *w*, word}. The four records of a set are therefore consecutive
-in one bank and row, and consecutive sets rotate over the four banks.
+The SDRAM bank is *S*\ [1:0] XOR *S*\ [8:7], the row *S*\ [17:5] and the
+column {*S*\ [4:2], *w*, word}. The four records of a set are therefore
+consecutive in one bank and row, and consecutive sets rotate over the four
+banks. A victim shares the cache set *S*\ [6:0] of the fill that evicts it
+but not, in general, its *S*\ [8:7], so its bank does not follow the
+fill's. The row holds *S*\ [8:7], so the bank and row give *S*\ [1:0] back
+and every slot has its own address.
 
 DQM is high from reset to the end of initialization and low afterwards, and
 the controller never masks data.
@@ -2238,9 +2242,9 @@ x32 SDR SDRAM at 133 MHz and must be checked against the chosen device.
      - 8,192 per 64 ms
      - one per 1,041
 
-A slot {*S*, *w*} maps to SDRAM bank *S*\ [1:0], row *S*\ [17:5] and
-columns {*S*\ [4:2], *w*, word}, so consecutive sets rotate over the four
-banks. A one-half access is one burst of eight words, and a two-half access
+A slot {*S*, *w*} maps to SDRAM bank *S*\ [1:0] XOR *S*\ [8:7], row
+*S*\ [17:5] and columns {*S*\ [4:2], *w*, word}, so consecutive sets rotate
+over the four banks and a victim's bank is independent of its fill's. A one-half access is one burst of eight words, and a two-half access
 reads or writes the sixteen words of a record as two bursts with
 auto-precharge on the second.
 
