@@ -213,16 +213,15 @@ module sdram_model #(
             fail($sformatf("%s violated: %s %0.2f ns after, needs %0.2f ns", parameter_name, what, elapsed, minimum));
     endtask
 
-    // backdoor, slot bits map to bank 3:2, row 19:7, column {6:4, 1:0, word}, so the four ways of a set
-    // share a bank and a row
+    // backdoor, slot bits map to bank 3:2 ^ 10:9, row 19:7, column {6:4, 1:0, word}
     task automatic write_record(input bit [19:0] slot, input bit [511:0] record);
         for (int word = 0; word < 16; word++)
-            store_word({slot[3:2], slot[19:7], slot[6:4], slot[1:0], word[3:0]}, record[32 * word +: 32]);
+            store_word({slot[3:2] ^ slot[10:9], slot[19:7], slot[6:4], slot[1:0], word[3:0]}, record[32 * word +: 32]);
     endtask
 
     task automatic read_record(input bit [19:0] slot, output bit [511:0] record);
         for (int word = 0; word < 16; word++)
-            record[32 * word +: 32] = load_word(slot[3:2], slot[19:7], {slot[6:4], slot[1:0], word[3:0]});
+            record[32 * word +: 32] = load_word(slot[3:2] ^ slot[10:9], slot[19:7], {slot[6:4], slot[1:0], word[3:0]});
     endtask
 
     // a test that resets the controller on purpose may accept a refresh lapse

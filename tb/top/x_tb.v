@@ -334,7 +334,7 @@ module x_tb;
         input [19:0] slot;
         reg [23:0] location;
         begin
-            location = {slot[3:2], slot[19:7], slot[6:4], slot[1:0], 4'd0};
+            location = {slot[3:2] ^ slot[10:9], slot[19:7], slot[6:4], slot[1:0], 4'd0};
             if (record[511:256] !== 256'd0 || record[31:0] !== {8'hc3, location})
                 head_errors = head_errors + 1;
         end

@@ -183,7 +183,8 @@ module sdram_channel_tb;
         if (shadow.exists(slot))
             return shadow[slot];
         for (int word = 0; word < 16; word++)
-            line[32 * word +: 32] = {memory.contents_epoch, slot[3:2], slot[19:7], slot[6:4], slot[1:0], word[3:0]};
+            line[32 * word +: 32] = {memory.contents_epoch, slot[3:2] ^ slot[10:9], slot[19:7], slot[6:4],
+                                     slot[1:0], word[3:0]};
         return line;
     endfunction
 

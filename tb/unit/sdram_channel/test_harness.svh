@@ -146,6 +146,11 @@
         return {3'(random_below(8)), 15'(random_below(32768))};
     endfunction
 
+    // sdram bank of a set
+    function automatic bit [1:0] set_bank(input bit [17:0] set);
+        return set[1:0] ^ set[8:7];
+    endfunction
+
     function automatic bit [511:0] random_line();
         bit [511:0] line;
         for (int i = 0; i < 16; i++)
@@ -456,12 +461,16 @@
     // bank and other banks of the same row
     task automatic choose_slots(input int count);
         bit [19:0] slot;
+        bit [12:0] row;
         slots.delete();
         for (int i = 0; i < count; i++) begin
             case (i % 4)
                 0: slot = 20'(random_below(1 << 20));
                 1: slot = {slots[i - 1][19:2], slots[i - 1][1:0] ^ 2'(1 + random_below(3))};
-                2: slot = {13'(random_below(1 << 13)), slots[i - 1][6:0]};
+                2: begin
+                    row = 13'(random_below(1 << 13));
+                    slot = {row, slots[i - 1][6:4], set_bank(slots[i - 1][19:2]) ^ row[3:2], slots[i - 1][1:0]};
+                end
                 default: slot = slots[i - 1] ^ {16'h0, 2'(1 + random_below(3)), 2'b00};
             endcase
             if (shadow.exists(slot))
@@ -570,9 +579,10 @@
             else begin
                 accepted_command entry;
                 entry = accepted[next_activate - accepted_base];
-                if (memory_bank != entry.slot[3:2] || memory_address != entry.slot[19:7])
+                if (memory_bank != set_bank(entry.slot[19:2]) || memory_address != entry.slot[19:7])
                     pin_error($sformatf("slot 0x%05h: ACTIVATE bank %0d row 0x%04h, expected bank %0d row 0x%04h",
-                                        entry.slot, memory_bank, memory_address, entry.slot[3:2], entry.slot[19:7]));
+                                        entry.slot, memory_bank, memory_address, set_bank(entry.slot[19:2]),
+                                        entry.slot[19:7]));
                 next_activate++;
             end
         end
@@ -595,10 +605,10 @@
                 if ((command == PIN_WRITE) != write)
                     pin_error($sformatf("slot 0x%05h: %s for op %0d", entry.slot, command == PIN_READ ? "READ" : "WRITE",
                                         entry.op));
-                if (memory_bank != entry.slot[3:2] || memory_address != want_address)
+                if (memory_bank != set_bank(entry.slot[19:2]) || memory_address != want_address)
                     pin_error($sformatf("slot 0x%05h %s burst %0d: bank %0d address 0x%04h, expected bank %0d address 0x%04h",
                                         entry.slot, halves_name(entry.halves), bursts_done, memory_bank, memory_address,
-                                        entry.slot[3:2], want_address));
+                                        set_bank(entry.slot[19:2]), want_address));
                 if (bursts_done == 1 && pin_cycle != first_burst_cycle + 8)
                     pin_error($sformatf("slot 0x%05h: second burst %0d cycles after the first", entry.slot,
                                         pin_cycle - first_burst_cycle));

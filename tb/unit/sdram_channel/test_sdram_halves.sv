@@ -13,16 +13,16 @@ module test_sdram_halves;
         for (int way = 0; way < 4; way++)
             for (int word = 0; word < 16; word++) begin
                 bit [31:0] stored;
-                stored = memory.load_word(set[1:0], set[17:5], {set[4:2], 2'(way), 4'(word)});
+                stored = memory.load_word(set_bank(set), set[17:5], {set[4:2], 2'(way), 4'(word)});
                 if (stored != shadow[{set, 2'(way)}][32 * word +: 32]) begin
                     if (misplaced < 5)
                         fail($sformatf("%s: set 0x%05h way %0d word %0d is 0x%08h in bank %0d row 0x%04h", step, set,
-                                       way, word, stored, set[1:0], set[17:5]));
+                                       way, word, stored, set_bank(set), set[17:5]));
                     misplaced++;
                 end
             end
         check(misplaced == 0, $sformatf("%s: the four ways of set 0x%05h fill columns 0x%03h to 0x%03h of bank %0d row 0x%04h",
-                                        step, set, {set[4:2], 6'h00}, {set[4:2], 6'h3f}, set[1:0], set[17:5]));
+                                        step, set, {set[4:2], 6'h00}, {set[4:2], 6'h3f}, set_bank(set), set[17:5]));
     endtask
 
     initial begin

@@ -38,10 +38,11 @@ module test_sdram_load;
     bit [17:0] open_set = 18'h0;
     int open_way = 0;
 
-    // The bank's caches are indexed by S[6:0], so a victim shares the SDRAM bank S[1:0] of the fill that
-    // evicts it, and the bank writes it back after the next fill has been issued. With cache_set_victims
-    // the writebacks follow that order, otherwise they are random sets written at once. The victim is
-    // drawn alike in both cases, to keep the random sequence of the first runs.
+    // The bank's caches are indexed by S[6:0], so a victim shares the cache set of the fill that evicts it,
+    // and the bank writes it back after the next fill has been issued. The victim's S[8:7] is its own, so
+    // it lands in the fill's SDRAM bank one time in four, like a random set. With cache_set_victims the
+    // writebacks follow that order, otherwise they are random sets written at once. The victim is drawn
+    // alike in both cases, to keep the random sequence of the first runs.
     bit cache_set_victims = 1'b0;
     bit [19:0] victim_slots [$];
     bit [511:0] victim_lines [$];

@@ -149,10 +149,10 @@ module test_sdram_model;
         idle(2);
         expect_errors("write, wrapped read, precharge", 0);
 
-        // backdoor against the pins, slot 0x01231 is bank 0, row 0x24, columns 0xd0 to 0xdf
+        // backdoor against the pins, slot 0x01235 is bank 0, row 0x24, columns 0xd0 to 0xdf
         for (int i = 0; i < 16; i++)
             record[32 * i +: 32] = 32'hcafe_0000 + i;
-        memory.write_record(20'h01231, record);
+        memory.write_record(20'h01235, record);
         issue(ACTIVATE, 0, 13'h24);
         idle(2);
         read_burst(0, 9'h0d8, 1'b1, words);
@@ -167,7 +167,7 @@ module test_sdram_model;
         idle(2);
         write_burst(2, 9'h0d0, 1'b1, 32'h5000_0000);
         idle(4);
-        memory.read_record(20'h01239, record);
+        memory.read_record(20'h0123d, record);
         if (record[255:0] != {32'h5000_0007, 32'h5000_0006, 32'h5000_0005, 32'h5000_0004,
                               32'h5000_0003, 32'h5000_0002, 32'h5000_0001, 32'h5000_0000}) begin
             $display("FAIL backdoor read %h", record[255:0]);
@@ -175,7 +175,7 @@ module test_sdram_model;
         end
         expect_errors("write with auto precharge, backdoor read", 0);
 
-        // the four ways of set 0x2a5c3 sit in bank 3, row 0x152e, columns 0x000 to 0x03f
+        // the four ways of set 0x2a5c3 sit in bank 0, row 0x152e, columns 0x000 to 0x03f
         begin
             int misplaced = 0;
             for (int way = 0; way < 4; way++) begin
@@ -184,7 +184,7 @@ module test_sdram_model;
                 memory.write_record({18'h2a5c3, 2'(way)}, record);
             end
             for (int column = 0; column < 64; column++)
-                if (memory.load_word(2'd3, 13'h152e, 9'(column)) != 32'h7000_0000 + 32'(column))
+                if (memory.load_word(2'd0, 13'h152e, 9'(column)) != 32'h7000_0000 + 32'(column))
                     misplaced++;
             if (misplaced != 0) begin
                 $display("FAIL four ways of a set: %0d of 64 words misplaced", misplaced);
@@ -309,7 +309,7 @@ module test_sdram_model;
         idle(int'(12.0 * 7812.5 / 7.5));
         memory.allow_refresh_lapse(1'b0);
         issue(REFRESH, 0, 0);
-        memory.read_record(20'h01231, record);
+        memory.read_record(20'h01235, record);
         if (record[31:0] == 32'hcafe_0000 || memory.lost_contents_count != 2) begin
             $display("FAIL lapse: word 0 %h, %0d losses", record[31:0], memory.lost_contents_count);
             failures++;

@@ -59,7 +59,7 @@ module test_sdram_traffic;
                     refreshes = memory.refresh_count;
                     commands_held = 1'b1;
                     queue_access(pair >= 2, {set, 2'd1}, halves);
-                    queue_access(pair % 2 == 1, {column < 2 ? set + 18'd1 : set + 18'd4, 2'd2}, HALF_LOW);
+                    queue_access(pair % 2 == 1, {column < 2 ? set ^ 18'd1 : set ^ 18'd4, 2'd2}, HALF_LOW);
                     while (word_queue.size() != 0)
                         @(posedge core_clock);
                     commands_held = 1'b0;
