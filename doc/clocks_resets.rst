@@ -174,9 +174,11 @@ instance is missing or extra, when a phase detector or VCO frequency is
 outside the EHXPLLL range, or when an output differs from the tables above
 in frequency or phase.
 
-Neither PLL instance is bound to a site. Only the lower right PLL site has
-the dedicated path from AD32 (pin and bank plan, section "Clock inputs"),
-and nextpnr decides which instance takes that site.
+PLL 0 is bound to the lower right PLL site (``X124/Y94/EHXPLL_LR``), the
+only one with the dedicated path from AD32 (pin and bank plan, section
+"Clock inputs"). PLL 1 is placed by nextpnr and receives the reference over
+the primary clock network. ``tools/check_clock_routing.py`` fails a routed
+design in which PLL 0 is elsewhere.
 
 Resets
 ------

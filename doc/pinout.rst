@@ -213,11 +213,9 @@ Clock inputs
      - drives the primary clock network directly
 
 Only the PLL at the lower right site (``EHXPLL_LR``) has the dedicated path
-from AD32. nextpnr-ecp5 decides which of the two EHXPLLL instances takes
-that site unless the top level binds one with a ``BEL`` attribute, and the
-other PLL then receives the reference over the primary clock network. To
-give PLL 0 the dedicated path, its instance must carry
-``(* BEL = "X124/Y94/EHXPLL_LR" *)``.
+from AD32. The instance of PLL 0 carries ``(* BEL = "X124/Y94/EHXPLL_LR" *)``
+to take it, and PLL 1 receives the reference over the primary clock
+network.
 
 None of the spare pins on the top and right sides is clock capable, so an
 SDRAM clock feedback input cannot be added later. The SDRAM capture clock
