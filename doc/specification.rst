@@ -1498,9 +1498,10 @@ The head and line tags are swept in 128 cycles. The zero writes run over sets 0 
 2^(n-2) - 1 and restart on every trigger. Fill returns outstanding at the
 trigger are discarded, and tracking waits for them.
 
-At full size the clear is 2^18 one-half writes. Consecutive sets rotate over
-the four SDRAM banks, so each write takes 8 cycles, and with refresh the
-clear takes 2^18 x 8 x 1.016 / 133.33 MHz = 16 ms (derived). It would stay
+At full size the clear is 2^18 one-half writes. Two consecutive sets are in
+different SDRAM banks except at one pair in 256, where *S*\ [8:7] steps from
+01 to 10 or from 11 to 00. All other writes take 8 cycles, and with refresh
+the clear takes about 2^18 x 8 x 1.016 / 133.33 MHz = 16 ms (derived). It would stay
 below 0.03 s even if every write waited for its bank's precharge (15
 cycles).
 
@@ -1687,8 +1688,8 @@ them.
 
 The SDRAM bank is *S*\ [1:0] XOR *S*\ [8:7], the row *S*\ [17:5] and the
 column {*S*\ [4:2], *w*, word}. The four records of a set are therefore
-consecutive in one bank and row, and consecutive sets rotate over the four
-banks. A victim shares the cache set *S*\ [6:0] of the fill that evicts it
+consecutive in one bank and row, and each aligned group of four sets uses
+the four banks. A victim shares the cache set *S*\ [6:0] of the fill that evicts it
 but not, in general, its *S*\ [8:7], so its bank does not follow the
 fill's. The row holds *S*\ [8:7], so the bank and row give *S*\ [1:0] back
 and every slot has its own address.
@@ -2243,8 +2244,9 @@ x32 SDR SDRAM at 133 MHz and must be checked against the chosen device.
      - one per 1,041
 
 A slot {*S*, *w*} maps to SDRAM bank *S*\ [1:0] XOR *S*\ [8:7], row
-*S*\ [17:5] and columns {*S*\ [4:2], *w*, word}, so consecutive sets rotate
-over the four banks and a victim's bank is independent of its fill's. A one-half access is one burst of eight words, and a two-half access
+*S*\ [17:5] and columns {*S*\ [4:2], *w*, word}, so each aligned group of
+four sets uses the four banks and a victim's bank is independent of its
+fill's. A one-half access is one burst of eight words, and a two-half access
 reads or writes the sixteen words of a record as two bursts with
 auto-precharge on the second.
 
