@@ -2406,25 +2406,25 @@ charge.
      - 4.68 M
      - 34.7 %
      - 7.9 %
-     - 26.1 %
-     - 12.91
-     - 45.8 %
+     - 26.0 %
+     - 12.86
+     - 45.7 %
    * - 
      - unit test, victims of the fill's cache set
-     - 4.67 M
-     - 34.5 %
-     - 7.9 %
-     - 48.6 %
-     - 14.45
-     - 51.3 %
+     - 4.85 M
+     - 35.9 %
+     - 8.2 %
+     - 26.4 %
+     - 12.90
+     - 45.7 %
    * - 
-     - top level, 4 ms run, 1 to 4 ms
-     - 4.71 to 4.84 M
-     - 34.8 to 35.9 %
-     - 8.0 to 8.2 %
-     - 49.3 to 49.8 %
-     - 14.56 to 14.58
-     - 51.4 to 52.9 %
+     - top level, 20 ms run, 2 to 20 ms
+     - 4.73 to 4.80 M
+     - 35.0 to 35.5 %
+     - 8.0 to 8.1 %
+     - 24.7 to 25.2 %
+     - 12.86 to 12.91
+     - 45.8 to 46.4 %
    * - two-fragment datagrams in ways 1 to 3
      - derivation
      - 5.74 M
@@ -2435,59 +2435,54 @@ charge.
      - 62 %
    * - 
      - unit test, random victims
-     - 5.66 M
-     - 47.2 %
-     - 10.2 %
-     - 35.2 %
-     - 14.54
-     - 62.7 %
+     - 5.77 M
+     - 48.1 %
+     - 10.4 %
+     - 34.1 %
+     - 14.49
+     - 62.4 %
    * - 
      - unit test, victims of the fill's cache set
-     - 5.62 M
-     - 46.8 %
-     - 10.2 %
-     - 63.6 %
-     - 15.90
-     - 68.6 %
+     - 5.56 M
+     - 46.2 %
+     - 10.0 %
+     - 34.7 %
+     - 14.39
+     - 62.2 %
    * - 
      - top level, 20 ms run, 2 to 18 ms
      - 5.47 to 5.57 M
      - 46.1 to 46.9 %
      - 10.0 to 10.1 %
-     - 56.4 to 56.7 %
-     - 16.57 to 16.58
-     - 67.9 to 69.3 %
+     - 24.8 to 25.2 %
+     - 14.40 to 14.42
+     - 59.1 to 60.2 %
 
 Same bank is the share of consecutive accesses that go to one bank. The
 unit test's figures come from 1 ms of random arrivals each, with the access
 cost scaled to the mean rate of one fragment per 63 core cycles. The
 top-level figures are the range over the four channels of the steady
-windows. The measurements were run on the SDRAM channel RTL of
-``2054bf6``, the top level on a work tree of ``122834c`` (testbench build
-``f184c72eed899d9e``).
+windows. The figures come from the run record of 2026-12-23 on the SDRAM
+bank map. The unit test counts a record read of way 1, 2 or 3 after its
+set's head read as a same-bank pair, while the top level more often has
+another access between them.
 
-The derivation takes a random bank for every access. A fill, however,
-evicts a head or line of its own cache set *S*\ [6:0], which contains the
-SDRAM bank *S*\ [1:0], and the bank writes the victim back soon after the
-fill. About half of all consecutive accesses therefore go to the same bank
-instead of a quarter, and an access costs about 1.8 cycles more under the
-evict flood and 2.3 more under the worst pattern. The unit test shows the
-same when its victims share the cache set of their fill and are written
-back after the next fill, and reproduces the derived figures with random
-victims.
+A fill evicts a head or line of its own cache set *S*\ [6:0] and the bank
+writes the victim back soon after the fill. With the SDRAM bank taken from
+*S*\ [1:0] alone, which the cache index contains, every writeback went to
+its fill's bank, half of all consecutive accesses went to one bank and the
+worst pattern cost 16.6 cycles an access, 71.4 % at the derived demand. The
+bank *S*\ [1:0] XOR *S*\ [8:7] puts a victim in any of the four banks, and
+the top level now shows the quarter that the derivation assumes.
 
-Like for like, the evict flood takes 51 to 53 % of a channel's cycles
-against the derived 46 %, and the worst pattern 67.9 to 69.3 % against the
-derived 62 %. The worst pattern therefore stays within the allowance of
-70 % at the rate that the design produced, but by 0.7 to 2.1 points instead
-of 8. Fifteen of its 64 steady channel windows of 1 ms exceed 70 %, the
-highest at 71.9 %, and at the derived 5.74 M accesses a second its measured
-16.6 cycles per access would take 71.4 %. The allowance stands, so the
-worst pattern's SDRAM traffic must cost less before the derived demand fits
-inside it. Its data rate, 46 to 47 % of the raw rate, and its command
-slots, about 10 %, are far from any limit.
+The worst pattern takes 59.1 to 60.2 % of a channel's cycles, and no steady
+channel window of 1 ms exceeds 62.5 %. At the derived 5.74 M accesses a
+second its measured 14.42 cycles per access take 62.1 %, within the
+allowance of 70 %. The evict flood takes 45.8 to 46.4 % against the derived
+46 %. The data rate, 46 to 47 % of the raw rate under the worst pattern, and
+the command slots, about 10 %, are far from any limit.
 
-The full-length runs also report a busy share, 70.6 to 71.8 % for the worst
+The full-length runs also report a busy share, 62.9 to 64.0 % for the worst
 pattern in the run above. It counts a cycle busy from an ACTIVATE until the
 bank has precharged, and for tRFC after a refresh, so an access that does
 not directly follow another is charged its tRCD and auto-precharge as well.
