@@ -50,10 +50,26 @@ for entry in "${clocks[@]}"; do
     echo "ctx.addClock(\"$net\", $mhz)" >> "$out/clocks.py"
 done
 
+# The I/O registers of these two units pack only against real pins, so they are placed as top-level
+# designs with the pins of SDRAM channel 3 or RGMII port 1 from the pin file and the rest where nextpnr
+# chooses.
+case $unit in
+    sdram_channel)
+        placement=(--lpf "$out/pins.lpf" --lpf-allow-unconstrained)
+        grep -E '"sdram3_' constraints/embothrium.lpf | sed -e 's/"sdram3_clock"/"sdram_clock_pin"/' \
+            -e 's/"sdram3_/"sdram_/' >"$out/pins.lpf" ;;
+    rgmii_port)
+        placement=(--lpf "$out/pins.lpf" --lpf-allow-unconstrained)
+        grep -E '"rgmii1_' constraints/embothrium.lpf | grep -v '^FREQUENCY' |
+            sed -e 's/"rgmii1_/"rgmii_/' >"$out/pins.lpf" ;;
+    *)
+        placement=(--out-of-context) ;;
+esac
+
 for seed in "${seeds[@]}"; do
     mkdir -p "$out/seed$seed"
     rm -f "$out/seed$seed/report.json"
-    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
+    nextpnr-ecp5 --85k --package CABGA756 --speed 8 "${placement[@]}" \
         --json "$out/$unit.json" --pre-pack "$out/clocks.py" \
         --placer static --seed "$seed" \
         --report "$out/seed$seed/report.json" \
