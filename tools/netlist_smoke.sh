@@ -1,30 +1,47 @@
 #!/bin/bash
-# usage: tools/netlist_smoke.sh [CASE]
-# Runs the top-level testbench around the synthesized netlist. NETLIST_VERILOG
-# names a netlist to take instead of synthesizing, such as one with a planted
-# fault, NETLIST_OUT another build folder, NETLIST_JOBS the compile jobs (3)
-# and NETLIST_LIMIT the simulation's limit in seconds (3600).
+# usage: tools/netlist_smoke.sh [CASE...]
+# Runs the top-level testbench around the synthesized netlist, on every case
+# in tests/cases/netlist unless cases are named. NETLIST_VERILOG names a
+# netlist to take instead of synthesizing, such as one with a planted fault,
+# NETLIST_OUT another build folder, NETLIST_JOBS the compile jobs (3),
+# NETLIST_LIMIT each simulation's limit in seconds (3600) and BUILD the
+# reference model's build folder as in the Makefile.
 set -u
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 
 out=${NETLIST_OUT:-build/netlist}
-case_file=${1:-tests/cases/netlist/netlist_smoke.case}
 jobs=${NETLIST_JOBS:-3}
 mkdir -p "$out"
 
+cases=("$@")
+if [ ${#cases[@]} -eq 0 ]; then
+    cases=(tests/cases/netlist/*.case)
+fi
+
+passed=0
+failed=0
+
+# a failure before the cases run fails every case
 finish() {
-    if [ "$1" -eq 0 ]; then
-        echo "netlist smoke: 1 passed, 0 failed"
-    else
-        echo "netlist smoke: 0 passed, 1 failed"
+    if [ "$1" -ne 0 ] && [ $((passed + failed)) -eq 0 ]; then
+        failed=${#cases[@]}
     fi
-    exit "$1"
+    echo "netlist smoke: $passed passed, $failed failed"
+    [ "$1" -eq 0 ] && [ $failed -eq 0 ]
+    exit $?
 }
 
 seconds_since() {
     echo $(( $(date +%s) - $1 ))
 }
+
+for case_file in "${cases[@]}"; do
+    if [ ! -f "$case_file" ]; then
+        echo "FAIL $case_file does not exist"
+        finish 1
+    fi
+done
 
 for tool in yosys yosys-config verilator python3 timeout sha256sum; do
     if ! command -v $tool >/dev/null; then
@@ -39,8 +56,8 @@ if [ ! -f "$cells/common_sim.vh" ] || [ ! -f "$cells/ccu2c_sim.vh" ] || [ ! -f "
     finish 1
 fi
 
-refmodel=build/ref/refmodel
-if ! make --no-print-directory -s $refmodel >"$out/refmodel-build.log" 2>&1 || [ ! -x $refmodel ]; then
+refmodel=${BUILD:-build}/ref/refmodel
+if ! make --no-print-directory -s BUILD=${BUILD:-build} $refmodel >"$out/refmodel-build.log" 2>&1 || [ ! -x $refmodel ]; then
     echo "FAIL the reference model does not build"
     tail -n 20 "$out/refmodel-build.log"
     finish 1
@@ -155,51 +172,87 @@ if [ ! -x "$out/obj/toptb" ] || [ "$(cat "$out/obj/stamp" 2>/dev/null)" != "$sta
     echo "built in $(seconds_since $start) s"
 fi
 
-# the case
-name=$(basename "$case_file" .case)
-dir=$out/$name
-rm -rf "$dir"
-mkdir -p "$dir"
-if ! python3 tools/make_stimulus.py "$case_file" -o "$dir/stimulus" 2>"$dir/stimulus.log"; then
-    echo "FAIL $name: no stimulus"
-    sed 's/^/     /' "$dir/stimulus.log"
-    finish 1
-fi
-
-start=$(date +%s)
-timeout "${NETLIST_LIMIT:-3600}" "$out/obj/toptb" +stimulus="$dir/stimulus" +out="$dir" \
-    +verilator+error+limit+100000 >"$dir/sim.log" 2>&1
-status=$?
-wall=$(seconds_since $start)
-if [ $status -eq 124 ]; then
-    echo "FAIL $name: the simulation timed out after ${NETLIST_LIMIT:-3600} s"
-fi
-simulated=$(grep -o '^simulated [0-9]* us' "$dir/sim.log" | cut -d' ' -f2)
-sim_line=$(grep -E '^toptb: [0-9]+ passed, [0-9]+ failed$' "$dir/sim.log" | tail -n 1)
-sim_ok=1
-if [ $status -ne 0 ] || [ -z "$sim_line" ] || ! echo "$sim_line" | grep -q ' 0 failed$'; then
-    sim_ok=0
-fi
-
-# one epoch only, because the netlist run has no resets
-model_ok=0
-model_line=""
-if [ -f "$dir/record.0" ] && [ -f "$dir/trace.0" ] && [ ! -e "$dir/trace.1" ]; then
-    timeout 300 $refmodel trace --stimulus "$dir/record.0" --trace "$dir/trace.0" >"$dir/model.log" 2>&1
-    model_status=$?
-    model_line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$dir/model.log" | tail -n 1)
-    if [ $model_status -eq 0 ] && echo "$model_line" | grep -q '^[1-9][0-9]* passed, 0 failed$'; then
-        model_ok=1
+# one case, its report on stdout and its verdict as the exit status
+run_case() {
+    local case_file=$1
+    local name dir start status wall timed_out simulated sim_line sim_ok resets epochs epoch line extra model_text model_ok
+    name=$(basename "$case_file" .case)
+    dir=$out/$name
+    rm -rf "$dir"
+    mkdir -p "$dir"
+    if ! python3 tools/make_stimulus.py "$case_file" -o "$dir/stimulus" --refmodel $refmodel 2>"$dir/stimulus.log"; then
+        echo "FAIL $name: no stimulus"
+        sed 's/^/     /' "$dir/stimulus.log"
+        return 1
     fi
-fi
 
-sim_result=${sim_line#toptb: }
-summary="testbench ${sim_result:-no result}, model ${model_line:-no result}, ${simulated:-?} us in $wall s"
-if [ $sim_ok -eq 1 ] && [ $model_ok -eq 1 ]; then
-    echo "ok   $name ($summary)"
-    finish 0
-fi
-echo "FAIL $name ($summary)"
-grep -E '^FAIL|%Error|%Fatal|Assertion' "$dir/sim.log" | head -n 10 | sed 's/^/     /'
-grep -vE '^[0-9]+ passed, [0-9]+ failed$' "$dir/model.log" 2>/dev/null | head -n 10 | sed 's/^/     /'
-finish 1
+    start=$(date +%s)
+    timeout "${NETLIST_LIMIT:-3600}" "$out/obj/toptb" +stimulus="$dir/stimulus" +out="$dir" \
+        +verilator+error+limit+100000 >"$dir/sim.log" 2>&1
+    status=$?
+    wall=$(seconds_since $start)
+    timed_out=""
+    [ $status -eq 124 ] && timed_out=", timed out after ${NETLIST_LIMIT:-3600} s"
+    simulated=$(grep -o '^simulated [0-9]* us' "$dir/sim.log" | cut -d' ' -f2)
+    sim_line=$(grep -E '^toptb: [0-9]+ passed, [0-9]+ failed$' "$dir/sim.log" | tail -n 1)
+    sim_ok=1
+    if [ $status -ne 0 ] || [ -z "$sim_line" ] || ! echo "$sim_line" | grep -q ' 0 failed$'; then
+        sim_ok=0
+    fi
+
+    # an epoch for the start and one more for each core reset, every one judged
+    resets=$(awk '$1 == "reset" { if ($3 !~ /^[0-9]+$/) print "bad"; else if ($3 % 2 == 1) print "core" }' \
+             "$dir/stimulus")
+    if echo "$resets" | grep -q bad; then
+        echo "FAIL $name: a reset line of the stimulus has no decimal value"
+        return 1
+    fi
+    resets=$(echo "$resets" | grep -c core)
+    epochs=$((resets + 1))
+    model_ok=1
+    model_text=""
+    rm -f "$dir/model.log"
+    for ((epoch = 0; epoch < epochs; epoch++)); do
+        if [ ! -f "$dir/record.$epoch" ] || [ ! -f "$dir/trace.$epoch" ]; then
+            echo "epoch $epoch: no record.$epoch or trace.$epoch" >>"$dir/model.log"
+            model_text="$model_text; epoch $epoch missing"
+            model_ok=0
+            continue
+        fi
+        timeout 300 $refmodel trace --stimulus "$dir/record.$epoch" --trace "$dir/trace.$epoch" \
+            >"$dir/model.$epoch.log" 2>&1
+        status=$?
+        line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$dir/model.$epoch.log" | tail -n 1)
+        sed "s/^/epoch $epoch: /" "$dir/model.$epoch.log" >>"$dir/model.log"
+        model_text="$model_text; epoch $epoch ${line:-no result}"
+        if [ $status -ne 0 ] || ! echo "$line" | grep -q '^[1-9][0-9]* passed, 0 failed$'; then
+            model_ok=0
+        fi
+    done
+    extra=$(ls "$dir" | grep -E '^(record|trace)\.[0-9]+$' | sed 's/.*\.//' | sort -un | awk -v last=$epochs '$1 >= last')
+    if [ -n "$extra" ]; then
+        echo "epochs $(echo $extra) beyond the $resets core resets of the stimulus" >>"$dir/model.log"
+        model_text="$model_text; $(echo "$extra" | wc -l) epochs more than the core resets allow"
+        model_ok=0
+    fi
+
+    line=${sim_line#toptb: }
+    summary="testbench ${line:-no result}, model ${model_text#; }, ${simulated:-?} us in $wall s$timed_out"
+    if [ $sim_ok -eq 1 ] && [ $model_ok -eq 1 ]; then
+        echo "ok   $name ($summary)"
+        return 0
+    fi
+    echo "FAIL $name ($summary)"
+    grep -E '^FAIL|%Error|%Fatal|Assertion' "$dir/sim.log" | head -n 10 | sed 's/^/     /'
+    grep -vE '^epoch [0-9]+: [0-9]+ passed, [0-9]+ failed$' "$dir/model.log" 2>/dev/null | head -n 10 | sed 's/^/     /'
+    return 1
+}
+
+for case_file in "${cases[@]}"; do
+    if run_case "$case_file"; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+    fi
+done
+finish 0

@@ -1,9 +1,10 @@
     // The synthesized netlist is seen through its pins. Frames are sent one at
     // a time, and the verdict of each is read from the growth of its port's
     // verdict counters before the next is sent, so the trace for the model is
-    // built from pins alone. The timeout must outlast the traffic, because the
-    // request ticks are taken from TICK before each frame and may lag the
-    // design's stamp by one.
+    // built from pins alone. The frames of a RESET write go together, as
+    // netlist_resets.svh describes. The timeout must outlast the traffic of an
+    // epoch, because the request ticks are taken from TICK before each frame
+    // and may lag the design's stamp by one.
 
     assign phy_interrupt_n = 4'hf;
     pullup (mdio_data);
@@ -23,6 +24,10 @@
     bit [31:0]  verdict_seen [4][16];
     real        verdict_limit_ns = 200000.0;
     int         verdicts_missing = 0;
+    bit [31:0]  request_tick;
+    bit [31:0]  epoch_tick;
+    int         frames_judged = 0;
+    int         frames_passed = 0;
 
     function automatic bit same_bytes(input byte unsigned first [], input byte unsigned second []);
         if (first.size() != second.size())
@@ -114,23 +119,61 @@
         $fdisplay(record_file, "register %0d %s 0x%08h", longint'($realtime), name, value);
     endtask
 
+    // the verdict of a sent frame into the record and trace of the epoch
+    task automatic judge_frame(input frame_entry frame);
+        int reason;
+        int seq;
+
+        await_verdict(frame, reason);
+        if (reason < 0)
+            return;
+        seq = next_seq[frame.port]++;
+        record_send(frame, "");
+        frame.matched = 1'b1;
+        trace_verdict(frame.port, seq, reason, request_tick);
+        frames_judged++;
+        if (passes(reason)) begin
+            frames_passed++;
+            passed_frames[frame.port ^ 1].push_back(frame);
+        end
+    endtask
+
+    function automatic bit departed();
+        for (int q = 0; q < 4; q++)
+            if (departures[q].size() < passed_frames[q].size())
+                return 1'b0;
+        return 1'b1;
+    endfunction
+
+    // Open contexts must expire before the counters are read. Short ticks
+    // and scanner intervals bring that about within microseconds, and the
+    // model ignores both registers.
+    task automatic expire_and_read_counters();
+        int  timeout_ticks = register_setting("TIMEOUT", 1000);
+        int  table_bits = register_setting("TABLE_BITS", 20);
+        real tail_ns = (timeout_ticks + 2) * 16 * 40.0 + (1 << (table_bits - 2)) * 16 * 10.6667 + 5000.0;
+
+        write_late_register("TICK_PERIOD", 16);
+        write_late_register("SCAN_INTERVAL", 16);
+        $display("note %0.0f ns: drained, waiting %0.0f ns for expiry", $realtime, tail_ns);
+        #(tail_ns);
+        read_counters();
+    endtask
+
+    `include "netlist_resets.svh"
+
     // main sequence of the netlist run
     initial begin : netlist_main
         bit [31:0]  value;
         int         tries;
         realtime    deadline;
         frame_entry order [$];
+        frame_entry group [$];
         frame_entry frame;
         departure   leaving;
-        int         reason;
-        int         seq;
-        bit [31:0]  tick;
-        bit [31:0]  first_tick;
-        int         timeout_ticks;
-        int         table_bits;
-        int         frame_count = 0;
-        int         passed_count = 0;
-        real        tail_ns;
+        reset_event entry;
+        longint     release_ns;
+        int         next;
         bit [7:0]   patterns [2] = '{8'h5a, 8'ha5};
 
         void'($value$plusargs("latency_limit_ns=%f", latency_limit_ns));
@@ -139,8 +182,8 @@
         if (!$value$plusargs("out=%s", output_path))
             $fatal(1, "+out=DIRECTORY is required");
         read_stimulus();
-        if (fingerprint_forced || tick_preset || read_window_at >= 0 || resets.size() != 0)
-            $fatal(1, "the netlist run takes register and frame lines only");
+        if (fingerprint_forced || tick_preset || read_window_at >= 0)
+            $fatal(1, "the netlist run takes register, frame and reset lines only");
         for (int q = 0; q < 4; q++)
             foreach (plan[q][k])
                 if (plan[q][k].fcs_bad || plan[q][k].error_at >= 0 || plan[q][k].stop)
@@ -187,8 +230,6 @@
                 check(value[0], $sformatf("STATUS.tracking within the clear time of the enable, STATUS 0x%08h", value));
             end
         end
-        timeout_ticks = register_setting("TIMEOUT", 1000);
-        table_bits = register_setting("TABLE_BITS", 20);
 
         // memories initialized, PLLs locked, every receive clock present
         deadline = $realtime + 1.0e6;
@@ -205,50 +246,54 @@
         check(sdram0.write_beats > 0 && sdram1.write_beats > 0 && sdram2.write_beats > 0 && sdram3.write_beats > 0,
               "the table clear wrote every SDRAM");
 
-        // frames one at a time, in the order of their planned times
+        // frames one at a time, in the order of their planned times, and a
+        // RESET write with the frames planned before its release
         for (int q = 0; q < 4; q++)
             foreach (plan[q][k])
                 order.push_back(plan[q][k]);
         order.sort() with ((item.planned_ns * 4 + item.port) * 4096 + item.index);
+        find_reset_frames();
         traffic_start = $realtime;
         traffic_started = 1'b1;
-        host.read_register(TICK_ADDRESS, first_tick);
-        $display("note %0.0f ns: traffic starts at tick %0d", $realtime, first_tick);
+        host.read_register(TICK_ADDRESS, epoch_tick);
+        $display("note %0.0f ns: traffic starts at tick %0d", $realtime, epoch_tick);
 
-        tick = first_tick;
-        foreach (order[i]) begin
-            frame = order[i];
+        request_tick = epoch_tick;
+        next = 0;
+        while (next < order.size()) begin
+            frame = order[next];
+            entry = reset_with(frame);
+            if (entry != null) begin
+                group.delete();
+                release_ns = planned_release(entry);
+                do begin
+                    if (group.size() != 0 && reset_with(order[next]) != null)
+                        $fatal(1, "the netlist run needs one RESET write to end before the next starts");
+                    group.push_back(order[next]);
+                    next++;
+                end while (next < order.size() && order[next].planned_ns < release_ns);
+                check_epoch_ticks();
+                run_reset(entry, group);
+                continue;
+            end
+
             if ($realtime < traffic_start + frame.planned_ns)
                 #(traffic_start + frame.planned_ns - $realtime);
-            host.read_register(TICK_ADDRESS, tick);
+            host.read_register(TICK_ADDRESS, request_tick);
             wait_port_idle(frame.port);
             frame.start_time = $realtime;
             frame.queued = 1'b1;
             send_frame_on_port(frame);
             wait_port_idle(frame.port);
             #2000;
-            await_verdict(frame, reason);
-            if (reason < 0)
-                continue;
-            seq = next_seq[frame.port]++;
-            record_send(frame, "");
-            frame.matched = 1'b1;
-            trace_verdict(frame.port, seq, reason, tick);
-            frame_count++;
-            if (passes(reason)) begin
-                passed_count++;
-                passed_frames[frame.port ^ 1].push_back(frame);
-            end
+            judge_frame(frame);
+            next++;
         end
-        check(tick - first_tick + 2 < timeout_ticks,
-              $sformatf("the traffic from tick %0d to %0d stays within the timeout of %0d ticks", first_tick, tick,
-                        timeout_ticks));
+        check_epoch_ticks();
 
         // every passed frame leaves the paired port unchanged and in verdict order
         deadline = $realtime + 200000.0;
-        while ($realtime < deadline && (departures[0].size() < passed_frames[0].size() ||
-               departures[1].size() < passed_frames[1].size() || departures[2].size() < passed_frames[2].size() ||
-               departures[3].size() < passed_frames[3].size()))
+        while ($realtime < deadline && !departed())
             #1000;
         #20000;
         for (int q = 0; q < 4; q++) begin
@@ -271,15 +316,7 @@
                 fail($sformatf("port %0d: a transmit start at %0.0f ns without a frame", q, tx_start[q][k]));
         end
 
-        // Open contexts must expire before the counters are read. Short ticks
-        // and scanner intervals bring that about within microseconds, and the
-        // model ignores both registers.
-        write_late_register("TICK_PERIOD", 16);
-        write_late_register("SCAN_INTERVAL", 16);
-        tail_ns = (timeout_ticks + 2) * 16 * 40.0 + (1 << (table_bits - 2)) * 16 * 10.6667 + 5000.0;
-        $display("note %0.0f ns: drained, waiting %0.0f ns for expiry", $realtime, tail_ns);
-        #(tail_ns);
-        read_counters();
+        expire_and_read_counters();
 
         check(verdicts_missing == 0, $sformatf("%0d frames without a verdict", verdicts_missing));
         check(memory_errors() == 0, $sformatf("%0d SDRAM model errors", memory_errors()));
@@ -287,7 +324,7 @@
         check(phy_errors() == 0, $sformatf("%0d PHY model errors", phy_errors()));
         check(host.error_count == 0, $sformatf("%0d QSPI host model errors", host.error_count));
 
-        $display("frames %0d judged, %0d passed", frame_count, passed_count);
+        $display("frames %0d judged, %0d passed, epoch %0d", frames_judged, frames_passed, epoch);
         sdram0.report();
         sdram1.report();
         sdram2.report();
