@@ -234,6 +234,8 @@ module parser_harness #(
     reg  [1:0]  status_state;
     reg  [31:0] item;
     reg  [7:0]  status_gap;
+    reg         gap_chance;
+    reg  [7:0]  gap_length;
     reg         after_reset;
 
     // data stream queue, written by the status stream
@@ -293,7 +295,9 @@ module parser_harness #(
                             item             <= item + 1;
                         end
                     end else begin
-                        status_gap = ($urandom % 100 < status_stall) ? 1 + $urandom % 12 : 0;
+                        gap_chance = $urandom % 100 < status_stall;
+                        gap_length = 1 + $urandom % 12;
+                        status_gap = gap_chance ? gap_length : 0;
                         if (status_gap == 0) begin
                             offer_status;
                         end else begin
@@ -346,8 +350,11 @@ module parser_harness #(
     reg  [31:0] load_item;
     reg  [31:0] load_word;
     reg         have_word;
+    reg         data_go;
 
+    // drawn every cycle, ahead of any condition, so that every simulator takes the same sequence
     always @(posedge clock) begin
+        data_go = $urandom % 100 >= data_stall;
         if (!running) begin
             rx_data_valid  <= 1'b0;
             data_active    <= 1'b0;
@@ -399,7 +406,7 @@ module parser_harness #(
                 end
 
                 data_word <= load_word;
-                if (have_word && $urandom % 100 >= data_stall) begin
+                if (have_word && data_go) begin
                     rx_data_valid <= 1'b1;
                     rx_data       <= words[item_base[load_item] + load_word];
                     rx_data_last  <= load_word == item_words[load_item] - 1;
@@ -831,9 +838,11 @@ module test_fragment_parser;
     end
 
     // resets land while port 0 is inside a frame
+    reg reset_chance;
+
     always @(posedge clock) begin
-        if (in_reset_phase && running && !reset && port0.data_active && port0.data_word >= 2
-                && ($urandom % 64 == 0))
+        reset_chance = $urandom % 64 == 0;
+        if (in_reset_phase && running && !reset && port0.data_active && port0.data_word >= 2 && reset_chance)
             pulse_reset(3 + $urandom % 4);
     end
 

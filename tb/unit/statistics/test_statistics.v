@@ -138,37 +138,67 @@ module test_statistics;
     reg  [2:0]  code;
     reg  [10:0] length;
 
+    // Every value is drawn in every call, ahead of any condition, so that every simulator takes the same
+    // sequence.
+    reg         release_draw;
+    reg  [31:0] reason_pick;
+    reg  [31:0] reason_draw;
+    reg  [10:0] release_length_draw;
+    reg  [10:0] good_length;
+    reg  [10:0] lost_length;
+    reg  [10:0] other_length;
+    reg         rx_draw;
+    reg         lost_draw;
+    reg         expired_draw;
+    reg  [2:0]  expired_count;
+    reg         evicted_draw;
+    reg         takeover_draw;
+
     task drive_events(input reg enabled);
         begin
             for (port = 0; port < 4; port = port + 1) begin
-                release_valid[port] <= enabled && $urandom % 100 < release_rate;
-                if (long_lengths)
-                    release_reason_flat[4*port +: 4] <= $urandom % 2 ? 4'd1 : 4'd10;
-                else
-                    release_reason_flat[4*port +: 4] <= $urandom % 3 == 0 ? 4'd10 : $urandom;
-                release_length_flat[11*port +: 11] <= long_lengths ? 11'd1522 : 60 + $urandom % 1463;
+                release_draw        = $urandom % 100 < release_rate;
+                reason_pick         = $urandom;
+                reason_draw         = $urandom;
+                release_length_draw = 60 + $urandom % 1463;
+                code                = $urandom % 8;
+                good_length         = 60 + $urandom % 1463;
+                lost_length         = 1 + $urandom % 2047;
+                other_length        = $urandom;
+                rx_draw             = $urandom % 100 < rx_rate;
+                lost_draw           = $urandom % 100 < lost_rate;
+                expired_draw        = $urandom % 100 < bank_rate;
+                expired_count       = $urandom % 5;
+                evicted_draw        = $urandom % 100 < bank_rate;
+                takeover_draw       = $urandom % 100 < bank_rate;
 
-                code = $urandom % 8;
+                release_valid[port] <= enabled && release_draw;
+                if (long_lengths)
+                    release_reason_flat[4*port +: 4] <= reason_pick % 2 ? 4'd1 : 4'd10;
+                else
+                    release_reason_flat[4*port +: 4] <= reason_pick % 3 == 0 ? 4'd10 : reason_draw[3:0];
+                release_length_flat[11*port +: 11] <= long_lengths ? 11'd1522 : release_length_draw;
+
                 if (long_lengths)
                     code = port < 2 ? CODE_GOOD : CODE_LOST;
                 case (code)
-                    CODE_GOOD: length = long_lengths ? 11'd1522 : 60 + $urandom % 1463;
-                    CODE_LOST: length = long_lengths ? 11'd2047 : 1 + $urandom % 2047;
-                    default:   length = $urandom;
+                    CODE_GOOD: length = long_lengths ? 11'd1522 : good_length;
+                    CODE_LOST: length = long_lengths ? 11'd2047 : lost_length;
+                    default:   length = other_length;
                 endcase
-                rx_event_valid[port] <= enabled && $urandom % 100 < rx_rate;
+                rx_event_valid[port] <= enabled && rx_draw;
                 rx_event_code_flat[3*port +: 3] <= code;
                 rx_event_length_flat[11*port +: 11] <= length;
-                rx_clock_lost[port] <= enabled && $urandom % 100 < lost_rate;
+                rx_clock_lost[port] <= enabled && lost_draw;
 
                 if (!enabled)
                     event_expired[3*port +: 3] <= 3'd0;
                 else if (expiry_full)
                     event_expired[3*port +: 3] <= 3'd4;
                 else
-                    event_expired[3*port +: 3] <= $urandom % 100 < bank_rate ? $urandom % 5 : 3'd0;
-                event_evicted[port]  <= enabled && $urandom % 100 < bank_rate;
-                event_takeover[port] <= enabled && $urandom % 100 < bank_rate;
+                    event_expired[3*port +: 3] <= expired_draw ? expired_count : 3'd0;
+                event_evicted[port]  <= enabled && evicted_draw;
+                event_takeover[port] <= enabled && takeover_draw;
             end
         end
     endtask
@@ -366,7 +396,11 @@ module test_statistics;
     reg         manual_request;
     reg  [7:0]  manual_address;
 
+    // drawn every cycle, ahead of any condition, so that every simulator takes the same sequence
+    reg         read_chance;
+
     always @(posedge clock) begin
+        read_chance = $urandom % 100 < read_rate;
         counter_read_request <= 1'b0;
         if (manual_request) begin
             counter_read_request <= 1'b1;
@@ -374,7 +408,7 @@ module test_statistics;
             manual_request = 1'b0;
         end else if (reset && !reset_ending) begin
             read_waiting <= 1'b0;
-        end else if (reads_on && (reset_ending || (!read_waiting && $urandom % 100 < read_rate))) begin
+        end else if (reads_on && (reset_ending || (!read_waiting && read_chance))) begin
             counter_read_request <= 1'b1;
             counter_read_address <= {1'b0, mapped[$urandom % mapped_count]};
             read_waiting <= 1'b1;
