@@ -89,6 +89,20 @@ The refusals for the write buffer, which the earlier records name as the
 cause, are as many as before (32,000 to 36,000 a channel in the steady
 windows).
 
+The runs with fast senders followed on the same tree, three at a time
+beside place and route. Each agrees with the model, shows the steady state
+and fails only the verdict delay; the worst added latency stays at the
+short gap's level, as on `091a134`.
+
+| run | simulated | wall | testbench checks | model checks | worst added latency | worst verdict delay | on `091a134` |
+|---|---|---|---|---|---|---|---|
+| 200 ppm fast | 151.3 ms | 2,922 s | 1,785,881, 0 failed | 893,031, 0 failed | 15,249 ns | 11,499 ns | 15,150 and 11,403 ns |
+| two fast, two slow | 151.4 ms | 2,931 s | 1,785,881, 0 failed | 893,031, 0 failed | 15,241 ns | 12,171 ns | 15,149 and 11,861 ns |
+| 2,000 ppm fast | 51.3 ms | 1,069 s | 596,473, 0 failed | 298,327, 0 failed | 15,410 ns | 10,123 ns | 15,334 and 10,336 ns |
+
+Their channels take 45.9 to 46.4 % of the cycles with 24.8 to 25.0 % same
+bank.
+
 ## Unit timing of the channel
 
 `tools/unit_timing.sh sdram_channel` now places the channel as a top-level
@@ -114,5 +128,4 @@ aim of 166.7 MHz on seeds 1 and 2 (174.34 and 173.04 MHz) but not on seeds
 
 ## Not checked
 
-The 150 ms runs with 200 ppm senders were not repeated on this map. The
-table clear's time was not measured at full size.
+The table clear's time was not measured at full size.
