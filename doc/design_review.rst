@@ -335,8 +335,11 @@ test that does not exist yet.
        and transmit" asks for a verdict delay below 6 us, "Verdict delay"
        for 6.1 us or less.
      - medium
-     - Open. The link and crossing latencies are itemized in *F*, and one
-       limit is stated for the verdict delay.
+     - Open. One limit is stated for the verdict delay: the latency budget
+       now carries the ports' measured fixed delays (44.1 us before the
+       verdict), and both sections give 5.9 us, 553 cycles, which holds at
+       four accesses ahead of both fills. The link and crossing latencies
+       are still to be itemized in *F*.
      - *not built yet*: SDRAM channel unit test of an idle two-half read
        timed from the bank side of the command link to the bank side of
        the read data link; full-length flood runs with ``+ops``, failing

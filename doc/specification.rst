@@ -2173,25 +2173,32 @@ to its first bit at the transmit pins. Its bound is the sum of:
 
    * - part
      - worst case
-   * - receive store and forward of a 1,526-byte frame with preamble
-     - 12.3 us
-   * - parser and hold buffer write
+   * - receive store and forward of a 1,526-byte frame with preamble, and
+       the receive port's commit to the receive status (1,534 byte times
+       and at most 97.7 ns)
+     - 12.4 us
+   * - parser and hold buffer write (191 core cycles)
      - 2.1 us
    * - wait behind older frames, in the buffer and the transmit FIFO, until
        the gap shortens (``GAP_AGE``)
      - 15.0 us
    * - one 1,526-byte frame ahead on the wire when the gap shortens
      - 12.4 us
-   * - copy into the transmit FIFO
-     - 2.1 us
+   * - copy into the transmit FIFO (191 core cycles) and the transmit
+       port's commit to TX_CTL at the pin (at most 71.8 ns)
+     - 2.2 us
    * - total before verdict delay
-     - 43.9 us
+     - 44.1 us
 
-The budget holds for ``GAP_AGE`` at most 1,406 and ``GAP_BYTES`` at most
-2,048.
+The fixed delays of the receive and transmit ports are those that the
+port's bench measures from the end of carrier to the receive status and
+from the transmit commit to TX_CTL rising at the pin, the Gray-code stages
+around the committed pointer's handshake. The budget holds for
+``GAP_AGE`` at most 1,406 and ``GAP_BYTES`` at most 2,048.
 
 A verdict that takes longer than the frames ahead of it adds to the wait,
-so the verdict delay must stay below 6 us. Its bound is derived under
+so the verdict delay must stay at or below 5.9 us, 553 core cycles. Its
+bound is derived under
 "Verdict delay", and the full-length run measures it. The reset values are ``GAP_AGE`` = 1,406
 core cycles (15 us) and ``GAP_BYTES`` = 2,048, which is 32 frames of 64
 bytes or 21.5 us on the wire. A buffer of 16 KB holds 50 us at line rate
@@ -2636,6 +2643,9 @@ acceptance, and a turn spent waiting for a miss status entry lasts up to
    * - no refusal, *b* = 1 at both fills
      - 441
      - 4.7
+   * - no refusal, *b* = 4 at both fills
+     - 539
+     - 5.7
    * - no refusal, *b* = 5 at both fills
      - 571
      - 6.1
@@ -2647,14 +2657,16 @@ acceptance, and a turn spent waiting for a miss status entry lasts up to
      - 1,122
      - 12.0
 
-Added to the 43.9 us that the latency budget leaves before the verdict
+Added to the 44.1 us that the latency budget leaves before the verdict
 delay (see "Hold buffer and transmit"), the worst added latency of a frame
-is 43.9 us + *V*, with a 1,526-byte frame behind the longest wait. The
+is 44.1 us + *V*, with a 1,526-byte frame behind the longest wait. The
 50 us limit therefore holds for every frame while *V* stays at or below
-6.1 us, which the rules give for a request that is not refused and whose
-fills find at most five accesses ahead. A full command FIFO ahead of both
-fills gives 55.9 us, and refusals add their turns. These bounds are derived
-and have not been measured; the full-length runs measure the delay itself.
+5.9 us (553 cycles), which the rules give for a request that is not
+refused and whose fills find at most four accesses ahead (*V* = 409 +
+32.4 *b*, 539 cycles or 5.7 us at *b* = 4; 571 cycles or 6.1 us at *b* =
+5). A full command FIFO ahead of both fills gives 56.1 us, and refusals
+add their turns. These bounds are derived and have not been measured; the
+full-length runs measure the delay itself.
 
 Memory budget
 ~~~~~~~~~~~~~

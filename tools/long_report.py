@@ -29,7 +29,7 @@ LOAD_FIELDS = ["sdram_cycles", "read_bus_cycles", "write_bus_cycles", "activates
 
 # the latency bound and the verdict delay that the latency budget leaves
 LATENCY_LIMIT_NS = 50000.0
-VERDICT_DELAY_LIMIT_NS = 6000.0
+VERDICT_DELAY_LIMIT_NS = 5900.0
 
 
 def read_windows(path):
@@ -233,7 +233,7 @@ def main():
                      f"short gap in {sum(window['short_gap_cycles'] for window in windows):.0f} cycles")
         if latency > LATENCY_LIMIT_NS:
             failures.append(f"port {port}: a frame added {latency:.0f} ns of latency")
-        if delay >= VERDICT_DELAY_LIMIT_NS:
+        if delay > VERDICT_DELAY_LIMIT_NS:
             failures.append(f"port {port}: a verdict took {delay:.0f} ns, the latency budget allows "
                             f"{VERDICT_DELAY_LIMIT_NS:.0f} ns")
         if not steady:
