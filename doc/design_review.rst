@@ -390,6 +390,8 @@ test that does not exist yet.
        The figure decides whether a refused request stays near the 50 us
        limit.
      - low
-     - Open. The sum is written out in "Verdict delay".
+     - Fixed in the specification. "Verdict delay" writes the sum out,
+       453 + 3 x 3 *R* = 597 cycles (6.4 us) with the link terms of row 25
+       in *F*.
      - "Verdict delay" derivation, checked by the full-length flood runs
        with ``+ops`` once the rules are in the RTL

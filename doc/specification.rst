@@ -2568,10 +2568,12 @@ and one transferring), so *b* <= 22.
      - *D*
      - 9
    * - fill *F*: the victim's words (the write stage, then 32 words of two
-       victims), *b* accesses ahead, one refresh (49 SDRAM cycles), a read
-       into an idle channel, and the grant of the fill pass
-     - 37 + 16.2 *b* + 34.5 + 35 + *R*
-     - 122.5 + 16.2 *b*
+       victims), *b* accesses ahead, one refresh (49 SDRAM cycles), the
+       command link, a two-half read into an idle channel counted from the
+       command accepted at the channel (see "Efficiency"), the read data
+       link, and the grant of the fill pass
+     - 37 + 16.2 *b* + 34.5 + 3 + 35 + 3 + *R*
+     - 128.5 + 16.2 *b*
    * - fill pass until the set replays, and a last pass until the verdict
      - *P* - 1
      - 14 each
@@ -2586,10 +2588,18 @@ The worst pattern's second fragment waits for a head fill, its first
 replay, a line fill and a second replay:
 
 *V* = 6 + 26 + *D* + *F* + 14 + 32 + *D* + *F* + 14 + 32 + 14 + 8 = 164 + 2 *F*
+= 421 + 32.4 *b*
 
-which is 441 cycles (4.7 us) when each fill finds only its own writeback
-ahead (*b* = 1), and 1,122 cycles (12.0 us) when both find a full command
-FIFO (*b* = 22). Reads in vain, and a waiter queue holding requests of
+which is 453 cycles (4.8 us) when each fill finds only its own writeback
+ahead (*b* = 1), and 1,134 cycles (12.1 us) when both find a full command
+FIFO (*b* = 22). A link moves a word from the sender's handshake to the
+receiver's output in 3 cycles: the sender's link register, the receiver's
+landing register, and the queue's pointer (see "Links"). The command link
+and the read data link each add 3 cycles to a fill. The write data link
+runs beside the command link and its words are sent before the command, and
+the channel's write FIFO and command FIFO cross to the SDRAM clock with the
+same pointer synchronizers, so a writeback's words are in the SDRAM domain
+by the time its command is and the write data link adds nothing further. Reads in vain, and a waiter queue holding requests of
 another key ahead, add a fill and a replay each; a sender who does not know
 the hash secret cannot aim them, and they are left out as under "Channel
 load".
@@ -2631,7 +2641,7 @@ passes above. The rules bound every case, but the extremes are long: with
 all 20 other sources marked ahead, each refused for command room behind a
 full command FIFO, a request waits 21 x 80 = 1,680 cycles (17.9 us) for its
 acceptance, and a turn spent waiting for a miss status entry lasts up to
-2 *F* + 7 *R* = 1,070 cycles at *b* = 22.
+2 *F* + 7 *R* = 1,082 cycles at *b* = 22.
 
 .. list-table:: Worst verdict delay of the second fragment (derived)
    :header-rows: 1
@@ -2641,31 +2651,30 @@ acceptance, and a turn spent waiting for a miss status entry lasts up to
      - cycles
      - us
    * - no refusal, *b* = 1 at both fills
-     - 441
-     - 4.7
+     - 453
+     - 4.8
    * - no refusal, *b* = 4 at both fills
-     - 539
-     - 5.7
+     - 551
+     - 5.9
    * - no refusal, *b* = 5 at both fills
-     - 571
-     - 6.1
+     - 583
+     - 6.2
    * - the offer and both replays refused for command room, own turns only,
-       *b* = 1
-     - 618
-     - 6.6
+       *b* = 1: 453 + 3 x 3 *R*
+     - 597
+     - 6.4
    * - no refusal, *b* = 22 at both fills
-     - 1,122
-     - 12.0
+     - 1,134
+     - 12.1
 
 Added to the 44.1 us that the latency budget leaves before the verdict
 delay (see "Hold buffer and transmit"), the worst added latency of a frame
 is 44.1 us + *V*, with a 1,526-byte frame behind the longest wait. The
 50 us limit therefore holds for every frame while *V* stays at or below
 5.9 us (553 cycles), which the rules give for a request that is not
-refused and whose fills find at most four accesses ahead (*V* = 409 +
-32.4 *b*, 539 cycles or 5.7 us at *b* = 4; 571 cycles or 6.1 us at *b* =
-5). A full command FIFO ahead of both fills gives 56.1 us, and refusals
-add their turns. These bounds are derived and have not been measured; the
+refused and whose fills find at most four accesses ahead (551 cycles at
+*b* = 4; 583 cycles or 6.2 us at *b* = 5). A full command FIFO ahead of
+both fills gives 56.2 us, and refusals add their turns. These bounds are derived and have not been measured; the
 full-length runs measure the delay itself.
 
 Memory budget
