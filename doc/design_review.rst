@@ -335,15 +335,20 @@ test that does not exist yet.
        and transmit" asks for a verdict delay below 6 us, "Verdict delay"
        for 6.1 us or less.
      - medium
-     - Open. One limit is stated for the verdict delay: the latency budget
-       now carries the ports' measured fixed delays (44.1 us before the
-       verdict), and both sections give 5.9 us, 553 cycles, which holds at
-       four accesses ahead of both fills. The link and crossing latencies
-       are still to be itemized in *F*.
-     - *not built yet*: SDRAM channel unit test of an idle two-half read
-       timed from the bank side of the command link to the bank side of
-       the read data link; full-length flood runs with ``+ops``, failing
-       when a fill exceeds its term
+     - Fixed in the specification. *F* itemizes the command and read data
+       links (3 cycles each), and a writeback's words cross beside its
+       command, so the write data link adds nothing. One limit is stated
+       for the verdict delay: the latency budget carries the ports'
+       measured fixed delays (44.1 us before the verdict), and both
+       sections give 5.9 us, 553 cycles, which holds at four accesses
+       ahead of both fills.
+     - ``test_sdram_link_latency``: every word of the three links in 3
+       cycles, the idle two-half read 39 to 40 cycles from the bank's
+       command to its last word at the bank (41 allowed), a writeback's
+       ACTIVATE no later than an idle read's, and a fill behind a
+       writeback in 50 cycles, 61 with a refresh; *not built yet*:
+       full-length flood runs with ``+ops``, failing when a fill exceeds
+       its term
    * - 26
      - The models do not keep command room the way the bank does. The
        message model gives no other decision any room while command room
