@@ -97,6 +97,9 @@ struct frame_entry {
     bool lost = false;
     unsigned reason = 0;
     unsigned way = none;
+    unsigned expiry_events = 0;
+    bool evicted = false;
+    bool took_over = false;
 };
 
 std::vector<frame_entry> frames;
@@ -518,6 +521,9 @@ void commit(unsigned port, unsigned hold, unsigned expired_count, bool evicted, 
     unsigned way;
     frame.reason = table.apply(frame.request, policy(), events, &way);
     frame.way = way;
+    frame.expiry_events = expired_count;
+    frame.evicted = evicted;
+    frame.took_over = takeover;
     frame.committed = true;
     frame.commit_number = commits_seen++;
     model_counters.add(events);
@@ -1496,6 +1502,215 @@ void clear_table()
     change(next);
 }
 
+// ways taken on a tie of ages
+
+struct tie_datagram {
+    unsigned port = 0;
+    unsigned number = 0;
+    unsigned id = none;
+    uint32_t created = 0;
+};
+
+// one fragment from unit 0, the whole datagram when complete
+tie_datagram begin_datagram(unsigned port, uint32_t set, bool complete)
+{
+    tie_datagram datagram;
+    datagram.port = port;
+    datagram.number = datagram_number++;
+    datagram.created = now.tick;
+    datagram.id = send(port, datagram.number, set, datagram.number & 0x7fff, 0, complete ? 8 : 16, complete);
+    return datagram;
+}
+
+// one datagram a way from one port, so ways 0-3 are taken in order: o open, c complete, d dropped
+void fill_set(uint32_t set, unsigned port, const char *shape, tie_datagram *held, std::vector<unsigned> &overlaps)
+{
+    for (unsigned way = 0; way < ways; way++) {
+        held[way] = begin_datagram(port, set, shape[way] == 'c');
+        if (shape[way] == 'd')
+            overlaps.push_back(send(port, held[way].number, set, held[way].number & 0x7fff, 1, 16, false));
+    }
+}
+
+void expect_events(const std::string &name, unsigned id, unsigned expiries, bool eviction, bool takeover)
+{
+    const frame_entry &frame = frames[id];
+    if (frame.expiry_events != expiries || frame.evicted != eviction || frame.took_over != takeover)
+        error(name + ": frame on set " + std::to_string(frame.request.set) + " gave events expiry " +
+              std::to_string(frame.expiry_events) + ", eviction " + std::to_string(frame.evicted) + ", takeover " +
+              std::to_string(frame.took_over) + ", expected " + std::to_string(expiries) + ", " +
+              std::to_string(eviction) + ", " + std::to_string(takeover));
+}
+
+bool stored_upper(uint32_t slot, context_record &record)
+{
+    auto found = memory.find(slot);
+    if (found == memory.end() || !found->second.half[1].defined || found->second.half[1].epoch != epoch)
+        return false;
+    for (unsigned w = 8; w < 16; w++)
+        record.word[w] = found->second.word[w];
+    return true;
+}
+
+// the way of the set whose stored key is the datagram's, read back from memory
+void expect_stored(const std::string &name, uint32_t set, unsigned want, const tie_datagram &datagram)
+{
+    std::string which = name + ": datagram " + std::to_string(datagram.number) + " of set " + std::to_string(set);
+    context_record head;
+    if (!stored_upper(slot_number(set, 0), head)) {
+        error(which + ": head half not written back");
+        return;
+    }
+    uint128 key = make_key(datagram.port, datagram.number);
+    unsigned holder = none;
+    for (unsigned way = 0; way < ways && holder == none; way++) {
+        context_record record = head;
+        if (way > 0 && !stored_upper(slot_number(set, way), record))
+            continue;
+        if (head.way_state(way) != state_free && record.key() == key)
+            holder = way;
+    }
+    uint32_t created = want == 0 ? datagram.created : datagram.created & ((1u << directory_created_bits) - 1);
+    if (holder != want)
+        error(which + " is stored in way " + (holder == none ? std::string("none") : std::to_string(holder)) +
+              ", expected way " + std::to_string(want));
+    else if (head.way_created(want) != created)
+        error(which + " is stored in way " + std::to_string(want) + " created at " +
+              std::to_string(head.way_created(want)) + ", expected " + std::to_string(created));
+}
+
+// Eight new datagrams in untouched sets of each cache set, one round at a
+// time, write back every dirty head and line that the cache set holds.
+void write_back(const std::string &name, const std::vector<uint32_t> &sets)
+{
+    if (next_flush_tag + 8 > flush_tag_limit) {
+        error(name + ": no untouched sets left to write back with");
+        return;
+    }
+    for (unsigned round = 0; round < 8; round++) {
+        for (size_t i = 0; i < sets.size(); i++) {
+            unsigned index = sets[i] % cache_sets;
+            send(unsigned(i % 4), flush_datagram++, set_of(next_flush_tag + round, index), index, 0, 8, false);
+        }
+        drain(name);
+    }
+    next_flush_tag += 8;
+}
+
+// The ticks are chosen so that no scanner visit changes these sets. A visit
+// judges age a tick early, and no open way is older than T at the last tick,
+// with T of 3 here and in the next scenario.
+void way_ties()
+{
+    settings saved = now;
+    settings next = now;
+    next.timeout = 3;
+    change(next);
+    scenario stage("tie sets");
+    clear_pulse = true;
+    run(3);
+    wait_tracking(stage.name);
+    uint32_t start = now.tick;
+
+    const uint32_t complete_set = set_of(1, 64);
+    const uint32_t apart_set = set_of(1, 65);
+    const uint32_t expired_set = set_of(1, 66);
+    const uint32_t live_set = set_of(1, 67);
+    tie_datagram complete_held[4], apart_held[4], expired_held[4], live_held[4];
+    std::vector<unsigned> overlaps;
+    fill_set(complete_set, 0, "oocc", complete_held, overlaps);
+    fill_set(apart_set, 1, "dcdc", apart_held, overlaps);
+    fill_set(expired_set, 2, "coco", expired_held, overlaps);
+    fill_set(live_set, 3, "coco", live_held, overlaps);
+    stage.finish();
+    for (const tie_datagram *held : {complete_held, apart_held, expired_held, live_held})
+        for (unsigned way = 0; way < ways; way++) {
+            expect_way(stage.name, held[way].id, way);
+            expect_reason(stage.name, held[way].id, pass_fragment);
+        }
+    for (unsigned id : overlaps)
+        expect_reason(stage.name, id, overlap);
+
+    // complete ways 2 and 3 of age 1, ways 0 and 1 live
+    now.tick = start + 1;
+    scenario complete("complete tie of ways 2 and 3");
+    tie_datagram complete_taker = begin_datagram(0, complete_set, false);
+    complete.finish();
+    expect_reason(complete.name, complete_taker.id, pass_fragment);
+    expect_way(complete.name, complete_taker.id, 2);
+    expect_events(complete.name, complete_taker.id, 0, false, true);
+
+    // the complete ways 0 and 2 are taken over first, then ways 1 and 3 are the oldest live ways
+    scenario live("eviction tie of ways 1 and 3");
+    tie_datagram live_first = begin_datagram(3, live_set, false);
+    tie_datagram live_second = begin_datagram(3, live_set, false);
+    drain(live.name);
+    expect_way(live.name, live_first.id, 0);
+    expect_events(live.name, live_first.id, 0, false, true);
+    expect_way(live.name, live_second.id, 2);
+    expect_events(live.name, live_second.id, 0, false, true);
+
+    now.tick = start + 2;
+    tie_datagram refused = begin_datagram(3, live_set, false);
+    drain(live.name);
+    expect_reason(live.name, refused.id, table_full);
+    expect_way(live.name, refused.id, ways);
+    expect_events(live.name, refused.id, 0, false, false);
+    next.evict = true;
+    change(next);
+    tie_datagram evicting = begin_datagram(3, live_set, false);
+    live.finish();
+    expect_reason(live.name, evicting.id, pass_fragment);
+    expect_way(live.name, evicting.id, 1);
+    expect_events(live.name, evicting.id, 0, true, false);
+    next.evict = false;
+    change(next);
+
+    // open ways 1 and 3 reach T together, between complete ways 0 and 2
+    now.tick = start + next.timeout;
+    scenario expired("expired tie of ways 1 and 3");
+    tie_datagram expired_taker = begin_datagram(2, expired_set, false);
+    expired.finish();
+    expect_reason(expired.name, expired_taker.id, pass_fragment);
+    expect_way(expired.name, expired_taker.id, 1);
+    expect_events(expired.name, expired_taker.id, 1, false, false);
+
+    // The dropped ways 0 and 2 reach T together and are replaced, way 2 by a
+    // complete datagram, so the complete way between ways 1 and 3 is younger.
+    scenario apart("complete tie of ways 1 and 3");
+    tie_datagram reopened = begin_datagram(1, apart_set, false);
+    tie_datagram refilled = begin_datagram(1, apart_set, true);
+    tie_datagram apart_taker = begin_datagram(1, apart_set, false);
+    apart.finish();
+    expect_way(apart.name, reopened.id, 0);
+    expect_events(apart.name, reopened.id, 0, false, false);
+    expect_way(apart.name, refilled.id, 2);
+    expect_events(apart.name, refilled.id, 0, false, false);
+    expect_reason(apart.name, apart_taker.id, pass_fragment);
+    expect_way(apart.name, apart_taker.id, 1);
+    expect_events(apart.name, apart_taker.id, 0, false, true);
+
+    // the ways taken, read back from memory
+    scenario back("tie write-back");
+    settle_visits(back.name, false);
+    write_back(back.name, {complete_set, apart_set, expired_set, live_set});
+    compare_table(back.name);
+    expect_stored(back.name, complete_set, 2, complete_taker);
+    expect_stored(back.name, complete_set, 3, complete_held[3]);
+    expect_stored(back.name, live_set, 0, live_first);
+    expect_stored(back.name, live_set, 1, evicting);
+    expect_stored(back.name, live_set, 2, live_second);
+    expect_stored(back.name, live_set, 3, live_held[3]);
+    expect_stored(back.name, expired_set, 1, expired_taker);
+    expect_stored(back.name, expired_set, 3, expired_held[3]);
+    expect_stored(back.name, apart_set, 0, reopened);
+    expect_stored(back.name, apart_set, 1, apart_taker);
+    expect_stored(back.name, apart_set, 2, refilled);
+    expect_stored(back.name, apart_set, 3, apart_held[3]);
+    back.finish();
+    change(saved);
+}
+
 // A reset of the bank, with its crossbar queues and the core side of its
 // channel, loses every request in the core and every queued command. No
 // handshake may move from the second reset cycle on, one cycle being left
@@ -1995,8 +2210,8 @@ int main(int argc, char **argv)
     void (*const scenarios[])() = {
         startup,        resident_datagrams, every_way,      fingerprint_in_vain, refusals,
         replay_order,   writes_behind_full_channel,         checkpoint_one,      channel_drop,
-        checkpoint_two, clear_table,        visits,         random_traffic,      reset_in_traffic,
-        heads_while_down, heads_around_clear_pulse,
+        checkpoint_two, clear_table,        way_ties,       visits,              random_traffic,
+        reset_in_traffic, heads_while_down, heads_around_clear_pulse,
     };
     for (auto scenario_function : scenarios)
         if (!stuck)
