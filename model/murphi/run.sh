@@ -251,6 +251,28 @@ check() {
   run pipeline_liveness 268435456 pass
 }
 
+# configurations that do not finish within the check's limit, run with
+# MURPHI_LIMIT raised, outside make model
+long() {
+  # two table sets at ticks 0 to 2 with two keys, so that a candidate key
+  # differs and a takeover happens where the table has more than one set
+  mapfile -t skip < <(uncover "a table full verdict" "an eviction" "every set waits at once" \
+    "the turn held by a replay" "${no_restart[@]}")
+  variant messages_two_sets_two_keys bank_messages "$unordered" "$two_ticks" "${skip[@]}" \
+    "$no_liveness"
+  run messages_two_sets_two_keys 4294967296 pass
+
+  variant messages_two_sets_two_visits bank_messages "$unordered" "$two_ticks" "$two_visits" \
+    "${skip[@]}" "$no_liveness"
+  run messages_two_sets_two_visits 8589934592 pass
+
+  # the refusal order at ticks 0 and 1, in order, with the liveness property
+  mapfile -t skip < <(uncover "a table full verdict" "an eviction" "a visit counts an expiry" \
+    "every set waits at once" "${no_restart[@]}")
+  variant messages_liveness_ticks bank_messages "${skip[@]}"
+  run messages_liveness_ticks 8589934592 pass
+}
+
 # planted faults, each of which must be caught
 faults() {
   variant fault_two_copies bank_messages "$unordered" "$no_liveness" \
@@ -344,7 +366,8 @@ case $mode in
   check) check ;;
   faults) faults ;;
   all) check; faults ;;
-  *) echo "usage: $0 [check|faults|all] [run ...]" >&2; exit 2 ;;
+  long) long ;;
+  *) echo "usage: $0 [check|faults|all|long] [run ...]" >&2; exit 2 ;;
 esac
 
 if [ "$runs" -eq 0 ]; then
