@@ -26,7 +26,7 @@ suite-pins:
 suite-hold:
 	tests/hold/run.sh
 
-# the crossing and I/O checks on a small routed design and on broken inputs
+# the crossing and I/O checks on small routed designs and broken inputs, and the path of PLL 0's reference
 suite-crossings:
 	tests/cases/crossings/run.sh
 

@@ -178,7 +178,15 @@ PLL 0 is bound to the lower right PLL site (``X124/Y94/EHXPLL_LR``), the
 only one with the dedicated path from AD32 (pin and bank plan, section
 "Clock inputs"). PLL 1 is placed by nextpnr and receives the reference over
 the primary clock network. ``tools/check_clock_routing.py`` fails a routed
-design in which PLL 0 is elsewhere.
+design in which PLL 0 is elsewhere or in which PLL 0's reference input is
+not reached from the pad wire of AD32.
+
+nextpnr takes the dedicated path only for a net that reaches PLL 0 without
+a global buffer. It promotes a clock net with five or more register loads
+to a global network and moves every PLL reference input of that net onto
+it, so the reference domain's registers and PLL 1 must take the reference
+from a DCCA of the design, and PLL 0 from the pin's own net. The RTL does
+not have that buffer yet (README, known issues).
 
 Resets
 ------

@@ -213,9 +213,10 @@ Clock inputs
      - drives the primary clock network directly
 
 Only the PLL at the lower right site (``EHXPLL_LR``) has the dedicated path
-from AD32. The instance of PLL 0 carries ``(* BEL = "X124/Y94/EHXPLL_LR" *)``
-to take it, and PLL 1 receives the reference over the primary clock
-network.
+from AD32. The instance of PLL 0 carries ``(* BEL = "X124/Y94/EHXPLL_LR" *)``,
+and PLL 1 receives the reference over the primary clock network. The
+dedicated path is routed only when the pin's net reaches PLL 0 alone (clock
+and reset plan, "PLL settings").
 
 None of the spare pins on the top and right sides is clock capable, so an
 SDRAM clock feedback input cannot be added later. The SDRAM capture clock

@@ -11,6 +11,7 @@ GLOBAL_WIRE = re.compile(r"^G_(?:UL|UR|LL|LR)PCLK(\d+)$")
 PIP = re.compile(r"^X(\d+)/Y(\d+)/(-?\d+)_(-?\d+)_(\S+)->(-?\d+)_(-?\d+)_(\S+)$")
 BEL = re.compile(r"^X(\d+)/Y(\d+)/(\S+)$")
 HARDWIRED = re.compile(r"^G_(HPBX|VPTX|HPRX)(\d\d)00$")
+PAD_WIRE = re.compile(r"^JPADDI[A-D]_PIO$")
 
 # pins nextpnr counts as clock pins when it picks a network; any other load
 # needs one of the networks that also reach fabric inputs
@@ -184,6 +185,21 @@ class Tree:
         return result
 
 
+# the first wire of the routing that reaches a PLL's reference input, a pad
+# wire of the pin's PIO when the dedicated path is taken
+def reference_source(netlist, cell):
+    bit = netlist.bit(cell, "CLKI")
+    sink = sink_wire("EHXPLLL", "CLKI", netlist.bel(cell))
+    routing = netlist.routing.get(bit) if bit is not None else None
+    if sink is None or routing is None:
+        return "X0/Y0/no routing"
+    tree = Tree(netlist.name(bit), routing)
+    wire = sink
+    while wire in tree.uphill:
+        wire = tree.uphill[wire]
+    return wire
+
+
 def clock_name(netlist, bit, buffer):
     output = netlist.name(bit)
     if not output.startswith("$glbnet$"):
@@ -279,9 +295,17 @@ def check(path):
     for cell, site in PLL_SITES.items():
         if cell not in netlist.cells:
             failures.append(f"PLL {cell} is not in the netlist")
-        elif netlist.bel(cell) != site:
+            continue
+        if netlist.bel(cell) != site:
             failures.append(f"PLL {cell} is placed at {netlist.bel(cell)}, not at {site}, "
                             "the only site with the dedicated path from the reference pin")
+            continue
+        source = reference_source(netlist, cell)
+        if not PAD_WIRE.match(source.split("/", 2)[2]):
+            failures.append(f"PLL {cell} takes its reference from {source}, not over the dedicated path "
+                            "from the reference pin")
+        else:
+            print(f"PLL {cell} at {site}: reference from {source}")
 
     print(f"{'global':>6}  {'clock':<20} {'buffer':<16} loads")
     for index, clock, bel, loads in sorted(rows):

@@ -56,9 +56,14 @@ build() {
 
 pair="tests/cases/crossings/crossing_pair.v rtl/async_fifo.v rtl/config_crossing.v"
 buffered="tests/cases/crossings/buffered_clock.v rtl/clock_generation.v rtl/synchronizer.v"
-for design in "clean crossing_pair" "planted crossing_pair -DPLANT_UNSYNCHRONIZED" "buffered buffered_clock"; do
+for design in "clean crossing_pair" "planted crossing_pair -DPLANT_UNSYNCHRONIZED" "buffered buffered_clock" \
+        "dedicated pll_reference -DREFERENCE_BUFFER" "promoted pll_reference"; do
     set -- $design
-    if [ "$2" = crossing_pair ]; then sources=$pair; else sources=$buffered; fi
+    case $2 in
+        crossing_pair) sources=$pair ;;
+        buffered_clock) sources=$buffered ;;
+        *) sources=tests/cases/crossings/$2.v ;;
+    esac
     if ! build "$1" "$2" "${3:-}" $sources; then
         echo "build of $1 failed, see $out/$1" >"$output"
         fail "build $1"
@@ -149,6 +154,12 @@ expect "DCCA output without a top-level name" 1 "carries no top-level name, only
 rename "$out/renamed_buffer.json" clock_tx90_copy
 expect "DCCA output without a FREQUENCY" 1 "clock clock_tx90_copy has no FREQUENCY" \
     check_buffered "$out/renamed_buffer.json" --delays trellis
+
+# PLL 0's reference over the dedicated path from its pin, and over a global network
+expect "PLL 0 reference over the dedicated path" 0 "reference from X126/Y92/JPADDIC_PIO" \
+    timeout 600 python3 "$root/tools/check_clock_routing.py" "$out/dedicated/routed.json"
+expect "PLL 0 reference over a global network rejected" 1 "not over the dedicated path" \
+    timeout 600 python3 "$root/tools/check_clock_routing.py" "$out/promoted/routed.json"
 
 # the specification table is the one the crossing table generates
 expect "specification table up to date" 0 "matches" \
