@@ -556,8 +556,9 @@ under Events and counters.
 The addresses 0x0143 to 0x017F, 0x0180 + 16 *p* + 9 to 0x0180 + 16 *p* +
 15 and 0x01C0 to 0x01FF are unused and read as 0 without a request to the
 statistics block. While the core domain is held in reset a counter reads as
-0 and no request is sent. A read that meets the end of a core reset returns
-either 0 or the count.
+0 and no request is sent. A read whose answer is still due when a core
+reset begins returns 0, and the request is dropped. A read that meets the
+end of a core reset returns either 0 or the count.
 
 Tick
 ----
