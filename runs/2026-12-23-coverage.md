@@ -73,6 +73,38 @@ channel reset, and its one unreached line lies in a simulation check.
 The last two rows are function that no measured bench drives. The rest
 cannot be reached by any input.
 
+## Rerun with the tests of the last two lines
+
+Two unit tests were then written for the two lines that only a missing test
+left unreached: `test_rgmii_preamble_error`, nine carriers spoiled before
+the SFD by a byte other than 0x55 or by RX_ER, each followed by a good
+frame, and `test_host_counter_reset`, a counter read whose answer is still
+due when a core reset begins, at 1, 7 and 12 core cycles after the request.
+Each was seen to fail on planted faults in copies of the unit:
+
+| test | fault | first failing line |
+|---|---|---|
+| preamble error | RX_ER not checked before the SFD | `RX_ER in preamble byte 3: 2 statuses received, expected 1` |
+| preamble error | only RX_ER checked | `0x54 in preamble byte 2: 2 statuses received, expected 1` |
+| preamble error | discard held through the next carrier | `0x54 in preamble byte 2: 0 statuses received, expected 1` |
+| counter reset | reset answer 0xFFFFFFFF | `counter read across the start of the core reset returns 0xffffffff` |
+| counter reset | the reset's answer block removed | `1 requests after the reset with no read` |
+
+`make coverage` on a clean work tree of `d2223ab` (`TOPTB_JOBS=4`, 949 s,
+`tree.txt`: nothing changed against the commit):
+
+```
+ok   unit (22 passed, 0 failed, 289 s)
+ok   core (42 passed, 0 failed, 30 s)
+ok   bank (test passed, 26 s)
+ok   toptb (39 passed, 0 failed, 602 s)
+| all measured | 3027 | 3019 | 99.7 | | |
+coverage: complete
+```
+
+`host_registers.v` and `rgmii_rx.v` are now fully reached. The eight lines
+left are the rows above that no input can reach.
+
 ## Not measured
 
 As in the earlier run, the development benches with their own scripts,
