@@ -234,8 +234,9 @@ that of this commit.
     candidate's eligibility into the grant select's reset input
     (`runs/2026-12-22-channel-reset-bypass.md`).
 21. `make release` has not been run as one command from a clean checkout,
-    and `make fullrun` within it fails while the verdict delay misses its
-    limit. Its parts were run one by one on this RTL: the CI suites on
+    and within it `make fullrun` fails while the verdict delay misses its
+    limit and `make pnr` fails on the clock routing check of PLL 0's
+    reference. Its parts were run one by one on this RTL: the CI suites on
     `d2223ab`, place and route on `2075db5`, the netlist smoke test on
     `0faec67`, the Murphi models on `2075db5`, the full-length runs on
     `ca4970c` and line coverage on `d2223ab`.
